@@ -1,0 +1,23 @@
+// ============================================================================
+// slc_ram_64x28.sv  Wrapper of the 64 x 28 single-port SRAM macro
+// ============================================================================
+
+module slc_ram_64x28 (
+  input  logic              clk,
+  input  logic              ce,
+  input  logic              we,
+  input  logic [5:0]        addr,
+  input  logic [27:0]       wdata,
+  output logic [27:0]       rdata
+);
+
+  fakeram7_64x28 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

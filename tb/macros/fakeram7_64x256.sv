@@ -1,0 +1,29 @@
+// ============================================================================
+// fakeram7_64x256.sv  Behavioural model of the 64 x 256 SRAM macro
+// ============================================================================
+
+module fakeram7_64x256 (
+  output logic [255:0]       rd_out,
+  input  logic [5:0]        addr_in,
+  input  logic              we_in,
+  input  logic [255:0]       wd_in,
+  input  logic              clk,
+  input  logic              ce_in
+);
+
+  logic [255:0] mem [0:63];
+
+  // Read returns the old word on a write, and the output is unknown
+  // after a cycle without ce_in, as in the kit's own model.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
