@@ -1,0 +1,870 @@
+==============================
+Bayberry-SLC Specification
+==============================
+
+1 Design
+========
+
+Bayberry-SLC is the camera write-allocate line buffer of the SoC's system
+cache. The camera writes frames through it in 16-byte beats. Lines are
+allocated in the ways that the writing stream may use, with no fill from DRAM,
+and each 64-byte line keeps a mask of its four 16-byte granules. A line whose
+mask becomes full is copied at once into the eviction queue and written to
+DRAM once. The ISP reads lines back in place. Each granule that a read finds
+unwritten is returned as zero and flagged, and the NoC stop fetches it from
+DRAM.
+
+The block is built on ASAP7 at 1,066 MHz. It contains a top level
+(``bayberry_slc``) and four identical slices (``slc_slice``), which are
+hardened once and placed four times as ``u_slice0`` to ``u_slice3``. The top
+holds the camera, ISP and DRAM AXI4 ports, the steering of requests to the
+slices, the in-order read return, the 64-line eviction queue and the APB
+registers. A slice holds 16 KB as 64 sets of four ways, with its tags, fill
+masks, data banks, fill registers and read-return buffers.
+
+A camera beat is split from its burst in the top, steered to the slice that
+its address names and merged into the line's mask in that slice. The top
+returns the burst's B once every beat has been merged. A full line moves from
+the slice's eviction staging register into the top's queue in two 32-byte
+beats and leaves on the DRAM port as a two-beat write. An ISP read is steered
+to its slice, looks up the tags and masks, reads one or two half-lines from
+the data banks and returns through a two-beat FIFO per slice in the top, which
+sends R beats in request order. The APB registers set a way mask per stream.
+
+2 Lines and their rules
+=======================
+
+2.1 Address map
+---------------
+
+A 40-bit byte address is divided as follows. Lines are interleaved over the
+slices on address bits 7:6, so consecutive lines fall in consecutive slices.
+
+=======  ============================================
+Bits     Field
+=======  ============================================
+[3:0]    byte within a granule
+[5:4]    granule (bit 5 is the half-line)
+[7:6]    slice
+[13:8]   set
+[39:14]  tag, 26 bits
+=======  ============================================
+
+Inside a slice a camera beat is addressed as {tag, set, granule} (34 bits), a
+read as {tag, set, half} (33 bits) and a line as {tag, set} (32 bits). A line
+is stored at row {set, way} of its slice.
+
+2.2 Line states and the pending bit
+-----------------------------------
+
+Every way of every set is in one of the four states listed below, with what
+an ISP read finds in each.
+
+========  =================================================  ==============================
+State     Meaning                                            ISP read
+========  =================================================  ==============================
+INVALID   no line                                            every granule missing
+FILLING   allocated, mask not full                           hit on granules in the mask
+FULL      full, or forced out, until the queue holds it      hit on granules in the mask
+CLEAN     copied into the eviction queue                     hit on granules in the mask
+========  =================================================  ==============================
+
+Each slice keeps a pending bit per row {set, way} in 256 flip-flops. It is set
+when the line turns CLEAN, which is when the top writes the line's second
+beat into the eviction queue, and it is cleared by ``evict_done`` when the
+DRAM write response of that line arrives. A CLEAN line with its pending bit
+set stays readable, is never chosen as a victim, is never invalidated and is
+not reopened. Without this rule an ISP read could miss on the line, and the
+NoC stop could read DRAM before the queued eviction has been written and get
+the previous frame's data.
+
+A line that is forced out before it is full (by the victim choice or by the
+flush walk) is treated as FULL with its partial mask until the queue holds it,
+and then turns CLEAN and pending with that mask. It is never set INVALID.
+
+2.3 Camera beat outcome
+-----------------------
+
+A camera beat looks for its line in every way of the set, whatever its
+stream's way mask. The outcome is given below.
+
+===========================  ==========================================================================
+Line found                   Outcome
+===========================  ==========================================================================
+FILLING                      the granule is merged and its mask bit set, and the line turns FULL if the mask is now full
+FULL                         the beat waits until the line is CLEAN and its pending bit is clear
+CLEAN, pending set           the beat waits until the pending bit clears
+CLEAN, pending clear         the line is reopened as FILLING with only this granule in its mask
+not found                    a victim is chosen (section 2.4)
+===========================  ==========================================================================
+
+Writing a granule that is already in the mask replaces its data. A reopened
+line takes the stream of the beat that reopened it, and so does a newly
+allocated line. The stream is kept with the tag.
+
+2.4 Victim choice
+-----------------
+
+A miss chooses among the ways that the beat's stream may use. Candidates are
+sorted into four classes, in this order:
+
+1. INVALID ways;
+2. CLEAN ways whose pending bit is clear;
+3. FILLING ways whose line is not held in a fill register;
+4. FILLING ways whose line is held in a fill register.
+
+The victim is taken from the first class that is not empty. Within that
+class it is the first way at or after the set's 2-bit round-robin pointer p,
+in the order p, p+1, p+2, p+3 (mod 4). The pointer then becomes victim+1
+(mod 4), for every class. A victim of class 1 or 2 takes the new line at
+once, with only the beat's granule in its mask.
+
+A victim of class 3 or 4 is forced out instead. Its line goes to the eviction
+staging register with its mask as byte strobes, and its fill register, if it
+has one, is closed even when other fill registers are free. The beat does not
+write. It is retried and from then on considers classes 1 and 2 only, so that
+one beat forces out at most one line. The forced line is treated as FULL and
+later as CLEAN and pending, so the beat normally takes its way after that
+line's DRAM write has been answered, unless another allowed way becomes
+INVALID or CLEAN with its pending bit clear first. A line can be forced out
+only while the staging register is free, and the beat waits until it is.
+
+If every allowed way is FULL or CLEAN and pending, the beat waits. That wait
+depends only on the eviction queue and DRAM. The classes read the pending
+bits at the moment of the choice, so when a set is reused while its evictions
+are still in flight the outcome depends on DRAM timing. The reference model
+takes every earlier eviction as answered.
+
+2.5 Fill registers
+------------------
+
+A slice has four fill registers, each holding one open line with its tag,
+set, way, stream, mask, state and an image of its set's mask row. Every beat
+is merged in a fill register. The first beat of a line, or of a line that has
+left its register, takes one and needs a tag and mask lookup, and the later
+beats of the line merge in the register and need no macro cycle.
+
+A line that needs a register takes a free one. Otherwise it takes the
+register allocated longest ago whose line can be written back, which is any
+line except a FULL or forced line that the staging register has not yet taken.
+The old line is written back to the tag and mask macros. A beat that needs a
+register waits while all four hold such lines. A register holding a FULL or
+forced line is written back, as CLEAN, once the staging register has taken
+the line, and is then free.
+
+2.6 ISP read result
+-------------------
+
+A read returns one 32-byte beat (a half-line, granules 2h and 2h+1) or two
+beats (the whole line, half 0 then half 1). Each granule is returned with its
+data when the line is FILLING, FULL or CLEAN and the granule's mask bit is
+set. Otherwise its 16 bytes are zero and its ``isp_ruser`` bit is 1 (bit 0
+for the low granule, bytes 15:0, and bit 1 for the high granule). The
+response is OKAY in both cases. A read that covers a written and an unwritten
+granule of a FILLING line therefore keeps the acknowledged write, and the
+NoC stop replaces only the flagged granule with DRAM data.
+
+2.7 Eviction
+------------
+
+A FULL or forced line is read from all four data bank groups at once into
+the slice's 512-bit staging register and taken by the top into the queue in
+two beats, after which it is CLEAN and pending. The top writes it to DRAM as
+one two-beat write with ``dram_awid`` = {slice, 2'b00} and strobes from the
+granule mask, and its response clears the pending bit through ``evict_done``
+(Bayberry-SLC Interface Specification, sections 4 and 8.2).
+
+2.8 Way-mask change and flush walk
+----------------------------------
+
+``WAYMASK`` holds a 4-bit way mask per stream, bit w of stream s allowing way
+w. When the core takes a new value, it first stops sending camera beats to the
+slices and waits until every beat already sent has been reported merged
+(``wr_done``). It then sends the masks to the slices with a one-cycle
+``waymask_load`` pulse and lets camera beats flow again. A beat that reaches
+stage 1 after the pulse uses the new masks. Because no beat is in flight at
+the pulse, a beat never reaches a slice with no allowed way for its stream.
+
+On the pulse each slice starts its flush walk. The walk checks the four fill
+registers and then reads the 64 sets in order. It forces out every FILLING
+line in a way that the line's stream may no longer use, one at a time through
+the staging register. It also notes every line that it finds FULL, in a fill
+register or in the staging register. The slice pulses ``walk_done`` once the
+walk has ended and the second beat of every line that it forced out or found
+FULL has been taken into the queue. The FULL lines are included so that a
+line that filled just before the mask change cannot reach the queue after
+``walk_done`` and escape the DRAIN bit. The core acknowledges the transfer
+once every slice has pulsed ``walk_done``.
+
+Hits ignore the way mask, so a beat that reaches a line in a way its stream
+may no longer use still merges into it. A line that is reopened that way
+after the walk has passed its set stays FILLING until the next way-mask
+change or until it fills. At the end of a frame software flushes the frame's
+partial lines by writing ``WAYMASK`` without the ways of the finished stream
+and polling ``STATUS`` until bits 1:0 read zero.
+
+2.9 Line state storage
+----------------------
+
+Each slice has one tag macro per way and one mask macro, all addressed by
+set. Their words are laid out as follows. Init writes every mask row as zero,
+which is every way INVALID with the pointer at way 0.
+
+=============  =======  ===================================================
+Macro          Bits     Field
+=============  =======  ===================================================
+tag, way w     [25:0]   tag of the line in way w
+tag, way w     [27:26]  stream of that line
+mask           [15:0]   granule mask, bit 4w+g for granule g of way w
+mask           [23:16]  state of way w at bits 17+2w:16+2w
+mask           [25:24]  round-robin pointer
+mask           [27:26]  zero
+=============  =======  ===================================================
+
+States are encoded as INVALID 0, FILLING 1, FULL 2 and CLEAN 3. The pending
+bits are flip-flops, not macro bits. Every mask row write is a whole-row
+write. A fill register keeps an image of its set's row from the lookup and
+updates it on every later write to that row, so that its write-back changes
+only its own way's fields and the pointer.
+
+3 Requests that meet
+====================
+
+Requests can meet on one line, one granule or one resource. The outcome of
+every such case is given below. Where the order is free, either order is a
+correct result and the testbench must accept both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Camera beat and ISP read of one line reach the slice in the same cycle
+     - The read is ordered first. It sees the mask and data as they were
+       before the beat, and the beat's granule is hit only by a later read.
+       At the ports the order between a read and a write is free until the
+       write's B has been sent.
+   * - Read accepted after the B of a burst
+     - Every granule of the burst is returned with its data. It is flagged
+       missing only if its line has since been replaced or reopened, and DRAM
+       then holds the data.
+   * - Two beats to one line, back to back
+     - The second beat sees the first beat's mask bit through its fill
+       register. The full test runs once per beat, so a line turns FULL once
+       and leaves once.
+   * - Beat to a line that is FULL or in the staging register
+     - The beat waits until the line is CLEAN with its pending bit clear, and
+       then reopens it. The eviction carries every granule merged before the
+       line turned FULL or was forced out.
+   * - Beat to a CLEAN line whose pending bit is set
+     - The beat waits for ``evict_done`` of the line, then reopens it.
+   * - Last beat of a line and the line's eviction read
+     - The eviction read is issued no earlier than the cycle after the last
+       write of the line has entered stage 3, and takes write-buffer data on
+       a match, so the staging register holds every merged granule.
+   * - ISP read and a buffered camera write of one granule
+     - The read takes the newest write-buffer entry for its row and group.
+   * - Partial eviction (forced line)
+     - The line leaves with strobes for its set granules only, turns CLEAN
+       and pending with the same mask, and stays readable. Its unwritten
+       granules are flagged missing.
+   * - Two evictions of one line
+     - The line takes no new beat until the first eviction's DRAM response
+       has cleared its pending bit, and both writes carry the same
+       ``dram_awid``. DRAM therefore sees them in order.
+   * - Way-mask change and open lines
+     - Beats pause until every sent beat is merged. Lines in ways that their
+       stream may no longer use are forced out by the walk, and lines in
+       allowed ways stay open. Beats that hit a line keep using its way. A
+       burst whose stream's mask becomes zero has its remaining beats dropped
+       by the top and gets SLVERR.
+   * - Flush walk and a line forced out by the victim choice
+     - A line is forced out only once. The walk treats a forced line as FULL
+       and waits for it.
+   * - ISP reads against camera lookups and camera writes
+     - ISP reads always win the tag and mask macros and the data bank groups
+       (section 4.3). A camera lookup waits a cycle and a camera write waits
+       in the write buffer.
+   * - Eviction takes of several slices
+     - The top serves them round-robin. Lines of different slices may reach
+       DRAM in any order. Lines of one slice leave in the order taken.
+
+4 Slice
+=======
+
+4.1 Units
+---------
+
+A slice contains port registers on every port, the four-entry write input
+FIFO, the set pipeline with its tag and mask macros, the four fill registers,
+the 256 pending bits, the data banks with their two-entry write buffer, the
+read-return buffer of ``RETURN_DEPTH`` half-line entries, the 512-bit
+eviction staging register, the way-mask register with the flush walk, and
+the init sequencer.
+
+4.2 Set pipeline
+----------------
+
+The pipeline has a read lane and a write lane. They share the tag and mask
+macros in stage 1 and the data banks in stage 3, and an ISP read and a beat
+whose line is already in a fill register can pass side by side. The table
+follows a read and a camera beat through the slice, with edges numbered as
+in the latency table of section 5.2.
+
+=======  ==============================================  ==========================================================
+Stage    ISP read                                        Camera beat
+=======  ==============================================  ==========================================================
+input    edge 1, ``rd_*`` registered                     ``wr_*`` registered, then the FIFO
+1        set to the four tag macros and the mask macro,  match against fill registers, the write-back stage and
+         match of fill registers and write-back stage    the beat in stage 2, with a lookup only on no match
+2        tag compare, per-way select of macro or         outcome of section 2.3, victim choice, register
+         forwarded tag, state and mask, hit register     allocation, merge and full test, ``wr_done``
+3        data macros addressed at {set, way}, two        one group written at {set, way}, or the write buffer
+         groups for a half, four for a whole line
+4        data, write-buffer forward, zero fill,
+         return register or buffer at edge 5
+=======  ==============================================  ==========================================================
+
+The later beats of a line match its fill register in stage 1. Stage 2 takes
+the mask from the macro or, through a select registered in stage 1, from a
+fill register, and then merges the granule and tests for full in the same
+cycle, about six gate levels after the select. The fill register match sits
+in stage 1 because stage 2 has no room after the mask read for a 26-bit tag
+match of every register.
+
+A slice accepts one read per cycle and never drops one. It reserves the
+read's return entries when the read enters stage 1, and its data reaches
+the return register at edge 5 when the return path is free. A whole-line read
+reads all four groups in one stage-3 cycle, so a read never holds stage 3 for
+a second cycle.
+
+4.3 Macro cycles and priorities
+-------------------------------
+
+The tag and mask macros are single-port. Each cycle they serve one
+operation, in this priority order:
+
+1. init writes, after reset only;
+2. ISP read lookups, so that the read latency is fixed;
+3. write-backs of fill registers and forced lines;
+4. camera lookups;
+5. flush walk lookups.
+
+Write-backs come ahead of camera lookups so that a waiting beat that retries
+its lookup cannot starve the write-back that it waits for. A line costs one
+lookup and one write-back, so a slice that receives beats at one per cycle
+uses half of the macro cycles.
+
+Each data bank group has its own address, enable and write enable. Each
+cycle a group serves, in priority order, an ISP read, an eviction read (all
+four groups, in a cycle with no ISP read), a write-buffer entry and a new
+camera write. A camera write that loses its group enters the two-entry write
+buffer. The write lane stalls only when the buffer is full, and a read never
+stalls.
+
+4.4 Forward paths
+-----------------
+
+Stage 2 sees the line state through the forward paths listed below. Each
+path exists because a macro write or an eviction would otherwise be visible
+too late.
+
+==============================  ==============================================================
+Source                          Used by
+==============================  ==============================================================
+Fill registers                  stage 2 of reads, beats and the walk, per way, for tag, state and mask
+Write-back stage                stage 2, until the macro write has been done
+Allocation in stage 2           the request one cycle behind, through the registered select
+Staging register {set, way}     stage 2, which then treats the line as FULL
+Pending bits                    stage 2, for the wait rules and the victim classes
+Write buffer                    ISP and eviction read data, newest match by row and group
+==============================  ==============================================================
+
+4.5 Return and eviction
+-----------------------
+
+Beats leave on ``ret_*`` in request order, a whole read's beats in half
+order, one per credit. The slice frees a return entry when its beat leaves.
+The staging register takes a line when it is free and a FULL or forced line
+waits, in the order in which the lines became ready, and holds it until the
+top has taken its second beat. A line's eviction read needs a cycle with no
+ISP read and takes write-buffer data on a match.
+
+4.6 Init
+--------
+
+After its reset ends, the slice writes row 0 to 63 of the mask macro with
+zero, one per cycle, and clears its fill registers, pending bits, staging
+register and write buffer. It then raises ``init_done``, which stays high
+until the next reset. A ``waymask_load`` that arrives during init is kept and
+its walk runs after init.
+
+5 Top
+=====
+
+5.1 Camera port
+---------------
+
+The AW and W channels enter skid registers under their pins. The burst
+splitter gives each beat its address (awaddr + 16 per beat), its stream from
+``cam_awuser`` and a 3-bit burst tag, and steers it to a per-slice write
+register in the spine beside that slice. Beats stay in order, and the port
+stalls when the next beat's slice has no credit. The top starts with four
+credits per slice. Up to eight bursts can be open (accepted and not yet
+answered). B leaves in burst order once every beat of the burst sent to a
+slice has been reported merged, so a read accepted after B sees the burst.
+Errors are listed in the Bayberry-SLC Interface Specification, section 2.
+
+5.2 ISP port, latency and acceptance
+------------------------------------
+
+A read hit takes eight cycles from the AR handshake to the first R handshake
+with ``isp_rready`` high. The edges are listed below.
+
+====  ==========================================  ==================
+Edge  Register                                    Place
+====  ==========================================  ==================
+0     AR handshake, AR register                   top, north band
+1     slice request register (``rd_*`` inputs)    slice pin edge
+2     tag and mask macros read                    slice
+3     hit, way and state register                 slice
+4     data macros read                            slice
+5     slice return register (``ret_*`` outputs)   slice
+6     return FIFO                                 top spine
+7     R output register, ``isp_rvalid`` high      top, north band
+8     R handshake                                 port
+====  ==========================================  ==================
+
+The limit is 10 cycles for every read that the slices answer. The two spare
+cycles cover a read that waits behind beats already owed. The top therefore
+keeps ``isp_arready`` low unless a two-beat read accepted in that cycle,
+to any slice, could reach its first R handshake within 10 cycles with
+``isp_rready`` high from then on. The rule is derived from flip-flops alone,
+without the AR address, so ``isp_arready`` needs no input-to-output path. The top
+predicts, for every beat owed, the edge at which it will leave, taking the
+later of three bounds:
+
+* edge 7 after its own handshake, from the table above;
+* one edge after the beat ahead of it on the R port;
+* three edges after the beat two places ahead of it in the same slice has
+  left the slice's return FIFO, which is the credit loop of that FIFO.
+
+A cycle in which R stalls holds every prediction, so the bound counts only
+cycles in which the R port could move. The top also requires room for a
+two-beat read in every slice's return buffer. Reads with a format error are
+not sent to a slice, and their beats are booked behind the last beat owed.
+
+5.3 Eviction queue
+------------------
+
+The queue holds 64 lines in two ``fakeram7_64x256`` macros, beat 0 of a line
+in one and beat 1 in the other at the same row, with the address, mask and
+slice of each line in a 64-entry flip-flop FIFO. The top takes lines from
+the slices round-robin, at most one take per cycle and never from one slice
+in the two cycles after a take. Queue writes occur at fixed edges (e1 and e3
+of a take) and win the macros. The DRAM side reads in the other cycles.
+The top keeps, per slice, a FIFO of the {set, way} rows whose write is
+waiting for its response, eight deep, stops issuing AW for a slice whose FIFO
+is full, and pulses that slice's ``evict_done`` on each response. A full queue
+stops the takes, the staging registers then wait, and camera beats that need
+a fill register wait behind them.
+
+5.4 APB registers and the way-mask transfer
+-------------------------------------------
+
+The APB side holds ``WAYMASK``, ``ID`` and ``STATUS`` (Bayberry-SLC Interface
+Specification, section 5) in the ``pclk`` domain. The way masks cross to
+``clk`` by a four-phase handshake in which the data is held stable. The steps
+of one transfer are listed below.
+
+====  ========  =========================================================================
+Step  Side      Action
+====  ========  =========================================================================
+1     APB       raises ``req`` with a snapshot of ``WAYMASK``, sets BUSY and DRAIN
+2     core      sees ``req`` through ``slc_sync``, captures the snapshot, raises its drain flag
+3     core      waits for every sent beat to merge, pulses ``waymask_load``
+4     core      waits for ``walk_done`` of every slice, raises ``ack``
+5     APB       sees ``ack`` through ``slc_sync``, drops ``req``
+6     core      sees ``req`` low, drops ``ack``
+7     APB       sees ``ack`` low, clears BUSY, and starts again if ``WAYMASK`` changed
+====  ========  =========================================================================
+
+A transfer is started by every ``WAYMASK`` write, once after ``presetn``
+ends, and whenever the APB side is idle and sees the core's ``need`` level
+high. ``need`` is high from ``rst_n`` until the core has taken a value, so
+after either reset alone the current value is sent again.
+
+At ``walk_done`` of the last slice the core records, per slice, how many
+evictions have been taken into the queue and not yet answered, and counts
+them down on that slice's DRAM responses, which arrive in order. The drain
+flag falls when all four counts are zero. STATUS DRAIN reads BUSY or the
+synchronized drain flag. The flag rises before ``ack``, so DRAIN never drops
+between BUSY and the flag.
+
+If ``req`` falls before the core has raised ``ack`` (after ``presetn``
+alone), the core completes the walk that it started, raises no ``ack`` and
+returns to idle. After ``presetn`` the APB side starts its first transfer
+only once its ``ack`` synchronizer has been out of reset for two ``pclk``
+edges and shows ``ack`` low. Together these rules keep an acknowledge of a
+transfer started before the reset from being taken for a new one.
+
+5.5 Reset distribution
+----------------------
+
+Each domain has one ``slc_reset_sync``, which asserts at once and releases on
+the second clock edge, and which ``scan_mode`` bypasses. The synchronized core
+reset reaches each slice through a two-stage register pipeline in the spine
+beside the slice. Valid and ready outputs of each domain are gated by its
+synchronized reset, so they fall as soon as the reset is asserted.
+
+6 Throughput
+============
+
+The camera port takes one 16-byte beat per cycle (17.1 GB/s). A line's four
+beats go to one slice and the next line to the next slice, so a slice
+receives four beats in four cycles and then none for twelve. Four credits
+with a credit loop of three cycles let the top send one beat per cycle to
+one slice. Full lines then leave at one per four cycles, which uses half of
+the eviction port and half of the queue macros' cycles.
+
+The ISP port returns one 32-byte beat per cycle (34.1 GB/s) when reads spread
+over the slices, with one whole-line read every two cycles and two beats from
+each slice in every eight cycles. With both ports at full rate, each data
+bank group is busy about 4 cycles in 16 (one camera write, two whole-line
+reads, one eviction read), and so are the tag and mask macros (one camera
+lookup, one write-back, two read lookups).
+
+The figures are measured by the testbench workload run, in which camera and
+ISP traffic run at the same time. The camera writes consecutive lines of
+stream 0 in 16-beat bursts (256 bytes, one line per slice) without gaps,
+with all ways allowed. The ISP reads whole lines written earlier in the run,
+in address order, one AR every two cycles. ``cam_bready``, ``isp_rready`` and
+the DRAM model's readies are held high. The figures printed are defined
+below.
+
+============================  ==================================================================================
+Figure                        Definition
+============================  ==================================================================================
+``camera_beats_per_kcycle``   W handshakes times 1,000 over the cycles from the first to the last W handshake, rounded down
+``isp_beats_per_kcycle``      R handshakes times 1,000 over the cycles from the first to the last R handshake, rounded down
+``isp_hit_latency_max``       largest number of cycles from an AR handshake to that read's first R handshake, over every OKAY read of the run
+============================  ==================================================================================
+
+The targets are at least 1,000, at least 1,000 and at most 10. No figure has
+been measured yet. They will come from the testbench workload run.
+
+7 Memories
+==========
+
+The block contains 86 SRAM macros, each reached through a wrapper of its own
+(``slc_ram_256x32``, ``slc_ram_64x28``, ``slc_ram_64x256``). They are listed
+below.
+
+====================  ===================  ============  =========  =====  =================================
+Use                   Macro                Size (um)     Per slice  Block  Word
+====================  ===================  ============  =========  =====  =================================
+Data banks            ``fakeram7_256x32``  8.36 x 42.0   16         64     4 bytes of one granule, row {set, way}
+Tags                  ``fakeram7_64x28``   14.63 x 6.0   4          16     tag and stream of one way
+Fill mask and state   ``fakeram7_64x28``   14.63 x 6.0   1          4      masks, states and pointer of a set
+Eviction queue        ``fakeram7_64x256``  33.25 x 46.8               2      one beat of one line
+====================  ===================  ============  =========  =====  =================================
+
+The data banks were drawn around eight 256x64 macros per slice, a shape that
+the new memory release withdraws. The kit set-up script drops
+``fakeram_256x64`` from the macro list at build time, and a check shows that
+no netlist at either level contains it. Each slice is rebanked onto sixteen
+256x32 macros in four groups of four, group g holding granule g. The
+comparison with the 128x64 alternative is given below.
+
+=============================  ====================  ====================
+Per slice                      16 x 256x32           16 x 128x64
+=============================  ====================  ====================
+Macro area                     5,618 um2             5,780 um2
+Signal pins                    1,200                 2,208
+Pin edge length                672 um                346 um
+One line per row               yes, row {set, way}   no, two banks of 128 rows
+Granule write                  four whole macros     two whole macros and a bank select
+=============================  ====================  ====================
+
+The 256x32 shape is used. A row across all sixteen macros is exactly one
+line, a granule maps to whole macros so no write mask or bank select is
+needed, and it has about half the data pins spread over twice the edge
+length, which the slice's M5 routing limit favours.
+
+8 Clocks and test
+=================
+
+8.1 Clocks
+----------
+
+The block has two clocks. ``clk`` is the LPDDR5X-8533 controller clock, so the
+DRAM port needs no crossing. ``pclk`` is asynchronous to it. The modes are
+listed below.
+
+=======  =========  ==========  =============================================
+Mode     ``clk``    ``pclk``    Settings
+=======  =========  ==========  =============================================
+func     0.938 ns   10 ns       ``scan_en`` 0, ``scan_mode`` 0
+shift    10 ns      10 ns       ``scan_en`` 1, ``scan_mode`` 1
+=======  =========  ==========  =============================================
+
+Only the way-mask transfer and the STATUS bits cross between the clocks. From
+``pclk`` to ``clk`` they are ``req`` and the held 16-bit snapshot. From ``clk``
+to ``pclk`` they are ``ack``, ``need``, the drain flag and DRAM_ERROR. Every
+control bit passes through an ``slc_sync``. The snapshot is captured only
+after ``req`` has passed two stages, so it needs no synchronizer.
+
+8.2 Clock gating and scan
+-------------------------
+
+Wide registers with an enable (write registers, return buffer and FIFOs,
+staging register, write buffer, fill registers, eviction header FIFO) are
+clocked through ``slc_clock_gate``, whose test enable is ``scan_en``, so every
+gate is open during shift. The flow maps every flip-flop to a scan flip-flop.
+``scan_mode`` bypasses both reset synchronizers, so the tester drives the
+resets directly and the synchronizer flip-flops stay out of the chains.
+
+There are twenty chains, listed below. The flow stitches them, and in the RTL
+``scan_out`` is tied low.
+
+==========================  ==================  =======
+Ports                       Chains              Clock
+==========================  ==================  =======
+``scan_in[4s+3:4s]``        four of slice s     ``clk``
+``scan_in[18:16]``          three of the top    ``clk``
+``scan_in[19]``             one of the top      ``pclk``
+==========================  ==================  =======
+
+9 Resets
+========
+
+9.1 What each reset does
+------------------------
+
+``rst_n`` resets the whole ``clk`` domain. Camera bursts, reads and evictions
+in flight and every line held in the slices and the queue are lost. The
+NoC stop's and the memory controller's ends of the three AXI ports are reset
+by the same ``rst_n``. DRAM_ERROR is cleared. The APB registers keep their
+values, and the current ``WAYMASK`` is sent again once the core asks for it.
+
+``presetn`` resets the ``pclk`` domain. ``WAYMASK`` returns to 0xFFFF and is
+sent to the core, which applies it as any other way-mask change. The camera
+and ISP ports keep running meanwhile, and no line or transfer is lost.
+
+Both resets together do both. No port accepts a transfer while the logic
+behind it is in reset, and every valid and ready output is low from the
+assertion of its domain's reset.
+
+9.2 Minimum lengths
+-------------------
+
+The minimum lengths are listed below, with their reasons.
+
+============  ==========  ==========================================================================
+Reset         Minimum     What it must clear
+============  ==========  ==========================================================================
+``rst_n``     4 ``clk``   the 2-stage synchronizer, the 2-stage slice pipeline and the slice outputs
+``presetn``   4 ``pclk``  the 2-stage synchronizer and the ``req`` line seen by the core
+============  ==========  ==========================================================================
+
+The slices' outputs, such as ``evict_valid`` and ``init_done``, must be back
+at their reset values before the top leaves reset, or the top could take a
+line that was lost. With ``rst_n`` low across L edges, the top leaves reset
+L + 2 edges after the assertion (the synchronizer), and a slice's outputs are
+reset 4 edges after it (two pipeline stages, the slice's own register and the
+output register), so L must be at least 2. Four edges keep two of margin.
+
+The ``pclk`` domain has no pipeline, and the core must see ``req`` low for
+three ``clk`` cycles to drop a transfer (section 5.4), which ``req`` exceeds
+by far. One edge would do, and four keep the count of ``rst_n``.
+
+9.3 Time to the first ready
+---------------------------
+
+After ``rst_n`` ends, ``cam_awready``, ``cam_wready`` and ``isp_arready`` stay
+low until all four ``init_done`` are high and the core has pulsed
+``waymask_load`` with a value sent after this reset. The core does not wait
+for that walk to end, since every line is INVALID. The bounds below are
+counted in rising edges after the reset input rises, and the testbench checks
+them.
+
+=================  =================  ===================================================================
+Reset              First ready        Bound
+=================  =================  ===================================================================
+``rst_n`` alone    AXI readies        80 ``clk`` edges
+``presetn`` alone  ``apb_pready``     4 ``pclk`` edges
+both               AXI readies        the later of 80 ``clk`` edges after ``rst_n`` and 6 ``pclk`` plus 8 ``clk`` edges after ``presetn``
+=================  =================  ===================================================================
+
+For ``rst_n`` the synchronizer releases on edge 2, the slice pipeline on
+edge 4 and the slice's own register on edge 5. Init writes rows 0 to 63 on
+edges 6 to 69, ``init_done`` rises on edge 70 and the top's ready register on
+edge 71. One edge for a missed release edge gives 72, and 8 are kept as
+margin. The way mask comes sooner, since ``need`` rises in the reset and the
+APB side raises ``req`` within four ``pclk`` edges.
+
+For ``presetn`` alone the bound is 2 synchronizer edges, 1 output register and
+1 missed edge. With both resets the APB side raises ``req`` within 6 ``pclk``
+edges (3 to leave reset, 2 to refill its ``ack`` synchronizer, 1 register),
+and the core needs 3 edges to see it, 1 to capture it, 1 for
+``waymask_load`` and 1 for the ready register, with 2 edges of margin.
+
+10 Constraints and budgets
+==========================
+
+Every mode is timed at SS (0.63 V, 100 C) for setup and at SS and FF for hold,
+with parasitics extracted and 5% OCV (derates 0.95 and 1.05). The clock and
+port constraints are listed below.
+
+==========================================  ==================================================
+Item                                        Value
+==========================================  ==================================================
+Setup uncertainty                           28 ps
+Hold uncertainty                            8 ps
+``cam_*`` and ``isp_*`` in and out          375 ps from the mean clock arrival
+``dram_*`` in and out                       420 ps
+``apb_*`` in and out                        4.0 ns against ``pclk``
+``clk`` and ``pclk`` crossings              max delay 0.938 ns, no hold check
+``rst_n`` and ``presetn`` to synchronizers  max delay one period of their clock, no hold check
+Slice ports (``slc_slice`` level)           610 ps in and out, 65% of the period
+SLVT share                                  at most 28% of cells at each level
+==========================================  ==================================================
+
+The crossing bound is one ``clk`` period because the held snapshot must settle
+before the core's synchronized ``req`` selects it two edges later. Each slice
+crossing gives the top 65% of the period (610 ps) and the slice 35% (328 ps),
+in which it drives a port from a flip-flop or takes it into one.
+
+The longest request crossing is the ISP read, which goes from the AR register
+in the north band straight to the slice's ``rd_*`` registers with no register
+between (edges 0 and 1 of the latency table). The worst case runs from the
+west end of the AR pins to ``u_slice3``, the south-east slice. It is derived
+below from the floorplan of section 11.
+
+=====================================================  ===========================
+Step                                                   Value
+=====================================================  ===========================
+AR pins, positions 216 to 274 of 900 at 0.48 um        x from 121 to 149 um
+``u_slice3`` pin edge                                  x about 331 um
+``rd_*`` pins, after 173 ``wr_*`` pins from the north  about 97 um above the slice's base, y about 102 um
+AR register row in the north band                      y about 285 um
+Wire, (331 - 121) + (285 - 102)                        about 390 um
+Delay at about 0.62 ps per buffered um on M6/M7        about 240 ps
+Top share less uncertainty, 610 - 28                   582 ps
+Path allowed after the 1.05 late derate                554 ps
+Left for the AR register and the slice decode          about 314 ps
+=====================================================  ===========================
+
+The wire delay per micrometre is an estimate. The path will be measured by
+the top's timing after placement and by the flat timing of both levels. The
+camera crossing starts from the per-slice write registers in the spine and
+the eviction crossing ends at the queue macros in the spine, both shorter.
+
+11 Floorplan
+============
+
+11.1 Outlines
+-------------
+
+Utilization is cell and macro area over core area, with a slice counted at
+its outline in the top. It fixes the outlines at RTL freeze (slices 52%, top
+54%). The trial outlines are derived below from the cell estimates at 0.12 to
+0.13 um2 per cell.
+
+=====================================================  =======================
+Quantity                                               Value
+=====================================================  =======================
+Slice macros, 16 x 351.1 + 5 x 87.8                    6,057 um2
+Slice cells, 24,000 x 0.12 to 0.13                     2,880 to 3,120 um2
+Slice core, (6,057 + 2,880) / 0.52                     17,190 um2
+Slice outline                                          131 x 131 um (133 at 0.13)
+Top macros, 2 x 1,556.1                                3,112 um2
+Top cells, 14,000 x 0.12                               1,680 um2
+Block core, (4 x 131 x 131 + 3,112 + 1,680) / 0.54     136,000 um2
+Block outline at 1.6 to 1                              466 x 291 um
+=====================================================  =======================
+
+The slice outline is set again from the cell area of the first synthesis
+before RTL freeze, and the block outline follows from it.
+
+11.2 Block
+----------
+
+The block's long edge is north. The slices stand in two columns of two, with
+a plain channel of at most 12 um between the north and south slice of each
+column. ``u_slice0`` is north-west, ``u_slice1`` north-east, ``u_slice2``
+south-west and ``u_slice3`` south-east. The west slices are mirrored about the
+y axis, so every slice's pin edge faces the spine. The top occupies the spine
+between the columns (about 195 um wide) and a band along the north edge (about
+14 um), which are what the outline leaves.
+
+All 900 pins of the three AXI ports lie on the north edge in the NoC stop's
+order, west to east: camera AW, W, B, ISP AR, R, DRAM AW, W, B, each bus in bit
+order. At 0.48 um they take 432 um of the 466 um edge, on M5 and M7. The APB,
+clock, reset and scan pins lie on the west edge. The port registers stand in
+the north band under their pins. The eviction queue macros stand in the spine
+below the DRAM port. Each slice's write registers, reset pipeline and return
+FIFO stand in the spine beside its pin edge. The top routes over the slices
+on M6 and M7, and M8 and M9 carry power only.
+
+11.3 Slice
+----------
+
+A slice is near square with its pin edge west in its own orientation. All of
+its 805 pins lie on that edge on M4, in the order ``wr_*``, ``rd_*``,
+``ret_*``, ``evict_*`` and then the rest from north to south. The data macros
+stand in a north row and a south row of eight, in back-to-back pairs (R0 then
+MY), so that each pair's pins face a pin channel. Four pairs of 16.72 um and
+three inner channels of 12 um leave side channels of about 13 um in the
+128.8 um core. The slice routes only to M5 and the macros block M1 to M4, so a
+street of about 45 um (128.8 - 2 x 42.0) runs east from the pin edge between
+the two rows. It holds the set pipeline, fill registers, return buffer and
+staging register. The five small macros are stacked at the street's east end,
+pins west, with the mask macro in the middle, so that they do not close the
+street where the port nets enter it. Every macro has a 1 um halo.
+
+12 Power
+========
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add, as 0.5% in a slice and 2.5% at the top. It is computed with the
+macro powers listed below, every macro taken as active.
+
+=====================  ========  =========  ==========
+Macro                  Power     Per slice  Block
+=====================  ========  =========  ==========
+``fakeram7_256x32``    3 mW      48 mW      192 mW
+``fakeram7_64x28``     1.5 mW    7.5 mW     30 mW
+``fakeram7_64x256``    6 mW                 12 mW
+Total                            55.5 mW    234 mW
+=====================  ========  =========  ==========
+
+A slice draws 55.5 mW from its macros over 0.0172 mm2, about 3.2 W/mm2. The
+slices carry their grid on M1, M2 and M5 with their power pins on M5, and the
+macros' M4 rails are strapped by M5. The top carries its grid to M9 and joins
+the slices from above. It is fed from M9 bump points at most 40 um apart over
+the slices, so no slice current travels far on the top's lower layers. The IR
+drop of each level will be measured by its sign-off run, with those bump
+points as the sources at the top.
+
+13 Verification
+===============
+
+The Python reference model follows sections 2 and 3 and writes the vectors
+that the testbench's vectors run plays. The top-level testbench is written
+from this specification and the Bayberry-SLC Interface Specification and
+tests the slices where they stand, in reset runs, directed runs for the cases
+of section 3, the vectors run and the workload run.
+
+The line protocol is model-checked in Murphi outside CI. The model holds one
+set of one slice with two ways, two granules, three line addresses and two
+streams, the staging register, a one-line queue, two DRAM writes in flight,
+one ISP read and a way-mask change with its walk. It leaves out the number of
+fill registers (a line is held or not, and losing its register is a free
+step), data values (each copy only records whether it holds the newest
+write) and all pipeline timing. Two rules of section 2 come from it. A beat
+that has forced out a line considers only classes 1 and 2 afterwards, and the
+walk waits for the FULL lines that it finds. A set-pipeline model is planned
+as in the Bayberry-SLC Architecture, section 12. None of these checks, and
+none of the testbench runs, has been run yet.
