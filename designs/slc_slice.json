@@ -1,0 +1,92 @@
+{
+  "top": "slc_slice",
+  "files": [
+    "rtl/slc_pkg.sv",
+    "rtl/slc_ram_256x32.sv",
+    "rtl/slc_ram_64x28.sv",
+    "rtl/slc_ram_64x256.sv",
+    "rtl/slc_clock_gate.sv",
+    "rtl/slc_sync.sv",
+    "rtl/slc_reset_sync.sv",
+    "rtl/slice_wr_fifo.sv",
+    "rtl/slice_fill_regs.sv",
+    "rtl/slice_lookup.sv",
+    "rtl/slice_victim.sv",
+    "rtl/slice_pending.sv",
+    "rtl/slice_data_banks.sv",
+    "rtl/slice_return.sv",
+    "rtl/slice_evict.sv",
+    "rtl/slice_set_pipe.sv",
+    "rtl/slc_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "bayberry_slc_tb",
+    "files": [
+      "rtl/top_skid.sv",
+      "rtl/top_reset.sv",
+      "rtl/top_camera.sv",
+      "rtl/top_return_fifo.sv",
+      "rtl/top_isp.sv",
+      "rtl/top_evict.sv",
+      "rtl/top_apb.sv",
+      "rtl/top_waymask.sv",
+      "rtl/bayberry_slc.sv",
+      "tb/tb_handshake_check.sv",
+      "tb/tb_dram_model.sv",
+      "tb/bayberry_slc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/vectors.hex"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=traffic +seed=2",
+      "+test=hotspot +seed=3",
+      "+test=directed +seed=4",
+      "+test=errors +seed=5",
+      "+test=reset_core +seed=6",
+      "+test=reset_apb +seed=7",
+      "+test=reset_min +seed=8",
+      "+test=reset_sweep +seed=9",
+      "+test=vectors"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/slc_ref.py",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "mk/slice.mk",
+    "sdc": [
+      "constraints/slc_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
