@@ -82,6 +82,7 @@ module bayberry_slc
 );
 
   logic                                 core_rst_n;
+  logic                                 port_rst_n;
   logic                                 apb_rst_n;
   logic [SLICES-1:0]                    slice_rst_n;
   logic                                 ports_open;
@@ -136,6 +137,7 @@ module bayberry_slc
     .presetn     (presetn),
     .scan_mode   (scan_mode),
     .core_rst_n  (core_rst_n),
+    .port_rst_n  (port_rst_n),
     .apb_rst_n   (apb_rst_n),
     .slice_rst_n (slice_rst_n)
   );
@@ -144,6 +146,7 @@ module bayberry_slc
   top_camera u_camera (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .port_rst_n        (port_rst_n),
     .scan_en      (scan_en),
     .ports_open   (ports_open),
     .mask_hold    (mask_hold),
@@ -180,6 +183,7 @@ module bayberry_slc
   top_isp u_isp (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .port_rst_n       (port_rst_n),
     .scan_en     (scan_en),
     .ports_open  (ports_open),
     .isp_arvalid (isp_arvalid),
@@ -209,6 +213,7 @@ module bayberry_slc
   top_evict u_evict (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .port_rst_n           (port_rst_n),
     .scan_en         (scan_en),
     .evict_valid     (evict_valid),
     .evict_addr      (evict_addr),

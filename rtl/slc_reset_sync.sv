@@ -9,8 +9,8 @@ module slc_reset_sync (
   output logic rst_n_out
 );
 
-  logic stage1;
-  logic stage2;
+  (* keep *) logic stage1;
+  (* keep *) logic stage2;
 
   // Asserted at once, released on the second clock edge
   always_ff @(posedge clk or negedge rst_n_in) begin

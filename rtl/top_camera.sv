@@ -7,6 +7,7 @@ module top_camera
 (
   input  logic                                     clk,
   input  logic                                     rst_n,
+  input  logic                                     port_rst_n,
   input  logic                                     scan_en,
   input  logic                                     ports_open,
   input  logic                                     mask_hold,
@@ -132,8 +133,8 @@ module top_camera
   assign {aw_id, aw_addr, aw_len, aw_stream, aw_format_ok} = aw_data;
   assign {w_beat, w_strobe_full, w_last} = w_data;
 
-  assign cam_awready = aw_in_ready && ports_open && (bursts_open != 4'(TAGS)) && rst_n;
-  assign cam_wready  = w_in_ready && ports_open && rst_n;
+  assign cam_awready = aw_in_ready && ports_open && (bursts_open != 4'(TAGS)) && port_rst_n;
+  assign cam_wready  = w_in_ready && ports_open && port_rst_n;
 
   // ---- Burst splitter --------------------------------------------------------
   // The way mask is checked on every beat, so a mask that turns zero during a
@@ -333,7 +334,7 @@ module top_camera
     end
   end
 
-  assign cam_bvalid = b_valid && rst_n;
+  assign cam_bvalid = b_valid && port_rst_n;
   assign cam_bid    = b_id;
   assign cam_bresp  = b_resp;
 

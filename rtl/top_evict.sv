@@ -7,6 +7,7 @@ module top_evict
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                port_rst_n,
   input  logic                                scan_en,
 
   input  logic [SLICES-1:0]                   evict_valid,
@@ -291,7 +292,7 @@ module top_evict
     end
   end
 
-  assign dram_awvalid = aw_valid && rst_n;
+  assign dram_awvalid = aw_valid && port_rst_n;
   assign dram_awid    = aw_id;
   assign dram_awaddr  = aw_addr;
   assign dram_awlen   = 8'd1;
@@ -345,7 +346,7 @@ module top_evict
     end
   end
 
-  assign dram_wvalid = line_valid && rst_n;
+  assign dram_wvalid = line_valid && port_rst_n;
   assign dram_wdata  = line_beat ? line_beat1 : line_beat0;
   assign dram_wstrb  = line_beat ? {{16{line_mask[3]}}, {16{line_mask[2]}}} : {{16{line_mask[1]}}, {16{line_mask[0]}}};
   assign dram_wlast  = line_beat;
@@ -366,7 +367,7 @@ module top_evict
     b_resp  <= dram_bresp;
   end
 
-  assign dram_bready = rst_n;
+  assign dram_bready = port_rst_n;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin

@@ -7,6 +7,7 @@ module top_isp
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           port_rst_n,
   input  logic                           scan_en,
   input  logic                           ports_open,
 
@@ -131,7 +132,7 @@ module top_isp
   // An error AR held in the AR register updates the slots in this cycle, so
   // no AR is taken beside it.
   assign ar_ready    = ports_open && latency_ok && booked_ok && order_ok && !(ar_valid && ar_error);
-  assign isp_arready = ar_ready && rst_n;
+  assign isp_arready = ar_ready && port_rst_n;
 
   // ---- AR register -----------------------------------------------------------
   assign ar_handshake    = isp_arvalid && ar_ready;
@@ -378,7 +379,7 @@ module top_isp
     .out_data  (r_data)
   );
 
-  assign isp_rvalid = r_valid && rst_n;
+  assign isp_rvalid = r_valid && port_rst_n;
   assign {isp_rdata, isp_rid, isp_rresp, isp_rlast, isp_ruser} = r_data;
 
   // ---- Latency assertion -----------------------------------------------------

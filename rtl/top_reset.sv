@@ -11,6 +11,7 @@ module top_reset
   input  logic              presetn,
   input  logic              scan_mode,
   output logic              core_rst_n,
+  output logic              port_rst_n,
   output logic              apb_rst_n,
   output logic [SLICES-1:0] slice_rst_n
 );
@@ -24,6 +25,15 @@ module top_reset
     .rst_n_in  (rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (core_rst_n)
+  );
+
+  // A second copy drives only the gates that hold valid and ready outputs
+  // low in reset, so that those port paths do not run through the reset tree.
+  slc_reset_sync u_port_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (port_rst_n)
   );
 
   slc_reset_sync u_apb_sync (
