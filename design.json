@@ -71,9 +71,9 @@
       "+test=hotspot +seed=3",
       "+test=directed +seed=4",
       "+test=errors +seed=5",
-      "+test=reset_core +seed=6",
+      "+test=reset_core +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=reset_apb +seed=7",
-      "+test=reset_min +seed=8",
+      "+test=reset_min +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset_sweep +seed=9",
       "+test=vectors"
     ]
