@@ -2376,6 +2376,19 @@ module bayberry_slc_tb;
   endfunction
 
   // ---- Main ------------------------------------------------------------------
+  // ---- Power-on wake-up -------------------------------------------------------
+  // The APB side of the power-on check runs as its own process, because a
+  // fork in the main initial block is mis-compiled by Verilator when the
+  // block's code is split into several functions.
+  bit power_on_apb_start;
+  bit power_on_apb_done;
+
+  initial begin
+    wait (power_on_apb_start);
+    apb_first_access("power-on reset");
+    power_on_apb_done = 1'b1;
+  end
+
   initial begin
     clk_period_ns  = 0.938;
     pclk_period_ns = 10.0;
@@ -2477,10 +2490,9 @@ module bayberry_slc_tb;
     apb_release  = $realtime;
     probe_granule = line_address(0, 0, 1);
     reset_probe_queue(0);
-    fork
-      check_wake("power-on reset", 1'b1);
-      apb_first_access("power-on reset");
-    join
+    power_on_apb_start = 1'b1;
+    check_wake("power-on reset", 1'b1);
+    wait (power_on_apb_done);
     all_wait_idle();
 
     case (test_name)
