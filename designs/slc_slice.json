@@ -72,7 +72,8 @@
   "model": "model/slc_ref.py",
   "macros": [
     "fakeram7_256x32",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "fakeram7_64x256"
   ],
   "platform": "asap7",
   "flow": {

@@ -41,20 +41,21 @@ module slc_slice
 );
 
   localparam int INDEX_W = $clog2(RETURN_DEPTH);
+  localparam int SLOT_W  = $clog2(2 * WR_FIFO_DEPTH);
 
   logic                      reset_n;
 
   // ---- Camera FIFO ---------------------------------------------------------
   logic                      head_valid;
-  logic [1:0]                head_index;
+  logic [SLOT_W-1:0]         head_index;
   logic [GRANULE_ADDR_W-1:0] head_addr;
   logic [1:0]                head_stream;
   logic                      head_forced;
   logic                      issue;
   logic                      rewind;
-  logic [1:0]                rewind_index;
+  logic [SLOT_W-1:0]         rewind_index;
   logic                      commit;
-  logic [1:0]                data_index;
+  logic [SLOT_W-1:0]         data_index;
   logic                      beat_force;
   logic [GRANULE_W-1:0]      write_data;
 

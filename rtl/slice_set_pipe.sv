@@ -5,7 +5,8 @@
 module slice_set_pipe
   import slc_pkg::*;
 #(
-  localparam int INDEX_W = $clog2(RETURN_DEPTH)
+  localparam int INDEX_W = $clog2(RETURN_DEPTH),
+  localparam int SLOT_W  = $clog2(2 * WR_FIFO_DEPTH)
 )
 (
   input  logic                           clk,
@@ -22,15 +23,15 @@ module slice_set_pipe
 
   // ---- Camera FIFO ----
   input  logic                           head_valid,
-  input  logic [1:0]                     head_index,
+  input  logic [SLOT_W-1:0]              head_index,
   input  logic [GRANULE_ADDR_W-1:0]      head_addr,
   input  logic [1:0]                     head_stream,
   input  logic                           head_forced,
   output logic                           issue,
   output logic                           rewind,
-  output logic [1:0]                     rewind_index,
+  output logic [SLOT_W-1:0]              rewind_index,
   output logic                           commit,
-  output logic [1:0]                     data_index,
+  output logic [SLOT_W-1:0]              data_index,
   output logic                           beat_force,
 
   // ---- Fill registers ----
@@ -216,7 +217,7 @@ module slice_set_pipe
   logic [27:0]                 mask_rdata;
 
   logic                        c1_valid;
-  logic [1:0]                  c1_index;
+  logic [SLOT_W-1:0]           c1_index;
   logic [TAG_W-1:0]            c1_tag;
   logic [SET_W-1:0]            c1_set;
   logic [1:0]                  c1_granule;
@@ -239,7 +240,7 @@ module slice_set_pipe
 
   logic                        c2_valid;
   logic [1:0]                  c2_kind;
-  logic [1:0]                  c2_index;
+  logic [SLOT_W-1:0]           c2_index;
   logic [TAG_W-1:0]            c2_tag;
   logic [SET_W-1:0]            c2_set;
   logic [1:0]                  c2_granule;
@@ -274,7 +275,7 @@ module slice_set_pipe
 
   logic                        c3_valid;
   logic [1:0]                  c3_kind;
-  logic [1:0]                  c3_index;
+  logic [SLOT_W-1:0]           c3_index;
   logic [TAG_W-1:0]            c3_tag;
   logic [SET_W-1:0]            c3_set;
   logic [1:0]                  c3_granule;
@@ -335,7 +336,7 @@ module slice_set_pipe
   logic                        kill_c2_lookup;
   logic                        kill_target;
   logic                        rewind_now;
-  logic [1:0]                  rewind_point;
+  logic [SLOT_W-1:0]           rewind_point;
   logic                        replaced_valid;
   logic [SET_W+1:0]            replaced_row;
 

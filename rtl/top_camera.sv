@@ -43,7 +43,7 @@ module top_camera
 );
 
   localparam int TAGS      = 1 << BURST_TAG_W;
-  localparam int AW_W      = 4 + (ADDR_W - 4) + 8 + 2 + 1;
+  localparam int AW_W      = 4 + (ADDR_W - 4) + 8 + 2 + 2;
   localparam int W_W       = GRANULE_W + 2;
   localparam int SLICE_W   = GRANULE_ADDR_W + GRANULE_W + 2 + BURST_TAG_W;
   localparam int PENDING_W = 9;
@@ -57,6 +57,7 @@ module top_camera
   logic [ADDR_W-5:0]                  aw_addr;
   logic [7:0]                         aw_len;
   logic [1:0]                         aw_stream;
+  logic                               aw_single;
   logic                               aw_format_ok;
   logic                               aw_format_in;
   logic                               w_in_ready;
@@ -69,9 +70,14 @@ module top_camera
   logic                               burst_active;
   logic [ADDR_W-5:0]                  burst_addr;
   logic [7:0]                         burst_left;
+  logic                               burst_last;
   logic [1:0]                         burst_stream;
   logic [BURST_TAG_W-1:0]             burst_tag;
   logic                               burst_drop;
+  logic                               burst_start;
+  logic [ADDR_W-5:0]                  beat_addr;
+  logic [1:0]                         beat_stream;
+  logic [BURST_TAG_W-1:0]             beat_tag;
   logic                               aw_error;
   logic                               mask_zero;
   logic [1:0]                         beat_slice;
@@ -82,8 +88,8 @@ module top_camera
   logic                               beat_error;
   logic [SLICES-1:0]                  credit_ok;
   logic [3:0]                         bursts_open;
-  logic [SLICES-1:0]                  credit_return;
   logic [SLICES-1:0][2:0]             credit;
+  logic [SLICES-1:0][2:0]             credit_next;
   logic [SLICE_W-1:0]                 slice_word;
   logic                               slice_gclk;
   logic [BURST_TAG_W-1:0]             alloc_ptr;
@@ -102,16 +108,18 @@ module top_camera
   logic [1:0]                         b_resp;
 
   // ---- AW and W skid registers -----------------------------------------------
-  // Size, burst type, alignment and strobes are checked at the input, so the
-  // skid registers keep only the results.
+  // Size, burst type, alignment, single-beat length and strobes are checked at
+  // the input, so the skid registers keep only the results. Each skid takes
+  // exactly the transfers that handshake at the port, so an AW refused while
+  // eight bursts are open cannot start a burst under a tag still in use.
   assign aw_format_in = (cam_awsize == 3'd4) && (cam_awburst == 2'b01) && (cam_awaddr[3:0] == 4'd0);
-  assign aw_in_data   = {cam_awid, cam_awaddr[ADDR_W-1:4], cam_awlen, cam_awuser, aw_format_in};
+  assign aw_in_data   = {cam_awid, cam_awaddr[ADDR_W-1:4], cam_awlen, cam_awuser, cam_awlen == 8'd0, aw_format_in};
   assign w_in_data    = {cam_wdata, &cam_wstrb, cam_wlast};
 
   top_skid #(.WIDTH(AW_W)) u_aw_skid (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (cam_awvalid && ports_open),
+    .in_valid  (cam_awvalid && cam_awready),
     .in_ready  (aw_in_ready),
     .in_data   (aw_in_data),
     .out_valid (aw_valid),
@@ -122,7 +130,7 @@ module top_camera
   top_skid #(.WIDTH(W_W)) u_w_skid (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (cam_wvalid && ports_open),
+    .in_valid  (cam_wvalid && cam_wready),
     .in_ready  (w_in_ready),
     .in_data   (w_in_data),
     .out_valid (w_valid),
@@ -130,7 +138,7 @@ module top_camera
     .out_data  (w_data)
   );
 
-  assign {aw_id, aw_addr, aw_len, aw_stream, aw_format_ok} = aw_data;
+  assign {aw_id, aw_addr, aw_len, aw_stream, aw_single, aw_format_ok} = aw_data;
   assign {w_beat, w_strobe_full, w_last} = w_data;
 
   assign cam_awready = aw_in_ready && ports_open && (bursts_open != 4'(TAGS)) && port_rst_n;
@@ -140,19 +148,27 @@ module top_camera
   // The way mask is checked on every beat, so a mask that turns zero during a
   // burst drops the rest of it. No beat leaves while a new mask is held back,
   // so every beat in a slice was checked against the mask that the slice has.
-  assign aw_error   = !aw_format_ok;
-  assign mask_zero  = (waymask[4*burst_stream +: 4] == 4'd0);
-  assign beat_slice = burst_addr[3:2];
-  assign beat_last  = (burst_left == 8'd0);
-  assign beat_drop  = burst_drop || mask_zero || !w_strobe_full;
-  assign beat_go    = burst_active && w_valid && !mask_hold && (beat_drop || credit_ok[beat_slice]);
-  assign beat_send  = beat_go && !beat_drop;
-  assign beat_error = mask_zero || !w_strobe_full || (w_last != beat_last);
-  assign aw_load    = aw_valid && (!burst_active || (beat_go && beat_last));
+  // The first beat of a burst is taken straight from the AW skid register,
+  // so that a W beat that arrives with its AW does not wait a cycle.
+  assign aw_error    = !aw_format_ok;
+  assign burst_start = !burst_active && aw_valid;
+  assign beat_addr   = burst_active ? burst_addr : aw_addr;
+  assign beat_stream = burst_active ? burst_stream : aw_stream;
+  assign beat_tag    = burst_active ? burst_tag : alloc_ptr;
+  assign beat_last   = burst_active ? burst_last : aw_single;
+  assign beat_drop   = (burst_active ? burst_drop : aw_error) || mask_zero || !w_strobe_full;
+  assign mask_zero   = (waymask[4*beat_stream +: 4] == 4'd0);
+  assign beat_slice  = beat_addr[3:2];
+  assign beat_go     = (burst_active || aw_valid) && w_valid && !mask_hold && (beat_drop || credit_ok[beat_slice]);
+  assign beat_send   = beat_go && !beat_drop;
+  assign beat_error  = mask_zero || !w_strobe_full || (w_last != beat_last);
+  assign aw_load     = burst_start || (aw_valid && beat_go && beat_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       burst_active <= 1'b0;
+    end else if (burst_start) begin
+      burst_active <= !(beat_go && beat_last);
     end else if (aw_load) begin
       burst_active <= 1'b1;
     end else if (beat_go && beat_last) begin
@@ -162,46 +178,52 @@ module top_camera
 
   always_ff @(posedge clk) begin
     if (aw_load) begin
-      burst_addr   <= aw_addr;
-      burst_left   <= aw_len;
       burst_stream <= aw_stream;
       burst_tag    <= alloc_ptr;
       burst_drop   <= aw_error;
+    end
+
+    if (burst_start && beat_go) begin
+      burst_addr   <= aw_addr + 1'b1;
+      burst_left   <= aw_len - 1'b1;
+      burst_last   <= (aw_len == 8'd1);
+    end else if (aw_load) begin
+      burst_addr   <= aw_addr;
+      burst_left   <= aw_len;
+      burst_last   <= aw_single;
     end else if (beat_go) begin
       burst_addr   <= burst_addr + 1'b1;
       burst_left   <= burst_left - 1'b1;
+      burst_last   <= (burst_left == 8'd1);
     end
   end
 
   // ---- Write credits ---------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit_return <= '0;
-    end else begin
-      credit_return <= wr_credit;
+  // A returned credit is counted at once, since wr_credit leaves a slice
+  // flop. The four-cycle loop lets four credits carry a beat every cycle.
+  // The nonzero test is registered to keep the splitter's select short.
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      credit_next[s] = credit[s] + 3'(wr_credit[s]) - 3'(beat_send && (beat_slice == 2'(s)));
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
       if (!rst_n) begin
-        credit[s] <= 3'(WR_FIFO_DEPTH);
+        credit[s]    <= 3'(WR_FIFO_DEPTH);
+        credit_ok[s] <= 1'b1;
       end else begin
-        credit[s] <= credit[s] + 3'(credit_return[s]) - 3'(beat_send && (beat_slice == 2'(s)));
+        credit[s]    <= credit_next[s];
+        credit_ok[s] <= (credit_next[s] != 3'd0);
       end
-    end
-  end
-
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      credit_ok[s] = (credit[s] != 3'd0);
     end
   end
 
   // ---- Slice write register --------------------------------------------------
   // One register drives all four slices, and wr_valid picks the slice, as for
   // the read requests. At most one beat leaves per cycle.
-  assign slice_word = {burst_addr[ADDR_W-5:10], burst_addr[9:4], burst_addr[1:0], w_beat, burst_stream, burst_tag};
+  assign slice_word = {beat_addr[ADDR_W-5:10], beat_addr[9:4], beat_addr[1:0], w_beat, beat_stream, beat_tag};
 
   slc_clock_gate u_slice_gate (
     .clk         (clk),
@@ -261,12 +283,15 @@ module top_camera
       if (!rst_n) begin
         tag_closed[t] <= 1'b0;
         tag_error[t]  <= 1'b0;
+      end else if (burst_start && (alloc_ptr == BURST_TAG_W'(t))) begin
+        tag_closed[t] <= beat_go && beat_last;
+        tag_error[t]  <= aw_error || (beat_go && beat_error);
       end else if (aw_load && (alloc_ptr == BURST_TAG_W'(t))) begin
         tag_closed[t] <= 1'b0;
         tag_error[t]  <= aw_error;
       end else if (b_load && (head_ptr == BURST_TAG_W'(t))) begin
         tag_closed[t] <= 1'b0;
-      end else if (beat_go && (burst_tag == BURST_TAG_W'(t))) begin
+      end else if (beat_go && burst_active && (burst_tag == BURST_TAG_W'(t))) begin
         tag_closed[t] <= beat_last;
         tag_error[t]  <= tag_error[t] || beat_error;
       end
@@ -296,7 +321,7 @@ module top_camera
       if (!rst_n) begin
         tag_pending[t] <= '0;
       end else begin
-        tag_pending[t] <= tag_pending[t] + PENDING_W'(beat_send && (burst_tag == BURST_TAG_W'(t))) - PENDING_W'(merged[t]);
+        tag_pending[t] <= tag_pending[t] + PENDING_W'(beat_send && (beat_tag == BURST_TAG_W'(t))) - PENDING_W'(merged[t]);
       end
     end
   end
