@@ -1,0 +1,152 @@
+# ============================================================================
+# bayberry_slc.sdc  Timing constraints of the Bayberry-SLC top
+# ============================================================================
+
+# Mode comes from SIGNOFF_MODE (func or shift). The implementation flow reads
+# this file without it and gets the func clocks with scan_en left free, so
+# that shift paths are repaired for hold as well.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift}} {
+  error "bayberry_slc.sdc: unknown mode $mode"
+}
+
+# ---- Clocks ------------------------------------------------------------------
+if {$mode eq "shift"} {
+  set clk_period 10000
+} else {
+  set clk_period 938
+}
+set pclk_period 10000
+
+create_clock -name clk  -period $clk_period  [get_ports clk]
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ---- Derates -----------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The eviction queue macro has only a typical Liberty view, so its own
+# delays carry twice the usual derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# ---- Test mode ---------------------------------------------------------------
+# scan_mode selects the reset bypass and scan_en the scan path of every
+# scan flop, so each signoff mode fixes both to its own values. The flow
+# holds scan_mode low as well, since the bypass is a static test setting.
+if {$mode ne "shift"} {
+  set_case_analysis 0 [get_ports scan_mode]
+}
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_mode]
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# ---- Port environment --------------------------------------------------------
+# The NoC stop, the memory controller and the APB bridge abut the block
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set apb_outside  [at_mean_arrival pclk]
+
+proc port_list {pattern direction} {
+  return [get_ports -quiet -filter "direction == $direction" $pattern]
+}
+
+# ---- Camera and ISP ports (clk) ----------------------------------------------
+if {$mode eq "shift"} {
+  set stream_budget [expr {0.3 * $clk_period}]
+} else {
+  set stream_budget 375
+}
+set stream_inputs  [concat [port_list cam_* input]  [port_list isp_* input]]
+set stream_outputs [concat [port_list cam_* output] [port_list isp_* output]]
+set_input_delay  {*}$core_outside -max $stream_budget $stream_inputs
+set_input_delay  {*}$core_outside -min 0              $stream_inputs
+set_output_delay {*}$core_outside -max $stream_budget $stream_outputs
+set_output_delay {*}$core_outside -min 0              $stream_outputs
+
+# ---- DRAM eviction port (clk) ------------------------------------------------
+if {$mode eq "shift"} {
+  set dram_budget [expr {0.3 * $clk_period}]
+} else {
+  set dram_budget 420
+}
+set_input_delay  {*}$core_outside -max $dram_budget [port_list dram_* input]
+set_input_delay  {*}$core_outside -min 0            [port_list dram_* input]
+set_output_delay {*}$core_outside -max $dram_budget [port_list dram_* output]
+set_output_delay {*}$core_outside -min 0            [port_list dram_* output]
+
+# ---- APB port (pclk) ---------------------------------------------------------
+set apb_budget 4000
+set_input_delay  {*}$apb_outside -max $apb_budget [port_list apb_* input]
+set_input_delay  {*}$apb_outside -min 0           [port_list apb_* input]
+set_output_delay {*}$apb_outside -max $apb_budget [port_list apb_* output]
+set_output_delay {*}$apb_outside -min 0           [port_list apb_* output]
+
+# ---- Resets ------------------------------------------------------------------
+if {$mode eq "shift"} {
+  set reset_budget [expr {0.3 * $clk_period}]
+  set_input_delay {*}$core_outside -max $reset_budget [get_ports rst_n]
+  set_input_delay {*}$core_outside -min 0             [get_ports rst_n]
+  set_input_delay {*}$apb_outside  -max $reset_budget [get_ports presetn]
+  set_input_delay {*}$apb_outside  -min 0             [get_ports presetn]
+} else {
+  set_input_delay 0 -clock clk  [get_ports rst_n]
+  set_input_delay 0 -clock pclk [get_ports presetn]
+
+  # rst_n and presetn are asserted asynchronously and released through their
+  # own slc_reset_sync, so only the flight to the synchronizer is bounded, to
+  # one period of its clock, and the hold check is dropped.
+  set_max_delay $clk_period  -ignore_clock_latency -from [get_ports rst_n]
+  set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
+  set_false_path -hold -from [get_ports {rst_n presetn}]
+}
+
+# ---- Scan ports --------------------------------------------------------------
+# Chains 0 to 18 shift on clk and chain 19 on pclk
+set test_budget [expr {0.3 * $clk_period}]
+set core_scan_in  [list]
+set core_scan_out [list]
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay  {*}$core_outside -max $test_budget $core_scan_in
+set_input_delay  {*}$core_outside -min 0            $core_scan_in
+set_output_delay {*}$core_outside -max $test_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0            $core_scan_out
+set_input_delay  {*}$apb_outside  -max [expr {0.3 * $pclk_period}] [get_ports {scan_in[19]}]
+set_input_delay  {*}$apb_outside  -min 0                           [get_ports {scan_in[19]}]
+set_output_delay {*}$apb_outside  -max [expr {0.3 * $pclk_period}] [get_ports {scan_out[19]}]
+set_output_delay {*}$apb_outside  -min 0                           [get_ports {scan_out[19]}]
+
+if {$mode eq "flow"} {
+  set_input_delay {*}$core_outside -max $test_budget [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0            [get_ports scan_en]
+}
+
+# ---- Clock domain crossings --------------------------------------------------
+# clk and pclk are asynchronous. Every crossing ends in an slc_sync or is a
+# way mask held stable under the request and acknowledge handshake, so its
+# delay is bounded to one core period and its hold check is dropped.
+set crossing_bound $clk_period
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

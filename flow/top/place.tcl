@@ -1,0 +1,33 @@
+# ============================================================================
+# place.tcl  Global and detailed placement of the top
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+read_db $::env(PLACE_INPUT_DB)
+read_sdc $::env(TOP_SDC)
+set_top_rc
+
+# ---- Cell choice -------------------------------------------------------------
+# SLVT is held back for timing repair, and scan and clock gate cells come
+# only from the netlist.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_SL}]
+
+# ---- Global placement --------------------------------------------------------
+# The spine is sparse, so a moderate target density keeps each unit's cells
+# together near its ports and slices instead of spreading them over the spine.
+global_placement -density 0.60 -pad_left 1 -pad_right 1
+
+# ---- Port buffers and electrical repair --------------------------------------
+# The slice views carry no slew limit on their pins, so a net from a west pin
+# to an east slice stays a single 400 um wire unless its length is limited.
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design -max_wire_length 150 -slew_margin 20 -cap_margin 20
+
+# ---- Legalization ------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $top_dir/3_place.odb
+report_design_area

@@ -1,0 +1,114 @@
+# ============================================================================
+# top.mk  Synthesis, floorplan and placement of the bayberry_slc top
+# ============================================================================
+
+TOP_DIR          := $(BUILD)/bayberry_slc
+TOP_THREADS      := 4
+TOP_SYNTH        ?= flow/synth.tcl
+TOP_SDC          := constraints/bayberry_slc.sdc
+TOP_PIN_PLAN     := pins/bayberry_slc_pins.csv
+TOP_PICTURE      := $(TOP_DIR)/bayberry_slc_place.png
+TOP_SLICE_HEADER ?= rtl/slc_slice.sv
+TOP_RTL          := rtl/slc_pkg.sv \
+  $(filter-out rtl/slc_pkg.sv rtl/slc_slice.sv rtl/slice_%.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Slice views are written from the slice's placed database
+TOP_SLICE_DB     ?= $(BUILD)/slc_slice/place.odb
+TOP_SLICE_VIEWS  := $(TOP_DIR)/slice_views
+TOP_SLICE_LEF    ?= $(TOP_SLICE_VIEWS)/slc_slice.lef
+TOP_SLICE_LIB    ?= $(TOP_SLICE_VIEWS)/slc_slice_slow.lib
+TOP_VIEWS_STAGE  ?= slice-views
+
+TOP_ENV := THREADS=$(TOP_THREADS) KIT_DIR=$(KIT_DIR) TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) \
+  PIN_PLAN=$(TOP_PIN_PLAN) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB)
+TOP_OPENROAD := openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
+TOP_PNR      := flow/top/setup.tcl flow/session.tcl $(KIT_FILES) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
+
+.PHONY: synth-top slice-views floorplan-top place-top report-top check-top check-top-cases early
+
+# ---- Synthesis ---------------------------------------------------------------
+# The slice enters as a black box made from its own header
+$(TOP_DIR)/synth/files.txt: FORCE
+	@mkdir -p $(TOP_DIR)/synth $(TOP_DIR)/logs
+	@python3 flow/top/slice_blackbox.py $(TOP_SLICE_HEADER) slc_slice $(TOP_DIR)/synth/slc_slice_blackbox.sv
+	@printf '%s\n' $(TOP_RTL) $(TOP_DIR)/synth/slc_slice_blackbox.sv > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+synth-top: kit $(TOP_DIR)/synth/files.txt ## Synthesize the top with the slice as a black box
+	@$(RUN_STAGE) --name synth-top --stamp $(TOP_DIR)/synth.stamp --log $(TOP_DIR)/logs/1_synth.log \
+	  --inputs $(TOP_SYNTH) @$(TOP_DIR)/synth/files.txt $(KIT_FILES) \
+	  --outputs $(TOP_DIR)/synth/bayberry_slc.v \
+	  -- sh -c "env TOP=bayberry_slc FILE_LIST=$(TOP_DIR)/synth/files.txt OUT_DIR=$(TOP_DIR)/synth \
+	     CLOCK_PERIOD_PS=938 KIT_DIR=$(KIT_DIR) yosys -c $(TOP_SYNTH) \
+	     && cp $(TOP_DIR)/synth/synth.v $(TOP_DIR)/synth/bayberry_slc.v"
+	@grep -E 'cells$$|Chip area' $(TOP_DIR)/synth/synth_stat_flat.txt
+
+# ---- Slice views -------------------------------------------------------------
+slice-views: place-slice ## Abstract LEF and slow timing model of the placed slice
+	@mkdir -p $(TOP_DIR)/logs
+	@$(RUN_STAGE) --name slice-views --stamp $(TOP_SLICE_VIEWS)/views.stamp --log $(TOP_DIR)/logs/slice_views.log \
+	  --inputs flow/top/slice_views.tcl flow/session.tcl $(KIT_FILES) $(TOP_SLICE_DB) constraints/slc_slice.sdc \
+	  --outputs $(TOP_SLICE_VIEWS)/slc_slice.lef $(TOP_SLICE_VIEWS)/slc_slice_slow.lib \
+	  -- env $(TOP_ENV) SLICE_DB=$(TOP_SLICE_DB) SLICE_SDC=constraints/slc_slice.sdc \
+	     SLICE_VIEWS_DIR=$(TOP_SLICE_VIEWS) $(TOP_OPENROAD) flow/top/slice_views.tcl
+
+# ---- Floorplan and power grid ------------------------------------------------
+floorplan-top: synth-top $(TOP_VIEWS_STAGE) ## Top outline, slices, macros, pins and power grid
+	@$(RUN_STAGE) --name floorplan-top --stamp $(TOP_DIR)/floorplan.stamp --log $(TOP_DIR)/logs/2_1_floorplan.log \
+	  --inputs flow/top/floorplan.tcl flow/top/place_pins.tcl $(TOP_PIN_PLAN) $(TOP_PNR) \
+	    $(TOP_DIR)/synth/bayberry_slc.v \
+	  --outputs $(TOP_DIR)/2_1_floorplan.odb \
+	  -- env $(TOP_ENV) NETLIST=$(TOP_DIR)/synth/bayberry_slc.v $(TOP_OPENROAD) flow/top/floorplan.tcl
+	@$(RUN_STAGE) --name pdn-top --stamp $(TOP_DIR)/pdn.stamp --log $(TOP_DIR)/logs/2_2_pdn.log \
+	  --inputs flow/top/pdn.tcl $(TOP_PNR) $(TOP_DIR)/2_1_floorplan.odb \
+	  --outputs $(TOP_DIR)/2_2_pdn.odb $(TOP_DIR)/bump_sources.toml \
+	  -- env $(TOP_ENV) $(TOP_OPENROAD) flow/top/pdn.tcl
+
+# ---- Placement and repair ----------------------------------------------------
+place-top: floorplan-top ## Place the top and repair setup at the slow corner
+	@$(RUN_STAGE) --name place-top --stamp $(TOP_DIR)/place.stamp --log $(TOP_DIR)/logs/3_place.log \
+	  --inputs flow/top/place.tcl $(TOP_PNR) $(TOP_DIR)/2_2_pdn.odb \
+	  --outputs $(TOP_DIR)/3_place.odb \
+	  -- env $(TOP_ENV) PLACE_INPUT_DB=$(TOP_DIR)/2_2_pdn.odb $(TOP_OPENROAD) flow/top/place.tcl
+	@$(RUN_STAGE) --name repair-top --stamp $(TOP_DIR)/repair.stamp --log $(TOP_DIR)/logs/4_repair.log \
+	  --inputs flow/top/repair.tcl $(TOP_PNR) $(TOP_DIR)/3_place.odb \
+	  --outputs $(TOP_DIR)/4_repair.odb \
+	  -- env $(TOP_ENV) $(TOP_OPENROAD) flow/top/repair.tcl
+
+# ---- Reports -----------------------------------------------------------------
+report-top: place-top ## Slow-corner timing, area and layout picture of the top
+	@$(RUN_STAGE) --name report-top --stamp $(TOP_DIR)/report.stamp --log $(TOP_DIR)/logs/5_report.log \
+	  --inputs flow/top/report.tcl flow/top/picture.tcl $(TOP_PNR) $(TOP_DIR)/4_repair.odb \
+	  --outputs $(TOP_DIR)/reports/summary.rpt $(TOP_PICTURE) \
+	  -- sh -c "env $(TOP_ENV) $(TOP_OPENROAD) flow/top/report.tcl \
+	     && env TOP_DIR=$(TOP_DIR) TOP_PICTURE=$(abspath $(TOP_PICTURE)) openroad -no_init -no_splash -gui flow/top/picture.tcl"
+	@cat $(TOP_DIR)/reports/summary.rpt
+
+# ---- Floorplan checks --------------------------------------------------------
+TOP_CHECK := openroad -python -exit -no_splash flow/top/check_top.py
+
+check-top: place-top ## Hold the placed top to its floorplan targets
+	@$(TOP_CHECK) --pins $(TOP_PIN_PLAN) $(TOP_DIR)/4_repair.odb
+
+TOP_CASE_CHECK := $(TOP_CHECK) --pins tests/cases/top_floorplan_pins.csv \
+  --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  --lef tests/cases/top_floorplan_macros.lef
+
+check-top-cases: kit ## Show the top floorplan checks pass a good case and fail each bad one
+	@mkdir -p $(TOP_DIR)/logs
+	@$(TOP_CASE_CHECK) tests/cases/top_floorplan_good.def > $(TOP_DIR)/logs/case_good.log 2>&1 \
+	  || (cat $(TOP_DIR)/logs/case_good.log; echo "check_top failed the good case"; exit 1)
+	@echo "tests/cases/top_floorplan_good.def: passes"
+	@for case in aspect channel mirror pins utilization queue; do \
+	  log=$(TOP_DIR)/logs/case_$$case.log; \
+	  if $(TOP_CASE_CHECK) tests/cases/top_floorplan_$$case.def > $$log 2>&1; then \
+	    echo "check_top passed tests/cases/top_floorplan_$$case.def"; exit 1; \
+	  fi; \
+	  grep -q '^check_top: 1 failed' $$log || (cat $$log; exit 1); \
+	  grep '^FAIL' $$log; \
+	done
+
+# ---- Early sign-off ----------------------------------------------------------
+early: place-slice synth-top ## Early sign-off of the placed slice and the top netlist
+	signoff run signoff/slc_slice.toml --early $(BUILD)/slc_slice/place.odb
+	signoff run signoff/bayberry_slc.toml --early $(TOP_DIR)/synth/bayberry_slc.v
