@@ -9,18 +9,18 @@ CI_DIR := $(BUILD)/ci
 # ---- Function: lock, design and bench at both levels ---------------------------
 ci-function:
 	@mkdir -p $(CI_DIR)
-	@$(PYTHON) scripts/ci_step.py $(CI_DIR) signoff-slice-function -- \
+	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) signoff-slice-function -- \
 	  signoff run signoff/slc_slice.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/signoff_slc_slice
-	@$(PYTHON) scripts/ci_step.py $(CI_DIR) signoff-top-function -- \
+	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) signoff-top-function -- \
 	  signoff run signoff/bayberry_slc.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/signoff_bayberry_slc
 
 # ---- Flow: slice to placement, early sign-off and floorplan targets -------------
 ci-flow:
 	@mkdir -p $(CI_DIR)
-	@$(PYTHON) scripts/ci_step.py $(CI_DIR) checks-fail-on-bad-inputs -- $(MAKE) --no-print-directory flow-check-cases check-top-cases
-	@$(PYTHON) scripts/ci_step.py $(CI_DIR) slice-placement -- $(MAKE) --no-print-directory place-slice
-	@$(PYTHON) scripts/ci_step.py $(CI_DIR) slice-floorplan-targets -- $(MAKE) --no-print-directory check-slice
-	@$(PYTHON) scripts/ci_step.py $(CI_DIR) early-signoff -- $(MAKE) --no-print-directory early
+	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) checks-fail-on-bad-inputs -- $(MAKE) --no-print-directory flow-check-cases check-top-cases
+	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) slice-placement -- $(MAKE) --no-print-directory place-slice
+	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) slice-floorplan-targets -- $(MAKE) --no-print-directory check-slice
+	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) early-signoff -- $(MAKE) --no-print-directory early
 
 ci: ## Every landing check: sign-off function checks, slice placement, early sign-off, floorplan targets
 	@rm -f $(CI_DIR)/results.txt
