@@ -5,8 +5,10 @@ Bayberry-SLC Integration Notes
 1 Hand-off views
 ================
 
-The block is delivered as one hardened macro, ``bayberry_slc``, about 466 by
-291 um with its long edge north. It contains four placed copies of the
+The block is delivered as one hardened macro, ``bayberry_slc``, with its long
+edge north at about 1.6 to 1. Its outline is fixed at RTL freeze. With the
+trial outlines of the Bayberry-SLC Specification, section 11.2, its core is
+about 502 by 315 um. It contains four placed copies of the
 hardened slice ``slc_slice``, whose views are delivered as well for the
 top-level owner. The Makefile builds every view from a clean checkout. The
 views are listed below.
@@ -47,7 +49,7 @@ stops the build.
 The block has one supply (VDD, VSS). Its grid runs to M9, and M8 and M9
 carry power only. It must be fed from bump points on M9 at most 40 um apart
 over the four slices, which is a grid of at least 4 by 4 points over each
-131 um slice, plus points over the spine. The static IR-drop limit of 3% per
+139 um slice, plus points over the spine. The static IR-drop limit of 3% per
 rail is shared as 0.5% in the slices and 2.5% in the top, with every data
 macro taken as active at 3 mW, every tag or mask macro at 1.5 mW and each
 eviction queue macro at 6 mW, 234 mW of macros in all. The block's IR check
@@ -76,11 +78,11 @@ the DRAM port, since transfers in flight are lost on both sides. ``presetn``
 is the APB bridge's reset. Each must be held for at least 4 cycles of its
 clock.
 
-After ``rst_n`` alone, the camera and ISP readies rise within 80 ``clk``
-edges of its release. After ``presetn`` alone, ``apb_pready`` rises within 4 ``pclk`` edges.
-After both, the AXI readies rise within the later of 80 ``clk`` edges after
-``rst_n`` and 6 ``pclk`` plus 8 ``clk`` edges after ``presetn``. Neither reset
-alone disturbs the other domain.
+After ``rst_n`` alone, the camera and ISP readies rise within 80 ``clk`` edges
+of its release. After ``presetn`` alone, ``apb_pready`` rises within 4
+``pclk`` edges. After both, the AXI readies rise within the later of 80
+``clk`` edges after ``rst_n`` and 6 ``pclk`` plus 8 ``clk`` edges after
+``presetn``. Neither reset alone disturbs the other domain.
 
 6 Scan
 ======

@@ -111,7 +111,7 @@ Port                Dir  Width  Meaning
 ``pclk``            in   1      APB clock, 100 MHz, asynchronous to ``clk``
 ``presetn``         in   1      APB reset, active low, asserted asynchronously
 ``scan_en``         in   1      scan shift enable, also opens every clock gate
-``scan_mode``       in   1      test mode, bypasses both reset synchronizers
+``scan_mode``       in   1      test mode, bypasses the reset synchronizers
 ``scan_in``         in   20     chain inputs, [4s+3:4s] slice s, [18:16] top, [19] top on ``pclk``
 ``scan_out``        out  20     chain outputs, same order, tied low until the chains are stitched
 ==================  ===  =====  ===========================================================
@@ -129,8 +129,16 @@ The block takes one beat per cycle when the beats' slices have room. W beats
 are taken in burst order, and ``cam_wready`` may stay low until the beat's AW
 has been accepted. The port stalls while the next beat's slice has no room,
 while the core applies a new way mask, and (on AW) while eight bursts are
-accepted and not yet answered. The burst ends after ``cam_awlen`` + 1 beats
-whatever ``cam_wlast`` shows.
+accepted and not yet answered. After every ``WAYMASK`` write the slices hold
+camera beats for their flush walk, about 200 cycles, so the port stalls once
+the slices' input FIFOs are full. The burst ends after ``cam_awlen`` + 1
+beats whatever ``cam_wlast`` shows.
+
+Each beat is checked against the way mask in force when it leaves the port's
+skid register for its slice. A new mask takes effect once every beat sent
+before it has been merged, some cycles after the ``WAYMASK`` write. A beat
+accepted around a ``WAYMASK`` write may therefore be checked against either
+the old or the new mask, and either result is correct.
 
 The error cases are listed below. Every beat of an erroneous burst is still
 accepted, so the burst always takes exactly ``cam_awlen`` + 1 W handshakes.
@@ -139,8 +147,8 @@ accepted, so the burst always takes exactly ``cam_awlen`` + 1 W handshakes.
 Case                                                           Beats written                               B
 =============================================================  ==========================================  ========
 ``cam_awsize`` not 4, ``cam_awburst`` not INCR, or unaligned    none                                        SLVERR
-stream's way mask zero when the burst's first beat is taken     none                                        SLVERR
-stream's way mask becomes zero during the burst                 the beats taken before the change           SLVERR
+stream's way mask zero when the burst's first beat is checked  none                                        SLVERR
+stream's way mask becomes zero during the burst                 the beats checked before the change         SLVERR
 a beat with ``cam_wstrb`` not all ones                          every other beat                            SLVERR
 ``cam_wlast`` high before the last beat, or low on it           every beat                                  SLVERR
 none of the above                                               every beat                                  OKAY
@@ -200,10 +208,10 @@ Beat 1 data                bytes 63:32 of the line (granules 2 and 3), ``dram_wl
 ``dram_wstrb[31:16]``      all ones if granule 2b+1 is in the mask, else zero
 =========================  ================================================================
 
-Data bytes whose strobe is low are not defined. A line forced out before it
-is full has the strobes of its unwritten granules low, and at least one
-granule's strobes high. W beats follow the order of their AW. A line's W beats may be presented
-before, with or after its AW, as AXI4 allows.
+Data bytes whose strobe is low are not defined. A line forced out before it is
+full has the strobes of its unwritten granules low, and at least one granule's
+strobes high. W beats follow the order of their AW. A line's W beats may be
+presented before, with or after its AW, as AXI4 allows.
 
 All writes of one slice carry one ID, so they complete in order. Writes of
 different slices are to different lines, and their order is free. The block
@@ -319,9 +327,11 @@ as seen at the ports. Where the order is free, either result is correct.
    * - Two writes of one line on the DRAM port
      - Same ID, and the second AW is issued only after the first B.
    * - ``WAYMASK`` write during camera traffic
-     - The camera port pauses until the beats in flight are merged, and beats
-       taken after the change use the new masks. A burst of a stream whose
-       mask becomes zero ends with SLVERR.
+     - The camera port pauses until the beats in flight are merged and again
+       while the slices walk. Each beat uses the masks in force when it is
+       checked (section 2), so for beats accepted around the write the
+       outcome is free between the old and the new masks. A burst of a stream
+       whose mask becomes zero ends with SLVERR.
    * - STATUS bits 1:0 read zero after a ``WAYMASK`` write
      - Every line forced out by the walk, every line found full, and every
        line taken into the queue before that, has its DRAM B.
@@ -380,12 +390,17 @@ Port                   Dir  Width  Meaning
 8.2 Protocols
 -------------
 
-**wr.** The top starts with four credits per slice, spends one per beat
+**wr.** One register in the top drives ``wr_addr``, ``wr_data``,
+``wr_stream`` and ``wr_tag`` of all four slices, and ``wr_valid`` selects the
+slice. The top starts with four credits per slice, spends one per beat
 (``wr_valid`` high for one cycle per beat) and gets one back for each cycle
-of ``wr_credit``. The slice has a four-entry input FIFO and never drops a
-beat. ``wr_done`` pulses once per beat when its granule has been merged, so
-that a read entering stage 1 later sees it, and ``wr_done_tag`` echoes
-``wr_tag``.
+of ``wr_credit``. The slice has an input FIFO of eight slots (twice
+``WR_FIFO_DEPTH``) and never drops a beat. It returns a credit as soon as a
+beat arrives while fewer than four beats are held on returned credits, and
+otherwise when a held beat merges. The credit loop is four cycles, so four
+credits carry one beat per cycle. ``wr_done`` pulses once per beat when its
+granule has been merged, so that a read entering stage 1 later sees it, and
+``wr_done_tag`` echoes ``wr_tag``.
 
 **rd.** There is no ready. The top counts the return entries reserved in each
 slice (1 for a half read, 2 for a whole read, when it sends the request, and
@@ -409,8 +424,13 @@ Edge  Action
 e0    the top's registered ``evict_take`` rises, for one cycle
 e1    the top writes beat 0 and the header into the queue, the slice samples ``evict_take``
 e2    the slice drives beat 1 on ``evict_data`` for one cycle, ``evict_valid`` low
-e3    the top writes beat 1, the line turns CLEAN and pending, the slice may show its next line
+e3    the top writes beat 1, the slice may show its next line
 ====  ============================================================================
+
+The slice sets the line CLEAN and its pending bit when it issues the line's
+eviction read, before ``evict_valid`` rises. At the ports this is the same as
+a change at e3, because DRAM is written only after e3 and the line is
+readable, and takes no beat, in both cases.
 
 **evict_done.** The top pulses it, registered, with ``evict_done_row`` =
 {set, way} when the DRAM B of that line's write arrives. The slice clears the
@@ -419,13 +439,14 @@ line's pending bit.
 **waymask.** The top changes ``waymask`` only together with a one-cycle
 ``waymask_load`` pulse, and only when no beat that it has sent is still
 unmerged. The slice starts its walk, or starts it after init if the pulse
-came during init, and pulses ``walk_done`` once. A slice never receives a
-pulse while its walk runs. A beat that reaches stage 1 after the pulse uses
-the new masks.
+came during init, and pulses ``walk_done`` once. It holds camera beats in its
+input FIFO until the walk ends, while ISP reads continue. A slice never
+receives a pulse while its walk runs. A beat that reaches stage 1 after the
+pulse uses the new masks.
 
 **init_done.** It is low from reset until the slice has written all 64 mask
 rows and cleared its fill registers and pending bits, and then high until
 the next reset.
 
 **rst_n.** The top's synchronized core reset, delayed by two register stages
-per slice. The slice may register it once more.
+per slice. The slice registers it once more.

@@ -65,22 +65,25 @@ State     Meaning                                            ISP read
 ========  =================================================  ==============================
 INVALID   no line                                            every granule missing
 FILLING   allocated, mask not full                           hit on granules in the mask
-FULL      full, or forced out, until the queue holds it      hit on granules in the mask
-CLEAN     copied into the eviction queue                     hit on granules in the mask
+FULL      full, or forced out, until its eviction read       hit on granules in the mask
+CLEAN     read out for eviction, or written to DRAM          hit on granules in the mask
 ========  =================================================  ==============================
 
 Each slice keeps a pending bit per row {set, way} in 256 flip-flops. It is set
-when the line turns CLEAN, which is when the top writes the line's second
-beat into the eviction queue, and it is cleared by ``evict_done`` when the
-DRAM write response of that line arrives. A CLEAN line with its pending bit
-set stays readable, is never chosen as a victim, is never invalidated and is
-not reopened. Without this rule an ISP read could miss on the line, and the
-NoC stop could read DRAM before the queued eviction has been written and get
-the previous frame's data.
+when the line turns CLEAN, which is when the slice issues the line's eviction
+read into the staging register, and it is cleared by ``evict_done`` when the
+DRAM write response of that line arrives. At the ports this cannot be told
+apart from setting the bit when the top writes the line's second beat into the
+queue (edge e3 of the take), because DRAM is written only after e3. A CLEAN
+line with its pending bit set stays readable, is never chosen as a victim, is
+never invalidated and is not reopened. Without this rule an ISP read could
+miss on the line, and the NoC stop could read DRAM before the queued eviction
+has been written and get the previous frame's data.
 
 A line that is forced out before it is full (by the victim choice or by the
-flush walk) is treated as FULL with its partial mask until the queue holds it,
-and then turns CLEAN and pending with that mask. It is never set INVALID.
+flush walk) is treated as FULL with its partial mask until its eviction read
+issues, and then turns CLEAN and pending with that mask. It is never set
+INVALID.
 
 2.3 Camera beat outcome
 -----------------------
@@ -127,7 +130,9 @@ one beat forces out at most one line. The forced line is treated as FULL and
 later as CLEAN and pending, so the beat normally takes its way after that
 line's DRAM write has been answered, unless another allowed way becomes
 INVALID or CLEAN with its pending bit clear first. A line can be forced out
-only while the staging register is free, and the beat waits until it is.
+only while the staging register, the eviction request register and every
+fill register are free of lines waiting for eviction, and the beat is
+replayed until they are.
 
 If every allowed way is FULL or CLEAN and pending, the beat waits. That wait
 depends only on the eviction queue and DRAM. The classes read the pending
@@ -138,19 +143,19 @@ takes every earlier eviction as answered.
 2.5 Fill registers
 ------------------
 
-A slice has four fill registers, each holding one open line with its tag,
-set, way, stream, mask, state and an image of its set's mask row. Every beat
-is merged in a fill register. The first beat of a line, or of a line that has
-left its register, takes one and needs a tag and mask lookup, and the later
-beats of the line merge in the register and need no macro cycle.
+A slice has four fill registers, each holding one open line with its tag, set,
+way, stream, mask and state. Every beat is merged in a fill register. The
+first beat of a line, or of a line that has left its register, takes one and
+needs a tag and mask lookup, and the later beats of the line merge in the
+register and need no macro cycle.
 
 A line that needs a register takes a free one. Otherwise it takes the
 register allocated longest ago whose line can be written back, which is any
-line except a FULL or forced line that the staging register has not yet taken.
+line except a FULL or forced line whose eviction read has not yet issued.
 The old line is written back to the tag and mask macros. A beat that needs a
 register waits while all four hold such lines. A register holding a FULL or
-forced line is written back, as CLEAN, once the staging register has taken
-the line, and is then free.
+forced line is written back as CLEAN when the line's eviction read issues,
+and is then free.
 
 2.6 ISP read result
 -------------------
@@ -162,7 +167,9 @@ set. Otherwise its 16 bytes are zero and its ``isp_ruser`` bit is 1 (bit 0
 for the low granule, bytes 15:0, and bit 1 for the high granule). The
 response is OKAY in both cases. A read that covers a written and an unwritten
 granule of a FILLING line therefore keeps the acknowledged write, and the
-NoC stop replaces only the flagged granule with DRAM data.
+NoC stop replaces only the flagged granule with DRAM data. The two
+``isp_ruser`` bits replace the single miss bit of the Bayberry-SLC
+Architecture, section 4 (finding R-3 of the Bayberry-SLC Design Review).
 
 2.7 Eviction
 ------------
@@ -181,20 +188,28 @@ granule mask, and its response clears the pending bit through ``evict_done``
 w. When the core takes a new value, it first stops sending camera beats to the
 slices and waits until every beat already sent has been reported merged
 (``wr_done``). It then sends the masks to the slices with a one-cycle
-``waymask_load`` pulse and lets camera beats flow again. A beat that reaches
-stage 1 after the pulse uses the new masks. Because no beat is in flight at
-the pulse, a beat never reaches a slice with no allowed way for its stream.
+``waymask_load`` pulse and lets camera beats flow again. The new masks take
+effect at that pulse, in the top and in every slice. Beats still in the
+camera port's W skid register are checked against the mask in force when
+they leave for a slice, so such a beat of a stream whose mask has just turned
+zero is dropped. Because no beat is in flight at the pulse, a beat never
+reaches a slice with no allowed way for its stream.
 
-On the pulse each slice starts its flush walk. The walk checks the four fill
-registers and then reads the 64 sets in order. It forces out every FILLING
-line in a way that the line's stream may no longer use, one at a time through
-the staging register. It also notes every line that it finds FULL, in a fill
-register or in the staging register. The slice pulses ``walk_done`` once the
-walk has ended and the second beat of every line that it forced out or found
-FULL has been taken into the queue. The FULL lines are included so that a
-line that filled just before the mask change cannot reach the queue after
-``walk_done`` and escape the DRAIN bit. The core acknowledges the transfer
-once every slice has pulsed ``walk_done``.
+On the pulse each slice starts its flush walk. It holds camera beats in its
+input FIFO for the whole walk, while ISP reads continue and keep their
+priority on the macros. The walk checks the four fill registers and then
+reads the 64 sets in order, one set every three cycles when no ISP read or
+forced line intervenes, which is about 200 cycles per ``WAYMASK`` write. It
+forces out every FILLING line in a way that the line's stream may no longer
+use, one at a time through the staging register. When the last set has been
+read, the walk waits until no line of the slice waits for eviction and the
+staging register is empty. No beat enters during the walk, so this covers
+every line that the walk forced out and every line that it found FULL. The
+slice then pulses ``walk_done``. The FULL lines are included so that a line
+that filled just before the mask change cannot reach the queue after
+``walk_done`` and escape the DRAIN bit (finding M-1 of the Bayberry-SLC
+Design Review). The core acknowledges the transfer once every slice has
+pulsed ``walk_done``.
 
 Hits ignore the way mask, so a beat that reaches a line in a way its stream
 may no longer use still merges into it. A line that is reopened that way
@@ -222,10 +237,13 @@ mask           [27:26]  zero
 =============  =======  ===================================================
 
 States are encoded as INVALID 0, FILLING 1, FULL 2 and CLEAN 3. The pending
-bits are flip-flops, not macro bits. Every mask row write is a whole-row
-write. A fill register keeps an image of its set's row from the lookup and
-updates it on every later write to that row, so that its write-back changes
-only its own way's fields and the pointer.
+bits are flip-flops, not macro bits. A write-back is a read-modify-write of
+the mask row and takes three mask-macro cycles per line together with the
+line's lookup: the lookup, the read of the row, and the write of the row with
+the line's mask, state and, if the line made the set's latest victim choice,
+the pointer. The tag macro of the line's way is written in the read cycle.
+Only the write-back stage writes the macros after init, so the row cannot
+change between its read and its write.
 
 3 Requests that meet
 ====================
@@ -264,7 +282,13 @@ correct result and the testbench must accept both.
        write of the line has entered stage 3, and takes write-buffer data on
        a match, so the staging register holds every merged granule.
    * - ISP read and a buffered camera write of one granule
-     - The read takes the newest write-buffer entry for its row and group.
+     - The read takes the buffered granule of its row and group. The buffer
+       holds at most one granule per group. A granule buffered in the read's
+       own cycle is newer than the read and is not taken.
+   * - ISP read of a CLEAN line whose way a camera beat takes in the same cycle
+     - The read saw the CLEAN line in stage 2 while stage 3 gave its way to
+       the new line. Its granules are returned flagged missing, and DRAM holds
+       them because the line's pending bit was clear.
    * - Partial eviction (forced line)
      - The line leaves with strobes for its set granules only, turns CLEAN
        and pending with the same mask, and stays readable. Its unwritten
@@ -276,16 +300,18 @@ correct result and the testbench must accept both.
    * - Way-mask change and open lines
      - Beats pause until every sent beat is merged. Lines in ways that their
        stream may no longer use are forced out by the walk, and lines in
-       allowed ways stay open. Beats that hit a line keep using its way. A
-       burst whose stream's mask becomes zero has its remaining beats dropped
-       by the top and gets SLVERR.
+       allowed ways stay open. Beats that hit a line keep using its way.
+       Camera beats wait in the slices' input FIFOs during the walk. A burst
+       whose stream's mask becomes zero has its remaining beats dropped by the
+       top and gets SLVERR.
    * - Flush walk and a line forced out by the victim choice
      - A line is forced out only once. The walk treats a forced line as FULL
        and waits for it.
    * - ISP reads against camera lookups and camera writes
      - ISP reads always win the tag and mask macros and the data bank groups
-       (section 4.3). A camera lookup waits a cycle and a camera write waits
-       in the write buffer.
+       (section 4.3). A camera lookup waits, and a camera write that loses its
+       group goes to the write buffer, which always has room for it because
+       of the admission rule of section 4.3.
    * - Eviction takes of several slices
      - The top serves them round-robin. Lines of different slices may reach
        DRAM in any order. Lines of one slice leave in the order taken.
@@ -296,12 +322,12 @@ correct result and the testbench must accept both.
 4.1 Units
 ---------
 
-A slice contains port registers on every port, the four-entry write input
-FIFO, the set pipeline with its tag and mask macros, the four fill registers,
-the 256 pending bits, the data banks with their two-entry write buffer, the
-read-return buffer of ``RETURN_DEPTH`` half-line entries, the 512-bit
-eviction staging register, the way-mask register with the flush walk, and
-the init sequencer.
+A slice contains port registers on every port and on ``rst_n``, the
+eight-slot camera input FIFO, the set pipeline with its tag and mask macros,
+the four fill registers, the 256 pending bits, the data banks with their
+two-entry write buffer, the read-return buffer of ``RETURN_DEPTH`` half-line
+entries, the eviction request register, the 512-bit eviction staging
+register, the way-mask register with the flush walk, and the init sequencer.
 
 4.2 Set pipeline
 ----------------
@@ -315,29 +341,48 @@ in the latency table of section 5.2.
 =======  ==============================================  ==========================================================
 Stage    ISP read                                        Camera beat
 =======  ==============================================  ==========================================================
-input    edge 1, ``rd_*`` registered                     ``wr_*`` registered, then the FIFO
-1        set to the four tag macros and the mask macro,  match against fill registers, the write-back stage and
-         match of fill registers and write-back stage    the beat in stage 2, with a lookup only on no match
-2        tag compare, per-way select of macro or         outcome of section 2.3, victim choice, register
-         forwarded tag, state and mask, hit register     allocation, merge and full test, ``wr_done``
-3        data macros addressed at {set, way}, two        one group written at {set, way}, or the write buffer
-         groups for a half, four for a whole line
-4        data, write-buffer forward, zero fill,
+input    edge 1, ``rd_*`` registered                     ``wr_*`` registered, then a FIFO slot
+1        set to the four tag macros and the mask macro   fill register match, taken a cycle ahead for the beat at
+                                                         the FIFO head, lookup only on no match, write buffer
+                                                         admission
+2        tag compare, per-way select of macro or         tag compare, forwarded mask, merge and full test, victim
+         forwarded tag, state and mask, hit register     classes and hit check registered
+3        data macros addressed at {set, way}, two        outcome of section 2.3, round-robin victim, fill register
+         groups for a half, four for a whole line        choice, data bank write or write buffer, merge committed
+4        data, write-buffer forward, zero fill,          ``wr_done`` at the next edge
          return register or buffer at edge 5
 =======  ==============================================  ==========================================================
 
 The later beats of a line match its fill register in stage 1. Stage 2 takes
 the mask from the macro or, through a select registered in stage 1, from a
-fill register, and then merges the granule and tests for full in the same
-cycle, about six gate levels after the select. The fill register match sits
-in stage 1 because stage 2 has no room after the mask read for a 26-bit tag
-match of every register.
+fill register, merges the granule and tests for full. Stage 2 also sorts the
+ways into the victim classes of section 2.4 and tests whether a line that
+the beat hits may be written (FILLING, or CLEAN with its pending bit clear),
+and registers both results. The decision of stage 3 therefore starts from
+flip-flops and leaves stage 2 with the mask read, the tag compare and the
+full test of the Bayberry-SLC Design Review, finding DR-2.
+
+A beat that cannot complete in stage 3 is replayed. It stays in its FIFO
+slot until it merges, and a rewind reissues it from that slot. Stage 3
+replays a beat that waits (section 2.3), that has forced a line out, that
+needs a fill register while none is free or can be written back, or whose
+write would lose its group to a read while the write buffer may hold a
+granule of that group. Younger beats are
+replayed with it, and also when stage 3 replaces the fill register that one
+of them matched or changes the set that a younger lookup read. The rewind is
+registered and drops every beat in stages 1 to 3 one cycle later.
+
+In stage 1 a beat waits behind a lookup of its own line until that lookup
+has placed the line in a fill register, and the fill register match is not
+used in the cycle after a fill register has changed its line.
 
 A slice accepts one read per cycle and never drops one. It reserves the
 read's return entries when the read enters stage 1, and its data reaches
 the return register at edge 5 when the return path is free. A whole-line read
 reads all four groups in one stage-3 cycle, so a read never holds stage 3 for
-a second cycle.
+a second cycle. A read reads the data macros only if one of its granules
+hits. If stage 3 gives the read's way to a new line in the read's stage-2
+cycle, the read's hits are dropped (section 3).
 
 4.3 Macro cycles and priorities
 -------------------------------
@@ -347,21 +392,32 @@ operation, in this priority order:
 
 1. init writes, after reset only;
 2. ISP read lookups, so that the read latency is fixed;
-3. write-backs of fill registers and forced lines;
-4. camera lookups;
-5. flush walk lookups.
+3. write-back reads and write-back writes;
+4. camera lookups, or flush walk lookups while the walk holds the camera
+   beats.
 
 Write-backs come ahead of camera lookups so that a waiting beat that retries
-its lookup cannot starve the write-back that it waits for. A line costs one
-lookup and one write-back, so a slice that receives beats at one per cycle
-uses half of the macro cycles.
+its lookup cannot starve the write-back that it waits for. A line costs three
+mask-macro cycles (its lookup and the read and write of its write-back). At
+the full camera rate a slice receives one line every 16 cycles, so camera
+traffic uses 3 of every 16 macro cycles.
 
 Each data bank group has its own address, enable and write enable. Each
 cycle a group serves, in priority order, an ISP read, an eviction read (all
-four groups, in a cycle with no ISP read), a write-buffer entry and a new
-camera write. A camera write that loses its group enters the two-entry write
-buffer. The write lane stalls only when the buffer is full, and a read never
-stalls.
+four groups, only in a cycle with no ISP read in stage 3), the camera write of
+stage 3 and then a buffered write. A new camera write therefore goes to its
+group when the group is free, and the write buffer drains in cycles in which
+its group has neither a read nor a new write. A camera write that loses its
+group enters the two-entry write buffer.
+
+The buffer cannot overflow, because of two rules. A beat enters stage 2
+only when the buffer, with the entries that it holds, can take every camera
+write in flight (in stages 2 and 3 and the beat itself) that may lose its
+group to a read already in the pipeline or to an eviction read that may
+start. An eviction read issues only when the buffer can take the camera
+write of stage 3 and a stage-2 write that may be blocked. A write that may
+lose its group while the buffer holds a granule of that group is replayed,
+so the buffer never holds two granules of one group. A read never stalls.
 
 4.4 Forward paths
 -----------------
@@ -370,35 +426,43 @@ Stage 2 sees the line state through the forward paths listed below. Each
 path exists because a macro write or an eviction would otherwise be visible
 too late.
 
-==============================  ==============================================================
-Source                          Used by
-==============================  ==============================================================
-Fill registers                  stage 2 of reads, beats and the walk, per way, for tag, state and mask
-Write-back stage                stage 2, until the macro write has been done
-Allocation in stage 2           the request one cycle behind, through the registered select
-Staging register {set, way}     stage 2, which then treats the line as FULL
-Pending bits                    stage 2, for the wait rules and the victim classes
-Write buffer                    ISP and eviction read data, newest match by row and group
-==============================  ==============================================================
+==================================  ==============================================================
+Source                              Used by
+==================================  ==============================================================
+Fill registers                      stage 2 of reads, beats and the walk, per way, for tag, state and mask
+Write-back stage                    stage 2, until the macro write has been done
+Eviction request register           stage 2, which then treats the line as FULL
+Beat merging in stage 3             stage 2 merge and full test of the next beat in the same fill register
+Pending bits                        stage 2, with a bit being set in that cycle forwarded
+Write buffer                        ISP and eviction read data, buffered granule of the row and group
+==================================  ==============================================================
 
 4.5 Return and eviction
 -----------------------
 
 Beats leave on ``ret_*`` in request order, a whole read's beats in half
 order, one per credit. The slice frees a return entry when its beat leaves.
-The staging register takes a line when it is free and a FULL or forced line
-waits, in the order in which the lines became ready, and holds it until the
-top has taken its second beat. A line's eviction read needs a cycle with no
-ISP read and takes write-buffer data on a match.
+
+A FULL line waits in its fill register for the staging register. A line
+forced out by the victim choice or the walk waits in its fill register, if
+one holds it, and otherwise in the eviction request register. The request
+register goes first, and among the fill registers the line that has waited
+longest. The eviction read issues when the staging register is free or is
+being taken by the top, no ISP read is in stage 3, the write buffer has room
+(section 4.3) and the write-back stage is free, because the line is written
+back as CLEAN and its pending bit is set as the read issues. The staging
+register holds the line until the top has taken its second beat. The
+eviction read takes write-buffer data on a match.
 
 4.6 Init
 --------
 
-After its reset ends, the slice writes row 0 to 63 of the mask macro with
-zero, one per cycle, and clears its fill registers, pending bits, staging
-register and write buffer. It then raises ``init_done``, which stays high
-until the next reset. A ``waymask_load`` that arrives during init is kept and
-its walk runs after init.
+The slice registers ``rst_n`` once more before it uses it. After its reset
+ends, the slice writes row 0 to 63 of the mask macro with zero, one per
+cycle, and clears its fill registers, pending bits, staging register and
+write buffer. It then raises ``init_done``, which stays high until the next
+reset. A ``waymask_load`` that arrives during init is kept and its walk runs
+after init.
 
 5 Top
 =====
@@ -406,15 +470,23 @@ its walk runs after init.
 5.1 Camera port
 ---------------
 
-The AW and W channels enter skid registers under their pins. The burst
-splitter gives each beat its address (awaddr + 16 per beat), its stream from
-``cam_awuser`` and a 3-bit burst tag, and steers it to a per-slice write
-register in the spine beside that slice. Beats stay in order, and the port
-stalls when the next beat's slice has no credit. The top starts with four
-credits per slice. Up to eight bursts can be open (accepted and not yet
-answered). B leaves in burst order once every beat of the burst sent to a
-slice has been reported merged, so a read accepted after B sees the burst.
-Errors are listed in the Bayberry-SLC Interface Specification, section 2.
+The AW and W channels enter skid registers under their pins, which take
+exactly the transfers that handshake at the port. The burst splitter gives
+each beat its address (awaddr + 16 per beat), its stream from
+``cam_awuser`` and a 3-bit burst tag, and checks it against the way mask in
+force as it leaves the W skid register. The first beat of a burst is taken
+straight from the AW skid register, so that a W beat that arrives with its AW
+does not wait a cycle. One write register drives the ``wr_*`` buses of all
+four slices, and ``wr_valid`` selects the slice, as for the read requests.
+Beats stay in order, and the port stalls when the next beat's slice has no
+credit or while the core holds beats back for a way-mask change.
+
+The top starts with four credits per slice and counts a returned credit in
+the cycle that ``wr_credit`` arrives. Up to eight bursts can be open
+(accepted and not yet answered). B leaves in burst order once every beat of
+the burst sent to a slice has been reported merged, so a read accepted after
+B sees the burst. Errors are listed in the Bayberry-SLC Interface
+Specification, section 2.
 
 5.2 ISP port, latency and acceptance
 ------------------------------------
@@ -438,11 +510,11 @@ Edge  Register                                    Place
 
 The limit is 10 cycles for every read that the slices answer. The two spare
 cycles cover a read that waits behind beats already owed. The top therefore
-keeps ``isp_arready`` low unless a two-beat read accepted in that cycle,
-to any slice, could reach its first R handshake within 10 cycles with
+keeps ``isp_arready`` low unless a two-beat read accepted in that cycle, to
+any slice, could reach its first R handshake within 10 cycles with
 ``isp_rready`` high from then on. The rule is derived from flip-flops alone,
-without the AR address, so ``isp_arready`` needs no input-to-output path. The top
-predicts, for every beat owed, the edge at which it will leave, taking the
+without the AR address, so ``isp_arready`` needs no input-to-output path. The
+top predicts, for every beat owed, the edge at which it will leave, taking the
 later of three bounds:
 
 * edge 7 after its own handshake, from the table above;
@@ -512,35 +584,47 @@ transfer started before the reset from being taken for a new one.
 5.5 Reset distribution
 ----------------------
 
-Each domain has one ``slc_reset_sync``, which asserts at once and releases on
-the second clock edge, and which ``scan_mode`` bypasses. The synchronized core
-reset reaches each slice through a two-stage register pipeline in the spine
-beside the slice. Valid and ready outputs of each domain are gated by its
-synchronized reset, so they fall as soon as the reset is asserted.
+Each domain has its own ``slc_reset_sync``, which asserts at once and
+releases on the second clock edge, and which ``scan_mode`` bypasses. The
+synchronized core reset reaches each slice through a two-stage register
+pipeline in the spine beside the slice, and the slice registers it once
+more. Valid and ready outputs are gated by a synchronized reset, so they fall
+as soon as the reset is asserted. In the ``clk`` domain these gates take a
+second synchronizer of their own (``u_reset.u_port_sync``), so that the port
+output paths do not run through the reset tree.
 
 6 Throughput
 ============
 
-The camera port takes one 16-byte beat per cycle (17.1 GB/s). A line's four
-beats go to one slice and the next line to the next slice, so a slice
-receives four beats in four cycles and then none for twelve. Four credits
-with a credit loop of three cycles let the top send one beat per cycle to
-one slice. Full lines then leave at one per four cycles, which uses half of
-the eviction port and half of the queue macros' cycles.
+The camera port takes one 16-byte beat per cycle (17.1 GB/s) when
+sequential traffic spreads over the four slices. A line's four beats go to
+one slice and the next line to the next slice, so a slice receives four
+beats in four cycles and then none for twelve. The credit loop is four
+cycles (``wr_valid`` out, the slice's input register, ``wr_credit`` out, the
+top's credit count), so four credits carry one beat per cycle to one slice.
+The slice has eight FIFO slots and returns a credit as soon as a beat
+arrives while fewer than four beats are held on returned credits, and
+otherwise when a held beat merges. A slice alone does not take one beat per
+cycle, because the later beats of a line wait in stage 1 until the first
+beat's lookup has placed the line in a fill register. Full lines leave at
+one per four cycles, which uses half of the eviction port and half of the
+queue macros' cycles.
 
 The ISP port returns one 32-byte beat per cycle (34.1 GB/s) when reads spread
 over the slices, with one whole-line read every two cycles and two beats from
 each slice in every eight cycles. With both ports at full rate, each data
 bank group is busy about 4 cycles in 16 (one camera write, two whole-line
-reads, one eviction read), and so are the tag and mask macros (one camera
-lookup, one write-back, two read lookups).
+reads, one eviction read), and the mask macro about 5 cycles in 16 (one
+camera lookup, the read and write of one write-back, two read lookups).
 
 The figures are measured by the testbench workload run, in which camera and
-ISP traffic run at the same time. The camera writes consecutive lines of
-stream 0 in 16-beat bursts (256 bytes, one line per slice) without gaps,
-with all ways allowed. The ISP reads whole lines written earlier in the run,
-in address order, one AR every two cycles. ``cam_bready``, ``isp_rready`` and
-the DRAM model's readies are held high. The figures printed are defined
+ISP traffic run at the same time. For 6,000 cycles the camera writes
+consecutive lines of stream 0 in 16-beat bursts (256 bytes, one line per
+slice) without gaps, and then bursts of 65 to 256 beats of all four streams,
+with all ways allowed. From cycle 400 the ISP reads whole lines already
+acknowledged, taking the slices in turn. ``cam_bready``, ``isp_rready`` and
+the DRAM model's AW and W readies are held high, and the DRAM model returns
+each B within 8 cycles, reordered between IDs. The figures printed are defined
 below.
 
 ============================  ==================================================================================
@@ -551,8 +635,19 @@ Figure                        Definition
 ``isp_hit_latency_max``       largest number of cycles from an AR handshake to that read's first R handshake, over every OKAY read of the run
 ============================  ==================================================================================
 
-The targets are at least 1,000, at least 1,000 and at most 10. No figure has
-been measured yet. They will come from the testbench workload run.
+The targets and the results of the workload run at ``RETURN_DEPTH`` 4 are
+listed below.
+
+============================  ==========  ======================================
+Figure                        Target      Testbench run workload
+============================  ==========  ======================================
+``camera_beats_per_kcycle``   >= 1,000    1,000 (12,656 beats in 12,656 cycles)
+``isp_beats_per_kcycle``      >= 1,000    1,000 (11,604 beats in 11,604 cycles)
+``isp_hit_latency_max``       <= 10       8 (over 5,802 reads)
+============================  ==========  ======================================
+
+These figures come from the behavioural SRAM models and the RTL, with no
+gate or wire delay.
 
 7 Memories
 ==========
@@ -618,11 +713,11 @@ after ``req`` has passed two stages, so it needs no synchronizer.
 8.2 Clock gating and scan
 -------------------------
 
-Wide registers with an enable (write registers, return buffer and FIFOs,
-staging register, write buffer, fill registers, eviction header FIFO) are
+Wide registers with an enable (write register, return buffers and FIFOs,
+staging register, write buffer, eviction header FIFO, W line register) are
 clocked through ``slc_clock_gate``, whose test enable is ``scan_en``, so every
 gate is open during shift. The flow maps every flip-flop to a scan flip-flop.
-``scan_mode`` bypasses both reset synchronizers, so the tester drives the
+``scan_mode`` bypasses every reset synchronizer, so the tester drives the
 resets directly and the synchronizer flip-flops stay out of the chains.
 
 There are twenty chains, listed below. The flow stitches them, and in the RTL
@@ -745,50 +840,92 @@ below from the floorplan of section 11.
 =====================================================  ===========================
 Step                                                   Value
 =====================================================  ===========================
-AR pins, positions 216 to 274 of 900 at 0.48 um        x from 121 to 149 um
-``u_slice3`` pin edge                                  x about 331 um
-``rd_*`` pins, after 173 ``wr_*`` pins from the north  about 97 um above the slice's base, y about 102 um
-AR register row in the north band                      y about 285 um
-Wire, (331 - 121) + (285 - 102)                        about 390 um
-Delay at about 0.62 ps per buffered um on M6/M7        about 240 ps
+AR pins, positions 216 to 274 of 900 at 0.48 um        x from 139 to 167 um
+``u_slice3`` pin edge                                  x about 358 um
+``rd_*`` pins, after 173 ``wr_*`` pins from the north  about 108 um above the slice's core base, y about 113 um
+AR register row in the north band                      y about 305 um
+Wire, (358 - 139) + (305 - 113)                        about 410 um
+Delay at about 0.62 ps per buffered um on M6/M7        about 254 ps
 Top share less uncertainty, 610 - 28                   582 ps
 Path allowed after the 1.05 late derate                554 ps
-Left for the AR register and the slice decode          about 314 ps
+Left for the AR register and the slice decode          about 300 ps
 =====================================================  ===========================
 
-The wire delay per micrometre is an estimate. The path will be measured by
-the top's timing after placement and by the flat timing of both levels. The
-camera crossing starts from the per-slice write registers in the spine and
-the eviction crossing ends at the queue macros in the spine, both shorter.
+The positions follow the outlines of section 11.2, and the wire delay per
+micrometre is an estimate. The path will be measured by the top's timing
+after placement and by the flat timing of both levels. The camera crossing
+starts from the write register in the spine and the eviction crossing ends
+at the queue macros in the spine, both shorter.
 
 11 Floorplan
 ============
 
-11.1 Outlines
+11.1 Cell counts and RETURN_DEPTH
+---------------------------------
+
+The specification estimates 24,000 cells per slice and 14,000 in the top,
+and accepts a ``RETURN_DEPTH`` of 2 to 6 after trial synthesis. The first
+synthesis (slow corner, every flavour) counted the slice at each accepted
+depth, and the testbench workload run was repeated at the two depths below
+the planned one. The results are listed below. The slice counts include its
+21 macros and 10 clock gates.
+
+=====  ============  ============  =============================
+Depth  Slice cells   Slice area    ISP beats per kcycle (workload)
+=====  ============  ============  =============================
+2      24,277        3,082 um2     222
+3      24,977        3,217 um2     250
+4      26,146        3,376 um2     1,000
+5      27,308        3,543 um2     not run
+6      28,470        3,702 um2     not run
+=====  ============  ============  =============================
+
+``RETURN_DEPTH`` stays at 4. Depth 2 comes nearest the estimate, but at
+depths 2 and 3 the workload run misses the specification's 1,000 ISP beats
+per kcycle by far more than the expected half. The AR acceptance rule
+(section 5.2) books two return entries in every slice before it accepts a
+read, because the AR address is not decoded in the accepting cycle, so below
+four entries a slice can hold only one whole-line read. The slice is
+measured at 26,146 cells, and the estimate of 24,000 is exceeded by 9%.
+
+The top was synthesized with the slices as black boxes and measured at
+29,807 cells (4,160 um2), so the estimate of 14,000 is exceeded about twice
+over. The excess is storage held in flip-flops: the 64-entry eviction header
+FIFO with its 64-way read multiplexer, the two-beat return FIFO of each
+slice and the 512-bit W line register of the DRAM port.
+
+11.2 Outlines
 -------------
 
 Utilization is cell and macro area over core area, with a slice counted at
 its outline in the top. It fixes the outlines at RTL freeze (slices 52%, top
-54%). The trial outlines are derived below from the cell estimates at 0.12 to
-0.13 um2 per cell.
+54%), which has not been declared. Until then each outline is derived again
+from the current netlist, and the trial outlines below follow the first
+synthesis. A slice core is square and counts its cells after the scan flops
+have been swapped in. It is rounded up to 0.54 um and has a 1.08 um margin on
+each side. The block core is 1.6 to 1, rounded up to 0.432 um in width and
+2.16 um in height.
 
-=====================================================  =======================
-Quantity                                               Value
-=====================================================  =======================
-Slice macros, 16 x 351.1 + 5 x 87.8                    6,057 um2
-Slice cells, 24,000 x 0.12 to 0.13                     2,880 to 3,120 um2
-Slice core, (6,057 + 2,880) / 0.52                     17,190 um2
-Slice outline                                          131 x 131 um (133 at 0.13)
-Top macros, 2 x 1,556.1                                3,112 um2
-Top cells, 14,000 x 0.12                               1,680 um2
-Block core, (4 x 131 x 131 + 3,112 + 1,680) / 0.54     136,000 um2
-Block outline at 1.6 to 1                              466 x 291 um
-=====================================================  =======================
+==========================================================  ============================
+Quantity                                                    Value
+==========================================================  ============================
+Slice macros, 16 x 351.1 + 5 x 87.8                         6,057 um2
+Slice cells at first synthesis, ``RETURN_DEPTH`` 4          3,376 um2
+Slice cells and macros with scan flops, floorplan stage     9,777 um2
+Slice core, 9,777 / 0.52                                    18,802 um2, 137.16 um square
+Slice outline with margins                                  139.32 um square
+Top macros, 2 x 1,556.1                                     3,112 um2
+Top cells at first synthesis                                4,160 um2
+Block core, (4 x 139.32 x 139.32 + 3,112 + 4,160) / 0.54    157,246 um2
+Block core at 1.6 to 1                                      about 502 x 315 um
+==========================================================  ============================
 
-The slice outline is set again from the cell area of the first synthesis
-before RTL freeze, and the block outline follows from it.
+The first slice placement, on this outline, reached 53% utilization. The
+top floorplan still counts the slice at the planned 131 um square and its
+core at 474.3 by 298.1 um (Bayberry-SLC top floorplan, section 1). It takes
+the slice outline when the outlines are fixed.
 
-11.2 Block
+11.3 Block
 ----------
 
 The block's long edge is north. The slices stand in two columns of two, with
@@ -796,33 +933,37 @@ a plain channel of at most 12 um between the north and south slice of each
 column. ``u_slice0`` is north-west, ``u_slice1`` north-east, ``u_slice2``
 south-west and ``u_slice3`` south-east. The west slices are mirrored about the
 y axis, so every slice's pin edge faces the spine. The top occupies the spine
-between the columns (about 195 um wide) and a band along the north edge (about
-14 um), which are what the outline leaves.
+between the columns (about 215 um wide with the outlines of section 11.2) and
+a band along the north edge (about 21 um), which are what the outline leaves.
 
 All 900 pins of the three AXI ports lie on the north edge in the NoC stop's
 order, west to east: camera AW, W, B, ISP AR, R, DRAM AW, W, B, each bus in bit
-order. At 0.48 um they take 432 um of the 466 um edge, on M5 and M7. The APB,
+order. At 0.48 um they take 432 um of the north edge, on M5 and M7. The APB,
 clock, reset and scan pins lie on the west edge. The port registers stand in
 the north band under their pins. The eviction queue macros stand in the spine
-below the DRAM port. Each slice's write registers, reset pipeline and return
-FIFO stand in the spine beside its pin edge. The top routes over the slices
-on M6 and M7, and M8 and M9 carry power only.
+below the DRAM port. The write register stands in the spine, and each
+slice's reset pipeline and return FIFO stand beside its pin edge. The top
+routes over the slices on M6 and M7, and M8 and M9 carry power only.
 
-11.3 Slice
+11.4 Slice
 ----------
 
 A slice is near square with its pin edge west in its own orientation. All of
-its 805 pins lie on that edge on M4, in the order ``wr_*``, ``rd_*``,
-``ret_*``, ``evict_*`` and then the rest from north to south. The data macros
-stand in a north row and a south row of eight, in back-to-back pairs (R0 then
-MY), so that each pair's pins face a pin channel. Four pairs of 16.72 um and
-three inner channels of 12 um leave side channels of about 13 um in the
-128.8 um core. The slice routes only to M5 and the macros block M1 to M4, so a
-street of about 45 um (128.8 - 2 x 42.0) runs east from the pin edge between
-the two rows. It holds the set pipeline, fill registers, return buffer and
-staging register. The five small macros are stacked at the street's east end,
-pins west, with the mask macro in the middle, so that they do not close the
-street where the port nets enter it. Every macro has a 1 um halo.
+its 805 pins lie on that edge on M4, spread evenly over it in the order
+``wr_*``, ``rd_*``, ``ret_*``, ``evict_*`` and then the rest from north to
+south. The data macros stand in a north row (groups 0 and 1) and a south row
+(groups 2 and 3) of eight, in back-to-back pairs (R0 then MY), so that each
+pair's pins face a pin channel. Byte lane m of every group stands in pair
+column m, so that a lane's write data, read data and eviction data stay in
+one column. Four pairs of 16.72 um, three inner channels of 12 um and an east
+channel of 12 um leave a west channel of about 22 um in the 137.16 um core,
+which also holds the port registers beside the rows. The slice routes only
+to M5 and the macros block M1 to M4, so a street of about 53 um
+(137.16 - 2 x 42.0) runs east from the pin edge between the two rows. It
+holds the set pipeline, fill registers, return buffer and staging register.
+The five small macros are stacked at the street's east end, pins west, with
+the mask macro in the middle, so that they do not close the street where the
+port nets enter it. Rows stop 1 um short of every macro.
 
 12 Power
 ========
@@ -840,7 +981,7 @@ Macro                  Power     Per slice  Block
 Total                            55.5 mW    234 mW
 =====================  ========  =========  ==========
 
-A slice draws 55.5 mW from its macros over 0.0172 mm2, about 3.2 W/mm2. The
+A slice draws 55.5 mW from its macros over 0.0194 mm2, about 2.9 W/mm2. The
 slices carry their grid on M1, M2 and M5 with their power pins on M5, and the
 macros' M4 rails are strapped by M5. The top carries its grid to M9 and joins
 the slices from above. It is fed from M9 bump points at most 40 um apart over
@@ -851,20 +992,98 @@ points as the sources at the top.
 13 Verification
 ===============
 
-The Python reference model follows sections 2 and 3 and writes the vectors
-that the testbench's vectors run plays. The top-level testbench is written
-from this specification and the Bayberry-SLC Interface Specification and
-tests the slices where they stand, in reset runs, directed runs for the cases
-of section 3, the vectors run and the workload run.
+13.1 Models
+-----------
 
-The line protocol is model-checked in Murphi outside CI. The model holds one
-set of one slice with two ways, two granules, three line addresses and two
-streams, the staging register, a one-line queue, two DRAM writes in flight,
-one ISP read and a way-mask change with its walk. It leaves out the number of
-fill registers (a line is held or not, and losing its register is a free
-step), data values (each copy only records whether it holds the newest
-write) and all pipeline timing. Two rules of section 2 come from it. A beat
-that has forced out a line considers only classes 1 and 2 afterwards, and the
-walk waits for the FULL lines that it finds. A set-pipeline model is planned
-as in the Bayberry-SLC Architecture, section 12. None of these checks, and
-none of the testbench runs, has been run yet.
+The line protocol and the set pipeline are model-checked in Murphi outside
+CI (``make model``). Each model stops on an unexpected message or state,
+checks ownership, data and order through the invariants and assertions
+listed below, and checks deadlock by letting traffic resume only from the
+idle state.
+
+The line protocol model holds one set of one slice with two ways, two
+granules, three line addresses and two streams, the staging register, a
+one-line queue whose line stays until its DRAM response, one ISP read with
+the NoC stop's DRAM read, and a way-mask change with its walk. It checks
+that a line address holds one way at most, that no acknowledged granule is
+lost, that a pending bit is set exactly while its eviction is outstanding,
+that DRAM holds the newest data once the block is idle, and that STATUS
+DRAIN never clears while a granule that software expects in DRAM is missing
+there. It leaves out the fill registers (a beat that forces out a FILLING
+line may pick either allowed FILLING way, which covers classes 3 and 4 in
+either order), the round-robin pointer, data values (each copy records only
+whether it holds the newest write) and all pipeline timing. A line turns
+CLEAN and pending in the model when the queue takes it, which is equivalent
+at the ports to the slice's earlier change (section 2.2).
+
+The set pipeline model runs the slice cycle by cycle for one set with one
+way, two line addresses, two granules (one data bank group each), one fill
+register, the two-entry write buffer and ISP reads of one granule, with the
+macros' read latency and the forward paths of section 4.4. The top's take,
+DRAM and ``evict_done`` are single steps between clock edges. One granule
+write is marked, and a copy holds the marked value or not. The model checks
+that the line state stays consistent, that the write buffer and the
+write-back stage never overflow, that a line never leaves twice without a
+rewrite, that an eviction never carries a stale granule, that a read sent
+after the marked beat's B returns the marked value and that the marked
+granule is kept once the slice is idle. It leaves out victim class 3, the
+way masks and the flush walk, which the line protocol model covers.
+
+Four rules of this specification were decided while the models were
+written. A beat that has forced out a line considers only classes 1 and 2
+afterwards (section 2.4). The walk waits for the FULL lines that it finds
+(section 2.8). The core holds camera beats until every sent beat has merged
+before it loads a new way mask (section 2.8). A beat enters stage 2 only
+when the write buffer can take every write that may lose its group
+(section 4.3). The faults behind the last three are findings M-1 to M-3 of
+the Bayberry-SLC Design Review. Both models pass on the current rules, as
+listed below.
+
+================  ================  ===========  ============
+Model             States            Run time     Result
+================  ================  ===========  ============
+line protocol     6,523,332         66 s         no error
+set pipeline      7,272,966         15 s         no error
+================  ================  ===========  ============
+
+13.2 Testbench
+--------------
+
+The top-level testbench is written from this specification and the
+Bayberry-SLC Interface Specification. It checks every port handshake, the
+data of every R beat and every DRAM write against its own image of the
+acknowledged writes, the read latency bound on every OKAY read, and after
+each run the contents of DRAM once every way mask has been cleared. The
+slices are tested where they stand in the top. The runs are listed below.
+
+===============  ==================================================================================
+Run              Content
+===============  ==================================================================================
+workload         sustained camera and ISP traffic, figures of section 6
+traffic          six rounds of random traffic with random readies, DRAM delays, way-mask changes
+                 and ``dram_awready`` held low for 300 cycles
+hotspot          one slice, two to four sets, one and then two ways per stream
+directed         review cases DR-3, DR-5, DR-9 and DR-10, and cases a to e (R-1 to R-5)
+errors           malformed bursts and reads, bad strobes and ``cam_wlast``, a stream with no ways,
+                 register errors, two ``WAYMASK`` writes in a row, DRAM_ERROR until ``rst_n``
+reset_core       ``rst_n`` in traffic, at random and minimum length, from a random start state,
+                 with an access in the first cycle after the reset
+reset_apb        ``presetn`` in traffic, with an APB access in the first cycle after it
+reset_min        each reset alone and both together at the minimum length of section 9.2
+reset_sweep      ``rst_n`` in each ``clk`` cycle and ``presetn`` in each ``pclk`` cycle of a
+                 way-mask transfer
+vectors          the reference-model vectors of section 13.3
+===============  ==================================================================================
+
+All ten runs pass on the current RTL with ``RETURN_DEPTH`` 4. No gate-level
+run has been made yet.
+
+13.3 Reference vectors
+----------------------
+
+The Python reference model follows sections 2 and 3 and writes the vectors
+(about 2,900 words) that the vectors run plays. Its transactions are
+sequential, each complete before the next starts, so the vectors check
+outcomes and DRAM contents but not the requests that meet in section 3. A
+vector file with a deliberate error is kept beside the good one, and the
+vectors run fails on it.

@@ -3,7 +3,8 @@ r02 Slice placement
 =========================
 
 ``make report-slice`` at commit a190ab8 placed ``slc_slice`` on its trial
-outline of 136.08 um square (52% from the synthesized area), with scan flops
+outline of 139.32 um square (core 137.16 um, sized to 52% from the
+synthesized cell and macro area of 9,777 um2), with scan flops
 swapped in and four chains stitched, and timed it at the slow corner
 (SS, 0.63 V, 100 C) in ``func`` mode with 5% OCV, 28 ps setup uncertainty,
 an ideal clock and placement parasitics.

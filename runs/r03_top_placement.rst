@@ -2,8 +2,8 @@
 r03 Top placement
 =====================
 
-``make report-top`` at commit a190ab8 placed ``bayberry_slc`` (476.5 x
-300.2 um, 1.59:1) with the four slices as hardened blocks, west slices
+``make report-top`` at commit a190ab8 placed ``bayberry_slc`` (505.4 x
+317.5 um, 1.59:1, 11.88 um channels, 54.9% utilization) with the four slices as hardened blocks, west slices
 mirrored, the two queue macros in the spine and 1,027 pins from the pin plan.
 The slice's abstract and slow timing model were written from the r02
 database. Timing is at the slow corner in ``func`` mode with ideal clocks.

@@ -1,5 +1,5 @@
 run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 r01,a190ab8,slc_slice,synthesis,,,,,,3376,26146,RETURN_DEPTH 4 kept; 2/3/5/6 give 24277/24977/27308/28470 cells
 r01,a190ab8,bayberry_slc,synthesis,,,,,,4160,29807,slices as black boxes
-r02,a190ab8,slc_slice,placement,-0.5,-0.5,-6.7,0,,9978,26302,ideal clock; scan flops in; outline 136.08 um square; 53% utilization
+r02,a190ab8,slc_slice,placement,-0.5,-0.5,-6.7,0,,9978,26302,ideal clock; scan flops in; outline 139.32 um square; 53% utilization
 r03,a190ab8,bayberry_slc,placement,9.1,0.0,38.1,,,5423,40292,ideal clocks; slice timing model from r02; top scan chains not yet stitched

@@ -34,9 +34,10 @@ level is routed yet, so neither level is signed off.
 | Slice mask-path slack (DR-2) | positive | +226.0 ps | r02 |
 | Slice global-route overflow (DR-12) | 0 | 0 | r02 |
 | Top setup WNS, placed, SS, ideal clocks | about -47 ps or better | +9.1 ps | r03 |
-| Slice utilization | 52% | 53% (trial outline 136.08 um square) | r02 |
-| Block outline | about 1.6:1, long edge north | 476.5 x 300.2 um (1.59:1) | r03 |
-| Channels between slices | at most 12 um | 11.56 um | r03 |
+| Slice utilization | 52% | 53% (trial outline 139.32 um square) | r02 |
+| Top utilization, slice at its outline | 54% | 54.9% | r03 |
+| Block outline | about 1.6:1, long edge north | 505.4 x 317.5 um (1.59:1) | r03 |
+| Channels between slices | at most 12 um | 11.88 um | r03 |
 | SLVT share | at most 28% | slice 5.8%, top 6.1% | r02, r03 |
 | `fakeram_256x64` in any netlist | none | none | r01 |
 | Clock tree, routing, DRC, LVS, IR drop | pass | not run | |
