@@ -201,6 +201,7 @@ module slice_set_pipe
   logic                        wb_pointer_valid;
   logic [1:0]                  wb_pointer;
   logic [25:0]                 wb_row;
+  logic [25:0]                 wb_row_next;
   logic                        wb_read_go;
   logic                        wb_write_go;
   logic                        wb_replace;
@@ -992,12 +993,24 @@ module slice_set_pipe
     end
 
     if (wb_valid && wb_phase == WB_DATA) begin
-      wb_row                   <= mask_rdata[25:0];
-      wb_row[4*wb_way +: 4]    <= wb_mask;
-      wb_row[16+2*wb_way +: 2] <= wb_state;
-      if (wb_pointer_valid) begin
-        wb_row[25:24] <= wb_pointer;
+      wb_row <= wb_row_next;
+    end
+  end
+
+  // ---- Merged mask row -----------------------------------------------------
+  // The way is selected by comparison over constant fields. Yosys turns a
+  // part-select write at a variable offset into a part-select with a negative
+  // base, which Verilator reads wrongly in the elaborated netlist.
+  always_comb begin
+    wb_row_next = mask_rdata[25:0];
+    for (int w = 0; w < WAYS; w++) begin
+      if (wb_way == w[1:0]) begin
+        wb_row_next[4*w +: 4]    = wb_mask;
+        wb_row_next[16+2*w +: 2] = wb_state;
       end
+    end
+    if (wb_pointer_valid) begin
+      wb_row_next[25:24] = wb_pointer;
     end
   end
 
