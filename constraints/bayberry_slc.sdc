@@ -139,6 +139,13 @@ set_output_delay {*}$apb_outside  -min 0                           [get_ports {s
 if {$mode eq "flow"} {
   set_input_delay {*}$core_outside -max $test_budget [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0            [get_ports scan_en]
+
+  # scan_en changes only between shift and capture, which both run on the
+  # 10 ns test clock, so its paths get ten core periods. Timed in one, its
+  # fanout to every scan flop held up setup repair of the functional paths.
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  # Hold of scan_en stays at the launch edge
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
 
 # ---- Clock domain crossings --------------------------------------------------

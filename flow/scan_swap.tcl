@@ -5,13 +5,16 @@
 # The flow's scan_replace fails on ASAP7, so the swap is done in odb. SDFH
 # cells have QN only, like the DFFHQN cells that synthesis maps to, so the
 # data polarity stays as it is. Flops with an asynchronous reset have no scan
-# twin and stay out, as do the first stages of synchronizers.
+# twin and stay out, as do the first stages of synchronizers. A caller can
+# set scan_exclude to its own list of instance patterns before sourcing.
 set scan_pairs {
   DFFHQNx1 SDFHx1
   DFFHQNx2 SDFHx2
   DFFHQNx3 SDFHx3
 }
-set scan_exclude {*sync*stage1* *reset_sync*}
+if {![info exists scan_exclude]} {
+  set scan_exclude {*sync*stage1* *reset_sync*}
+}
 
 set block       [ord::get_db_block]
 set db          [ord::get_db]

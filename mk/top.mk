@@ -44,18 +44,23 @@ synth-top: kit $(TOP_DIR)/synth/files.txt ## Synthesize the top with the slice a
 	@grep -E 'cells$$|Chip area' $(TOP_DIR)/synth/synth_stat_flat.txt
 
 # ---- Slice views -------------------------------------------------------------
-slice-views: place-slice ## Abstract LEF and slow timing model of the placed slice
+# Each corner's timing model is written in an OpenROAD session of its own
+TOP_SLICE_CORNERS := SS TT FF
+
+slice-views: place-slice ## Abstract LEF and timing models of the placed slice
 	@mkdir -p $(TOP_DIR)/logs
 	@$(RUN_STAGE) --name slice-views --stamp $(TOP_SLICE_VIEWS)/views.stamp --log $(TOP_DIR)/logs/slice_views.log \
-	  --inputs flow/top/slice_views.tcl flow/session.tcl $(KIT_FILES) $(TOP_SLICE_DB) constraints/slc_slice.sdc \
-	  --outputs $(TOP_SLICE_VIEWS)/slc_slice.lef $(TOP_SLICE_VIEWS)/slc_slice_slow.lib \
-	  -- env $(TOP_ENV) SLICE_DB=$(TOP_SLICE_DB) SLICE_SDC=constraints/slc_slice.sdc \
-	     SLICE_VIEWS_DIR=$(TOP_SLICE_VIEWS) $(TOP_OPENROAD) flow/top/slice_views.tcl
+	  --inputs flow/top/slice_views.tcl $(KIT_FILES) $(TOP_SLICE_DB) constraints/slc_slice.sdc \
+	  --outputs $(TOP_SLICE_VIEWS)/slc_slice.lef $(foreach role,slow typical fast,$(TOP_SLICE_VIEWS)/slc_slice_$(role).lib) \
+	  -- sh -c 'for corner in $(TOP_SLICE_CORNERS); do \
+	       env $(TOP_ENV) SLICE_DB=$(TOP_SLICE_DB) SLICE_SDC=constraints/slc_slice.sdc SLICE_CORNER=$$corner \
+	       SLICE_VIEWS_DIR=$(TOP_SLICE_VIEWS) $(TOP_OPENROAD) flow/top/slice_views.tcl || exit 1; \
+	     done'
 
 # ---- Floorplan and power grid ------------------------------------------------
 floorplan-top: synth-top $(TOP_VIEWS_STAGE) ## Top outline, slices, macros, pins and power grid
 	@$(RUN_STAGE) --name floorplan-top --stamp $(TOP_DIR)/floorplan.stamp --log $(TOP_DIR)/logs/2_1_floorplan.log \
-	  --inputs flow/top/floorplan.tcl flow/top/place_pins.tcl $(TOP_PIN_PLAN) $(TOP_PNR) \
+	  --inputs flow/top/floorplan.tcl flow/top/place_pins.tcl flow/scan_swap.tcl $(TOP_PIN_PLAN) $(TOP_PNR) \
 	    $(TOP_DIR)/synth/bayberry_slc.v \
 	  --outputs $(TOP_DIR)/2_1_floorplan.odb \
 	  -- env $(TOP_ENV) NETLIST=$(TOP_DIR)/synth/bayberry_slc.v $(TOP_OPENROAD) flow/top/floorplan.tcl
@@ -67,8 +72,8 @@ floorplan-top: synth-top $(TOP_VIEWS_STAGE) ## Top outline, slices, macros, pins
 # ---- Placement and repair ----------------------------------------------------
 place-top: floorplan-top ## Place the top and repair setup at the slow corner
 	@$(RUN_STAGE) --name place-top --stamp $(TOP_DIR)/place.stamp --log $(TOP_DIR)/logs/3_place.log \
-	  --inputs flow/top/place.tcl $(TOP_PNR) $(TOP_DIR)/2_2_pdn.odb \
-	  --outputs $(TOP_DIR)/3_place.odb \
+	  --inputs flow/top/place.tcl flow/scan_stitch.tcl $(TOP_PNR) $(TOP_DIR)/2_2_pdn.odb \
+	  --outputs $(TOP_DIR)/3_place.odb $(TOP_DIR)/scan_chains.txt \
 	  -- env $(TOP_ENV) PLACE_INPUT_DB=$(TOP_DIR)/2_2_pdn.odb $(TOP_OPENROAD) flow/top/place.tcl
 	@$(RUN_STAGE) --name repair-top --stamp $(TOP_DIR)/repair.stamp --log $(TOP_DIR)/logs/4_repair.log \
 	  --inputs flow/top/repair.tcl $(TOP_PNR) $(TOP_DIR)/3_place.odb \
@@ -109,6 +114,13 @@ check-top-cases: kit ## Show the top floorplan checks pass a good case and fail 
 	done
 
 # ---- Early sign-off ----------------------------------------------------------
-early: place-slice synth-top ## Early sign-off of the placed slice and the top netlist
-	signoff run signoff/slc_slice.toml --early $(BUILD)/slc_slice/place.odb
-	signoff run signoff/bayberry_slc.toml --early $(TOP_DIR)/synth/bayberry_slc.v
+# CI does not place the top, so its early run takes the synthesized netlist.
+# TOP_EARLY_DESIGN=$(TOP_DIR)/4_repair.odb judges the placed top with its chains.
+EARLY_DIR        := $(BUILD)/signoff-early
+TOP_EARLY_DESIGN ?= $(TOP_DIR)/synth/bayberry_slc.v
+
+early: place-slice synth-top $(TOP_VIEWS_STAGE) ## Early sign-off of the placed slice and the top
+	signoff run signoff/slc_slice.toml --early $(BUILD)/slc_slice/place.odb -j $(TOP_THREADS) \
+	  --out $(EARLY_DIR)/slc_slice
+	signoff run signoff/bayberry_slc.toml --early $(TOP_EARLY_DESIGN) -j $(TOP_THREADS) \
+	  --out $(EARLY_DIR)/bayberry_slc

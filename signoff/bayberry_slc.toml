@@ -29,6 +29,27 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# Scan ports carry no functional traffic, so in func they get the 30% of the
+# core period that the constraints give them.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.281]
+output_ns = [0.0, 0.281]
+
+# Shift runs both clocks at 10 ns, and every port but APB gets 30% of it
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # ---- Macros --------------------------------------------------------------------
 
 [[macro]]
@@ -46,7 +67,41 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "slc_slice"
 lef  = "build/bayberry_slc/slice_views/slc_slice.lef"
-lib  = { slow = "build/bayberry_slc/slice_views/slc_slice_slow.lib" }
+lib  = { slow = "build/bayberry_slc/slice_views/slc_slice_slow.lib", typical = "build/bayberry_slc/slice_views/slc_slice_typical.lib", fast = "build/bayberry_slc/slice_views/slc_slice_fast.lib" }
+
+# ---- Clock domain crossings ------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.mask_req*"]
+reason = "way-mask request from pclk, sampled by the core's slc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.mask_data*"]
+reason = "way-mask snapshot, held from before the request rises until the acknowledge falls and loaded only on mask_load, which follows the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_waymask.mask_ack*", "u_waymask.mask_need*"]
+reason = "acknowledge and need levels of the way-mask handshake, sampled by the APB side's slc_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_evict.drain_pending*", "u_evict.dram_error*"]
+reason = "STATUS bits DRAIN and DRAM_ERROR, levels sampled by the APB side's slc_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through each domain's own slc_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "scan_mode bypasses both reset synchronizers, so the tester drives each domain's reset straight from its pin and holds it during shift"
 
 # ---- Scan ----------------------------------------------------------------------
 
@@ -54,4 +109,4 @@ lib  = { slow = "build/bayberry_slc/slice_views/slc_slice_slow.lib" }
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and the chains stitched after placement"
+reason = "scan flops are swapped in at the floorplan, and after placement the top's four chains are stitched and the slices' chains wired to scan_out"

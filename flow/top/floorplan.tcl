@@ -18,6 +18,13 @@ read_sdc $::env(TOP_SDC)
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
+# ---- Scan flops --------------------------------------------------------------
+# Both stages of each slc_sync stay out, so that no chain passes through a
+# synchronizer or ends on its first stage. The reset synchronizers have an
+# asynchronous reset and no scan twin.
+set scan_exclude {*.u_sync.* u_reset.u_core_sync.* u_reset.u_port_sync.* u_reset.u_apb_sync.*}
+source [file dirname [info script]]/../scan_swap.tcl
+
 proc um {value} {
   return [expr {double($value) / $::dbu}]
 }

@@ -17,6 +17,16 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_SL}]
 # together near its ports and slices instead of spreading them over the spine.
 global_placement -density 0.60 -pad_left 1 -pad_right 1
 
+# ---- Scan chains -------------------------------------------------------------
+# Chains 16 to 18 take the clk flops and chain 19 the pclk flops, so that no
+# chain mixes the two clocks. Each slice's four chains leave on its own
+# four scan_out ports.
+set scan_chain_clocks  {clk clk clk pclk}
+set scan_first_chain   16
+set scan_block_outputs {u_slice0 0 u_slice1 4 u_slice2 8 u_slice3 12}
+set scan_chain_file    $top_dir/scan_chains.txt
+source [file dirname [info script]]/../scan_stitch.tcl
+
 # ---- Port buffers and electrical repair --------------------------------------
 # The slice views carry no slew limit on their pins, so a net from a west pin
 # to an east slice stays a single 400 um wire unless its length is limited.

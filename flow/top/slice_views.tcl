@@ -1,15 +1,37 @@
 # ============================================================================
-# slice_views.tcl  Abstract and slow timing model of the slice
+# slice_views.tcl  Abstract and timing model of the slice, one corner
 # ============================================================================
 
 # One corner is loaded per session. With several, the fast view would get
 # the slow clock-to-output and hide hold misses at the top.
-source [file dirname [info script]]/../session.tcl
+source $::env(KIT_DIR)/kit.tcl
+set_thread_count $::env(THREADS)
 set views_dir $::env(SLICE_VIEWS_DIR)
 file mkdir $views_dir
 
+array set role {SS slow TT typical FF fast}
+set corner $::env(SLICE_CORNER)
+if {![info exists role($corner)]} {
+  error "slice_views: unknown corner $corner"
+}
+
+# ---- Liberty ---------------------------------------------------------------
+# Standard cells are read first, so that ps and fF are the session's units.
+# The SRAM views are typical only and serve every corner.
+suppress_message STA 1212
+foreach flavour {RVT LVT SLVT} {
+  foreach lib $kit_lib($corner,$flavour) {
+    read_liberty $lib
+  }
+}
+foreach name [lsort [array names kit_macro]] {
+  read_liberty [lindex $kit_macro($name) 1]
+}
+
 read_db $::env(SLICE_DB)
-write_abstract_lef -bloat_occupied_layers $views_dir/slc_slice.lef
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/slc_slice.lef
+}
 
 # ---- Timing model ------------------------------------------------------------
 # The slice's own SDC sets no driving cell on clk, which write_timing_model
@@ -20,4 +42,5 @@ read_sdc $::env(SLICE_SDC)
 source $::kit_rc
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-write_timing_model -library_name slc_slice_slow -cell_name slc_slice $views_dir/slc_slice_slow.lib
+write_timing_model -library_name slc_slice_$role($corner) -cell_name slc_slice \
+  $views_dir/slc_slice_$role($corner).lib
