@@ -1841,6 +1841,396 @@ module bayberry_slc_tb;
     waymask_set(16'hFFFF);
   endtask
 
+  // DRAM traffic per slice
+  int          dram_aw_slice [4];
+  int          dram_b_slice [4];
+  cam_w_t      held_beats [$];
+
+  always @(posedge clk) begin
+    if (rst_n && dram_awvalid && dram_awready) begin
+      dram_aw_slice[dram_awid[3:2]]++;
+    end
+    if (rst_n && dram_bvalid && dram_bready) begin
+      dram_b_slice[dram_bid[3:2]]++;
+    end
+  end
+
+  // Keeps back the W beats of the burst pushed last, from beat first on.
+  // Held beats are either dropped by the new mask or have a free outcome.
+  function automatic void camera_hold_tail(input int first, input bit outcome_free);
+    cam_b_t response;
+    int     held;
+    response = cam_b_queue.pop_back();
+    held     = response.beats - first;
+    for (int beat = 0; beat < held; beat++) begin
+      held_beats.push_front(cam_w_queue.pop_back());
+    end
+    for (int index = cam_commit_queue.size() - held; index < cam_commit_queue.size(); index++) begin
+      cam_commit_t commit;
+      commit = cam_commit_queue[index];
+      if (outcome_free) begin
+        commit.mode = MODE_UNKNOWN;
+      end else if (commit.mode != MODE_DROPPED) begin
+        in_flight[commit.key]   = in_flight[commit.key] - 1;
+        write_count[commit.key] = write_count[commit.key] - 1;
+        sent_data.delete(commit.data[127:96]);
+        commit.mode = MODE_DROPPED;
+      end
+      cam_commit_queue[index] = commit;
+    end
+    response.resp     = outcome_free ? RESP_OKAY : RESP_SLVERR;
+    response.resp_any = outcome_free;
+    cam_b_queue.push_back(response);
+  endfunction
+
+  function automatic void camera_release_held();
+    while (held_beats.size() != 0) begin
+      cam_w_queue.push_back(held_beats.pop_front());
+    end
+  endfunction
+
+  task automatic camera_wait_sent(input longint count, input string label);
+    int waited;
+    waited = 0;
+    while (cam_w_sent < count && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (cam_w_sent < count) begin
+      fail($sformatf("%s: %0d W beats taken, expected %0d", label, cam_w_sent, count));
+    end
+  endtask
+
+  // M-1: flush while FULL lines wait behind a full queue. In variant 1 the
+  // last line is still FILLING at the WAYMASK write, and in variant 2 its
+  // second half follows the write.
+  task automatic case_flush_behind_full_queue(input int variant, input int tag);
+    localparam int LINES = 66;
+    logic [39:0]  lines  [LINES];
+    logic [127:0] stored [LINES][4];
+    logic [127:0] late   [2];
+    logic [31:0]  status;
+    int           aw_before;
+    int           b_before;
+    int           answered;
+    int           polls;
+    int           waited;
+    bit           written;
+    bit           written_before;
+    cam_request_t request;
+    string        label;
+
+    label = $sformatf("M-1 variant %0d", variant);
+    waymask_set(16'hFFFF);
+
+    // Slice 0 fills the queue and its staging register
+    dram_aw_hold = 1'b1;
+    aw_before    = dram_aw_slice[0];
+    b_before     = dram_b_slice[0];
+    for (int line = 0; line < LINES; line++) begin
+      lines[line] = line_address(0, line % 64, tag + line / 64);
+      request     = cam_request(lines[line], (variant != 0 && line == LINES - 1) ? 1 : 3, 0);
+      camera_push(request);
+    end
+    camera_wait_idle(20000);
+
+    // Stream 0 loses every way
+    pending_waymask = 16'hFFF0;
+    waymask_moving  = 1'b1;
+    apb_write(REG_WAYMASK, 32'hFFF0, 1'b0);
+    if (variant == 2) begin
+      request = cam_request(lines[LINES - 1] + 40'h20, 1, 0);
+      camera_push(request);
+      late[0] = cam_commit_queue[cam_commit_queue.size() - 2].data;
+      late[1] = cam_commit_queue[cam_commit_queue.size() - 1].data;
+    end
+
+    // Polls span about three walks, so that a walk that ends without the
+    // waiting lines is seen before AW is released
+    for (polls = 0; polls < 20; polls++) begin
+      apb_read(REG_STATUS, status, 1'b0);
+      if (status[1:0] != 2'b11) begin
+        fail($sformatf("%s: STATUS %h while DRAM AW is held", label, status));
+        break;
+      end
+    end
+
+    // AW stops again before the last two lines, and DRAIN must stay set
+    // while they wait
+    dram_aw_hold = 1'b0;
+    waited       = 0;
+    while (dram_aw_slice[0] - aw_before < LINES - 2 && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    dram_aw_hold = 1'b1;
+    while (dram_b_slice[0] - b_before < dram_aw_slice[0] - aw_before && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 5000) begin
+      fail($sformatf("%s: only %0d of %0d lines reached DRAM", label, dram_b_slice[0] - b_before,
+                     LINES));
+    end
+    answered = dram_b_slice[0] - b_before;
+    for (polls = 0; polls < 4; polls++) begin
+      apb_read(REG_STATUS, status, 1'b0);
+      if (!status[1]) begin
+        fail($sformatf("%s: DRAIN clear with %0d of %0d lines answered by DRAM", label, answered,
+                       LINES));
+        break;
+      end
+    end
+
+    dram_aw_hold = 1'b0;
+    polls        = 0;
+    do begin
+      apb_read(REG_STATUS, status, 1'b0);
+      polls++;
+    end while (status[1:0] != 2'b00 && polls < 400);
+    answered = dram_b_slice[0] - b_before;
+    for (int line = 0; line < LINES; line++) begin
+      for (int g = 0; g < 4; g++) begin
+        stored[line][g] = dram_granule({lines[line][39:6], 2'(g)});
+      end
+    end
+    if (status[1:0] != 2'b00) begin
+      fail($sformatf("%s: STATUS stayed %h", label, status));
+    end else if (answered < LINES) begin
+      fail($sformatf("%s: DRAIN cleared with %0d of %0d lines answered by DRAM", label, answered,
+                     LINES));
+    end
+    core_waymask   = 16'hFFF0;
+    waymask_moving = 1'b0;
+    camera_wait_idle(5000);
+    dram_wait_idle(20000);
+
+    // Every line was in DRAM at the clear, and nothing arrived later
+    for (int line = 0; line < LINES; line++) begin
+      for (int g = 0; g < 4; g++) begin
+        logic [35:0] key;
+        key = {lines[line][39:6], 2'(g)};
+        if (expected_state.exists(key) && expected_state[key] == STATE_KNOWN
+            && stored[line][g] != expected_value[key]) begin
+          fail($sformatf("%s: granule %h not in DRAM when STATUS cleared", label, {key, 4'h0}));
+        end
+        if (dram_granule(key) != stored[line][g]) begin
+          fail($sformatf("%s: granule %h reached DRAM after STATUS cleared", label, {key, 4'h0}));
+        end
+      end
+    end
+
+    // Beats that met the write are merged before the load or dropped
+    if (variant == 2) begin
+      written_before = 1'b1;
+      for (int beat = 0; beat < 2; beat++) begin
+        written = (stored[LINES - 1][2 + beat] == late[beat]);
+        if (last_bresp == RESP_OKAY && !written) begin
+          fail($sformatf("%s: beat %0d got B OKAY but is not in DRAM", label, beat));
+        end
+        if (written && !written_before) begin
+          fail($sformatf("%s: beat %0d merged after a dropped beat", label, beat));
+        end
+        written_before = written;
+      end
+    end
+    waymask_set(16'hFFFF);
+  endtask
+
+  // Stream 1 must keep its service after stream 0 lost its ways
+  task automatic stream1_probe(input int tag);
+    logic [39:0] line;
+    line = line_address(1, 50, tag);
+    camera_write_wait(cam_request(line, 7, 1));
+    isp_read_expect(line,          1, 4'b0000);
+    isp_read_expect(line + 40'h40, 1, 4'b0000);
+  endtask
+
+  // M-2: stream 0 loses every way four beats into a 16-beat burst. Variant 0
+  // is line aligned without gaps, 1 starts mid-line with gaps, in 2 the first
+  // beats wait on a pending way, and in 3 the last beats meet the write.
+  task automatic case_mask_zero_mid_burst(input int variant, input int tag);
+    logic [39:0]  start;
+    logic [39:0]  line;
+    logic [39:0]  last_line;
+    logic [35:0]  keys   [16];
+    logic [127:0] data   [16];
+    logic [127:0] stored [16];
+    logic [3:0]   ruser;
+    longint       sent_before;
+    int           saved_gap;
+    bit           written;
+    bit           written_before;
+    cam_request_t request;
+    string        label;
+
+    label     = $sformatf("M-2 variant %0d", variant);
+    saved_gap = knob_cam_gap;
+    start     = line_address(0, 44, tag) + ((variant == 1) ? 40'h20 : 40'h0);
+
+    // Only way of stream 0 pending
+    if (variant == 2) begin
+      waymask_set(16'hFFF1);
+      dram_aw_hold = 1'b1;
+      camera_write_wait(cam_request(line_address(0, 44, tag + 1), 3, 0));
+    end
+
+    // First four beats
+    case (variant)
+      0:       knob_cam_gap = 0;
+      3:       knob_cam_gap = 85;
+      default: knob_cam_gap = 40;
+    endcase
+    sent_before = cam_w_sent;
+    request     = cam_request(start, 15, 0);
+    camera_push(request);
+    for (int beat = 0; beat < 16; beat++) begin
+      keys[beat] = cam_commit_queue[cam_commit_queue.size() - 16 + beat].key;
+      data[beat] = cam_commit_queue[cam_commit_queue.size() - 16 + beat].data;
+    end
+    camera_hold_tail(4, variant == 3);
+    camera_wait_sent(sent_before + 4, label);
+
+    // Mask change, last twelve beats
+    pending_waymask = 16'hFFF0;
+    waymask_moving  = 1'b1;
+    if (variant == 3) begin
+      camera_release_held();
+    end
+    apb_write(REG_WAYMASK, 32'hFFF0, 1'b0);
+    // The request reaches the core within three pclk edges of the write, so
+    // the rest of the burst meets the new mask and has a fixed outcome.
+    if (variant != 3) begin
+      repeat (3) @(posedge pclk);
+      camera_release_held();
+    end
+    if (variant == 2) begin
+      cycles(200);
+      dram_aw_hold = 1'b0;
+    end
+    status_wait(32'h3, 400, label);
+    for (int beat = 0; beat < 16; beat++) begin
+      stored[beat] = dram_granule(keys[beat]);
+    end
+    core_waymask   = 16'hFFF0;
+    waymask_moving = 1'b0;
+    for (int beat = 0; beat < 4; beat++) begin
+      if (stored[beat] != data[beat]) begin
+        fail($sformatf("%s: beat %0d, taken before the change, not in DRAM when STATUS cleared",
+                       label, beat));
+      end
+    end
+    camera_wait_idle(5000);
+    dram_wait_idle(5000);
+
+    // Last twelve beats
+    written_before = 1'b1;
+    for (int beat = 4; beat < 16; beat++) begin
+      if (variant != 3) begin
+        if (dram_granule(keys[beat]) != '0) begin
+          fail($sformatf("%s: beat %0d, sent after the change, reached DRAM", label, beat));
+        end
+      end else begin
+        written = (stored[beat] == data[beat]);
+        if (dram_granule(keys[beat]) != stored[beat]) begin
+          fail($sformatf("%s: beat %0d reached DRAM after STATUS cleared", label, beat));
+        end
+        if (last_bresp == RESP_OKAY && !written) begin
+          fail($sformatf("%s: B OKAY, but beat %0d is not in DRAM", label, beat));
+        end
+        if (written && !written_before) begin
+          fail($sformatf("%s: beat %0d merged after a dropped beat", label, beat));
+        end
+        written_before = written;
+      end
+    end
+    $display("NOTE %s: burst B resp %0d", label, last_bresp);
+
+    // Reads hit the first four beats alone
+    if (variant != 3) begin
+      last_line = start + 40'(16 * 15);
+      for (line = {start[39:6], 6'b0}; line <= last_line; line += 40'h40) begin
+        for (int g = 0; g < 4; g++) begin
+          ruser[g] = 1'b1;
+          for (int beat = 0; beat < 4; beat++) begin
+            if (keys[beat] == {line[39:6], 2'(g)}) ruser[g] = 1'b0;
+          end
+        end
+        isp_read_expect(line, 1, ruser);
+      end
+    end
+
+    stream1_probe(tag + 2);
+    knob_cam_gap = saved_gap;
+    waymask_set(16'hFFFF);
+  endtask
+
+  // M-3: camera writes to line L of slice 0 against reads of line M in the
+  // same slice on every cycle. Pattern 0 reads half 0 of M and pattern 1
+  // reads M whole. Pattern 2 writes granules 0 and 1 of L three times each
+  // before the rest of the line, against half and whole reads in turn, so
+  // that a write of granule 2 or 3 can meet two buffered granules.
+  function automatic void write_buffer_bursts(input int pattern, input logic [39:0] line);
+    if (pattern == 2) begin
+      for (int round = 0; round < 6; round++) begin
+        camera_push(cam_request(line + 40'(16 * (round % 2)), 0, 0));
+      end
+      camera_push(cam_request(line + 40'h20, 1, 0));
+    end else begin
+      camera_push(cam_request(line, 3, 0));
+    end
+  endfunction
+
+  task automatic case_write_buffer(input int pattern, input int offset, input int index);
+    logic [39:0] read_line;
+    logic [39:0] line;
+    read_line = line_address(0, 60, 1300);
+    line      = line_address(0, index % 48, 1310 + index);
+
+    if (offset < 0) begin
+      write_buffer_bursts(pattern, line);
+      cycles(-offset);
+    end
+    for (int read = 0; read < 32; read++) begin
+      isp_push(isp_request(read_line, (pattern == 1 || (pattern == 2 && read % 2 == 1)) ? 1 : 0));
+    end
+    if (offset >= 0) begin
+      cycles(offset);
+      write_buffer_bursts(pattern, line);
+    end
+    camera_wait_idle(5000);
+    isp_wait_idle(5000);
+
+    isp_read_expect(line, 1, 4'b0000);
+    dram_wait_idle(5000);
+    for (int g = 0; g < 4; g++) begin
+      logic [35:0] key;
+      key = {line[39:6], 2'(g)};
+      if (dram_granule(key) != expected_value[key]) begin
+        fail($sformatf("M-3 pattern %0d offset %0d: DRAM granule %0d holds write %0d, expected %0d",
+                       pattern, offset, g, dram_granule(key)[127:96], expected_value[key][127:96]));
+      end
+    end
+  endtask
+
+  task automatic case_write_buffer_sweep();
+    int saved_gap;
+    int saved_rready;
+    saved_gap    = knob_cam_gap;
+    saved_rready = knob_rready;
+    knob_cam_gap = 0;
+    knob_rready  = 100;
+    camera_write_wait(cam_request(line_address(0, 60, 1300), 3, 0));
+    dram_wait_idle(5000);
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      for (int offset = -6; offset < 10; offset++) begin
+        case_write_buffer(pattern, offset, 16 * pattern + offset + 6);
+      end
+    end
+    knob_cam_gap = saved_gap;
+    knob_rready  = saved_rready;
+  endtask
+
   task automatic test_directed();
     $display("NOTE DR-9 unaligned burst");
     case_unaligned();
@@ -1860,6 +2250,17 @@ module bayberry_slc_tb;
     case_dram_stall();
     $display("NOTE DR-10 way mask with open lines");
     case_waymask_open_lines();
+    flush_and_check("DR-10");
+    $display("NOTE M-1 flush behind a full queue");
+    for (int variant = 0; variant < 3; variant++) begin
+      case_flush_behind_full_queue(variant, 1200 + 10 * variant);
+    end
+    $display("NOTE M-2 way mask to zero mid-burst");
+    for (int variant = 0; variant < 4; variant++) begin
+      case_mask_zero_mid_burst(variant, 1100 + 4 * variant);
+    end
+    $display("NOTE M-3 write buffer against reads in every cycle");
+    case_write_buffer_sweep();
     flush_and_check("directed");
   endtask
 
@@ -2445,6 +2846,8 @@ module bayberry_slc_tb;
     first_pready        = -1.0;
     dram_b_error_budget = 0;
     watched_line        = '1;
+    foreach (dram_b_slice[slice]) dram_b_slice[slice] = 0;
+    foreach (dram_aw_slice[slice]) dram_aw_slice[slice] = 0;
     knobs_default();
     streams_restart(0);
 
