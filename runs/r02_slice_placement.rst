@@ -22,19 +22,19 @@ Results
 
 The figures below are from the report stage's summary.
 
-============================  ===========
-Figure                        Value
-============================  ===========
-Setup WNS                     -0.5 ps
-Setup TNS                     -0.5 ps
-Hold WNS (not repaired)       -6.7 ps
-Mask read path (DR-2) slack   +226.0 ps
-Cells                         26,302
-Flops, all scan               4,729
-SLVT share                    5.8%
-Utilization                   53%
-Global-route overflow (DR-12) 0 of 59,536 gcells
-============================  ===========
+=============================  ==================
+Figure                         Value
+=============================  ==================
+Setup WNS                      -0.5 ps
+Setup TNS                      -0.5 ps
+Hold WNS (not repaired)        -6.7 ps
+Mask read path (DR-2) slack    +226.0 ps
+Cells                          26,302
+Flops, all scan                4,729
+SLVT share                     5.8%
+Utilization                    53%
+Global-route overflow (DR-12)  0 of 59,536 gcells
+=============================  ==================
 
 The worst path runs from a fill-register valid flop through the write-data
 select (fanout 37, then AO222) to ``wd_in`` of a data macro, whose 50 ps setup

@@ -19,7 +19,8 @@ doc/plan.rst, the port and register description doc/interface.rst.
 
 ## Targets and results
 
-The figures below come from commit a190ab8 (run records in runs/). The
+The figures below come from commits a190ab8 and 19e405d (run records in
+runs/). The
 testbench figures are from the `workload` run of the top-level testbench. No
 level is routed yet, so neither level is signed off.
 
@@ -33,7 +34,7 @@ level is routed yet, so neither level is signed off.
 | Slice setup WNS, placed, SS, ideal clock | about -47 ps or better | -0.5 ps | r02 |
 | Slice mask-path slack (DR-2) | positive | +226.0 ps | r02 |
 | Slice global-route overflow (DR-12) | 0 | 0 | r02 |
-| Top setup WNS, placed, SS, ideal clocks | about -47 ps or better | +9.1 ps | r03 |
+| Top setup WNS, placed, SS, ideal clocks | about -47 ps or better | +8.4 ps with scan | r04 |
 | Slice utilization | 52% | 53% (trial outline 139.32 um square) | r02 |
 | Top utilization, slice at its outline | 54% | 54.9% | r03 |
 | Block outline | about 1.6:1, long edge north | 505.4 x 317.5 um (1.59:1) | r03 |
@@ -46,7 +47,9 @@ level is routed yet, so neither level is signed off.
 
 - Clock trees, routing, GDS, IR drop and the full `signoff run` at either
   level have not been run.
-- The top's four scan chains are not stitched yet (the slice's four are).
+- No scan shift simulation has been run on the stitched chains.
+- The slice's mutant score is 25 of 30 against 26 (signoff/pending lists the
+  survivors); the top's is 27 of 30.
 - The locked planned sizes (48,000 cells for the slice, 28,000 for the top)
   are twice the requirements' estimates. They are listed in signoff/pending.
 - RTL freeze is not declared, so the outlines are trial outlines.
