@@ -7,8 +7,10 @@ SLICE_SDC   := constraints/slc_slice.sdc
 SLICE_RTL   := rtl/slc_pkg.sv $(filter-out rtl/slc_pkg.sv rtl/bayberry_slc.sv rtl/top_%.sv,$(sort $(wildcard rtl/*.sv)))
 SLICE_ENV   := KIT_DIR=$(KIT_DIR) STAGE_DIR=$(SLICE_DIR) THREADS=$(THREADS)
 SLICE_PNR   := flow/session.tcl $(KIT_FILES)
+SLICE_LATE  := flow/corners.tcl $(KIT_FILES)
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth-slice floorplan-slice place-slice report-slice check-slice
+.PHONY: synth-slice floorplan-slice place-slice report-slice check-slice cts-slice grt-slice route-slice finish-slice
 
 # ---- Synthesis -------------------------------------------------------------
 $(SLICE_DIR)/files.txt: FORCE
@@ -50,6 +52,41 @@ report-slice: place-slice ## Placed timing, mask path, congestion map, pictures
 check-slice: place-slice ## Hold the placed slice to its floorplan and scan targets
 	@openroad -python -exit scripts/check_floorplan.py -- --odb $(SLICE_DIR)/place.odb \
 	  --kit $(KIT_DIR) --chains 4 --report $(SLICE_DIR)/check_floorplan.txt
+
+# ---- Clock tree ------------------------------------------------------------
+cts-slice: place-slice ## Clock tree, SRAM clocks, repair at slow and fast corners
+	@$(RUN_STAGE) --name cts-slice --stamp $(SLICE_DIR)/cts.stamp --log $(SLICE_DIR)/cts.log \
+	  --inputs flow/cts.tcl $(SLICE_SDC) $(SLICE_LATE) $(SLICE_DIR)/place.odb \
+	  --outputs $(SLICE_DIR)/cts.odb $(SLICE_DIR)/cts_summary.txt $(SLICE_DIR)/cts_clock.rpt \
+	  -- env $(SLICE_ENV) SDC=$(SLICE_SDC) openroad -no_init -exit flow/cts.tcl
+	@cat $(SLICE_DIR)/cts_summary.txt
+
+# ---- Routing ---------------------------------------------------------------
+grt-slice: cts-slice ## Global route and repair; fails on overflow or missed timing
+	@$(RUN_STAGE) --name grt-slice --stamp $(SLICE_DIR)/grt.stamp --log $(SLICE_DIR)/grt.log \
+	  --inputs flow/global_route.tcl $(SLICE_SDC) $(SLICE_LATE) $(SLICE_DIR)/cts.odb \
+	  --outputs $(SLICE_DIR)/grt.odb $(SLICE_DIR)/grt_summary.txt \
+	  -- env $(SLICE_ENV) SDC=$(SLICE_SDC) openroad -no_init -exit flow/global_route.tcl
+	@cat $(SLICE_DIR)/grt_summary.txt
+
+route-slice: grt-slice ## Detailed route, antenna check, extracted timing
+	@$(RUN_STAGE) --name route-slice --stamp $(SLICE_DIR)/route.stamp --log $(SLICE_DIR)/route.log \
+	  --inputs flow/route.tcl $(SLICE_SDC) $(SLICE_LATE) $(SLICE_DIR)/grt.odb \
+	  --outputs $(SLICE_DIR)/route.odb $(SLICE_DIR)/route_summary.txt \
+	  -- env $(SLICE_ENV) SDC=$(SLICE_SDC) openroad -no_init -exit flow/route.tcl
+	@cat $(SLICE_DIR)/route_summary.txt
+
+# ---- Fill and GDS ----------------------------------------------------------
+finish-slice: route-slice ## Fill cells, final database, netlist, picture and GDS
+	@$(RUN_STAGE) --name finish-slice --stamp $(SLICE_DIR)/finish.stamp --log $(SLICE_DIR)/finish.log \
+	  --inputs flow/finish.tcl $(SLICE_SDC) $(SLICE_LATE) $(SLICE_DIR)/route.odb \
+	  --outputs $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/routed.png \
+	  -- env $(SLICE_ENV) SDC=$(SLICE_SDC) openroad -no_init -exit flow/finish.tcl
+	@$(RUN_STAGE) --name gds-slice --stamp $(SLICE_DIR)/gds.stamp --log $(SLICE_DIR)/gds.log \
+	  --inputs flow/stream.py $(KIT_FILES) $(SLICE_DIR)/final.def \
+	  --outputs $(SLICE_DIR)/final.gds \
+	  -- $(LAYOUT_PYTHON) flow/stream.py --kit $(KIT_DIR) --def $(SLICE_DIR)/final.def --top slc_slice --out $(SLICE_DIR)/final.gds
+	@cat $(SLICE_DIR)/final_summary.txt
 
 .PHONY: FORCE
 FORCE:
