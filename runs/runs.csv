@@ -4,3 +4,5 @@ r01,a190ab8,bayberry_slc,synthesis,,,,,,4160,29807,slices as black boxes
 r02,a190ab8,slc_slice,placement,-0.5,-0.5,-6.7,0,,9978,26302,ideal clock; scan flops in; outline 139.32 um square; 53% utilization
 r03,a190ab8,bayberry_slc,placement,9.1,0.0,38.1,,,5423,40292,ideal clocks; slice timing model from r02; top scan chains not yet stitched
 r04,19e405d,bayberry_slc,placement,8.4,0.0,40.6,,,,40906,top scan chains stitched (2472/2472/2471 on clk and 38 on pclk); scan_en timed over ten core periods in the flow's own mode
+r05,99e9ff8,slc_slice,clock tree,6.2,0.0,6.0,,,,30028,setup and hold repaired at slow and fast corners with placement parasitics; skew 49.8 ps
+r05,99e9ff8,slc_slice,global route,,,,76,,,,stopped: overflow at the south pin-channel mouth between bank lanes 1 and 2

@@ -19,7 +19,7 @@ doc/plan.rst, the port and register description doc/interface.rst.
 
 ## Targets and results
 
-The figures below come from commits a190ab8 and 19e405d (run records in
+The figures below come from commits a190ab8, 19e405d and 99e9ff8 (run records in
 runs/). The
 testbench figures are from the `workload` run of the top-level testbench. No
 level is routed yet, so neither level is signed off.
@@ -41,12 +41,17 @@ level is routed yet, so neither level is signed off.
 | Channels between slices | at most 12 um | 11.88 um | r03 |
 | SLVT share | at most 28% | slice 5.8%, top 6.1% | r02, r03 |
 | `fakeram_256x64` in any netlist | none | none | r01 |
-| Clock tree, routing, DRC, LVS, IR drop | pass | not run | |
+| Slice clock tree, SS and FF, placement parasitics | setup and hold met | +6.2 ps setup, +6.0 ps hold (FF) | r05 |
+| Slice global route overflow | 0 | 76 | r05 |
+| Routing, DRC, LVS, IR drop | pass | not run | |
 
 ## Open items
 
-- Clock trees, routing, GDS, IR drop and the full `signoff run` at either
-  level have not been run.
+- The slice's clock tree is built and meets setup and hold at both corners
+  with placement parasitics (r05), but its global route overflows 76 times at
+  one pin-channel mouth, so detailed routing has not started. The top has no
+  clock tree yet. Routing, GDS, IR drop and the full `signoff run` have not
+  been run at either level.
 - No scan shift simulation has been run on the stitched chains.
 - The slice's mutant score is 25 of 30 against 26 (signoff/pending lists the
   survivors); the top's is 27 of 30.
