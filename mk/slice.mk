@@ -6,8 +6,8 @@ SLICE_DIR   := $(BUILD)/slc_slice
 SLICE_SDC   := constraints/slc_slice.sdc
 SLICE_RTL   := rtl/slc_pkg.sv $(filter-out rtl/slc_pkg.sv rtl/bayberry_slc.sv rtl/top_%.sv,$(sort $(wildcard rtl/*.sv)))
 SLICE_ENV   := KIT_DIR=$(KIT_DIR) STAGE_DIR=$(SLICE_DIR) THREADS=$(THREADS)
-SLICE_PNR   := flow/session.tcl $(KIT_FILES)
-SLICE_LATE  := flow/corners.tcl $(KIT_FILES)
+SLICE_PNR   := flow/session.tcl flow/procs.tcl $(KIT_FILES)
+SLICE_LATE  := flow/corners.tcl flow/procs.tcl $(KIT_FILES)
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: synth-slice floorplan-slice place-slice report-slice check-slice cts-slice grt-slice route-slice finish-slice

@@ -22,7 +22,7 @@ TOP_VIEWS_STAGE  ?= slice-views
 TOP_ENV := THREADS=$(TOP_THREADS) KIT_DIR=$(KIT_DIR) TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) \
   PIN_PLAN=$(TOP_PIN_PLAN) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB)
 TOP_OPENROAD := openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
-TOP_PNR      := flow/top/setup.tcl flow/session.tcl $(KIT_FILES) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
+TOP_PNR      := flow/top/setup.tcl flow/session.tcl flow/procs.tcl $(KIT_FILES) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 
 .PHONY: synth-top slice-views floorplan-top place-top report-top check-top check-top-cases early
 

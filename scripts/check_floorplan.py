@@ -14,7 +14,7 @@ import odb
 HALO_UM = 1.0
 PIN_LAYER = "M4"
 TOP_LAYER = "M5"
-SESSION = "flow/session.tcl"
+SESSION = "flow/procs.tcl"
 
 
 class Checker:
