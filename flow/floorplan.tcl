@@ -72,12 +72,14 @@ set core_ury [um [$core yMax]]
 # back to back (R0, MY) with its pins facing the channels on either side.
 set bank_width    8.36
 set bank_height   42.0
-set pin_channel   12.0
+set pin_channel   14.0
 set pair_pitch    [expr {2 * $bank_width + $pin_channel}]
 
+# An inner channel carries the pins of two banks, some 150 nets, out through
+# its mouth to the street, and at 12 um its mouth overflowed at global route.
 # The east channel serves one column of pins, and the west channel also takes
 # the port registers of the pins beside the rows, so it gets the rest.
-set east_channel  $pin_channel
+set east_channel  12.0
 set west_channel  [expr {$core_urx - $core_llx - 4 * 2 * $bank_width - 3 * $pin_channel - $east_channel}]
 
 set banks [instances_of fakeram7_256x32]

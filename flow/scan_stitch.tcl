@@ -3,9 +3,9 @@
 # ============================================================================
 
 # The flops of each clock are split into horizontal bands of equal count, one
-# chain each, and visited row by row in alternating directions. SDFH drives
-# QN only, so every hop inverts the shifted data. The chain list is written
-# for the shift test.
+# chain each, and visited row by row in alternating directions, one clock
+# gate's flops at a time. SDFH drives QN only, so every hop inverts the
+# shifted data. The chain list is written for the shift test.
 
 # ---- Settings --------------------------------------------------------------
 # A caller may set these before sourcing. scan_chain_clocks names the clock
@@ -152,20 +152,37 @@ foreach clock [lsort -unique $scan_chain_clocks] {
     set chain [expr {$scan_first_chain + [lindex $chains $slot]}]
     set band  [lrange $members [expr {$slot * $per_chain}] [expr {($slot + 1) * $per_chain - 1}]]
 
-    # Serpentine order inside the band
-    set lanes [dict create]
+    # Flops behind one clock gate are chained together, in serpentine order,
+    # and the gates are visited by their mean height. A hop between two gated
+    # branches sees their skew as a hold miss, and interleaved entries of one
+    # buffer took some 500 hold buffers when chained by location alone.
+    set branches [dict create]
     foreach flop $band {
-      dict lappend lanes [expr {int([lindex $flop 1] / ($lane_height * $dbu))}] $flop
+      dict lappend branches [[[lindex $flop 2] findITerm CLK] getNet] $flop
+    }
+    set visits {}
+    dict for {net members_of_branch} $branches {
+      set sum 0
+      foreach flop $members_of_branch {
+        incr sum [lindex $flop 1]
+      }
+      lappend visits [list [expr {$sum / [llength $members_of_branch]}] $members_of_branch]
     }
     set order {}
     set westward 0
-    foreach lane [lsort -integer [dict keys $lanes]] {
-      set row [lsort -integer -index 0 [dict get $lanes $lane]]
-      if {$westward} {
-        set row [lreverse $row]
+    foreach visit [lsort -integer -index 0 $visits] {
+      set lanes [dict create]
+      foreach flop [lindex $visit 1] {
+        dict lappend lanes [expr {int([lindex $flop 1] / ($lane_height * $dbu))}] $flop
       }
-      lappend order {*}$row
-      set westward [expr {!$westward}]
+      foreach lane [lsort -integer [dict keys $lanes]] {
+        set row [lsort -integer -index 0 [dict get $lanes $lane]]
+        if {$westward} {
+          set row [lreverse $row]
+        }
+        lappend order {*}$row
+        set westward [expr {!$westward}]
+      }
     }
 
     # Connections
