@@ -50,7 +50,8 @@ module top_skid #(
     end
   end
 
-  // Low fields that leave the block as control outputs start at zero
+  // Low fields that leave the block as control outputs are zero while the
+  // register is empty, because their source FIFOs hold unreset words then.
   if (CLEAR_W > 0) begin : g_clear
     logic [WIDTH-1:CLEAR_W] main_high;
     logic [CLEAR_W-1:0]     main_low;
@@ -65,7 +66,7 @@ module top_skid #(
       if (!rst_n) begin
         main_low <= '0;
       end else if (main_load) begin
-        main_low <= main_next[CLEAR_W-1:0];
+        main_low <= (skid_valid || in_valid) ? main_next[CLEAR_W-1:0] : '0;
       end
     end
 
