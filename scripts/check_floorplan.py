@@ -77,6 +77,31 @@ def reach(net):
     return scan_inputs, ports
 
 
+def pin_edges(block):
+    """Signal pin count, signal pins off the west edge or M4, supply pin layers."""
+    die = block.getDieArea()
+    signal_pins = 0
+    misplaced = []
+    power_layers = Counter()
+    for bterm in block.getBTerms():
+        kind = bterm.getSigType()
+        pins = list(bterm.getBPins())
+        if kind in ("POWER", "GROUND"):
+            for pin in pins:
+                for box in pin.getBoxes():
+                    power_layers[box.getTechLayer().getName()] += 1
+            continue
+        signal_pins += 1
+        if not pins:
+            misplaced.append(bterm.getName())
+            continue
+        for pin in pins:
+            for box in pin.getBoxes():
+                if box.xMin() != die.xMin() or box.getTechLayer().getName() != PIN_LAYER:
+                    misplaced.append(bterm.getName())
+    return signal_pins, misplaced, power_layers
+
+
 def boxes_overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -99,7 +124,6 @@ def main():
     if block is None:
         sys.exit("check_floorplan: no design read")
     dbu = block.getDbUnitsPerMicron()
-    die = block.getDieArea()
     core = block.getCoreArea()
     insts = list(block.getInsts())
 
@@ -154,25 +178,7 @@ def main():
                   f"{HALO_UM} um around each macro, {intruders} rows or cells inside")
 
     # ---- Pins --------------------------------------------------------------
-    signal_pins = 0
-    misplaced = []
-    power_layers = Counter()
-    for bterm in block.getBTerms():
-        kind = bterm.getSigType()
-        pins = list(bterm.getBPins())
-        if kind in ("POWER", "GROUND"):
-            for pin in pins:
-                for box in pin.getBoxes():
-                    power_layers[box.getTechLayer().getName()] += 1
-            continue
-        signal_pins += 1
-        if not pins:
-            misplaced.append(bterm.getName())
-            continue
-        for pin in pins:
-            for box in pin.getBoxes():
-                if box.xMin() != die.xMin() or box.getTechLayer().getName() != PIN_LAYER:
-                    misplaced.append(bterm.getName())
+    signal_pins, misplaced, power_layers = pin_edges(block)
     checker.check("pins on west edge", signal_pins > 0 and not misplaced,
                   f"{signal_pins} signal pins on {PIN_LAYER}" + (f", off the edge: {' '.join(sorted(set(misplaced))[:5])}" if misplaced else ""))
     checker.check("power pins on M5", bool(power_layers) and set(power_layers) == {TOP_LAYER},
@@ -245,4 +251,5 @@ def main():
     sys.exit(1 if checker.failures else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -63,19 +63,9 @@ def read_pin_plan(path):
     return plan
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--lef", action="append", default=[])
-    parser.add_argument("--pins", required=True)
-    parser.add_argument("design")
-    args = parser.parse_args()
-
-    block = load(args.design, args.lef)
+def floorplan(block, plan, report):
     dbu = block.getDbUnitsPerMicron()
-    report = Report()
-
     die = box_um(block.getDieArea(), dbu)
-    core = box_um(block.getCoreArea(), dbu)
     die_width = die[2] - die[0]
     die_height = die[3] - die[1]
     centre_x = (die[0] + die[2]) / 2
@@ -144,7 +134,6 @@ def main():
                   "; ".join(faults) if faults else "both in the spine under the DRAM port")
 
     # ---- Pins ------------------------------------------------------------------
-    plan = read_pin_plan(args.pins)
     faults = []
     placed = {}
     for bterm in block.getBTerms():
@@ -187,16 +176,36 @@ def main():
     report.result("pin sides", not faults,
                   "; ".join(faults[:5]) if faults else f"{count} pins on their planned edge, layer and order")
 
-    # ---- Utilization -----------------------------------------------------------
-    # Slices and macros count at their outline, cells at their own area
+
+def utilization(block):
+    # Slices and macros count at their outline, cells at their own area. Fill
+    # and decap are left out, so that a filled layout gives the same figure.
+    dbu = block.getDbUnitsPerMicron()
     area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
-        area += master.getWidth() * master.getHeight() / dbu / dbu
+        if master.getType() != "CORE_SPACER":
+            area += master.getWidth() * master.getHeight() / dbu / dbu
+    core = box_um(block.getCoreArea(), dbu)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    utilization = area / core_area
-    report.result("utilization", UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1],
-                  f"{100 * utilization:.1f}% of {core_area:.0f} um2"
+    return area / core_area, core_area
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--pins", required=True)
+    parser.add_argument("design")
+    args = parser.parse_args()
+
+    block = load(args.design, args.lef)
+    report = Report()
+    floorplan(block, read_pin_plan(args.pins), report)
+
+    # ---- Utilization -----------------------------------------------------------
+    share, core_area = utilization(block)
+    report.result("utilization", UTILIZATION_RANGE[0] <= share <= UTILIZATION_RANGE[1],
+                  f"{100 * share:.1f}% of {core_area:.0f} um2"
                   f" (range {100 * UTILIZATION_RANGE[0]:.0f} to {100 * UTILIZATION_RANGE[1]:.0f}%)")
 
     if report.failed:
