@@ -953,11 +953,15 @@ its 805 pins lie on that edge on M4, spread evenly over it in the order
 ``wr_*``, ``rd_*``, ``ret_*``, ``evict_*`` and then the rest from north to
 south. The data macros stand in a north row (groups 0 and 1) and a south row
 (groups 2 and 3) of eight, in back-to-back pairs (R0 then MY), so that each
-pair's pins face a pin channel. Byte lane m of every group stands in pair
+pair's pins face a pin channel. The north row is mirrored top to bottom (MX
+then R180), so that the clock, enable and address pins at the macro's top
+end face the street in both rows. Byte lane m of every group stands in pair
 column m, so that a lane's write data, read data and eviction data stay in
-one column. Four pairs of 16.72 um, three inner channels of 12 um and an east
-channel of 12 um leave a west channel of about 22 um in the 137.16 um core,
-which also holds the port registers beside the rows. The slice routes only
+one column. Four pairs of 16.72 um, three inner channels of 14 um and an east
+channel of 12 um leave a west channel of about 16 um in the 137.16 um core,
+which also holds the port registers beside the rows. An inner channel takes
+the 150 pins of two banks out through its mouth, and at 12 um that mouth
+overflowed at global route (run r06). The slice routes only
 to M5 and the macros block M1 to M4, so a street of about 53 um
 (137.16 - 2 x 42.0) runs east from the pin edge between the two rows. It
 holds the set pipeline, fill registers, return buffer and staging register.
@@ -1063,20 +1067,29 @@ workload         sustained camera and ISP traffic, figures of section 6
 traffic          six rounds of random traffic with random readies, DRAM delays, way-mask changes
                  and ``dram_awready`` held low for 300 cycles
 hotspot          one slice, two to four sets, one and then two ways per stream
-directed         review cases DR-3, DR-5, DR-9 and DR-10, and cases a to e (R-1 to R-5)
+directed         review cases DR-3, DR-5, DR-9 and DR-10, cases a to e (R-1 to R-5), a rewrite
+                 of every row, lines completed from the macros, 65 full lines behind a held
+                 queue, a flush walk and four waiting lines behind a full queue (DRAM order
+                 checked), and a merge rate of at least 800 beats per kcycle into open lines
 errors           malformed bursts and reads, bad strobes and ``cam_wlast``, a stream with no ways,
                  register errors, two ``WAYMASK`` writes in a row, DRAM_ERROR until ``rst_n``
 reset_core       ``rst_n`` in traffic, at random and minimum length, from a random start state,
                  with an access in the first cycle after the reset
 reset_apb        ``presetn`` in traffic, with an APB access in the first cycle after it
-reset_min        each reset alone and both together at the minimum length of section 9.2
+reset_min        each reset alone and both together at the minimum length of section 9.2, and
+                 both in scan mode
 reset_sweep      ``rst_n`` in each ``clk`` cycle and ``presetn`` in each ``pclk`` cycle of a
                  way-mask transfer
 vectors          the reference-model vectors of section 13.3
 ===============  ==================================================================================
 
-All ten runs pass on the current RTL with ``RETURN_DEPTH`` 4. No gate-level
-run has been made yet.
+All ten runs pass on the current RTL with ``RETURN_DEPTH`` 4 and take about
+7 s together. The merge rate bound of the directed run is the testbench's
+own figure, since the requirements state a rate only for traffic spread over
+the slices. Cases of the directed run that fill the eviction queue rely on
+its depth of 64 lines and would pass without testing their path if it
+changed. The DRAM model also fails on an AW to a line whose previous write
+has had no B.
 
 13.3 Reference vectors
 ----------------------

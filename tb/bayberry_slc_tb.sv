@@ -258,6 +258,7 @@ module bayberry_slc_tb;
 
   int          dram_aw_ready_pct;
   int          dram_w_ready_pct;
+  int          dram_b_delay_min;
   int          dram_b_delay;
   logic        dram_aw_hold;
   logic        dram_b_hold;
@@ -280,6 +281,7 @@ module bayberry_slc_tb;
     knob_sets         = 64;
     dram_aw_ready_pct = 70;
     dram_w_ready_pct  = 70;
+    dram_b_delay_min  = 0;
     dram_b_delay      = 30;
     dram_aw_hold      = 1'b0;
     dram_b_hold       = 1'b0;
@@ -373,6 +375,7 @@ module bayberry_slc_tb;
     .bresp          (dram_bresp),
     .aw_ready_pct   (dram_aw_ready_pct),
     .w_ready_pct    (dram_w_ready_pct),
+    .b_delay_min    (dram_b_delay_min),
     .b_delay_max    (dram_b_delay),
     .aw_hold        (dram_aw_hold),
     .b_hold         (dram_b_hold),
@@ -1846,9 +1849,15 @@ module bayberry_slc_tb;
   int          dram_b_slice [4];
   cam_w_t      held_beats [$];
 
+  logic [39:0] dram_aw_log [$];
+  bit          dram_aw_log_on;
+
   always @(posedge clk) begin
     if (rst_n && dram_awvalid && dram_awready) begin
       dram_aw_slice[dram_awid[3:2]]++;
+      if (dram_aw_log_on) begin
+        dram_aw_log.push_back(dram_awaddr);
+      end
     end
     if (rst_n && dram_bvalid && dram_bready) begin
       dram_b_slice[dram_bid[3:2]]++;
@@ -1903,9 +1912,11 @@ module bayberry_slc_tb;
 
   // M-1: flush while FULL lines wait behind a full queue. In variant 1 the
   // last line is still FILLING at the WAYMASK write, and in variant 2 its
-  // second half follows the write.
+  // second half follows the write. In variant 3 the queue and the staging
+  // register hold every line, so none waits in a fill register.
   task automatic case_flush_behind_full_queue(input int variant, input int tag);
     localparam int LINES = 66;
+    int           count;
     logic [39:0]  lines  [LINES];
     logic [127:0] stored [LINES][4];
     logic [127:0] late   [2];
@@ -1921,15 +1932,16 @@ module bayberry_slc_tb;
     string        label;
 
     label = $sformatf("M-1 variant %0d", variant);
+    count = (variant == 3) ? LINES - 1 : LINES;
     waymask_set(16'hFFFF);
 
     // Slice 0 fills the queue and its staging register
     dram_aw_hold = 1'b1;
     aw_before    = dram_aw_slice[0];
     b_before     = dram_b_slice[0];
-    for (int line = 0; line < LINES; line++) begin
+    for (int line = 0; line < count; line++) begin
       lines[line] = line_address(0, line % 64, tag + line / 64);
-      request     = cam_request(lines[line], (variant != 0 && line == LINES - 1) ? 1 : 3, 0);
+      request     = cam_request(lines[line], (variant == 1 || variant == 2) && line == LINES - 1 ? 1 : 3, 0);
       camera_push(request);
     end
     camera_wait_idle(20000);
@@ -1959,7 +1971,7 @@ module bayberry_slc_tb;
     // while they wait
     dram_aw_hold = 1'b0;
     waited       = 0;
-    while (dram_aw_slice[0] - aw_before < LINES - 2 && waited < 5000) begin
+    while (dram_aw_slice[0] - aw_before < count - 2 && waited < 5000) begin
       @(posedge clk);
       waited++;
     end
@@ -1970,14 +1982,14 @@ module bayberry_slc_tb;
     end
     if (waited >= 5000) begin
       fail($sformatf("%s: only %0d of %0d lines reached DRAM", label, dram_b_slice[0] - b_before,
-                     LINES));
+                     count));
     end
     answered = dram_b_slice[0] - b_before;
     for (polls = 0; polls < 4; polls++) begin
       apb_read(REG_STATUS, status, 1'b0);
       if (!status[1]) begin
         fail($sformatf("%s: DRAIN clear with %0d of %0d lines answered by DRAM", label, answered,
-                       LINES));
+                       count));
         break;
       end
     end
@@ -1989,16 +2001,16 @@ module bayberry_slc_tb;
       polls++;
     end while (status[1:0] != 2'b00 && polls < 400);
     answered = dram_b_slice[0] - b_before;
-    for (int line = 0; line < LINES; line++) begin
+    for (int line = 0; line < count; line++) begin
       for (int g = 0; g < 4; g++) begin
         stored[line][g] = dram_granule({lines[line][39:6], 2'(g)});
       end
     end
     if (status[1:0] != 2'b00) begin
       fail($sformatf("%s: STATUS stayed %h", label, status));
-    end else if (answered < LINES) begin
+    end else if (answered < count) begin
       fail($sformatf("%s: DRAIN cleared with %0d of %0d lines answered by DRAM", label, answered,
-                     LINES));
+                     count));
     end
     core_waymask   = 16'hFFF0;
     waymask_moving = 1'b0;
@@ -2006,7 +2018,7 @@ module bayberry_slc_tb;
     dram_wait_idle(20000);
 
     // Every line was in DRAM at the clear, and nothing arrived later
-    for (int line = 0; line < LINES; line++) begin
+    for (int line = 0; line < count; line++) begin
       for (int g = 0; g < 4; g++) begin
         logic [35:0] key;
         key = {lines[line][39:6], 2'(g)};
@@ -2231,6 +2243,243 @@ module bayberry_slc_tb;
     knob_rready  = saved_rready;
   endtask
 
+  // Every row of every slice is written full and at once rewritten, with
+  // each stream held to one way. The rewrite must wait for the DRAM B of the
+  // first write, which the DRAM model checks at the second AW.
+  task automatic case_rewrite_every_row(input int tag);
+    waymask_set(16'h8421);
+    knobs_full_rate();
+    dram_b_delay_min = 24;
+    dram_b_delay     = 40;
+    for (int set = 0; set < 64; set++) begin
+      for (int way = 0; way < 4; way++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          logic [39:0] line;
+          line = line_address(slice, set, tag + way);
+          camera_push(cam_request(line, 3, way));
+          camera_push(cam_request(line, 3, way));
+        end
+      end
+      while (cam_w_queue.size() > 128) begin
+        @(posedge clk);
+      end
+    end
+    camera_wait_idle(20000);
+    dram_wait_idle(5000);
+    knobs_default();
+    waymask_set(16'hFFFF);
+  endtask
+
+  // A line that leaves its fill register with three granules written must
+  // still leave for DRAM as soon as its last granule arrives. Each way is
+  // tried with each granule as the last one. Eight filler lines, in two
+  // groups used in turn, push the line out of the fill registers.
+  task automatic case_complete_from_macros(input int tag);
+    logic [39:0] lines [4][4];
+    waymask_set(16'h8421);
+    for (int way = 0; way < 4; way++) begin
+      for (int last = 0; last < 4; last++) begin
+        int group;
+        lines[way][last] = line_address(0, 24 + 4 * way + last, tag);
+        for (int g = 0; g < 4; g++) begin
+          if (g != last) begin
+            camera_push(cam_request(lines[way][last] + 40'(16 * g), 0, way));
+          end
+        end
+        group = (4 * way + last) % 2;
+        for (int filler = 0; filler < 4; filler++) begin
+          camera_push(cam_request(line_address(0, 48 + 4 * group + filler, tag + 1), 0, filler));
+        end
+        camera_push(cam_request(lines[way][last] + 40'(16 * last), 0, way));
+      end
+    end
+    camera_wait_idle(5000);
+    dram_wait_idle(5000);
+
+    // No flush has run, so DRAM holds these lines only if they left full
+    for (int way = 0; way < 4; way++) begin
+      for (int last = 0; last < 4; last++) begin
+        for (int g = 0; g < 4; g++) begin
+          logic [35:0] key;
+          key = {lines[way][last][39:6], 2'(g)};
+          if (dram_granule(key) != expected_value[key]) begin
+            fail($sformatf("line of way %0d completed by granule %0d from the macros: granule %0d not in DRAM",
+                           way, last, g));
+          end
+        end
+      end
+    end
+    waymask_set(16'hFFFF);
+  endtask
+
+  // Slice 0 fills the queue and its staging register with full lines while
+  // DRAM AW is held. With per_way set, line k goes to stream k % 4, which
+  // then owns way k % 4 alone.
+  task automatic queue_fill(input int tag, input bit per_way);
+    for (int line = 0; line < 65; line++) begin
+      if (per_way) begin
+        camera_push(cam_request(line_address(0, line / 4, tag + line % 4), 3, line % 4));
+      end else begin
+        camera_push(cam_request(line_address(0, line % 64, tag + line / 64), 3, 0));
+      end
+    end
+    camera_wait_idle(20000);
+    cycles(40);
+  endtask
+
+  // One AW handshake: the DRAM model samples the hold at a single edge
+  task automatic dram_release_one();
+    @(negedge clk);
+    dram_aw_hold = 1'b0;
+    @(negedge clk);
+    dram_aw_hold = 1'b1;
+    cycles(40);
+  endtask
+
+  // Lines forced out by the walk wait in the eviction request register while
+  // the queue is full, and are released one AW at a time. Every read of
+  // them must hit their written granules wherever they are held. The line
+  // of way 3 is found first, way 0 last.
+  task automatic case_walk_behind_full_queue(input int tag);
+    logic [39:0] lines [4];
+    logic [39:0] fillers [4];
+    logic [3:0]  missing [4];
+    logic [31:0] status;
+    knobs_full_rate();
+    waymask_set(16'h8421);
+    for (int way = 0; way < 4; way++) begin
+      lines[way]   = line_address(0, 43 - way, tag);
+      missing[way] = 4'b0001 << ((way + 1) % 4);
+      for (int g = 0; g < 4; g++) begin
+        if (!missing[way][g]) begin
+          camera_push(cam_request(lines[way] + 40'(16 * g), 0, way));
+        end
+      end
+    end
+
+    // Four filler lines take the fill registers and then leave full, so
+    // the open lines stay in the macros and the registers end up free.
+    for (int way = 0; way < 4; way++) begin
+      fillers[way] = line_address(0, 44 + way, tag);
+      camera_push(cam_request(fillers[way], 0, way));
+    end
+    for (int way = 0; way < 4; way++) begin
+      camera_push(cam_request(fillers[way] + 40'h10, 2, way));
+    end
+    camera_wait_idle(5000);
+    dram_wait_idle(5000);
+
+    dram_aw_hold = 1'b1;
+    queue_fill(tag + 1, 1'b1);
+
+    // Every stream moves to the next way
+    pending_waymask = 16'h1842;
+    waymask_moving  = 1'b1;
+    apb_write(REG_WAYMASK, 32'h1842, 1'b0);
+
+    // The walk reaches the first line within a third of its sets
+    cycles(300);
+    for (int step = 0; step < 6; step++) begin
+      // A line moves on per AW, so the walk holds BUSY until the last line
+      // forced out has reached the queue.
+      apb_read(REG_STATUS, status, 1'b0);
+      if (!status[1] || (step < 4 && !status[0])) begin
+        fail($sformatf("walk behind a full queue, step %0d: STATUS %h while DRAM AW is held", step,
+                       status));
+      end
+      for (int way = 0; way < 4; way++) begin
+        isp_read_expect(lines[way], 1, missing[way]);
+      end
+      dram_release_one();
+    end
+    dram_aw_hold = 1'b0;
+    status_wait(32'h3, 400, "walk behind a full queue");
+    core_waymask   = 16'h1842;
+    waymask_moving = 1'b0;
+    dram_wait_idle(5000);
+
+    // Strobes cover the written granules only
+    for (int way = 0; way < 4; way++) begin
+      for (int g = 0; g < 4; g++) begin
+        logic [35:0] key;
+        key = {lines[way][39:6], 2'(g)};
+        if (dram_granule(key) != (missing[way][g] ? '0 : expected_value[key])) begin
+          fail($sformatf("walk behind a full queue: line of way %0d granule %0d wrong in DRAM", way, g));
+        end
+      end
+    end
+    knobs_default();
+    waymask_set(16'hFFFF);
+  endtask
+
+  // Four lines turn FULL behind a full queue in the order 3, 1, 2, 0 of
+  // their allocation, and must reach DRAM in that order.
+  task automatic case_wait_order(input int tag);
+    int          order [4];
+    logic [39:0] lines [4];
+    int          position [4];
+    order = '{3, 1, 2, 0};
+    waymask_set(16'hFFFF);
+    dram_aw_hold = 1'b1;
+    queue_fill(tag, 1'b0);
+    for (int line = 0; line < 4; line++) begin
+      lines[line] = line_address(0, 50 + line, tag + 2);
+      camera_push(cam_request(lines[line], 0, 1));
+    end
+    camera_wait_idle(5000);
+    for (int rank = 0; rank < 4; rank++) begin
+      camera_write_wait(cam_request(lines[order[rank]] + 40'h10, 2, 1));
+    end
+
+    dram_aw_log.delete();
+    dram_aw_log_on = 1'b1;
+    dram_aw_hold   = 1'b0;
+    dram_wait_idle(5000);
+    dram_aw_log_on = 1'b0;
+    for (int rank = 0; rank < 4; rank++) begin
+      position[rank] = -1;
+      foreach (dram_aw_log[index]) begin
+        if (dram_aw_log[index] == lines[order[rank]]) begin
+          position[rank] = index;
+        end
+      end
+      if (position[rank] < 0) begin
+        fail($sformatf("wait order: line %0d never reached DRAM", order[rank]));
+      end else if (rank > 0 && position[rank] < position[rank - 1]) begin
+        fail($sformatf("wait order: line %0d reached DRAM before line %0d, which was full earlier",
+                       order[rank], order[rank - 1]));
+      end
+    end
+  endtask
+
+  // Beats to lines already open in the fill registers need no lookup, so a
+  // slice alone merges them at the camera rate. Four lines of slice 0 fill
+  // every register, then granules 1 and 2 of the oldest are written again
+  // and again.
+  task automatic case_merge_rate(input int tag);
+    longint rate;
+    knobs_full_rate();
+    for (int line = 0; line < 4; line++) begin
+      camera_push(cam_request(line_address(0, 56 + line, tag), 0, 0));
+    end
+    camera_wait_idle(5000);
+    camera_beats   = 0;
+    measure_camera = 1'b1;
+    for (int burst = 0; burst < 32; burst++) begin
+      camera_push(cam_request(line_address(0, 56, tag) + 40'h10, 1, 0));
+    end
+    camera_wait_idle(5000);
+    measure_camera = 1'b0;
+    rate = camera_beats * 1000 / (camera_last - camera_first + 1);
+    $display("NOTE merge rate: %0d beats in %0d cycles", camera_beats, camera_last - camera_first + 1);
+    // 800 leaves room for the port's limit of eight open bursts, while one
+    // replay per beat would cost at least three cycles.
+    if (rate < 800) begin
+      fail($sformatf("merge rate %0d beats per kcycle into open lines of one slice", rate));
+    end
+    knobs_default();
+  endtask
+
   task automatic test_directed();
     $display("NOTE DR-9 unaligned burst");
     case_unaligned();
@@ -2252,7 +2501,7 @@ module bayberry_slc_tb;
     case_waymask_open_lines();
     flush_and_check("DR-10");
     $display("NOTE M-1 flush behind a full queue");
-    for (int variant = 0; variant < 3; variant++) begin
+    for (int variant = 0; variant < 4; variant++) begin
       case_flush_behind_full_queue(variant, 1200 + 10 * variant);
     end
     $display("NOTE M-2 way mask to zero mid-burst");
@@ -2261,6 +2510,18 @@ module bayberry_slc_tb;
     end
     $display("NOTE M-3 write buffer against reads in every cycle");
     case_write_buffer_sweep();
+    flush_and_check("M-3");
+    $display("NOTE rewrite of every row while its eviction waits");
+    case_rewrite_every_row(1500);
+    $display("NOTE lines completed from the macros");
+    case_complete_from_macros(1510);
+    flush_and_check("lines completed from the macros");
+    $display("NOTE walk behind a full queue");
+    case_walk_behind_full_queue(1520);
+    $display("NOTE wait order of full lines");
+    case_wait_order(1530);
+    $display("NOTE merge rate into open lines");
+    case_merge_rate(1540);
     flush_and_check("directed");
   endtask
 
@@ -2574,6 +2835,31 @@ module bayberry_slc_tb;
         fail($sformatf("WAYMASK %h after reset, expected %h", rdata, apb_waymask));
       end
     end
+
+    // Scan mode hands both reset pins straight to their domains
+    scan_mode       = 1'b1;
+    probe_granule   = line_address(2, 7, 910);
+    pending_waymask = 16'hFFFF;
+    waymask_moving  = 1'b1;
+    fork
+      both_reset(4, 4);
+      begin
+        #(clk_period_ns * 1.5);
+        reset_probe_queue(3);
+      end
+      begin
+        @(posedge presetn);
+        apb_first_access("both resets in scan mode");
+      end
+    join
+    apb_waymask = 16'hFFFF;
+    check_wake("both resets in scan mode", 1'b1);
+    all_wait_idle();
+    status_wait(32'h3, 200, "after both resets in scan mode");
+    core_waymask   = apb_waymask;
+    waymask_moving = 1'b0;
+    scan_mode      = 1'b0;
+
     traffic(1500, 1'b1);
     flush_and_check("reset_min");
   endtask
@@ -2846,6 +3132,7 @@ module bayberry_slc_tb;
     first_pready        = -1.0;
     dram_b_error_budget = 0;
     watched_line        = '1;
+    dram_aw_log_on      = 1'b0;
     foreach (dram_b_slice[slice]) dram_b_slice[slice] = 0;
     foreach (dram_aw_slice[slice]) dram_aw_slice[slice] = 0;
     knobs_default();

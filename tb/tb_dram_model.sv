@@ -25,6 +25,7 @@ module tb_dram_model (
 
   input  int             aw_ready_pct,
   input  int             w_ready_pct,
+  input  int             b_delay_min,
   input  int             b_delay_max,
   input  logic           aw_hold,
   input  logic           b_hold,
@@ -71,6 +72,8 @@ module tb_dram_model (
   } b_entry_t;
 
   aw_entry_t    aw_list [$];
+  logic [39:0]  unanswered [16][$];
+  bit           lines_open [logic [39:0]];
   w_entry_t     w_list [$];
   b_entry_t     b_list [$];
   int           beat_index;
@@ -137,6 +140,10 @@ module tb_dram_model (
       bresp        <= '0;
       beat_valid   <= 1'b0;
       aw_list.delete();
+      lines_open.delete();
+      foreach (unanswered[id]) begin
+        unanswered[id].delete();
+      end
       w_list.delete();
       b_list.delete();
       beat_index   <= 0;
@@ -169,6 +176,13 @@ module tb_dram_model (
           report($sformatf("AW %h carries id %0d, expected %0d", awaddr, awid,
                            {awaddr[7:6], 2'b00}));
         end
+
+        // A line is written again only after the B of its previous write
+        if (lines_open.exists(awaddr)) begin
+          report($sformatf("AW %h while the previous write of the line waits for its B", awaddr));
+        end
+        lines_open[awaddr] = 1'b1;
+        unanswered[awid].push_back(awaddr);
       end else begin
         quiet_cycles <= quiet_cycles + 1;
       end
@@ -211,7 +225,8 @@ module tb_dram_model (
         if (beat_index >= int'(head.len)) begin
           b_entry_t response;
           response.id  = head.id;
-          response.due = cycle + 1 + longint'((b_delay_max > 0) ? (next_random() % b_delay_max) : 0);
+          response.due = cycle + 1 + longint'(b_delay_min)
+                         + longint'((b_delay_max > b_delay_min) ? (next_random() % (b_delay_max - b_delay_min)) : 0);
           b_list.push_back(response);
           void'(aw_list.pop_front());
           beat_index <= 0;
@@ -223,6 +238,9 @@ module tb_dram_model (
       // Responses, reordered only across ids
       outstanding <= outstanding + int'(awvalid && awready) - int'(bvalid && bready);
       if (bvalid && bready) begin
+        if (unanswered[bid].size() != 0) begin
+          lines_open.delete(unanswered[bid].pop_front());
+        end
         b_count     <= b_count + 1;
         last_b_time <= $realtime;
       end
