@@ -6,10 +6,12 @@ source $::env(KIT_DIR)/kit.tcl
 set_thread_count $::env(THREADS)
 
 # ---- Liberty by corner -----------------------------------------------------
-# The SRAM macros have a typical view only, which both corners read.
+# The SRAM macros have a typical view only, which both corners read. The top
+# names its own SRAMs and reads the slice's view of each corner.
 suppress_message STA 1212
 array set corner_key {slow SS typical TT fast FF}
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
+set corner_macros [expr {[info exists ::env(CORNER_MACROS)] ? $::env(CORNER_MACROS) : "fakeram7_256x32 fakeram7_64x28"}]
 define_corners {*}$corners
 foreach corner $corners {
   foreach flavour {RVT LVT SLVT} {
@@ -17,8 +19,11 @@ foreach corner $corners {
       read_liberty -corner $corner $lib
     }
   }
-  foreach name {fakeram7_256x32 fakeram7_64x28} {
+  foreach name $corner_macros {
     read_liberty -corner $corner [lindex $kit_macro($name) 1]
+  }
+  if {[info exists ::env(SLICE_VIEWS_DIR)]} {
+    read_liberty -corner $corner $::env(SLICE_VIEWS_DIR)/slc_slice_$corner.lib
   }
 }
 
@@ -29,7 +34,7 @@ source [file dirname [info script]]/procs.tcl
 # summary file. Times are in ps.
 proc write_summary {file title} {
   set handle [open $file w]
-  puts $handle "slc_slice $title, func mode, propagated clock"
+  puts $handle "[[ord::get_db_block] getName] $title, func mode, propagated clock"
   foreach corner $::corners {
     set scene [sta::find_scene $corner]
     puts $handle [format "%-28s %10.1f ps" "$corner setup WNS" [expr {1e12 * min(0.0, [sta::worst_slack_scene $scene max])}]]
@@ -83,7 +88,7 @@ proc clock_tree_pins {} {
       set inst   [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[[$inst getMaster] isBlock]} {
-        lappend found [list sram $iterm]
+        lappend found [list macro $iterm]
       } elseif {[string match ICG* $master]} {
         if {[[$iterm getMTerm] getName] ne "CLK"} continue
         lappend found [list gate $iterm]
@@ -107,7 +112,7 @@ proc clock_tree_pins {} {
 
 proc write_clock_report {file title} {
   set handle [open $file w]
-  puts $handle "slc_slice clock tree $title"
+  puts $handle "[[ord::get_db_block] getName] clock tree $title"
   set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
   set pins [clock_tree_pins]
 
@@ -126,7 +131,7 @@ proc write_clock_report {file title} {
     puts $handle [format "%-30s %8.1f ps" "register latency, most" [tcl::mathfunc::max {*}$times]]
     puts $handle [format "%-30s %8.1f ps" "register skew (most - least)" [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
 
-    foreach kind {sram gate} {
+    foreach kind {macro gate} {
       set offsets {}
       foreach entry $pins {
         lassign $entry pin_kind iterm

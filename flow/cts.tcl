@@ -42,78 +42,9 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # ---- SRAM clock pins on the register tree ----------------------------------
-# Each SRAM gets a buffer of its own beside its clock pin, driven from the
-# net that feeds the nearest leaf buffer of the free-running tree and of the
-# same cell as that leaf, so the SRAM sits at the flops' depth. Sharing the
-# leaf net itself put up to three SRAMs 50 um off on one leaf, which came
-# out 100 ps late with 180 ps of slew.
-proc gated {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return 1
-    }
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return 0
-    }
-  }
-}
+hang_on_register_tree $macro_pins sram
 
-set leaves {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      incr sinks
-    }
-  }
-  if {$sinks == 0 || [gated $net]} continue
-  lassign [$driver getAvgXY] found x y
-  lappend leaves [list [$driver getInst] $x $y]
-}
-if {[llength $leaves] == 0} {
-  error "cts: no free-running leaf net found"
-}
-
-set dbu   [$block getDbUnitsPerMicron]
-set index 0
-foreach iterm $macro_pins {
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best {}
-  set best_distance inf
-  foreach leaf $leaves {
-    lassign $leaf inst x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-
-  set feed   [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$index]
-  set net    [odb::dbNet_create $block clknet_sram_$index]
-  $net setSigType CLOCK
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  puts [format "cts: %s/clk from %s, beside leaf %s %.1f um away" [[$iterm getInst] getName] \
-    [$feed getName] [$best getName] [expr {$best_distance / double($dbu)}]]
-  incr index
-}
-
-# The SRAM buffers stand on their pins until legalized.
+# The SRAM buffers stand on their leaves until legalized.
 detailed_placement
 
 # ---- Constraints on the built tree -----------------------------------------

@@ -70,6 +70,10 @@ set core_ury [um [$core yMax]]
 # read return and eviction data stay in one column. Groups 0 and 1 (half-line
 # 0) form the north row, groups 2 and 3 the south row, and each pair stands
 # back to back (R0, MY) with its pins facing the channels on either side.
+# The north row is mirrored top to bottom (MX, R180), so that the clock,
+# enable and address pins at the macro's top end face the street in both
+# rows. Unmirrored, a north bank's clock ran 42 um up its pin channel and
+# came 100 ps late at global route.
 set bank_width    8.36
 set bank_height   42.0
 set pin_channel   14.0
@@ -96,7 +100,11 @@ for {set index 0} {$index < 16} {incr index} {
   set side  [expr {$group % 2}]
   set x     [expr {$core_llx + $west_channel + $lane * $pair_pitch + $side * $bank_width}]
   set y     [lindex $row_y [expr {$group / 2}]]
-  set orientation [expr {$side ? "MY" : "R0"}]
+  if {$group < 2} {
+    set orientation [expr {$side ? "R180" : "MX"}]
+  } else {
+    set orientation [expr {$side ? "MY" : "R0"}]
+  }
   place_macro -macro_name [[lindex $banks $index] getName] -location [list $x $y] -orientation $orientation
 }
 

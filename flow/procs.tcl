@@ -3,12 +3,24 @@
 # ============================================================================
 
 # ---- Wire RC and routing layers --------------------------------------------
-# Called once the design is linked.
-proc setup_routing {} {
+# Called once the design is linked. The slice routes to M5 and the top, which
+# sets ROUTING_TOP_LAYER, to M7.
+proc routing_top_layer {} {
+  if {[info exists ::env(ROUTING_TOP_LAYER)]} {
+    return $::env(ROUTING_TOP_LAYER)
+  }
+  return M5
+}
+
+proc setup_routing {{top_layer ""}} {
+  if {$top_layer eq ""} {
+    set top_layer [routing_top_layer]
+  }
   source $::kit_rc
-  # The platform's clock estimate is 51 ohm/um, while the tree runs on M5 at 19.
+  # The platform's clock estimate is 51 ohm/um. The tree is estimated at M5's
+  # 19 and routed on M4 and up, since M3's 36 ohm/um skewed it at global route.
   set_wire_rc -clock -layer M5
-  set_routing_layers -signal M2-M5 -clock M3-M5
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 }
 
 # ---- Constraint checks -----------------------------------------------------
@@ -35,5 +47,128 @@ proc require_constrained {} {
   puts -nonewline $log
   if {[string trim $log] ne ""} {
     error "require_constrained: check_setup reports problems"
+  }
+}
+
+# ---- Macro clock pins on the register tree ---------------------------------
+# Each macro gets a buffer of its own, of the same cell as the nearest leaf
+# buffer of the free-running tree, placed beside that leaf and driven from
+# the leaf's input net, so the macro sits at the flops' depth. Sharing the
+# leaf net itself put up to three SRAMs 50 um off on one leaf, which came
+# out 100 ps late with 180 ps of slew. A buffer at the macro's pin left the
+# long wire on the leaf's input net instead, where it read 155 ps of slew at
+# global route and clocked a north-row bank 80 ps late.
+proc gated {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+}
+
+proc hang_on_register_tree {macro_pins name} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        incr sinks
+      }
+    }
+    if {$sinks == 0 || [gated $net]} continue
+    lassign [$driver getAvgXY] found x y
+    lappend leaves [list [$driver getInst] $x $y]
+  }
+  if {[llength $leaves] == 0} {
+    error "hang_on_register_tree: no free-running leaf net found"
+  }
+
+  set dbu   [$block getDbUnitsPerMicron]
+  set index 0
+  foreach iterm $macro_pins {
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best {}
+    set best_distance inf
+    foreach leaf $leaves {
+      lassign $leaf inst x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+
+    set feed   [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_${name}_$index]
+    set net    [odb::dbNet_create $block clknet_${name}_$index]
+    $net setSigType CLOCK
+    $buffer setLocation {*}[$best getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts [format "cts: %s/%s from %s, beside leaf %s %.1f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$feed getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    incr index
+  }
+}
+
+# ---- Clock parasitics from the global route --------------------------------
+# Writes the current estimate of each corner as a SPEF of the clock nets
+# alone, so that hold can be repaired on placement parasitics for data nets
+# and on the route's own parasitics for the tree. The estimate names its
+# files NAME_CORNER.spef.
+proc read_clock_spef {prefix} {
+  set clock_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clock_nets [string map {\\ {}} [$net getName]]
+    }
+  }
+  set clock_nets [lsort $clock_nets]
+  estimate_parasitics -global_routing -spef_file ${prefix}_all.spef
+  estimate_parasitics -placement
+  foreach corner $::corners {
+    set whole ${prefix}_all_$corner.spef
+    set spef  ${prefix}_$corner.spef
+    set input  [open $whole]
+    set output [open $spef w]
+    set names  [dict create]
+    set keep   1
+    set kept   0
+    while {[gets $input line] >= 0} {
+      if {[regexp {^\*([0-9]+) (\S+)$} $line -> index name]} {
+        dict set names "*$index" [string map {\\ {}} $name]
+      }
+      if {[regexp {^\*D_NET (\S+)} $line -> key]} {
+        set name [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]
+        set keep [expr {[lsearch -exact -sorted $clock_nets [string map {\\ {}} $name]] >= 0}]
+        incr kept $keep
+      }
+      if {$keep} {
+        puts $output $line
+      }
+    }
+    close $input
+    close $output
+    if {$kept == 0} {
+      error "read_clock_spef: no clock net found in $whole"
+    }
+    read_spef -corner $corner $spef
+    puts "read_clock_spef: $kept clock nets of [llength $clock_nets] from $spef"
   }
 }

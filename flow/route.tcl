@@ -9,12 +9,13 @@ read_db $out_dir/grt.odb
 setup_routing
 
 # ---- Detailed route --------------------------------------------------------
-# The guides come from the database written at global route.
+# The guides come from the database written at global route, and the layers
+# from setup_routing. The slice left some 12,000 markers after three passes
+# of six minutes each and fell by under 10% a pass, so the router stops
+# after ten passes and the markers are reported.
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer    M5 \
   -output_drc           $out_dir/route_drc.rpt \
-  -droute_end_iter      64 \
+  -droute_end_iter      10 \
   -verbose              1
 set markers [drt::detailed_route_num_drvs]
 

@@ -80,7 +80,7 @@ route-slice: grt-slice ## Detailed route, antenna check, extracted timing
 finish-slice: route-slice ## Fill cells, final database, netlist, picture and GDS
 	@$(RUN_STAGE) --name finish-slice --stamp $(SLICE_DIR)/finish.stamp --log $(SLICE_DIR)/finish.log \
 	  --inputs flow/finish.tcl $(SLICE_SDC) $(SLICE_LATE) $(SLICE_DIR)/route.odb \
-	  --outputs $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/routed.png \
+	  --outputs $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef $(SLICE_DIR)/routed.png \
 	  -- env $(SLICE_ENV) SDC=$(SLICE_SDC) openroad -no_init -exit flow/finish.tcl
 	@$(RUN_STAGE) --name gds-slice --stamp $(SLICE_DIR)/gds.stamp --log $(SLICE_DIR)/gds.log \
 	  --inputs flow/stream.py $(KIT_FILES) $(SLICE_DIR)/final.def \
