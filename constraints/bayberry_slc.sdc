@@ -119,8 +119,15 @@ if {$mode eq "shift"} {
 }
 
 # ---- Scan ports --------------------------------------------------------------
-# Chains 0 to 18 shift on clk and chain 19 on pclk
-set test_budget [expr {0.3 * $clk_period}]
+# Chains 0 to 18 shift on clk and chain 19 on pclk. Outside shift the tester
+# neither drives nor reads the chains, so the ports get no outside delay
+# there. An east slice's last flop reaches the west edge's scan_out in some
+# 470 ps, which a 30% budget of the core period could not hold.
+if {$mode eq "shift"} {
+  set test_budget [expr {0.3 * $clk_period}]
+} else {
+  set test_budget 0
+}
 set core_scan_in  [list]
 set core_scan_out [list]
 for {set chain 0} {$chain < 19} {incr chain} {
@@ -146,6 +153,11 @@ if {$mode eq "flow"} {
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   # Hold of scan_en stays at the launch edge
   set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+  # The clock crossing bound below would take precedence for the pclk
+  # chain's flops, so scan_en gets its ten periods there by a bound of its
+  # own.
+  set_max_delay [expr {10 * $clk_period}] -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # ---- Clock domain crossings --------------------------------------------------

@@ -64,9 +64,11 @@ the same clock as the memory controller's AXI end, because the eviction port
 has no crossing. Its port budgets are 375 ps on the camera and ISP ports and
 420 ps on the DRAM port, counted from the mean clock arrival at the port
 registers. ``pclk`` runs at 100 MHz with the APB bridge, asynchronous to
-``clk``, with 4.0 ns budgets. In scan shift both clocks run at 10 ns. The
-block holds its own synchronizers, and no constraint between the two clocks
-is needed outside it.
+``clk``, with 4.0 ns budgets. In scan shift both clocks run at 10 ns, and
+the scan ports have 3.0 ns outside the block. In functional use the scan
+ports carry nothing and have no outside budget. The block holds its own
+synchronizers, and no constraint between the two clocks is needed outside
+it.
 
 5 Resets
 ========

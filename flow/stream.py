@@ -37,6 +37,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--allow-empty", default=r"fakeram7_.*")
+    parser.add_argument("--block-lef", action="append", default=[])
+    parser.add_argument("--block-gds", action="append", default=[])
     args = parser.parse_args()
 
     settings, macro_lefs = read_kit(args.kit)
@@ -47,7 +49,7 @@ def main():
     tech.load(settings["kit_lyt"])
     options = tech.load_layout_options
     options.lefdef_config.read_lef_with_def = False
-    options.lefdef_config.lef_files = [settings["kit_tech_lef"]] + settings["kit_cell_lefs"] + macro_lefs
+    options.lefdef_config.lef_files = [settings["kit_tech_lef"]] + settings["kit_cell_lefs"] + macro_lefs + args.block_lef
 
     layout = db.Layout()
     layout.read(args.def_file, options)
@@ -61,6 +63,31 @@ def main():
             cell.clear()
     for gds in settings["kit_cell_gds"]:
         layout.read(gds)
+
+    # A hardened block's GDS brings its own top cell. Cells that it shares
+    # with the top (kit cells, SRAMs, vias) keep the top's copy, so that no
+    # shape is drawn twice, and the block's instances move to the new cell.
+    skip = db.LoadLayoutOptions()
+    skip.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+    for gds in args.block_gds:
+        reader = db.Layout()
+        reader.read(gds)
+        names = [cell.name for cell in reader.top_cells()]
+        if len(names) != 1:
+            sys.exit(f"stream: {gds} has top cells {names}, expected one")
+        abstract = layout.cell(names[0])
+        if abstract is None:
+            sys.exit(f"stream: {args.def_file} places no {names[0]}")
+        layout.rename_cell(abstract.cell_index(), names[0] + "_abstract")
+        layout.read(gds, skip)
+        block = layout.cell(names[0])
+        if block is None or block.is_empty():
+            sys.exit(f"stream: {names[0]} from {gds} is empty")
+        for instance in list(top.each_inst()):
+            if instance.cell_index == abstract.cell_index():
+                instance.cell_index = block.cell_index()
+        layout.delete_cell(abstract.cell_index())
+        print(f"stream: {names[0]} from {gds}")
 
     output = db.Layout()
     output.dbu = layout.dbu

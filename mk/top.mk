@@ -12,8 +12,12 @@ TOP_SLICE_HEADER ?= rtl/slc_slice.sv
 TOP_RTL          := rtl/slc_pkg.sv \
   $(filter-out rtl/slc_pkg.sv rtl/slc_slice.sv rtl/slice_%.sv,$(sort $(wildcard rtl/*.sv)))
 
-# Slice views are written from the slice's placed database
+# Slice views are written from the slice's placed database in CI, and from its
+# final database for sign-off (TOP_SLICE_STAGE=finish-slice with its final.odb).
+TOP_SLICE_STAGE  ?= place-slice
 TOP_SLICE_DB     ?= $(BUILD)/slc_slice/place.odb
+TOP_SLICE_SPEF   ?= $(if $(filter finish-slice,$(TOP_SLICE_STAGE)),$(BUILD)/slc_slice/final.spef)
+TOP_SLICE_TREE   := $(if $(filter place-slice,$(TOP_SLICE_STAGE)),,1)
 TOP_SLICE_VIEWS  := $(TOP_DIR)/slice_views
 TOP_SLICE_LEF    ?= $(TOP_SLICE_VIEWS)/slc_slice.lef
 TOP_SLICE_LIB    ?= $(TOP_SLICE_VIEWS)/slc_slice_slow.lib
@@ -47,13 +51,13 @@ synth-top: kit $(TOP_DIR)/synth/files.txt ## Synthesize the top with the slice a
 # Each corner's timing model is written in an OpenROAD session of its own
 TOP_SLICE_CORNERS := SS TT FF
 
-slice-views: place-slice ## Abstract LEF and timing models of the placed slice
+slice-views: $(TOP_SLICE_STAGE) ## Abstract LEF and timing models of the slice
 	@mkdir -p $(TOP_DIR)/logs
 	@$(RUN_STAGE) --name slice-views --stamp $(TOP_SLICE_VIEWS)/views.stamp --log $(TOP_DIR)/logs/slice_views.log \
-	  --inputs flow/top/slice_views.tcl $(KIT_FILES) $(TOP_SLICE_DB) constraints/slc_slice.sdc \
+	  --inputs flow/top/slice_views.tcl $(KIT_FILES) $(TOP_SLICE_DB) $(TOP_SLICE_SPEF) constraints/slc_slice.sdc \
 	  --outputs $(TOP_SLICE_VIEWS)/slc_slice.lef $(foreach role,slow typical fast,$(TOP_SLICE_VIEWS)/slc_slice_$(role).lib) \
 	  -- sh -c 'for corner in $(TOP_SLICE_CORNERS); do \
-	       env $(TOP_ENV) SLICE_DB=$(TOP_SLICE_DB) SLICE_SDC=constraints/slc_slice.sdc SLICE_CORNER=$$corner \
+	       env $(TOP_ENV) SLICE_DB=$(TOP_SLICE_DB) SLICE_SPEF=$(TOP_SLICE_SPEF) SLICE_PROPAGATED=$(TOP_SLICE_TREE) SLICE_SDC=constraints/slc_slice.sdc SLICE_CORNER=$$corner \
 	       SLICE_VIEWS_DIR=$(TOP_SLICE_VIEWS) $(TOP_OPENROAD) flow/top/slice_views.tcl || exit 1; \
 	     done'
 
@@ -68,6 +72,8 @@ floorplan-top: synth-top $(TOP_VIEWS_STAGE) ## Top outline, slices, macros, pins
 	  --inputs flow/top/pdn.tcl $(TOP_PNR) $(TOP_DIR)/2_1_floorplan.odb \
 	  --outputs $(TOP_DIR)/2_2_pdn.odb $(TOP_DIR)/bump_sources.toml \
 	  -- env $(TOP_ENV) $(TOP_OPENROAD) flow/top/pdn.tcl
+	@cmp -s $(TOP_DIR)/bump_sources.toml signoff/bayberry_slc.bumps.toml \
+	  || (echo "pdn-top: bump points differ from signoff/bayberry_slc.bumps.toml; copy $(TOP_DIR)/bump_sources.toml there"; exit 1)
 
 # ---- Placement and repair ----------------------------------------------------
 place-top: floorplan-top ## Place the top and repair setup at the slow corner
@@ -124,3 +130,49 @@ early: place-slice synth-top $(TOP_VIEWS_STAGE) ## Early sign-off of the placed 
 	  --out $(EARLY_DIR)/slc_slice
 	signoff run signoff/bayberry_slc.toml --early $(TOP_EARLY_DESIGN) -j $(TOP_THREADS) \
 	  --out $(EARLY_DIR)/bayberry_slc
+
+# ---- Clock tree, routing and GDS ---------------------------------------------
+# The late stages are the slice's scripts, run on the top's database with the
+# top's SDC, its SRAM views, the slice views of each corner and M7 as the top
+# routing layer.
+TOP_LATE_ENV := KIT_DIR=$(KIT_DIR) STAGE_DIR=$(TOP_DIR) THREADS=$(TOP_LATE_THREADS) SDC=$(TOP_SDC) \
+  CORNER_MACROS=fakeram7_64x256 SLICE_VIEWS_DIR=$(TOP_SLICE_VIEWS) ROUTING_TOP_LAYER=M7
+TOP_LATE_THREADS ?= $(THREADS)
+TOP_LATE := flow/corners.tcl flow/procs.tcl $(KIT_FILES) $(TOP_SDC) $(TOP_SLICE_LEF) \
+  $(foreach role,slow fast,$(TOP_SLICE_VIEWS)/slc_slice_$(role).lib)
+TOP_SLICE_GDS ?= $(BUILD)/slc_slice/final.gds
+
+.PHONY: cts-top grt-top route-top finish-top
+
+cts-top: place-top ## Top clock trees, slices balanced by the register tree's delay
+	@$(RUN_STAGE) --name cts-top --stamp $(TOP_DIR)/cts.stamp --log $(TOP_DIR)/logs/5_cts.log \
+	  --inputs flow/top/cts.tcl $(TOP_LATE) $(TOP_DIR)/4_repair.odb \
+	  --outputs $(TOP_DIR)/cts.odb $(TOP_DIR)/cts_summary.txt \
+	  -- env $(TOP_LATE_ENV) openroad -no_init -exit flow/top/cts.tcl
+	@cat $(TOP_DIR)/cts_summary.txt
+
+grt-top: cts-top ## Top global route and repair; fails on overflow or missed timing
+	@$(RUN_STAGE) --name grt-top --stamp $(TOP_DIR)/grt.stamp --log $(TOP_DIR)/logs/6_grt.log \
+	  --inputs flow/global_route.tcl $(TOP_LATE) $(TOP_DIR)/cts.odb \
+	  --outputs $(TOP_DIR)/grt.odb $(TOP_DIR)/grt_summary.txt \
+	  -- env $(TOP_LATE_ENV) openroad -no_init -exit flow/global_route.tcl
+	@cat $(TOP_DIR)/grt_summary.txt
+
+route-top: grt-top ## Top detailed route and antenna check
+	@$(RUN_STAGE) --name route-top --stamp $(TOP_DIR)/route.stamp --log $(TOP_DIR)/logs/7_route.log \
+	  --inputs flow/route.tcl $(TOP_LATE) $(TOP_DIR)/grt.odb \
+	  --outputs $(TOP_DIR)/route.odb $(TOP_DIR)/route_summary.txt \
+	  -- env $(TOP_LATE_ENV) openroad -no_init -exit flow/route.tcl
+	@cat $(TOP_DIR)/route_summary.txt
+
+finish-top: route-top ## Top fill, final database, netlist, picture and GDS with the slices
+	@$(RUN_STAGE) --name finish-top --stamp $(TOP_DIR)/finish.stamp --log $(TOP_DIR)/logs/8_finish.log \
+	  --inputs flow/finish.tcl $(TOP_LATE) $(TOP_DIR)/route.odb \
+	  --outputs $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/routed.png \
+	  -- env $(TOP_LATE_ENV) openroad -no_init -exit flow/finish.tcl
+	@$(RUN_STAGE) --name gds-top --stamp $(TOP_DIR)/gds.stamp --log $(TOP_DIR)/logs/9_gds.log \
+	  --inputs flow/stream.py $(KIT_FILES) $(TOP_DIR)/final.def $(TOP_SLICE_GDS) \
+	  --outputs $(TOP_DIR)/final.gds \
+	  -- $(LAYOUT_PYTHON) flow/stream.py --kit $(KIT_DIR) --def $(TOP_DIR)/final.def --top bayberry_slc \
+	     --block-gds $(TOP_SLICE_GDS) --block-lef $(TOP_SLICE_LEF) --out $(TOP_DIR)/final.gds
+	@cat $(TOP_DIR)/final_summary.txt

@@ -2,13 +2,15 @@
 # bayberry_slc.toml  Sign-off configuration of the block top
 # ============================================================================
 
-include = "signoff/bayberry_slc.limits.toml"
+# The bump points are written by the power grid stage (flow/top/pdn.tcl)
+include = ["signoff/bayberry_slc.limits.toml", "signoff/bayberry_slc.bumps.toml"]
 design  = "design.json"
 patience = 4
 
 [files]
 synth = "build/bayberry_slc/synth/bayberry_slc.v"
-odb   = "build/bayberry_slc/4_repair.odb"
+odb   = "build/bayberry_slc/final.odb"
+gds   = "build/bayberry_slc/final.gds"
 
 # ---- Modes -------------------------------------------------------------------
 
@@ -29,13 +31,13 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Scan ports carry no functional traffic, so in func they get the 30% of the
-# core period that the constraints give them.
+# Scan ports carry no functional traffic, and the tester uses them only in
+# shift, so in func they get no outside delay, as in the constraints.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.281]
-output_ns = [0.0, 0.281]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # Shift runs both clocks at 10 ns, and every port but APB gets 30% of it
 [[timing.port]]
@@ -67,6 +69,7 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "slc_slice"
 lef  = "build/bayberry_slc/slice_views/slc_slice.lef"
+gds  = "build/slc_slice/final.gds"
 lib  = { slow = "build/bayberry_slc/slice_views/slc_slice_slow.lib", typical = "build/bayberry_slc/slice_views/slc_slice_typical.lib", fast = "build/bayberry_slc/slice_views/slc_slice_fast.lib" }
 
 # ---- Clock domain crossings ------------------------------------------------------
@@ -110,3 +113,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan, and after placement the top's four chains are stitched and the slices' chains wired to scan_out"
+
+# ---- Outline at RTL freeze (runs/r07_rtl_freeze.rst) ------------------------
+
+[[goal]]
+figure = "die_width_um"
+min    = 505.43
+max    = 505.45
+
+[[goal]]
+figure = "die_height_um"
+min    = 317.51
+max    = 317.53

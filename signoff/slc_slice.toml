@@ -8,7 +8,8 @@ patience = 3
 
 [files]
 synth = "build/slc_slice/synth.v"
-odb   = "build/slc_slice/place.odb"
+odb   = "build/slc_slice/final.odb"
+gds   = "build/slc_slice/final.gds"
 
 # ---- Modes -------------------------------------------------------------------
 
@@ -55,3 +56,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the four chains stitched after placement"
+
+# ---- Outline at RTL freeze (runs/r07_rtl_freeze.rst) ------------------------
+
+[[goal]]
+figure = "die_width_um"
+min    = 139.31
+max    = 139.33
+
+[[goal]]
+figure = "die_height_um"
+min    = 139.31
+max    = 139.33

@@ -12,8 +12,5 @@ file mkdir $top_dir/reports
 # ---- Wire RC and routing layers ----------------------------------------------
 # Called once the design is linked. M8 and M9 carry power alone.
 proc set_top_rc {} {
-  source $::kit_rc
-  # The platform's clock estimate is 51 ohm/um, while the tree runs on M5 at 19.
-  set_wire_rc -clock -layer M5
-  set_routing_layers -signal M2-M7 -clock M3-M7
+  setup_routing M7
 }

@@ -38,9 +38,20 @@ if {$corner eq "SS"} {
 # would otherwise count into every arc.
 set ::env(SIGNOFF_MODE) func
 set ::env(SLICE_VIEWS)  1
-read_sdc $::env(SLICE_SDC)
 source $::kit_rc
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+# A routed slice comes with its tree and extracted parasitics, a slice with
+# a tree but no wires yet with placement estimates, and a placed one with an
+# ideal clock as well.
+if {[info exists ::env(SLICE_PROPAGATED)] && $::env(SLICE_PROPAGATED) ne ""} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SLICE_SDC)
+if {[info exists ::env(SLICE_SPEF)] && $::env(SLICE_SPEF) ne ""} {
+  read_spef $::env(SLICE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name slc_slice_$role($corner) -cell_name slc_slice \
   $views_dir/slc_slice_$role($corner).lib

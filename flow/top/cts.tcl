@@ -1,0 +1,192 @@
+# ============================================================================
+# cts.tcl  Top clock trees balanced against the slices' insertion delay
+# ============================================================================
+
+source [file dirname [info script]]/../corners.tcl
+set out_dir $::env(STAGE_DIR)
+
+read_db $out_dir/4_repair.odb
+setup_routing
+read_constraints $::env(SDC) func
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+
+# ---- Macro clock pins ------------------------------------------------------
+# The slices and the queue SRAMs are taken off the net before the tree, so
+# that the tree builder balances the registers alone.
+set slice_pins {}
+set queue_pins {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "slc_slice"} {
+    lappend slice_pins $iterm
+  } elseif {[$master isBlock]} {
+    lappend queue_pins $iterm
+  }
+}
+if {[llength $slice_pins] != 4 || [llength $queue_pins] != 2} {
+  error "cts: expected 4 slice and 2 SRAM clock pins on clk, found [llength $slice_pins] and [llength $queue_pins]"
+}
+foreach iterm [concat $slice_pins $queue_pins] {
+  $iterm disconnect
+}
+
+# ---- Trees -----------------------------------------------------------------
+clock_tree_synthesis \
+  -buf_list              {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf              BUFx12f_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -apply_ndr             none \
+  -repair_clock_nets
+
+hang_on_register_tree $queue_pins queue
+
+# ---- Slice clock trunk -----------------------------------------------------
+# Each slice's registers are clocked some 250 ps after its clk pin. The
+# slices therefore take the clock from the port through a trunk of their own,
+# with one buffer beside each clk pin, and the earlier of the two trees is
+# delayed below to meet the other.
+set trunk_root [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] BUFx12f_ASAP7_75t_L] clkbuf_slice_root]
+set trunk_net  [odb::dbNet_create $block clknet_slice_trunk]
+$trunk_net setSigType CLOCK
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+$trunk_root setLocation [expr {[$port_box xMax] + 2 * $dbu}] [$port_box yMin]
+$trunk_root setPlacementStatus PLACED
+[$trunk_root findITerm A] connect $clock_net
+[$trunk_root findITerm Y] connect $trunk_net
+
+set index 0
+foreach iterm $slice_pins {
+  set box    [$iterm getBBox]
+  set buffer [odb::dbInst_create $block [$trunk_root getMaster] clkbuf_slice_$index]
+  set net    [odb::dbNet_create $block clknet_slice_$index]
+  $net setSigType CLOCK
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $trunk_net
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  incr index
+}
+detailed_placement
+set ::clock_tree_built 1
+read_constraints $::env(SDC) func
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# ---- Balance against the slices --------------------------------------------
+# The slice view's max_clock_tree_path is its insertion delay at the slow
+# corner, from its clk pin to its registers.
+proc insertion_delay {lib} {
+  set handle [open $lib]
+  set found 0
+  while {[gets $handle line] >= 0} {
+    if {[string match "*max_clock_tree_path*" $line]} {
+      set found 1
+    } elseif {$found && [regexp {values\("([0-9.]+)"\)} $line -> delay]} {
+      close $handle
+      return $delay
+    }
+  }
+  close $handle
+  error "cts: no max_clock_tree_path in $lib"
+}
+
+proc pin_arrival {iterm} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [expr {1e12 * [dict get $arrival clk slow]}]
+}
+
+proc register_mean {} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    lappend times [expr {1e12 * [dict get $corners slow]}]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc slice_mean {pins insertion} {
+  set sum 0.0
+  foreach iterm $pins {
+    set sum [expr {$sum + [pin_arrival $iterm] + $insertion}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Buffers go in one at a time between the port and the early side's first
+# stage, until both sides are within 5 ps.
+proc delay_stage {block loads name location} {
+  set buffer [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] BUFx4_ASAP7_75t_L] clkbuf_$name]
+  set net    [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  set feed [[lindex $loads 0] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  estimate_parasitics -placement
+  return [list [$buffer findITerm A]]
+}
+
+set insertion [insertion_delay $::env(SLICE_VIEWS_DIR)/slc_slice_slow.lib]
+set register_loads {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $trunk_root} {
+    lappend register_loads $iterm
+  }
+}
+set slice_loads [list [$trunk_root findITerm A]]
+set location [$trunk_root getLocation]
+puts [format "cts: slice insertion %.1f ps, slice registers at %.1f ps, top registers at %.1f ps" \
+  $insertion [slice_mean $slice_pins $insertion] [register_mean]]
+
+for {set stage 0} {$stage < 12} {incr stage} {
+  set early [expr {[slice_mean $slice_pins $insertion] - [register_mean]}]
+  if {abs($early) <= 5.0} {
+    break
+  } elseif {$early > 0} {
+    set register_loads [delay_stage $block $register_loads delay_registers_$stage $location]
+  } else {
+    set slice_loads [delay_stage $block $slice_loads delay_slices_$stage $location]
+  }
+}
+puts [format "cts: %d delay buffers, slice registers at %.1f ps, top registers at %.1f ps" \
+  $stage [slice_mean $slice_pins $insertion] [register_mean]]
+detailed_placement
+
+# ---- Timing repair ---------------------------------------------------------
+estimate_parasitics -placement
+write_summary $out_dir/cts_before_repair.txt "after the tree, before repair, placement parasitics"
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10
+
+# ---- Detailed placement ----------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $out_dir/cts_grid_$net.rpt
+}
+
+write_db $out_dir/cts.odb
+
+# ---- Reports ---------------------------------------------------------------
+estimate_parasitics -placement
+write_summary $out_dir/cts_summary.txt "after the tree and repair, placement parasitics"
+write_clock_report $out_dir/cts_clock.rpt "after the tree and repair"
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/cts_hold.rpt
