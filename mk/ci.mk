@@ -10,9 +10,9 @@ CI_DIR := $(BUILD)/ci
 ci-function:
 	@mkdir -p $(CI_DIR)
 	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) signoff-slice-function -- \
-	  signoff run signoff/slc_slice.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/signoff_slc_slice
+	  signoff run signoff/slc_slice.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_DIR)/signoff_slc_slice
 	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) signoff-top-function -- \
-	  signoff run signoff/bayberry_slc.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/signoff_bayberry_slc
+	  signoff run signoff/bayberry_slc.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_DIR)/signoff_bayberry_slc
 
 # ---- Flow: slice to placement, early sign-off and floorplan targets -------------
 ci-flow:
@@ -21,8 +21,15 @@ ci-flow:
 	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) slice-placement -- $(MAKE) --no-print-directory place-slice
 	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) slice-floorplan-targets -- $(MAKE) --no-print-directory check-slice
 	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) early-signoff -- $(MAKE) --no-print-directory early
+	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) target-checks-fail-on-bad-inputs -- $(MAKE) --no-print-directory targets-cases
+	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) four-state -- $(MAKE) --no-print-directory four-state
+	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) four-state-fails-on-bad-inputs -- $(MAKE) --no-print-directory four-state-cases
+	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) scan-shift-placed-slice -- $(MAKE) --no-print-directory scan-shift-slice \
+	  DB=$(BUILD)/slc_slice/place.odb
+	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) scan-shift-fails-on-bad-inputs -- $(MAKE) --no-print-directory scan-shift-cases \
+	  DB=$(BUILD)/slc_slice/place.odb
 
-ci: ## Every landing check: sign-off function checks, slice placement, early sign-off, floorplan targets
+ci: ## Every landing check: sign-off function checks and coverage, slice placement, early sign-off, floorplan targets, netlist simulations
 	@rm -f $(CI_DIR)/results.txt
 	-@$(MAKE) --no-print-directory ci-function
 	-@$(MAKE) --no-print-directory ci-flow

@@ -1,0 +1,38 @@
+# ============================================================================
+# signoff.mk  Both levels to GDS, sign-off and the project's own checks
+# ============================================================================
+
+SIGNOFF_DIR      := $(BUILD)/signoff
+SIGNOFF_RESULTS  := $(BUILD)/signoff-results
+SIGNOFF_STEP     := $(PYTHON) scripts/ci_step.py $(SIGNOFF_RESULTS)
+
+# The top reads the slice's views and GDS from its final database
+SIGNOFF_TOP_VARS := TOP_SLICE_STAGE=finish-slice TOP_SLICE_DB=$(BUILD)/slc_slice/final.odb
+
+.PHONY: signoff signoff-build signoff-runs signoff-scripts
+
+signoff-build:
+	$(MAKE) --no-print-directory finish-slice
+	$(MAKE) --no-print-directory finish-top $(SIGNOFF_TOP_VARS)
+
+# Every step runs and is tallied, so that one miss does not hide the others
+signoff-runs:
+	-@$(SIGNOFF_STEP) signoff-slc_slice -- \
+	  signoff run signoff/slc_slice.toml -j $(THREADS) --out $(SIGNOFF_DIR)/slc_slice
+	-@$(SIGNOFF_STEP) signoff-bayberry_slc -- \
+	  signoff run signoff/bayberry_slc.toml -j $(THREADS) --out $(SIGNOFF_DIR)/bayberry_slc
+
+signoff-scripts:
+	-@$(SIGNOFF_STEP) flat-timing -- $(MAKE) --no-print-directory flat-timing \
+	  FLAT_SLICE_OUT=$(SIGNOFF_DIR)/slc_slice FLAT_TOP_OUT=$(SIGNOFF_DIR)/bayberry_slc
+	-@$(SIGNOFF_STEP) scan-shift-slice -- $(MAKE) --no-print-directory scan-shift-slice
+	-@$(SIGNOFF_STEP) scan-shift-top -- $(MAKE) --no-print-directory scan-shift-top
+	-@$(SIGNOFF_STEP) four-state -- $(MAKE) --no-print-directory four-state
+	-@$(SIGNOFF_STEP) targets -- $(MAKE) --no-print-directory targets
+
+signoff: ## From a clean checkout: both levels to GDS, signoff run at each, flat timing, scan, four-state and target checks
+	@rm -f $(SIGNOFF_RESULTS)/results.txt
+	@$(SIGNOFF_STEP) build-to-gds -- $(MAKE) --no-print-directory signoff-build
+	-@$(MAKE) --no-print-directory signoff-runs
+	-@$(MAKE) --no-print-directory signoff-scripts
+	@$(SIGNOFF_STEP) --summary
