@@ -120,13 +120,14 @@ if {$mode eq "shift"} {
 
 # ---- Scan ports --------------------------------------------------------------
 # Chains 0 to 18 shift on clk and chain 19 on pclk. Outside shift the tester
-# neither drives nor reads the chains, so the ports get no outside delay
-# there. An east slice's last flop reaches the west edge's scan_out in some
-# 470 ps, which a 30% budget of the core period could not hold.
+# reads no chain, so scan_out gets no outside delay there. An east slice's
+# last flop reaches the west edge's scan_out in some 470 ps, which a 30%
+# budget of the core period could not hold.
+set test_budget [expr {0.3 * $clk_period}]
 if {$mode eq "shift"} {
-  set test_budget [expr {0.3 * $clk_period}]
+  set scan_out_budget $test_budget
 } else {
-  set test_budget 0
+  set scan_out_budget 0
 }
 set core_scan_in  [list]
 set core_scan_out [list]
@@ -134,10 +135,10 @@ for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay  {*}$core_outside -max $test_budget $core_scan_in
-set_input_delay  {*}$core_outside -min 0            $core_scan_in
-set_output_delay {*}$core_outside -max $test_budget $core_scan_out
-set_output_delay {*}$core_outside -min 0            $core_scan_out
+set_input_delay  {*}$core_outside -max $test_budget     $core_scan_in
+set_input_delay  {*}$core_outside -min 0                $core_scan_in
+set_output_delay {*}$core_outside -max $scan_out_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0                $core_scan_out
 set_input_delay  {*}$apb_outside  -max [expr {0.3 * $pclk_period}] [get_ports {scan_in[19]}]
 set_input_delay  {*}$apb_outside  -min 0                           [get_ports {scan_in[19]}]
 set_output_delay {*}$apb_outside  -max [expr {0.3 * $pclk_period}] [get_ports {scan_out[19]}]

@@ -66,7 +66,8 @@ has no crossing. Its port budgets are 375 ps on the camera and ISP ports and
 registers. ``pclk`` runs at 100 MHz with the APB bridge, asynchronous to
 ``clk``, with 4.0 ns budgets. In scan shift both clocks run at 10 ns, and
 the scan ports have 3.0 ns outside the block. In functional use the scan
-ports carry nothing and have no outside budget. The block holds its own
+ports carry nothing, the scan inputs keep 30% of the core period outside and
+``scan_out`` has no outside budget. The block holds its own
 synchronizers, and no constraint between the two clocks is needed outside
 it.
 

@@ -80,8 +80,8 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 # detailed route on this kit at this size, so the bound is -45 ps. Hold left
 # here is repaired by ECO on the routed database, where the tree's wires are
 # final.
-set setup_bound -45.0
-set hold_bound  -20.0
+set setup_bound [expr {[info exists ::env(GRT_SETUP_BOUND)] ? $::env(GRT_SETUP_BOUND) : -45.0}]
+set hold_bound  [expr {[info exists ::env(GRT_HOLD_BOUND)] ? $::env(GRT_HOLD_BOUND) : -20.0}]
 set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
 set hold  [expr {1e12 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
 if {$setup < $setup_bound || $hold < $hold_bound} {

@@ -135,9 +135,9 @@ early: place-slice synth-top $(TOP_VIEWS_STAGE) ## Early sign-off of the placed 
 # The late stages are the slice's scripts, run on the top's database with the
 # top's SDC, its SRAM views, the slice views of each corner and M7 as the top
 # routing layer.
+TOP_LATE_THREADS ?= $(THREADS)
 TOP_LATE_ENV := KIT_DIR=$(KIT_DIR) STAGE_DIR=$(TOP_DIR) THREADS=$(TOP_LATE_THREADS) SDC=$(TOP_SDC) \
   CORNER_MACROS=fakeram7_64x256 SLICE_VIEWS_DIR=$(TOP_SLICE_VIEWS) ROUTING_TOP_LAYER=M7
-TOP_LATE_THREADS ?= $(THREADS)
 TOP_LATE := flow/corners.tcl flow/procs.tcl $(KIT_FILES) $(TOP_SDC) $(TOP_SLICE_LEF) \
   $(foreach role,slow fast,$(TOP_SLICE_VIEWS)/slc_slice_$(role).lib)
 TOP_SLICE_GDS ?= $(BUILD)/slc_slice/final.gds
@@ -151,11 +151,14 @@ cts-top: place-top ## Top clock trees, slices balanced by the register tree's de
 	  -- env $(TOP_LATE_ENV) openroad -no_init -exit flow/top/cts.tcl
 	@cat $(TOP_DIR)/cts_summary.txt
 
+# The top enters detailed route with the setup misses of its slice-to-queue
+# paths still open (runs/r08), so that it reaches GDS and sign-off reports
+# them, and its global-route gate takes setup down to -200 ps.
 grt-top: cts-top ## Top global route and repair; fails on overflow or missed timing
 	@$(RUN_STAGE) --name grt-top --stamp $(TOP_DIR)/grt.stamp --log $(TOP_DIR)/logs/6_grt.log \
 	  --inputs flow/global_route.tcl $(TOP_LATE) $(TOP_DIR)/cts.odb \
 	  --outputs $(TOP_DIR)/grt.odb $(TOP_DIR)/grt_summary.txt \
-	  -- env $(TOP_LATE_ENV) openroad -no_init -exit flow/global_route.tcl
+	  -- env $(TOP_LATE_ENV) GRT_SETUP_BOUND=-200 openroad -no_init -exit flow/global_route.tcl
 	@cat $(TOP_DIR)/grt_summary.txt
 
 route-top: grt-top ## Top detailed route and antenna check

@@ -189,8 +189,14 @@ def main():
                   " ".join(f"{layer}:{count}" for layer, count in sorted(power_layers.items())) or "none")
 
     # ---- Routing layers ----------------------------------------------------
+    # The slice's top layer is the default of routing_top_layer, which the
+    # top overrides through ROUTING_TOP_LAYER.
     with open(SESSION) as handle:
-        settings = re.findall(r"set_routing_layers\s+(.*)", handle.read())
+        text = handle.read()
+    settings = re.findall(r"set_routing_layers\s+(.*)", text)
+    default = re.search(r"proc routing_top_layer \{\} \{.*?\n\s*return (M\d+)\n\}", text, re.S)
+    if default:
+        settings = [setting.replace("$top_layer", default.group(1)) for setting in settings]
     tops = re.findall(r"M\d+-M(\d+)", " ".join(settings))
     wire_layers = set()
     for net in block.getNets():

@@ -31,12 +31,17 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Scan ports carry no functional traffic, and the tester uses them only in
-# shift, so in func they get no outside delay, as in the constraints.
+# Scan ports carry no functional traffic. In func the inputs get 30% of the
+# core period, and scan_out, which the tester reads only in shift, no outside
+# delay, as in the constraints.
 [[timing.port]]
-name      = "scan_*"
+name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
+input_ns  = [0.0, 0.281]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
 output_ns = [0.0, 0.0]
 
 # Shift runs both clocks at 10 ns, and every port but APB gets 30% of it
