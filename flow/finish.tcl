@@ -10,8 +10,10 @@ setup_routing
 
 # ---- Fill ------------------------------------------------------------------
 # Plain fillers only, since decap cells placed after routing can break the
-# spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# spacing to the wires. Each threshold flavour needs fillers of its own
+# implant (DPL-0050 with RVT fillers alone).
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 foreach net {VDD VSS} {

@@ -6,3 +6,8 @@ r03,a190ab8,bayberry_slc,placement,9.1,0.0,38.1,,,5423,40292,ideal clocks; slice
 r04,19e405d,bayberry_slc,placement,8.4,0.0,40.6,,,,40906,top scan chains stitched (2472/2472/2471 on clk and 38 on pclk); scan_en timed over ten core periods in the flow's own mode
 r05,99e9ff8,slc_slice,clock tree,6.2,0.0,6.0,,,,30028,setup and hold repaired at slow and fast corners with placement parasitics; skew 49.8 ps
 r05,99e9ff8,slc_slice,global route,,,,76,,,,stopped: overflow at the south pin-channel mouth between bank lanes 1 and 2
+r06,44e7a49,slc_slice,clock tree,4.3,0.0,9.3,,,,28922,14 um inner pin channels; chains by clock gate; north row mirrored; SRAM clock buffers beside leaves
+r06,44e7a49,slc_slice,global route,-39.5,-529.5,7.5,0,,,30234,setup and hold repaired on global-route parasitics with the tree's own from a SPEF
+r08,3182af0,slc_slice,detailed route,-75.4,-7998.7,6.9,0,2407,10389,30234,ten router passes; markers above the south bank row
+r08,8f792f5,bayberry_slc,clock tree,-103.3,-2603.3,9.2,,,87552,44966,slices balanced by 3 delay buffers against views of the global-routed slice
+r08,8f792f5,bayberry_slc,global route,-187.1,-6271.5,8.1,0,,,48193,one thread (empty thread count in the Makefile); gate taken to -200 ps
