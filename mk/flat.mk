@@ -3,8 +3,8 @@
 # ============================================================================
 
 FLAT_DIR       := $(BUILD)/flat
-FLAT_SLICE_OUT ?= $(BUILD)/signoff/slc_slice
-FLAT_TOP_OUT   ?= $(BUILD)/signoff/bayberry_slc
+FLAT_SLICE_OUT ?= $(FLAT_DIR)/inputs/slc_slice
+FLAT_TOP_OUT   ?= $(FLAT_DIR)/inputs/bayberry_slc
 FLAT_SDC       ?= constraints/bayberry_slc.sdc
 FLAT_CLOCKS    ?= propagated
 FLAT_THREADS   := 2
@@ -12,12 +12,29 @@ FLAT_RUNS      := func-SS func-FF shift-SS shift-FF
 FLAT_STA       := sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl
 FLAT_ENV        = KIT_DIR=$(KIT_DIR) FLAT_CLOCKS=$(FLAT_CLOCKS)
 
-.PHONY: flat-timing flat-timing-cases
+.PHONY: flat-timing flat-timing-cases flat-inputs
+
+# ---- Inputs ------------------------------------------------------------------
+# A signoff run keeps no SPEF once it ends, so the flow's own final netlist
+# and extracted SPEF of each level are used, laid out as a signoff run's.
+# Fill and tap cells have no timing view and leave the netlist. The kit has
+# one set of extraction rules, which serves both corners.
+flat-inputs:
+	@for level in slc_slice bayberry_slc; do \
+	  test -f $(BUILD)/$$level/final.v && test -f $(BUILD)/$$level/final.spef \
+	    || { echo "flat-inputs: no final netlist or SPEF of $$level"; exit 1; }; \
+	  mkdir -p $(FLAT_DIR)/inputs/$$level/layout $(FLAT_DIR)/inputs/$$level/parasitics; \
+	  grep -Ev '^ (FILLER|TAPCELL)[A-Za-z0-9_]* [A-Za-z0-9_]+ \(\);$$' $(BUILD)/$$level/final.v \
+	    > $(FLAT_DIR)/inputs/$$level/layout/final.v || exit 1; \
+	  for corner in SS FF; do \
+	    ln -sfn $(abspath $(BUILD)/$$level/final.spef) $(FLAT_DIR)/inputs/$$level/parasitics/$$corner.spef; \
+	  done; \
+	done
 
 # ---- Runs --------------------------------------------------------------------
 # One sta session for each mode and corner, since corners loaded together
 # mix their delays. Every run is reported before the target fails.
-flat-timing: kit ## Flat timing of top and slices, func and shift at SS and FF
+flat-timing: kit flat-inputs ## Flat timing of top and slices, func and shift at SS and FF
 	@failed=0; \
 	for run in $(FLAT_RUNS); do \
 	  $(MAKE) --no-print-directory flat-timing-$$run || failed=1; \

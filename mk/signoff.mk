@@ -23,8 +23,7 @@ signoff-runs:
 	  signoff run signoff/bayberry_slc.toml -j $(THREADS) --out $(SIGNOFF_DIR)/bayberry_slc
 
 signoff-scripts:
-	-@$(SIGNOFF_STEP) flat-timing -- $(MAKE) --no-print-directory flat-timing \
-	  FLAT_SLICE_OUT=$(SIGNOFF_DIR)/slc_slice FLAT_TOP_OUT=$(SIGNOFF_DIR)/bayberry_slc
+	-@$(SIGNOFF_STEP) flat-timing -- $(MAKE) --no-print-directory flat-timing
 	-@$(SIGNOFF_STEP) scan-shift-slice -- $(MAKE) --no-print-directory scan-shift-slice
 	-@$(SIGNOFF_STEP) scan-shift-top -- $(MAKE) --no-print-directory scan-shift-top
 	-@$(SIGNOFF_STEP) four-state -- $(MAKE) --no-print-directory four-state
