@@ -78,6 +78,16 @@ def main():
         abstract = layout.cell(names[0])
         if abstract is None:
             sys.exit(f"stream: {args.def_file} places no {names[0]}")
+
+        # Each instance keeps the lower-left corner that the DEF gave it. An
+        # abstract with no drawn shape was placed at its origin, which for a
+        # mirrored copy is not the lower-left corner of the block.
+        corners = {}
+        for instance in top.each_inst():
+            if instance.cell_index == abstract.cell_index():
+                box = instance.dbbox()
+                corners[instance.dcplx_trans.disp.to_s()] = (
+                    instance.dcplx_trans.disp if box.empty() else box.p1)
         layout.rename_cell(abstract.cell_index(), names[0] + "_abstract")
         layout.read(gds, skip)
         block = layout.cell(names[0])
@@ -85,7 +95,10 @@ def main():
             sys.exit(f"stream: {names[0]} from {gds} is empty")
         for instance in list(top.each_inst()):
             if instance.cell_index == abstract.cell_index():
+                corner = corners[instance.dcplx_trans.disp.to_s()]
                 instance.cell_index = block.cell_index()
+                shift = corner - instance.dbbox().p1
+                instance.dcplx_trans = db.DCplxTrans(shift) * instance.dcplx_trans
         layout.delete_cell(abstract.cell_index())
         print(f"stream: {names[0]} from {gds}")
 
