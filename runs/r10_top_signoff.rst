@@ -1,0 +1,60 @@
+==================
+r10 Top sign-off
+==================
+
+``signoff run signoff/bayberry_slc.toml -j 8 --record`` was started on the
+r08 top (final database of commit 8f792f5, GDS streamed with the final slice
+GDS, final slice views). The figures below are from its log when this
+record was written, 38 minutes into the run. The checks that had not
+reported by then were routing, ir, clocks, sdc, constrained, exceptions,
+levels, goals and record.
+
+1 Results so far
+================
+
+The checks that had reported are listed below.
+
+=============  ======  ===========================================================
+Check          Result  Figure or first item
+=============  ======  ===========================================================
+design         PASS    14 of 14
+bench          PASS    14 of 14
+coverage       PASS    3 of 3
+mutants        PASS    2 of 2
+gatesim        PASS    20 of 20
+equiv, size    PASS    6 of 6, 2 of 2
+crossings      PASS    8 of 8
+grid           PASS    7 of 7
+placement      PASS    4 of 4
+power          PASS    4 of 4
+parasitics     PASS    3 of 3
+corners        PASS    11 of 11
+structure      FAIL    32 constant outputs and 18 unread inputs not under [[allow]]
+rtl            FAIL    46 registers' next states and 3 slice rst_n inputs differ
+lvs            FAIL    gds/cells: the mirrored slices misplaced in the GDS
+drc            FAIL    markers in seven rules, in the spine and at the misplaced slices
+macros         FAIL    lef/slc_slice differs from the abstract the top was built with
+slack          FAIL    setup -161.2 ps at SS, 690 endpoints
+electrical     FAIL    47 pins over the slew limit at SS
+=============  ======  ===========================================================
+
+2 Causes
+========
+
+The stream script put each mirrored slice at its origin, because the
+slice's abstract has no drawn shape in the stream, so u_slice0 and u_slice2
+lay one slice width west of their places. The script now keeps the DEF's
+lower-left corner (commit 3514f74). The corrected GDS holds the two copies
+at x = 5.616 to 144.936 um, but lvs and drc have not been run on it.
+
+The rtl miss comes from synthesis merging equal registers: the four reset
+pipelines that feed the slices and the APB way-mask snapshot. The macros
+miss and most of the slack miss come from building the top with the views of
+the global-routed slice (r08).
+
+3 Not run
+=========
+
+The following were not run: lvs and drc on the corrected GDS, the top with
+[[allow]] entries for its constant outputs and unread inputs, and a top
+rebuilt on the final slice views.

@@ -53,7 +53,7 @@ signoff/pending.
 | Flat timing, func, SS | met | -243.4 ps, 2,322 endpoints | `make flat-timing` on r08 |
 | Scan shift, every chain | every bit right | pass at both levels | `make scan-shift-slice`, `make scan-shift-top` on r08 |
 | Four-state after reset | no unknown control output | pass | `make four-state` |
-| Sign-off, both levels | SIGNOFF PASS | slice FAIL (21 checks pass, 7 fail), top not complete | r09 |
+| Sign-off, both levels | SIGNOFF PASS | slice FAIL (21 checks pass, 7 fail), top FAIL so far (12 pass, 7 fail, 9 not yet reported) | r09, r10 |
 
 ## Open items
 
@@ -65,7 +65,9 @@ signoff/pending.
   slice's global-routed database. The final slice's registers are clocked
   some 45 ps later than those views gave, and the top misses setup by
   161.2 ps at its own level and by 243.4 ps in flat timing.
-- The top's `signoff run` had not ended when these figures were taken.
+- The top's `signoff run` had not ended when these figures were taken
+  (r10). Its GDS held the two mirrored slices in the wrong place, which the
+  stream script no longer does, but lvs and drc have not been run again.
 - `make signoff` has not been run from a clean checkout. Its stages were run
   one by one in the working tree (r08, r09).
 - The Makefile has no target that gathers the top's own LEF and Liberty for
