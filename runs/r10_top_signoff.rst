@@ -5,9 +5,8 @@ r10 Top sign-off
 ``signoff run signoff/bayberry_slc.toml -j 8 --record`` was started on the
 r08 top (final database of commit 8f792f5, GDS streamed with the final slice
 GDS, final slice views). The figures below are from its log when this
-record was written, 38 minutes into the run. The checks that had not
-reported by then were routing, ir, clocks, sdc, constrained, exceptions,
-levels, goals and record.
+record was written, 42 minutes into the run. The checks that had not
+reported by then were routing, ir, levels, goals and record.
 
 1 Results so far
 ================
@@ -36,6 +35,10 @@ drc            FAIL    markers in seven rules, in the spine and at the misplaced
 macros         FAIL    lef/slc_slice differs from the abstract the top was built with
 slack          FAIL    setup -161.2 ps at SS, 690 endpoints
 electrical     FAIL    47 pins over the slew limit at SS
+constrained    PASS    19 of 19
+exceptions     PASS    3 of 3
+clocks         FAIL    port skew 67.8 ps against 46.9 ps on 206 port registers
+sdc            FAIL    scan_out has no outside delay in func (max must be above 0)
 =============  ======  ===========================================================
 
 2 Causes
