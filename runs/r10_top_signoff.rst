@@ -5,8 +5,8 @@ r10 Top sign-off
 ``signoff run signoff/bayberry_slc.toml -j 8 --record`` was started on the
 r08 top (final database of commit 8f792f5, GDS streamed with the final slice
 GDS, final slice views). The figures below are from its log when this
-record was written, 42 minutes into the run. The checks that had not
-reported by then were routing, ir, levels, goals and record.
+record was written, 46 minutes into the run. The checks that had not
+reported by then were routing, levels, goals and record.
 
 1 Results so far
 ================
@@ -39,6 +39,7 @@ constrained    PASS    19 of 19
 exceptions     PASS    3 of 3
 clocks         FAIL    port skew 67.8 ps against 46.9 ps on 206 port registers
 sdc            FAIL    scan_out has no outside delay in func (max must be above 0)
+ir             FAIL    VDD 15.9% (111 mV), VSS 13.9%, worst at u_slice3, against 2.5%
 =============  ======  ===========================================================
 
 2 Causes
@@ -49,6 +50,11 @@ slice's abstract has no drawn shape in the stream, so u_slice0 and u_slice2
 lay one slice width west of their places. The script now keeps the DEF's
 lower-left corner (commit 3514f74). The corrected GDS holds the two copies
 at x = 5.616 to 144.936 um, but lvs and drc have not been run on it.
+
+The IR drop is fed from the M9 bump points of the integration notes. Each
+slice brings its grid up to M5 pins, which the top reaches only through its
+M6 straps, so the slices' current crosses a thin M5 to M6 joint. A denser
+joint over the slices is the next fix for the top grid.
 
 The rtl miss comes from synthesis merging equal registers: the four reset
 pipelines that feed the slices and the APB way-mask snapshot. The macros

@@ -53,7 +53,8 @@ signoff/pending.
 | Flat timing, func, SS | met | -243.4 ps, 2,322 endpoints | `make flat-timing` on r08 |
 | Scan shift, every chain | every bit right | pass at both levels | `make scan-shift-slice`, `make scan-shift-top` on r08 |
 | Four-state after reset | no unknown control output | pass | `make four-state` |
-| Sign-off, both levels | SIGNOFF PASS | slice FAIL (21 checks pass, 7 fail), top FAIL so far (12 pass, 7 fail, 9 not yet reported) | r09, r10 |
+| Top IR drop | at most 2.5% | VDD 15.9%, VSS 13.9% | r10 |
+| Sign-off, both levels | SIGNOFF PASS | slice FAIL (21 checks pass, 7 fail), top FAIL so far (14 pass, 10 fail, 4 not yet reported) | r09, r10 |
 
 ## Open items
 
