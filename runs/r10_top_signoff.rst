@@ -4,9 +4,15 @@ r10 Top sign-off
 
 ``signoff run signoff/bayberry_slc.toml -j 8 --record`` was started on the
 r08 top (final database of commit 8f792f5, GDS streamed with the final slice
-GDS, final slice views). The figures below are from its log when this
-record was written, 46 minutes into the run. The checks that had not
-reported by then were routing, levels, goals and record.
+GDS, final slice views). It took 57 minutes and ended::
+
+  SIGNOFF FAIL bayberry_slc (not signed off): 17 passed; failed: rtl,
+  structure, macros, routing, ir, drc, lvs, slack, clocks, electrical, sdc,
+  levels
+
+Every failed check stands in signoff/pending. The run's figures are in
+runs/signoff.csv: 555.1 mW of power, 121,739 logic cells over both levels,
+216 router markers and 200 DRC markers.
 
 1 Results so far
 ================
@@ -40,6 +46,9 @@ exceptions     PASS    3 of 3
 clocks         FAIL    port skew 67.8 ps against 46.9 ps on 206 port registers
 sdc            FAIL    scan_out has no outside delay in func (max must be above 0)
 ir             FAIL    VDD 15.9% (111 mV), VSS 13.9%, worst at u_slice3, against 2.5%
+routing        FAIL    216 router markers, in the spine
+goals          PASS    7 of 7, outline 505.44 x 317.52 um
+levels         FAIL    the slice's own run (r09) says FAIL
 =============  ======  ===========================================================
 
 2 Causes

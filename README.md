@@ -49,12 +49,12 @@ signoff/pending.
 | Slice power, workload | none set | 130.2 mW (118.9 mW in macros) | r09 |
 | Top setup, SS, extracted | met | -161.2 ps, 742 endpoints | r08 |
 | Top hold, FF, extracted | met | +1.8 ps | r08 |
-| Top router markers | 0 | 242 after ten passes | r08 |
+| Top router markers | 0 | 216 after ten passes | r10 |
 | Flat timing, func, SS | met | -243.4 ps, 2,322 endpoints | `make flat-timing` on r08 |
 | Scan shift, every chain | every bit right | pass at both levels | `make scan-shift-slice`, `make scan-shift-top` on r08 |
 | Four-state after reset | no unknown control output | pass | `make four-state` |
 | Top IR drop | at most 2.5% | VDD 15.9%, VSS 13.9% | r10 |
-| Sign-off, both levels | SIGNOFF PASS | slice FAIL (21 checks pass, 7 fail), top FAIL so far (14 pass, 10 fail, 4 not yet reported) | r09, r10 |
+| Sign-off, both levels | SIGNOFF PASS | slice FAIL (21 checks pass, 7 fail), top FAIL (17 checks pass, 12 fail) | r09, r10 |
 
 ## Open items
 
@@ -66,9 +66,10 @@ signoff/pending.
   slice's global-routed database. The final slice's registers are clocked
   some 45 ps later than those views gave, and the top misses setup by
   161.2 ps at its own level and by 243.4 ps in flat timing.
-- The top's `signoff run` had not ended when these figures were taken
-  (r10). Its GDS held the two mirrored slices in the wrong place, which the
-  stream script no longer does, but lvs and drc have not been run again.
+- The top's `signoff run` (r10) fails 12 checks, among them IR drop (15.9%
+  against 2.5% at the slices) and rtl (synthesis merged equal registers).
+  Its GDS held the two mirrored slices in the wrong place, which the stream
+  script no longer does, and lvs and drc are being run again on it.
 - `make signoff` has not been run from a clean checkout. Its stages were run
   one by one in the working tree (r08, r09).
 - The Makefile has no target that gathers the top's own LEF and Liberty for
