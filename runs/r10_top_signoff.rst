@@ -58,7 +58,9 @@ The stream script put each mirrored slice at its origin, because the
 slice's abstract has no drawn shape in the stream, so u_slice0 and u_slice2
 lay one slice width west of their places. The script now keeps the DEF's
 lower-left corner (commit 3514f74). The corrected GDS holds the two copies
-at x = 5.616 to 144.936 um, but lvs and drc have not been run on it.
+at x = 5.616 to 144.936 um. ``signoff run --only lvs,drc`` on it took 51
+minutes: lvs then fails only on 26 shorts, and drc on 74 markers in six
+rules, both at the router markers in the spine.
 
 The IR drop is fed from the M9 bump points of the integration notes. Each
 slice brings its grid up to M5 pins, which the top reaches only through its
@@ -73,6 +75,5 @@ the global-routed slice (r08).
 3 Not run
 =========
 
-The following were not run: lvs and drc on the corrected GDS, the top with
-[[allow]] entries for its constant outputs and unread inputs, and a top
+The following were not run: the top with [[allow]] entries for its constant outputs and unread inputs, and a top
 rebuilt on the final slice views.

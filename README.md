@@ -68,8 +68,8 @@ signoff/pending.
   161.2 ps at its own level and by 243.4 ps in flat timing.
 - The top's `signoff run` (r10) fails 12 checks, among them IR drop (15.9%
   against 2.5% at the slices) and rtl (synthesis merged equal registers).
-  Its GDS held the two mirrored slices in the wrong place, which the stream
-  script no longer does, and lvs and drc are being run again on it.
+  Its first GDS held the two mirrored slices in the wrong place. On the
+  corrected GDS, lvs fails on 26 shorts and drc on 74 markers.
 - `make signoff` has not been run from a clean checkout. Its stages were run
   one by one in the working tree (r08, r09).
 - The Makefile has no target that gathers the top's own LEF and Liberty for
