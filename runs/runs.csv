@@ -11,3 +11,6 @@ r06,44e7a49,slc_slice,global route,-39.5,-529.5,7.5,0,,,30234,setup and hold rep
 r08,3182af0,slc_slice,detailed route,-75.4,-7998.7,6.9,0,2407,10389,30234,ten router passes; markers above the south bank row
 r08,8f792f5,bayberry_slc,clock tree,-103.3,-2603.3,9.2,,,87552,44966,slices balanced by 3 delay buffers against views of the global-routed slice
 r08,8f792f5,bayberry_slc,global route,-187.1,-6271.5,8.1,0,,,48193,one thread (empty thread count in the Makefile); gate taken to -200 ps
+r08,3182af0,bayberry_slc,detailed route,-161.2,-28914.0,1.8,0,242,87552,48193,routed by hand with the stage scripts of 3182af0; slack with the final slice views
+r09,c0f8f0e,slc_slice,sign-off,-75.4,,6.9,0,2394,10389,30234,signoff run: 21 checks pass and 7 fail; 232 DRC markers and 100 LVS shorts
+r10,3514f74,bayberry_slc,sign-off,-161.2,,-114.2,0,216,,48193,signoff run: 17 checks pass and 12 fail; hold figure is rst_n removal in shift; IR 15.9%
