@@ -51,6 +51,7 @@ signoff/pending.
 | Top hold, FF, extracted | met | +1.8 ps | r08 |
 | Top router markers | 0 | 216 after ten passes | r10 |
 | Flat timing, func, SS | met | -243.4 ps, 2,322 endpoints | `make flat-timing` on r08 |
+| Flat timing, shift, hold | met | -100.7 ps at SS, -50.4 ps at FF, 6 endpoints | `make flat-timing` on r08 |
 | Scan shift, every chain | every bit right | pass at both levels | `make scan-shift-slice`, `make scan-shift-top` on r08 |
 | Four-state after reset | no unknown control output | pass | `make four-state` |
 | Top IR drop | at most 2.5% | VDD 15.9%, VSS 13.9% | r10 |
