@@ -32,8 +32,8 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # Scan ports carry no functional traffic. In func the inputs get 30% of the
-# core period, and scan_out, which the tester reads only in shift, no outside
-# delay, as in the constraints.
+# core period, and scan_out, which the tester reads only in shift, 5%, as in
+# the constraints.
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
@@ -42,7 +42,7 @@ input_ns  = [0.0, 0.281]
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.046]
 
 # Shift runs both clocks at 10 ns, and every port but APB gets 30% of it
 [[timing.port]]
@@ -118,6 +118,37 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan, and after placement the top's four chains are stitched and the slices' chains wired to scan_out"
+
+# ---- Constant outputs and unread inputs ------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[18]", "apb_prdata[19]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]",
+          "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "bits that are 0 in every register: the upper half of ID (0x4253) and of the 16-bit WAYMASK and STATUS"
+
+[[allow]]
+what   = "constant_output"
+names  = ["cam_bresp[0]"]
+reason = "the camera port answers OKAY (2'b00) or SLVERR (2'b10) only"
+
+[[allow]]
+what   = "constant_output"
+names  = ["dram_awaddr[0]", "dram_awaddr[1]", "dram_awaddr[2]", "dram_awaddr[3]", "dram_awaddr[4]", "dram_awaddr[5]",
+          "dram_awid[0]", "dram_awid[1]", "dram_awlen", "dram_awsize", "dram_awburst"]
+reason = "every eviction is one line-aligned INCR burst of two 32-byte beats with ID {slice, 2'b00}"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]",
+          "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "WAYMASK, the only writable register, is 16 bits wide"
+
+[[allow]]
+what   = "unread_input"
+names  = ["dram_bid[0]", "dram_bid[1]"]
+reason = "a B response is routed by the slice bits of its ID, whose low two bits are always 0"
 
 # ---- Outline at RTL freeze (runs/r07_rtl_freeze.rst) ------------------------
 
