@@ -58,6 +58,17 @@ hierarchy -check -top $top
 # Assertions stay in simulation and formal runs
 chformal -remove
 
+# ---- Equal registers -------------------------------------------------------
+# Both registers of each equal pair are split into single-bit flops and kept,
+# because opt_merge and wreduce would fold each pair into one flop, and the
+# register-by-register comparison with the RTL then fails. They are equal by
+# design: a reset pipeline per slice, ar_len[0] beside ar_two and
+# ack_settle[0] beside ready.
+select -set equal_registers {top_reset*/w:slice_stage*} {top_isp*/w:ar_len} %u {top_isp*/w:ar_two} %u \
+  {top_apb*/w:ack_settle} %u {top_apb*/w:ready} %u
+simplemap @equal_registers {%ci1:+$dff[Q]} {t:$dff} %i
+setattr -set keep 1 @equal_registers {%ci1:+$_DFF_P_[Q]} {t:$_DFF_P_} %i
+
 # ---- Generic synthesis -----------------------------------------------------
 # Hierarchy is kept through mapping, so that cells can be counted per unit
 # and keep their unit's name in the flat netlist.
