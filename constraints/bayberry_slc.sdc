@@ -120,14 +120,14 @@ if {$mode eq "shift"} {
 
 # ---- Scan ports --------------------------------------------------------------
 # Chains 0 to 18 shift on clk and chain 19 on pclk. Outside shift the tester
-# reads no chain, so scan_out gets no outside delay there. An east slice's
-# last flop reaches the west edge's scan_out in some 470 ps, which a 30%
-# budget of the core period could not hold.
+# reads no chain, so scan_out keeps a nominal 5% of the core period there. An
+# east slice's last flop reaches the west edge's scan_out in some 470 ps,
+# which a 30% budget of the core period could not hold.
 set test_budget [expr {0.3 * $clk_period}]
 if {$mode eq "shift"} {
   set scan_out_budget $test_budget
 } else {
-  set scan_out_budget 0
+  set scan_out_budget [expr {0.05 * $clk_period}]
 }
 set core_scan_in  [list]
 set core_scan_out [list]
