@@ -57,7 +57,13 @@ if {$mode eq "shift"} {
 
 # ---- Port environment --------------------------------------------------------
 # The NoC stop, the memory controller and the APB bridge abut the block
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+
+# The top's timing views are written without a driver on the clock ports,
+# because write_timing_model would add that driver's delay into every arc.
+if {![info exists ::env(TOP_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
