@@ -5,7 +5,7 @@
 source [file dirname [info script]]/corners.tcl
 set out_dir $::env(STAGE_DIR)
 
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
 setup_routing
 
 # ---- Fill ------------------------------------------------------------------

@@ -10,7 +10,7 @@ SLICE_PNR   := flow/session.tcl flow/procs.tcl $(KIT_FILES)
 SLICE_LATE  := flow/corners.tcl flow/procs.tcl $(KIT_FILES)
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth-slice floorplan-slice place-slice report-slice check-slice cts-slice grt-slice route-slice finish-slice
+.PHONY: synth-slice floorplan-slice place-slice report-slice check-slice cts-slice grt-slice route-slice eco-slice finish-slice
 
 # ---- Synthesis -------------------------------------------------------------
 $(SLICE_DIR)/files.txt: FORCE
@@ -76,10 +76,19 @@ route-slice: grt-slice ## Detailed route, antenna check, extracted timing
 	  -- env $(SLICE_ENV) SDC=$(SLICE_SDC) openroad -no_init -exit flow/route.tcl
 	@cat $(SLICE_DIR)/route_summary.txt
 
+# ---- ECO on the routed database --------------------------------------------
+eco-slice: route-slice ## Setup, hold and clock slew repair on the routed slice
+	@$(RUN_STAGE) --name eco-slice --stamp $(SLICE_DIR)/eco.stamp --log $(SLICE_DIR)/eco.log \
+	  --inputs flow/eco.tcl $(SLICE_SDC) $(SLICE_LATE) $(SLICE_DIR)/route.odb $(SLICE_DIR)/route.spef \
+	    $(SLICE_DIR)/route_summary.txt \
+	  --outputs $(SLICE_DIR)/eco.odb $(SLICE_DIR)/eco_summary.txt \
+	  -- env $(SLICE_ENV) SDC=$(SLICE_SDC) openroad -no_init -exit flow/eco.tcl
+	@cat $(SLICE_DIR)/eco_summary.txt
+
 # ---- Fill and GDS ----------------------------------------------------------
-finish-slice: route-slice ## Fill cells, final database, netlist, picture and GDS
+finish-slice: eco-slice ## Fill cells, final database, netlist, picture and GDS
 	@$(RUN_STAGE) --name finish-slice --stamp $(SLICE_DIR)/finish.stamp --log $(SLICE_DIR)/finish.log \
-	  --inputs flow/finish.tcl $(SLICE_SDC) $(SLICE_LATE) $(SLICE_DIR)/route.odb \
+	  --inputs flow/finish.tcl $(SLICE_SDC) $(SLICE_LATE) $(SLICE_DIR)/eco.odb \
 	  --outputs $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef $(SLICE_DIR)/routed.png \
 	  -- env $(SLICE_ENV) SDC=$(SLICE_SDC) openroad -no_init -exit flow/finish.tcl
 	@$(RUN_STAGE) --name gds-slice --stamp $(SLICE_DIR)/gds.stamp --log $(SLICE_DIR)/gds.log \

@@ -142,7 +142,7 @@ TOP_LATE := flow/corners.tcl flow/procs.tcl $(KIT_FILES) $(TOP_SDC) $(TOP_SLICE_
   $(foreach role,slow fast,$(TOP_SLICE_VIEWS)/slc_slice_$(role).lib)
 TOP_SLICE_GDS ?= $(BUILD)/slc_slice/final.gds
 
-.PHONY: cts-top grt-top route-top finish-top
+.PHONY: cts-top grt-top route-top eco-top finish-top
 
 cts-top: place-top ## Top clock trees, slices balanced by the register tree's delay
 	@$(RUN_STAGE) --name cts-top --stamp $(TOP_DIR)/cts.stamp --log $(TOP_DIR)/logs/5_cts.log \
@@ -168,9 +168,16 @@ route-top: grt-top ## Top detailed route and antenna check
 	  -- env $(TOP_LATE_ENV) openroad -no_init -exit flow/route.tcl
 	@cat $(TOP_DIR)/route_summary.txt
 
-finish-top: route-top ## Top fill, final database, netlist, picture and GDS with the slices
+eco-top: route-top ## Top setup, hold and clock slew repair on the routed database
+	@$(RUN_STAGE) --name eco-top --stamp $(TOP_DIR)/eco.stamp --log $(TOP_DIR)/logs/7_1_eco.log \
+	  --inputs flow/eco.tcl $(TOP_LATE) $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_DIR)/route_summary.txt \
+	  --outputs $(TOP_DIR)/eco.odb $(TOP_DIR)/eco_summary.txt \
+	  -- env $(TOP_LATE_ENV) openroad -no_init -exit flow/eco.tcl
+	@cat $(TOP_DIR)/eco_summary.txt
+
+finish-top: eco-top ## Top fill, final database, netlist, picture and GDS with the slices
 	@$(RUN_STAGE) --name finish-top --stamp $(TOP_DIR)/finish.stamp --log $(TOP_DIR)/logs/8_finish.log \
-	  --inputs flow/finish.tcl $(TOP_LATE) $(TOP_DIR)/route.odb \
+	  --inputs flow/finish.tcl $(TOP_LATE) $(TOP_DIR)/eco.odb \
 	  --outputs $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/routed.png \
 	  -- env $(TOP_LATE_ENV) openroad -no_init -exit flow/finish.tcl
 	@$(RUN_STAGE) --name gds-top --stamp $(TOP_DIR)/gds.stamp --log $(TOP_DIR)/logs/9_gds.log \

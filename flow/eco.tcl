@@ -1,0 +1,438 @@
+# ============================================================================
+# eco.tcl  Timing and clock slew repair on the routed database
+# ============================================================================
+
+source [file dirname [info script]]/corners.tcl
+set out_dir $::env(STAGE_DIR)
+
+read_db $out_dir/route.odb
+setup_routing
+set ::clock_tree_built 1
+read_constraints $::env(SDC) func
+require_constrained
+foreach corner $::corners {
+  read_spef -corner $corner $out_dir/route.spef
+}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+
+set block [ord::get_db_block]
+set log   [open $out_dir/eco_changes.txt w]
+fconfigure $log -buffering line
+
+# ---- Figures kept for the summary ------------------------------------------
+proc timing_figures {} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  return [dict create \
+    setup_wns       [expr {1e12 * min(0.0, [sta::worst_slack_scene $slow max])}] \
+    setup_tns       [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
+    setup_endpoints [sta::endpoint_violation_count max] \
+    hold_slow       [expr {1e12 * [sta::worst_slack_scene $slow min]}] \
+    hold_fast       [expr {1e12 * [sta::worst_slack_scene $fast min]}] \
+    hold_tns        [expr {1e12 * [sta::total_negative_slack_cmd min]}] \
+    hold_endpoints  [sta::endpoint_violation_count min] \
+    slew            [sta::max_slew_violation_count] \
+    capacitance     [sta::max_capacitance_violation_count]]
+}
+
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Largest slew at a pin over both edges, in ps
+proc pin_slew {pin corner} {
+  set scene [sta::find_scene $corner]
+  set slew 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [expr {max($slew, [$vertex slew_scenes_string $edge [list $scene] max 0 3])}]
+    }
+  }
+  return $slew
+}
+
+# Register clock pins over the bound at any loaded corner, as
+# {iterm corner slew}, worst corner of each pin only
+set clock_slew_bound 55.0
+proc slow_clock_pins {} {
+  set found {}
+  foreach entry [clock_tree_pins] {
+    lassign $entry kind iterm
+    if {$kind ne "register"} continue
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst {}
+    foreach corner $::corners {
+      set slew [pin_slew $pin $corner]
+      if {$slew > $::clock_slew_bound && ($worst eq "" || $slew > [lindex $worst 2])} {
+        set worst [list $iterm $corner $slew]
+      }
+    }
+    if {$worst ne ""} {
+      lappend found $worst
+    }
+  }
+  return $found
+}
+
+proc net_clock_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach corner $::corners {
+      set worst [expr {max($worst, [pin_slew $pin $corner])}]
+    }
+  }
+  return $worst
+}
+
+set before [timing_figures]
+set markers_before ""
+set handle [open $out_dir/route_summary.txt]
+regexp -line {^router DRC markers\s+([0-9]+)} [read $handle] -> markers_before
+close $handle
+if {$markers_before eq ""} {
+  error "eco: no router marker count in $out_dir/route_summary.txt"
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before [net_pins]
+
+# Each net keeps its extracted parasitics until the resizer changes it, and
+# is then estimated from its incremental global route.
+global_route -start_incremental
+est::set_parasitics_src detailed_routing
+
+# ---- Hold buffers on failing setup paths -----------------------------------
+# A hold buffer is removed only where the pin's hold slack, less the buffer's
+# slow delay, keeps the hold margin. remove_buffers stops with GRT-0703 on
+# some nets whose global route the router cannot rebuild from their guides.
+# The pass then ends, and the stop is written in the summary.
+set hold_margin 10.0
+set removed 0
+set removal_stop ""
+if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0.0} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      if {[string first / [get_full_name $pin]] < 0} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL" && [string match hold* [$inst getName]]} {
+        lappend candidates [$inst getName]
+      }
+    }
+  }
+  foreach name [lsort -unique $candidates] {
+    set output [get_pins -quiet $name/Y]
+    if {$output eq "" || [get_property $output slack_max] >= 0.0} continue
+    set edge  [get_timing_edges -from [get_pins $name/A] -to $output]
+    set delay [expr {max([get_property $edge delay_max_rise], [get_property $edge delay_max_fall])}]
+    set hold  [get_property $output slack_min]
+    if {$hold - $delay < $hold_margin} continue
+    set count [llength [$block getInsts]]
+    if {[catch {remove_buffers $name} message]} {
+      if {$message ne "GRT-0703"} {
+        error "eco: remove_buffers $name: $message"
+      }
+      set removal_stop "remove_buffers stopped with GRT-0703 at $name"
+      puts $log $removal_stop
+      if {[llength [$block getInsts]] == $count - 1} {
+        incr removed
+      }
+      break
+    }
+    if {[llength [$block getInsts]] != $count - 1} {
+      error "eco: remove_buffers $name changed the cell count by [expr {[llength [$block getInsts]] - $count}]"
+    }
+    puts $log [format "hold buffer %s removed, hold slack %.1f ps, slow delay %.1f ps" $name $hold $delay]
+    incr removed
+  }
+}
+
+# ---- Register clock pin slew -----------------------------------------------
+# The leaf buffer is upsized within its own threshold flavour. Where even the
+# largest buffer leaves a pin over the bound, the wire to the pin is the
+# cause, so the leaf keeps its cell and the pin gets a buffer of its own
+# after the timing repair.
+set clock_pins_before [slow_clock_pins]
+set mended 0
+set far_pins {}
+foreach entry $clock_pins_before {
+  lassign $entry iterm corner slew
+  set net      [$iterm getNet]
+  set register [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  if {[$net getFirstOutput] eq "NULL"} {
+    puts $log [format "clock pin %s  %.1f ps at %s, driven from a port, left as it is" $register $slew $corner]
+    continue
+  }
+  set leaf   [[$net getFirstOutput] getInst]
+  set master [[$leaf getMaster] getName]
+  puts $log [format "clock pin %s  %.1f ps at %s, driven by %s (%s)" $register $slew $corner [$leaf getName] $master]
+  if {[net_clock_slew $net] <= $clock_slew_bound} {
+    puts $log "  met after an earlier change on the same leaf"
+    continue
+  }
+  if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
+    puts $log "  not a buffer, left as it is"
+    continue
+  }
+
+  set ladder [dict create]
+  foreach cell [get_lib_cells -quiet *BUFx*_ASAP7_75t_$flavour] {
+    set name [get_name $cell]
+    if {[regexp {^BUFx([0-9]+)f?_} $name -> size] && $size > $drive} {
+      dict set ladder $name $size
+    }
+  }
+  set met 0
+  foreach {cell size} [lsort -integer -index 1 -stride 2 $ladder] {
+    replace_cell [get_cells [$leaf getName]] $cell
+    set worst [net_clock_slew $net]
+    puts $log [format "  %s upsized to %s, worst sink slew %.1f ps" [$leaf getName] $cell $worst]
+    if {$worst <= $clock_slew_bound} {
+      set met 1
+      incr mended
+      break
+    }
+  }
+  if {!$met} {
+    replace_cell [get_cells [$leaf getName]] $master
+    puts $log "  $master restored, pin left for a buffer of its own"
+    lappend far_pins $iterm
+  }
+}
+
+# ---- Setup at the slow corner ----------------------------------------------
+# Only sizing, pin swaps and Vt swaps are used. Moves that add buffers, and
+# repair_design, stop with RSZ-0074 on this database, because the global
+# router cannot rebuild a tree for some nets from their routed guides.
+set setup_moves "sizeup,swap,vt_swap"
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence $setup_moves
+
+# ---- Hold at both corners --------------------------------------------------
+# Slew and capacitance violations, which repair_design would mend, are
+# counted in the summary instead.
+repair_timing -hold -hold_margin $hold_margin
+
+# ---- Far register clock pins -----------------------------------------------
+# Each pin gets a buffer of its leaf's cell beside the register, fed from the
+# leaf's input net, so the register keeps its depth in the tree. The split is
+# made in the database after the repair, because the resizer stops with
+# GRT-0703 on a net edited there. The new nets are timed once extracted.
+set split 0
+foreach iterm $far_pins {
+  set leaf   [[[$iterm getNet] getFirstOutput] getInst]
+  set feed   [[$leaf findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_eco_$split]
+  set branch [odb::dbNet_create $block clknet_eco_$split]
+  $branch setSigType CLOCK
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $branch
+  $iterm disconnect
+  $iterm connect $branch
+  puts $log [format "clock pin %s/%s moved from %s to clkbuf_eco_%d, fed from %s" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] $split [$feed getName]]
+  incr split
+}
+
+# ---- Legalization ----------------------------------------------------------
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+  if {[lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ---- Changed cells and nets ------------------------------------------------
+set changed   [dict create new 0 resized 0 moved 0 removed 0]
+set touched   [dict create]
+set instances [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set instances $name 1
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $masters $name]} {
+    dict incr changed new
+  } elseif {[lindex [dict get $masters $name] 0] ne [lindex $now 0]} {
+    dict incr changed resized
+  } elseif {[dict get $masters $name] ne $now} {
+    dict incr changed moved
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+dict for {name entry} $masters {
+  if {![dict exists $instances $name]} {
+    dict incr changed removed
+  }
+}
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+proc destroy_wires {names} {
+  set count 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}
+set rerouted [destroy_wires [dict keys $touched]]
+puts $log "[dict size $touched] nets changed, wires removed from $rerouted of them"
+
+# ---- Route ------------------------------------------------------------------
+global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt -verbose
+
+# The router can stop with DRT-1231 on a pin that has lost its access point,
+# also on nets that were not touched (on the slice, a scan enable pin). Those
+# nets lose their wires too and the router runs again. Every pass after the
+# first works on all markers, those left by the route stage included, at 5
+# to 10 minutes a pass on two threads, so three are run unless
+# ECO_ROUTE_PASSES says otherwise.
+set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 3}]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc      $out_dir/eco_drc.rpt \
+      -droute_end_iter $passes \
+      -verbose         1
+  } message]
+  set output [utl::teeStringEnd]
+  set errors [regexp -all -inline -line {^\[ERROR .*$} $output]
+  if {!$failed && [llength $errors] == 0} {
+    break
+  }
+  set lines [regexp -all -inline -line {^.*DRT-1231.*$} $output]
+  if {[llength $lines] == 0 || [llength $lines] < [llength $errors] || $attempt == 3} {
+    error "eco: detailed_route: $message [join $errors]"
+  }
+  set nets {}
+  foreach term [regexp -all -inline {[^\s()]+/[^\s()]+} [join $lines " "]] {
+    set split_at [string last / $term]
+    set inst [$block findInst [string range $term 0 [expr {$split_at - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $term [expr {$split_at + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  if {[llength $nets] == 0} {
+    error "eco: detailed_route stopped on DRT-1231 with no pin found in: [join $lines]"
+  }
+  puts $log "detailed route attempt $attempt: DRT-1231 on [join [lsort -unique $nets] {, }], wires removed"
+  destroy_wires [lsort -unique $nets]
+}
+set markers [drt::detailed_route_num_drvs]
+
+global_connect
+write_db $out_dir/eco.odb
+
+# ---- Reports ---------------------------------------------------------------
+extract_routed $out_dir/eco.spef
+set after [timing_figures]
+set clock_pins_after [slow_clock_pins]
+write_summary $out_dir/eco_summary.txt "after the ECO, extracted parasitics"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/eco_setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  -format full_clock_expanded -digits 1 > $out_dir/eco_hold.rpt
+
+set handle [open $out_dir/eco_summary.txt a]
+puts $handle ""
+puts $handle [format "%-28s %10s %10s" "" "route" "eco"]
+foreach {key label unit} {
+  setup_wns       "slow setup WNS"            ps
+  setup_tns       "setup TNS (all corners)"   ps
+  setup_endpoints "setup violating endpoints" ""
+  hold_slow       "slow hold worst slack"     ps
+  hold_fast       "fast hold worst slack"     ps
+  hold_tns        "hold TNS (all corners)"    ps
+  hold_endpoints  "hold violating endpoints"  ""
+  slew            "max slew violations"       ""
+  capacitance     "max cap violations"        ""
+} {
+  set value [expr {$unit eq "" ? "%10d %10d" : "%10.1f %10.1f $unit"}]
+  puts $handle [format "%-28s $value" $label [dict get $before $key] [dict get $after $key]]
+}
+puts $handle [format "%-28s %10d %10d" "router DRC markers" $markers_before $markers]
+puts $handle [format "%-28s %10d %10d" "clock pins over $clock_slew_bound ps" [llength $clock_pins_before] [llength $clock_pins_after]]
+puts $handle ""
+dict for {key value} $changed {
+  puts $handle [format "%-28s %10d" "cells $key" $value]
+}
+puts $handle [format "%-28s %10d" "hold buffers removed" $removed]
+if {$removal_stop ne ""} {
+  puts $handle $removal_stop
+}
+puts $handle [format "%-28s %10d" "clock leaves upsized" $mended]
+puts $handle [format "%-28s %10d" "clock buffers added" $split]
+puts $handle [format "%-28s %10d" "nets rerouted" [dict size $touched]]
+
+# ---- Misses ----------------------------------------------------------------
+set misses {}
+if {[dict get $after setup_wns] < 0.0} {
+  lappend misses [format "setup WNS %.1f ps at the slow corner" [dict get $after setup_wns]]
+}
+foreach corner {slow fast} {
+  if {[dict get $after hold_$corner] < 0.0} {
+    lappend misses [format "hold %.1f ps at the %s corner" [dict get $after hold_$corner] $corner]
+  }
+}
+foreach entry $clock_pins_after {
+  lassign $entry iterm corner slew
+  lappend misses [format "clock pin %s/%s %.1f ps at %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew $corner]
+}
+foreach key {slew capacitance} {
+  if {[dict get $after $key] > 0} {
+    lappend misses "[dict get $after $key] max $key violations"
+  }
+}
+if {$markers > 0} {
+  lappend misses "$markers router DRC markers in $out_dir/eco_drc.rpt"
+}
+puts $handle ""
+if {[llength $misses] == 0} {
+  puts $handle "misses: none"
+}
+foreach miss $misses {
+  puts $handle "miss: $miss"
+}
+close $handle
+close $log
