@@ -53,8 +53,10 @@ over the four slices, which is a grid of at least 4 by 4 points over each
 rail is shared as 0.5% in the slices and 2.5% in the top, with every data
 macro taken as active at 3 mW, every tag or mask macro at 1.5 mW and each
 eviction queue macro at 6 mW, 234 mW of macros in all. The block's IR check
-uses those bump points as its sources, so a chip grid with fewer feed points
-over the slices must be checked again.
+uses bump points 40 um apart as its sources, each on a crossing of one
+rail's M9 and M8 straps (signoff/bayberry_slc.bumps.toml), so a chip grid
+with fewer feed points over the slices, or bumps off those crossings, must
+be checked again.
 
 4 Clocks
 ========

@@ -967,7 +967,10 @@ to M5 and the macros block M1 to M4, so a street of about 53 um
 holds the set pipeline, fill registers, return buffer and staging register.
 The five small macros are stacked at the street's east end, pins west, with
 the mask macro in the middle, so that they do not close the street where the
-port nets enter it. Rows stop 1 um short of every macro.
+port nets enter it. Rows stop 1 um short of every macro's pin edge and 3 um
+short of its top and bottom edges. The banks' clock, enable and address pins
+leave their channels into the street at the bank's street end, and with rows
+1 um from the south row the router left 2,200 markers in that band (run r08).
 
 12 Power
 ========
@@ -985,13 +988,28 @@ Macro                  Power     Per slice  Block
 Total                            55.5 mW    234 mW
 =====================  ========  =========  ==========
 
-A slice draws 55.5 mW from its macros over 0.0194 mm2, about 2.9 W/mm2. The
-slices carry their grid on M1, M2 and M5 with their power pins on M5, and the
-macros' M4 rails are strapped by M5. The top carries its grid to M9 and joins
-the slices from above. It is fed from M9 bump points at most 40 um apart over
-the slices, so no slice current travels far on the top's lower layers. The IR
-drop of each level will be measured by its sign-off run, with those bump
-points as the sources at the top.
+A slice draws 55.5 mW from its macros over 0.0194 mm2, about 2.9 W/mm2, and
+130 mW in all on the workload (run r09), about 6.7 W/mm2. The slices carry
+their grid on M1, M2 and M5 with their power pins on M5, and the macros' M4
+rails are strapped by M5. The top carries its grid to M9 and joins the
+slices from above. Its grid is listed below, each pitch being that of one
+rail's straps.
+
+=======  =========  ==========  =========================================
+Layer    Width      Pitch       Extent
+=======  =========  ==========  =========================================
+M5       0.12 um    5.4 um      core
+M6       0.288 um   5.4 um      core, and 2.7 um over the slices
+M7       0.544 um   10.8 um     core, and 5.4 um over the slices
+M8       1.6 um     10 um       core, power only
+M9       1.6 um     10 um       core, power only
+=======  =========  ==========  =========================================
+
+Each rail is fed from bump points 40 um apart, each on a crossing of that
+rail's M9 and M8 straps, so that a bump lands on a via stack. With bumps
+between the M8 straps and the core grid alone over the slices, the top's
+drop was 15.9% (run r10). The IR drop of each level is measured by its
+sign-off run, with those bump points as the sources at the top.
 
 13 Verification
 ===============
