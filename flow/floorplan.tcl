@@ -167,16 +167,19 @@ foreach name $ordered {
 }
 
 # ---- Keep-outs and taps ----------------------------------------------------
-# tapcell cuts the rows 1 um short of every macro, which keeps cells off the
-# macros' pin edges. An odb halo is not used, since the global placer
-# diverged with one.
-set halo 1.0
+# tapcell cuts the rows 1 um short of every macro's pin edge. Above and below
+# the macros the cut is 3 um, because the banks' clock, enable and address
+# pins leave their channels into the street there, and with cells 1 um from
+# the south row 2,200 router markers were left in that band. An odb halo is
+# not used, since the global placer diverged with one.
+set halo_x 1.0
+set halo_y 3.0
 tapcell \
   -distance       25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master  TAPCELL_ASAP7_75t_R \
-  -halo_width_x   $halo \
-  -halo_width_y   $halo
+  -halo_width_x   $halo_x \
+  -halo_width_y   $halo_y
 
 # ---- Power grid ------------------------------------------------------------
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

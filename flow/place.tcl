@@ -21,9 +21,16 @@ global_placement -timing_driven -routability_driven -density 0.45
 source [file dirname [info script]]/scan_stitch.tcl
 require_constrained
 
-# ---- Repair ----------------------------------------------------------------
+# ---- Port buffers and repair -----------------------------------------------
+# buffer_ports passes over inputs under case analysis, and repair_design over
+# constant nets, so scan_en is released while both run. Its 4,700 scan-enable
+# pins then get a buffer tree.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup
 
 # ---- Detailed placement ----------------------------------------------------
