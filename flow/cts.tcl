@@ -58,10 +58,13 @@ write_summary $out_dir/cts_before_repair.txt "after the tree, before repair, pla
 
 # ---- Timing repair ---------------------------------------------------------
 # Hold is repaired with 10 ps to spare, since hold inside the slice reads a
-# few ps worse when timed flat in the top.
+# few ps worse when timed flat in the top. Hold buffers keep 40 ps of setup
+# slack on the paths they delay, because routing adds some 40 ps to the
+# bank-select paths, and buffers put ahead of a fanout shared with the return
+# multiplexer cost those paths 100 ps after routing.
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 40
 
 # ---- Detailed placement ----------------------------------------------------
 detailed_placement
