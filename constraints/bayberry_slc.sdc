@@ -66,6 +66,12 @@ if {![info exists ::env(TOP_VIEWS)]} {
 }
 set_load 4 [all_outputs]
 
+# ---- Design rules ------------------------------------------------------------
+# The slice views carry no slew limit on their pins, so the cells' own 320 ps
+# is set on the design. Without it repair_design left a 460 ps wire with
+# 1.4 ns of slew from scan_in[8] to u_slice2/scan_in[0].
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set apb_outside  [at_mean_arrival pclk]
