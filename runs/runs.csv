@@ -14,3 +14,6 @@ r08,8f792f5,bayberry_slc,global route,-187.1,-6271.5,8.1,0,,,48193,one thread (e
 r08,3182af0,bayberry_slc,detailed route,-161.2,-28914.0,1.8,0,242,87552,48193,routed by hand with the stage scripts of 3182af0; slack with the final slice views
 r09,c0f8f0e,slc_slice,sign-off,-75.4,,6.9,0,2394,10389,30234,signoff run: 21 checks pass and 7 fail; 232 DRC markers and 100 LVS shorts
 r10,3514f74,bayberry_slc,sign-off,-161.2,,-114.2,0,216,,48193,signoff run: 17 checks pass and 12 fail; hold figure is rst_n removal in shift; IR 15.9%
+r11,377cb17,slc_slice,detailed route,-75.4,-7998.7,6.9,0,2407,10389,30234,make signoff from a clean clone at eight threads; same as r08
+r11,377cb17,bayberry_slc,clock tree,-105.2,-5654.9,9.2,,,,45419,make signoff from a clean clone; placement parasitics
+r11,377cb17,bayberry_slc,global route,-348.5,-8064.2,-18.4,0,,,48542,stopped at the gate (bound -200 ps) on an unbuffered 460 ps wire from scan_in[8] to u_slice2
