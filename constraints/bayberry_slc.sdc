@@ -132,13 +132,16 @@ if {$mode eq "shift"} {
 
 # ---- Scan ports --------------------------------------------------------------
 # Chains 0 to 18 shift on clk and chain 19 on pclk. Outside shift the tester
-# reads no chain, so scan_out keeps a nominal 5% of the core period there. An
-# east slice's last flop reaches the west edge's scan_out in some 470 ps,
-# which a 30% budget of the core period could not hold.
+# drives and reads no chain, so scan_in and scan_out keep a nominal 5% of the
+# core period there. An east slice's last flop reaches the west edge's
+# scan_out in some 470 ps, which a 30% budget of the core period could not
+# hold, and scan_in reaches the south-east slice as late.
 set test_budget [expr {0.3 * $clk_period}]
 if {$mode eq "shift"} {
+  set scan_in_budget  $test_budget
   set scan_out_budget $test_budget
 } else {
+  set scan_in_budget  [expr {0.05 * $clk_period}]
   set scan_out_budget [expr {0.05 * $clk_period}]
 }
 set core_scan_in  [list]
@@ -147,7 +150,7 @@ for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay  {*}$core_outside -max $test_budget     $core_scan_in
+set_input_delay  {*}$core_outside -max $scan_in_budget  $core_scan_in
 set_input_delay  {*}$core_outside -min 0                $core_scan_in
 set_output_delay {*}$core_outside -max $scan_out_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0                $core_scan_out

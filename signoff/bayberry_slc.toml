@@ -31,13 +31,13 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Scan ports carry no functional traffic. In func the inputs get 30% of the
-# core period, and scan_out, which the tester reads only in shift, 5%, as in
-# the constraints.
+# Scan ports carry no functional traffic, and the tester drives and reads
+# them only in shift. In func they get 5% of the core period, as in the
+# constraints.
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.0, 0.281]
+input_ns  = [0.0, 0.046]
 
 [[timing.port]]
 name      = "scan_out*"
