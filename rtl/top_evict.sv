@@ -66,6 +66,7 @@ module top_evict
   logic [1:0]                            stage3_slice;
   logic [ROW_W-1:0]                      stage3_row;
   logic [HEADER_W-1:0]                   header_in;
+  logic [HEADER_W-1:0]                   header_stage;
   logic [QUEUE_DEPTH-1:0][HEADER_W-1:0]  header;
   logic [COUNT_W-1:0]                    aw_pending;
   logic [ROW_W-1:0]                      aw_row;
@@ -200,7 +201,14 @@ module top_evict
   end
 
   // ---- Header FIFO -----------------------------------------------------------
+  // The header is registered beside the slices' eviction pins and written to
+  // its row one cycle later, because the slice-to-row path with its 64-row
+  // fanout missed setup by 161 ps. A row is first read after stage3_valid.
   assign header_in = {evict_addr[stage1_slice], evict_mask[stage1_slice], stage1_slice, evict_way[stage1_slice]};
+
+  always_ff @(posedge clk) begin
+    header_stage <= header_in;
+  end
 
   for (genvar r = 0; r < QUEUE_DEPTH; r++) begin : g_header
     logic                gclk;
@@ -208,13 +216,13 @@ module top_evict
 
     slc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (stage1_valid && (stage1_row == ROW_W'(r))),
+      .enable      (stage2_valid && (stage2_row == ROW_W'(r))),
       .test_enable (scan_en),
       .gclk        (gclk)
     );
 
     always_ff @(posedge gclk) begin
-      word <= header_in;
+      word <= header_stage;
     end
 
     assign header[r] = word;
