@@ -42,8 +42,11 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 # repair on the route's parasitics reroutes the nets around each new buffer
 # and had not ended after 30 minutes, so the tree keeps the route's
 # parasitics from a SPEF while data nets take placement parasitics.
+# Setup repair keeps the repeaters that repair_design put in, because it
+# removed those of a 460 um wire from scan_in[15] into u_slice3 and left
+# 3.1 ns of slew there, which no later step repaired.
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 
 read_clock_spef $out_dir/grt_clock
 repair_timing -hold -hold_margin 10
@@ -56,7 +59,7 @@ detailed_placement
 check_placement -verbose
 route_or_stop -congestion_iterations 50
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 route_or_stop -congestion_iterations 50
