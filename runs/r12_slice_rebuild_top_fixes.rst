@@ -1,0 +1,130 @@
+==========================================
+r12 Slice rebuilds and fixes for the top
+==========================================
+
+This record covers the changes made after r10 and the runs that judged them.
+The slice was rebuilt twice at four threads in a folder of its own, and the
+top's power grid, constraints and synthesis were changed and judged on
+partial runs. None of these runs is a ``make signoff`` from a clean checkout.
+
+1 Slice
+=======
+
+1.1 Changes
+-----------
+
+Three changes were made to the slice flow, each against a miss of r08 and
+r09.
+
+- Rows stop 3 um short of the macros' top and bottom edges (1 um before), to
+  leave the band where the banks' clock, enable and address pins meet the
+  street to the router.
+- The placement stage runs ``buffer_ports`` and releases ``scan_en`` from its
+  case analysis while ``repair_design`` runs, so that ``scan_en`` gets a
+  buffer tree and every port a buffer.
+- Hold repair after the tree keeps 40 ps of setup slack on the paths it
+  delays (``-setup_margin 40``).
+
+The last change followed the first rebuild. Its worst path started at a
+bank-select register whose four hold buffers stood ahead of a fanout shared
+with the return multiplexer::
+
+     3    1.9   45.4   94.7  394.0 ^ u_data_banks.g_slot[0].row[1]$_DFF_P_/QN
+     1    0.5   10.2   21.7  415.6 ^ hold7644/Y (BUFx2_ASAP7_75t_SL)
+     1    0.7   11.4   24.8  440.4 ^ hold9952/Y (BUFx2_ASAP7_75t_R)
+     1    0.8   12.0   25.6  466.0 ^ hold8943/Y (BUFx2_ASAP7_75t_R)
+     1    1.1   13.9   27.0  493.0 ^ hold9953/Y (BUFx2_ASAP7_75t_R)
+                            -89.8   slack (VIOLATED)
+
+1.2 Results
+-----------
+
+The figures below compare r08 with the two rebuilds (slow corner for setup,
+fast for hold).
+
+=============================  ============  ============  ============
+Figure                         r08           Rebuild 1     Rebuild 2
+=============================  ============  ============  ============
+Global route setup WNS         -39.5 ps      -35.7 ps      -36.0 ps
+Global route setup TNS         -529.5 ps     -1,835.6 ps   -314.1 ps
+Global route hold              +7.5 ps       -3.5 ps       +1.1 ps
+Routed setup WNS               -75.4 ps      -89.8 ps      -103.9 ps
+Routed setup TNS               -7,999 ps     -21,658 ps    -9,123 ps
+Routed hold                    +6.9 ps       -1.4 ps       -3.2 ps
+Router markers, ten passes     2,407         2,028         2,596
+Cells                          30,234        31,684        31,701
+=============================  ============  ============  ============
+
+The wider cut left 16% fewer router markers. Of the 2,028, 1,338 still lie
+between 1 um below and 6 um above the south bank row's top edge, and 345 at
+the north row's bottom edge. The markers there are shorts and
+end-of-line keep-outs on M2 to M4, where the nets from four pin channels turn
+into the street.
+
+The setup margin on hold repair cut the violating endpoints at global route
+from 166 to 42, but detailed route again added some 65 ps to the worst
+paths, which start at the bank-select registers and end at the eviction
+staging and return registers. The second rebuild left 2,596 markers, 1,936
+of them in the same band above the south row, so the band's count varies
+between runs by more than the cut changed it. A lasting fix needs fewer
+nets through the channel mouths, for example the first multiplexer stage of
+the read data placed inside the channels, and was not tried.
+
+2 Top
+=====
+
+2.1 Structure and rtl
+---------------------
+
+The 32 constant outputs and 18 unread inputs of the structure check are
+listed under ``[[allow]]`` with their reasons, and ``signoff run --only
+structure`` on the r08 layout then passes.
+
+The rtl check failed because synthesis folded equal pairs of registers into
+one flop (``wreduce`` and ``opt_merge``): the four per-slice reset pipelines,
+``ar_len[0]`` beside ``ar_two``, and ``ack_settle[0]`` beside ``ready``.
+Synthesis now splits and keeps both registers of each pair. On a fresh top
+floorplan the check passes with 7,479 of 7,479 registers and 1,490 of 1,490
+macro inputs, and the slice netlist is unchanged byte for byte.
+
+2.2 Power grid
+--------------
+
+The sign-off drop of r10 (15.9% on VDD) was traced with an own estimate on
+the top's floorplan, with 130 mW on each slice and the bump points as
+sources, which gave the same 15.89%. The largest currents ran along M9 from
+each bump to an M8 strap up to 11 um away (17 mA). The grid was changed as
+listed below, each step judged by the same estimate.
+
+==============================================================  =======  =======
+Grid                                                            VDD      VSS
+==============================================================  =======  =======
+r10 grid, bumps between M8 straps                               15.9%    13.9%
+bumps on M8/M9 crossings, M8 at 10 um                           9.5%     8.8%
+and M9 at 10 um                                                 7.5%     7.4%
+and M6 at 2.7 um, M7 at 5.4 um over the slices (committed)      4.2%     4.5%
+==============================================================  =======  =======
+
+With M5's resistance set to zero the committed grid's estimate falls to
+0.6%. The check feeds each slice's current into its M5 power pins at the
+slice's middle row, so the remaining drop lies in the slice's own M5 pins
+between the top's straps and that row. Wider slice straps (0.24 um) gave
+3.6% in the estimate. The drop has not yet been measured by ``signoff run``
+on the new grid.
+
+2.3 Constraints
+---------------
+
+- ``scan_in`` and ``scan_out`` keep a nominal 5% of the core period in func,
+  since the tester uses the chains only in shift and the sdc check refuses a
+  zero budget.
+- The design's slew limit is the cells' 320 ps, since the slice views carry
+  none (r11).
+- The top's timing views for hand-off are written without a driver on
+  ``clk`` and ``pclk`` (``TOP_VIEWS``).
+
+3 Not run
+=========
+
+A top built on the rebuilt slice had not reached detailed route when this
+record was written, and neither level's ``signoff run`` was repeated.
