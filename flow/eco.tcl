@@ -24,7 +24,8 @@ proc timing_figures {} {
   set slow [sta::find_scene slow]
   set fast [sta::find_scene fast]
   return [dict create \
-    setup_wns       [expr {1e12 * min(0.0, [sta::worst_slack_scene $slow max])}] \
+    setup_slow      [expr {1e12 * min(0.0, [sta::worst_slack_scene $slow max])}] \
+    setup_fast      [expr {1e12 * min(0.0, [sta::worst_slack_scene $fast max])}] \
     setup_tns       [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
     setup_endpoints [sta::endpoint_violation_count max] \
     hold_slow       [expr {1e12 * [sta::worst_slack_scene $slow min]}] \
@@ -313,19 +314,28 @@ proc destroy_wires {names} {
   }
   return $count
 }
+# The resizer has already dropped the wires of the nets that it edited, so
+# the count left unrouted is the one that tells the router's load.
 set rerouted [destroy_wires [dict keys $touched]]
-puts $log "[dict size $touched] nets changed, wires removed from $rerouted of them"
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts $log "[dict size $touched] nets changed, wires removed from $rerouted of them, $unrouted nets left unrouted"
 
 # ---- Route ------------------------------------------------------------------
 global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt -verbose
 
-# The router can stop with DRT-1231 on a pin that has lost its access point,
-# also on nets that were not touched (on the slice, a scan enable pin). Those
-# nets lose their wires too and the router runs again. Every pass after the
-# first works on all markers, those left by the route stage included, at 5
-# to 10 minutes a pass on two threads, so three are run unless
-# ECO_ROUTE_PASSES says otherwise.
-set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 3}]
+# The router's first passes route every net again, so the route stage's ten
+# passes are run to bring the markers back to that stage's count, unless
+# ECO_ROUTE_PASSES says otherwise. The router can stop with DRT-1231 on a pin
+# that has lost its access point, also on nets that were not touched (on the
+# slice, a scan enable pin). Those nets lose their wires too and the router
+# runs again.
+set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 10}]
+set ripped {}
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
@@ -356,10 +366,22 @@ for {set attempt 1} {1} {incr attempt} {
   if {[llength $nets] == 0} {
     error "eco: detailed_route stopped on DRT-1231 with no pin found in: [join $lines]"
   }
-  puts $log "detailed route attempt $attempt: DRT-1231 on [join [lsort -unique $nets] {, }], wires removed"
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    set size [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    lappend ripped "$name ($size pins)"
+    puts $log "detailed route attempt $attempt: DRT-1231 on $name ($size pins), wires removed"
+  }
   destroy_wires [lsort -unique $nets]
 }
 set markers [drt::detailed_route_num_drvs]
+
+# ---- Antennas --------------------------------------------------------------
+check_antennas -report_file $out_dir/eco_antenna.rpt
+set antenna_nets [ant::antenna_violation_count]
+if {$antenna_nets > 0} {
+  error "eco: $antenna_nets nets break antenna rules"
+}
 
 global_connect
 write_db $out_dir/eco.odb
@@ -378,7 +400,8 @@ set handle [open $out_dir/eco_summary.txt a]
 puts $handle ""
 puts $handle [format "%-28s %10s %10s" "" "route" "eco"]
 foreach {key label unit} {
-  setup_wns       "slow setup WNS"            ps
+  setup_slow      "slow setup WNS"            ps
+  setup_fast      "fast setup WNS"            ps
   setup_tns       "setup TNS (all corners)"   ps
   setup_endpoints "setup violating endpoints" ""
   hold_slow       "slow hold worst slack"     ps
@@ -404,13 +427,17 @@ if {$removal_stop ne ""} {
 puts $handle [format "%-28s %10d" "clock leaves upsized" $mended]
 puts $handle [format "%-28s %10d" "clock buffers added" $split]
 puts $handle [format "%-28s %10d" "nets rerouted" [dict size $touched]]
+puts $handle [format "%-28s %10d" "router passes" $passes]
+foreach net $ripped {
+  puts $handle "wires of $net removed after DRT-1231"
+}
 
 # ---- Misses ----------------------------------------------------------------
 set misses {}
-if {[dict get $after setup_wns] < 0.0} {
-  lappend misses [format "setup WNS %.1f ps at the slow corner" [dict get $after setup_wns]]
-}
 foreach corner {slow fast} {
+  if {[dict get $after setup_$corner] < 0.0} {
+    lappend misses [format "setup WNS %.1f ps at the %s corner" [dict get $after setup_$corner] $corner]
+  }
   if {[dict get $after hold_$corner] < 0.0} {
     lappend misses [format "hold %.1f ps at the %s corner" [dict get $after hold_$corner] $corner]
   }
@@ -423,6 +450,9 @@ foreach key {slew capacitance} {
   if {[dict get $after $key] > 0} {
     lappend misses "[dict get $after $key] max $key violations"
   }
+}
+if {$markers > $markers_before} {
+  lappend misses "router DRC markers rose from $markers_before to $markers"
 }
 if {$markers > 0} {
   lappend misses "$markers router DRC markers in $out_dir/eco_drc.rpt"
