@@ -79,6 +79,125 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
+# ---- Far clock loads -------------------------------------------------------
+# A load more than 60 um from the buffer that drives it sits at the far end
+# of a long wire shared with that buffer's other loads, which clocked the
+# north band's port registers some 60 ps after the register mean. Nearby far
+# loads are moved together to a copy of their driver placed among them and
+# fed from the driver's own input net, so they keep their depth in the tree.
+proc drives_registers {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match SDF* $master] || [string match DFF* $master])} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set far_distance [expr {60 * $dbu}]
+set group_radius [expr {25 * $dbu}]
+set far_groups {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set feed [[[$driver getInst] findITerm A] getNet]
+  if {$feed eq "NULL"} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set groups {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match clkload* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      if {![drives_registers [[$inst findITerm Y] getNet]]} continue
+    } elseif {![string match SDF* $master] && ![string match DFF* $master]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_distance} continue
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] seed_x seed_y loads
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_radius} {
+        lset groups $index 2 [linsert $loads end $iterm]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+  foreach group $groups {
+    lappend far_groups [list [$driver getInst] $feed [lindex $group 2]]
+  }
+}
+
+# A move puts the long wire on the net one level up, which only pays where
+# that net starts near the driver, so a move that leaves its loads no
+# earlier at the slow corner is undone.
+proc sink_arrival {loads} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    set sink [expr {$output ne "NULL" ? $output : $iterm}]
+    set pin [sta::find_pin [$inst getName]/[[$sink getMTerm] getName]]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set sum [expr {$sum + 1e12 * [dict get $arrival [lindex [dict keys $arrival] 0] slow]}]
+  }
+  return [expr {$sum / [llength $loads]}]
+}
+
+set index 0
+foreach group $far_groups {
+  lassign $group driver feed loads
+  set before [sink_arrival $loads]
+  set old_net [[lindex $loads 0] getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_far_$index]
+  set net    [odb::dbNet_create $block clknet_far_$index]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+  set after [sink_arrival $loads]
+  if {$after < $before} {
+    set verdict "moved to clkbuf_far_$index"
+    incr index
+  } else {
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $old_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    estimate_parasitics -placement
+    set verdict "left in place"
+  }
+  puts [format "cts: %d far loads of %s %s, %.1f to %.1f ps" [llength $loads] [$driver getName] $verdict $before $after]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # ---- Balance against the slices --------------------------------------------
 # The slice view's max_clock_tree_path is its insertion delay at the slow
 # corner, from its clk pin to its registers.
@@ -165,12 +284,86 @@ puts [format "cts: %d delay buffers, slice registers at %.1f ps, top registers a
   $stage [slice_mean $slice_pins $insertion] [register_mean]]
 detailed_placement
 
+# ---- Reset synchronizer removal --------------------------------------------
+# In shift, scan_mode bypasses the reset synchronizers, so the tester's reset
+# reaches their RESETN pins straight from the port, and hold repair does not
+# repair removal. Each port's branch to those pins gets delay buffers until
+# removal at the fast corner in shift has 20 ps of margin.
+proc reset_pins {port} {
+  set found {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "RESETN"} {
+        lappend found [sta::find_pin [$inst getName]/RESETN]
+      }
+    }
+  }
+  return $found
+}
+
+# The flow constraints launch the resets at the ideal clock edge and drop
+# their hold checks. Shift launches them at the mean clock arrival, which is
+# added here to removal slack read with the hold exception lifted.
+proc shift_removal {pins launch} {
+  set ports [get_ports [list rst_n presetn]]
+  unset_path_exceptions -hold -from $ports
+  set worst inf
+  foreach pin $pins {
+    foreach path [find_timing_paths -path_delay min -scenes fast -to $pin -group_path_count 1] {
+      set worst [expr {min($worst, 1e12 * [$path slack] + $launch)}]
+    }
+  }
+  set_false_path -hold -from $ports
+  return $worst
+}
+
+foreach port {rst_n presetn} {
+  set pins [reset_pins $port]
+  if {![llength $pins]} {
+    error "cts: no RESETN pin reached from $port through buffers"
+  }
+  sta::worst_slack_cmd max
+  set clock_pin [sta::find_pin [sta::get_full_name [[lindex $pins 0] instance]]/CLK]
+  set clock [lindex [dict keys [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]] 0]
+  set reference [lindex [at_mean_arrival $clock] end]
+  set launch [expr {1e12 * [dict get [::clock_arrival::edges [lindex [$reference vertices] 0] rise min] [list $clock fast rise]]}]
+  lassign [[$block findInst [sta::get_full_name [[lindex $pins 0] instance]]] getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set removal [shift_removal $pins $launch]
+  set stages 0
+  while {$removal < 20.0 && $stages < 12} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins -location $location \
+      -buffer_name reset_delay_${port} -net_name reset_delay_${port}
+    set delay [[[[$block findInst [sta::get_full_name [[lindex $pins 0] instance]]] findITerm RESETN] getNet] getFirstOutput]
+    [$delay getInst] setDoNotTouch 1
+    estimate_parasitics -placement
+    set removal [shift_removal $pins $launch]
+    incr stages
+  }
+  puts [format "cts: %s to %d RESETN pins, %d delay buffers, shift removal at the fast corner %.1f ps" \
+    $port [llength $pins] $stages $removal]
+}
+
 # ---- Timing repair ---------------------------------------------------------
 estimate_parasitics -placement
 write_summary $out_dir/cts_before_repair.txt "after the tree, before repair, placement parasitics"
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10
+
+# The delay buffers were kept out of repair, and global_connect skips cells
+# marked do-not-touch.
+foreach inst [$block getInsts] {
+  if {[string match reset_delay_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
 
 # ---- Detailed placement ----------------------------------------------------
 detailed_placement
