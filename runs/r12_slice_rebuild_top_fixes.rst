@@ -39,6 +39,8 @@ with the return multiplexer::
 1.2 Results
 -----------
 
+The first rebuild's routed layout is runs/img/r12_slice_rebuild1_routed.png.
+
 The figures below compare r08 with the two rebuilds (slow corner for setup,
 fast for hold).
 

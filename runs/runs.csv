@@ -17,3 +17,10 @@ r10,3514f74,bayberry_slc,sign-off,-161.2,,-114.2,0,216,,48193,signoff run: 17 ch
 r11,377cb17,slc_slice,detailed route,-75.4,-7998.7,6.9,0,2407,10389,30234,make signoff from a clean clone at eight threads; same as r08
 r11,377cb17,bayberry_slc,clock tree,-105.2,-5654.9,9.2,,,,45419,make signoff from a clean clone; placement parasitics
 r11,377cb17,bayberry_slc,global route,-348.5,-8064.2,-18.4,0,,,48542,stopped at the gate (bound -200 ps) on an unbuffered 460 ps wire from scan_in[8] to u_slice2
+r12,f8b12c2,slc_slice,global route,-35.7,-1835.6,-3.5,0,,,31684,rebuild 1 at four threads: rows cut 3 um above and below the macros; port buffers and a scan_en tree
+r12,f8b12c2,slc_slice,detailed route,-89.8,-21658.0,-1.4,0,2028,10536,31684,rebuild 1 at four threads
+r12,904abcd,slc_slice,global route,-36.0,-314.1,1.1,0,,,31701,rebuild 2: hold repair keeps 40 ps of setup slack
+r12,904abcd,slc_slice,detailed route,-103.9,-9122.8,-3.2,0,2596,10537,31701,rebuild 2
+r12,5b28418,bayberry_slc,global route,-79.9,-5002.9,-27.4,0,,,48069,on the rebuild-1 slice; design slew limit; stopped on the hold gate (-20 ps)
+r12,7c5f13a,bayberry_slc,global route,-555.7,,-6.9,0,,,,with the header register; setup repair removed the repeaters of a scan_in wire into u_slice3
+r12,f16d66d,bayberry_slc,global route,-56.3,-1432.7,-21.0,0,,,50904,setup repair keeps repeaters; hold gate -50 ps

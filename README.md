@@ -19,13 +19,16 @@ doc/plan.rst, the port and register description doc/interface.rst.
 
 ## Targets and results
 
-The RTL is frozen at commit c11f5f0 (runs/r07_rtl_freeze.rst). The figures
-below come from the runs named in the last column, whose records in runs/
-give their commits. The slice's layout figures are from its `signoff run`
-of r09 on the database of commit c0f8f0e, the top's from its final database
-of r08 (commit 8f792f5, routed by hand with the stage scripts of 3182af0).
-Neither level is signed off: the open items follow the table and stand in
-signoff/pending.
+The RTL was frozen at commit c11f5f0 (runs/r07_rtl_freeze.rst). One change
+has been made since, with its reason from the sign-off timing of r10: the
+eviction queue registers each header before writing it to its row (commit
+6d5886e). The figures below come from the runs named in the last column,
+whose records in runs/ give their commits. The sign-off figures are still
+those of r09 (slice, commit c0f8f0e) and r10 (top, database of r08), since
+`make signoff` from a clean checkout (r11, commit 377cb17) stopped at the
+top's global route. Runs made since then (r12) are partial and are listed
+separately. Neither level is signed off: the open items follow the table and
+stand in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -56,25 +59,44 @@ signoff/pending.
 | Four-state after reset | no unknown control output | pass | `make four-state` |
 | Top IR drop | at most 2.5% | VDD 15.9%, VSS 13.9% | r10 |
 | Sign-off, both levels | SIGNOFF PASS | slice FAIL (21 checks pass, 7 fail), top FAIL (17 checks pass, 12 fail) | r09, r10 |
+| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | slice to GDS as in r08; stopped at the top's global-route gate (-348.5 ps) | r11 |
+
+The partial runs of r12 gave the figures below. They come from builds at
+four and eight threads in folders of their own, and no `signoff run` has
+judged them.
+
+| Figure | r08 to r10 | r12 |
+|---|---|---|
+| Slice routed setup, SS | -75.4 ps | -89.8 ps and -103.9 ps (two rebuilds) |
+| Slice router markers | 2,407 | 2,028 and 2,596 |
+| Top setup at global route, SS | -187.1 ps | -56.3 ps |
+| Top IR drop, own estimate on the floorplan | 15.9% (sign-off) | 4.2% VDD, 4.5% VSS |
+| Top port registers outside 46.9 ps, tree stage | 206 (sign-off) | 0 on a copy of the r11 tree |
+| Top shift removal at the reset synchronizers, FF | -114.2 ps (sign-off, SS) | +32.6 ps on a copy of the r11 tree |
+| Top ECO on the r08 routed database | -161.2 ps, 242 markers | -73.6 ps, 76 markers, fast hold -4.6 ps |
 
 ## Open items
 
-- The slice misses setup by 75.4 ps on the data-bank address and return
-  multiplexer paths, and keeps 2,394 router markers just above the south
-  bank row (r08, r09). Its `scan_en` and 16 other input ports drive their
-  loads unbuffered, since the slice flow runs no `buffer_ports`.
-- The top was placed and routed against the slice views written from the
-  slice's global-routed database. The final slice's registers are clocked
-  some 45 ps later than those views gave, and the top misses setup by
-  161.2 ps at its own level and by 243.4 ps in flat timing.
-- The top's `signoff run` (r10) fails 12 checks, among them IR drop (15.9%
-  against 2.5% at the slices) and rtl (synthesis merged equal registers).
-  Its first GDS held the two mirrored slices in the wrong place. On the
-  corrected GDS, lvs fails on 26 shorts and drc on 74 markers.
-- `make signoff` has not been run from a clean checkout. Its stages were run
-  one by one in the working tree (r08, r09).
-- The Makefile has no target that gathers the top's own LEF and Liberty for
-  hand-off yet.
+- `make signoff` has not yet reached GDS at both levels from a clean
+  checkout. The run of r11 stopped at the top's global route on an
+  unbuffered wire into a slice. The fixes (a design slew limit, setup repair
+  that keeps repeaters, gates of -300 ps setup and -50 ps hold at the top's
+  global route) were judged on partial runs only (r12).
+- The slice misses setup by 75 to 104 ps on paths from the bank-select
+  registers to the return and eviction registers, and keeps 2,000 to 2,600
+  router markers where the pin channels' nets turn into the street above
+  the south bank row (r08, r12). Detailed route adds some 65 ps to those
+  paths after global route.
+- The top's IR drop is measured by the check with each slice's current fed
+  into its M5 pins at the slice's middle row. With the new grid an own
+  estimate gives 4.2%, most of it in the slices' own M5 pins (r12), against
+  the 2.5% limit.
+- The ECO stage leaves 7 fast-corner hold misses of up to 4.6 ps at the top,
+  made by its own clock-pin buffers after hold repair, and on the slice its
+  reroute has left more markers than the route stage.
+- The top's clock trunk delivers the four slices' clocks over about 150 ps,
+  which moves slack between the slices' inputs and outputs (u_slice3 is
+  latest). It was not changed.
 - The locked planned sizes (48,000 cells for the slice, 28,000 for the top)
   are twice the requirements' estimates. They are listed in signoff/pending.
 
@@ -101,7 +123,9 @@ exactly only at a fixed thread count.
 | `make model` | both Murphi models (outside CI) |
 | `make place-slice`, `make finish-slice` | slice to placement, and to its final database and GDS |
 | `make place-top`, `make finish-top` | top to placement, and to its final database and GDS |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each, and the scripts below |
+| `make signoff` | both levels from a clean checkout to GDS, ECOs included, `signoff run` at each, and the scripts below |
+| `make eco-slice`, `make eco-top` | setup, hold and clock-pin slew repair on a level's routed database |
+| `make handoff` | abstract LEF, Liberty at SS, TT and FF, func SDC, GDS, netlist, SPEF and manifest of the finished top in build/bayberry_slc/handoff |
 | `make flat-timing` | flat timing of the top with its four slices in sta, func and shift at SS and FF |
 | `make scan-shift-slice`, `make scan-shift-top` | a pattern flushed through every scan chain of a level's netlist |
 | `make four-state` | four-state simulation in Icarus, no control output unknown after reset |
