@@ -77,6 +77,23 @@ def reach(net):
     return scan_inputs, ports
 
 
+def buffered_nets(net):
+    """Names of a net and of every net it feeds through buffers only."""
+    names = set()
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        if current is None or current.getName() in names:
+            continue
+        names.add(current.getName())
+        for iterm in current.getITerms():
+            if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith(("BUFx", "HB")):
+                for output in iterm.getInst().getITerms():
+                    if output.isOutputSignal():
+                        pending.append(output.getNet())
+    return names
+
+
 def pin_edges(block):
     """Signal pin count, signal pins off the west edge or M4, supply pin layers."""
     die = block.getDieArea()
@@ -216,7 +233,7 @@ def main():
     # ---- Scan chains -------------------------------------------------------
     flops = [inst for inst in insts if inst.getMaster().getName().startswith("SDFH")]
     enable = block.findBTerm("scan_en")
-    enable_net = enable.getNet() if enable else None
+    enable_nets = buffered_nets(enable.getNet()) if enable and enable.getNet() else set()
     on_chain = set()
     lengths = []
     chain_ok = True
@@ -239,7 +256,7 @@ def main():
                 break
             on_chain.add(inst.getName())
             se = inst.findITerm("SE")
-            if enable_net is None or se.getNet() is None or se.getNet().getName() != enable_net.getName():
+            if se.getNet() is None or se.getNet().getName() not in enable_nets:
                 chain_ok = False
             length += 1
             net = inst.findITerm("QN").getNet()
