@@ -464,5 +464,14 @@ if {[llength $misses] == 0} {
 foreach miss $misses {
   puts $handle "miss: $miss"
 }
+
+# An ECO whose reroute leaves more router markers than the routed database
+# had is not taken. On the slice the reroute of every net left some 9,200
+# markers against 2,596, so fill starts from the routed database instead.
+if {$markers > $markers_before} {
+  file copy -force $out_dir/route.odb $out_dir/eco.odb
+  puts $handle ""
+  puts $handle "eco.odb is a copy of route.odb: the figures above are those of the discarded ECO"
+}
 close $handle
 close $log
