@@ -125,8 +125,71 @@ on the new grid.
 - The top's timing views for hand-off are written without a driver on
   ``clk`` and ``pclk`` (``TOP_VIEWS``).
 
-3 Not run
+2.4 Top global route
+--------------------
+
+The top was rebuilt at eight threads on the first slice rebuild's views.
+Each attempt stopped at the global-route gate, and each stop led to the
+next fix, as listed below.
+
+=========================================================  ==========  =========
+Run                                                        Setup, SS   Hold
+=========================================================  ==========  =========
+r11 (377cb17), unbuffered wire from scan_in[8]             -348.5 ps   -18.4 ps
+design slew limit of 320 ps                                -79.9 ps    -27.4 ps
+header register in the eviction queue, hold gate -50 ps    -555.7 ps   -6.9 ps
+setup repair keeps repeaters                               -56.3 ps    -21.0 ps
+=========================================================  ==========  =========
+
+In the third run setup repair at global route had removed the repeaters of
+a 460 um wire from ``scan_in[15]`` into ``u_slice3``, leaving 3.1 ns of
+slew. The fourth run passed the gate and was in detailed route when this
+record was written.
+
+2.5 Clock tree
+--------------
+
+Two steps were added to the top's tree stage and tried on copies of the
+trees of r11 and of the rebuild above, with placement parasitics.
+
+- Register clock loads more than 60 um from their driver move to a copy of
+  the driver at their centroid, kept only where they come earlier.
+- The reset synchronizers' RESETN branches get delay buffers until removal
+  in shift at the fast corner has 20 ps. In shift, scan_mode bypasses the
+  synchronizers, and hold repair does not repair removal.
+
+=============================================  ============  ============
+Figure                                         r11 tree      with both
+=============================================  ============  ============
+Port registers outside 46.9 ps, SS             215           0
+Register clock pins over 60 ps, TT             3             0
+Shift removal at the synchronizers, FF         -87.8 ps      +32.6 ps
+=============================================  ============  ============
+
+A full stage run with both steps ended at the same setup as without them
+(-49.7 ps, 50 endpoints).
+
+2.6 ECO
+-------
+
+The ECO stage was run on a copy of the r08 top's routed database. Setup
+went from -161.2 to -73.6 ps and router markers from 242 to 76 after ten
+passes, but fast hold fell from +1.8 to -4.6 ps on 7 scan-input paths. The
+ECO's own clock-pin buffers moved two leaves after hold repair, and nothing
+repairs that. On the second slice rebuild the ECO's reroute stopped once on
+DRT-1231 at a scan-enable pin and then left some 9,200 markers against the
+route stage's 2,596 after more than an hour. An ECO that leaves more markers
+is now discarded, and the slice's ECO runs only with ``SLICE_ECO=1``.
+
+3 Checks
+========
+
+The floorplan check now accepts scan-enable pins behind buffers of the
+``scan_en`` net. A clean clone's ``make ci`` failed on it once after the
+slice's ``scan_en`` got its buffer tree.
+
+4 Not run
 =========
 
-A top built on the rebuilt slice had not reached detailed route when this
-record was written, and neither level's ``signoff run`` was repeated.
+Neither level's ``signoff run`` was repeated, flat timing and the other
+scripts were not run on these layouts, and no top reached GDS.

@@ -92,8 +92,10 @@ judged them.
   estimate gives 4.2%, most of it in the slices' own M5 pins (r12), against
   the 2.5% limit.
 - The ECO stage leaves 7 fast-corner hold misses of up to 4.6 ps at the top,
-  made by its own clock-pin buffers after hold repair, and on the slice its
-  reroute has left more markers than the route stage.
+  made by its own clock-pin buffers after hold repair. On the slice its
+  reroute left some 9,200 markers against 2,596, so the slice's ECO runs
+  only with `SLICE_ECO=1` and `make signoff` fills the routed slice as it
+  is.
 - The top's clock trunk delivers the four slices' clocks over about 150 ps,
   which moves slack between the slices' inputs and outputs (u_slice3 is
   latest). It was not changed.
@@ -124,7 +126,7 @@ exactly only at a fixed thread count.
 | `make place-slice`, `make finish-slice` | slice to placement, and to its final database and GDS |
 | `make place-top`, `make finish-top` | top to placement, and to its final database and GDS |
 | `make signoff` | both levels from a clean checkout to GDS, ECOs included, `signoff run` at each, and the scripts below |
-| `make eco-slice`, `make eco-top` | setup, hold and clock-pin slew repair on a level's routed database |
+| `make eco-slice`, `make eco-top` | setup, hold and clock-pin slew repair on a level's routed database (the slice's with `SLICE_ECO=1`) |
 | `make handoff` | abstract LEF, Liberty at SS, TT and FF, func SDC, GDS, netlist, SPEF and manifest of the finished top in build/bayberry_slc/handoff |
 | `make flat-timing` | flat timing of the top with its four slices in sta, func and shift at SS and FF |
 | `make scan-shift-slice`, `make scan-shift-top` | a pattern flushed through every scan chain of a level's netlist |
