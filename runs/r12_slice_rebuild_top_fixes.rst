@@ -72,6 +72,33 @@ between runs by more than the cut changed it. A lasting fix needs fewer
 nets through the channel mouths, for example the first multiplexer stage of
 the read data placed inside the channels, and was not tried.
 
+1.3 Sign-off run of the second rebuild
+--------------------------------------
+
+The second rebuild was filled and streamed without the ECO, and
+``signoff run`` on it (a copy of signoff/slc_slice.toml pointing at that
+build, four threads) ended::
+
+  SIGNOFF FAIL exp-slice-r2 (not signed off): 21 passed; failed: routing,
+  ir, drc, lvs, slack, clocks, electrical, record
+
+The ``record`` miss comes from the copied configuration's name. The other
+checks against r09 are listed below.
+
+=============  ===============================  ===============================
+Check          r09                              r12, second rebuild
+=============  ===============================  ===============================
+electrical     4,880 pins over, 179 ns; 17      231 pins over, worst 412.6 ps;
+               ports without a buffer           every port buffered
+clocks         1 clock pin at 77.2 ps           port skew 86.9 ps on 10
+                                                registers; 1 clock pin at
+                                                148.9 ps
+slack          -75.4 ps                         -103.9 ps, hold -4.0 ps at FF
+routing        2,394 markers                    2,594 markers
+drc, lvs       232 markers, 100 shorts          205 markers, 103 shorts
+ir             VSS 0.546%                       VSS 0.546%
+=============  ===============================  ===============================
+
 2 Top
 =====
 
