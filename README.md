@@ -69,6 +69,7 @@ judged them.
 |---|---|---|
 | Slice routed setup, SS | -75.4 ps | -89.8 ps and -103.9 ps (two rebuilds) |
 | Slice router markers | 2,407 | 2,028 and 2,596 |
+| Slice `signoff run`, second rebuild | 21 pass, 7 fail (r09) | 21 pass; electrical down to 231 pins at up to 412.6 ps, every port buffered; slack, clocks, routing, drc, lvs, ir still fail |
 | Top setup at global route, SS | -187.1 ps | -56.3 ps |
 | Top IR drop, own estimate on the floorplan | 15.9% (sign-off) | 4.2% VDD, 4.5% VSS |
 | Top port registers outside 46.9 ps, tree stage | 206 (sign-off) | 0 on a copy of the r11 tree |
