@@ -170,8 +170,13 @@ setup repair keeps repeaters                               -56.3 ps    -21.0 ps
 
 In the third run setup repair at global route had removed the repeaters of
 a 460 um wire from ``scan_in[15]`` into ``u_slice3``, leaving 3.1 ns of
-slew. The fourth run passed the gate and was in detailed route when this
-record was written.
+slew. The fourth run passed the gate, and its detailed route left 5,572
+markers after ten passes (r08: 242). Of these, 5,195 lie in one 50 um
+square at x 250 to 300 um, y 200 to 250 um, where the eviction queue's 64
+header rows stand beside the queue macros, and 223 touch a supply net. The
+header register added in the RTL feeds all 64 rows from one place, and no
+change has yet been tried there. The run's ECO, fill and GDS had not ended
+when this record was written.
 
 2.5 Clock tree
 --------------

@@ -24,3 +24,4 @@ r12,904abcd,slc_slice,detailed route,-103.9,-9122.8,-3.2,0,2596,10537,31701,rebu
 r12,5b28418,bayberry_slc,global route,-79.9,-5002.9,-27.4,0,,,48069,on the rebuild-1 slice; design slew limit; stopped on the hold gate (-20 ps)
 r12,7c5f13a,bayberry_slc,global route,-555.7,,-6.9,0,,,,with the header register; setup repair removed the repeaters of a scan_in wire into u_slice3
 r12,f16d66d,bayberry_slc,global route,-56.3,-1432.7,-21.0,0,,,50904,setup repair keeps repeaters; hold gate -50 ps
+r12,f16d66d,bayberry_slc,detailed route,,,,0,5572,,,5195 markers around the eviction queue's header rows; slack not yet extracted

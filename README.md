@@ -71,6 +71,7 @@ judged them.
 | Slice router markers | 2,407 | 2,028 and 2,596 |
 | Slice `signoff run`, second rebuild | 21 pass, 7 fail (r09) | 21 pass; electrical down to 231 pins at up to 412.6 ps, every port buffered; slack, clocks, routing, drc, lvs, ir still fail |
 | Top setup at global route, SS | -187.1 ps | -56.3 ps |
+| Top router markers, ten passes | 242 | 5,572, 5,195 of them at the header rows |
 | Top IR drop, own estimate on the floorplan | 15.9% (sign-off) | 4.2% VDD, 4.5% VSS |
 | Top port registers outside 46.9 ps, tree stage | 206 (sign-off) | 0 on a copy of the r11 tree |
 | Top shift removal at the reset synchronizers, FF | -114.2 ps (sign-off, SS) | +32.6 ps on a copy of the r11 tree |
@@ -88,6 +89,9 @@ judged them.
   router markers where the pin channels' nets turn into the street above
   the south bank row (r08, r12). Detailed route adds some 65 ps to those
   paths after global route.
+- A top rebuilt with the header register and the new grid left 5,572 router
+  markers after ten passes, 5,195 of them around the eviction queue's header
+  rows in the north-east spine (r12, r08 had 242).
 - The top's IR drop is measured by the check with each slice's current fed
   into its M5 pins at the slice's middle row. With the new grid an own
   estimate gives 4.2%, most of it in the slices' own M5 pins (r12), against
