@@ -66,7 +66,6 @@ module top_evict
   logic [1:0]                            stage3_slice;
   logic [ROW_W-1:0]                      stage3_row;
   logic [HEADER_W-1:0]                   header_in;
-  logic                                  header_gclk;
   logic [HEADER_W-1:0]                   header_stage;
   logic [QUEUE_DEPTH-1:0][HEADER_W-1:0]  header;
   logic [COUNT_W-1:0]                    aw_pending;
@@ -205,18 +204,9 @@ module top_evict
   // The header is registered beside the slices' eviction pins and written to
   // its row one cycle later, because the slice-to-row path with its 64-row
   // fanout missed setup by 161 ps. A row is first read after stage3_valid.
-  // The register sits behind a clock gate like the rows, so that its clock
-  // arrives as late as theirs and the 64-row fanout needs no hold buffers.
   assign header_in = {evict_addr[stage1_slice], evict_mask[stage1_slice], stage1_slice, evict_way[stage1_slice]};
 
-  slc_clock_gate u_header_gate (
-    .clk         (clk),
-    .enable      (stage1_valid),
-    .test_enable (scan_en),
-    .gclk        (header_gclk)
-  );
-
-  always_ff @(posedge header_gclk) begin
+  always_ff @(posedge clk) begin
     header_stage <= header_in;
   end
 
