@@ -54,6 +54,13 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC) func
 require_constrained
 estimate_parasitics -placement
+
+# ---- Far clock loads -------------------------------------------------------
+# Loads at the far end of one leaf's long wire clocked the pending rows' port
+# registers and two data banks some 100 ps after the register median.
+move_far_clock_loads 40 20
+detailed_placement
+estimate_parasitics -placement
 write_summary $out_dir/cts_before_repair.txt "after the tree, before repair, placement parasitics"
 
 # ---- Timing repair ---------------------------------------------------------

@@ -127,6 +127,134 @@ proc hang_on_register_tree {macro_pins name} {
   }
 }
 
+# ---- Far clock loads -------------------------------------------------------
+# A load far from the buffer that drives it sits at the far end of a long
+# wire shared with that buffer's other loads. Nearby far loads are moved
+# together to a copy of their driver placed among them and fed from the
+# driver's own input net, so they keep their depth in the tree. Loads are
+# registers, SRAM clock pins and buffers that drive either, never a slice.
+proc clock_sink {iterm} {
+  set inst   [$iterm getInst]
+  set master [$inst getMaster]
+  set name   [$master getName]
+  return [expr {[string match fakeram* $name] || [string match SDF* $name] || [string match DFF* $name]}]
+}
+
+proc drives_clock_sinks {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [clock_sink $iterm]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Mean slow-corner arrival at the loads, taken at a buffer's output
+proc sink_arrival {loads} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach iterm $loads {
+    set inst   [$iterm getInst]
+    set output [$inst findITerm Y]
+    set sink   [expr {$output ne "NULL" ? $output : $iterm}]
+    set pin    [sta::find_pin [$inst getName]/[[$sink getMTerm] getName]]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set sum [expr {$sum + 1e12 * [dict get $arrival [lindex [dict keys $arrival] 0] slow]}]
+  }
+  return [expr {$sum / [llength $loads]}]
+}
+
+proc move_far_clock_loads {far_um radius_um} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set far_distance [expr {$far_um * $dbu}]
+  set group_radius [expr {$radius_um * $dbu}]
+
+  set far_groups {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set feed [[[$driver getInst] findITerm A] getNet]
+    if {$feed eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set groups {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [string match clkload* [$inst getName]]} continue
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        if {![drives_clock_sinks [[$inst findITerm Y] getNet]]} continue
+      } elseif {![clock_sink $iterm]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_distance} continue
+      set joined 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] seed_x seed_y members
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_radius} {
+          lset groups $index 2 [linsert $members end $iterm]
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend groups [list $x $y [list $iterm]]
+      }
+    }
+    foreach group $groups {
+      lappend far_groups [list [$driver getInst] $feed [lindex $group 2]]
+    }
+  }
+
+  # A move puts the long wire on the net one level up, which only pays
+  # where that net starts near the driver, so a move that leaves its loads
+  # no earlier at the slow corner is undone.
+  set index 0
+  foreach group $far_groups {
+    lassign $group driver feed loads
+    set before  [sink_arrival $loads]
+    set old_net [[lindex $loads 0] getNet]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_far_$index]
+    set net    [odb::dbNet_create $block clknet_far_$index]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    estimate_parasitics -placement
+    set after [sink_arrival $loads]
+    if {$after < $before} {
+      set verdict "moved to clkbuf_far_$index"
+      incr index
+    } else {
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $old_net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      set verdict "left in place"
+    }
+    puts [format "cts: %d far loads of %s %s, %.1f to %.1f ps" [llength $loads] [$driver getName] $verdict $before $after]
+  }
+}
+
 # ---- Clock parasitics from the global route --------------------------------
 # Writes the current estimate of each corner as a SPEF of the clock nets
 # alone, so that hold can be repaired on placement parasitics for data nets
