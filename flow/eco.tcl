@@ -326,7 +326,26 @@ foreach net [$block getNets] {
 puts $log "[dict size $touched] nets changed, wires removed from $rerouted of them, $unrouted nets left unrouted"
 
 # ---- Route ------------------------------------------------------------------
-global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt -verbose
+# An incremental global route that ends with congestion (GRT-0116) leaves
+# nothing for the detailed router to mend, so the ECO is not taken and fill
+# starts from the routed database. This happened on the top of r13, whose
+# hold buffers crowd the queue SRAMs' pin edge.
+if {[catch {global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt -verbose} message]} {
+  if {![string match *GRT-0116* $message]} {
+    error "eco: global_route: $message"
+  }
+  file copy -force $out_dir/route.odb $out_dir/eco.odb
+  set handle [open $out_dir/eco_summary.txt w]
+  puts $handle "[[ord::get_db_block] getName] ECO not taken"
+  puts $handle "global route of the [dict size $touched] changed nets ended with congestion (GRT-0116),"
+  puts $handle "see $out_dir/eco_congestion.rpt"
+  puts $handle ""
+  puts $handle "eco.odb is a copy of route.odb"
+  close $handle
+  puts $log "global route ended with congestion, ECO not taken, eco.odb is a copy of route.odb"
+  close $log
+  exit 0
+}
 
 # The router's first passes route every net again, so the route stage's ten
 # passes are run to bring the markers back to that stage's count, unless
