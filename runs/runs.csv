@@ -25,3 +25,15 @@ r12,5b28418,bayberry_slc,global route,-79.9,-5002.9,-27.4,0,,,48069,on the rebui
 r12,7c5f13a,bayberry_slc,global route,-555.7,,-6.9,0,,,,with the header register; setup repair removed the repeaters of a scan_in wire into u_slice3
 r12,f16d66d,bayberry_slc,global route,-56.3,-1432.7,-21.0,0,,,50904,setup repair keeps repeaters; hold gate -50 ps
 r12,f16d66d,bayberry_slc,detailed route,,,,0,5572,,,5195 markers around the eviction queue's header rows; slack not yet extracted
+r13,e5465c0,slc_slice,clock tree,0.0,0.0,7.1,,,,30095,make signoff from a clean clone at eight threads; placement parasitics
+r13,e5465c0,slc_slice,global route,-14.1,-30.1,-5.1,0,,,31740,
+r13,e5465c0,slc_slice,detailed route,-67.3,-5778.2,-13.4,0,2414,10540,31740,ten router passes; markers above the south bank row
+r13,e5465c0,slc_slice,sign-off,-74.1,,-13.4,0,2428,10540,31740,signoff run: 20 checks pass; record failed on the r09 figures; 7 open in signoff/pending
+r13,e5465c0,bayberry_slc,clock tree,-89.7,-2899.7,9.5,,,,43146,make signoff from a clean clone; 12 delay buffers against a slice insertion of 342.7 ps; 4724 hold buffers
+r13,e5465c0,bayberry_slc,global route,-106.7,-4744.0,-19.1,0,,,47008,8420 hold buffers
+r13,e5465c0,bayberry_slc,detailed route,-40.6,-1737.3,-16.2,0,3032,87873,47008,2921 markers in front of the pin edge of u_evict.u_ram_beat1
+r13,e5465c0,bayberry_slc,eco,-40.6,-1737.3,-16.2,,3032,87873,47008,second call with flow/eco.tcl of d4c3e1e; not taken: incremental global route ended with 3 overflows (GRT-0116); the first call stopped here
+r13,e5465c0,bayberry_slc,sign-off,-40.6,,-16.2,0,3013,87873,47008,signoff run after the second call: 17 checks pass; rtl, macros, clocks and sdc only had stale pending rows; 7 open
+r13,18e437f,slc_slice,detailed route,-74.3,-5419.4,-15.0,0,2318,10501,,partial rebuild at four threads from the r13 placement: far clock loads moved; latest clock pin 310.7 ps against 359.8 ps
+r13,18e437f,bayberry_slc,global route,-154.8,-6938.8,-28.8,0,,,42711,partial rebuild at four threads on the views of the slice above; 4195 hold buffers
+r13,18e437f,bayberry_slc,detailed route,-77.9,-4793.4,-30.3,0,321,,,partial rebuild at four threads; not filled or signed off
