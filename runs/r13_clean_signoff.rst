@@ -235,7 +235,9 @@ off the long wire (277.4 to 259.9 ps at placement parasitics). A top built on th
 slice's views with the commit's flow, again at four threads, took the
 figures below against r13. With half the hold buffers, its detailed route
 left a tenth of the router markers, at the cost of some 37 ps of setup and
-14 ps of hold, which its ECO has not yet been run to repair.
+14 ps of hold. Its ECO (314 cells resized, 952 nets changed) was not taken
+either, since the incremental global route again ended with 3 overflows,
+all on M2.
 
 =============================================  ============  ============
 Figure                                         r13           Rebuild

@@ -98,9 +98,10 @@ stand in signoff/pending.
   middle row.
 - The ECO stage leaves fast-corner hold misses made by its own clock-pin
   buffers after hold repair (r12). On the slice its reroute left some 9,200
-  markers, so the slice's ECO runs only with `SLICE_ECO=1`. At the top in
-  r13 the ECO was not taken, since its incremental global route ended with
-  3 overflows.
+  markers, so the slice's ECO runs only with `SLICE_ECO=1`. At the top the
+  ECO was not taken in r13 nor on the partial rebuild, since its
+  incremental global route ended with 3 overflows each time, so the top's
+  setup and hold misses after routing stay as they are.
 - The top's clock trunk reaches `u_slice3` last, which moves slack between
   the slices' inputs and outputs. It was not changed.
 - The locked planned sizes (48,000 cells for the slice, 28,000 for the top)
