@@ -237,7 +237,10 @@ figures below against r13. With half the hold buffers, its detailed route
 left a tenth of the router markers, at the cost of some 37 ps of setup and
 14 ps of hold. Its ECO (314 cells resized, 952 nets changed) was not taken
 either, since the incremental global route again ended with 3 overflows,
-all on M2.
+all on M2. A copy of the ECO script with ``global_route -allow_congestion``
+went on to detailed route, but its reroute still held 5,855 markers after
+nine passes against the route stage's 321, so it would have been discarded.
+That run was stopped, and the ECO script was not changed.
 
 =============================================  ============  ============
 Figure                                         r13           Rebuild

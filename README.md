@@ -101,7 +101,9 @@ stand in signoff/pending.
   markers, so the slice's ECO runs only with `SLICE_ECO=1`. At the top the
   ECO was not taken in r13 nor on the partial rebuild, since its
   incremental global route ended with 3 overflows each time, so the top's
-  setup and hold misses after routing stay as they are.
+  setup and hold misses after routing stay as they are. Allowing the
+  congestion let the reroute go on, but it kept 5,855 markers after nine
+  passes against the route stage's 321 (runs/r13).
 - The top's clock trunk reaches `u_slice3` last, which moves slack between
   the slices' inputs and outputs. It was not changed.
 - The locked planned sizes (48,000 cells for the slice, 28,000 for the top)
