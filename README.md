@@ -128,8 +128,8 @@ exactly only at a fixed thread count.
 
 `make signoff` runs `signoff run` at both levels and the project's own
 scripts below. The constraints set no slew limit on clock paths, so no
-clock-slew script is run; `signoff run`'s clocks check judges clock pin
-slew against its own bound.
+clock-slew script is run. The clocks check of `signoff run` judges clock
+pin slew against its own bound.
 
 | Command | Result |
 |---|---|
