@@ -338,7 +338,11 @@ if {[catch {global_route -end_incremental -congestion_report_file $out_dir/eco_c
   set handle [open $out_dir/eco_summary.txt w]
   puts $handle "[[ord::get_db_block] getName] ECO not taken"
   puts $handle "global route of the [dict size $touched] changed nets ended with congestion (GRT-0116),"
-  puts $handle "see $out_dir/eco_congestion.rpt"
+  if {[file exists $out_dir/eco_congestion.rpt]} {
+    puts $handle "see $out_dir/eco_congestion.rpt"
+  } else {
+    puts $handle "the incremental route wrote no congestion report; its congestion table is in the stage log"
+  }
   puts $handle ""
   puts $handle "eco.odb is a copy of route.odb"
   close $handle
