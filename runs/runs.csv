@@ -37,3 +37,11 @@ r13,e5465c0,bayberry_slc,sign-off,-40.6,,-16.2,0,3013,87873,47008,signoff run af
 r13,18e437f,slc_slice,detailed route,-74.3,-5419.4,-15.0,0,2318,10501,,partial rebuild at four threads from the r13 placement: far clock loads moved; latest clock pin 310.7 ps against 359.8 ps
 r13,18e437f,bayberry_slc,global route,-154.8,-6938.8,-28.8,0,,,42711,partial rebuild at four threads on the views of the slice above; 4195 hold buffers
 r13,18e437f,bayberry_slc,detailed route,-77.9,-4793.4,-30.3,0,321,,,partial rebuild at four threads; not filled or signed off
+r14,2460d79,slc_slice,clock tree,0.0,0.0,8.7,,,,30141,make signoff from a clean clone in one call; view max_clock_tree_path 295.9 ps at SS
+r14,2460d79,slc_slice,global route,-22.1,-147.2,-11.7,0,,,31216,2358 hold buffers
+r14,2460d79,slc_slice,detailed route,-74.3,-5419.4,-15.0,0,2318,10501,31216,1689 of the sign-off's 2324 markers at the south bank row's top edge
+r14,2460d79,slc_slice,sign-off,-74.3,,-15.0,0,2324,10501,31216,signoff run: 22 checks pass; routing ir drc lvs slack clocks electrical open and pending
+r14,2460d79,bayberry_slc,clock tree,-114.6,-4513.1,9.3,,,,41472,12 delay buffers against a slice insertion of 295.9 ps; 3063 hold buffers
+r14,2460d79,bayberry_slc,global route,-145.2,-6441.8,-38.8,0,,,42717,4195 hold buffers
+r14,2460d79,bayberry_slc,detailed route,-64.9,-4105.2,-26.6,0,504,87561,42717,495 markers in front of the pin edge of u_evict.u_ram_beat1
+r14,2460d79,bayberry_slc,eco,-64.9,-4105.2,-26.6,,504,87561,42717,not taken: incremental global route of 906 changed nets ended with 3 overflows (GRT-0116)

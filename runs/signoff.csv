@@ -3,32 +3,32 @@ bayberry_slc,bench_camera_beats_per_kcycle,1000
 bayberry_slc,bench_cycles,13022
 bayberry_slc,bench_isp_beats_per_kcycle,1000
 bayberry_slc,bench_isp_hit_latency_max,8
-bayberry_slc,cell_area_um2,6893.06
+bayberry_slc,cell_area_um2,6580.52
 bayberry_slc,core_area_um2,158714
 bayberry_slc,die_area_um2,160487
 bayberry_slc,excepted_endpoints,102
 bayberry_slc,exceptions,11
-bayberry_slc,hold_slack_ns,-0.01617
+bayberry_slc,hold_slack_ns,-0.026631
 bayberry_slc,max_delays_ns,10.938
 bayberry_slc,period_ns,0.938
-bayberry_slc,power_mw,555.942
-bayberry_slc,setup_slack_ns,-0.040582
+bayberry_slc,power_mw,555.723
+bayberry_slc,setup_slack_ns,-0.064884
 bayberry_slc,synth_cells,29914
 bayberry_slc,timed_endpoints,34423
-bayberry_slc,wire_length_um,902478
+bayberry_slc,wire_length_um,897073
 slc_slice,bench_camera_beats_per_kcycle,1000
 slc_slice,bench_cycles,13022
 slc_slice,bench_isp_beats_per_kcycle,1000
 slc_slice,bench_isp_hit_latency_max,8
-slc_slice,cell_area_um2,4365.3
+slc_slice,cell_area_um2,4325.6
 slc_slice,core_area_um2,18812.9
 slc_slice,die_area_um2,19410.1
 slc_slice,excepted_endpoints,0
 slc_slice,exceptions,2
-slc_slice,hold_slack_ns,-0.01337
+slc_slice,hold_slack_ns,-0.014975
 slc_slice,period_ns,0.938
-slc_slice,power_mw,130.303
-slc_slice,setup_slack_ns,-0.074064
+slc_slice,power_mw,130.317
+slc_slice,setup_slack_ns,-0.074265
 slc_slice,synth_cells,26117
 slc_slice,timed_endpoints,21770
-slc_slice,wire_length_um,370382
+slc_slice,wire_length_um,370976

@@ -15,7 +15,7 @@ ways, tags, fill masks, sixteen `fakeram7_256x32` data banks, fill registers
 and read-return buffers). It holds 86 SRAM macros. The specification is
 doc/plan.rst, the port and register description doc/interface.rst.
 
-![Routed slice](runs/img/r13_slice_routed.png)
+![Routed slice](runs/img/r14_slice_routed.png)
 
 ## Targets and results
 
@@ -23,11 +23,10 @@ The RTL was frozen at commit c11f5f0 (runs/r07_rtl_freeze.rst). One change
 has been made since, with its reason from the sign-off timing of r10: the
 eviction queue registers each header before writing it to its row (commit
 6d5886e). Unless the last column names another run, the figures below come
-from r13 (runs/r13_clean_signoff.rst), a `make signoff` in a clean clone of
-commit e5465c0. Its first call stopped in the top's ECO, and a second call
-in the same clone, with only the ECO script of commit d4c3e1e added, kept
-every finished stage and took both levels to GDS, `signoff run` and the
-scripts. Neither level is signed off: the open items follow the table and
+from r14 (runs/r14_clean_signoff.rst): one call of `make signoff THREADS=8`
+in a clean clone of commit 2460d79, which took both levels to GDS, ran
+`signoff run` at both levels and every script, and ended in 3 hours and 18
+minutes. Neither level is signed off: the open items follow the table and
 stand in signoff/pending.
 
 | Target | Specification | Measured | Run |
@@ -35,75 +34,68 @@ stand in signoff/pending.
 | Camera beats per kcycle | at least 1,000 | 1,000 | testbench `workload` |
 | ISP beats per kcycle | at least 1,000 | 1,000 | testbench `workload` |
 | ISP read-hit latency | at most 10 cycles | 8 | testbench `workload` |
-| Coverage, all runs | 90% of lines and branches | 100% and 100% at both levels | r13 |
-| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20, top 29 and 18 | r13 |
+| Coverage, all runs | 90% of lines and branches | 100% and 100% at both levels | r14 |
+| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20, top 29 and 18 | r14 |
 | Slice cells, first synthesis | estimate 24,000 | 26,146 (RETURN_DEPTH 4) | r01 |
 | Top cells, first synthesis | estimate 14,000 | 29,807 | r01 |
 | Slice outline at 52% | near square | 139.32 um square | r07 |
 | Block outline at 54% | about 1.6:1, long edge north | 505.44 x 317.52 um (1.592:1) | r07 |
-| Utilization, final layouts | 52% slice, 54% top | 56.0% slice, 55.4% top (slices at their outline) | r13, `make targets` |
-| Channels between slices | at most 12 um | 11.88 um | r13, `make targets` |
-| SLVT share | at most 28% | slice 6.9%, top 9.9% | r13, `make targets` |
-| `fakeram_256x64` in any netlist | none | none in the synthesized and final netlists | r13, `make targets` |
-| Slice setup, SS, sign-off | met | -74.1 ps (output `evict_mask`), -59.8 ps inside, 402 endpoints | r13 |
-| Slice hold, FF, sign-off | met | -13.4 ps on 3 scan paths | r13 |
-| Slice router markers, DRC, LVS | clean | 2,428 markers, 132 DRC markers, 115 shorts | r13 |
-| Slice IR drop | at most 0.5% | VDD passes, VSS 0.546% | r13 |
-| Slice power, workload | none set | 130.3 mW (118.9 mW in macros) | r13 |
-| Top setup, SS, sign-off | met | -40.6 ps inside, -38.3 ps on `dram_wdata` outputs, 179 endpoints | r13 |
-| Top hold, FF, sign-off | met | -16.2 ps, slice outputs into the queue SRAMs, 24 endpoints | r13 |
-| Top router markers, DRC, LVS | clean | 3,013 markers, 334 DRC markers, 104 shorts | r13 |
-| Top IR drop | at most 2.5% | VDD 4.18%, VSS 4.51%, worst at u_slice0 | r13 |
-| Flat timing, func, SS | met | -116.0 ps, 1,844 endpoints (-84.0 ps on crossings, -59.8 ps in each slice) | r13, `make flat-timing` |
-| Flat timing, hold | met | -48.9 ps at SS and -27.1 ps at FF in func, -54.7 ps at SS in shift | r13, `make flat-timing` |
-| Scan shift, every chain | every bit right | pass at both levels, 0 of 97,824 values wrong | r13 |
-| Four-state after reset | no unknown control output | pass | r13 |
-| Sign-off, both levels | SIGNOFF PASS | slice FAIL (20 checks pass), top FAIL (17 checks pass; rtl, macros, clocks and sdc pass but still had pending rows, removed since) | r13 |
-| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | first call stopped in the top's ECO (GRT-0116); a second call after the ECO fix reached GDS, `signoff run` at both levels and every script | r13 |
+| Utilization, final layouts | 52% slice, 54% top | 55.8% slice, 55.2% top (slices at their outline) | r14, `make targets` |
+| Channels between slices | at most 12 um | 11.88 um | r14, `make targets` |
+| SLVT share | at most 28% | slice 5.0%, top 10.0% | r14, `make targets` |
+| `fakeram_256x64` in any netlist | none | none in the synthesized and final netlists | r14, `make targets` |
+| Slice setup, SS, sign-off | met | -74.3 ps inside (319 endpoints), -59.6 ps on `evict_data` outputs (12) | r14 |
+| Slice hold, FF, sign-off | met | -15.0 ps on 9 scan paths | r14 |
+| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | port skew 55.4 ps on 5 registers, slew 64.7 ps on 2 pins | r14 |
+| Slice router markers, DRC, LVS | clean | 2,324 markers, 173 DRC markers, 102 shorts | r14 |
+| Slice IR drop | at most 0.5% | VDD passes, VSS 0.546% | r14 |
+| Slice power, workload | none set | 130.3 mW (118.9 mW in macros) | r14 |
+| Top setup, SS, sign-off | met | -64.9 ps inside (154 endpoints), -27.6 ps on `dram_wdata` outputs (116) | r14 |
+| Top hold, FF, sign-off | met | -26.6 ps, slice outputs into the queue SRAM, 22 endpoints | r14 |
+| Top port skew, sign-off | at most 46.9 ps | 48.4 ps on 33 camera skid registers | r14 |
+| Top router markers, DRC, LVS | clean | 468 markers, 128 DRC markers, 55 shorts | r14 |
+| Top IR drop | at most 2.5% | VDD 4.18%, VSS 4.51%, worst at u_slice0 | r14 |
+| Top power, workload | none set | 555.7 mW (539.5 mW in macros) | r14 |
+| Flat timing, func, SS | met | -74.2 ps, 1,552 endpoints (-59.4 ps in the top, -65.3 ps on crossings, -74.2 ps in each slice) | r14, `make flat-timing` |
+| Flat timing, hold | met | -36.6 ps at FF on crossings in func and shift, -14.8 ps at SS in shift | r14, `make flat-timing` |
+| Scan shift, every chain | every bit right | pass at both levels, 0 of 97,824 values wrong | r14 |
+| Four-state after reset | no unknown control output | pass | r14 |
+| Sign-off, both levels | SIGNOFF PASS | slice OPEN (22 checks pass), top FAIL (21 checks pass; clocks and record failed, both now listed or updated) | r14 |
+| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | one call reached GDS, `signoff run` at both levels and every script | r14 |
 
 ## Open items
 
-- No single `make signoff` from a clean checkout has yet run to the end.
-  r13 stopped in the top's ECO on a congested incremental global route
-  (GRT-0116). After the ECO stage was changed to keep the routed database
-  in that case (commit d4c3e1e), a second call in the same clone kept every
-  unchanged stage and ran the rest, including `signoff run` at both levels
-  and every script. The flow has changed since e5465c0 (far clock loads in
-  the slice, the ECO fix), so the next clean run starts from the current
-  commit.
-- The top's hold repair adds some 8,400 buffers, and 2,921 of its 3,032
-  router markers lie in front of the pin edge of the queue SRAM
-  `u_evict.u_ram_beat1` (r13). The top balances its registers against the
-  slice view's latest clock pin (342.7 ps at SS, against a register median
-  near 250 ps), which long leaf wires in the slice made late. Moving far
-  clock loads in the slice (commit 18e437f) lowers that pin to 295.9 ps. On
-  partial runs at four threads the top's hold buffers at global route then
-  fell from 8,420 to 4,195 and its router markers from 3,032 to 321, while
-  routed setup went from -40.6 to -77.9 ps and hold from -16.2 to -30.3 ps
-  before any ECO (runs/r13).
-- The top misses setup by 40.6 ps (queue AW path and `dram_wdata`
-  outputs) and hold by 16.2 ps at FF (slice outputs into the queue SRAMs'
-  data pins), since its ECO was not taken (r13). Flat timing of both levels
-  misses setup by 116.0 ps in the top and 84.0 ps on the crossings at SS.
-- The slice misses setup by 60 to 104 ps on paths from the bank-select
-  registers to the eviction and return registers, and keeps 2,000 to 2,600
-  router markers where the pin channels' nets turn into the street above
-  the south bank row (r08, r12, r13).
-- The slice's port skew is 65.2 ps on the pending rows' port registers, and
-  `u_evict.take_in` has 128.7 ps of clock slew (r13). Both hang on the long
-  leaf wire that the far-load step now shortens.
-- The top's IR drop is 4.18% on VDD and 4.51% on VSS against 2.5%,
-  worst at u_slice0 (r13). An own estimate of r12 put most of it in the
-  slices' own M5 pins, where the check feeds each slice's current at its
-  middle row.
+- The slice keeps 2,324 router markers, 1,689 of them along the south bank
+  row's top edge, where the nets of the west channel and the first inner
+  channel turn into the street (r14). Keeping the channels at a quarter of
+  the street's cell density during placement made it worse (2,759 markers),
+  and a global route with capacity held back on M2 to M5 overflowed 11,379
+  edges, nearly all in the bank rows (runs/r14). Each bank row has 219 of
+  the slice's ports beside it, whose nets also turn in the west channel.
+- The top's router markers (468) lie in front of the pin edge of the queue
+  SRAM `u_evict.u_ram_beat1`, among 462 hold buffers (r14). The route's
+  count was still halving each pass when it stopped after ten.
+- The top misses setup by 64.9 ps (`u_slice3/evict_valid` into the queue's
+  drain counter) and hold by 26.6 ps at FF (slice outputs into the queue
+  SRAM's data pins), since its ECO was not taken again: its incremental
+  global route ended with 3 overflows, as in r13 (r14). Flat timing of both
+  levels misses setup by 74.2 ps at SS and hold by 36.6 ps at FF.
+- The slice misses setup by 74.3 ps on paths from the bank-select registers
+  to the return registers. On the worst, the launching clock comes 47.4 ps
+  after the capturing one, and three hold buffers add 111.6 ps (r14).
+- Port skew misses by 8.5 ps in the slice (`u_wr_fifo.wr_credit`) and by
+  1.5 ps at the top (`u_camera.u_aw_skid`, behind a buffer that the
+  far-load step placed), and one slice clock pin has 64.7 ps of slew
+  against 60 ps (r14).
+- The top's IR drop is 4.18% on VDD and 4.51% on VSS against 2.5%, worst
+  at each slice's centre (r13, r14). The top's own cells see at most
+  1.54%. In the check's current file, most of a slice's current enters its
+  M5 pins through the vias of one row on the slice's centre line.
+- The slice's VSS drop is 0.546% against 0.5% at the mask macro (r09 to
+  r14).
 - The ECO stage leaves fast-corner hold misses made by its own clock-pin
   buffers after hold repair (r12). On the slice its reroute left some 9,200
-  markers, so the slice's ECO runs only with `SLICE_ECO=1`. At the top the
-  ECO was not taken in r13 nor on the partial rebuild, since its
-  incremental global route ended with 3 overflows each time, so the top's
-  setup and hold misses after routing stay as they are. Allowing the
-  congestion let the reroute go on, but it kept 5,855 markers after nine
-  passes against the route stage's 321 (runs/r13).
+  markers, so the slice's ECO runs only with `SLICE_ECO=1`.
 - The top's clock trunk reaches `u_slice3` last, which moves slack between
   the slices' inputs and outputs. It was not changed.
 - The locked planned sizes (48,000 cells for the slice, 28,000 for the top)
