@@ -24,8 +24,8 @@ all (r13: about 4.5 hours over its two calls). Its last lines were::
   PASS  targets  (24 s)
   FAIL  signoff-bayberry_slc  (3189 s)
 
-A FAIL here means that the step ran to its end and reported misses. The lock check
-compared the locked limits and passed at both levels.
+A FAIL here means that the step ran to its end and reported misses. The
+lock check compared the locked limits and passed at both levels.
 
 Neither level is signed off. Every miss stands in signoff/pending with the
 figures below. Against r13, this run is the first one with the far-load
@@ -83,7 +83,7 @@ ir             VSS 0.546% against 0.5% at the mask macro (same)
 
 The far-load step removed most of the clock misses: the clock slew at
 ``u_evict.take_in`` now misses by 4.7 ps, and the port skew by 8.5 ps.
-Setup inside the slice fell by 14.5 ps.
+Setup inside the slice lost 14.5 ps, and output setup gained as much.
 
 The worst setup path is shown below in short, from the sign-off report
 (func, SS, times in ns). The launching bank-select register hangs behind
@@ -139,10 +139,10 @@ um and y = 200 to 250 um, in front of the pin edge of the queue SRAM
 ``u_evict.u_ram_beat1``. That square holds 7,156 cells at 48% of its area,
 462 of them hold buffers.
 
-The ECO resized and buffered on 906 nets. Its incremental global route then
-ended with 3 overflows (2 on M2, 1 on M5), as in r13 and on the partial
-rebuild, so the ECO was not taken and the top was filled and streamed as
-routed. The ECO's summary pointed to a congestion report that the
+The ECO resized 339 cells, swapped pins on 125 and added 2 hold buffers,
+which changed 906 nets. Its incremental global route then ended with 3
+overflows (2 on M2, 1 on M5), as in r13 and on the partial rebuild, so the
+ECO was not taken and the top was filled and streamed as routed. The ECO's summary pointed to a congestion report that the
 incremental route had not written. The ECO script now says so in the
 summary.
 
@@ -167,8 +167,9 @@ slack          setup -64.9 ps from ``u_slice3/evict_valid`` to
                ``u_evict.drain_count`` (154 endpoints; -40.6 ps), output
                setup -27.6 ps on ``dram_wdata`` (116; -38.3 ps), hold -26.6 ps
                at FF from ``u_slice0/evict_data`` into the queue SRAM's
-               ``wd_in`` (22 in func, 24 in shift; -16.2 ps), hold -3.8 ps at
-               TT in shift from ``rst_n`` to ``u_camera.u_aw_skid`` (3)
+               ``wd_in`` (22 in func, 24 in shift; -16.2 ps), and at TT -2.9
+               ps on the same path in func (1) and -3.8 ps in shift from
+               ``rst_n`` to ``u_camera.u_aw_skid`` (3)
 clocks         port skew 48.4 ps at SS against 46.9 ps on 33 of 1,907 port
                registers (``u_camera.u_aw_skid``; passed)
 electrical     72 pins over 320 ps at SS, worst 509.4 ps (55, 362.2 ps)
@@ -185,9 +186,10 @@ Power is 555.7 mW, 539.5 mW of it in the SRAMs. Mutants caught are 29 of
 
 The port-skew registers hang on ``clkbuf_far_0``, the copy of
 ``clkbuf_5_10_0`` that the far-load step placed among them. Its input
-wire from ``clkbuf_4_5_0`` runs some 84 um. Their clock comes at 708.2 ps
-against a mean of 659.8 ps. At the tree stage, with clock wires estimated
-on M5, the move had taken them from 505.0 to 490.9 ps.
+wire from ``clkbuf_4_5_0`` runs some 84 um, and it drives the leaf
+buffers of these registers. Their clock comes at 708.2 ps against a mean of
+659.8 ps. At the tree stage, with clock wires estimated on M5, the move had
+taken those leaf buffers from 505.0 to 490.9 ps.
 
 The IR check's voltage file puts the worst drop at each slice's centre.
 The top's own cells see at most 10.8 mV on VDD (1.54%) and 10.1 mV on VSS
@@ -273,7 +275,8 @@ rows, kept during global placement and removed before detailed placement
 channels from 30 to 60% of the area down to 10 to 20%, and those in the
 street from about 45% to 50 to 59%. The global route had no overflow and
 setup of -37.7 ps (r14: -22.1 ps). Detailed route then left 2,759 markers
-after ten passes (r14: 2,318), 1,965 of them between y = 40 and 50 um.
+after ten passes (r14: 2,318), 1,965 of them between y = 40 and 50 um,
+and routed setup fell to -117.4 ps (r14: -74.3 ps).
 Cell density in the channels is therefore not the cause of the band.
 
 Pictures of the routed r14 slice at x = 8 to 44 um, y = 36 to 52 um show
@@ -284,3 +287,47 @@ and resets; north: 173 ``wr_``, 35 ``rd_`` and 11 ``ret_`` ports), against
 369 beside the street. Their nets must turn in the west channel at the
 row's edge, together with the pins at the top end of the lane-0 banks.
 
+4.3 Top detailed route with more passes
+---------------------------------------
+
+The top's detailed route was run again from the r14 global route with up
+to 30 passes in place of ten. The first ten passes repeated r14 exactly
+(504 markers). Passes 11 to 15 left 300, 178, 162, 161 and 139 markers,
+and the run was stopped during the 16th. Passes beyond ten thus take the top's markers to
+about a quarter, but not to zero.
+
+4.4 Top hold repair with the kit's hold-buffer cells
+----------------------------------------------------
+
+The flow bars every ``*xp*`` cell, and with them the kit's delay cells
+``HB1xp67`` to ``HB4xp67``. With those four freed in the top's tree stage
+and global route, the top was rebuilt from the r14 placement to detailed
+route (ten passes). It was not filled, streamed or signed off.
+
+=======================================  ============  ============
+Figure                                   r14           HB cells free
+=======================================  ============  ============
+Tree stage setup WNS, SS                 -114.6 ps     -90.8 ps
+Tree stage hold buffers                  3,063         1,507
+Global route setup WNS, SS               -145.2 ps     -131.1 ps
+Global route hold, FF                    -38.8 ps      -17.9 ps
+Global route hold buffers                4,195         2,571
+Routed setup WNS, SS                     -64.9 ps      -61.9 ps
+Routed hold, FF                          -26.6 ps      -9.0 ps
+Routed hold TNS                          -227.9 ps     -14.6 ps
+Router markers after ten passes          504           467
+Markers in front of ``u_ram_beat1``      495           462
+=======================================  ============  ============
+
+The delay cells halve the hold buffers and take routed hold from -26.6 to
+-9.0 ps, with setup a little better. The markers stay in front of the
+queue SRAM's pin edge. These figures come from the flow's own reports and
+not from ``signoff run``.
+
+5 Not run
+=========
+
+The slice's ECO did not run, as ``make signoff`` keeps it off. The top's
+ECO ran, but it was not taken, so repair on the routed top was again not
+judged. The experiments of section 4 were not taken to sign-off, and none
+of their changes is in the flow.

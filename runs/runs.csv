@@ -45,3 +45,8 @@ r14,2460d79,bayberry_slc,clock tree,-114.6,-4513.1,9.3,,,,41472,12 delay buffers
 r14,2460d79,bayberry_slc,global route,-145.2,-6441.8,-38.8,0,,,42717,4195 hold buffers
 r14,2460d79,bayberry_slc,detailed route,-64.9,-4105.2,-26.6,0,504,87561,42717,495 markers in front of the pin edge of u_evict.u_ram_beat1
 r14,2460d79,bayberry_slc,eco,-64.9,-4105.2,-26.6,,504,87561,42717,not taken: incremental global route of 906 changed nets ended with 3 overflows (GRT-0116)
+r14,2460d79,bayberry_slc,sign-off,-64.9,,-26.6,0,468,87561,42717,signoff run: 21 checks pass; record failed on r13's figures (now replaced) and clocks on a new port-skew miss (now listed)
+r14,2460d79,slc_slice,global route,,,,11379,,,,partial run: capacity held back on M2 to M5 (0.5 0.4 0.3 0.2); stopped on overflow (GRT-0116)
+r14,2460d79,slc_slice,detailed route,-117.4,-12812.1,-4.5,0,2759,,,partial run: pin channels at 25% density during global placement; global route setup -37.7 ps
+r14,2460d79,bayberry_slc,detailed route,,,,0,139,,,partial run: r14 global route with up to 30 passes; stopped in the 16th
+r14,2460d79,bayberry_slc,detailed route,-61.9,-3215.8,-9.0,0,467,87508,41083,partial run: HB1xp67 to HB4xp67 free for hold repair; 2571 hold buffers

@@ -74,12 +74,17 @@ stand in signoff/pending.
   the slice's ports beside it, whose nets also turn in the west channel.
 - The top's router markers (468) lie in front of the pin edge of the queue
   SRAM `u_evict.u_ram_beat1`, among 462 hold buffers (r14). The route's
-  count was still halving each pass when it stopped after ten.
+  count was still halving each pass when it stopped after ten. A partial
+  run with more passes reached 139 markers after fifteen (runs/r14).
 - The top misses setup by 64.9 ps (`u_slice3/evict_valid` into the queue's
   drain counter) and hold by 26.6 ps at FF (slice outputs into the queue
   SRAM's data pins), since its ECO was not taken again: its incremental
   global route ended with 3 overflows, as in r13 (r14). Flat timing of both
-  levels misses setup by 74.2 ps at SS and hold by 36.6 ps at FF.
+  levels misses setup by 74.2 ps at SS and hold by 36.6 ps at FF. On a
+  partial rebuild of the top with the kit's delay cells (`HB1xp67` to
+  `HB4xp67`) free for hold repair, hold buffers fell from 4,195 to 2,571
+  and routed hold at FF from -26.6 to -9.0 ps (runs/r14). The flow does not
+  use them yet.
 - The slice misses setup by 74.3 ps on paths from the bank-select registers
   to the return registers. On the worst, the launching clock comes 47.4 ps
   after the capturing one, and three hold buffers add 111.6 ps (r14).
