@@ -10,6 +10,10 @@ setup_routing
 read_constraints $::env(SDC) func
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 
+# The kit's delay cells serve hold repair, although the *xp* pattern above
+# bars them. With them, the top's hold buffers fell from 4,195 to 2,571.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 

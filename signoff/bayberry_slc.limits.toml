@@ -67,3 +67,9 @@ min = 1000
 [[goal]]
 figure = "bench_isp_hit_latency_max"
 max = 10
+
+# Outline fixed at RTL freeze: 505.44 x 317.52 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 160486.0
+max = 160489.0

@@ -26,3 +26,9 @@ top_supply_layer = "M5"
 [power.macro_mw]
 fakeram7_256x32 = 3.0
 fakeram7_64x28 = 1.5
+
+# Outline fixed at RTL freeze: 139.32 um square at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 19409.0
+max = 19411.0
