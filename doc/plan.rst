@@ -894,6 +894,22 @@ over. The excess is storage held in flip-flops: the 64-entry eviction header
 FIFO with its 64-way read multiplexer, the two-beat return FIFO of each
 slice and the 512-bit W line register of the DRAM port.
 
+The planned size of each level is its first-synthesis count, given in the
+table below beside the specification's estimate and the ``cells`` setting of
+the locked sign-off limits. That setting is a ceiling of twice each level's
+estimate, because synthesis settings alone can move a count by half, and the
+sign-off command holds a synthesized count to 1.5 times it. The top's planned
+size is its first-synthesis count of 29,807 cells, which holds the header
+FIFO, the return FIFOs and the W register in flip-flops as section 5 places
+them.
+
+============  ===========  ============  ===========================
+Level         Estimate     Planned size  ``cells`` setting (ceiling)
+============  ===========  ============  ===========================
+slc_slice     24,000       26,146        48,000
+bayberry_slc  14,000       29,807        28,000
+============  ===========  ============  ===========================
+
 11.2 Outlines
 -------------
 

@@ -103,8 +103,10 @@ stand in signoff/pending.
   markers, so the slice's ECO runs only with `SLICE_ECO=1`.
 - The top's clock trunk reaches `u_slice3` last, which moves slack between
   the slices' inputs and outputs. It was not changed.
-- The locked planned sizes (48,000 cells for the slice, 28,000 for the top)
-  are twice the requirements' estimates. They are listed in signoff/pending.
+- The `cells` settings of the sign-off limits (48,000 for the slice, 28,000
+  for the top) are a ceiling of twice each level's estimate. The planned
+  sizes are the first-synthesis counts, 26,146 and 29,807 (doc/plan.rst,
+  section 11.1).
 
 ## Using the repository
 
