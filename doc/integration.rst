@@ -2,123 +2,522 @@
 Bayberry-SLC Integration Notes
 ==================================
 
-1 Hand-off views
-================
-
-The block is delivered as one hardened macro, ``bayberry_slc``, with its long
-edge north at about 1.6 to 1. Its outline is fixed at RTL freeze. With the
-trial outlines of the Bayberry-SLC Specification, section 11.2, its core is
-about 502 by 315 um. It contains four placed copies of the
-hardened slice ``slc_slice``, whose views are delivered as well for the
-top-level owner. The Makefile builds every view from a clean checkout. The
-views are listed below.
-
-=================  =============================  ===============================================
-View               Levels                         Notes
-=================  =============================  ===============================================
-GDS                ``bayberry_slc``               slices and SRAM macros included
-LEF                ``bayberry_slc``, slice        abstract with pins, obstructions to M7
-Liberty            both, slow, fast and typical   one file per corner, each written in its own session
-Netlist            both                           final Verilog after routing
-SPEF               both, slow, fast and typical   extracted from the final layout
-SDC                both, ``func`` and ``shift``   the sign-off constraints, one file per level
-=================  =============================  ===============================================
-
-The Liberty views are written from an SDC without the clock port's driving
-cell, so that the clock-to-output arcs do not count it twice. Every figure
-that rests on the SRAM macros' abstract or typical-only views is an estimate.
-
-2 Pins
-======
-
-The three AXI ports lie on the north edge in the NoC stop's order, west to
-east: camera AW, W, B, ISP AR, R, DRAM AW, W, B. Within a channel the signals
-follow the port list of the Bayberry-SLC Interface Specification, section 1,
-and each bus runs from bit 0. The 900 pins stand 0.48 um apart, centred on
-the edge, alternately on M5 and M7.
-
-The other pins lie on the west edge from north to south: the APB port, then
-``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_en``, ``scan_mode``,
-``scan_in[19:0]`` and ``scan_out[19:0]``. They alternate between M4 and M6.
-The pin plan is generated from the RTL port list, so a port that has no edge
-stops the build.
-
-3 Power
+1 Block
 =======
 
-The block has one supply (VDD, VSS). Its grid runs to M9, and M8 and M9
-carry power only. It must be fed from bump points on M9 at most 40 um apart
-over the four slices, which is a grid of at least 4 by 4 points over each
-139 um slice, plus points over the spine. The static IR-drop limit of 3% per
-rail is shared as 0.5% in the slices and 2.5% in the top, with every data
-macro taken as active at 3 mW, every tag or mask macro at 1.5 mW and each
-eviction queue macro at 6 mW, 234 mW of macros in all. The block's IR check
-uses bump points 40 um apart as its sources, each on a crossing of one
-rail's M9 and M8 straps (signoff/bayberry_slc.bumps.toml), so a chip grid
-with fewer feed points over the slices, or bumps off those crossings, must
-be checked again.
+``bayberry_slc`` is the camera write-allocate line buffer of the system
+cache, delivered as one hardened block on ASAP7 for a 1,066 MHz core clock.
+It takes camera frames on an AXI4 write port, returns lines to the ISP on an
+AXI4 read port and writes every full line once to DRAM on an AXI4 master
+port. Its APB registers need not be written before traffic starts, since
+after reset each stream may use all four ways. The design behind the ports
+is given in the Bayberry-SLC Specification, and the port protocols in full
+in the Bayberry-SLC Interface Specification.
 
-4 Clocks
+The block is 505.44 by 317.52 um with its long edge north, an outline fixed
+at RTL freeze (r07). It contains four placed copies of the hardened slice
+``slc_slice`` (139.32 um square, r07) and 86 SRAM macros.
+
+The block is not signed off. In the last full run (r14) the slice's sign-off
+run ended OPEN and the top's ended FAIL. Section 11 lists every open item
+with its figure. Every timing and power figure in these notes rests on the
+SRAM macros' typical-only Liberty views, and every figure of the top also on
+the slice's abstract and timing views, so all of them are estimates.
+
+2 Clocks
 ========
 
-``clk`` must be the LPDDR5X-8533 controller clock at 1,066 MHz (0.938 ns),
-the same clock as the memory controller's AXI end, because the eviction port
-has no crossing. Its port budgets are 375 ps on the camera and ISP ports and
-420 ps on the DRAM port, counted from the mean clock arrival at the port
-registers. ``pclk`` runs at 100 MHz with the APB bridge, asynchronous to
-``clk``, with 4.0 ns budgets. In scan shift both clocks run at 10 ns, and
-the scan ports have 3.0 ns outside the block. In functional use the scan
-ports carry nothing, the scan inputs keep 30% of the core period outside and
-``scan_out`` has no outside budget. The block holds its own
-synchronizers, and no constraint between the two clocks is needed outside
-it.
+The block has two clocks, listed below with their ports and sources.
 
-5 Resets
+==========  =========  =============  ==============  ==============================================
+Port        Function   Period, func   Period, shift   Source
+==========  =========  =============  ==============  ==============================================
+``clk``     core       0.938 ns       10 ns           LPDDR5X-8533 memory controller clock, 1,066 MHz
+``pclk``    APB        10 ns          10 ns           APB bridge clock, 100 MHz
+==========  =========  =============  ==============  ==============================================
+
+``clk`` must be the clock of the memory controller's AXI end, since the DRAM
+eviction port has no crossing. The NoC stop's ends of the camera and ISP
+ports run on it too. ``pclk`` is asynchronous to ``clk``. Every crossing
+between the two lies inside the block and ends in one of its synchronizers,
+so no constraint between the clocks is needed outside it.
+
+Port budgets are counted from the mean arrival of ``clk`` at the block's port
+registers, which was 659.8 ps at SS over 1,907 port registers in r14. The
+Liberty views are written with the block's propagated clock, so their arcs
+include this delay. They are written without a driving cell on ``clk`` and
+``pclk``, so that the chip's own clock driver is not counted twice.
+
+Wide registers are clocked through clock gates whose test enable is
+``scan_en``. No clock mux or divider is used in the block.
+
+3 Resets
 ========
 
-``rst_n`` and ``presetn`` are active low, asserted asynchronously and
-released through the block's own synchronizers. ``rst_n`` must also reset the
-NoC stop's end of the camera and ISP ports and the memory controller's end of
-the DRAM port, since transfers in flight are lost on both sides. ``presetn``
-is the APB bridge's reset. Each must be held for at least 4 cycles of its
-clock.
+Both resets are active low, asserted asynchronously and released inside the
+block on the second edge of their own clock. The table gives each reset's
+minimum length from the Bayberry-SLC Specification, section 9.2, what it
+clears and when the block is ready again.
 
-After ``rst_n`` alone, the camera and ISP readies rise within 80 ``clk`` edges
-of its release. After ``presetn`` alone, ``apb_pready`` rises within 4
-``pclk`` edges. After both, the AXI readies rise within the later of 80
-``clk`` edges after ``rst_n`` and 6 ``pclk`` plus 8 ``clk`` edges after
-``presetn``. Neither reset alone disturbs the other domain.
+=============  ===========  ===========================================  ================================
+Reset          Minimum      Clears                                       First ready after release
+=============  ===========  ===========================================  ================================
+``rst_n``      4 ``clk``    the whole ``clk`` domain, with every line    camera and ISP readies within
+               cycles       held in the slices and the eviction queue,   80 ``clk`` edges
+                            every transfer in flight and DRAM_ERROR
+``presetn``    4 ``pclk``   the ``pclk`` domain, ``WAYMASK`` returns     ``apb_pready`` within 4 ``pclk``
+               cycles       to 0x0000_FFFF                               edges
+=============  ===========  ===========================================  ================================
 
-6 Scan
+``rst_n`` must also reset the NoC stop's ends of the camera and ISP ports and
+the memory controller's end of the DRAM port, because transfers in flight
+are lost on both sides. After ``rst_n`` alone the APB registers keep their
+values and the current ``WAYMASK`` is sent to the core again, with BUSY set
+meanwhile. After ``presetn`` alone the value 0xFFFF is sent to the core, and
+camera and ISP traffic continue without loss. With both resets the AXI
+readies rise within the later of 80 ``clk`` edges after ``rst_n`` rises and 6
+``pclk`` plus 8 ``clk`` edges after ``presetn`` rises.
+
+No port accepts a transfer while the logic behind it is in reset. Valid and
+ready outputs fall as soon as their domain's reset is asserted, and
+``dram_bready`` stays low until the synchronized core reset releases. A valid
+raised in the first cycle after a reset waits for its ready.
+
+In func the constraints bound only the flight of each reset to its
+synchronizer, to one period of its clock, and drop the hold check. In test,
+``scan_mode`` bypasses both synchronizers (section 7).
+
+4 Port timing
+=============
+
+4.1 Budgets by mode
+-------------------
+
+Each budget below is the delay outside the block, taken as the maximum
+input and output delay against the mean clock arrival of section 2, with a
+minimum of 0. The constraints give them as listed below.
+
+=============================================  ========  ==============================  ==========
+Ports                                          Clock     func                            shift
+=============================================  ========  ==============================  ==========
+``cam_*``, ``isp_*``                           ``clk``   375 ps                          3.0 ns
+``dram_*``                                     ``clk``   420 ps                          3.0 ns
+``apb_*``                                      ``pclk``  4.0 ns                          4.0 ns
+``rst_n``                                      ``clk``   max delay 0.938 ns, no hold     3.0 ns
+``presetn``                                    ``pclk``  max delay 10 ns, no hold        3.0 ns
+``scan_in[18:0]``, ``scan_out[18:0]``          ``clk``   46.9 ps (5% of the period)      3.0 ns
+``scan_in[19]``, ``scan_out[19]``              ``pclk``  3.0 ns                          3.0 ns
+``scan_en``                                    none      held at 0                       held at 1
+``scan_mode``                                  none      held at 0                       held at 1
+=============================================  ========  ==============================  ==========
+
+The camera and ISP ports abut the NoC stop, and the DRAM port has 45 ps more
+because the memory controller sits farther off. In shift the other ports,
+APB and the two test controls aside, get 30% of the 10 ns test period. The
+func budget of the scan ports is nominal, because the tester uses the chains
+only in shift.
+
+4.2 Environment
+---------------
+
+The remaining settings of the constraints are listed below. They apply in
+both modes and at both levels.
+
+===================================  ==================================================
+Item                                 Value
+===================================  ==================================================
+Input driver                         ``BUFx4_ASAP7_75t_R``, every input
+Output load                          4 fF, every output
+Maximum transition                   320 ps on the design
+Setup and hold uncertainty           28 ps and 8 ps, both clocks
+OCV derates                          0.95 early and 1.05 late
+SRAM cell derates                    0.90 early and 1.10 late, typical views only
+Corners                              SS (0.63 V, 100 C) for setup, SS and FF for hold
+Crossings ``clk`` and ``pclk``       max delay of one ``clk`` period, no hold check
+===================================  ==================================================
+
+A port that sees a weaker driver, a heavier load or a longer wire than this
+must be timed again at the chip level. The Liberty views of the top are
+written in func only, so shift timing at the chip level must be taken from
+the constraints.
+
+5 Port behaviour
+================
+
+5.1 Normal operation
+--------------------
+
+The camera port takes one 16-byte beat per cycle when sequential lines
+spread over the four slices, and returns one B per burst in AW order once
+every beat of the burst has been merged. Up to eight bursts can be open.
+``cam_wready`` may stay low until a beat's AW has been accepted. A read whose
+AR handshake follows a burst's B sees every granule that the burst wrote.
+
+The ISP port returns one 32-byte beat per cycle when reads spread over the
+slices. R beats leave in AR order for every ID. A read that the block
+answers with OKAY reaches its first R handshake at most 10 cycles after its
+AR handshake, not counting cycles with ``isp_rvalid`` high and
+``isp_rready`` low. The testbench run workload measured at most 8 cycles
+over 5,802 reads, with 1,000 camera beats and 1,000 ISP beats per kcycle, on
+the RTL with behavioural SRAM models (Bayberry-SLC Specification,
+section 6).
+
+5.2 Miss response
+-----------------
+
+Each 32-byte R beat holds two 16-byte granules, and ``isp_ruser`` carries
+one bit per granule, as listed below.
+
+==================  ================  ===============================================
+``isp_ruser`` bit   Granule bytes     Value
+==================  ================  ===============================================
+0                   15 to 0           1 when the granule is missing, data zero
+1                   31 to 16          1 when the granule is missing, data zero
+==================  ================  ===============================================
+
+A granule is missing when its line is not held or the camera has not yet
+written it. ``isp_rresp`` is OKAY in both cases, so a read that covers one
+written and one unwritten granule keeps the acknowledged write. The NoC stop
+must read each flagged granule from DRAM and replace only that granule of
+the beat. A line whose eviction is still waiting for its DRAM B stays in the
+block and its written granules keep hitting, so the NoC stop never reads
+DRAM ahead of a queued eviction. The specification takes a line as written
+in DRAM once its B has arrived (Bayberry-SLC Specification, section 2.2).
+What the memory controller's B must guarantee to a later DRAM read of the
+NoC stop is not specified. A read with a format error returns SLVERR with
+zero data and ``isp_ruser`` zero.
+
+5.3 Eviction port and write order
+---------------------------------
+
+Each full line leaves as one INCR write of two 32-byte beats
+(``dram_awlen`` 1, ``dram_awsize`` 5) with strobes from the line's granule
+mask. A line forced out before it is full has the strobes of its unwritten
+granules low. W beats may be presented before, with or after their AW. At
+full camera rate the port carries one line every four cycles.
+
+``dram_awid`` is {slice, 2'b00}, the slice being ``dram_awaddr[7:6]``. A line
+maps to exactly one slice, so every write of one line carries one ID, and
+the block never writes a line again before the B of its previous write has
+arrived. The memory controller and any interconnect before it must keep
+writes of one ID in order and return the ID unchanged on ``dram_bid``,
+because the block routes each B to its slice by bits 3:2 and does not read
+bits 1:0. Writes of different slices are to different lines, and their
+order is free. The block keeps at most eight writes per slice (32 in all)
+waiting for their B. ``dram_bready`` is high outside reset. A B other than
+OKAY sets DRAM_ERROR, and the line is treated as written.
+
+6 Registers and flush
+=====================
+
+6.1 Registers
+-------------
+
+The APB port has no wait states outside reset. The registers are listed
+below.
+
+=======  ============  ======  =============  ==========================================
+Offset   Name          Access  Reset          Contents
+=======  ============  ======  =============  ==========================================
+0x000    ``WAYMASK``   RW      0x0000_FFFF    way masks, bits [4s+3:4s] for stream s
+0x004    ``ID``        RO      0x4253_4C43    block identifier
+0x008    ``STATUS``    RO      0x0000_0003    way-mask transfer and DRAM status
+=======  ============  ======  =============  ==========================================
+
+An access to any other address, and a write to ``ID`` or ``STATUS``, gets
+PSLVERR. Such a write changes nothing, and such a read returns zero. The
+bits of ``STATUS`` are listed below.
+
+=====  ==============  ==================================================================================
+Bit    Name            Set
+=====  ==============  ==================================================================================
+0      ``BUSY``        from a transfer's start until the core holds the new masks and every slice has ended its walk
+1      ``DRAIN``       from a transfer's start until every eviction taken into the queue before the last walk ended has its DRAM B
+2      ``DRAM_ERROR``  by a DRAM B other than OKAY, cleared only by ``rst_n``
+=====  ==============  ==================================================================================
+
+Every ``WAYMASK`` write starts a transfer to the core, and so does the end of
+either reset. BUSY and DRAIN read 1 in the first access after the write.
+
+6.2 Flush sequence
+------------------
+
+At the end of each frame the driver flushes the frame's partial lines in
+the following steps:
+
+1. Wait for the B of the frame's last camera burst.
+2. Write ``WAYMASK`` with the finished stream's ways cleared, or moved to
+   the ways of its next frame.
+3. Poll ``STATUS`` until bits 1:0 read zero. Every line of the frame is then
+   in DRAM.
+4. Read ``STATUS`` bit 2, which is set if any DRAM write has failed since
+   ``rst_n``.
+
+Each slice walks its 64 sets after a ``WAYMASK`` write, about 200 cycles,
+and holds camera beats meanwhile, so the camera port stalls once the slices'
+input FIFOs are full. Beats accepted around the write may be checked against
+either the old or the new masks, which is why step 1 comes first.
+
+Writing an unchanged ``WAYMASK`` forces no line out, but bits 1:0 still clear
+only after every full line then in the block has been written to DRAM, so
+the write serves as a barrier. A burst of a stream whose way mask is zero is
+answered with SLVERR, and so is a burst whose mask becomes zero while it
+runs.
+
+7 Scan
 ======
 
-The block has twenty scan chains. ``scan_in[4s+3:4s]`` and
-``scan_out[4s+3:4s]`` are the four chains of slice s,
-``scan_in[18:16]`` the three ``clk`` chains of the top and ``scan_in[19]`` the
-top's ``pclk`` chain, with ``scan_out`` in the same order. ``scan_mode`` must be
-high throughout test, which bypasses the reset synchronizers, and
-``scan_en`` high during shift, which also opens every clock gate. Both are
-low in functional use. The ASAP7 scan flip-flop has an inverted output only,
-so a chain may invert the data that it shifts, and the tester's patterns
-must take the chain description from the flow.
+The block has twenty chains, stitched by the flow. The slices' chains run
+straight from the block's ports to the slice and back. The chains and their
+lengths in r14 are listed below.
 
-7 Software
-==========
+=======================  ==============  ========  ======================
+Ports                    Chains          Clock     Flops per chain (r14)
+=======================  ==============  ========  ======================
+``scan_in[4s+3:4s]``     4 of slice s    ``clk``   1,180 to 1,183
+``scan_in[18:16]``       3 of the top    ``clk``   2,486 and 2,487
+``scan_in[19]``          1 of the top    ``pclk``  39
+=======================  ==============  ========  ======================
 
-``ID`` at 0x004 reads 0x4253_4C43. After ``presetn`` every stream may use
-every way (``WAYMASK`` 0xFFFF), so the driver writes ``WAYMASK`` before the
-camera starts. At the end of each frame the driver flushes the frame's
-partial lines as follows:
+``scan_out`` follows the order of ``scan_in``. The settings of each mode are
+listed below.
 
-1. wait for the B of the frame's last camera burst;
-2. write ``WAYMASK`` with the finished stream's ways cleared, or moved to the
-   ways of its next frame;
-3. poll ``STATUS`` until bits 1:0 read zero, after which every line of the
-   frame is in DRAM;
-4. read ``STATUS`` bit 2, which is set if any DRAM write of the block has
-   failed since ``rst_n``.
+=======  =============  ===========  ============  ============
+Mode     ``scan_mode``  ``scan_en``  ``clk``       ``pclk``
+=======  =============  ===========  ============  ============
+func     0              0            0.938 ns      10 ns
+shift    1              1            10 ns         10 ns
+=======  =============  ===========  ============  ============
 
-Writing an unchanged ``WAYMASK`` forces no line out, but STATUS bits 1:0 still
-clear only after every full line then in the block has been written to DRAM,
-so it can serve as a write barrier. A stream whose way mask is zero has its
-bursts answered with SLVERR.
+``scan_mode`` must stay high throughout test. It bypasses the reset
+synchronizers, so the tester drives ``rst_n`` and ``presetn`` directly, and
+the synchronizer flip-flops are on no chain. The scan shift simulation holds
+both resets high during shift. ``scan_en`` also opens every clock gate.
+Capture (``scan_mode`` 1, ``scan_en`` 0) is not a mode of the constraints and
+has not been timed.
+
+The ASAP7 scan flip-flop drives an inverted output only, so every hop of a
+chain inverts the data. The flow writes each level's chain list, flop by
+flop from ``scan_in``, and the patterns must be built from it. In r14 a
+pattern was flushed through every chain of both netlists with 0 of 97,824
+values wrong.
+
+8 Layout abstract
+=================
+
+8.1 Pins
+--------
+
+All pins lie on the north and west edges, 0.48 um apart and 0.40 um deep,
+and alternate between two layers, so that pins on one layer are 0.96 um
+apart. The pin plan (``pins/bayberry_slc_pins.csv``) gives every bit with its
+edge, layer and order, and is generated from the port list. The groups are
+listed below, with order 0 at the west end of the north edge and at the
+north end of the west edge.
+
+=======  ===========================  ==========  ======  ========
+Edge     Group                        Order       Pins    Layers
+=======  ===========================  ==========  ======  ========
+north    camera AW                    0 to 60     61      M5, M7
+north    camera W                     61 to 207   147     M5, M7
+north    camera B                     208 to 215  8       M5, M7
+north    ISP AR                       216 to 274  59      M5, M7
+north    ISP R                        275 to 541  267     M5, M7
+north    DRAM AW                      542 to 600  59      M5, M7
+north    DRAM W                       601 to 891  291     M5, M7
+north    DRAM B                       892 to 899  8       M5, M7
+west     APB                          0 to 80     81      M4, M6
+west     ``clk``                      81          1       M6
+west     ``rst_n``                    82          1       M4
+west     ``pclk``                     83          1       M6
+west     ``presetn``                  84          1       M4
+west     ``scan_en``, ``scan_mode``   85, 86      2       M6, M4
+west     ``scan_in``                  87 to 106   20      M6, M4
+west     ``scan_out``                 107 to 126  20      M6, M4
+=======  ===========================  ==========  ======  ========
+
+Within a group the signals follow the port list of the Bayberry-SLC
+Interface Specification, section 1, each bus from bit 0. Even orders are on
+M5 (north) or M4 (west). The 900 north pins span 431.52 um centred on the
+edge, the first about 36.96 um from the north-west corner. The 127 west pins
+span 60.48 um, starting 3.24 um below that corner. Each position is snapped
+to its layer's track.
+
+8.2 Layers and keep-outs
+------------------------
+
+The top routes signals on M2 to M7 and clocks on M4 to M7. M8 and M9 carry
+power only. The abstract LEF blocks every layer that the block occupies, M1
+to M9, over the whole outline, so the chip routes nothing across the block.
+The core stands 1.08 um inside the outline. No keep-out outside the outline
+is specified.
+
+The slice routes to M5. Its abstract is 139.32 um square, with its 805
+signal pins on M4 along its west edge and M1 to M5 blocked over its whole
+outline. The west slices stand mirrored about the y axis, so that every
+slice's pin edge faces the spine.
+
+8.3 Power pins
+--------------
+
+The block has one supply, VDD and VSS. Its power pins are the M9 straps of
+its grid, 1.6 um wide, with the straps of each rail 10 um apart and VDD and
+VSS straps 5 um apart. The M8 straps below them have the same width and
+pitch. The slice's power pins are its M5 straps (0.12 um wide, 2.976 um
+pitch), which the top's M6 straps cross.
+
+9 Power and IR drop
+===================
+
+9.1 Budget
+----------
+
+The specification allows 3% static IR drop per rail. Because the drops of
+the two levels add, it is shared as listed below, with the r14 results.
+Every macro is taken as active, at 3 mW per data macro, 1.5 mW per tag or
+mask macro and 6 mW per queue macro, which is 55.5 mW per slice and 234 mW
+for the block.
+
+=======  =======  ==============================  ==============================
+Level    Share    VDD, r14                        VSS, r14
+=======  =======  ==============================  ==============================
+top      2.5%     4.18% (29.3 mV), at u_slice0    4.51% (31.6 mV), at u_slice0
+slice    0.5%     within the share                0.546% (3.82 mV), mask macro
+=======  =======  ==============================  ==============================
+
+Both levels miss their share (section 11). In r14 the top's standard cells
+saw at most 1.54% on VDD and 1.44% on VSS, and the worst drop lay at each
+slice's centre. There most of a slice's current entered its M5 pins through
+the vias of one row, on the slice's centre line, so the top's figure depends
+on how the check feeds a hardened block's current. The slice's VDD figure
+was not recorded.
+
+On the workload activity the top's sign-off run gave 555.7 mW, 539.5 mW of
+it in the SRAMs, and the slice's 130.3 mW, 118.9 mW of it in its macros
+(r14).
+
+9.2 Bump plan
+-------------
+
+Each rail must be fed from bump points no more than 40 um apart, each on a
+crossing of that rail's M9 and M8 straps, so that the bump lands on a via
+stack. The sign-off IR check of the top uses these points as its sources (``signoff/bayberry_slc.bumps.toml``, written by the power grid
+stage). They are listed below in block coordinates.
+
+=======  ======  ===============  =======================  ========================
+Rail     Points  Grid             First point (x, y)       Last point (x, y)
+=======  ======  ===============  =======================  ========================
+VDD      104     13 by 8, 40 um   16.08, 8.08 um           496.08, 288.08 um
+VSS      104     13 by 8, 40 um   11.08, 3.08 um           491.08, 283.08 um
+=======  ======  ===============  =======================  ========================
+
+A chip grid with fewer feed points over the slices, or with bumps off these
+crossings, must be checked again. With bumps between the M8 straps and
+without the top's extra M6 and M7 straps over the slices, the top's drop was
+15.9% (r10).
+
+10 Hand-off views
+=================
+
+``make handoff`` builds the top's views in ``build/bayberry_slc/handoff``
+from the finished top, which it rebuilds on the slice's final views if
+needed. Each Liberty view is written in its own session for its corner, in
+func mode on the extracted parasitics. The manifest lists every file with
+its SHA-256 and those of the inputs that it was written from. The views and
+where each is found are listed below.
+
+====================  =======  ========================================================  ==================
+View                  Level    File                                                      ``make handoff``
+====================  =======  ========================================================  ==================
+GDS, slices merged    top      ``handoff/bayberry_slc.gds``                              yes
+Abstract LEF          top      ``handoff/bayberry_slc.lef``                              yes
+Liberty SS, TT, FF    top      ``handoff/bayberry_slc_slow.lib``, ``_typical.lib``       yes
+                               and ``_fast.lib``
+Netlist               top      ``handoff/bayberry_slc.v``                                yes
+SPEF                  top      ``handoff/bayberry_slc.spef``                             yes
+SDC, func             top      ``handoff/bayberry_slc_func.sdc``                         yes
+SDC, shift            top      not written                                               no
+Manifest              top      ``handoff/manifest.txt``                                  yes
+Abstract LEF          slice    ``build/bayberry_slc/slice_views/slc_slice.lef``          no
+Liberty SS, TT, FF    slice    ``build/bayberry_slc/slice_views/slc_slice_slow.lib``     no
+                               and the typical and fast files
+GDS                   slice    ``build/slc_slice/final.gds``                             no
+Netlist               slice    ``build/slc_slice/final.v``                               no
+SPEF                  slice    ``build/slc_slice/final.spef``                            no
+Scan chain lists      both     ``scan_chains.txt`` in each level's build folder          no
+Pin plan              top      ``pins/bayberry_slc_pins.csv``                            no
+Kit set-up script     both     ``scripts/kit_setup.py``                                  no
+====================  =======  ========================================================  ==================
+
+``make handoff`` therefore does not yet build the full set. The shift SDC,
+the slice's views, the chain lists, the pin plan and the kit set-up script
+are not collected, and the manifest does not cover them. The slice's views
+are written by ``make slice-views``, from the slice's final database and SPEF
+when the top is built for sign-off. The top's netlist holds the slices as
+instances, so the slice netlist is needed beside it. The kit has one set of extraction rules, so each level has one
+SPEF, which serves every corner. The SDC in the repository reads helper
+procedures of the sign-off tool, which is why the func constraints are
+written out as applied. No recorded run has built the hand-off views.
+
+The kit set-up script builds the run-time ASAP7 kit from the platform and
+drops ``fakeram_256x64``, the shape that the new memory release withdraws.
+In r14 no netlist at either level contained it.
+
+11 Open items
+=============
+
+Neither level is signed off. The open items of the last full run, r14,
+stand in ``signoff/pending`` and are listed below with their limits.
+
+=================  ========================================================  ========================
+Item               r14 figure                                                Limit
+=================  ========================================================  ========================
+Slice setup, SS    -74.3 ps, bank select to return data (319 endpoints),     met
+                   -59.6 ps on ``evict_data`` outputs (12)
+Slice hold, FF     -15.0 ps on 9 scan paths in ``u_wr_fifo``                 met
+Slice clocks       port skew 55.4 ps on 5 of 799 port registers, clock       46.9 ps skew, 60 ps slew
+                   slew 64.7 ps at TT on 2 pins
+Slice slew         161 pins over, worst 402.2 ps at SS                       320 ps
+Slice layout       2,324 router markers, 173 DRC markers, 102 shorts         clean
+Slice IR drop      VSS 0.546%                                                0.5%
+Top setup, SS      -64.9 ps, ``u_slice3/evict_valid`` to the queue's drain   met
+                   counter (154 endpoints), -27.6 ps on ``dram_wdata``
+                   outputs (116)
+Top hold, FF       -26.6 ps, slice ``evict_data`` into the queue SRAM (22    met
+                   endpoints in func, 24 in shift)
+Top hold, TT       -2.9 ps into the queue SRAM in func (1), -3.8 ps in       met
+                   shift from ``rst_n`` to ``u_camera.u_aw_skid`` (3)
+Top clocks         port skew 48.4 ps on 33 of 1,907 port registers           46.9 ps
+Top slew           72 pins over, worst 509.4 ps at SS                        320 ps
+Top layout         468 router markers, 128 DRC markers, 55 shorts            clean
+Top IR drop        VDD 4.18%, VSS 4.51%                                      2.5%
+Flat timing        setup -74.2 ps at SS in func (1,552 endpoints), hold      met
+                   -36.6 ps at FF on the crossings into the queue SRAM,
+                   -14.8 ps at SS in shift
+Top levels         fails, since the slice's run is OPEN                      every level passes
+=================  ========================================================  ========================
+
+The slice's router markers lie along the bank rows' street edges, 1,689 of
+them along the south row's top edge, and its DRC markers and shorts lie at
+the same places. The top's markers lie in front of the pin edge of the queue
+SRAM ``u_evict.u_ram_beat1``, among 462 hold buffers. The top's ECO was run
+but not taken, because its incremental global route ended with 3 overflows,
+so setup and hold on the routed top were not repaired (r14).
+
+The following items stand outside the pending list:
+
+- The ECO stage leaves fast-corner hold misses made by the clock-pin
+  buffers that it adds (r12), and on the slice its reroute left some 9,200 markers, so
+  the slice's ECO runs only on request and did not run in r14.
+- The top's clock trunk reaches ``u_slice3`` last, which moves slack between
+  the slices' inputs and outputs. It has not been changed.
+- Since r14 the flow lets hold repair use the kit's delay cells (``HB1xp67``
+  to ``HB4xp67``). A partial rebuild of the top with them took routed hold at
+  FF from -26.6 to -9.0 ps (r14, partial run). No full run has been made
+  with this change.
+- The ``cells`` settings of the sign-off limits, 48,000 for the slice and
+  28,000 for the top, are a ceiling of twice each level's estimate, and
+  the sign-off command holds a synthesized count to 1.5 times its setting.
+  In r14 synthesis counted 26,117 cells in the slice and 29,920 in the top.
+- The hand-off views are incomplete and have not been built in a recorded
+  run (section 10).
