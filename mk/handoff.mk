@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk  Views of the finished top for chip integration
+# handoff.mk  Hand-off views for chip integration and their checks
 # ============================================================================
 
 HANDOFF_TOP_DIR    := $(BUILD)/bayberry_slc
@@ -9,18 +9,19 @@ HANDOFF_SPEF       := $(HANDOFF_TOP_DIR)/final.spef
 HANDOFF_GDS        := $(HANDOFF_TOP_DIR)/final.gds
 HANDOFF_NETLIST    := $(HANDOFF_TOP_DIR)/final.v
 HANDOFF_SLICE      := $(HANDOFF_TOP_DIR)/slice_views
+HANDOFF_SLICE_DIR  := $(BUILD)/slc_slice
+HANDOFF_SLICE_OUT  := $(HANDOFF_DIR)/slc_slice
 HANDOFF_SDC        ?= constraints/bayberry_slc.sdc
 HANDOFF_MACROS     := fakeram7_64x256
 HANDOFF_MACRO_LIBS := $(foreach name,$(HANDOFF_MACROS),$(KIT_DIR)/macros/$(name).lib)
 HANDOFF_THREADS    ?= $(THREADS)
 
 HANDOFF_CORNERS    := SS TT FF
-HANDOFF_ROLE_SS    := slow
-HANDOFF_ROLE_TT    := typical
-HANDOFF_ROLE_FF    := fast
-HANDOFF_ROLES      := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROLE_$(corner)))
-HANDOFF_VIEWS      := $(HANDOFF_DIR)/bayberry_slc.lef $(HANDOFF_DIR)/bayberry_slc_func.sdc $(foreach role,$(HANDOFF_ROLES),$(HANDOFF_DIR)/bayberry_slc_$(role).lib)
-HANDOFF_COPIES     := $(HANDOFF_DIR)/bayberry_slc.gds $(HANDOFF_DIR)/bayberry_slc.v $(HANDOFF_DIR)/bayberry_slc.spef
+HANDOFF_ROLES      := slow typical fast
+HANDOFF_MODES      := func shift
+HANDOFF_VIEWS      := $(HANDOFF_DIR)/bayberry_slc.lef \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/bayberry_slc_$(mode).sdc) \
+  $(foreach role,$(HANDOFF_ROLES),$(HANDOFF_DIR)/bayberry_slc_$(role).lib)
 
 HANDOFF_ENV        := THREADS=$(HANDOFF_THREADS) KIT_DIR=$(KIT_DIR) TOP_DB=$(HANDOFF_DB) TOP_SPEF=$(HANDOFF_SPEF) \
   HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_MACROS=$(HANDOFF_MACROS) SLICE_VIEWS_DIR=$(HANDOFF_SLICE)
@@ -32,14 +33,15 @@ HANDOFF_INPUTS     := flow/top/handoff_views.tcl flow/procs.tcl $(KIT_FILES) $(H
 # views. HANDOFF_STAGE= takes the top's final files as they stand.
 HANDOFF_STAGE      ?= handoff-top
 
-.PHONY: handoff handoff-top handoff-views handoff-copies handoff-cases
+.PHONY: handoff handoff-top handoff-views handoff-copies handoff-manifest check-handoff handoff-cases handoff-views-cases
 
 handoff-top:
 	@$(MAKE) --no-print-directory finish-top $(SIGNOFF_TOP_VARS)
 
-# ---- Abstract and timing models ----------------------------------------------
+# ---- Abstract, timing models and SDC -----------------------------------------
 # TOP_VIEWS=1 asks the top's SDC to leave the driving cell off its clock
-# ports. The script stops if one is still there.
+# ports. The script stops if one is still there. The shift session writes
+# only its SDC.
 handoff-views: $(HANDOFF_STAGE)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_TOP_DIR)/logs
 	@$(RUN_STAGE) --name handoff-views --stamp $(HANDOFF_TOP_DIR)/handoff_views.stamp --log $(HANDOFF_TOP_DIR)/logs/handoff_views.log \
@@ -47,58 +49,123 @@ handoff-views: $(HANDOFF_STAGE)
 	  --outputs $(HANDOFF_VIEWS) \
 	  -- sh -c 'for corner in $(HANDOFF_CORNERS); do \
 	       env $(HANDOFF_ENV) TOP_VIEWS=1 HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_OPENROAD) || exit 1; \
+	     done; \
+	     env $(HANDOFF_ENV) TOP_VIEWS=1 HANDOFF_CORNER=SS HANDOFF_MODE=shift HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_OPENROAD)'
+
+# ---- Copies ------------------------------------------------------------------
+# The slice views are the ones that the top was built on, and its GDS the one
+# merged into the top's.
+HANDOFF_SLICE_GDS   = $(TOP_SLICE_GDS)
+HANDOFF_PAIRS       = \
+  $(HANDOFF_GDS)=bayberry_slc.gds \
+  $(HANDOFF_NETLIST)=bayberry_slc.v \
+  $(HANDOFF_SPEF)=bayberry_slc.spef \
+  $(HANDOFF_SLICE)/slc_slice.lef=slc_slice/slc_slice.lef \
+  $(foreach role,$(HANDOFF_ROLES),$(HANDOFF_SLICE)/slc_slice_$(role).lib=slc_slice/slc_slice_$(role).lib) \
+  $(HANDOFF_SLICE_GDS)=slc_slice/slc_slice.gds \
+  $(HANDOFF_SLICE_DIR)/final.v=slc_slice/slc_slice.v \
+  $(HANDOFF_SLICE_DIR)/final.spef=slc_slice/slc_slice.spef \
+  pins/bayberry_slc_pins.csv=pins/bayberry_slc_pins.csv \
+  pins/make_pin_plan.py=pins/make_pin_plan.py \
+  scripts/kit_setup.py=kit/kit_setup.py \
+  $(KIT_DIR)/macros.txt=kit/macros.txt
+HANDOFF_SOURCES     = $(foreach pair,$(HANDOFF_PAIRS),$(firstword $(subst =, ,$(pair))))
+HANDOFF_COPIES      = $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_DIR)/$(lastword $(subst =, ,$(pair))))
+
+handoff-copies: $(HANDOFF_STAGE)
+	@mkdir -p $(HANDOFF_DIR)/slc_slice $(HANDOFF_DIR)/pins $(HANDOFF_DIR)/kit $(HANDOFF_TOP_DIR)/logs
+	@$(RUN_STAGE) --name handoff-copies --stamp $(HANDOFF_TOP_DIR)/handoff_copies.stamp --log $(HANDOFF_TOP_DIR)/logs/handoff_copies.log \
+	  --inputs $(HANDOFF_SOURCES) \
+	  --outputs $(HANDOFF_COPIES) \
+	  -- sh -c 'for pair in $(HANDOFF_PAIRS); do \
+	       cp "$${pair%%=*}" "$(HANDOFF_DIR)/$${pair#*=}" || exit 1; \
 	     done'
 
-# ---- Layout and netlist ------------------------------------------------------
-handoff-copies: $(HANDOFF_STAGE)
-	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_TOP_DIR)/logs
-	@$(RUN_STAGE) --name handoff-copies --stamp $(HANDOFF_TOP_DIR)/handoff_copies.stamp --log $(HANDOFF_TOP_DIR)/logs/handoff_copies.log \
-	  --inputs $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) \
-	  --outputs $(HANDOFF_COPIES) \
-	  -- sh -c 'cp $(HANDOFF_GDS) $(HANDOFF_DIR)/bayberry_slc.gds && cp $(HANDOFF_NETLIST) $(HANDOFF_DIR)/bayberry_slc.v \
-	     && cp $(HANDOFF_SPEF) $(HANDOFF_DIR)/bayberry_slc.spef'
-
 # ---- Manifest ----------------------------------------------------------------
-# Every entry is one shell line, since the manifest is written by one command.
-handoff_header = printf "%s\n" "bayberry_slc hand-off views" \
-  "Every file is listed with its SHA-256 and those of the inputs it was written from." \
-  "A corner of the kit standard-cell Liberty is summed as one stream of its files in name order." ""; \
-  printf "%-24s %-6s %s\n" name corner content;
+# Written on every call, since the commit can change while the views stay.
+handoff-manifest: handoff-views handoff-copies
+	@$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --build $(BUILD) \
+	  $(addprefix --source ,$(HANDOFF_PAIRS)) \
+	  --source bayberry_slc.lef=$(HANDOFF_DB) \
+	  $(foreach role,$(HANDOFF_ROLES),--source bayberry_slc_$(role).lib=$(HANDOFF_DB)) \
+	  $(foreach mode,$(HANDOFF_MODES),--source bayberry_slc_$(mode).sdc=$(HANDOFF_SDC))
 
-# $(call handoff_entry,FILE,CORNER,CONTENT,INPUTS)
-handoff_entry = printf "\n%-24s %-6s %s\n" $(1) $(2) "$(3)"; \
-  printf "  %-6s %s  %s\n" file $$(sha256sum < $(HANDOFF_DIR)/$(1) | cut -c1-64) $(1); \
-  for input in $(4); do printf "  %-6s %s  %s\n" input $$(sha256sum < $$input | cut -c1-64) $$input; done;
+handoff: handoff-manifest ## GDS, LEF, Liberty, netlist, SPEF and SDC of the top and slice, pin plan, kit script and manifest, then their checks
+	@$(MAKE) --no-print-directory check-handoff
 
-# $(call handoff_kit,CORNER)
-handoff_kit = printf "  %-6s %s  %s\n" input $$(cat $(KIT_DIR)/lib/$(1)/*.lib | sha256sum | cut -c1-64) \
-  "$(KIT_DIR)/lib/$(1)/*.lib ($$(ls $(KIT_DIR)/lib/$(1)/*.lib | wc -l) files)";
+# ---- Checks ------------------------------------------------------------------
+# Each level is checked against its own final netlist, as copied. The layers are the
+# specification's stack of each level, and every SDC is read on the SS
+# Liberty of every cell. The models are written in func, where case analysis
+# holds scan_en and scan_mode, so those two carry no arc.
+HANDOFF_CHECK         = $(LAYOUT_PYTHON) scripts/check_handoff.py --kit $(KIT_DIR)
+HANDOFF_CHECK_DIR    := $(HANDOFF_TOP_DIR)/handoff_check
+HANDOFF_TOP_LAYERS   := M1 M2 M3 M4 M5 M6 M7 M8 M9
+HANDOFF_SLICE_LAYERS := M1 M2 M3 M4 M5
+HANDOFF_UNTIMED      := scan_en scan_mode
 
-# $(call handoff_model,CORNER)
-HANDOFF_MODEL_NOTE := Liberty timing model in func mode on extracted parasitics
-handoff_model_inputs = $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_SLICE)/slc_slice_$(HANDOFF_ROLE_$(1)).lib \
-  $(HANDOFF_MACRO_LIBS)
-handoff_model = $(call handoff_entry,bayberry_slc_$(HANDOFF_ROLE_$(1)).lib,$(1),$(HANDOFF_MODEL_NOTE),$(call handoff_model_inputs,$(1))) \
-  $(call handoff_kit,$(1))
+check-handoff: ## Check the hand-off views of both levels against their netlists, pin plan and each other
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@status=0; \
+	$(HANDOFF_CHECK) --design slc_slice --work $(HANDOFF_CHECK_DIR)/slc_slice \
+	  --netlist $(HANDOFF_SLICE_OUT)/slc_slice.v \
+	  --lef $(HANDOFF_SLICE_OUT)/slc_slice.lef --layers $(HANDOFF_SLICE_LAYERS) --supply-layer M5 \
+	  $(foreach role,$(HANDOFF_ROLES),--liberty $(HANDOFF_SLICE_OUT)/slc_slice_$(role).lib) --clocks clk --untimed $(HANDOFF_UNTIMED) \
+	  --gds $(HANDOFF_SLICE_OUT)/slc_slice.gds || status=1; \
+	$(HANDOFF_CHECK) --design bayberry_slc --work $(HANDOFF_CHECK_DIR)/bayberry_slc \
+	  --netlist $(HANDOFF_DIR)/bayberry_slc.v --pins $(HANDOFF_DIR)/pins/bayberry_slc_pins.csv \
+	  --lef $(HANDOFF_DIR)/bayberry_slc.lef --layers $(HANDOFF_TOP_LAYERS) --supply-layer M9 \
+	  $(foreach role,$(HANDOFF_ROLES),--liberty $(HANDOFF_DIR)/bayberry_slc_$(role).lib) --clocks clk pclk \
+	  --allowances signoff/bayberry_slc.toml --untimed $(HANDOFF_UNTIMED) \
+	  --gds $(HANDOFF_DIR)/bayberry_slc.gds --block slc_slice=$(HANDOFF_SLICE_OUT)/slc_slice.v \
+	  $(foreach mode,$(HANDOFF_MODES),--sdc $(HANDOFF_DIR)/bayberry_slc_$(mode).sdc) \
+	  --sdc-liberty $(HANDOFF_MACRO_LIBS) $(HANDOFF_SLICE_OUT)/slc_slice_slow.lib || status=1; \
+	exit $$status
 
-handoff: handoff-views handoff-copies ## Abstract LEF, Liberty at SS, TT and FF, func SDC, GDS, netlist, SPEF and manifest of the top
-	@$(RUN_STAGE) --name handoff-manifest --stamp $(HANDOFF_TOP_DIR)/handoff_manifest.stamp --log $(HANDOFF_TOP_DIR)/logs/handoff_manifest.log \
-	  --inputs $(HANDOFF_VIEWS) $(HANDOFF_COPIES) $(HANDOFF_INPUTS) $(HANDOFF_GDS) $(HANDOFF_NETLIST) \
-	  --outputs $(HANDOFF_DIR)/manifest.txt \
-	  -- sh -c '{ $(handoff_header) \
-	       $(call handoff_entry,bayberry_slc.lef,any,abstract LEF with every occupied layer blocked,$(HANDOFF_DB)) \
-	       $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,$(corner))) \
-	       $(call handoff_entry,bayberry_slc.gds,any,layout of the top with the slices merged,$(HANDOFF_GDS)) \
-	       $(call handoff_entry,bayberry_slc.v,any,final netlist with fill cells,$(HANDOFF_NETLIST)) \
-	       $(call handoff_entry,bayberry_slc.spef,any,parasitics extracted from the final layout,$(HANDOFF_SPEF)) \
-	       $(call handoff_entry,bayberry_slc_func.sdc,any,func-mode constraints as applied without clock port drivers,$(HANDOFF_SDC)) \
-	     } > $(HANDOFF_DIR)/manifest.txt'
-	@cat $(HANDOFF_DIR)/manifest.txt
+# ---- Bad cases ---------------------------------------------------------------
+# Each case replaces one view of a small hand-made block with a bad one. The
+# good block must pass, and each bad case must fail for its own reason.
+HANDOFF_CASES       := $(BUILD)/handoff_cases
+HANDOFF_CASE         = $(HANDOFF_CHECK) --design handoff_block --work $(HANDOFF_CASES)/work \
+  --netlist tests/cases/handoff_block.v --clocks clk --sdc-liberty $(KIT_DIR)/macros/fakeram7_64x28.lib
+HANDOFF_CASE_LEF    := --pins tests/cases/handoff_block_pins.csv --layers M1 M2 M3 M4 M5 --supply-layer M5 --lef
 
-# ---- Bad case ----------------------------------------------------------------
+# $(call handoff_case,NAME,OPTIONS,MESSAGE)
+define handoff_case
+	@if $(HANDOFF_CASE) $(2) > $(HANDOFF_CASES)/$(1).log 2>&1; then \
+	  echo "check_handoff passed the bad case $(1)"; exit 1; fi
+	@grep -E '$(3)' $(HANDOFF_CASES)/$(1).log \
+	  || (cat $(HANDOFF_CASES)/$(1).log; echo "$(1) failed for another reason"; exit 1)
+endef
+
+handoff-cases: kit ## Show that each hand-off check fails on its bad case
+	@rm -rf $(HANDOFF_CASES)
+	@mkdir -p $(HANDOFF_CASES)
+	@$(HANDOFF_CASE) $(HANDOFF_CASE_LEF) tests/cases/handoff_block.lef --liberty tests/cases/handoff_block.lib \
+	  --gds tests/cases/handoff_block.gds.txt --sdc tests/cases/handoff_block.sdc \
+	  > $(HANDOFF_CASES)/good.log 2>&1 \
+	  || (cat $(HANDOFF_CASES)/good.log; echo "check_handoff failed the good block"; exit 1)
+	@echo "good block: passes"
+	$(call handoff_case,pin_edge,$(HANDOFF_CASE_LEF) tests/cases/handoff_pin_edge.lef,^FAIL lef .*edge)
+	$(call handoff_case,pin_layer,$(HANDOFF_CASE_LEF) tests/cases/handoff_pin_layer.lef,^FAIL lef .*layer)
+	$(call handoff_case,pin_order,$(HANDOFF_CASE_LEF) tests/cases/handoff_pin_order.lef,^FAIL lef .*order)
+	$(call handoff_case,pin_missing,$(HANDOFF_CASE_LEF) tests/cases/handoff_pin_missing.lef,^FAIL lef .*no pin)
+	$(call handoff_case,lef_obstruction,$(HANDOFF_CASE_LEF) tests/cases/handoff_obstruction.lef,^FAIL lef .*obstruction)
+	$(call handoff_case,lef_supply,$(HANDOFF_CASE_LEF) tests/cases/handoff_supply.lef,^FAIL lef .*(VDD|VSS))
+	$(call handoff_case,liberty_arc,--liberty tests/cases/handoff_missing_arc.lib,^FAIL liberty .*no timing arc)
+	$(call handoff_case,liberty_port,--liberty tests/cases/handoff_missing_port.lib,^FAIL liberty .*no pin)
+	$(call handoff_case,liberty_clock,--liberty tests/cases/handoff_no_clock.lib,^FAIL liberty .*clock)
+	$(call handoff_case,gds_withdrawn,--gds tests/cases/handoff_withdrawn.gds.txt,^FAIL gds .*withdrawn)
+	$(call handoff_case,gds_count,--gds tests/cases/handoff_macro_twice.gds.txt,^FAIL gds .*fakeram7_64x28: 2 instances)
+	$(call handoff_case,sdc_unmatched,--sdc tests/cases/handoff_unmatched.sdc,^FAIL sdc .*not found)
+	$(call handoff_case,sdc_unconstrained,--sdc tests/cases/handoff_unconstrained.sdc,^FAIL sdc .*unconstrained)
+	$(call handoff_case,missing_file,--liberty $(HANDOFF_CASES)/missing.lib,^FAIL liberty .*cannot read)
+	$(call handoff_case,lef_parse,$(HANDOFF_CASE_LEF) tests/cases/handoff_truncated.lef,^FAIL lef .*cannot parse)
+	@echo "handoff-cases: every bad case failed for its own reason"
+
 # Without TOP_VIEWS the top's SDC drives clk and pclk from a buffer, which the
-# views must refuse.
-handoff-cases: $(HANDOFF_STAGE) ## Show the hand-off views refuse an SDC that drives the clock ports
+# views must refuse. This case needs the finished top.
+handoff-views-cases: $(HANDOFF_STAGE) ## Show the hand-off views refuse an SDC that drives the clock ports
 	@mkdir -p $(HANDOFF_TOP_DIR)/handoff_case $(HANDOFF_TOP_DIR)/logs
 	@if env -u TOP_VIEWS $(HANDOFF_ENV) HANDOFF_CORNER=FF HANDOFF_DIR=$(HANDOFF_TOP_DIR)/handoff_case $(HANDOFF_OPENROAD) \
 	    > $(HANDOFF_TOP_DIR)/logs/handoff_case.log 2>&1; then \

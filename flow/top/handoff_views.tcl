@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff_views.tcl  Abstract and timing model of the top, one corner
+# handoff_views.tcl  Abstract, timing model and SDC of the top
 # ============================================================================
 
 # One corner is loaded per session. With several, the fast view would get
@@ -32,6 +32,11 @@ read_liberty $::env(SLICE_VIEWS_DIR)/slc_slice_$role($corner).lib
 
 read_db $::env(TOP_DB)
 
+set mode func
+if {[info exists ::env(HANDOFF_MODE)]} {
+  set mode $::env(HANDOFF_MODE)
+}
+
 # A block without a timing view would drop out of the model unnoticed
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -40,7 +45,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-if {$corner eq "SS"} {
+if {$corner eq "SS" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/bayberry_slc.lef
 }
 
@@ -50,9 +55,14 @@ if {$corner eq "SS"} {
 read_spef $::env(TOP_SPEF)
 
 set ::clock_tree_built  1
-set ::env(SIGNOFF_MODE) func
-read_constraints $::env(HANDOFF_SDC) func
-require_constrained
+set ::env(SIGNOFF_MODE) $mode
+read_constraints $::env(HANDOFF_SDC) $mode
+
+# Only the model's mode stops here. The shift SDC is written as it stands,
+# and check-handoff judges it with the other views.
+if {$mode eq "func"} {
+  require_constrained
+}
 
 # ---- Clock port drivers ----------------------------------------------------
 # write_timing_model counts a clock port's driving cell into every arc, so
@@ -90,9 +100,13 @@ if {[llength $driven]} {
 puts "handoff_views: no driving cell on clock ports [join $clock_ports {, }]"
 
 # The constraints as applied go with the views, since the SDC in the
-# repository reads the sign-off tool's helper procedures.
+# repository reads the sign-off tool's helper procedures. Only func gets a
+# timing model.
 if {$corner eq "SS"} {
-  write_sdc -no_timestamp $views_dir/bayberry_slc_func.sdc
+  write_sdc -no_timestamp $views_dir/bayberry_slc_$mode.sdc
+}
+if {$mode ne "func"} {
+  exit
 }
 
 # ---- Timing model ----------------------------------------------------------
