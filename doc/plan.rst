@@ -968,15 +968,20 @@ A slice is near square with its pin edge west in its own orientation. All of
 its 805 pins lie on that edge on M4, spread evenly over it in the order
 ``wr_*``, ``rd_*``, ``ret_*``, ``evict_*`` and then the rest from north to
 south. The data macros stand in a north row (groups 0 and 1) and a south row
-(groups 2 and 3) of eight, in back-to-back pairs (R0 then MY), so that each
-pair's pins face a pin channel. The north row is mirrored top to bottom (MX
-then R180), so that the clock, enable and address pins at the macro's top
-end face the street in both rows. Byte lane m of every group stands in pair
-column m, so that a lane's write data, read data and eviction data stay in
-one column. Four pairs of 16.72 um, three inner channels of 14 um and an east
-channel of 12 um leave a west channel of about 16 um in the 137.16 um core,
-which also holds the port registers beside the rows. An inner channel takes
-the 150 pins of two banks out through its mouth, and at 12 um that mouth
+(groups 2 and 3) of eight. The two banks of a pair face each other across
+their pin channel (MY then R0 in the south row), and pairs stand back to
+back, so that no bank pin faces the west channel or the core's east edge.
+The north row is mirrored top to bottom (R180 then MX), so that the clock,
+enable and address pins at the macro's top end face the street in both rows.
+Byte lane m of every group stands in pair column m, so that a lane's write
+data, read data and eviction data stay in one column. Four pairs of 30.72 um
+(two banks of 8.36 um and a pin channel of 14 um) leave a west channel of
+about 14 um in the 137.16 um core, which holds the port registers beside
+the rows. With the pairs back to back and pins facing outwards, the west
+channel also carried lane 0's bank pins, and the router left 2,414 markers
+after ten passes (run r13) against 1,981 after five with the pairs facing
+(run r15). A pin channel takes the 150 pins of two banks out through its
+mouth, and at 12 um that mouth
 overflowed at global route (run r06). The slice routes only
 to M5 and the macros block M1 to M4, so a street of about 53 um
 (137.16 - 2 x 42.0) runs east from the pin edge between the two rows. It

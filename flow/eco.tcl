@@ -330,27 +330,30 @@ foreach net [$block getNets] {
 puts $log "[dict size $touched] nets changed, wires removed from $rerouted of them, $unrouted nets left unrouted"
 
 # ---- Route ------------------------------------------------------------------
-# An incremental global route that ends with congestion (GRT-0116) leaves
-# nothing for the detailed router to mend, so the ECO is not taken and fill
-# starts from the routed database. This happened on the top of r13, whose
-# hold buffers crowd the queue SRAMs' pin edge.
-if {[catch {global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt -verbose} message]} {
-  if {![string match *GRT-0116* $message]} {
-    error "eco: global_route: $message"
-  }
+# The incremental global route of the r13 and r14 tops ended with three
+# overflowing edges, which the detailed router can take. A route that
+# leaves more than ECO_OVERFLOW_LIMIT edges over capacity is not taken, and
+# fill starts from the routed database.
+set overflow_limit [expr {[info exists ::env(ECO_OVERFLOW_LIMIT)] ? $::env(ECO_OVERFLOW_LIMIT) : 20}]
+# The incremental route writes no congestion report, so the overflow is
+# read from the total of its congestion table.
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -verbose
+set output [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $output -> overflow]} {
+  error "eco: no congestion table in the incremental global route's output"
+}
+puts $log "incremental global route: overflow $overflow (limit $overflow_limit)"
+if {$overflow > $overflow_limit} {
   file copy -force $out_dir/route.odb $out_dir/eco.odb
   set handle [open $out_dir/eco_summary.txt w]
   puts $handle "[[ord::get_db_block] getName] ECO not taken"
-  puts $handle "global route of the [dict size $touched] changed nets ended with congestion (GRT-0116),"
-  if {[file exists $out_dir/eco_congestion.rpt]} {
-    puts $handle "see $out_dir/eco_congestion.rpt"
-  } else {
-    puts $handle "the incremental route wrote no congestion report; its congestion table is in the stage log"
-  }
+  puts $handle "global route of the [dict size $touched] changed nets left $overflow overflowing gcell edges"
+  puts $handle "(limit $overflow_limit), see the congestion table in the stage log"
   puts $handle ""
   puts $handle "eco.odb is a copy of route.odb"
   close $handle
-  puts $log "global route ended with congestion, ECO not taken, eco.odb is a copy of route.odb"
+  puts $log "global route left $overflow overflowing edges, ECO not taken, eco.odb is a copy of route.odb"
   close $log
   exit 0
 }

@@ -68,23 +68,22 @@ set core_ury [um [$core yMax]]
 # The sixteen 256x32 banks sort as four granule groups of four byte lanes.
 # Lane m of every group shares pair column m, so that a lane's write data,
 # read return and eviction data stay in one column. Groups 0 and 1 (half-line
-# 0) form the north row, groups 2 and 3 the south row, and each pair stands
-# back to back (R0, MY) with its pins facing the channels on either side.
-# The north row is mirrored top to bottom (MX, R180), so that the clock,
-# enable and address pins at the macro's top end face the street in both
-# rows. Unmirrored, a north bank's clock ran 42 um up its pin channel and
-# came 100 ps late at global route.
+# 0) form the north row, groups 2 and 3 the south row. The two banks of a
+# pair face each other across their pin channel, and pairs stand back to
+# back, so that no bank pin faces the west channel, which is left to the
+# port registers. The north row is mirrored top to bottom, so that the
+# clock, enable and address pins at the macro's top end face the street in
+# both rows. Unmirrored, a north bank's clock ran 42 um up its pin channel
+# and came 100 ps late at global route.
 set bank_width    8.36
 set bank_height   42.0
 set pin_channel   14.0
 set pair_pitch    [expr {2 * $bank_width + $pin_channel}]
 
-# An inner channel carries the pins of two banks, some 150 nets, out through
+# A pin channel carries the pins of two banks, some 150 nets, out through
 # its mouth to the street, and at 12 um its mouth overflowed at global route.
-# The east channel serves one column of pins, and the west channel also takes
-# the port registers of the pins beside the rows, so it gets the rest.
-set east_channel  12.0
-set west_channel  [expr {$core_urx - $core_llx - 4 * 2 * $bank_width - 3 * $pin_channel - $east_channel}]
+# The west channel takes the rest of the width.
+set west_channel  [expr {$core_urx - $core_llx - 4 * $pair_pitch}]
 
 set banks [instances_of fakeram7_256x32]
 if {[llength $banks] != 16} {
@@ -98,12 +97,12 @@ for {set index 0} {$index < 16} {incr index} {
   set group [expr {$index / 4}]
   set lane  [expr {$index % 4}]
   set side  [expr {$group % 2}]
-  set x     [expr {$core_llx + $west_channel + $lane * $pair_pitch + $side * $bank_width}]
+  set x     [expr {$core_llx + $west_channel + $lane * $pair_pitch + $side * ($bank_width + $pin_channel)}]
   set y     [lindex $row_y [expr {$group / 2}]]
   if {$group < 2} {
-    set orientation [expr {$side ? "R180" : "MX"}]
+    set orientation [expr {$side ? "MX" : "R180"}]
   } else {
-    set orientation [expr {$side ? "MY" : "R0"}]
+    set orientation [expr {$side ? "R0" : "MY"}]
   }
   place_macro -macro_name [[lindex $banks $index] getName] -location [list $x $y] -orientation $orientation
 }

@@ -48,8 +48,10 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 # parasitics from a SPEF while data nets take placement parasitics.
 # Setup repair keeps the repeaters that repair_design put in, because it
 # removed those of a 460 um wire from scan_in[15] into u_slice3 and left
-# 3.1 ns of slew there, which no later step repaired.
-repair_design
+# 3.1 ns of slew there, which no later step repaired. Slew and load are
+# repaired with a 20% margin, because after extraction 161 slice pins and
+# 72 top pins stood over the 320 ps limit, the worst at 402 and 509 ps.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 
 read_clock_spef $out_dir/grt_clock

@@ -75,7 +75,7 @@ proc gated {net} {
   }
 }
 
-proc hang_on_register_tree {macro_pins name} {
+proc hang_on_register_tree {macro_pins name {levels_up 0}} {
   set block [ord::get_db_block]
   set leaves {}
   foreach net [$block getNets] {
@@ -112,7 +112,14 @@ proc hang_on_register_tree {macro_pins name} {
       }
     }
 
-    set feed   [[$best findITerm A] getNet]
+    # Fed from a net higher in the tree, the copy clocks its macro earlier
+    # than the leaf's registers by about one buffer a level.
+    set feed [[$best findITerm A] getNet]
+    for {set level 0} {$level < $levels_up} {incr level} {
+      set driver [$feed getFirstOutput]
+      if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} break
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
     set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_${name}_$index]
     set net    [odb::dbNet_create $block clknet_${name}_$index]
     $net setSigType CLOCK
@@ -225,10 +232,25 @@ proc move_far_clock_loads {far_um radius_um} {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
+    # The copy stands among its loads, but no further than far_um from the
+    # buffer that feeds it. An 84 um input wire left one copy's registers
+    # 48 ps behind the mean after routing.
+    set load_x [expr {$sum_x / [llength $loads]}]
+    set load_y [expr {$sum_y / [llength $loads]}]
+    set feeder [$feed getFirstOutput]
+    set reach  0.0
+    if {$feeder ne "NULL"} {
+      lassign [$feeder getAvgXY] found feed_x feed_y
+      set reach [expr {abs($load_x - $feed_x) + abs($load_y - $feed_y)}]
+    }
+    if {$reach > $far_distance} {
+      set load_x [expr {$feed_x + ($load_x - $feed_x) * $far_distance / $reach}]
+      set load_y [expr {$feed_y + ($load_y - $feed_y) * $far_distance / $reach}]
+    }
     set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_far_$index]
     set net    [odb::dbNet_create $block clknet_far_$index]
     $net setSigType CLOCK
-    $buffer setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+    $buffer setLocation [expr {round($load_x)}] [expr {round($load_y)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net

@@ -22,6 +22,7 @@ ci-flow:
 	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) slice-floorplan-targets -- $(MAKE) --no-print-directory check-slice
 	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) early-signoff -- $(MAKE) --no-print-directory early
 	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) target-checks-fail-on-bad-inputs -- $(MAKE) --no-print-directory targets-cases
+	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) handoff-checks-fail-on-bad-inputs -- $(MAKE) --no-print-directory handoff-cases
 	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) four-state -- $(MAKE) --no-print-directory four-state
 	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) four-state-fails-on-bad-inputs -- $(MAKE) --no-print-directory four-state-cases
 	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) scan-shift-placed-slice -- $(MAKE) --no-print-directory scan-shift-slice \

@@ -150,20 +150,24 @@ def main():
     checker.check("macro count", len(banks) == 16 and len(smalls) == 5,
                   f"{len(banks)} fakeram7_256x32, {len(smalls)} fakeram7_64x28")
 
-    # The north row is mirrored top to bottom, so that both rows have their
-    # clock and control pins at the street.
+    # The two banks of a pair face each other across their pin channel, and
+    # pairs stand back to back. The north row is mirrored top to bottom, so
+    # that both rows have their clock and control pins at the street.
     rows_by_y = {}
     for inst in banks:
         rows_by_y.setdefault(inst.getBBox().yMin(), []).append(inst)
     pairs_ok = len(rows_by_y) == 2 and all(len(row) == 8 for row in rows_by_y.values())
     for y, row in rows_by_y.items():
-        orients = ("MX", "R180") if y == max(rows_by_y) else ("R0", "MY")
+        orients = ("R180", "MX") if y == max(rows_by_y) else ("MY", "R0")
         row.sort(key=lambda inst: inst.getBBox().xMin())
         for west, east in zip(row[0::2], row[1::2]):
-            if (west.getOrient(), east.getOrient()) != orients or west.getBBox().xMax() != east.getBBox().xMin():
+            if (west.getOrient(), east.getOrient()) != orients or west.getBBox().xMax() >= east.getBBox().xMin():
                 pairs_ok = False
-    checker.check("bank pairs R0/MY south, MX/R180 north", pairs_ok,
-                  f"{len(rows_by_y)} rows, back-to-back pairs west to east")
+        for east, west in zip(row[1::2], row[2::2]):
+            if east.getBBox().xMax() != west.getBBox().xMin():
+                pairs_ok = False
+    checker.check("bank pairs MY/R0 south, R180/MX north", pairs_ok,
+                  f"{len(rows_by_y)} rows, pairs facing across their pin channel, back to back west to east")
     checker.check("tag/mask pins west", all(inst.getOrient() == "R0" for inst in smalls) and len(smalls) == 5,
                   "fakeram7_64x28 in R0")
 

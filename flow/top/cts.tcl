@@ -46,32 +46,53 @@ clock_tree_synthesis \
   -apply_ndr             none \
   -repair_clock_nets
 
-hang_on_register_tree $queue_pins queue
+# The queue SRAMs hold their inputs 50 ps after the clock at every corner,
+# and slice outputs reach them through another branch, so hold repair there
+# took some 460 buffers in front of one macro's pin edge. Fed two levels
+# above the registers' leaves, the SRAMs are clocked earlier and their
+# inputs need less hold delay. Their inputs and outputs had over 400 ps of
+# setup slack.
+hang_on_register_tree $queue_pins queue 2
 
 # ---- Slice clock trunk -----------------------------------------------------
 # Each slice's registers are clocked some 250 ps after its clk pin. The
 # slices therefore take the clock from the port through a trunk of their own,
-# with one buffer beside each clk pin, and the earlier of the two trees is
-# delayed below to meet the other.
-set trunk_root [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] BUFx12f_ASAP7_75t_L] clkbuf_slice_root]
-set trunk_net  [odb::dbNet_create $block clknet_slice_trunk]
-$trunk_net setSigType CLOCK
+# and the earlier of the two trees is delayed below to meet the other. The
+# trunk runs from the port to one buffer at the centre of the four clk pins,
+# and from there to one buffer beside each pin. Driven straight from the
+# port, the east slices' branches were 220 um longer and u_slice3 was
+# clocked last.
+proc trunk_buffer {block master name location feed} {
+  set buffer [odb::dbInst_create $block $master clkbuf_$name]
+  set net    [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+set trunk_master [odb::dbDatabase_findMaster [ord::get_db] BUFx12f_ASAP7_75t_L]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-$trunk_root setLocation [expr {[$port_box xMax] + 2 * $dbu}] [$port_box yMin]
-$trunk_root setPlacementStatus PLACED
-[$trunk_root findITerm A] connect $clock_net
-[$trunk_root findITerm Y] connect $trunk_net
+set trunk_net [trunk_buffer $block $trunk_master slice_root \
+  [list [expr {[$port_box xMax] + 2 * $dbu}] [$port_box yMin]] $clock_net]
+set trunk_root [$block findInst clkbuf_slice_root]
+
+set sum_x 0
+set sum_y 0
+foreach iterm $slice_pins {
+  set box [$iterm getBBox]
+  incr sum_x [$box xMin]
+  incr sum_y [$box yMin]
+}
+set centre [list [expr {$sum_x / 4}] [expr {$sum_y / 4}]]
+set centre_net [trunk_buffer $block $trunk_master slice_centre $centre $trunk_net]
 
 set index 0
 foreach iterm $slice_pins {
-  set box    [$iterm getBBox]
-  set buffer [odb::dbInst_create $block [$trunk_root getMaster] clkbuf_slice_$index]
-  set net    [odb::dbNet_create $block clknet_slice_$index]
-  $net setSigType CLOCK
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $trunk_net
-  [$buffer findITerm Y] connect $net
+  set box [$iterm getBBox]
+  set net [trunk_buffer $block $trunk_master slice_$index [list [$box xMin] [$box yMin]] $centre_net]
   $iterm connect $net
   incr index
 }
