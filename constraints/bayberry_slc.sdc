@@ -132,8 +132,9 @@ if {$mode eq "shift"} {
 
 # ---- Scan ports --------------------------------------------------------------
 # Chains 0 to 18 shift on clk and chain 19 on pclk. Outside shift the tester
-# drives and reads no chain, so scan_in and scan_out keep a nominal 5% of the
-# core period there. An east slice's last flop reaches the west edge's
+# drives and reads no chain, so the clk chains' scan_in and scan_out keep a
+# nominal 5% of the core period there. Chain 19 keeps 30% of pclk in every
+# mode. An east slice's last flop reaches the west edge's
 # scan_out in some 470 ps, which a 30% budget of the core period could not
 # hold, and scan_in reaches the south-east slice as late.
 set test_budget [expr {0.3 * $clk_period}]
