@@ -1,0 +1,5 @@
+# ============================================================================
+# ir_spread_hot_slice.tcl  Ten times the power of u_slice0
+# ============================================================================
+
+dict set ::so::watts u_slice0 [expr {10 * [dict get $::so::watts u_slice0]}]
