@@ -54,8 +54,12 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 
+# Hold buffers keep 40 ps of setup slack on the paths they delay, as at the
+# tree stage. Without it, an HB4 delay cell at a bank-select register's
+# output fed seven loads and took 112.6 ps from the slice's worst routed
+# setup path (r15).
 read_clock_spef $out_dir/grt_clock
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 40
 
 # A whole route takes about a minute, so the repaired placement is routed
 # afresh rather than incrementally. Hold buffers put in on placement
