@@ -50,3 +50,11 @@ r14,2460d79,slc_slice,global route,,,,11379,,,,partial run: capacity held back o
 r14,2460d79,slc_slice,detailed route,-117.4,-12812.1,-4.5,0,2759,,,partial run: pin channels at 25% density during global placement; global route setup -37.7 ps
 r14,2460d79,bayberry_slc,detailed route,,,,0,139,,,partial run: r14 global route with up to 30 passes; stopped in the 16th
 r14,2460d79,bayberry_slc,detailed route,-61.9,-3215.8,-9.0,0,467,87508,41083,partial run: HB1xp67 to HB4xp67 free for hold repair; 2571 hold buffers
+r15,1e7c633,slc_slice,global route,-14.7,-54.7,8.7,0,,4200.2,29382,partial run S1: banks facing across their pin channels; 737 hold buffers
+r15,1e7c633,slc_slice,detailed route,,,,0,1069,,,partial run S1: markers after ten passes (r13: 2414)
+r15,1e7c633,slc_slice,global route,-15.6,-106.7,-23.5,0,,4240.8,29834,partial run S3: facing banks and ports in one band beside the street; stopped at the route gate
+r15,1e7c633,bayberry_slc,clock tree,-55.8,-4285.0,9.5,,,6518.4,41049,partial run T0: r14 tree on earlier slice views; 1219 hold buffers
+r15,f73709f,bayberry_slc,clock tree,-7.6,-37.9,-25.9,,,6468.6,40598,partial run T1: central slice trunk and queue SRAMs two levels up; 742 hold buffers
+r15,f73709f,bayberry_slc,global route,-105.1,-4071.1,-17.8,0,,6387.9,39685,partial run TT: T1 flow on S1 views; 1131 hold buffers
+r15,f73709f,slc_slice,global route,-24.8,-47.2,9.1,0,,4219.8,29562,make signoff; 894 hold buffers
+r15,f73709f,slc_slice,detailed route,-76.7,-3468.0,9.9,0,249,4219.8,29562,make signoff; 20 router passes in 119 min; signoff run FAIL on record only (r14 figures) with 7 checks open

@@ -15,18 +15,22 @@ ways, tags, fill masks, sixteen `fakeram7_256x32` data banks, fill registers
 and read-return buffers). It holds 86 SRAM macros. The specification is
 doc/plan.rst, the port and register description doc/interface.rst.
 
-![Routed slice](runs/img/r14_slice_routed.png)
+![Routed slice](runs/img/r15_slice_routed.png)
 
 ## Targets and results
 
 The RTL was frozen at commit c11f5f0 (runs/r07_rtl_freeze.rst). One change
 has been made since, with its reason from the sign-off timing of r10: the
 eviction queue registers each header before writing it to its row (commit
-6d5886e). Unless the last column names another run, the figures below come
-from r14 (runs/r14_clean_signoff.rst): one call of `make signoff THREADS=8`
-in a clean clone of commit 2460d79, which took both levels to GDS, ran
-`signoff run` at both levels and every script, and ended in 3 hours and 18
-minutes. Neither level is signed off: the open items follow the table and
+6d5886e). The slice's figures come from r15 (runs/r15_clean_signoff.rst):
+one call of `make signoff THREADS=8` in a clean clone of commit f73709f,
+which took the slice to GDS and ran its `signoff run`, while the top was
+still in its flow when the work was landed. The top's figures, flat timing
+and the scripts' results come from r14 (runs/r14_clean_signoff.rst): one
+call of `make signoff THREADS=8` in a clean clone of commit 2460d79, which
+took both levels to GDS, ran `signoff run` at both levels and every script,
+and ended in 3 hours and 18 minutes. The last column names the run of each
+figure. Neither level is signed off: the open items follow the table and
 stand in signoff/pending.
 
 | Target | Specification | Measured | Run |
@@ -34,8 +38,8 @@ stand in signoff/pending.
 | Camera beats per kcycle | at least 1,000 | 1,000 | testbench `workload` |
 | ISP beats per kcycle | at least 1,000 | 1,000 | testbench `workload` |
 | ISP read-hit latency | at most 10 cycles | 8 | testbench `workload` |
-| Coverage, all runs | 90% of lines and branches | 100% and 100% at both levels | r14 |
-| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20, top 29 and 18 | r14 |
+| Coverage, all runs | 90% of lines and branches | 100% and 100% at both levels | r14, r15 |
+| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20 (r15), top 29 and 18 (r14) | r14, r15 |
 | Slice cells, first synthesis | estimate 24,000 | 26,146 (RETURN_DEPTH 4) | r01 |
 | Top cells, first synthesis | estimate 14,000 | 29,807 | r01 |
 | Slice outline at 52% | near square | 139.32 um square | r07 |
@@ -44,12 +48,12 @@ stand in signoff/pending.
 | Channels between slices | at most 12 um | 11.88 um | r14, `make targets` |
 | SLVT share | at most 28% | slice 5.0%, top 10.0% | r14, `make targets` |
 | `fakeram_256x64` in any netlist | none | none in the synthesized and final netlists | r14, `make targets` |
-| Slice setup, SS, sign-off | met | -74.3 ps inside (319 endpoints), -59.6 ps on `evict_data` outputs (12) | r14 |
-| Slice hold, FF, sign-off | met | -15.0 ps on 9 scan paths | r14 |
-| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | port skew 55.4 ps on 5 registers, slew 64.7 ps on 2 pins | r14 |
-| Slice router markers, DRC, LVS | clean | 2,324 markers, 173 DRC markers, 102 shorts | r14 |
-| Slice IR drop | at most 0.5% | VDD passes, VSS 0.546% | r14 |
-| Slice power, workload | none set | 130.3 mW (118.9 mW in macros) | r14 |
+| Slice setup, SS, sign-off | met | -76.7 ps inside (214 endpoints), -47.7 ps on `evict_mask` outputs (9) | r15 |
+| Slice hold, FF, sign-off | met | met, +8.4 ps | r15 |
+| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | port skew met, slew up to 65.3 ps on 13 pins | r15 |
+| Slice router markers, DRC, LVS | clean | 249 markers, 6 DRC markers, 29 shorts | r15 |
+| Slice IR drop | at most 0.5% | VDD passes, VSS 0.545% | r15 |
+| Slice power, workload | none set | 130.0 mW | r15 |
 | Top setup, SS, sign-off | met | -64.9 ps inside (154 endpoints), -27.6 ps on `dram_wdata` outputs (116) | r14 |
 | Top hold, FF, sign-off | met | -26.6 ps, slice outputs into the queue SRAM, 22 endpoints | r14 |
 | Top port skew, sign-off | at most 46.9 ps | 48.4 ps on 33 camera skid registers | r14 |
@@ -60,49 +64,56 @@ stand in signoff/pending.
 | Flat timing, hold | met | -36.6 ps at FF on crossings in func and shift, -14.8 ps at SS in shift | r14, `make flat-timing` |
 | Scan shift, every chain | every bit right | pass at both levels, 0 of 97,824 values wrong | r14 |
 | Four-state after reset | no unknown control output | pass | r14 |
-| Sign-off, both levels | SIGNOFF PASS | slice OPEN (22 checks pass), top FAIL (21 checks pass; clocks and record failed, both now listed or updated) | r14 |
+| Sign-off, both levels | SIGNOFF PASS | slice FAIL in r15 (21 checks pass; record failed on r14's figures, now updated), top FAIL in r14 (21 checks pass; clocks and record failed, both now listed or updated) | r14, r15 |
 | `make signoff`, clean checkout | reaches GDS and sign-off at both levels | one call reached GDS, `signoff run` at both levels and every script | r14 |
 
 ## Open items
 
-- The slice keeps 2,324 router markers, 1,689 of them along the south bank
-  row's top edge, where the nets of the west channel and the first inner
-  channel turn into the street (r14). Keeping the channels at a quarter of
-  the street's cell density during placement made it worse (2,759 markers),
-  and a global route with capacity held back on M2 to M5 overflowed 11,379
-  edges, nearly all in the bank rows (runs/r14). Each bank row has 219 of
-  the slice's ports beside it, whose nets also turn in the west channel.
-- The top's router markers (468) lie in front of the pin edge of the queue
-  SRAM `u_evict.u_ram_beat1`, among 462 hold buffers (r14). The route's
-  count was still halving each pass when it stopped after ten. A partial
-  run with more passes reached 139 markers after fifteen (runs/r14).
-- The top misses setup by 64.9 ps (`u_slice3/evict_valid` into the queue's
-  drain counter) and hold by 26.6 ps at FF (slice outputs into the queue
-  SRAM's data pins), since its ECO was not taken again: its incremental
-  global route ended with 3 overflows, as in r13 (r14). Flat timing of both
-  levels misses setup by 74.2 ps at SS and hold by 36.6 ps at FF. On a
-  partial rebuild of the top with the kit's delay cells (`HB1xp67` to
-  `HB4xp67`) free for hold repair, hold buffers fell from 4,195 to 2,571
-  and routed hold at FF from -26.6 to -9.0 ps (runs/r14). The flow does not
-  use them yet.
-- The slice misses setup by 74.3 ps on paths from the bank-select registers
-  to the return registers. On the worst, the launching clock comes 47.4 ps
-  after the capturing one, and three hold buffers add 111.6 ps (r14).
-- Port skew misses by 8.5 ps in the slice (`u_wr_fifo.wr_credit`) and by
-  1.5 ps at the top (`u_camera.u_aw_skid`, behind a buffer that the
-  far-load step placed), and one slice clock pin has 64.7 ps of slew
-  against 60 ps (r14).
+- The slice keeps 249 router markers, 220 of them at the south bank row's
+  top edge, at the pin edges of the west banks of pairs 0 and 2 (r15). With
+  the banks facing each other across their pin channels and 20 router
+  passes, the count fell from 2,324 (r14), but the slice's detailed route
+  took 119 minutes, and the router's own schedule raised the count in its
+  17th pass (runs/r15).
+- The slice misses setup by 76.7 ps from the bank-select registers to the
+  return registers. On the worst path the launching register's gated clock
+  comes 55 ps after the capturing one, and a delay cell from hold repair at
+  global route adds 112.6 ps (r15). From commit 7407002 that repair keeps
+  40 ps of setup slack, which no full run has used yet.
+- 13 slice clock pins have up to 65.3 ps of slew at TT against 60 ps, and
+  62 slice pins are over the 320 ps slew limit at SS, worst 353.2 ps (r15).
+- The top's figures are those of r14, since r15's top had not reached
+  sign-off when the work was landed. In r14 the top missed setup by 64.9 ps
+  (`u_slice3/evict_valid` into the queue's drain counter), hold by 26.6 ps
+  at FF (slice outputs into the queue SRAM's data pins) and port skew by
+  1.5 ps, and kept 468 router markers in front of the queue SRAM's pin
+  edge, among 462 hold buffers. r15's top tree, with the slice trunk through
+  one central buffer and the queue SRAMs clocked two levels above the
+  register leaves, left 746 hold buffers after the tree against 3,063 in
+  r14, and setup -34.1 ps against -114.6 ps (runs/r15). A partial run of the
+  same flow at global route still misses setup by 105.1 ps, from
+  `u_slice3`'s `walk_done` through the drain counter's four-slice
+  reduction, which is not yet changed.
 - The top's IR drop is 4.18% on VDD and 4.51% on VSS against 2.5%, worst
-  at each slice's centre (r13, r14). The top's own cells see at most
-  1.54%. In the check's current file, most of a slice's current enters its
-  M5 pins through the vias of one row on the slice's centre line.
-- The slice's VSS drop is 0.546% against 0.5% at the mask macro (r09 to
-  r14).
-- The ECO stage leaves fast-corner hold misses made by its own clock-pin
-  buffers after hold repair (r12). On the slice its reroute left some 9,200
-  markers, so the slice's ECO runs only with `SLICE_ECO=1`.
-- The top's clock trunk reaches `u_slice3` last, which moves slack between
-  the slices' inputs and outputs. It was not changed.
+  at each slice's centre (r14), while its own cells see at most 1.54%. A
+  small case (tests/cases/ir_block_feed.tcl) shows that the static solver
+  feeds a macro's current at one node per supply pin, tied to the centre of
+  each of the pin's shapes, so each slice's full-height M5 straps take all
+  of its current on its centre line. `scripts/ir_spread.tcl` solves the top
+  with each slice's current drawn along its straps instead. On an earlier
+  layout it gave 8.63% and 5.98% against the check's 15.89% and 13.88%. It
+  has not yet been run on a current layout, so the miss is not yet shown to
+  come from the check's current model alone.
+- The slice's VSS drop is 0.545% against 0.5% at the mask macro (r09 to
+  r15).
+- The ECO's detailed router routes every net again in its first passes, so
+  a reroute costs as much as the route stage, and on the slice it ended
+  above the route's marker count (runs/r15). The slice's ECO runs only with
+  `SLICE_ECO=1`.
+- `make handoff` checks every view, and the shift-mode SDC fails its
+  check: OpenSTA passes no rising edge through a clock gate whose scan
+  enable case analysis holds at 1, so 5,971 endpoints behind the gates are
+  unconstrained there. `signoff run` times those registers itself.
 - The `cells` settings of the sign-off limits (48,000 for the slice, 28,000
   for the top) are a ceiling of twice each level's estimate. The planned
   sizes are the first-synthesis counts, 26,146 and 29,807 (doc/plan.rst,
@@ -138,7 +149,7 @@ pin slew against its own bound.
 | `make place-top`, `make finish-top` | top to placement, and to its final database and GDS |
 | `make signoff` | both levels from a clean checkout to GDS, ECOs included, `signoff run` at each, and the scripts below |
 | `make eco-slice`, `make eco-top` | setup, hold and clock-pin slew repair on a level's routed database (the slice's with `SLICE_ECO=1`) |
-| `make handoff` | abstract LEF, Liberty at SS, TT and FF, func SDC, GDS, netlist, SPEF and manifest of the finished top in build/bayberry_slc/handoff |
+| `make handoff` | the top's abstract LEF, Liberty at SS, TT and FF, func and shift SDC, GDS, netlist and SPEF, the slice's views, GDS, netlist and SPEF, the pin plan and kit set-up script, a manifest, and the check of every view (`make handoff-cases` shows each check failing on a bad input) |
 | `make flat-timing` | flat timing of the top with its four slices in sta, func and shift at SS and FF |
 | `make scan-shift-slice`, `make scan-shift-top` | a pattern flushed through every scan chain of a level's netlist |
 | `make four-state` | four-state simulation in Icarus, no control output unknown after reset |
