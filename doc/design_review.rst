@@ -178,52 +178,52 @@ the run that covers it.
      - Detailed route stopped after ten passes while the top's marker count still halved each pass (1,284, 998, 504), and five more passes took it to 139.
      - medium
      - The router runs up to 20 passes and stops early at zero. Each pass's count is in the stage log.
-     - r15, route stage logs of both levels.
+     - r15 slice: 249 markers after 20 passes against 2,324 after ten in r14, but the route took 119 minutes and the router's schedule raised the count in pass 17. The pass limit stays open for run time.
    * - R-2
      - 1,689 of the slice's 2,324 router markers lay along the south bank row's top edge, where lane 0's bank pins in the west channel and the first inner channel met the nets turning into the street.
      - high
      - The two banks of a pair face each other across their pin channel and pairs stand back to back, so that no bank pin faces the west channel. A pin band beside the street alone, and with the facing pairs, was tried and dropped, since it cost setup before repair and routing.
-     - r15 section 4.1 (partial runs S1 to S3) and the slice of r15.
+     - r15 section 4.1 (partial runs S1 to S3), and the slice of r15: 249 markers, 6 DRC markers and 29 shorts against 2,324, 173 and 102.
    * - R-3
      - The slice's worst setup path carried three hold buffers (111.6 ps) at a launching register whose clock came 47.4 ps late behind a clock gate, and the kit's delay cells were barred from hold repair.
      - medium
-     - HB1xp67 to HB4xp67 are free for hold repair at both levels. The late gated branch is not yet changed.
-     - r15 slice, hold buffers at global route 894 against 2,358 in r14.
+     - HB1xp67 to HB4xp67 are free for hold repair at both levels, and hold repair at global route keeps 40 ps of setup slack (commit 7407002). The gated branches lie within 13 ps of the register mean, so the 55 ps of the worst path lies between leaves of one branch and is not yet changed.
+     - r15 slice: hold met, 894 hold buffers at global route against 2,358, setup -76.7 ps with an HB4 cell on the worst path (before the setup margin). r15 section 4.4.
    * - R-4
      - 462 hold buffers and 7,156 cells stood in front of the queue SRAM ``u_ram_beat1``'s pin edge, where the top's hold misses and 459 of its 468 markers were, because the SRAMs' inputs from the slices needed 50 ps of hold through another clock branch.
      - high
      - The queue SRAMs are clocked from two tree levels above the register leaves beside them.
-     - r15 section 4.2 (T0 and T1) and the top of r15.
+     - r15 section 4.2 (T0 and T1), and the top of r15: 746 hold buffers after the tree against 3,063, and 1,167 at global route against 4,195. Its routed figures were not in when the work was landed.
    * - R-5
      - The top missed setup by 64.9 ps from ``u_slice3`` into the drain counter, and the trunk reached ``u_slice3`` last, since each slice's buffer was driven from the port.
      - high
      - The trunk runs from the port to one buffer at the centre of the four clock pins. The path from ``walk_done`` and ``evict_valid`` through the drain counter's four-slice reduction is not yet changed.
-     - r15 section 4.2 (TT) and the top of r15.
+     - r15 top: setup -34.1 ps after the tree against -114.6 ps, -108.0 ps at global route against -145.2 ps, on the path from ``walk_done``.
    * - R-6
      - The top's IR check gave 4.18% and 4.51% against 2.5%, worst at each slice's centre, where the check feeds each slice's current, while the top's own cells saw 1.54%.
      - high
-     - Open. How the solver feeds a hardened block's current is being shown on a small case.
-     - Not yet covered.
+     - Open. A small case shows that the solver feeds a macro's current at one node per supply pin, tied to the centre of each of the pin's shapes. ``scripts/ir_spread.tcl`` draws each slice's current along its straps instead, and has been run only on an earlier layout.
+     - ``tests/cases/ir_block_feed.tcl``. On the earlier layout the spread model gave 8.63% and 5.98% against the check's 15.89% and 13.88%.
    * - R-7
      - The ECO was never taken: the top's incremental global route ended with three overflows, and the slice's reroute left more markers than the route.
      - medium
      - The ECO takes an incremental global route with up to 20 overflow. The router still routes every net again in its first passes.
-     - r15 section 4.3 and the top of r15.
+     - r15 section 4.3: on a routed slice the incremental route had no overflow, and the reroute gave 3,518 markers after seven passes against the route's 2,407. Open.
    * - R-8
      - 161 slice pins and 72 top pins were over the 320 ps slew limit at SS after extraction.
      - medium
      - repair_design at global route keeps 20% of slew and load in hand.
-     - r15, electrical check at both levels.
+     - r15 slice: 62 pins at up to 353.2 ps. Open.
    * - R-9
      - Port skew of 55.4 ps in the slice and 48.4 ps at the top against 46.9 ps, and 64.7 ps of clock slew on two slice pins against 60 ps.
      - medium
-     - A far-load copy stands no further than the far distance from its feed. The slice's cases are not yet changed.
-     - r15, clocks check at both levels.
+     - A far-load copy stands no further than the far distance from its feed. The slice's clock slew is not yet changed.
+     - r15 slice: port skew met, 13 clock pins at up to 65.3 ps. The top's clocks check has not run on r15.
    * - R-10
      - Flat timing missed setup by 65.3 ps on the crossings and hold by 36.6 ps from ``u_slice0``'s ``evict_data`` into the queue SRAM.
      - high
      - Follows R-4 and R-5.
-     - r15, ``make flat-timing``.
+     - Not run on r15.
 
 5 Status
 ========
@@ -231,4 +231,5 @@ the run that covers it.
 All ten testbench runs pass on the current RTL with ``RETURN_DEPTH`` 4, and
 both models report no error. The figures of DR-2 and DR-12 come from a
 placement with an ideal clock. Routed timing, gate-level runs and the IR
-check (DR-11) have not been run.
+check have been run at both levels in r14 and at the slice in r15. Neither
+level is signed off, and the open items stand in the sign-off pending list.

@@ -226,3 +226,15 @@ markers in its first seven passes, when it was stopped. The router routes
 every net again in its first passes, so an ECO reroute costs as much as the
 route stage and ends above the route's count unless it runs as long. The
 ECO is therefore not yet a small step (R-7 stays open).
+
+4.4 Gated branches of the slice tree
+------------------------------------
+
+A step that delays a clock gate's branch when its registers are clocked
+more than 15 ps ahead of the register mean was tried on r15's placed slice.
+At the tree stage no gate qualified. On r15's routed slice, with its
+extracted parasitics, the ten gates' register means lie between 241.5 and
+274.0 ps against a register mean of 254.1 ps (the return registers' gate
+at 241.5 ps). The 55 ps between the worst path's launching and capturing
+registers therefore lies within the branches, between their leaves, and
+the step was not taken into the flow.
