@@ -103,7 +103,52 @@ pairs 0 and 2.
 .. image:: img/r15_slice_routed.png
    :width: 400
 
-TOP_SECTION
+2 Top
+=====
+
+The top was built on the slice's final views. Its stages as far as they had
+gone when the work was landed are listed below.
+
+================  ==========  ===========  ==========  ========  ============
+Stage             Time        Setup WNS    Hold        Cells     Hold buffers
+================  ==========  ===========  ==========  ========  ============
+synth-top         0.3 min                              29,920
+slice-views       1.2 min
+floorplan, pdn    2.8 min
+place, repair     2.3 min
+cts-top           9.3 min     -34.1 ps     +9.5 ps     39,091    746
+grt-top           6.5 min     -108.0 ps    -27.6 ps    39,749    1,167
+route-top         running
+================  ==========  ===========  ==========  ========  ============
+
+Against r14 (cts-top -114.6 ps and 3,063 hold buffers, grt-top -145.2 ps,
+-38.8 ps and 4,195), the central slice trunk and the earlier queue SRAM
+clocks took three quarters of the hold buffers away. The worst setup path at
+global route runs from ``u_slice3``'s ``walk_done`` into
+``u_evict.drain_count`` (-108.0 ps), as in the partial run TT of section
+4.2. The worst hold misses at global route are input ports into
+``u_camera.u_aw_skid`` (-27.6 ps from ``cam_awaddr[1]``), the registers of
+r14's port-skew miss. The router's markers after its first sixteen passes
+were::
+
+  27619 9555 7594 2909 2083 1630 1316 1219 1008 744
+    412  258  232  137   97   86
+
+(r14: 504 after ten passes). Passes 14 and 15 took about ten minutes each.
+The ECO, fill, GDS, the top's ``signoff run``, flat timing, the scan shift
+simulations, the four-state simulation and the target checks had not run
+when the work was landed, so the top's sign-off figures remain those of
+r14.
+
+3 What was not run
+==================
+
+Of ``make signoff``, only the slice's build and ``signoff run`` ended
+before the work was landed. Flat timing, the scan shift simulations, the
+four-state simulation, the target checks and the top's ``signoff run`` of
+this commit have no result. ``make ci`` passed all 12 steps on clean clones
+of commits f73709f and 11ecb7f.
+
 
 4 Partial runs before the full run
 ==================================
@@ -132,16 +177,16 @@ kit's HB cells free for hold repair):
 
 The results at global route (after repair) are listed below.
 
-=====  ===========  ===========  ============  ==========  ===========
-Plan   Setup WNS    Setup WNS    Hold, FF      Hold        Cells
+=====  ===========  ===========  ============  ============  ===========
+Plan   Setup WNS    Setup WNS    Hold, FF      Hold          Cells
        before       after                      buffers
        repair       repair
-=====  ===========  ===========  ============  ==========  ===========
-r14    not kept     -22.1 ps     -11.7 ps      2,358       31,216
-S1     -111.7 ps    -14.7 ps     +8.7 ps       737         29,382
+=====  ===========  ===========  ============  ============  ===========
+r14    not kept     -22.1 ps     -11.7 ps      2,358         31,216
+S1     -111.7 ps    -14.7 ps     +8.7 ps       737           29,382
 S2     -204.0 ps    not reached  not reached   not reached
-S3     -155.8 ps    -15.6 ps     -23.5 ps      986         29,834
-=====  ===========  ===========  ============  ==========  ===========
+S3     -155.8 ps    -15.6 ps     -23.5 ps      986           29,834
+=====  ===========  ===========  ============  ============  ===========
 
 S2's setup repair at global route had not ended after 18 minutes and was
 stopped. S3 stopped at the route gate on hold (eight input ports into

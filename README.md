@@ -90,10 +90,11 @@ stand in signoff/pending.
   edge, among 462 hold buffers. r15's top tree, with the slice trunk through
   one central buffer and the queue SRAMs clocked two levels above the
   register leaves, left 746 hold buffers after the tree against 3,063 in
-  r14, and setup -34.1 ps against -114.6 ps (runs/r15). A partial run of the
-  same flow at global route still misses setup by 105.1 ps, from
-  `u_slice3`'s `walk_done` through the drain counter's four-slice
-  reduction, which is not yet changed.
+  r14, and setup -34.1 ps against -114.6 ps. At global route it missed
+  setup by 108.0 ps (r14: 145.2 ps), from `u_slice3`'s `walk_done` through
+  the drain counter's four-slice reduction, which is not yet changed, and
+  its router was at 86 markers after 16 passes when the work was landed
+  (runs/r15).
 - The top's IR drop is 4.18% on VDD and 4.51% on VSS against 2.5%, worst
   at each slice's centre (r14), while its own cells see at most 1.54%. A
   small case (tests/cases/ir_block_feed.tcl) shows that the static solver
