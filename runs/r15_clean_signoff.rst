@@ -258,6 +258,18 @@ TT's worst setup path at global route runs from ``u_slice3``'s
 three wire repeaters of 101.8, 144.5 and 27.1 ps and the drain counter's
 four-slice reduction into ``u_evict.drain_count``.
 
+TT's route, with up to 20 passes, left 63 router markers (r14: 468 after
+ten). The router's counts after each pass were::
+
+  28158 9990 7808 2623 1852 1397 1184 1082 880 696
+    486  334  211  127  101   99   94   94   66   64
+
+On its extracted parasitics setup was -68.0 ps (189 endpoints) and hold
+-13.8 ps at SS and -12.1 ps at FF (28 endpoints), with 1,131 hold buffers.
+The worst hold paths now run from ``u_slice0`` into the ISP return FIFO
+(``u_isp.g_return[0].u_fifo``), and none ends at a queue SRAM. TT's ECO
+had not ended when the work was landed.
+
 4.3 ECO on a routed slice
 -------------------------
 

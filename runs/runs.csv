@@ -60,3 +60,4 @@ r15,f73709f,slc_slice,global route,-24.8,-47.2,9.1,0,,4219.8,29562,make signoff;
 r15,f73709f,slc_slice,detailed route,-76.7,-3468.0,9.9,0,249,4219.8,29562,make signoff; 20 router passes in 119 min; signoff run FAIL on record only (r14 figures) with 7 checks open
 r15,f73709f,bayberry_slc,clock tree,-34.1,-482.1,9.5,,,,39091,make signoff; 746 hold buffers (r14: 3063)
 r15,f73709f,bayberry_slc,global route,-108.0,-3019.0,-27.6,0,,,39749,make signoff; 1167 hold buffers (r14: 4195); detailed route at 86 markers after 16 passes when the work was landed
+r15,f73709f,bayberry_slc,detailed route,-68.0,-2716.3,-13.8,0,63,6387.9,39685,partial run TT: T1 flow on S1 views with 20 router passes; worst hold now into the ISP return FIFO, none at the queue SRAMs

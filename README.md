@@ -94,7 +94,10 @@ stand in signoff/pending.
   setup by 108.0 ps (r14: 145.2 ps), from `u_slice3`'s `walk_done` through
   the drain counter's four-slice reduction, which is not yet changed, and
   its router was at 86 markers after 16 passes when the work was landed
-  (runs/r15).
+  (runs/r15). A partial run of the same flow, on slice views written at
+  the slice's global route, routed the top with 63
+  markers (r14: 468), setup -68.0 ps and hold -13.8 ps, none of it at the
+  queue SRAMs (runs/r15).
 - The top's IR drop is 4.18% on VDD and 4.51% on VSS against 2.5%, worst
   at each slice's centre (r14), while its own cells see at most 1.54%. A
   small case (tests/cases/ir_block_feed.tcl) shows that the static solver
