@@ -424,6 +424,11 @@ module top_evict
   // ends. B responses of one slice keep take order, so the first ones after
   // the snapshot are exactly the lines counted in it. The flag is raised from
   // the capture of a new mask, ahead of the acknowledge.
+  // drain_snapshot comes one edge after the last walk_done (top_waymask), so
+  // the snapshot is the count registered at that edge, less this edge's B
+  // response: the lines open when the walk ended that are still unanswered.
+  // Lines taken in the later edge are not counted, as before, and the count
+  // stays off the take arbiter's path.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       in_flight_next[s] = in_flight[s] + COUNT_W'(take_grant[s]) - COUNT_W'(b_slice_hit[s]);
@@ -438,7 +443,7 @@ module top_evict
       end else begin
         in_flight[s] <= in_flight_next[s];
         if (drain_snapshot) begin
-          drain_count[s] <= in_flight_next[s];
+          drain_count[s] <= in_flight[s] - COUNT_W'(b_slice_hit[s]);
         end else if (b_slice_hit[s] && (drain_count[s] != '0)) begin
           drain_count[s] <= drain_count[s] - 1'b1;
         end

@@ -36,6 +36,7 @@ module top_waymask
   logic              req_sync;
   logic              withdrawn;
   logic [SLICES-1:0] walked;
+  logic [SLICES-1:0] walk_done_q;
   logic              walks_ended;
   logic              mask_take;
   logic              mask_load;
@@ -47,6 +48,18 @@ module top_waymask
     .d     (mask_req),
     .q     (req_sync)
   );
+
+  // ---- Walk ends -------------------------------------------------------------
+  // The slices' walk_done pulses cross the die to this unit, so they are
+  // taken into a register first. The walk is seen to end one edge later, and
+  // the drain counters' snapshot is corrected for that edge (top_evict).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_done_q <= '0;
+    end else begin
+      walk_done_q <= walk_done;
+    end
+  end
 
   // ---- Handshake -------------------------------------------------------------
   // A request is served from the fourth edge after reset, once every slice
@@ -62,7 +75,7 @@ module top_waymask
 
   assign mask_take       = (core_state == CORE_IDLE) && req_sync && settle[2];
   assign mask_load       = (core_state == CORE_HOLD) && req_sync && beats_merged;
-  assign walks_ended     = ((walked | walk_done) == '1);
+  assign walks_ended     = ((walked | walk_done_q) == '1);
   assign drain_snapshot  = (core_state == CORE_WALK) && walks_ended;
   assign mask_hold       = (core_state == CORE_HOLD);
   assign transfer_active = (core_state == CORE_HOLD) || (core_state == CORE_WALK);
@@ -97,7 +110,7 @@ module top_waymask
           end
         end
         CORE_WALK: begin
-          walked    <= walked | walk_done;
+          walked    <= walked | walk_done_q;
           withdrawn <= withdrawn || !req_sync;
           if (walks_ended && (withdrawn || !req_sync)) begin
             core_state <= CORE_IDLE;
