@@ -197,8 +197,8 @@ the run that covers it.
    * - R-5
      - The top missed setup by 64.9 ps from ``u_slice3`` into the drain counter, and the trunk reached ``u_slice3`` last, since each slice's buffer was driven from the port.
      - high
-     - The trunk runs from the port to one buffer at the centre of the four clock pins. The path from ``walk_done`` and ``evict_valid`` through the drain counter's four-slice reduction is not yet changed.
-     - r15 top: setup -34.1 ps after the tree against -114.6 ps, -108.0 ps at global route against -145.2 ps, on the path from ``walk_done``.
+     - The trunk runs from the port to one buffer at the centre of the four clock pins. ``walk_done`` is registered where it enters ``u_waymask``, and the drain snapshot takes the registered in-flight count less the edge's B response, so the slices' ``walk_done`` wires and the take arbiter are off the drain counters' path. DRAIN and the acknowledge come one edge later.
+     - r15 top: setup -34.1 ps after the tree against -114.6 ps, -108.0 ps at global route against -145.2 ps, on the path from ``walk_done``. With the RTL change (partial run on r15's slice views), none of the five worst setup paths at global route ends at the drain counters, and the worst is -98.9 ps from a return FIFO's count into the slices' ``ret_credit``. All ten testbench runs pass.
    * - R-6
      - The top's IR check gave 4.18% and 4.51% against 2.5%, worst at each slice's centre, where the check feeds each slice's current, while the top's own cells saw 1.54%.
      - high

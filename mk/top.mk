@@ -146,7 +146,7 @@ TOP_SLICE_GDS ?= $(BUILD)/slc_slice/final.gds
 
 cts-top: place-top ## Top clock trees, slices balanced by the register tree's delay
 	@$(RUN_STAGE) --name cts-top --stamp $(TOP_DIR)/cts.stamp --log $(TOP_DIR)/logs/5_cts.log \
-	  --inputs flow/top/cts.tcl $(TOP_LATE) $(TOP_DIR)/4_repair.odb \
+	  --inputs flow/top/cts.tcl flow/top/balance.tcl $(TOP_LATE) $(TOP_DIR)/4_repair.odb \
 	  --outputs $(TOP_DIR)/cts.odb $(TOP_DIR)/cts_summary.txt \
 	  -- env $(TOP_LATE_ENV) openroad -no_init -exit flow/top/cts.tcl
 	@cat $(TOP_DIR)/cts_summary.txt

@@ -112,64 +112,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # ---- Balance against the slices --------------------------------------------
-# The slice view's max_clock_tree_path is its insertion delay at the slow
-# corner, from its clk pin to its registers.
-proc insertion_delay {lib} {
-  set handle [open $lib]
-  set found 0
-  while {[gets $handle line] >= 0} {
-    if {[string match "*max_clock_tree_path*" $line]} {
-      set found 1
-    } elseif {$found && [regexp {values\("([0-9.]+)"\)} $line -> delay]} {
-      close $handle
-      return $delay
-    }
-  }
-  close $handle
-  error "cts: no max_clock_tree_path in $lib"
-}
-
-proc pin_arrival {iterm} {
-  sta::worst_slack_cmd max
-  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  return [expr {1e12 * [dict get $arrival clk slow]}]
-}
-
-proc register_mean {} {
-  set times {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    lappend times [expr {1e12 * [dict get $corners slow]}]
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-proc slice_mean {pins insertion} {
-  set sum 0.0
-  foreach iterm $pins {
-    set sum [expr {$sum + [pin_arrival $iterm] + $insertion}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
 # Buffers go in one at a time between the port and the early side's first
 # stage, until both sides are within 5 ps.
-proc delay_stage {block loads name location} {
-  set buffer [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] BUFx4_ASAP7_75t_L] clkbuf_$name]
-  set net    [odb::dbNet_create $block clknet_$name]
-  $net setSigType CLOCK
-  set feed [[lindex $loads 0] getNet]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $buffer setLocation {*}$location
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  estimate_parasitics -placement
-  return [list [$buffer findITerm A]]
-}
+source [file dirname [info script]]/balance.tcl
 
 set insertion [insertion_delay $::env(SLICE_VIEWS_DIR)/slc_slice_slow.lib]
 set register_loads {}
@@ -192,6 +137,7 @@ for {set stage 0} {$stage < 12} {incr stage} {
   } else {
     set slice_loads [delay_stage $block $slice_loads delay_slices_$stage $location]
   }
+  estimate_parasitics -placement
 }
 puts [format "cts: %d delay buffers, slice registers at %.1f ps, top registers at %.1f ps" \
   $stage [slice_mean $slice_pins $insertion] [register_mean]]
@@ -286,6 +232,19 @@ check_placement -verbose
 global_connect
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $out_dir/cts_grid_$net.rpt
+}
+
+# ---- Balance on route parasitics ---------------------------------------------
+# The trees were balanced on placement parasitics above. On the global
+# route's own, the top's registers came some 60 ps after the slices'
+# registers, which cost setup into the slices and hold out of them, so the
+# balance is taken again on a trial route that the next stage replaces.
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
+rebalance $block $insertion 13 {
+  detailed_placement
+  global_route -congestion_iterations 50
+  estimate_parasitics -global_routing
 }
 
 write_db $out_dir/cts.odb
