@@ -190,6 +190,16 @@ define_pdn_grid -name core -pins M5
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
+
+# One more VSS strap runs over the centre line of the tag and mask column,
+# because the IR solver feeds each macro rail's current at its middle, which
+# lay 0.38 um of M4 from the nearest VSS via. It stands 0.085 um east of that
+# line, since pdngen keeps it 0.15 um clear of the core VDD strap.
+set column_box    [$mask getBBox]
+set column_centre [expr {([um [$column_box xMin]] + [um [$column_box xMax]]) / 2}]
+add_pdn_stripe  -grid core -layer M5 -width 0.12 -pitch 2.976 -number_of_straps 1 -nets VSS \
+  -offset [expr {$column_centre + 0.085 - $core_llx}]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
