@@ -399,22 +399,30 @@ it in the SRAMs, and the slice's 130.3 mW, 118.9 mW of it in its macros
 9.2 Bump plan
 -------------
 
-Each rail must be fed from bump points no more than 40 um apart, each on a
+Each rail must be fed from bumps no more than 40 um apart, each centred on a
 crossing of that rail's M9 and M8 straps, so that the bump lands on a via
-stack. The sign-off IR check of the top uses these points as its sources (``signoff/bayberry_slc.bumps.toml``, written by the power grid
-stage). They are listed below in block coordinates.
+stack. The chip's bump map must give every bump a pad at least 16 um square,
+centred on that crossing and joined to the rail's M9 strap along the whole
+length that it covers. M9 is thin, so the drop depends on the pad's width,
+and a bump fed at one point overstates the drop in M9.
 
-=======  ======  ===============  =======================  ========================
-Rail     Points  Grid             First point (x, y)       Last point (x, y)
-=======  ======  ===============  =======================  ========================
-VDD      104     13 by 8, 40 um   16.08, 8.08 um           496.08, 288.08 um
-VSS      104     13 by 8, 40 um   11.08, 3.08 um           491.08, 283.08 um
-=======  ======  ===============  =======================  ========================
+The sign-off IR check of the top feeds each bump over its pad, at points
+2 um apart along the M9 strap under it (``signoff/bayberry_slc.bumps.toml``,
+written by the power grid stage). Points beyond the straps' south ends are
+left out, so the south row of bumps has fewer. The bumps are listed below in
+block coordinates.
 
-A chip grid with fewer feed points over the slices, or with bumps off these
-crossings, must be checked again. With bumps between the M8 straps and
-without the top's extra M6 and M7 straps over the slices, the top's drop was
-15.9% (r10).
+=======  ======  ===========  ===============  =======================  ========================
+Rail     Bumps   Feed points  Grid             First bump (x, y)        Last bump (x, y)
+=======  ======  ===========  ===============  =======================  ========================
+VDD      104     923          13 by 8, 40 um   16.08, 8.08 um           496.08, 288.08 um
+VSS      104     897          13 by 8, 40 um   11.08, 3.08 um           491.08, 283.08 um
+=======  ======  ===========  ===============  =======================  ========================
+
+A bump map with fewer bumps over the slices, with smaller pads, or with bumps
+off these crossings must be checked again. With bumps between the M8 straps
+and without the top's extra M6 and M7 straps over the slices, the top's drop
+was 15.9% (r10).
 
 10 Hand-off views
 =================

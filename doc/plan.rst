@@ -1030,7 +1030,16 @@ Each rail is fed from bump points 40 um apart, each on a crossing of that
 rail's M9 and M8 straps, so that a bump lands on a via stack. With bumps
 between the M8 straps and the core grid alone over the slices, the top's
 drop was 15.9% (run r10). The IR drop of each level is measured by its
-sign-off run, with those bump points as the sources at the top.
+sign-off run, with the bumps as the sources at the top. Each bump is taken
+to land on a pad at least 16 um square, which joins the rail's M9 straps
+over its footprint, so the check feeds it at points 2 um apart along the
+straps under the pad.
+
+In the slice, one more VSS strap runs over the centre line of the tag and
+mask column. The check feeds each macro rail's current at the rail's
+middle, which lay 0.38 um of M4 from the nearest VSS via, and the extra
+strap took the slice's VSS drop from 0.545% to 0.362% on a copy of r15's
+layout.
 
 13 Verification
 ===============
