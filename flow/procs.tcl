@@ -232,9 +232,11 @@ proc move_far_clock_loads {far_um radius_um} {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    # The copy stands among its loads, but no further than far_um from the
-    # buffer that feeds it. An 84 um input wire left one copy's registers
-    # 48 ps behind the mean after routing.
+    # The copy stands among its loads. Where they lie more than far_um from
+    # the buffer that feeds it, repeaters at most far_um apart lead to it,
+    # since an 84 um input wire left one copy's registers 48 ps behind the
+    # mean after routing, and a copy held at far_um left a 125 um wire to
+    # its loads with 150 ps of slew.
     set load_x [expr {$sum_x / [llength $loads]}]
     set load_y [expr {$sum_y / [llength $loads]}]
     set feeder [$feed getFirstOutput]
@@ -243,33 +245,44 @@ proc move_far_clock_loads {far_um radius_um} {
       lassign [$feeder getAvgXY] found feed_x feed_y
       set reach [expr {abs($load_x - $feed_x) + abs($load_y - $feed_y)}]
     }
-    if {$reach > $far_distance} {
-      set load_x [expr {$feed_x + ($load_x - $feed_x) * $far_distance / $reach}]
-      set load_y [expr {$feed_y + ($load_y - $feed_y) * $far_distance / $reach}]
+    set segments [expr {max(1, int(ceil($reach / $far_distance)))}]
+    set added {}
+    set input $feed
+    for {set step 1} {$step <= $segments} {incr step} {
+      set name [expr {$step == $segments ? "far_$index" : "far_${index}_repeater_$step"}]
+      set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_$name]
+      set net    [odb::dbNet_create $block clknet_$name]
+      $net setSigType CLOCK
+      if {$step == $segments} {
+        $buffer setLocation [expr {round($load_x)}] [expr {round($load_y)}]
+      } else {
+        $buffer setLocation [expr {round($feed_x + ($load_x - $feed_x) * $step / $segments)}] \
+          [expr {round($feed_y + ($load_y - $feed_y) * $step / $segments)}]
+      }
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $net
+      lappend added $buffer $net
+      set input $net
     }
-    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_far_$index]
-    set net    [odb::dbNet_create $block clknet_far_$index]
-    $net setSigType CLOCK
-    $buffer setLocation [expr {round($load_x)}] [expr {round($load_y)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
     foreach iterm $loads {
       $iterm disconnect
-      $iterm connect $net
+      $iterm connect $input
     }
     estimate_parasitics -placement
     set after [sink_arrival $loads]
     if {$after < $before} {
-      set verdict "moved to clkbuf_far_$index"
+      set verdict "moved to clkbuf_far_$index through [expr {$segments - 1}] repeaters"
       incr index
     } else {
       foreach iterm $loads {
         $iterm disconnect
         $iterm connect $old_net
       }
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
+      foreach {buffer net} $added {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+      }
       estimate_parasitics -placement
       set verdict "left in place"
     }
