@@ -35,6 +35,19 @@ signoff-scripts: signoff-top-build
 	-@$(SIGNOFF_STEP) scan-shift-top -- $(MAKE) --no-print-directory scan-shift-top
 	-@$(SIGNOFF_STEP) four-state -- $(MAKE) --no-print-directory four-state
 	-@$(SIGNOFF_STEP) targets -- $(MAKE) --no-print-directory targets
+	-@$(SIGNOFF_STEP) ir-spread -- $(MAKE) --no-print-directory ir-spread
+
+# The top's IR check ties each slice's current to the centre of its M5 pin
+# straps, so the project's own solve with the current drawn along the straps
+# stands in for it. It reads the top's sign-off power and the slice's.
+.PHONY: ir-spread
+ir-spread: kit ## Top static IR drop with each slice's current along its straps
+	@mkdir -p $(BUILD)/ir_spread
+	OUT_DIR=$(BUILD)/ir_spread KIT_DIR=$(KIT_DIR) IR_ODB=$(BUILD)/bayberry_slc/final.odb \
+	  IR_POWER=$(SIGNOFF_DIR)/bayberry_slc/power/instances.tsv IR_SLICE_REPORT=$(SIGNOFF_DIR)/slc_slice/report.json \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/ir_spread.tcl > $(BUILD)/ir_spread/ir_spread.log 2>&1 \
+	  || (tail -n 20 $(BUILD)/ir_spread/ir_spread.log; exit 1)
+	@grep -E '^ir_spread: (VDD|VSS)' $(BUILD)/ir_spread/ir_spread.log
 
 signoff: ## From a clean checkout: both levels to GDS with ECOs, signoff run at each, flat timing, scan, four-state and target checks
 	@rm -f $(SIGNOFF_RESULTS)/results.txt
