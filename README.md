@@ -15,31 +15,35 @@ ways, tags, fill masks, sixteen `fakeram7_256x32` data banks, fill registers
 and read-return buffers). It holds 86 SRAM macros. The specification is
 doc/plan.rst, the port and register description doc/interface.rst.
 
-![Routed slice](runs/img/r15_slice_routed.png)
+![Routed slice](runs/img/r16_slice_routed.png)
 
 ## Targets and results
 
-The RTL was frozen at commit c11f5f0 (runs/r07_rtl_freeze.rst). One change
-has been made since, with its reason from the sign-off timing of r10: the
-eviction queue registers each header before writing it to its row (commit
-6d5886e). The slice's figures come from r15 (runs/r15_clean_signoff.rst):
-one call of `make signoff THREADS=8` in a clean clone of commit f73709f,
-which took the slice to GDS and ran its `signoff run`, while the top was
-still in its flow when the work was landed. The top's figures, flat timing
-and the scripts' results come from r14 (runs/r14_clean_signoff.rst): one
-call of `make signoff THREADS=8` in a clean clone of commit 2460d79, which
-took both levels to GDS, ran `signoff run` at both levels and every script,
-and ended in 3 hours and 18 minutes. The last column names the run of each
-figure. Neither level is signed off: the open items follow the table and
-stand in signoff/pending.
+The RTL was frozen at commit c11f5f0 (runs/r07_rtl_freeze.rst). Two
+changes have been made since, each with its reason from sign-off timing:
+the eviction queue registers each header before writing it to its row
+(commit 6d5886e, from r10), and `walk_done` is registered where it enters
+the way-mask unit, with the drain snapshot corrected for that edge (commit
+7f85733, from r15). The slice's figures come from r16
+(runs/r16_clean_signoff.rst): one call of `make signoff THREADS=8` in a
+clean clone, moved from commit 094d9b5 to 8f01f20 before the top's
+synthesis (the two differ only in files that no slice stage reads), which
+took the slice to GDS and ran its `signoff run`. The top's figures, flat timing and the scripts' results
+come from r14 (runs/r14_clean_signoff.rst): one call of `make signoff
+THREADS=8` in a clean clone of commit 2460d79, which took both levels to
+GDS, ran `signoff run` at both levels and every script, and ended in 3
+hours and 18 minutes. r16's top was still in its flow when the work was
+landed, and the stages that it reached are in runs/r16. The last column
+names the run of each figure. Neither level is signed off: the open items
+follow the table and stand in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Camera beats per kcycle | at least 1,000 | 1,000 | testbench `workload` |
 | ISP beats per kcycle | at least 1,000 | 1,000 | testbench `workload` |
 | ISP read-hit latency | at most 10 cycles | 8 | testbench `workload` |
-| Coverage, all runs | 90% of lines and branches | 100% and 100% at both levels | r14, r15 |
-| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20 (r15), top 29 and 18 (r14) | r14, r15 |
+| Coverage, all runs | 90% of lines and branches | 100% and 100% at both levels | r14, r16 |
+| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 19 (r16), top 29 and 18 (r14) | r14, r16 |
 | Slice cells, first synthesis | estimate 24,000 | 26,146 (RETURN_DEPTH 4) | r01 |
 | Top cells, first synthesis | estimate 14,000 | 29,807 | r01 |
 | Slice outline at 52% | near square | 139.32 um square | r07 |
@@ -48,12 +52,12 @@ stand in signoff/pending.
 | Channels between slices | at most 12 um | 11.88 um | r14, `make targets` |
 | SLVT share | at most 28% | slice 5.0%, top 10.0% | r14, `make targets` |
 | `fakeram_256x64` in any netlist | none | none in the synthesized and final netlists | r14, `make targets` |
-| Slice setup, SS, sign-off | met | -76.7 ps inside (214 endpoints), -47.7 ps on `evict_mask` outputs (9) | r15 |
-| Slice hold, FF, sign-off | met | met, +8.4 ps | r15 |
-| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | port skew met, slew up to 65.3 ps on 13 pins | r15 |
-| Slice router markers, DRC, LVS | clean | 249 markers, 6 DRC markers, 29 shorts | r15 |
-| Slice IR drop | at most 0.5% | VDD passes, VSS 0.545% | r15 |
-| Slice power, workload | none set | 130.0 mW | r15 |
+| Slice setup, SS, sign-off | met | -68.4 ps inside (278 endpoints), -41.9 ps on `evict_stream` outputs (6) | r16 |
+| Slice hold, FF, sign-off | met | met, +4.9 ps | r16 |
+| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | port skew met, slew up to 65.3 ps on 20 pins | r16 |
+| Slice router markers, DRC, LVS | clean | 208 markers, 8 DRC markers, 34 shorts | r16 |
+| Slice IR drop | at most 0.5% | VDD passes, VSS 0.545% | r16 |
+| Slice power, workload | none set | 129.9 mW | r16 |
 | Top setup, SS, sign-off | met | -64.9 ps inside (154 endpoints), -27.6 ps on `dram_wdata` outputs (116) | r14 |
 | Top hold, FF, sign-off | met | -26.6 ps, slice outputs into the queue SRAM, 22 endpoints | r14 |
 | Top port skew, sign-off | at most 46.9 ps | 48.4 ps on 33 camera skid registers | r14 |
@@ -69,19 +73,23 @@ stand in signoff/pending.
 
 ## Open items
 
-- The slice keeps 249 router markers, 220 of them at the south bank row's
-  top edge, at the pin edges of the west banks of pairs 0 and 2 (r15). With
-  the banks facing each other across their pin channels and 20 router
-  passes, the count fell from 2,324 (r14), but the slice's detailed route
-  took 119 minutes, and the router's own schedule raised the count in its
-  17th pass (runs/r15).
-- The slice misses setup by 76.7 ps from the bank-select registers to the
-  return registers. On the worst path the launching register's gated clock
-  comes 55 ps after the capturing one, and a delay cell from hold repair at
-  global route adds 112.6 ps (r15). From commit 7407002 that repair keeps
-  40 ps of setup slack, which no full run has used yet.
-- 13 slice clock pins have up to 65.3 ps of slew at TT against 60 ps, and
-  62 slice pins are over the 320 ps slew limit at SS, worst 353.2 ps (r15).
+- The slice keeps 208 router markers at the south bank row's top edge,
+  near x = 24 um and x = 85 to 89 um (r16). With the banks facing each
+  other across their pin channels the count fell from 2,324 (r14), but the
+  slice's detailed route took 134 minutes, and the router's own schedule
+  raised the count from 374 to 1,322 in its 18th pass (runs/r16).
+- The slice misses setup by 68.4 ps from the bank-select registers to the
+  return registers (r16). On the worst path an HB4 delay cell from hold
+  repair sits at the launching register's output (112.2 ps), put in while
+  global route estimated the path with more than the 40 ps of setup margin,
+  and a 64-load net took 224.5 ps of wire after detailed route.
+- 20 slice clock pins have up to 65.3 ps of slew at TT against 60 ps, and
+  127 slice pins are over the 320 ps slew limit at SS, worst 394.2 ps, on a
+  79-load net (r16). A partial run that limits fanout to 24 in repair is in
+  runs/r16, section 4.
+- The slice's VSS drop is 0.545% against 0.5% at the mask macro (r09 to
+  r16). One more VSS strap over the tag and mask column (commit d246ab7)
+  gave 0.362% on a copy of r15's layout, and is not yet in a full run.
 - The top's figures are those of r14, since r15's top had not reached
   sign-off when the work was landed. In r14 the top missed setup by 64.9 ps
   (`u_slice3/evict_valid` into the queue's drain counter), hold by 26.6 ps
@@ -98,18 +106,19 @@ stand in signoff/pending.
   the slice's global route, routed the top with 63
   markers (r14: 468), setup -68.0 ps and hold -13.8 ps, none of it at the
   queue SRAMs (runs/r15).
-- The top's IR drop is 4.18% on VDD and 4.51% on VSS against 2.5%, worst
-  at each slice's centre (r14), while its own cells see at most 1.54%. A
-  small case (tests/cases/ir_block_feed.tcl) shows that the static solver
-  feeds a macro's current at one node per supply pin, tied to the centre of
-  each of the pin's shapes, so each slice's full-height M5 straps take all
-  of its current on its centre line. `scripts/ir_spread.tcl` solves the top
-  with each slice's current drawn along its straps instead. On an earlier
-  layout it gave 8.63% and 5.98% against the check's 15.89% and 13.88%. It
-  has not yet been run on a current layout, so the miss is not yet shown to
-  come from the check's current model alone.
-- The slice's VSS drop is 0.545% against 0.5% at the mask macro (r09 to
-  r15).
+- The top's IR item is a fault of the check, and stands in signoff/pending
+  with a reason that starts with 'tool:'. A small case
+  (tests/cases/ir_block_feed.tcl) shows that its solver ties a hardened
+  block's current to one node per supply pin, at the centre of each pin
+  shape, so each slice's full-height M5 straps take all of its current at
+  the slice's centre line. With each bump fed over its 16 um pad (commit
+  8ba2055) the check gave 3.76% on VDD and 4.01% on VSS against 2.5% (4.18%
+  and 4.51% in r14), on an earlier top database with the current grid and
+  r14's power. `make ir-spread` (`scripts/ir_spread.tcl`) stands in: it
+  solves the top from the flow's own database, bump points and sign-off
+  power with each slice's current drawn along its straps, and gave 1.01%
+  and 0.97% on that database (runs/r16, section 4). Neither has been run on
+  a top of r16.
 - The ECO's detailed router routes every net again in its first passes, so
   a reroute costs as much as the route stage, and on the slice it ended
   above the route's marker count (runs/r15). The slice's ECO runs only with
@@ -157,6 +166,7 @@ pin slew against its own bound.
 | `make flat-timing` | flat timing of the top with its four slices in sta, func and shift at SS and FF |
 | `make scan-shift-slice`, `make scan-shift-top` | a pattern flushed through every scan chain of a level's netlist |
 | `make four-state` | four-state simulation in Icarus, no control output unknown after reset |
+| `make ir-spread` | the top's static IR drop with each slice's current drawn along its straps, from the top's final database and its sign-off power; stands in for the IR check's slice model |
 | `make targets` | utilization, outline, channels, pin sides, SLVT share and withdrawn macros of both final layouts |
 | `make early` | early sign-off at both levels |
 | `make help` | every target |
