@@ -178,7 +178,7 @@ the run that covers it.
      - Detailed route stopped after ten passes while the top's marker count still halved each pass (1,284, 998, 504), and five more passes took it to 139.
      - medium
      - The router runs up to 20 passes and stops early at zero. Each pass's count is in the stage log.
-     - r15 slice: 249 markers after 20 passes against 2,324 after ten in r14, but the route took 119 minutes and the router's schedule raised the count in pass 17. The pass limit stays open for run time.
+     - r15 slice: 249 markers after 20 passes against 2,324 after ten in r14, but the route took 119 minutes and the router's schedule raised the count in pass 17. r16 slice: 208 markers, 134 minutes, the count raised from 374 to 1,322 in the 18th pass. The pass limit stays open for run time.
    * - R-2
      - 1,689 of the slice's 2,324 router markers lay along the south bank row's top edge, where lane 0's bank pins in the west channel and the first inner channel met the nets turning into the street.
      - high
@@ -188,7 +188,7 @@ the run that covers it.
      - The slice's worst setup path carried three hold buffers (111.6 ps) at a launching register whose clock came 47.4 ps late behind a clock gate, and the kit's delay cells were barred from hold repair.
      - medium
      - HB1xp67 to HB4xp67 are free for hold repair at both levels, and hold repair at global route keeps 40 ps of setup slack (commit 7407002). The gated branches lie within 13 ps of the register mean, so the 55 ps of the worst path lies between leaves of one branch and is not yet changed.
-     - r15 slice: hold met, 894 hold buffers at global route against 2,358, setup -76.7 ps with an HB4 cell on the worst path (before the setup margin). r15 section 4.4.
+     - r15 slice: hold met, 894 hold buffers at global route against 2,358, setup -76.7 ps with an HB4 cell on the worst path (before the setup margin). r15 section 4.4. r16 slice, with the margin: setup -68.4 ps, and the HB4 cell is still on the worst path, since global route estimated the path with more slack than the margin. Open.
    * - R-4
      - 462 hold buffers and 7,156 cells stood in front of the queue SRAM ``u_ram_beat1``'s pin edge, where the top's hold misses and 459 of its 468 markers were, because the SRAMs' inputs from the slices needed 50 ps of hold through another clock branch.
      - high
@@ -202,8 +202,8 @@ the run that covers it.
    * - R-6
      - The top's IR check gave 4.18% and 4.51% against 2.5%, worst at each slice's centre, where the check feeds each slice's current, while the top's own cells saw 1.54%.
      - high
-     - Open. A small case shows that the solver feeds a macro's current at one node per supply pin, tied to the centre of each of the pin's shapes. ``scripts/ir_spread.tcl`` draws each slice's current along its straps instead, and has been run only on an earlier layout.
-     - ``tests/cases/ir_block_feed.tcl``. On the earlier layout the spread model gave 8.63% and 5.98% against the check's 15.89% and 13.88%.
+     - Each bump is fed over its 16 um pad. A small case shows that the check's solver feeds a hardened block's current at one node per supply pin, tied to the centre of each of the pin's shapes, so the item stands as a fault of the check, and ``make ir-spread`` (``scripts/ir_spread.tcl``), which draws each slice's current along its straps from the project's own inputs, stands in.
+     - ``tests/cases/ir_block_feed.tcl``. r16 section 4.4 and 4.5, on an earlier top database with the current grid: the check gave 3.76% and 4.01% with pads (4.18% and 4.51% with one point a bump), the stand-in 1.01% and 0.97%. Not yet run on a full run's top.
    * - R-7
      - The ECO was never taken: the top's incremental global route ended with three overflows, and the slice's reroute left more markers than the route.
      - medium
@@ -213,17 +213,17 @@ the run that covers it.
      - 161 slice pins and 72 top pins were over the 320 ps slew limit at SS after extraction.
      - medium
      - repair_design at global route keeps 20% of slew and load in hand.
-     - r15 slice: 62 pins at up to 353.2 ps. Open.
+     - r15 slice: 62 pins at up to 353.2 ps. r16 slice: 127 pins at up to 394.2 ps, on nets of 64 to 112 loads. A fanout limit in repair is being judged (r16 section 4). Open.
    * - R-9
      - Port skew of 55.4 ps in the slice and 48.4 ps at the top against 46.9 ps, and 64.7 ps of clock slew on two slice pins against 60 ps.
      - medium
      - A far-load copy stands no further than the far distance from its feed. The slice's clock slew is not yet changed.
-     - r15 slice: port skew met, 13 clock pins at up to 65.3 ps. The top's clocks check has not run on r15.
+     - r15 slice: port skew met, 13 clock pins at up to 65.3 ps. r16 slice: 20 pins at up to 65.3 ps. The top's far-load copy held at the far distance left 148.9 ps of slew at a return FIFO's registers, and from commit b72bf66 copies are fed through repeaters (46.9 ps at global route, r16 section 4.1). The top's clocks check has not run since r14.
    * - R-10
      - Flat timing missed setup by 65.3 ps on the crossings and hold by 36.6 ps from ``u_slice0``'s ``evict_data`` into the queue SRAM.
      - high
      - Follows R-4 and R-5.
-     - Not run on r15.
+     - Not run on r15 or r16.
 
 5 Status
 ========
