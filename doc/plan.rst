@@ -1116,9 +1116,11 @@ traffic          six rounds of random traffic with random readies, DRAM delays, 
                  and ``dram_awready`` held low for 300 cycles
 hotspot          one slice, two to four sets, one and then two ways per stream
 directed         review cases DR-3, DR-5, DR-9 and DR-10, cases a to e (R-1 to R-5), a rewrite
-                 of every row, lines completed from the macros, 65 full lines behind a held
-                 queue, a flush walk and four waiting lines behind a full queue (DRAM order
-                 checked), and a merge rate of at least 800 beats per kcycle into open lines
+                 of every row, lines completed from the macros while open lines stay out of
+                 DRAM, 65 full lines behind a held queue, a flush walk and four waiting lines
+                 behind a full queue (DRAM order checked), a merge rate of at least 800 beats
+                 per kcycle into open lines, and a beat that reaches stage 1 as its fill
+                 register is replaced
 errors           malformed bursts and reads, bad strobes and ``cam_wlast``, a stream with no ways,
                  register errors, two ``WAYMASK`` writes in a row, DRAM_ERROR until ``rst_n``
 reset_core       ``rst_n`` in traffic, at random and minimum length, from a random start state,
@@ -1148,3 +1150,35 @@ sequential, each complete before the next starts, so the vectors check
 outcomes and DRAM contents but not the requests that meet in section 3. A
 vector file with a deliberate error is kept beside the good one, and the
 vectors run fails on it.
+
+13.4 Mutants
+------------
+
+The mutant check of ``signoff run`` changes one bit of the RTL at a time and
+runs every testbench run against it. A mutant that no run catches is answered
+with a directed case. The mutants that still survive are listed below with
+their reason, and stand as known weaknesses of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Reason
+   * - ``rtl/slice_set_pipe.sv``, ``issue``: the ``!rewind`` term stuck at 1
+       (top level, ``u_slice0``)
+     - Equivalent at the ports. The mutant changes ``issue`` only in a cycle
+       in which ``rewind`` is high and stage 1 is empty. The camera FIFO then
+       takes the rewind index and ignores ``issue``, and ``c1_valid`` stays
+       low, so only the fields of an empty stage 1 are loaded. Every reader of
+       those fields is qualified by ``c1_valid`` or by a later valid bit, and
+       the issue that sets ``c1_valid`` loads them all again. A simulation of
+       the mutant beside the RTL met that cycle 513 times over the ten runs
+       and 120 runs with other seeds, with no output differing. That comparison
+       was not itself shown failing on a bad input.
+
+One weakness was found by reasoning and has no case. A line that turns FULL
+in the cycle of its allocation (a line completed from the macros) begins to
+wait for the staging register in that cycle, and its order behind other
+waiting lines is not checked. The wait-order case makes its lines FULL by
+merges only.

@@ -1741,20 +1741,21 @@ module bayberry_slc_tb;
     waymask_set(16'hFFFF);
   endtask
 
-  // Case b: open line in the only allowed way
+  // Case b: open line in the only allowed way, still in its fill register
+  // when the second line misses, for every way of every slice
   task automatic case_open_victim();
-    logic [39:0]  line;
-    cam_request_t request;
-    line = line_address(1, 6, 510);
-    waymask_set(16'hFFF1);
-    request = cam_request(line, 0, 0);
-    camera_write_wait(request);
-    request = cam_request(line + 40'h4000, 0, 0);
-    camera_write_wait(request);
-    dram_wait_idle(5000);
-    isp_push(isp_request(line, 1));
-    isp_push(isp_request(line + 40'h4000, 1));
-    isp_wait_idle(2000);
+    for (int way = 0; way < 4; way++) begin
+      waymask_set(16'hFFF0 | (16'h1 << way));
+      for (int slice = 0; slice < 4; slice++) begin
+        logic [39:0] line;
+        line = line_address(slice, 6 + way, 510);
+        camera_write_wait(cam_request(line, 0, 0));
+        camera_write_wait(cam_request(line + 40'h4000, 0, 0));
+        dram_wait_idle(5000);
+        isp_read_expect(line, 1, 4'b1111);
+        isp_read_expect(line + 40'h4000, 1, 4'b1110);
+      end
+    end
     waymask_set(16'hFFFF);
   endtask
 
@@ -2272,39 +2273,58 @@ module bayberry_slc_tb;
 
   // A line that leaves its fill register with three granules written must
   // still leave for DRAM as soon as its last granule arrives. Each way is
-  // tried with each granule as the last one. Eight filler lines, in two
-  // groups used in turn, push the line out of the fill registers.
+  // tried with each granule as the last one, in every slice. Eight filler
+  // lines, in two groups used in turn, push the line out of the fill
+  // registers. They are still open in the other registers when the full line
+  // takes its register, and none of them may reach DRAM before a flush.
   task automatic case_complete_from_macros(input int tag);
     logic [39:0] lines [4][4];
+    logic [39:0] fillers [8];
     waymask_set(16'h8421);
-    for (int way = 0; way < 4; way++) begin
-      for (int last = 0; last < 4; last++) begin
-        int group;
-        lines[way][last] = line_address(0, 24 + 4 * way + last, tag);
-        for (int g = 0; g < 4; g++) begin
-          if (g != last) begin
-            camera_push(cam_request(lines[way][last] + 40'(16 * g), 0, way));
+    for (int slice = 0; slice < 4; slice++) begin
+      dram_aw_log.delete();
+      dram_aw_log_on = 1'b1;
+      for (int filler = 0; filler < 8; filler++) begin
+        fillers[filler] = line_address(slice, 48 + filler, tag + 1);
+      end
+      for (int way = 0; way < 4; way++) begin
+        for (int last = 0; last < 4; last++) begin
+          int group;
+          lines[way][last] = line_address(slice, 24 + 4 * way + last, tag);
+          for (int g = 0; g < 4; g++) begin
+            if (g != last) begin
+              camera_push(cam_request(lines[way][last] + 40'(16 * g), 0, way));
+            end
+          end
+          group = (4 * way + last) % 2;
+          for (int filler = 0; filler < 4; filler++) begin
+            camera_push(cam_request(fillers[4 * group + filler], 0, filler));
+          end
+          camera_push(cam_request(lines[way][last] + 40'(16 * last), 0, way));
+        end
+      end
+      camera_wait_idle(5000);
+      dram_wait_idle(5000);
+      dram_aw_log_on = 1'b0;
+
+      // No flush has run, so DRAM holds these lines only if they left full
+      for (int way = 0; way < 4; way++) begin
+        for (int last = 0; last < 4; last++) begin
+          for (int g = 0; g < 4; g++) begin
+            logic [35:0] key;
+            key = {lines[way][last][39:6], 2'(g)};
+            if (dram_granule(key) != expected_value[key]) begin
+              fail($sformatf("slice %0d, line of way %0d completed by granule %0d from the macros: granule %0d not in DRAM",
+                             slice, way, last, g));
+            end
           end
         end
-        group = (4 * way + last) % 2;
-        for (int filler = 0; filler < 4; filler++) begin
-          camera_push(cam_request(line_address(0, 48 + 4 * group + filler, tag + 1), 0, filler));
-        end
-        camera_push(cam_request(lines[way][last] + 40'(16 * last), 0, way));
       end
-    end
-    camera_wait_idle(5000);
-    dram_wait_idle(5000);
 
-    // No flush has run, so DRAM holds these lines only if they left full
-    for (int way = 0; way < 4; way++) begin
-      for (int last = 0; last < 4; last++) begin
-        for (int g = 0; g < 4; g++) begin
-          logic [35:0] key;
-          key = {lines[way][last][39:6], 2'(g)};
-          if (dram_granule(key) != expected_value[key]) begin
-            fail($sformatf("line of way %0d completed by granule %0d from the macros: granule %0d not in DRAM",
-                           way, last, g));
+      foreach (dram_aw_log[index]) begin
+        foreach (fillers[filler]) begin
+          if (dram_aw_log[index] == fillers[filler]) begin
+            fail($sformatf("slice %0d: open filler line %0d written to DRAM", slice, filler));
           end
         end
       end
@@ -2480,6 +2500,36 @@ module bayberry_slc_tb;
     knobs_default();
   endtask
 
+  // Four open lines of slice 0 fill the registers, the first of them
+  // oldest. A new line then takes that register while the next granule of
+  // the first line follows a few cycles behind. The gap is swept so that
+  // one of them brings the granule to stage 1 in the cycle in which the
+  // register changes its line.
+  task automatic case_register_replaced(input int tag);
+    int saved_gap;
+    saved_gap    = knob_cam_gap;
+    knob_cam_gap = 0;
+    for (int gap = 0; gap < 8; gap++) begin
+      logic [39:0] lines [4];
+      logic [39:0] newcomer;
+      for (int line = 0; line < 4; line++) begin
+        lines[line] = line_address(0, 8 * line + gap, tag + gap);
+        camera_push(cam_request(lines[line], 0, 0));
+      end
+      camera_wait_idle(5000);
+
+      newcomer = line_address(0, 32 + gap, tag + gap);
+      camera_push(cam_request(newcomer, 0, 0));
+      cycles(gap);
+      camera_push(cam_request(lines[0] + 40'h10, 0, 0));
+      camera_wait_idle(5000);
+
+      isp_read_expect(lines[0], 1, 4'b1100);
+      isp_read_expect(newcomer, 1, 4'b1110);
+    end
+    knob_cam_gap = saved_gap;
+  endtask
+
   task automatic test_directed();
     $display("NOTE DR-9 unaligned burst");
     case_unaligned();
@@ -2522,6 +2572,8 @@ module bayberry_slc_tb;
     case_wait_order(1530);
     $display("NOTE merge rate into open lines");
     case_merge_rate(1540);
+    $display("NOTE beat behind the replacement of its fill register");
+    case_register_replaced(1550);
     flush_and_check("directed");
   endtask
 
