@@ -43,7 +43,7 @@ follow the table and stand in signoff/pending.
 | ISP beats per kcycle | at least 1,000 | 1,000 | testbench `workload` |
 | ISP read-hit latency | at most 10 cycles | 8 | testbench `workload` |
 | Coverage, all runs | 90% of lines and branches | 100% and 100% at both levels | r14, r16 |
-| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 19 (r16), top 29 and 18 (r14) | r14, r16 |
+| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20, top 30 and 19 (one listed as equivalent, doc/plan.rst section 13.4) | `signoff run --only bench,mutants` at commit 570c94c |
 | Slice cells, first synthesis | estimate 24,000 | 26,146 (RETURN_DEPTH 4) | r01 |
 | Top cells, first synthesis | estimate 14,000 | 29,807 | r01 |
 | Slice outline at 52% | near square | 139.32 um square | r07 |
