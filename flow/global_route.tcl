@@ -55,10 +55,16 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 
 # Hold buffers keep 40 ps of setup slack on the paths they delay, as at the
-# tree stage. Without it, an HB4 delay cell at a bank-select register's
-# output fed seven loads and took 112.6 ps from the slice's worst routed
-# setup path (r15).
+# tree stage. Data nets are timed on the route's parasitics too, read back
+# from its SPEF so that no net is routed again during the repair. On
+# placement parasitics an HB4 delay cell went in at a bank-select register's
+# output, for an SRAM address hold that had 62 ps to spare with it after
+# routing, and took 112 ps from the slice's worst routed setup path (r15,
+# r16).
 read_clock_spef $out_dir/grt_clock
+foreach corner $::corners {
+  read_spef -corner $corner $out_dir/grt_clock_all_$corner.spef
+}
 repair_timing -hold -hold_margin 10 -setup_margin 40
 
 # A whole route takes about a minute, so the repaired placement is routed
