@@ -267,3 +267,31 @@ it. On the top (run C's flow) it moved two groups to a level-4 buffer, but
 found none for the return FIFO's registers. Setup at global route was
 -51.7 ps and hold at FF -17.4 ps, against -50.7 ps and -7.3 ps without it,
 so it was not taken.
+
+4.7 Hold repair on the route's parasitics
+-----------------------------------------
+
+On r16's routed slice, the HB4 cell at the worst path's launching register
+(``hold7457``) serves a hold path into an SRAM's ``addr_in[6]``, which the
+SRAM wants held 50 ps. With the cell that path has 62.1 ps of hold slack at
+FF, and the cell gives 36.9 ps there, so the layout would meet hold without
+it. The cell is not in the tree stage's database. Global route's hold repair
+put it in while data nets were timed on placement parasitics, which give
+shorter data paths than the route does.
+
+Global route was run again from r16's tree databases with the data nets
+timed on the route's own parasitics for hold repair, read back from its
+SPEF so that no net is routed again during the repair. The results are
+listed below.
+
+=====================  ===========  ===========  ===========  ============
+Run                    Setup WNS    Setup TNS    Hold, FF     Hold buffers
+=====================  ===========  ===========  ===========  ============
+slice, r16             -11.9 ps     -49.1 ps     +9.0 ps      697
+slice, route SPEF      -5.0 ps      -5.0 ps      +2.3 ps      464
+top, r16               -47.8 ps     -271.3 ps    +6.3 ps      918
+top, route SPEF        -47.8 ps     -119.4 ps    -3.9 ps      653
+=====================  ===========  ===========  ===========  ============
+
+No hold cell is left at the bank-select register. The change went into
+commit 8a76752. It has not been routed yet.
