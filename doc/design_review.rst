@@ -188,7 +188,7 @@ the run that covers it.
      - The slice's worst setup path carried three hold buffers (111.6 ps) at a launching register whose clock came 47.4 ps late behind a clock gate, and the kit's delay cells were barred from hold repair.
      - medium
      - HB1xp67 to HB4xp67 are free for hold repair at both levels, and hold repair at global route keeps 40 ps of setup slack (commit 7407002). The gated branches lie within 13 ps of the register mean, so the 55 ps of the worst path lies between leaves of one branch and is not yet changed.
-     - r15 slice: hold met, 894 hold buffers at global route against 2,358, setup -76.7 ps with an HB4 cell on the worst path (before the setup margin). r15 section 4.4. r16 slice, with the margin: setup -68.4 ps, and the HB4 cell is still on the worst path, since global route estimated the path with more slack than the margin. Open.
+     - r15 slice: hold met, 894 hold buffers at global route against 2,358, setup -76.7 ps with an HB4 cell on the worst path (before the setup margin). r15 section 4.4. r16 slice, with the margin: setup -68.4 ps, and the HB4 cell is still on the worst path. On the routed layout its SRAM hold path keeps 25 ps without it. From commit 8a76752 global route's hold repair times data nets on the route's parasitics, which at global route left no cell there and 464 hold buffers against 697 (r16 section 4.7). Not yet routed.
    * - R-4
      - 462 hold buffers and 7,156 cells stood in front of the queue SRAM ``u_ram_beat1``'s pin edge, where the top's hold misses and 459 of its 468 markers were, because the SRAMs' inputs from the slices needed 50 ps of hold through another clock branch.
      - high

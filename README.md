@@ -82,7 +82,10 @@ follow the table and stand in signoff/pending.
   return registers (r16). On the worst path an HB4 delay cell from hold
   repair sits at the launching register's output (112.2 ps), put in while
   global route estimated the path with more than the 40 ps of setup margin,
-  and a 64-load net took 224.5 ps of wire after detailed route.
+  and a 64-load net took 224.5 ps of wire after detailed route. The routed
+  layout meets that cell's hold path without it. From commit 8a76752 hold
+  repair at global route times data nets on the route's own parasitics,
+  which left no cell there (runs/r16, section 4.7), and is not yet routed.
 - 20 slice clock pins have up to 65.3 ps of slew at TT against 60 ps, and
   127 slice pins are over the 320 ps slew limit at SS, worst 394.2 ps, on a
   79-load net (r16). A partial run that limits fanout to 24 in repair is in
