@@ -8,6 +8,12 @@ set out_dir $::env(STAGE_DIR)
 read_db $out_dir/place.odb
 setup_routing
 read_constraints $::env(SDC) func
+
+# Wide nets are split in repair. The slice's 64- to 112-load nets left 127
+# pins over the slew limit and 224 ps of wire on its worst path once routed.
+if {[info exists ::env(MAX_FANOUT)]} {
+  set_max_fanout $::env(MAX_FANOUT) [current_design]
+}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 
 # The kit's delay cells serve hold repair, although the *xp* pattern above

@@ -5,7 +5,7 @@
 SLICE_DIR   := $(BUILD)/slc_slice
 SLICE_SDC   := constraints/slc_slice.sdc
 SLICE_RTL   := rtl/slc_pkg.sv $(filter-out rtl/slc_pkg.sv rtl/bayberry_slc.sv rtl/top_%.sv,$(sort $(wildcard rtl/*.sv)))
-SLICE_ENV   := KIT_DIR=$(KIT_DIR) STAGE_DIR=$(SLICE_DIR) THREADS=$(THREADS)
+SLICE_ENV   := KIT_DIR=$(KIT_DIR) STAGE_DIR=$(SLICE_DIR) THREADS=$(THREADS) MAX_FANOUT=24
 SLICE_PNR   := flow/session.tcl flow/procs.tcl $(KIT_FILES)
 SLICE_LATE  := flow/corners.tcl flow/procs.tcl $(KIT_FILES)
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
