@@ -295,3 +295,26 @@ top, route SPEF        -47.8 ps     -119.4 ps    -3.9 ps      653
 
 No hold cell is left at the bank-select register. The change went into
 commit 8a76752. It has not been routed yet.
+
+4.8 Fanout limit in the slice's repair
+--------------------------------------
+
+The slice's worst slew pins and its worst path's long wires are on nets of
+64 to 112 loads that placement repair built (``place4409``, 79 loads,
+``place4340``, 64). r16's floorplan database was taken through placement,
+the tree, global route and a detailed route of 12 passes with a fanout
+limit of 24 set for repair at each stage. The routed figures, on the route
+stage's extracted parasitics, are listed below against r16's route. Slew is
+counted by ``report_check_types -max_slew`` against 320 ps on both routes.
+
+==============  ===========  ============  ==========  ============  =========
+Run             Setup WNS    Setup TNS     Hold, FF    Slew pins     Markers
+==============  ===========  ============  ==========  ============  =========
+r16             -68.4 ps     -4,824.7 ps   +7.9 ps     138, 434 ps   570 (12)
+fanout 24       -52.1 ps     -1,886.4 ps   -6.1 ps     23, 372 ps    525 (12)
+==============  ===========  ============  ==========  ============  =========
+
+The probe has 30,001 cells against 29,368. It misses hold at FF on five
+endpoints, which r16 met. It was run before commit 8a76752, so how the two
+changes act together is not yet known. The limit went
+into commit 358d729 for the slice only.
