@@ -213,7 +213,7 @@ the run that covers it.
      - 161 slice pins and 72 top pins were over the 320 ps slew limit at SS after extraction.
      - medium
      - repair_design at global route keeps 20% of slew and load in hand.
-     - r15 slice: 62 pins at up to 353.2 ps. r16 slice: 127 pins at up to 394.2 ps, on nets of 64 to 112 loads. A fanout limit in repair is being judged (r16 section 4). Open.
+     - r15 slice: 62 pins at up to 353.2 ps. r16 slice: 127 pins at up to 394.2 ps, on nets of 64 to 112 loads. From commit 358d729 the slice's repair splits nets at 24 loads, and a routed probe had 23 pins at up to 372 ps by the route's own count, against 138 on r16's route (r16 section 4.8). Not yet in a full run.
    * - R-9
      - Port skew of 55.4 ps in the slice and 48.4 ps at the top against 46.9 ps, and 64.7 ps of clock slew on two slice pins against 60 ps.
      - medium

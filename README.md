@@ -88,8 +88,10 @@ follow the table and stand in signoff/pending.
   which left no cell there (runs/r16, section 4.7), and is not yet routed.
 - 20 slice clock pins have up to 65.3 ps of slew at TT against 60 ps, and
   127 slice pins are over the 320 ps slew limit at SS, worst 394.2 ps, on a
-  79-load net (r16). A partial run that limits fanout to 24 in repair is in
-  runs/r16, section 4.
+  79-load net (r16). From commit 358d729 the slice's repair splits nets at
+  24 loads. A routed probe of that limit left 23 pins over the limit at up
+  to 372 ps, against 138 on r16's route by the same report, and setup
+  -52.1 ps (runs/r16, section 4.8).
 - The slice's VSS drop is 0.545% against 0.5% at the mask macro (r09 to
   r16). One more VSS strap over the tag and mask column (commit d246ab7)
   gave 0.362% on a copy of r15's layout, and is not yet in a full run.
