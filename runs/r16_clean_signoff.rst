@@ -112,7 +112,8 @@ floorplan, pdn    3.0 min
 place, repair     2.2 min
 cts-top           10.3 min    -50.0 ps     -11.7 ps    39,068    615
 grt-top           4.8 min     -47.8 ps     +6.3 ps     39,560    918
-route-top         running
+route-top         140.0 min   -108.8 ps    +5.1 ps     39,560    918
+eco-top           running
 ================  ==========  ===========  ==========  ========  ============
 
 The tree stage's second balance, on its trial route, found the slices'
@@ -124,13 +125,28 @@ setup path runs from ``u_isp.g_return[2].u_fifo.count[1]`` into
 ``u_slice3``'s ``ret_credit``, the registers behind the far-load copy of
 section 4.1, whose clock pins see 148.9 ps of slew.
 
+The router left 68 markers after 20 passes (r15: 86 after 16, r14: 468
+after ten). Its counts after each pass were::
+
+  29749 10263 8577 3655 2647 2171 1887 1664 1481 1256
+    888   486  407  306  255  227  215  215  150   96
+     68
+
+On the route's extracted parasitics setup is -108.8 ps (33 endpoints) and
+hold is met at both corners (+5.1 ps at FF). The worst setup path runs
+inside the eviction queue, from ``u_evict.aw_row[4]`` to
+``u_evict.aw_line[0]``, through weak cells whose outputs reach 130 to
+250 ps of slew (the register's QN with eight loads at 252.3 ps, an INVx1
+with seven at 202.0 ps, two BUFx2 with ten loads each), which global route
+had not shown.
+
 3 What was not run
 ==================
 
-The top's detailed route, ECO, fill, GDS and ``signoff run``, flat timing,
-the scan shift simulations, the four-state simulation and the target
-checks had not ended when the work was landed, so the top's sign-off
-figures remain those of r14.
+The top's ECO was running when the work was landed, so its fill, GDS and
+``signoff run``, flat timing, the scan shift simulations, the four-state
+simulation and the target checks of ``make signoff`` have no result, and
+the top's sign-off figures in the README remain those of r14.
 
 
 4 Partial runs
