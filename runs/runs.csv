@@ -61,3 +61,16 @@ r15,f73709f,slc_slice,detailed route,-76.7,-3468.0,9.9,0,249,4219.8,29562,make s
 r15,f73709f,bayberry_slc,clock tree,-34.1,-482.1,9.5,,,,39091,make signoff; 746 hold buffers (r14: 3063)
 r15,f73709f,bayberry_slc,global route,-108.0,-3019.0,-27.6,0,,,39749,make signoff; 1167 hold buffers (r14: 4195); detailed route at 86 markers after 16 passes when the work was landed
 r15,f73709f,bayberry_slc,detailed route,-68.0,-2716.3,-13.8,0,63,6387.9,39685,partial run TT: T1 flow on S1 views with 20 router passes; worst hold now into the ISP return FIFO, none at the queue SRAMs
+r16,7f85733,bayberry_slc,global route,-98.9,,-8.5,0,,,,partial run A: walk_done registered; 1000 hold buffers; r15 slice views
+r16,8f01f20,bayberry_slc,global route,-44.6,-390.8,5.0,0,,,39536,partial run B: second tree balance on a trial route; 910 hold buffers; r15 slice views
+r16,d246ab7,bayberry_slc,global route,-50.7,-439.0,-7.3,0,,,39532,partial run C: far-load copies fed through repeaters; worst register clock slew 46.9 ps
+r16,094d9b5,slc_slice,global route,-11.9,-49.1,9.0,0,,4199.6,29368,make signoff; 697 hold buffers
+r16,094d9b5,slc_slice,detailed route,-68.4,-4824.7,7.9,0,208,4199.6,29368,make signoff; 21 router passes in 134 min; signoff run OPEN with 7 checks open
+r16,8f01f20,bayberry_slc,clock tree,-50.0,-715.5,-11.7,,,6306.0,39068,make signoff; 615 hold buffers
+r16,8f01f20,bayberry_slc,global route,-47.8,-271.3,6.3,0,,6361.2,39560,make signoff; 918 hold buffers (r15: 1167)
+r16,8f01f20,bayberry_slc,detailed route,-108.8,-1080.6,5.1,0,68,6361.2,39560,make signoff; 20 router passes in 140 min; ECO running when the work was landed
+r16,303fcb1,slc_slice,global route,-5.0,-5.0,2.3,0,,,29125,partial run: hold repair on the route's parasitics; 464 hold buffers
+r16,303fcb1,bayberry_slc,global route,-47.8,-119.4,-3.9,0,,,39295,partial run: hold repair on the route's parasitics; 653 hold buffers
+r16,303fcb1,slc_slice,detailed route,-52.1,-1886.4,-6.1,0,525,4201.7,30001,partial run: fanout limit 24; 12 router passes; 23 slew pins
+r17,b72bf66,slc_slice,global route,-16.6,-52.6,-10.9,0,,4200.1,29367,slice rebuild with the extra VSS strap; 697 hold buffers
+r17,b72bf66,slc_slice,detailed route,-93.0,-2599.1,-5.8,0,304,4200.1,29367,slice rebuild; 21 router passes in 171 min at 4 threads; IR 0.425% and no DRC marker
