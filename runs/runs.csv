@@ -69,8 +69,8 @@ r16,094d9b5,slc_slice,detailed route,-68.4,-4824.7,7.9,0,208,4199.6,29368,make s
 r16,8f01f20,bayberry_slc,clock tree,-50.0,-715.5,-11.7,,,6306.0,39068,make signoff; 615 hold buffers
 r16,8f01f20,bayberry_slc,global route,-47.8,-271.3,6.3,0,,6361.2,39560,make signoff; 918 hold buffers (r15: 1167)
 r16,8f01f20,bayberry_slc,detailed route,-108.8,-1080.6,5.1,0,68,6361.2,39560,make signoff; 20 router passes in 140 min; ECO running when the work was landed
-r16,303fcb1,slc_slice,global route,-5.0,-5.0,2.3,0,,,29125,partial run: hold repair on the route's parasitics; 464 hold buffers
-r16,303fcb1,bayberry_slc,global route,-47.8,-119.4,-3.9,0,,,39295,partial run: hold repair on the route's parasitics; 653 hold buffers
+r16,5bb2999,slc_slice,global route,-5.0,-5.0,2.3,0,,,29125,partial run: hold repair on the route's parasitics; 464 hold buffers
+r16,5bb2999,bayberry_slc,global route,-47.8,-119.4,-3.9,0,,,39295,partial run: hold repair on the route's parasitics; 653 hold buffers
 r16,303fcb1,slc_slice,detailed route,-52.1,-1886.4,-6.1,0,525,4201.7,30001,partial run: fanout limit 24; 12 router passes; 23 slew pins
 r17,b72bf66,slc_slice,global route,-16.6,-52.6,-10.9,0,,4200.1,29367,slice rebuild with the extra VSS strap; 697 hold buffers
 r17,b72bf66,slc_slice,detailed route,-93.0,-2599.1,-5.8,0,304,4200.1,29367,slice rebuild; 21 router passes in 171 min at 4 threads; IR 0.425% and no DRC marker
