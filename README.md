@@ -68,8 +68,8 @@ follow the table and stand in signoff/pending.
 | Flat timing, hold | met | -36.6 ps at FF on crossings in func and shift, -14.8 ps at SS in shift | r14, `make flat-timing` |
 | Scan shift, every chain | every bit right | pass at both levels, 0 of 97,824 values wrong | r14 |
 | Four-state after reset | no unknown control output | pass | r14 |
-| Sign-off, both levels | SIGNOFF PASS | slice FAIL in r15 (21 checks pass; record failed on r14's figures, now updated), top FAIL in r14 (21 checks pass; clocks and record failed, both now listed or updated) | r14, r15 |
-| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | one call reached GDS, `signoff run` at both levels and every script | r14 |
+| Sign-off, both levels | SIGNOFF PASS | slice OPEN in r16 (22 checks pass, every miss listed in signoff/pending), slice FAIL in r17 only on the ir and drc pending rows that it made stale (now removed), top FAIL in r14 (21 checks pass; clocks and record failed, both now listed or updated) | r14, r16, r17 |
+| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | r14 reached GDS, `signoff run` at both levels and every script in 3 h 18 min; r16 reached the slice's `signoff run` in 2 h 36 min and was in the top's ECO at 5 h 15 min | r14, r16 |
 
 ## Open items
 
@@ -104,7 +104,7 @@ follow the table and stand in signoff/pending.
   (r14: 468 after ten). On the route's extracted parasitics hold is met and
   setup is -108.8 ps, inside the eviction queue from `u_evict.aw_row[4]`,
   through weak cells with up to 252 ps of slew (runs/r16).
-SIDE_RESULT- The top's IR item is a fault of the check, and stands in signoff/pending
+- The top's IR item is a fault of the check, and stands in signoff/pending
   with a reason that starts with 'tool:'. A small case
   (tests/cases/ir_block_feed.tcl) shows that its solver ties a hardened
   block's current to one node per supply pin, at the centre of each pin
