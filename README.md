@@ -69,7 +69,7 @@ follow the table and stand in signoff/pending.
 | Scan shift, every chain | every bit right | pass at both levels, 0 of 97,824 values wrong | r14 |
 | Four-state after reset | no unknown control output | pass | r14 |
 | Sign-off, both levels | SIGNOFF PASS | slice OPEN in r16 (22 checks pass, every miss listed in signoff/pending), slice FAIL in r17 only on the ir and drc pending rows that it made stale (now removed), top FAIL in r14 (21 checks pass; clocks and record failed, both now listed or updated) | r14, r16, r17 |
-| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | r14 reached GDS, `signoff run` at both levels and every script in 3 h 18 min; r16 reached the slice's `signoff run` in 2 h 36 min and was in the top's ECO at 5 h 15 min | r14, r16 |
+| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | r14 reached GDS, `signoff run` at both levels and every script in 3 h 18 min; r16 reached the slice's `signoff run` in 2 h 36 min and was in the top's ECO when the work was landed, after 5 h | r14, r16 |
 
 ## Open items
 
