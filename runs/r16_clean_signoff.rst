@@ -140,6 +140,19 @@ inside the eviction queue, from ``u_evict.aw_row[4]`` to
 with seven at 202.0 ps, two BUFx2 with ten loads each), which global route
 had not shown.
 
+The top's routed database was also taken, in a folder of its own and
+without the ECO, through the fill and GDS steps of the flow and a
+``signoff run`` limited to the checks other than drc, function and record
+(``--only lock,structure,placement,macros,grid,routing,antenna,power,ir,
+lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,
+levels,goals``). When the work was landed, 40 minutes into that run,
+structure, placement and grid had passed and lvs had found 10 shorts
+(r14: 55), and the other checks had not ended. It ran outside the
+checkout's folder, so it compared no locked limit.
+
+.. image:: img/r16_top_routed.png
+   :width: 400
+
 3 What was not run
 ==================
 

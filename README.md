@@ -103,7 +103,9 @@ follow the table and stand in signoff/pending.
   setup by 47.8 ps (108.0 ps). Its router left 68 markers after 20 passes
   (r14: 468 after ten). On the route's extracted parasitics hold is met and
   setup is -108.8 ps, inside the eviction queue from `u_evict.aw_row[4]`,
-  through weak cells with up to 252 ps of slew (runs/r16).
+  through weak cells with up to 252 ps of slew (runs/r16). A `signoff run`
+  of that routed top without its ECO had found 10 LVS shorts (r14: 55)
+  when the work was landed, with its other checks still running.
 - The top's IR item is a fault of the check, and stands in signoff/pending
   with a reason that starts with 'tool:'. A small case
   (tests/cases/ir_block_feed.tcl) shows that its solver ties a hardened
