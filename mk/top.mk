@@ -171,11 +171,17 @@ route-top: grt-top ## Top detailed route and antenna check
 	  -- env $(TOP_LATE_ENV) openroad -no_init -exit flow/route.tcl
 	@cat $(TOP_DIR)/route_summary.txt
 
+# The router's passes restart its schedule, so the ECO's first passes take
+# the whole top again. In r16 its ten passes took the count from 2,798 to
+# 143, still falling, against the route's 68, and the ECO, which had taken
+# setup from -108.8 to -22.9 ps, was dropped. It runs the route stage's 20.
+TOP_ECO_ROUTE_PASSES ?= 20
+
 eco-top: route-top ## Top setup, hold and clock slew repair on the routed database
 	@$(RUN_STAGE) --name eco-top --stamp $(TOP_DIR)/eco.stamp --log $(TOP_DIR)/logs/7_1_eco.log \
 	  --inputs flow/eco.tcl $(TOP_LATE) $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_DIR)/route_summary.txt \
 	  --outputs $(TOP_DIR)/eco.odb $(TOP_DIR)/eco_summary.txt \
-	  -- env $(TOP_LATE_ENV) openroad -no_init -exit flow/eco.tcl
+	  -- env $(TOP_LATE_ENV) ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) openroad -no_init -exit flow/eco.tcl
 	@cat $(TOP_DIR)/eco_summary.txt
 
 finish-top: eco-top ## Top fill, final database, netlist, picture and GDS with the slices
