@@ -77,20 +77,24 @@ route-slice: grt-slice ## Detailed route, antenna check, extracted timing
 	@cat $(SLICE_DIR)/route_summary.txt
 
 # ---- ECO on the routed database --------------------------------------------
-# The ECO's reroute of the slice left some 9,200 router markers against the route
-# stage's 2,596 and took over an hour (runs/r12), so it runs only with
-# SLICE_ECO=1 and the routed database goes on to fill otherwise.
-SLICE_ECO ?= 0
-ifeq ($(SLICE_ECO),1)
+# The full ECO's reroute of the slice left some 9,200 router markers against
+# the route stage's 2,596 and took over an hour (runs/r12), so the slice takes
+# threshold swaps alone (flow/eco_vt.tcl), which move no wire: on r16's routed
+# slice they took setup from -68.4 ps to met with 94 swaps. SLICE_ECO=full
+# runs the full ECO and SLICE_ECO=none copies the routed database.
+SLICE_ECO ?= vt
+ifeq ($(SLICE_ECO),full)
 SLICE_ECO_COMMAND := env $(SLICE_ENV) SDC=$(SLICE_SDC) openroad -no_init -exit flow/eco.tcl
+else ifeq ($(SLICE_ECO),vt)
+SLICE_ECO_COMMAND := env $(SLICE_ENV) SDC=$(SLICE_SDC) openroad -no_init -exit flow/eco_vt.tcl
 else
 SLICE_ECO_COMMAND := sh -c 'cp $(SLICE_DIR)/route.odb $(SLICE_DIR)/eco.odb \
-  && echo "eco-slice: not run (SLICE_ECO=0), eco.odb is a copy of route.odb" > $(SLICE_DIR)/eco_summary.txt'
+  && echo "eco-slice: not run (SLICE_ECO=$(SLICE_ECO)), eco.odb is a copy of route.odb" > $(SLICE_DIR)/eco_summary.txt'
 endif
 
-eco-slice: route-slice ## Setup, hold and clock slew repair on the routed slice (SLICE_ECO=1)
+eco-slice: route-slice ## Setup repair by threshold swaps on the routed slice (SLICE_ECO=vt, full or none)
 	@$(RUN_STAGE) --name eco-slice --stamp $(SLICE_DIR)/eco.stamp --log $(SLICE_DIR)/eco.log \
-	  --inputs flow/eco.tcl $(SLICE_SDC) $(SLICE_LATE) $(SLICE_DIR)/route.odb $(SLICE_DIR)/route.spef \
+	  --inputs flow/eco.tcl flow/eco_vt.tcl $(SLICE_SDC) $(SLICE_LATE) $(SLICE_DIR)/route.odb $(SLICE_DIR)/route.spef \
 	    $(SLICE_DIR)/route_summary.txt \
 	  --outputs $(SLICE_DIR)/eco.odb $(SLICE_DIR)/eco_summary.txt \
 	  -- $(SLICE_ECO_COMMAND)
