@@ -114,6 +114,114 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$changed == 0} break
 }
 
+# ---- Slew by faster drivers -------------------------------------------------
+# The driver of each pin over its slew limit at the slow corner, and of each
+# register clock pin over 55 ps at either corner (the full ECO's bound, 5 ps
+# inside the clocks check's 60 ps), takes the SLVT cell of its own footprint.
+# A swap that leaves hold at the fast corner worse than before, and failing,
+# is undone.
+proc pin_slew {pin corner} {
+  set scene [sta::find_scene $corner]
+  set slew 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [expr {max($slew, [$vertex slew_scenes_string $edge [list $scene] max 0 3])}]
+    }
+  }
+  return $slew
+}
+
+proc slew_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::redirectStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins [string map {\\ {}} $pin]
+    }
+  }
+  if {[sta::max_slew_violation_count] > 0 && [llength $pins] == 0} {
+    error "eco_vt: [sta::max_slew_violation_count] slew violations, none read from report_check_types"
+  }
+  return $pins
+}
+
+proc clock_slew_violators {} {
+  set pins {}
+  foreach entry [clock_tree_pins] {
+    lassign $entry kind iterm
+    if {$kind ne "register"} continue
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set pin [sta::find_pin $name]
+    foreach corner $::corners {
+      if {[pin_slew $pin $corner] > 55.0} {
+        lappend pins $name
+        break
+      }
+    }
+  }
+  return $pins
+}
+
+# The standard cell driving the net of a pin name, or NULL
+proc pin_driver {block name} {
+  set split_at [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$split_at - 1}]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set iterm [$inst findITerm [string range $name [expr {$split_at + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return NULL
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      return [$driver getInst]
+    }
+  }
+  return NULL
+}
+
+proc swap_to_slvt {block names} {
+  set swaps {}
+  foreach name $names {
+    set inst [pin_driver $block $name]
+    if {$inst eq "NULL"} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(R|L)$} $master]} continue
+    set target [[ord::get_db] findMaster [footprint $master]_ASAP7_75t_SL]
+    if {$target eq "NULL"} continue
+    if {[dict exists $swaps [$inst getName]]} continue
+    dict set swaps [$inst getName] $master
+    $inst swapMaster $target
+  }
+  return $swaps
+}
+
+proc undo_swaps {block swaps} {
+  dict for {name master} $swaps {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+}
+
+proc fast_hold {} {
+  return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+}
+
+set hold_before [fast_hold]
+set slew_swaps  {}
+set clock_swaps {}
+foreach {kind finder} {slew slew_violators clock clock_slew_violators} {
+  set swaps [swap_to_slvt $block [$finder]]
+  set hold [fast_hold]
+  if {$hold < 0.0 && $hold < $hold_before} {
+    undo_swaps $block $swaps
+    set swaps [dict create undone [format "%.1f ps" $hold]]
+  }
+  set ${kind}_swaps $swaps
+}
+
 # ---- Check that only thresholds changed -------------------------------------
 set swapped 0
 set faults {}
@@ -194,6 +302,16 @@ foreach {key label unit} {
 puts $handle ""
 puts $handle [format "%-28s %10d" "threshold swaps" $swapped]
 puts $handle [format "%-28s %10d" "footprints restored" $converted]
+foreach {kind label} {slew_swaps "slew drivers to SLVT" clock_swaps "clock drivers to SLVT"} {
+  set swaps [set $kind]
+  if {[dict exists $swaps undone]} {
+    puts $handle [format "%-28s %10s" $label "undone, fast hold [dict get $swaps undone]"]
+  } else {
+    puts $handle [format "%-28s %10d" $label [dict size $swaps]]
+  }
+}
+set clock_pins_after [llength [clock_slew_violators]]
+puts $handle [format "%-28s %10d" "clock pins over 55.0 ps" $clock_pins_after]
 puts $handle "other changes                none (checked: instances, masters' footprints, pins, nets, places)"
 set misses {}
 foreach corner {slow fast} {
