@@ -171,17 +171,25 @@ route-top: grt-top ## Top detailed route and antenna check
 	  -- env $(TOP_LATE_ENV) openroad -no_init -exit flow/route.tcl
 	@cat $(TOP_DIR)/route_summary.txt
 
-# The router's passes restart its schedule, so the ECO's first passes take
-# the whole top again. In r16 its ten passes took the count from 2,798 to
-# 143, still falling, against the route's 68, and the ECO, which had taken
-# setup from -108.8 to -22.9 ps, was dropped. It runs the route stage's 20.
+# The top takes threshold swaps alone (flow/eco_vt.tcl), which move no wire:
+# on r16's routed top they took setup from -108.8 ps to met with 50 swaps,
+# hold unchanged, and register clock pins over 55 ps from 10 to 4. The full
+# ECO (TOP_ECO=full) reroutes the whole top: in r16 its ten passes left 143
+# markers against the route's 68, setup -22.9 ps and hold -10.4 ps, and it
+# was dropped. Its router runs the route stage's 20 passes.
+TOP_ECO ?= vt
 TOP_ECO_ROUTE_PASSES ?= 20
+ifeq ($(TOP_ECO),full)
+TOP_ECO_COMMAND := env $(TOP_LATE_ENV) ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) openroad -no_init -exit flow/eco.tcl
+else
+TOP_ECO_COMMAND := env $(TOP_LATE_ENV) openroad -no_init -exit flow/eco_vt.tcl
+endif
 
-eco-top: route-top ## Top setup, hold and clock slew repair on the routed database
+eco-top: route-top ## Top setup and slew repair by threshold swaps on the routed database (TOP_ECO=vt or full)
 	@$(RUN_STAGE) --name eco-top --stamp $(TOP_DIR)/eco.stamp --log $(TOP_DIR)/logs/7_1_eco.log \
-	  --inputs flow/eco.tcl $(TOP_LATE) $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_DIR)/route_summary.txt \
+	  --inputs flow/eco.tcl flow/eco_vt.tcl $(TOP_LATE) $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_DIR)/route_summary.txt \
 	  --outputs $(TOP_DIR)/eco.odb $(TOP_DIR)/eco_summary.txt \
-	  -- env $(TOP_LATE_ENV) ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) openroad -no_init -exit flow/eco.tcl
+	  -- $(TOP_ECO_COMMAND)
 	@cat $(TOP_DIR)/eco_summary.txt
 
 finish-top: eco-top ## Top fill, final database, netlist, picture and GDS with the slices
