@@ -434,38 +434,42 @@ func mode on the extracted parasitics. The manifest lists every file with
 its SHA-256 and those of the inputs that it was written from. The views and
 where each is found are listed below.
 
-====================  =======  ========================================================  ==================
-View                  Level    File                                                      ``make handoff``
-====================  =======  ========================================================  ==================
-GDS, slices merged    top      ``handoff/bayberry_slc.gds``                              yes
-Abstract LEF          top      ``handoff/bayberry_slc.lef``                              yes
-Liberty SS, TT, FF    top      ``handoff/bayberry_slc_slow.lib``, ``_typical.lib``       yes
-                               and ``_fast.lib``
-Netlist               top      ``handoff/bayberry_slc.v``                                yes
-SPEF                  top      ``handoff/bayberry_slc.spef``                             yes
-SDC, func             top      ``handoff/bayberry_slc_func.sdc``                         yes
-SDC, shift            top      not written                                               no
-Manifest              top      ``handoff/manifest.txt``                                  yes
-Abstract LEF          slice    ``build/bayberry_slc/slice_views/slc_slice.lef``          no
-Liberty SS, TT, FF    slice    ``build/bayberry_slc/slice_views/slc_slice_slow.lib``     no
-                               and the typical and fast files
-GDS                   slice    ``build/slc_slice/final.gds``                             no
-Netlist               slice    ``build/slc_slice/final.v``                               no
-SPEF                  slice    ``build/slc_slice/final.spef``                            no
-Scan chain lists      both     ``scan_chains.txt`` in each level's build folder          no
-Pin plan              top      ``pins/bayberry_slc_pins.csv``                            no
-Kit set-up script     both     ``scripts/kit_setup.py``                                  no
-====================  =======  ========================================================  ==================
+=====================  =======  ===============================================================
+View                   Level    File under ``build/bayberry_slc/handoff``
+=====================  =======  ===============================================================
+GDS, slices merged     top      ``bayberry_slc.gds``
+Abstract LEF           top      ``bayberry_slc.lef``
+Liberty SS, TT, FF     top      ``bayberry_slc_slow.lib``, ``bayberry_slc_typical.lib``,
+                                ``bayberry_slc_fast.lib``
+Netlist                top      ``bayberry_slc.v``
+SPEF                   top      ``bayberry_slc.spef``
+SDC, func and shift    top      ``bayberry_slc_func.sdc``, ``bayberry_slc_shift.sdc``
+Scan chain list        top      ``scan_chains.txt``
+Abstract LEF           slice    ``slc_slice/slc_slice.lef``
+Liberty SS, TT, FF     slice    ``slc_slice/slc_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+GDS                    slice    ``slc_slice/slc_slice.gds``
+Netlist                slice    ``slc_slice/slc_slice.v``
+SPEF                   slice    ``slc_slice/slc_slice.spef``
+Scan chain list        slice    ``slc_slice/scan_chains.txt``
+Pin plan               top      ``pins/bayberry_slc_pins.csv`` and its generator
+                                ``pins/make_pin_plan.py``
+Kit set-up script      both     ``kit/kit_setup.py`` and the macro list ``kit/macros.txt``
+Manifest               both     ``manifest.txt``
+=====================  =======  ===============================================================
 
-``make handoff`` therefore does not yet build the full set. The shift SDC,
-the slice's views, the chain lists, the pin plan and the kit set-up script
-are not collected, and the manifest does not cover them. The slice's views
-are written by ``make slice-views``, from the slice's final database and SPEF
-when the top is built for sign-off. The top's netlist holds the slices as
-instances, so the slice netlist is needed beside it. The kit has one set of extraction rules, so each level has one
-SPEF, which serves every corner. The SDC in the repository reads helper
-procedures of the sign-off tool, which is why the func constraints are
-written out as applied. No recorded run has built the hand-off views.
+The slice's views are those that the top was built on, written by ``make
+slice-views`` from the slice's final database and SPEF, and its GDS is the
+one merged into the top's. The top's netlist holds the slices as instances,
+so the slice netlist is needed beside it. The kit has one set of extraction
+rules, so each level has one SPEF, which serves every corner. The SDC in the
+repository reads helper procedures of the sign-off tool, which is why both
+modes' constraints are written out as applied.
+
+``make check-handoff`` holds each view to its design: LEF pins against the
+netlist's ports and the pin plan's edge, order and layer, each Liberty's
+ports, arcs and clocks, the GDS's macros and slices, and each SDC read in
+sta against the final netlist. ``make handoff-cases`` shows each check
+failing on its own bad input. The shift SDC fails its check (section 11).
 
 The kit set-up script builds the run-time ASAP7 kit from the platform and
 drops ``fakeram_256x64``, the shape that the new memory release withdraws.
