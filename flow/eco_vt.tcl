@@ -6,10 +6,11 @@
 # therefore leaves every wire where it was, and the routed database needs no
 # new route. The full ECO (eco.tcl) reroutes the whole slice, which took over
 # an hour and left more router markers than the route (runs r12, r15), so the
-# slice takes this one. Any change other than a threshold swap stops the
-# stage.
+# slice takes this one. This session chooses the swaps and writes them to
+# eco_swaps.tcl; flow/eco_vt_apply.tcl puts them into the routed database.
 
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/eco_procs.tcl
 set out_dir $::env(STAGE_DIR)
 
 read_db $out_dir/route.odb
@@ -37,22 +38,6 @@ unset_dont_use $variant_cells
 
 set block [ord::get_db_block]
 
-proc timing_figures {} {
-  set slow [sta::find_scene slow]
-  set fast [sta::find_scene fast]
-  return [dict create \
-    setup_slow      [expr {1e12 * min(0.0, [sta::worst_slack_scene $slow max])}] \
-    setup_fast      [expr {1e12 * min(0.0, [sta::worst_slack_scene $fast max])}] \
-    setup_tns       [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
-    setup_endpoints [sta::endpoint_violation_count max] \
-    hold_slow       [expr {1e12 * [sta::worst_slack_scene $slow min]}] \
-    hold_fast       [expr {1e12 * [sta::worst_slack_scene $fast min]}] \
-    hold_tns        [expr {1e12 * [sta::total_negative_slack_cmd min]}] \
-    hold_endpoints  [sta::endpoint_violation_count min] \
-    slew            [sta::max_slew_violation_count] \
-    capacitance     [sta::max_capacitance_violation_count]]
-}
-
 # Each instance's master and each of its pins' nets, before the repair
 proc netlist_state {block} {
   set state [dict create]
@@ -65,12 +50,6 @@ proc netlist_state {block} {
     dict set state [$inst getName] [list [[$inst getMaster] getName] $pins [$inst getLocation] [$inst getOrient]]
   }
   return $state
-}
-
-# A cell name without its threshold suffix
-proc footprint {master} {
-  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
-  return $base
 }
 
 set before  [timing_figures]
@@ -120,17 +99,6 @@ for {set round 1} {$round <= 3} {incr round} {
 # inside the clocks check's 60 ps), takes the SLVT cell of its own footprint.
 # A swap that leaves hold at the fast corner worse than before, and failing,
 # is undone.
-proc pin_slew {pin corner} {
-  set scene [sta::find_scene $corner]
-  set slew 0.0
-  foreach vertex [$pin vertices] {
-    foreach edge {rise fall} {
-      set slew [expr {max($slew, [$vertex slew_scenes_string $edge [list $scene] max 0 3])}]
-    }
-  }
-  return $slew
-}
-
 proc slew_violators {} {
   utl::redirectStringBegin
   report_check_types -max_slew -violators
@@ -143,23 +111,6 @@ proc slew_violators {} {
   }
   if {[sta::max_slew_violation_count] > 0 && [llength $pins] == 0} {
     error "eco_vt: [sta::max_slew_violation_count] slew violations, none read from report_check_types"
-  }
-  return $pins
-}
-
-proc clock_slew_violators {} {
-  set pins {}
-  foreach entry [clock_tree_pins] {
-    lassign $entry kind iterm
-    if {$kind ne "register"} continue
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    set pin [sta::find_pin $name]
-    foreach corner $::corners {
-      if {[pin_slew $pin $corner] > 55.0} {
-        lappend pins $name
-        break
-      }
-    }
   }
   return $pins
 }
@@ -250,82 +201,36 @@ dict for {name entry} $state {
     }
   }
 }
-# Such a repair is not taken: fill starts from the routed database, and the
-# summary says why.
-if {[llength $faults] > 0} {
-  file copy -force $out_dir/route.odb $out_dir/eco.odb
-  set handle [open $out_dir/eco_summary.txt w]
-  puts $handle "[$block getName] threshold-swap ECO not taken"
-  puts $handle "the repair made changes other than threshold swaps:"
-  foreach fault [lrange $faults 0 19] {
-    puts $handle "  $fault"
-  }
-  puts $handle ""
-  puts $handle "eco.odb is a copy of route.odb"
-  puts $handle "miss: threshold-swap ECO not taken"
-  close $handle
-  exit 0
-}
-
-write_db $out_dir/eco.odb
-
-# ---- Reports ---------------------------------------------------------------
-# The wires are those of the route, so the route's parasitics stand.
-foreach corner $::corners {
-  read_spef -corner $corner $out_dir/route.spef
-}
-set after [timing_figures]
-write_summary $out_dir/eco_summary.txt "after threshold swaps on the routed database, routed parasitics"
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/eco_setup.rpt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
-  -format full_clock_expanded -digits 1 > $out_dir/eco_hold.rpt
-
-set handle [open $out_dir/eco_summary.txt a]
-puts $handle ""
-puts $handle [format "%-28s %10s %10s" "" "route" "eco"]
-foreach {key label unit} {
-  setup_slow      "slow setup WNS"            ps
-  setup_fast      "fast setup WNS"            ps
-  setup_tns       "setup TNS (all corners)"   ps
-  setup_endpoints "setup violating endpoints" ""
-  hold_slow       "slow hold worst slack"     ps
-  hold_fast       "fast hold worst slack"     ps
-  hold_tns        "hold TNS (all corners)"    ps
-  hold_endpoints  "hold violating endpoints"  ""
-  slew            "max slew violations"       ""
-  capacitance     "max cap violations"        ""
-} {
-  set value [expr {$unit eq "" ? "%10d %10d" : "%10.1f %10.1f $unit"}]
-  puts $handle [format "%-28s $value" $label [dict get $before $key] [dict get $after $key]]
-}
-puts $handle ""
-puts $handle [format "%-28s %10d" "threshold swaps" $swapped]
-puts $handle [format "%-28s %10d" "footprints restored" $converted]
+# ---- Swap list -------------------------------------------------------------
+# The resizer's session takes the wires off every net that it marks for the
+# global router, and r18's first ECO left 339 slice nets unrouted that way.
+# So this session only chooses: it writes each swapped cell's new master,
+# and flow/eco_vt_apply.tcl puts them into the routed database in a session
+# of its own, where no wire is touched. A repair with changes other than
+# threshold swaps is not taken, and the list says why.
+set notes [list \
+  [format "%-28s %10d" "threshold swaps" $swapped] \
+  [format "%-28s %10d" "footprints restored" $converted]]
 foreach {kind label} {slew_swaps "slew drivers to SLVT" clock_swaps "clock drivers to SLVT"} {
   set swaps [set $kind]
   if {[dict exists $swaps undone]} {
-    puts $handle [format "%-28s %10s" $label "undone, fast hold [dict get $swaps undone]"]
+    lappend notes [format "%-28s %10s" $label "undone, fast hold [dict get $swaps undone]"]
   } else {
-    puts $handle [format "%-28s %10d" $label [dict size $swaps]]
+    lappend notes [format "%-28s %10d" $label [dict size $swaps]]
   }
 }
-set clock_pins_after [llength [clock_slew_violators]]
-puts $handle [format "%-28s %10d" "clock pins over 55.0 ps" $clock_pins_after]
-puts $handle "other changes                none (checked: instances, masters' footprints, pins, nets, places)"
-set misses {}
-foreach corner {slow fast} {
-  foreach check {setup hold} {
-    if {[dict get $after ${check}_$corner] < 0.0} {
-      lappend misses [format "%s %.1f ps at the %s corner" $check [dict get $after ${check}_$corner] $corner]
-    }
+set chosen {}
+dict for {name entry} $state {
+  set inst [$block findInst $name]
+  set master [lindex $entry 0]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+    lappend chosen $name [[$inst getMaster] getName]
   }
 }
-puts $handle ""
-if {[llength $misses] == 0} {
-  puts $handle "misses: none"
-}
-foreach miss $misses {
-  puts $handle "miss: $miss"
-}
+set handle [open $out_dir/eco_swaps.tcl w]
+puts $handle "# Threshold swaps chosen on route.odb by flow/eco_vt.tcl, applied by flow/eco_vt_apply.tcl"
+puts $handle [list set eco_taken [expr {[llength $faults] == 0}]]
+puts $handle [list set eco_faults [lrange $faults 0 19]]
+puts $handle [list set eco_notes $notes]
+puts $handle [list set eco_swaps $chosen]
 close $handle

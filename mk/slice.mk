@@ -86,7 +86,8 @@ SLICE_ECO ?= vt
 ifeq ($(SLICE_ECO),full)
 SLICE_ECO_COMMAND := env $(SLICE_ENV) SDC=$(SLICE_SDC) openroad -no_init -exit flow/eco.tcl
 else ifeq ($(SLICE_ECO),vt)
-SLICE_ECO_COMMAND := env $(SLICE_ENV) SDC=$(SLICE_SDC) openroad -no_init -exit flow/eco_vt.tcl
+SLICE_ECO_COMMAND := sh -c 'env $(SLICE_ENV) SDC=$(SLICE_SDC) openroad -no_init -exit flow/eco_vt.tcl \
+  && env $(SLICE_ENV) SDC=$(SLICE_SDC) openroad -no_init -exit flow/eco_vt_apply.tcl'
 else
 SLICE_ECO_COMMAND := sh -c 'cp $(SLICE_DIR)/route.odb $(SLICE_DIR)/eco.odb \
   && echo "eco-slice: not run (SLICE_ECO=$(SLICE_ECO)), eco.odb is a copy of route.odb" > $(SLICE_DIR)/eco_summary.txt'
@@ -94,7 +95,7 @@ endif
 
 eco-slice: route-slice ## Setup repair by threshold swaps on the routed slice (SLICE_ECO=vt, full or none)
 	@$(RUN_STAGE) --name eco-slice --stamp $(SLICE_DIR)/eco.stamp --log $(SLICE_DIR)/eco.log \
-	  --inputs flow/eco.tcl flow/eco_vt.tcl $(SLICE_SDC) $(SLICE_LATE) $(SLICE_DIR)/route.odb $(SLICE_DIR)/route.spef \
+	  --inputs flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_procs.tcl $(SLICE_SDC) $(SLICE_LATE) $(SLICE_DIR)/route.odb $(SLICE_DIR)/route.spef \
 	    $(SLICE_DIR)/route_summary.txt \
 	  --outputs $(SLICE_DIR)/eco.odb $(SLICE_DIR)/eco_summary.txt \
 	  -- $(SLICE_ECO_COMMAND)
