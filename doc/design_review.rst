@@ -207,8 +207,8 @@ the run that covers it.
    * - R-7
      - The ECO was never taken: the top's incremental global route ended with three overflows, and the slice's reroute left more markers than the route.
      - medium
-     - The ECO takes an incremental global route with up to 20 overflow. The router still routes every net again in its first passes.
-     - r15 section 4.3: on a routed slice the incremental route had no overflow, and the reroute gave 3,518 markers after seven passes against the route's 2,407. Open.
+     - Both levels' ECO is made of threshold swaps alone (``flow/eco_vt.tcl``, commits 11c18ad, 317bf17 and fb76852): the kit's RVT, LVT and SLVT cells of one size share outline, pins and obstructions, so no wire moves and no route is run. Setup is repaired by the resizer's threshold move, a cell that it gives another footprint takes its own footprint at the new threshold, and drivers of pins over the slew limit and of register clock pins over 55 ps take their SLVT cell unless fast hold turns worse and fails. The swaps are chosen in one session and put into a fresh read of the routed database in another (``flow/eco_vt_apply.tcl``), since the resizer's session takes the wires off the nets that it marks (339 slice nets in r18's first build), and the stage checks that instances, footprints, pins, nets, places and wires are unchanged. The full ECO stays for ``SLICE_ECO=full`` and ``TOP_ECO=full``, its router at the route stage's 20 passes.
+     - r15 section 4.3: the full ECO's reroute of a slice left 3,518 markers after seven passes against the route's 2,407; r16's top ECO left 143 against 68 after ten passes, with setup -22.9 ps and hold -10.4 ps, and was dropped. Threshold swaps on r16's routed databases (run r18, section 2): slice setup from -68.4 ps to met with 100 swaps, top from -108.8 ps to met with 50, hold unchanged at both. The first trial stopped on its own check, where six HB4xp67 delay cells had become BUFx4 cells.
    * - R-8
      - 161 slice pins and 72 top pins were over the 320 ps slew limit at SS after extraction.
      - medium

@@ -1,0 +1,152 @@
+=====================================================
+r18 make signoff with ECOs made of threshold swaps
+=====================================================
+
+1 The run
+=========
+
+(Filled in when the run ends.)
+
+2 Threshold-swap ECO, judged on r16's routed databases
+======================================================
+
+The full ECO (``flow/eco.tcl``) repairs the routed database and then runs
+the detailed router, whose passes restart its schedule and route the whole
+level again. On r16's top it took setup from -108.8 ps to -22.9 ps, but its
+ten passes left 143 router markers against the route's 68 and hold at
+-10.4 ps at FF, where the reroute had moved a gated clock net, so it was
+dropped; on the slice it has been off since r12.
+
+The kit's RVT, LVT and SLVT cells of one size differ only in their implant
+layers: a comparison of the three cell LEFs of the kit found outline, pins
+and obstructions equal for all 212 cells. A threshold swap therefore needs
+no new route, and the route's SPEF stays exact. ``flow/eco_vt.tcl`` does
+only that:
+
+- setup at SS by the resizer's threshold move, with sizing, buffering,
+  cloning, pin swaps and the last-gasp pass turned off;
+- a cell that the move gives another footprint takes its own footprint at
+  the new threshold, and the repair runs again (at most three rounds);
+- the driver of each pin over the slew limit at SS, and of each register
+  clock pin over 55 ps, takes its SLVT cell; a set of swaps that leaves fast
+  hold worse than before and failing is undone;
+- instances, footprints, pins, nets and places are compared with the routed
+  database, and any other change keeps the ECO from being taken;
+- timing after the ECO is read on the route's SPEF.
+
+Each trial read a copy of r16's ``route.odb`` and ``route.spef`` at two
+threads. The figures below were read on the route's SPEF after the swaps.
+
+=============================  =============  =============  =============  =============
+Figure                         slice route    slice ECO      top route      top ECO
+=============================  =============  =============  =============  =============
+setup at SS                    -68.4 ps       met            -108.8 ps      met
+setup endpoints failing        284            0              33             0
+hold at FF                     7.9 ps         7.9 ps         5.1 ps         5.1 ps
+hold at SS                     39.3 ps        26.4 ps        35.0 ps        32.6 ps
+slew violations                138            129            46             41
+register clock pins > 55 ps    (not counted)  21             10             4
+threshold swaps                               100                           50
+footprints restored                           6                             1
+=============================  =============  =============  =============  =============
+
+The first slice trial, without the footprint step, stopped on the stage's
+own check::
+
+  eco_vt: the repair made changes other than threshold swaps:
+  hold7300: HB4xp67_ASAP7_75t_R became BUFx4_ASAP7_75t_SL; ...
+
+With those six cells put back as HB4xp67_ASAP7_75t_R the slice reached
+-36.5 ps. With each put in as HB4xp67_ASAP7_75t_SL, the second round found
+no setup miss. Slice and top take this ECO from commits 11c18ad and
+fb76852; ``SLICE_ECO=full`` and ``TOP_ECO=full`` select the full one, whose
+router now runs the route stage's 20 passes.
+
+That first form of the stage was wrong, and r18's first slice build showed
+it. Its final summary gave hold -30.9 ps at FF from ``waymask[7]``, where
+the ECO's figures had -5.5 ps; on the final SPEF the net behind the input
+buffer carried 0.4 fF against 35.4 fF on the route's. A count of nets
+without a wire found none in ``route.odb`` and 339 in ``eco.odb``: the
+resizer's session takes the wires off every net that it marks for the
+global router, which the full ECO's reroute had always put back, and the
+stage's check compared connectivity but not wires. The run was stopped
+before the slice's sign-off, and from commit 4453e40 the stage has two
+sessions: ``flow/eco_vt.tcl`` chooses the swaps and writes them out, and
+``flow/eco_vt_apply.tcl`` reads ``route.odb`` afresh, swaps the masters
+with no resizer or router loaded, checks that no net lost its wire, and
+reads the route's SPEF. On r18's routed slice it gave the same figures as
+the first form (setup from -50.6 ps to met with 114 swaps) with no net
+without a wire. The wire check has not yet been seen failing on a bad
+input.
+
+3 r16's remaining checks
+========================
+
+The project's scripts and the top's ``signoff run`` were run this session in
+r16's clone, on its final databases; the top's final database is its routed
+one, since its ECO was dropped.
+
+=====================  ===========================================================
+Script                 r16
+=====================  ===========================================================
+flat timing, func SS   fails: setup -108.8 ps in the top (243 endpoints), -103.9 ps
+                       on crossings (19), -68.4 ps in each slice (273)
+flat timing, func FF   passes: hold worst 5.1 ps (top), 21.2 ps (crossings),
+                       10.7 ps (slices)
+flat timing, shift     passes at SS and FF
+scan shift             passes at both levels
+four-state             passes
+targets                all 18 pass
+=====================  ===========================================================
+
+The hold miss of r14's flat timing (-36.6 ps from ``u_slice0``'s
+``evict_data`` into the queue SRAM) is gone.
+
+The top's ``signoff run -j 3`` took 88 minutes and ended::
+
+  SIGNOFF FAIL bayberry_slc (not signed off): 21 passed; failed: record;
+  open: routing, ir, drc, lvs, slack, clocks, electrical, levels; not
+  applicable: frozen, antenna, rebuilt, faults
+
+The record check failed because the sign-off table still held r14's
+figures. r16's top predates the bump pads (commit 8ba2055), so its IR
+figure is that of one point a bump.
+
+=============  ===============================================================
+Check          r16 top (r14)
+=============  ===============================================================
+routing        68 markers (468), around (255 to 263, 238 to 243) um, in front
+               of the queue SRAM's pin edge
+drc            22 markers in six rules (128), at the same place
+lvs            10 shorts (55)
+slack          setup -108.8 ps at SS, ``u_evict.aw_row[4]`` to ``aw_line[0]``
+               (29 endpoints; -64.9 ps); output setup -26.5 ps on
+               ``dram_wdata`` (98; -27.6 ps); hold met (-26.6 ps)
+clocks         one register clock pin at 89.4 ps of slew at TT,
+               ``u_isp.g_return[2].u_fifo.read_sel``; port skew met (48.4 ps)
+electrical     46 pins over 320 ps at SS, worst 375.7 ps (72, 509.4 ps)
+ir             4.17% on VDD and 4.50% on VSS (4.18% and 4.51%)
+levels         the slice says OPEN
+=============  ===============================================================
+
+The return FIFO's clock pin hangs on a far-load copy fed from 150 um away;
+r18's top has the far-load repeaters of commit b72bf66, which at global
+route brought that slew to 46.9 ps.
+
+4 A placement trial: channel mouths kept sparse
+===============================================
+
+r16 and r17 left most of the slice's router markers in a 10 um square at
+the top of the west channel's mouth (211 of r17's 305 markers between x 20
+and 30 um, y 40 and 50 um), where 91 scan flops and some 170 AND and AND-OR gates stand
+beside the pins of two banks. A trial held cells to a lower density in a
+box over each of the eight channel mouths during global placement only
+(``create_blockage -max_density``; the boxes must go before detailed
+placement, whose row check fails on the end caps beside them). The
+placer's density semantics emptied the boxes more than asked: at 15% they
+held 4% of their area in cells (r18's placement: 28 to 29%), and the global
+route's repair then stopped with ``GRT-0183`` (heap underflow in the maze
+router) on one net. At 25% they held 7%, and global route gave setup
+-15.3 ps, hold -14.3 ps at FF and 611 hold buffers, against -0.7 ps,
+-1.0 ps and 453 in r18. It was not routed this session, for lack of free
+cores beside the full run, so its effect on the markers is not known.

@@ -119,10 +119,13 @@ follow the table and stand in signoff/pending.
   power with each slice's current drawn along its straps, and gave 1.01%
   and 0.97% on that database (runs/r16, section 4). Neither has been run on
   a top of r16.
-- The ECO's detailed router routes every net again in its first passes, so
-  a reroute costs as much as the route stage, and on the slice it ended
-  above the route's marker count (runs/r15). The slice's ECO runs only with
-  `SLICE_ECO=1`.
+- Both levels' ECO is made of threshold swaps alone (`flow/eco_vt.tcl`):
+  the kit's RVT, LVT and SLVT cells of one size share outline and pins, so
+  no wire moves and no route is run, and the stage checks that nothing else
+  changed. On r16's routed databases it took the slice's setup from
+  -68.4 ps and the top's from -108.8 ps to met, hold unchanged (runs/r18,
+  section 2). The full ECO, whose router routes every net again, runs with
+  `SLICE_ECO=full` or `TOP_ECO=full`.
 - `make handoff` checks every view, and the shift-mode SDC fails its
   check: OpenSTA passes no rising edge through a clock gate whose scan
   enable case analysis holds at 1, so 5,971 endpoints behind the gates are
@@ -161,7 +164,7 @@ pin slew against its own bound.
 | `make place-slice`, `make finish-slice` | slice to placement, and to its final database and GDS |
 | `make place-top`, `make finish-top` | top to placement, and to its final database and GDS |
 | `make signoff` | both levels from a clean checkout to GDS, ECOs included, `signoff run` at each, and the scripts below |
-| `make eco-slice`, `make eco-top` | setup, hold and clock-pin slew repair on a level's routed database (the slice's with `SLICE_ECO=1`) |
+| `make eco-slice`, `make eco-top` | setup, slew and clock-pin slew repair by threshold swaps on a level's routed database (`SLICE_ECO=full`, `TOP_ECO=full`: the full ECO with sizing, buffers, hold repair and a reroute) |
 | `make handoff` | the top's abstract LEF, Liberty at SS, TT and FF, func and shift SDC, GDS, netlist and SPEF, the slice's views, GDS, netlist and SPEF, the pin plan and kit set-up script, a manifest, and the check of every view (`make handoff-cases` shows each check failing on a bad input) |
 | `make flat-timing` | flat timing of the top with its four slices in sta, func and shift at SS and FF |
 | `make scan-shift-slice`, `make scan-shift-top` | a pattern flushed through every scan chain of a level's netlist |
