@@ -3,16 +3,11 @@
 # ============================================================================
 
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/eco_procs.tcl
 set out_dir $::env(STAGE_DIR)
 
-read_db $out_dir/route.odb
+read_routed $out_dir
 setup_routing
-set ::clock_tree_built 1
-read_constraints $::env(SDC) func
-require_constrained
-foreach corner $::corners {
-  read_spef -corner $corner $out_dir/route.spef
-}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 
 # The kit's delay cells serve hold repair, although the *xp* pattern above
@@ -24,22 +19,6 @@ set log   [open $out_dir/eco_changes.txt w]
 fconfigure $log -buffering line
 
 # ---- Figures kept for the summary ------------------------------------------
-proc timing_figures {} {
-  set slow [sta::find_scene slow]
-  set fast [sta::find_scene fast]
-  return [dict create \
-    setup_slow      [expr {1e12 * min(0.0, [sta::worst_slack_scene $slow max])}] \
-    setup_fast      [expr {1e12 * min(0.0, [sta::worst_slack_scene $fast max])}] \
-    setup_tns       [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
-    setup_endpoints [sta::endpoint_violation_count max] \
-    hold_slow       [expr {1e12 * [sta::worst_slack_scene $slow min]}] \
-    hold_fast       [expr {1e12 * [sta::worst_slack_scene $fast min]}] \
-    hold_tns        [expr {1e12 * [sta::total_negative_slack_cmd min]}] \
-    hold_endpoints  [sta::endpoint_violation_count min] \
-    slew            [sta::max_slew_violation_count] \
-    capacitance     [sta::max_capacitance_violation_count]]
-}
-
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -54,18 +33,6 @@ proc net_pins {} {
     dict set pins [$net getName] [lsort $names]
   }
   return $pins
-}
-
-# Largest slew at a pin over both edges, in ps
-proc pin_slew {pin corner} {
-  set scene [sta::find_scene $corner]
-  set slew 0.0
-  foreach vertex [$pin vertices] {
-    foreach edge {rise fall} {
-      set slew [expr {max($slew, [$vertex slew_scenes_string $edge [list $scene] max 0 3])}]
-    }
-  }
-  return $slew
 }
 
 # Register clock pins over the bound at any loaded corner, as
@@ -421,28 +388,11 @@ extract_routed $out_dir/eco.spef
 set after [timing_figures]
 set clock_pins_after [slow_clock_pins]
 write_summary $out_dir/eco_summary.txt "after the ECO, extracted parasitics"
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/eco_setup.rpt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
-  -format full_clock_expanded -digits 1 > $out_dir/eco_hold.rpt
+write_eco_reports $out_dir
 
 set handle [open $out_dir/eco_summary.txt a]
-puts $handle ""
-puts $handle [format "%-28s %10s %10s" "" "route" "eco"]
-foreach {key label unit} {
-  setup_slow      "slow setup WNS"            ps
-  setup_fast      "fast setup WNS"            ps
-  setup_tns       "setup TNS (all corners)"   ps
-  setup_endpoints "setup violating endpoints" ""
-  hold_slow       "slow hold worst slack"     ps
-  hold_fast       "fast hold worst slack"     ps
-  hold_tns        "hold TNS (all corners)"    ps
-  hold_endpoints  "hold violating endpoints"  ""
-  slew            "max slew violations"       ""
-  capacitance     "max cap violations"        ""
-} {
-  set value [expr {$unit eq "" ? "%10d %10d" : "%10.1f %10.1f $unit"}]
-  puts $handle [format "%-28s $value" $label [dict get $before $key] [dict get $after $key]]
+foreach line [eco_figure_lines route eco $before $after] {
+  puts $handle $line
 }
 puts $handle [format "%-28s %10d %10d" "router DRC markers" $markers_before $markers]
 puts $handle [format "%-28s %10d %10d" "clock pins over $clock_slew_bound ps" [llength $clock_pins_before] [llength $clock_pins_after]]

@@ -2,6 +2,29 @@
 # eco_procs.tcl  Procedures of the threshold-swap ECO's two sessions
 # ============================================================================
 
+# The routed database and its SPEF at every corner, in func mode
+proc read_routed {out_dir} {
+  read_db $out_dir/route.odb
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC) func
+  require_constrained
+  read_routed_spef $out_dir/route.spef
+}
+
+proc read_routed_spef {spef} {
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# The ECO's worst setup and hold paths
+proc write_eco_reports {out_dir} {
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/eco_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 1 > $out_dir/eco_hold.rpt
+}
+
 proc timing_figures {} {
   set slow [sta::find_scene slow]
   set fast [sta::find_scene fast]
@@ -54,12 +77,9 @@ proc clock_slew_violators {} {
   return $pins
 }
 
-# The figures of the routed and the repaired database, with the notes and
-# misses, as the stage's summary
-proc write_eco_summary {file from to before after notes} {
-  set handle [open $file a]
-  puts $handle ""
-  puts $handle [format "%-28s %10s %10s" "" $from $to]
+# The figures of the routed and the repaired database, side by side
+proc eco_figure_lines {from to before after} {
+  set lines [list "" [format "%-28s %10s %10s" "" $from $to]]
   foreach {key label unit} {
     setup_slow      "slow setup WNS"            ps
     setup_fast      "fast setup WNS"            ps
@@ -73,7 +93,17 @@ proc write_eco_summary {file from to before after notes} {
     capacitance     "max cap violations"        ""
   } {
     set value [expr {$unit eq "" ? "%10d %10d" : "%10.1f %10.1f $unit"}]
-    puts $handle [format "%-28s $value" $label [dict get $before $key] [dict get $after $key]]
+    lappend lines [format "%-28s $value" $label [dict get $before $key] [dict get $after $key]]
+  }
+  return $lines
+}
+
+# Those figures with the notes and misses, as the threshold-swap stage's
+# summary
+proc write_eco_summary {file from to before after notes} {
+  set handle [open $file a]
+  foreach line [eco_figure_lines $from $to $before $after] {
+    puts $handle $line
   }
   puts $handle ""
   foreach note $notes {

@@ -13,14 +13,8 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/eco_procs.tcl
 set out_dir $::env(STAGE_DIR)
 
-read_db $out_dir/route.odb
+read_routed $out_dir
 setup_routing
-set ::clock_tree_built 1
-read_constraints $::env(SDC) func
-require_constrained
-foreach corner $::corners {
-  read_spef -corner $corner $out_dir/route.spef
-}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 
 # Every cell in the design may take its own footprint at another threshold,

@@ -11,13 +11,7 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/eco_procs.tcl
 set out_dir $::env(STAGE_DIR)
 
-read_db $out_dir/route.odb
-set ::clock_tree_built 1
-read_constraints $::env(SDC) func
-require_constrained
-foreach corner $::corners {
-  read_spef -corner $corner $out_dir/route.spef
-}
+read_routed $out_dir
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
@@ -86,15 +80,10 @@ if {[llength $faults] > 0} {
 write_db $out_dir/eco.odb
 
 # ---- Reports ---------------------------------------------------------------
-foreach corner $::corners {
-  read_spef -corner $corner $out_dir/route.spef
-}
+read_routed_spef $out_dir/route.spef
 set after [timing_figures]
 write_summary $out_dir/eco_summary.txt "after threshold swaps on the routed database, routed parasitics"
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/eco_setup.rpt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
-  -format full_clock_expanded -digits 1 > $out_dir/eco_hold.rpt
+write_eco_reports $out_dir
 lappend eco_notes [format "%-28s %10d" "clock pins over 55.0 ps" [llength [clock_slew_violators]]]
 lappend eco_notes [format "%-28s %10d" "nets without wire" [llength [wireless_nets $block]]]
 lappend eco_notes "other changes                none (checked: instances, masters' footprints, pins, nets, places, wires)"
