@@ -167,6 +167,73 @@ foreach {kind finder} {slew slew_violators clock clock_slew_violators} {
   set ${kind}_swaps $swaps
 }
 
+# ---- Hold by slower thresholds -----------------------------------------------
+# On each path that misses hold at any corner, every LVT or SLVT cell whose
+# output keeps 20 ps of setup slack takes the next slower threshold (SLVT to
+# LVT, LVT to RVT). r18's slice missed hold by up to 5.5 ps from input ports
+# through LVT input buffers. The round repeats while hold still misses, at
+# most four times, and a round that leaves setup failing is undone.
+# Output pins on paths that miss hold at any corner, with their setup
+# slack, read out before any swap, since a swap frees the paths
+# Cells driving a pin on a path that misses hold at any corner, with the
+# setup slack at that pin. The paths are read out in full before any slack
+# or swap is asked for, since either frees them.
+proc hold_path_outputs {} {
+  set pins {}
+  foreach corner $::corners {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        lappend pins [get_full_name [get_property $point pin]]
+      }
+    }
+  }
+  set outputs [dict create]
+  foreach name [lsort -unique $pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+    dict set outputs [get_full_name [get_cells -of_objects $pin]] [get_property $pin slack_max]
+  }
+  return $outputs
+}
+
+proc slower_flavour {master} {
+  if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} {
+    return ${base}_ASAP7_75t_L
+  }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+    return ${base}_ASAP7_75t_R
+  }
+  return ""
+}
+
+proc setup_worst {} {
+  return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+}
+
+set hold_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  set outputs [hold_path_outputs]
+  if {[dict size $outputs] == 0} break
+  set setup_before [setup_worst]
+  set swaps {}
+  dict for {name slack} $outputs {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $slack < 20.0} continue
+    set master [[$inst getMaster] getName]
+    set target [slower_flavour $master]
+    if {$target eq "" || [[ord::get_db] findMaster $target] eq "NULL"} continue
+    dict set swaps $name $master
+    $inst swapMaster [[ord::get_db] findMaster $target]
+  }
+  if {[dict size $swaps] == 0} break
+  if {[setup_worst] < min(0.0, $setup_before)} {
+    undo_swaps $block $swaps
+    break
+  }
+  incr hold_swaps [dict size $swaps]
+}
+
 # ---- Check that only thresholds changed -------------------------------------
 set swapped 0
 set faults {}
@@ -204,7 +271,8 @@ dict for {name entry} $state {
 # threshold swaps is not taken, and the list says why.
 set notes [list \
   [format "%-28s %10d" "threshold swaps" $swapped] \
-  [format "%-28s %10d" "footprints restored" $converted]]
+  [format "%-28s %10d" "footprints restored" $converted] \
+  [format "%-28s %10d" "hold cells to a slower Vt" $hold_swaps]]
 foreach {kind label} {slew_swaps "slew drivers to SLVT" clock_swaps "clock drivers to SLVT"} {
   set swaps [set $kind]
   if {[dict exists $swaps undone]} {
