@@ -5,7 +5,30 @@ r18 make signoff with ECOs made of threshold swaps
 1 The run
 =========
 
-(Filled in when the run ends.)
+``make signoff THREADS=12`` was started in a fresh clone of commit 43e1756
+with an empty build folder. Against r16 it brings hold repair at global
+route on the route's parasitics (commit 8a76752), the slice's fanout limit
+of 24 (358d729), the far-load repeaters (b72bf66), the slice's extra VSS
+strap (d246ab7) and the bump pads (8ba2055). It was stopped three times
+and taken up again in the same folder, where the stages whose inputs had
+not changed were kept:
+
+- after seven minutes of the slice's detailed route, to take the
+  threshold-swap ECO (commit 11c18ad), with its later steps pulled in
+  before the ECO stage ran (317bf17, and fb76852 for the top);
+- after the slice's first ECO and fill, which had taken the wires off 339
+  nets (section 2), to take the two-session ECO (4453e40);
+- once more before the top's clock tree, to run the top's late stages at
+  15 threads (``TOP_LATE_THREADS=15``), since the slice's stages were done
+  and three cores stood idle beside the top's route.
+
+Commit 7aa698a, which lets the ECO repair hold by slower thresholds, was
+pulled in during the top's detailed route, before its ECO; no stage that
+had run reads the files that it changes, and a trial of it on r16's routed
+top gave the figures of section 2 with no hold miss to repair.
+
+Every slice stage ran at 12 threads, the top's synthesis, floorplan and
+placement at 12 and its clock tree, routing and ECO at 15.
 
 2 Threshold-swap ECO, judged on r16's routed databases
 ======================================================
@@ -150,3 +173,54 @@ router) on one net. At 25% they held 7%, and global route gave setup
 -15.3 ps, hold -14.3 ps at FF and 611 hold buffers, against -0.7 ps,
 -1.0 ps and 453 in r18. It was not routed this session, for lack of free
 cores beside the full run, so its effect on the markers is not known.
+
+5 The slice
+===========
+
+Detailed route took 119 minutes. The router's markers after each pass
+were::
+
+  21247 7814 6716 2396 1735 1297 1197 1111 1028  929
+    684  525  459  352  289  265  248  912  311  235
+    208
+
+=============================  ===========  ===========  ===========
+Figure                         global route detailed     ECO
+=============================  ===========  ===========  ===========
+setup at SS                    -0.7 ps      -50.6 ps     +5.0 ps
+setup endpoints failing        1            270          0
+hold at SS                     12.3 ps      -8.6 ps      -8.6 ps
+hold at FF                     -1.0 ps      -5.5 ps      -5.5 ps
+slew violations                             27           13
+hold buffers                   453          453          453
+=============================  ===========  ===========  ===========
+
+The ECO made 114 threshold swaps (5 of them drivers of pins over the slew
+limit, 2 clock drivers) and left no net without a wire. Its ``signoff
+run -j 12`` took 11 minutes and ended::
+
+  SIGNOFF FAIL slc_slice (not signed off): 22 passed; failed: drc, record;
+  open: routing, lvs, slack, clocks, electrical; not applicable: frozen,
+  antenna, rebuilt, levels, faults
+
+=============  ===============================================================
+Check          r18 (r16, r17)
+=============  ===============================================================
+slack          setup met, +5.0 ps (-68.4 ps, -93.0 ps); hold -5.5 ps at SS,
+               -4.2 ps at TT (1 endpoint) and -5.2 ps at FF (9), from input
+               ports such as ``scan_in[2]`` through an LVT input buffer
+ir             VDD 0.425%, VSS 0.303% (VSS 0.545%; 0.425% both)
+routing        208 markers (208, 304): 118 between x 20 and 30 um and y 40
+               and 50 um, at the west channel's mouth, and 62 at the next
+               channel's (x 50 to 60 um)
+lvs            15 shorts (34, 28)
+drc            2 markers of M4.S.1 at (62.29, 50.47) um (8, none)
+clocks         one register clock pin at 63.1 ps of slew at TT (20 at up to
+               65.3 ps, 10 at up to 64.4 ps); port skew passes
+electrical     13 pins over 320 ps at SS, worst 338.2 ps (127, 34)
+record         the recorded setup figure was r16's; updated
+=============  ===============================================================
+
+The drc check failed because no pending row listed DRC markers after r17;
+a row was added. The slice's hold misses start at input ports, and the ECO
+as run in r18 repaired no hold.

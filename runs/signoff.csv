@@ -20,15 +20,15 @@ slc_slice,bench_camera_beats_per_kcycle,1000
 slc_slice,bench_cycles,13022
 slc_slice,bench_isp_beats_per_kcycle,1000
 slc_slice,bench_isp_hit_latency_max,8
-slc_slice,cell_area_um2,4199.609
+slc_slice,cell_area_um2,4176.135
 slc_slice,core_area_um2,18812.9
 slc_slice,die_area_um2,19410.1
 slc_slice,excepted_endpoints,0
 slc_slice,exceptions,2
-slc_slice,hold_slack_ns,0.004867
+slc_slice,hold_slack_ns,-0.005485
 slc_slice,period_ns,0.938
-slc_slice,power_mw,129.922
-slc_slice,setup_slack_ns,-0.068364
+slc_slice,power_mw,129.907
+slc_slice,setup_slack_ns,0.005049
 slc_slice,synth_cells,26117
 slc_slice,timed_endpoints,21770
-slc_slice,wire_length_um,330807.388
+slc_slice,wire_length_um,330527.583
