@@ -478,58 +478,51 @@ In r14 no netlist at either level contained it.
 11 Open items
 =============
 
-Neither level is signed off. The open items of the last full run, r14,
-stand in ``signoff/pending`` and are listed below with their limits.
+Neither level is signed off. The open items stand in ``signoff/pending``.
+The slice's figures below are those of r18 and the top's those of r16's
+routed top, whose ECO was dropped (runs/r18, sections 3 and 5).
 
 =================  ========================================================  ========================
-Item               r14 figure                                                Limit
+Item               Figure                                                    Limit
 =================  ========================================================  ========================
-Slice setup, SS    -74.3 ps, bank select to return data (319 endpoints),     met
-                   -59.6 ps on ``evict_data`` outputs (12)
-Slice hold, FF     -15.0 ps on 9 scan paths in ``u_wr_fifo``                 met
-Slice clocks       port skew 55.4 ps on 5 of 799 port registers, clock       46.9 ps skew, 60 ps slew
-                   slew 64.7 ps at TT on 2 pins
-Slice slew         161 pins over, worst 402.2 ps at SS                       320 ps
-Slice layout       2,324 router markers, 173 DRC markers, 102 shorts         clean
-Slice IR drop      VSS 0.546%                                                0.5%
-Top setup, SS      -64.9 ps, ``u_slice3/evict_valid`` to the queue's drain   met
-                   counter (154 endpoints), -27.6 ps on ``dram_wdata``
-                   outputs (116)
-Top hold, FF       -26.6 ps, slice ``evict_data`` into the queue SRAM (22    met
-                   endpoints in func, 24 in shift)
-Top hold, TT       -2.9 ps into the queue SRAM in func (1), -3.8 ps in       met
-                   shift from ``rst_n`` to ``u_camera.u_aw_skid`` (3)
-Top clocks         port skew 48.4 ps on 33 of 1,907 port registers           46.9 ps
-Top slew           72 pins over, worst 509.4 ps at SS                        320 ps
-Top layout         468 router markers, 128 DRC markers, 55 shorts            clean
-Top IR drop        VDD 4.18%, VSS 4.51%                                      2.5%
-Flat timing        setup -74.2 ps at SS in func (1,552 endpoints), hold      met
-                   -36.6 ps at FF on the crossings into the queue SRAM,
-                   -14.8 ps at SS in shift
+Slice hold         -5.5 ps at SS, -4.2 ps at TT, -5.2 ps at FF, from input   met
+                   ports through LVT input buffers (9 endpoints at FF)
+Slice clocks       one register clock pin at 63.1 ps of slew at TT; port     46.9 ps skew, 60 ps slew
+                   skew met
+Slice slew         13 pins over, worst 338.2 ps at SS                        320 ps
+Slice layout       208 router markers, 2 DRC markers, 15 shorts, at the      clean
+                   channel mouths of the south bank row
+Top setup, SS      -108.8 ps inside the eviction queue (29 endpoints),       met
+                   -26.5 ps on ``dram_wdata`` outputs (98)
+Top clocks         one register clock pin at 89.4 ps of slew at TT (a        60 ps slew
+                   return FIFO); port skew met
+Top slew           46 pins over, worst 375.7 ps at SS                        320 ps
+Top layout         68 router markers, 22 DRC markers, 10 shorts, in front    clean
+                   of the queue SRAM's pin edge
+Top IR drop        VDD 4.17%, VSS 4.50% by the check, which feeds each       2.5%
+                   slice's current at its pin centres; 1.01% and 0.97% by
+                   the project's own solve on an earlier database
+Flat timing        setup -108.8 ps at SS in func (top), -103.9 ps on the     met
+                   crossings, -68.4 ps in each slice; hold met
 Top levels         fails, since the slice's run is OPEN                      every level passes
 =================  ========================================================  ========================
 
-The slice's router markers lie along the bank rows' street edges, 1,689 of
-them along the south row's top edge, and its DRC markers and shorts lie at
-the same places. The top's markers lie in front of the pin edge of the queue
-SRAM ``u_evict.u_ram_beat1``, among 462 hold buffers. The top's ECO was run
-but not taken, because its incremental global route ended with 3 overflows,
-so setup and hold on the routed top were not repaired (r14).
+The slice's setup is met since r18 (+5.0 ps), by threshold swaps on the
+routed database. Trials of the same ECO met setup on r16's routed top and,
+with hold repair by slower thresholds (commit 7aa698a), took the slice's
+hold to +4.6 ps at SS and -1.6 ps at FF on r18's routed slice.
 
 The following items stand outside the pending list:
 
-- The ECO stage leaves fast-corner hold misses made by the clock-pin
-  buffers that it adds (r12), and on the slice its reroute left some 9,200 markers, so
-  the slice's ECO runs only on request and did not run in r14.
-- The top's clock trunk reaches ``u_slice3`` last, which moves slack between
-  the slices' inputs and outputs. It has not been changed.
-- Since r14 the flow lets hold repair use the kit's delay cells (``HB1xp67``
-  to ``HB4xp67``). A partial rebuild of the top with them took routed hold at
-  FF from -26.6 to -9.0 ps (r14, partial run). No full run has been made
-  with this change.
+- The full ECO (``SLICE_ECO=full``, ``TOP_ECO=full``) reroutes the whole
+  level and has not been taken in a run; the threshold-swap ECO repairs no
+  hold that a slower threshold cannot mend.
 - The ``cells`` settings of the sign-off limits, 48,000 for the slice and
   28,000 for the top, are a ceiling of twice each level's estimate, and
   the sign-off command holds a synthesized count to 1.5 times its setting.
   In r14 synthesis counted 26,117 cells in the slice and 29,920 in the top.
-- The hand-off views are incomplete and have not been built in a recorded
-  run (section 10).
+- The shift-mode SDC fails its hand-off check: with ``scan_en`` held at 1
+  by case analysis, OpenSTA passes no rising edge through the clock gates,
+  so 5,971 endpoints behind them are unconstrained in that SDC. ``signoff
+  run`` times those registers itself. No recorded run has built the
+  hand-off views.

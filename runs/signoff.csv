@@ -25,7 +25,7 @@ slc_slice,core_area_um2,18812.9
 slc_slice,die_area_um2,19410.1
 slc_slice,excepted_endpoints,0
 slc_slice,exceptions,2
-slc_slice,hold_slack_ns,-0.005485
+slc_slice,hold_slack_ns,-0.001344
 slc_slice,period_ns,0.938
 slc_slice,power_mw,129.907
 slc_slice,setup_slack_ns,0.005049
