@@ -224,3 +224,6 @@ record         the recorded setup figure was r16's; updated
 The drc check failed because no pending row listed DRC markers after r17;
 a row was added. The slice's hold misses start at input ports, and the ECO
 as run in r18 repaired no hold.
+
+.. image:: img/r18_slice_routed.png
+   :width: 400

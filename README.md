@@ -15,7 +15,7 @@ ways, tags, fill masks, sixteen `fakeram7_256x32` data banks, fill registers
 and read-return buffers). It holds 86 SRAM macros. The specification is
 doc/plan.rst, the port and register description doc/interface.rst.
 
-![Routed slice](runs/img/r16_slice_routed.png)
+![Routed slice](runs/img/r18_slice_routed.png)
 
 ## Targets and results
 
@@ -24,18 +24,19 @@ changes have been made since, each with its reason from sign-off timing:
 the eviction queue registers each header before writing it to its row
 (commit 6d5886e, from r10), and `walk_done` is registered where it enters
 the way-mask unit, with the drain snapshot corrected for that edge (commit
-7f85733, from r15). The slice's figures come from r16
-(runs/r16_clean_signoff.rst): one call of `make signoff THREADS=8` in a
-clean clone, moved from commit 094d9b5 to 8f01f20 before the top's
-synthesis (the two differ only in files that no slice stage reads), which
-took the slice to GDS and ran its `signoff run`. r17 (runs/r17_slice_rebuild.rst) rebuilt the slice alone in a clean clone of commit b72bf66, with one more VSS strap, and ran its `signoff run`. The top's figures, flat timing and the scripts' results
-come from r14 (runs/r14_clean_signoff.rst): one call of `make signoff
-THREADS=8` in a clean clone of commit 2460d79, which took both levels to
-GDS, ran `signoff run` at both levels and every script, and ended in 3
-hours and 18 minutes. r16's top was still in its flow when the work was
-landed, and the stages that it reached are in runs/r16. The last column
-names the run of each figure. Neither level is signed off: the open items
-follow the table and stand in signoff/pending.
+7f85733, from r15). The slice's figures come from r18
+(runs/r18_clean_signoff.rst), one call of `make signoff THREADS=12` in a
+clean clone of commit 43e1756, moved to the two-session threshold-swap ECO
+(commit 4453e40) before the slice's ECO ran, and from r19
+(runs/r19_slice_hold_eco.rst), which ran the ECO of commit 7aa698a, with
+hold repair, on r18's routed slice and ran the slice's `signoff run` again.
+The top's figures come from r16 (runs/r16_clean_signoff.rst), whose routed
+top was finished without its ECO; its `signoff run`, flat timing and
+scripts were run on it in the following session (runs/r18, section 3).
+The scan and four-state figures come from r16 as well, and the targets
+from r14 (runs/r14_clean_signoff.rst). The last column names the run of
+each figure. Neither level is signed off: the open items follow the table
+and stand in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -52,80 +53,72 @@ follow the table and stand in signoff/pending.
 | Channels between slices | at most 12 um | 11.88 um | r14, `make targets` |
 | SLVT share | at most 28% | slice 5.0%, top 10.0% | r14, `make targets` |
 | `fakeram_256x64` in any netlist | none | none in the synthesized and final netlists | r14, `make targets` |
-| Slice setup, SS, sign-off | met | -68.4 ps inside (278 endpoints), -41.9 ps on `evict_stream` outputs (6) | r16 |
-| Slice hold, FF, sign-off | met | met, +4.9 ps | r16 |
-| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | port skew met, slew up to 65.3 ps on 20 pins | r16 |
-| Slice router markers, DRC, LVS | clean | 208 markers, 8 DRC markers, 34 shorts (r17: 304, none, 28) | r16, r17 |
-| Slice IR drop | at most 0.5% | 0.425% on both rails (r16: VSS 0.545%) | r17 |
-| Slice power, workload | none set | 129.9 mW | r16 |
-| Top setup, SS, sign-off | met | -64.9 ps inside (154 endpoints), -27.6 ps on `dram_wdata` outputs (116) | r14 |
-| Top hold, FF, sign-off | met | -26.6 ps, slice outputs into the queue SRAM, 22 endpoints | r14 |
-| Top port skew, sign-off | at most 46.9 ps | 48.4 ps on 33 camera skid registers | r14 |
-| Top router markers, DRC, LVS | clean | 468 markers, 128 DRC markers, 55 shorts | r14 |
-| Top IR drop | at most 2.5% | VDD 4.18%, VSS 4.51%, worst at u_slice0 | r14 |
-| Top power, workload | none set | 555.7 mW (539.5 mW in macros) | r14 |
-| Flat timing, func, SS | met | -74.2 ps, 1,552 endpoints (-59.4 ps in the top, -65.3 ps on crossings, -74.2 ps in each slice) | r14, `make flat-timing` |
-| Flat timing, hold | met | -36.6 ps at FF on crossings in func and shift, -14.8 ps at SS in shift | r14, `make flat-timing` |
-| Scan shift, every chain | every bit right | pass at both levels, 0 of 97,824 values wrong | r14 |
-| Four-state after reset | no unknown control output | pass | r14 |
-| Sign-off, both levels | SIGNOFF PASS | slice OPEN in r16 (22 checks pass, every miss listed in signoff/pending), slice FAIL in r17 only on the ir and drc pending rows that it made stale (now removed), top FAIL in r14 (21 checks pass; clocks and record failed, both now listed or updated) | r14, r16, r17 |
+| Slice setup, SS, sign-off | met | met, +5.0 ps (-50.6 ps before the ECO) | r18, r19 |
+| Slice hold, sign-off | met | met at SS and TT, -1.3 ps at FF on 2 endpoints from `scan_in[2]` (r18: -5.5 ps at SS) | r19 |
+| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | port skew met, slew 63.1 ps on one pin | r18 |
+| Slice router markers, DRC, LVS | clean | 208 markers, 2 DRC markers, 15 shorts | r18 |
+| Slice IR drop | at most 0.5% | VDD 0.425%, VSS 0.303% | r18 |
+| Slice power, workload | none set | 129.9 mW | r18 |
+| Top setup, SS, sign-off | met | -108.8 ps inside the eviction queue (29 endpoints), -26.5 ps on `dram_wdata` outputs (98); ECO dropped | r16 |
+| Top hold, sign-off | met | met | r16 |
+| Top clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | port skew met, 89.4 ps on one return FIFO clock pin | r16 |
+| Top router markers, DRC, LVS | clean | 68 markers, 22 DRC markers, 10 shorts | r16 |
+| Top IR drop | at most 2.5% | VDD 4.17%, VSS 4.50% by the check (one point a bump); 1.01% and 0.97% by `make ir-spread` on an earlier database | r16 |
+| Top power, workload | none set | 553.6 mW (537.9 mW in macros) | r16 |
+| Flat timing, func, SS | met | -108.8 ps in the top (243 endpoints), -103.9 ps on crossings (19), -68.4 ps in each slice (273) | r16, `make flat-timing` |
+| Flat timing, hold | met | met at FF in func and shift, and in shift at SS | r16, `make flat-timing` |
+| Scan shift, every chain | every bit right | pass at both levels, 0 of 97,856 values wrong | r16 |
+| Four-state after reset | no unknown control output | pass | r16 |
+| Sign-off, both levels | SIGNOFF PASS | slice FAIL in r18 and r19 on drc (a stale pending list, now with a DRC row) and record (updated), open on routing, lvs, slack, clocks, electrical; top FAIL in r16 on record, open on routing, ir, drc, lvs, slack, clocks, electrical, levels | r16, r18, r19 |
 | `make signoff`, clean checkout | reaches GDS and sign-off at both levels | r14 reached GDS, `signoff run` at both levels and every script in 3 h 18 min; r16 reached the slice's `signoff run` in 2 h 36 min and was in the top's ECO when the work was landed, after 5 h | r14, r16 |
 
 ## Open items
 
-- The slice keeps 208 router markers at the south bank row's top edge,
-  near x = 24 um and x = 85 to 89 um (r16). With the banks facing each
-  other across their pin channels the count fell from 2,324 (r14), but the
-  slice's detailed route took 134 minutes, and the router's own schedule
-  raised the count from 374 to 1,322 in its 18th pass (runs/r16).
-- The slice misses setup by 68.4 ps from the bank-select registers to the
-  return registers (r16). On the worst path an HB4 delay cell from hold
-  repair sits at the launching register's output (112.2 ps), put in while
-  global route estimated the path with more than the 40 ps of setup margin,
-  and a 64-load net took 224.5 ps of wire after detailed route. The routed
-  layout meets that cell's hold path without it. From commit 8a76752 hold
-  repair at global route times data nets on the route's own parasitics,
-  which left no cell there (runs/r16, section 4.7), and is not yet routed.
-- 20 slice clock pins have up to 65.3 ps of slew at TT against 60 ps, and
-  127 slice pins are over the 320 ps slew limit at SS, worst 394.2 ps, on a
-  79-load net (r16). From commit 358d729 the slice's repair splits nets at
-  24 loads. A routed probe of that limit left 23 pins over the limit at up
-  to 372 ps, against 138 on r16's route by the same report, and setup
-  -52.1 ps (runs/r16, section 4.8).
-- r17, a rebuild of the slice with the extra VSS strap, passed the IR
-  check at 0.425% and had no DRC marker, but missed setup by 93.0 ps on a
-  path of the same form as r16's and hold by 5.8 ps at FF between scan
-  flops of the return buffer (runs/r17).
-- The top's sign-off figures are those of r14, since r16's top was in its
-  ECO when the work was landed. r16's top, with the drain path registered
-  (R-5) and its tree balanced a second time on a trial route, met hold at
-  global route (r15: -27.6 ps) with 918 hold buffers (1,167) and missed
-  setup by 47.8 ps (108.0 ps). Its router left 68 markers after 20 passes
-  (r14: 468 after ten). On the route's extracted parasitics hold is met and
-  setup is -108.8 ps, inside the eviction queue from `u_evict.aw_row[4]`,
-  through weak cells with up to 252 ps of slew (runs/r16). A `signoff run`
-  of that routed top without its ECO had found 10 LVS shorts (r14: 55)
-  when the work was landed, with its other checks still running.
+- Both levels' ECO is made of threshold swaps alone: the kit's RVT, LVT
+  and SLVT cells of one size share outline and pins, so no wire moves and
+  no route is run. `flow/eco_vt.tcl` chooses the swaps (setup, slew, clock
+  slew, and hold by slower thresholds) and `flow/eco_vt_apply.tcl` puts
+  them into a fresh read of the routed database and checks that no net
+  lost its wire, since the resizer's session had taken the wires off 339
+  slice nets in r18's first ECO (runs/r18, section 2). In r18 the ECO met
+  the slice's setup (+5.0 ps, from -50.6 ps), and in r19 it took the
+  slice's hold from -5.5 ps to met at SS and TT and -1.3 ps at FF on two
+  endpoints from `scan_in[2]`, whose input buffer is already RVT. The full
+  ECO, whose router routes every net again, runs with `SLICE_ECO=full` or
+  `TOP_ECO=full`. The wire check has not been seen failing on a bad input.
+- The slice keeps 208 router markers, 15 shorts and 2 DRC markers, 118 of
+  the markers at the mouth of the west channel where the pins of
+  `u_data_banks.g_group[2].g_macro[0]` leave into the street, among 91 scan
+  flops and some 170 gates, and 62 at the next channel's mouth (r18). In
+  r16, r17 and r18 the router's own schedule raised the count some
+  threefold in its 18th pass. A placement that kept the mouths sparse gave
+  worse timing at global route (setup -15.3 ps, hold -14.3 ps) and has not
+  been routed (runs/r18, section 4).
+- One slice clock pin has 63.1 ps of slew at TT against 60 ps, and 13
+  slice pins are over the 320 ps slew limit at SS, worst 338.2 ps (r18).
+- The top's figures are those of r16, whose ECO was dropped: setup
+  -108.8 ps inside the eviction queue, through weak cells, which a trial
+  of the threshold-swap ECO on that routed top met with 50 swaps (runs/r18,
+  section 2); 68 router markers, 22 DRC markers and 10 shorts in front of
+  the queue SRAM's pin edge; one return FIFO clock pin at 89.4 ps, on a
+  far-load copy that commit b72bf66 now feeds through repeaters. r18's top
+  runs with both.
 - The top's IR item is a fault of the check, and stands in signoff/pending
   with a reason that starts with 'tool:'. A small case
   (tests/cases/ir_block_feed.tcl) shows that its solver ties a hardened
   block's current to one node per supply pin, at the centre of each pin
   shape, so each slice's full-height M5 straps take all of its current at
   the slice's centre line. With each bump fed over its 16 um pad (commit
-  8ba2055) the check gave 3.76% on VDD and 4.01% on VSS against 2.5% (4.18%
-  and 4.51% in r14), on an earlier top database with the current grid and
-  r14's power. `make ir-spread` (`scripts/ir_spread.tcl`) stands in: it
-  solves the top from the flow's own database, bump points and sign-off
-  power with each slice's current drawn along its straps, and gave 1.01%
-  and 0.97% on that database (runs/r16, section 4). Neither has been run on
-  a top of r16.
-- Both levels' ECO is made of threshold swaps alone (`flow/eco_vt.tcl`):
-  the kit's RVT, LVT and SLVT cells of one size share outline and pins, so
-  no wire moves and no route is run, and the stage checks that nothing else
-  changed. On r16's routed databases it took the slice's setup from
-  -68.4 ps and the top's from -108.8 ps to met, hold unchanged (runs/r18,
-  section 2). The full ECO, whose router routes every net again, runs with
-  `SLICE_ECO=full` or `TOP_ECO=full`.
+  8ba2055) the check gave 3.76% on VDD and 4.01% on VSS against 2.5%, on
+  an earlier top database with the current grid and r14's power; r16's
+  top, from before the pads, gave 4.17% and 4.50%. `make ir-spread`
+  (`scripts/ir_spread.tcl`) stands in: it solves the top from the flow's
+  own database, bump points and sign-off power with each slice's current
+  drawn along its straps, and gave 1.01% and 0.97% on that earlier database
+  (runs/r16, section 4). It has not yet been run on a full run's top.
+- Flat timing of r16's layouts misses setup at SS in func (-108.8 ps in the
+  top, -103.9 ps on the crossings, -68.4 ps in each slice) and meets hold;
+  it has not been run on layouts with the threshold-swap ECO.
 - `make handoff` checks every view, and the shift-mode SDC fails its
   check: OpenSTA passes no rising edge through a clock gate whose scan
   enable case analysis holds at 1, so 5,971 endpoints behind the gates are
