@@ -9,7 +9,7 @@ SIGNOFF_STEP     := $(PYTHON) scripts/ci_step.py $(SIGNOFF_RESULTS)
 # The top reads the slice's views and GDS from its final database
 SIGNOFF_TOP_VARS := TOP_SLICE_STAGE=finish-slice TOP_SLICE_DB=$(BUILD)/slc_slice/final.odb
 
-.PHONY: signoff signoff-slice-build signoff-top-build signoff-slice-run signoff-top-run signoff-scripts
+.PHONY: signoff signoff-slice-build signoff-top-build signoff-slice-run signoff-top-run signoff-scripts signoff-ir-spread
 
 # The slice's sign-off run goes beside the top's build, and the project's
 # scripts beside the top's sign-off run, so that the whole takes some
@@ -35,6 +35,10 @@ signoff-scripts: signoff-top-build
 	-@$(SIGNOFF_STEP) scan-shift-top -- $(MAKE) --no-print-directory scan-shift-top
 	-@$(SIGNOFF_STEP) four-state -- $(MAKE) --no-print-directory four-state
 	-@$(SIGNOFF_STEP) targets -- $(MAKE) --no-print-directory targets
+
+# The stand-in IR solve reads the top's sign-off power, so it follows the
+# top's sign-off run.
+signoff-ir-spread: signoff-top-run
 	-@$(SIGNOFF_STEP) ir-spread -- $(MAKE) --no-print-directory ir-spread
 
 # The top's IR check ties each slice's current to the centre of its M5 pin
@@ -51,5 +55,5 @@ ir-spread: kit ## Top static IR drop with each slice's current along its straps
 
 signoff: ## From a clean checkout: both levels to GDS with ECOs, signoff run at each, flat timing, scan, four-state and target checks
 	@rm -f $(SIGNOFF_RESULTS)/results.txt
-	-@$(MAKE) --no-print-directory -j 3 signoff-slice-run signoff-top-run signoff-scripts
+	-@$(MAKE) --no-print-directory -j 3 signoff-slice-run signoff-top-run signoff-scripts signoff-ir-spread
 	@$(SIGNOFF_STEP) --summary
