@@ -227,3 +227,55 @@ as run in r18 repaired no hold.
 
 .. image:: img/r18_slice_routed.png
    :width: 400
+
+6 The top
+=========
+
+The top's synthesis, floorplan and placement ran at 12 threads, beside the
+slice's ``signoff run``; its clock tree, global route, detailed route and
+ECO at 15 threads. Detailed route took 121 minutes, and its markers after
+each pass were::
+
+  29003 10225 8792 4019 2697 1866 1526 1292 1142 1007
+    603   353  277  223  204  164  128  133   96   56
+     56
+
+Unlike the slice's, the count did not jump in the 18th pass.
+
+=============================  ===========  ===========  ===========
+Figure                         tree         global route detailed
+=============================  ===========  ===========  ===========
+setup at SS                    -49.5 ps     -49.0 ps     -89.9 ps
+setup endpoints failing        36           35           25
+hold at FF                     -22.3 ps     -16.3 ps     -11.2 ps
+hold endpoints failing         32           1            1
+hold buffers                                701          701
+router markers                                           56
+=============================  ===========  ===========  ===========
+
+After detailed route the worst setup path runs again inside the eviction
+queue, from ``u_evict.aw_row[3]`` to ``u_evict.aw_line[1]``, as in r16,
+and the only hold miss is an input port, ``cam_awburst[1]`` into
+``u_camera.u_aw_skid.skid_data[0]``. The worst register clock pin has
+60.0 ps of slew at SS; the return FIFO pin that had 89.4 ps in r16 no
+longer leads.
+
+The threshold-swap ECO (commit 7aa698a) took setup to met at +5.4 ps with
+45 swaps (one footprint restored, 8 drivers of pins over the slew limit
+and 2 clock drivers to SLVT), left no net without a wire, and brought the
+slew violations from 53 to 44. It found no LVT or SLVT cell to slow on the
+hold path from ``cam_awburst[1]``, which stays at -11.1 ps at FF. Fill,
+the final database and GDS were under way, and the top's ``signoff run``,
+flat timing and the scripts had not run, when the work was landed; the
+top's sign-off figures therefore stay r16's.
+
+=============================  ===========  ===========
+Figure                         detailed     ECO
+=============================  ===========  ===========
+setup at SS                    -89.9 ps     +5.4 ps
+hold at FF                     -11.2 ps     -11.1 ps
+hold at SS                     14.9 ps      14.9 ps
+slew violations                53           44
+register clock pins > 55 ps                 4
+threshold swaps                             45
+=============================  ===========  ===========
