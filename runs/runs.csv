@@ -78,6 +78,6 @@ r18,317bf17,slc_slice,global route,-0.7,-0.7,-1.0,0,,4176.1,29762,make signoff a
 r18,317bf17,slc_slice,detailed route,-50.6,-4718.1,-8.6,0,208,4176.1,29762,21 router passes in 119 min at 12 threads; hold -8.6 ps at SS and -5.5 ps at FF on input ports
 r18,4453e40,slc_slice,ECO,5.0,0.0,-8.6,0,208,4176.1,29762,threshold swaps alone: 114 swaps; setup met; slew violations 27 to 13
 r19,7aa698a,slc_slice,ECO,5.0,0.0,-1.6,0,208,4176.1,29762,threshold-swap ECO with hold repair on r18's route: 124 swaps, 10 cells slowed for hold; sign-off hold met at SS and TT, -1.3 ps at FF on 2 endpoints
-r18,7aa698a,bayberry_slc,global route,-49.0,-798.4,-16.3,0,,6333.2,39303,late stages at 15 threads on r18's slice views; 701 hold buffers
-r18,7aa698a,bayberry_slc,detailed route,-89.9,-856.6,-11.2,0,56,6333.2,39303,21 router passes in 121 min at 15 threads; worst path inside the eviction queue; hold miss on input cam_awburst[1]
+r18,4453e40,bayberry_slc,global route,-49.0,-798.4,-16.3,0,,6333.2,39303,late stages at 15 threads on r18's slice views; 701 hold buffers
+r18,4453e40,bayberry_slc,detailed route,-89.9,-856.6,-11.2,0,56,6333.2,39303,21 router passes in 121 min at 15 threads; worst path inside the eviction queue; hold miss on input cam_awburst[1]
 r18,7aa698a,bayberry_slc,ECO,5.4,0.0,-11.1,0,56,6333.2,39303,threshold swaps alone: 45 swaps; slew violations 53 to 44; sign-off not run when the work was landed
