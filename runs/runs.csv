@@ -74,8 +74,8 @@ r16,5bb2999,bayberry_slc,global route,-47.8,-119.4,-3.9,0,,,39295,partial run: h
 r16,303fcb1,slc_slice,detailed route,-52.1,-1886.4,-6.1,0,525,4201.7,30001,partial run: fanout limit 24; 12 router passes; 23 slew pins
 r17,b72bf66,slc_slice,global route,-16.6,-52.6,-10.9,0,,4200.1,29367,slice rebuild with the extra VSS strap; 697 hold buffers
 r17,b72bf66,slc_slice,detailed route,-93.0,-2599.1,-5.8,0,304,4200.1,29367,slice rebuild; 21 router passes in 171 min at 4 threads; IR 0.425% and no DRC marker
-r18,317bf17,slc_slice,global route,-0.7,-0.7,-1.0,0,,4176.1,29762,make signoff at 12 threads; hold repair on the route's parasitics and fanout limit 24 in a full run; 453 hold buffers
-r18,317bf17,slc_slice,detailed route,-50.6,-4718.1,-8.6,0,208,4176.1,29762,21 router passes in 119 min at 12 threads; hold -8.6 ps at SS and -5.5 ps at FF on input ports
+r18,43e1756,slc_slice,global route,-0.7,-0.7,-1.0,0,,4176.1,29762,make signoff at 12 threads; hold repair on the route's parasitics and fanout limit 24 in a full run; 453 hold buffers
+r18,11c18ad,slc_slice,detailed route,-50.6,-4718.1,-8.6,0,208,4176.1,29762,21 router passes in 119 min at 12 threads; hold -8.6 ps at SS and -5.5 ps at FF on input ports
 r18,4453e40,slc_slice,ECO,5.0,0.0,-8.6,0,208,4176.1,29762,threshold swaps alone: 114 swaps; setup met; slew violations 27 to 13
 r19,7aa698a,slc_slice,ECO,5.0,0.0,-1.6,0,208,4176.1,29762,threshold-swap ECO with hold repair on r18's route: 124 swaps, 10 cells slowed for hold; sign-off hold met at SS and TT, -1.3 ps at FF on 2 endpoints
 r18,4453e40,bayberry_slc,global route,-49.0,-798.4,-16.3,0,,6333.2,39303,late stages at 15 threads on r18's slice views; 701 hold buffers
