@@ -70,7 +70,7 @@ and stand in signoff/pending.
 | Scan shift, every chain | every bit right | pass at both levels, 0 of 97,856 values wrong | r16 |
 | Four-state after reset | no unknown control output | pass | r16 |
 | Sign-off, both levels | SIGNOFF PASS | slice FAIL in r18 and r19 on drc (a stale pending list, now with a DRC row) and record (updated), open on routing, lvs, slack, clocks, electrical; top FAIL in r16 on record, open on routing, ir, drc, lvs, slack, clocks, electrical, levels | r16, r18, r19 |
-| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | r14 reached GDS, `signoff run` at both levels and every script in 3 h 18 min; r16 reached the slice's `signoff run` in 2 h 36 min and was in the top's ECO when the work was landed, after 5 h | r14, r16 |
+| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | r14 reached GDS, `signoff run` at both levels and every script in 3 h 18 min; r18 took the slice to its `signoff run` and the top through its ECO, at 12 and 15 threads, and was stopped and taken up three times (runs/r18, section 1) | r14, r18 |
 
 ## Open items
 
@@ -101,8 +101,11 @@ and stand in signoff/pending.
   of the threshold-swap ECO on that routed top met with 50 swaps (runs/r18,
   section 2); 68 router markers, 22 DRC markers and 10 shorts in front of
   the queue SRAM's pin edge; one return FIFO clock pin at 89.4 ps, on a
-  far-load copy that commit b72bf66 now feeds through repeaters. r18's top
-  runs with both.
+  far-load copy that commit b72bf66 now feeds through repeaters. r18's top,
+  with both, reached its ECO when the work was landed: 56 router markers
+  after 20 passes, setup from -89.9 ps after routing to met (+5.4 ps) with
+  45 swaps, and hold -11.1 ps at FF on one input port, `cam_awburst[1]`;
+  its `signoff run` has not been made (runs/r18, section 6).
 - The top's IR item is a fault of the check, and stands in signoff/pending
   with a reason that starts with 'tool:'. A small case
   (tests/cases/ir_block_feed.tcl) shows that its solver ties a hardened
