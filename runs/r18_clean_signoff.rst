@@ -265,9 +265,13 @@ The threshold-swap ECO (commit 7aa698a) took setup to met at +5.4 ps with
 and 2 clock drivers to SLVT), left no net without a wire, and brought the
 slew violations from 53 to 44. It found no LVT or SLVT cell to slow on the
 hold path from ``cam_awburst[1]``, which stays at -11.1 ps at FF. Fill,
-the final database and GDS were under way, and the top's ``signoff run``,
-flat timing and the scripts had not run, when the work was landed; the
-top's sign-off figures therefore stay r16's.
+the final database and GDS followed (final extraction: setup +4.1 ps, hold
+-10.0 ps at FF on that one endpoint). The top's ``signoff run``, flat
+timing and the scripts had started and not ended when the work was
+landed, so the top's sign-off figures stay r16's.
+
+.. image:: img/r18_top_routed.png
+   :width: 500
 
 =============================  ===========  ===========
 Figure                         detailed     ECO

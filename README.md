@@ -105,7 +105,9 @@ and stand in signoff/pending.
   with both, reached its ECO when the work was landed: 56 router markers
   after 20 passes, setup from -89.9 ps after routing to met (+5.4 ps) with
   45 swaps, and hold -11.1 ps at FF on one input port, `cam_awburst[1]`;
-  its `signoff run` has not been made (runs/r18, section 6).
+  its final database and GDS were written (setup +4.1 ps, hold -10.0 ps),
+  and its `signoff run` had not ended when the work was landed (runs/r18,
+  section 6).
 - The top's IR item is a fault of the check, and stands in signoff/pending
   with a reason that starts with 'tool:'. A small case
   (tests/cases/ir_block_feed.tcl) shows that its solver ties a hardened
