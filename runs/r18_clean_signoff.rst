@@ -18,14 +18,16 @@ not changed were kept:
   before the ECO stage ran (317bf17, and fb76852 for the top);
 - after the slice's first ECO and fill, which had taken the wires off 339
   nets (section 2), to take the two-session ECO (4453e40);
-- once more before the top's clock tree, to run the top's late stages at
-  15 threads (``TOP_LATE_THREADS=15``), since the slice's stages were done
-  and three cores stood idle beside the top's route.
+- once more a minute later, during the slice's ECO, to run the top's late
+  stages at 15 threads (``TOP_LATE_THREADS=15``), since three cores would
+  stand idle beside the top's route.
 
 Commit 7aa698a, which lets the ECO repair hold by slower thresholds, was
-pulled in during the top's detailed route, before its ECO; no stage that
-had run reads the files that it changes, and a trial of it on r16's routed
-top gave the figures of section 2 with no hold miss to repair.
+pulled in during the top's detailed route, before its ECO. None of the
+top's earlier stages reads the files that it changes. The slice's ECO
+stage reads them but was not run again, so r18's slice is that of commit
+4453e40; r19 ran the new ECO on it. A trial of 7aa698a on r16's routed top
+gave the figures of section 2, with no hold miss to repair.
 
 Every slice stage ran at 12 threads, the top's synthesis, floorplan and
 placement at 12 and its clock tree, routing and ECO at 15.
