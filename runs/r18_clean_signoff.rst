@@ -268,9 +268,34 @@ and 2 clock drivers to SLVT), left no net without a wire, and brought the
 slew violations from 53 to 44. It found no LVT or SLVT cell to slow on the
 hold path from ``cam_awburst[1]``, which stays at -11.1 ps at FF. Fill,
 the final database and GDS followed (final extraction: setup +4.1 ps, hold
--10.0 ps at FF on that one endpoint). The top's ``signoff run``, flat
-timing and the scripts had started and not ended when the work was
-landed, so the top's sign-off figures stay r16's.
+-10.0 ps at FF on that one endpoint). The top's ``signoff run`` had
+passed its first eleven checks and found 7 LVS shorts (r16: 10) when the
+work was landed; its other checks had not ended, so the top's sign-off
+figures stay r16's. The scripts beside it ended:
+
+=====================  ===========================================================
+Script                 r18 (r16)
+=====================  ===========================================================
+flat timing, func SS   fails: setup -27.5 ps in the top (33 endpoints), -30.1 ps on
+                       crossings (12), slices met at +5.1 ps (-108.8, -103.9,
+                       -68.4 ps); hold -11.4 ps in the top (4), -6.9 ps on
+                       crossings (28)
+flat timing, func FF   fails: hold -22.0 ps in the top (2), -7.6 ps on crossings
+                       (45); slices met (r16: hold met)
+flat timing, shift     fails on hold at SS (-12.6 ps top, -6.9 ps crossings) and
+                       FF (-18.6 ps top, -7.6 ps crossings); setup met
+scan shift             passes at both levels
+four-state             passes
+targets                all pass
+ir-spread              fails: started before the top's sign-off power existed,
+                       since the run's make read the order that commit 00aca1e
+                       corrects
+=====================  ===========================================================
+
+The ECO repairs each level on its own timing model of the other, so flat
+timing is where the crossings' hold shows: it moved from met in r16 to
+-7.6 ps on 45 crossing endpoints, and the top's own hold misses in flat
+timing (-22.0 ps) are larger than its level view's (-10.0 ps).
 
 .. image:: img/r18_top_routed.png
    :width: 500

@@ -33,8 +33,8 @@ hold repair, on r18's routed slice and ran the slice's `signoff run` again.
 The top's figures come from r16 (runs/r16_clean_signoff.rst), whose routed
 top was finished without its ECO; its `signoff run`, flat timing and
 scripts were run on it in the following session (runs/r18, section 3).
-The scan and four-state figures come from r16 as well, and the targets
-from r14 (runs/r14_clean_signoff.rst). The last column names the run of
+The flat timing, scan and four-state figures come from r18's scripts, and
+the targets from r14 (runs/r14_clean_signoff.rst). The last column names the run of
 each figure. Neither level is signed off: the open items follow the table
 and stand in signoff/pending.
 
@@ -65,10 +65,10 @@ and stand in signoff/pending.
 | Top router markers, DRC, LVS | clean | 68 markers, 22 DRC markers, 10 shorts | r16 |
 | Top IR drop | at most 2.5% | VDD 4.17%, VSS 4.50% by the check (one point a bump); 1.01% and 0.97% by `make ir-spread` on an earlier database | r16 |
 | Top power, workload | none set | 553.6 mW (537.9 mW in macros) | r16 |
-| Flat timing, func, SS | met | -108.8 ps in the top (243 endpoints), -103.9 ps on crossings (19), -68.4 ps in each slice (273) | r16, `make flat-timing` |
-| Flat timing, hold | met | met at FF in func and shift, and in shift at SS | r16, `make flat-timing` |
-| Scan shift, every chain | every bit right | pass at both levels, 0 of 97,856 values wrong | r16 |
-| Four-state after reset | no unknown control output | pass | r16 |
+| Flat timing, func, SS | met | -27.5 ps in the top (33 endpoints), -30.1 ps on crossings (12), slices met (r16: -108.8, -103.9, -68.4 ps) | r18, `make flat-timing` |
+| Flat timing, hold | met | -22.0 ps at FF in the top (2), -7.6 ps on crossings (45); in shift -18.6 ps (r16: met) | r18, `make flat-timing` |
+| Scan shift, every chain | every bit right | pass at both levels | r16, r18 |
+| Four-state after reset | no unknown control output | pass | r16, r18 |
 | Sign-off, both levels | SIGNOFF PASS | slice FAIL in r18 and r19 on drc (a stale pending list, now with a DRC row) and record (updated), open on routing, lvs, slack, clocks, electrical; top FAIL in r16 on record, open on routing, ir, drc, lvs, slack, clocks, electrical, levels | r16, r18, r19 |
 | `make signoff`, clean checkout | reaches GDS and sign-off at both levels | r14 reached GDS, `signoff run` at both levels and every script in 3 h 18 min; r18 took the slice to its `signoff run` and the top through its ECO, at 12 and 15 threads, and was stopped and taken up three times (runs/r18, section 1) | r14, r18 |
 
@@ -121,9 +121,11 @@ and stand in signoff/pending.
   own database, bump points and sign-off power with each slice's current
   drawn along its straps, and gave 1.01% and 0.97% on that earlier database
   (runs/r16, section 4). It has not yet been run on a full run's top.
-- Flat timing of r16's layouts misses setup at SS in func (-108.8 ps in the
-  top, -103.9 ps on the crossings, -68.4 ps in each slice) and meets hold;
-  it has not been run on layouts with the threshold-swap ECO.
+- Flat timing of r18's layouts, both with the threshold-swap ECO, misses
+  setup at SS by 27.5 ps in the top and 30.1 ps on the crossings (r16:
+  108.8 and 103.9 ps), and hold by 22.0 ps in the top and 7.6 ps on 45
+  crossing endpoints at FF, where r16 met hold: each level's ECO works on
+  its own model of the other (runs/r18, section 6).
 - `make handoff` checks every view, and the shift-mode SDC fails its
   check: OpenSTA passes no rising edge through a clock gate whose scan
   enable case analysis holds at 1, so 5,971 endpoints behind the gates are
