@@ -107,7 +107,7 @@ input.
 3 r16's remaining checks
 ========================
 
-The project's scripts and the top's ``signoff run`` were run this session in
+The project's scripts and the top's ``signoff run`` were run after r16, in
 r16's clone, on its final databases; the top's final database is its routed
 one, since its ECO was dropped.
 
@@ -173,7 +173,7 @@ held 4% of their area in cells (r18's placement: 28 to 29%), and the global
 route's repair then stopped with ``GRT-0183`` (heap underflow in the maze
 router) on one net. At 25% they held 7%, and global route gave setup
 -15.3 ps, hold -14.3 ps at FF and 611 hold buffers, against -0.7 ps,
--1.0 ps and 453 in r18. It was not routed this session, for lack of free
+-1.0 ps and 453 in r18. It was not routed, for lack of free
 cores beside the full run, so its effect on the markers is not known.
 
 5 The slice

@@ -32,7 +32,7 @@ clean clone of commit 43e1756, moved to the two-session threshold-swap ECO
 hold repair, on r18's routed slice and ran the slice's `signoff run` again.
 The top's figures come from r16 (runs/r16_clean_signoff.rst), whose routed
 top was finished without its ECO; its `signoff run`, flat timing and
-scripts were run on it in the following session (runs/r18, section 3).
+scripts were run on it later (runs/r18, section 3).
 The flat timing, scan and four-state figures come from r18's scripts, and
 the targets from r14 (runs/r14_clean_signoff.rst). The last column names the run of
 each figure. Neither level is signed off: the open items follow the table
