@@ -73,6 +73,90 @@ foreach corner $::corners {
 }
 repair_timing -hold -hold_margin 10 -setup_margin 40
 
+# ---- Hold misses that the repair leaves --------------------------------------
+# The repair delays a failing path at its endpoint, and gives up where the
+# endpoint keeps less than the 40 ps of setup slack. In r18's top it left
+# cam_awburst[1] into u_camera.u_aw_skid.skid_data[0] at -16.3 ps (FF),
+# because another input reached that D pin with 37.6 ps of setup slack,
+# while the failing branch had 170.9 ps (both at the final layout). Each
+# endpoint still under the hold margin gets a delay cell on its worst hold
+# path, at the input pin nearest the endpoint that keeps the setup margin
+# with the cell in place; a cell that leaves less is taken out again and the
+# next pin back is tried. The paths are read out in full before any slack is
+# asked for, since a query frees them.
+proc hold_leftovers {margin} {
+  set ends [dict create]
+  foreach corner $::corners {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+                    -group_path_count 500 -endpoint_path_count 1] {
+      set pins {}
+      foreach point [get_property $path points] {
+        lappend pins [get_full_name [get_property $point pin]]
+      }
+      set end [lindex $pins end]
+      if {![dict exists $ends $end]} {
+        # From the endpoint back, without the startpoint
+        dict set ends $end [lrange [lreverse $pins] 0 end-1]
+      }
+    }
+  }
+  return $ends
+}
+
+proc remove_delay_cell {inst load net} {
+  set out_net [[$inst findITerm Y] getNet]
+  $load disconnect
+  $load connect $net
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+proc finish_hold {hold_margin setup_margin cell} {
+  set block [ord::get_db_block]
+  set inserted 0
+  set left {}
+  for {set round 1} {$round <= 4} {incr round} {
+    set ends [hold_leftovers $hold_margin]
+    if {[dict size $ends] == 0} break
+    set left {}
+    dict for {end pins} $ends {
+      set done 0
+      foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+        if {[get_property $pin slack_min] >= $hold_margin} continue
+        if {[get_property $pin slack_max] < $setup_margin} continue
+        set load [sta::sta_to_db_pin $pin]
+        if {$load eq "NULL" || $load eq ""} continue
+        set net [$load getNet]
+        set index [incr inserted]
+        insert_buffer -buffer_cell $cell -load_pins [list $name] \
+          -buffer_name holdfix$index -net_name holdfix_net$index
+        set delay_cell [[[$load getNet] getFirstOutput] getInst]
+        if {[[$delay_cell getMaster] getName] ne $cell} {
+          error "finish_hold: no delay cell found in front of $name"
+        }
+        if {[get_property [get_pins $name] slack_max] < $setup_margin} {
+          remove_delay_cell $delay_cell $load $net
+          incr inserted -1
+          continue
+        }
+        set done 1
+        break
+      }
+      if {!$done} {
+        lappend left $end
+      }
+    }
+  }
+  return [list $inserted $left]
+}
+
+set hold_cell HB1xp67_ASAP7_75t_R
+lassign [finish_hold 10.0 40.0 $hold_cell] hold_fixes hold_left
+puts [format "hold finish: %d delay cells (%s), %d endpoints left under the margin: %s" \
+  $hold_fixes $hold_cell [llength $hold_left] [join [lrange $hold_left 0 9] " "]]
+
 # A whole route takes about a minute, so the repaired placement is routed
 # afresh rather than incrementally. Hold buffers put in on placement
 # parasitics cost some paths to the SRAMs over 100 ps of setup on the new
