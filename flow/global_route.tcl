@@ -84,11 +84,12 @@ repair_timing -hold -hold_margin 10 -setup_margin 40
 # with the cell in place; a cell that leaves less is taken out again and the
 # next pin back is tried. The paths are read out in full before any slack is
 # asked for, since a query frees them.
-proc hold_leftovers {margin} {
+proc hold_leftovers {margin from} {
   set ends [dict create]
+  set from_args [expr {[llength $from] ? [list -from $from] : {}}]
   foreach corner $::corners {
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
-                    -group_path_count 500 -endpoint_path_count 1] {
+                    {*}$from_args -group_path_count 500 -endpoint_path_count 1] {
       set pins {}
       foreach point [get_property $path points] {
         lappend pins [get_full_name [get_property $point pin]]
@@ -111,12 +112,12 @@ proc remove_delay_cell {inst load net} {
   odb::dbNet_destroy $out_net
 }
 
-proc finish_hold {hold_margin setup_margin cell} {
+proc finish_hold {hold_margin setup_margin cell {from {}}} {
   set block [ord::get_db_block]
   set inserted 0
   set left {}
   for {set round 1} {$round <= 4} {incr round} {
-    set ends [hold_leftovers $hold_margin]
+    set ends [hold_leftovers $hold_margin $from]
     if {[dict size $ends] == 0} break
     set left {}
     dict for {end pins} $ends {
@@ -156,6 +157,24 @@ set hold_cell HB1xp67_ASAP7_75t_R
 lassign [finish_hold 10.0 40.0 $hold_cell] hold_fixes hold_left
 puts [format "hold finish: %d delay cells (%s), %d endpoints left under the margin: %s" \
   $hold_fixes $hold_cell [llength $hold_left] [join [lrange $hold_left 0 9] " "]]
+
+# Paths from a hardened block's outputs keep a wider hold margin where the
+# block enters as a timing view (GRT_BLOCK_MASTER, GRT_BLOCK_HOLD_MARGIN in
+# ps). The view holds one arc from clk to each output, which is the latest
+# path; the earliest was 10 to 11 ps shorter in flat timing of r18's
+# layouts, where the top's 3.4 ps of hold on
+# u_isp.g_return[2].u_fifo.entry[100] from u_slice2's ret_data[100] was
+# -7.6 ps, and 45 such endpoints missed.
+if {[info exists ::env(GRT_BLOCK_MASTER)]} {
+  set block_insts [get_cells -quiet -filter "ref_name == $::env(GRT_BLOCK_MASTER)" *]
+  if {[llength $block_insts] == 0} {
+    error "global_route: no instance of $::env(GRT_BLOCK_MASTER)"
+  }
+  lassign [finish_hold $::env(GRT_BLOCK_HOLD_MARGIN) 40.0 $hold_cell $block_insts] block_fixes block_left
+  puts [format "hold finish from %s outputs (margin %s ps): %d delay cells, %d endpoints left under the margin: %s" \
+    $::env(GRT_BLOCK_MASTER) $::env(GRT_BLOCK_HOLD_MARGIN) $block_fixes [llength $block_left] \
+    [join [lrange $block_left 0 9] " "]]
+}
 
 # A whole route takes about a minute, so the repaired placement is routed
 # afresh rather than incrementally. Hold buffers put in on placement

@@ -15,7 +15,13 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_SL}]
 # ---- Global placement --------------------------------------------------------
 # The spine is sparse, so a moderate target density keeps each unit's cells
 # together near its ports and slices instead of spreading them over the spine.
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+# The placement is routability driven: in r16 and r18 all of the router's
+# last markers (68 and 56) stood within one area of 30 by 24 um, which in
+# r18 held 608 of the header FIFO's registers, 64 of its clock gates and
+# 198 clock buffers, packed to the target density with no regard for pins.
+# Timing-driven placement is not used: it buffers the scan_in nets that the
+# chain stitching below follows to the slices.
+global_placement -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 
 # ---- Scan chains -------------------------------------------------------------
 # Chains 16 to 18 take the clk flops and chain 19 the pclk flops, so that no
