@@ -84,12 +84,12 @@ repair_timing -hold -hold_margin 10 -setup_margin 40
 # with the cell in place; a cell that leaves less is taken out again and the
 # next pin back is tried. The paths are read out in full before any slack is
 # asked for, since a query frees them.
-proc hold_leftovers {margin from} {
+proc hold_leftovers {margin through} {
   set ends [dict create]
-  set from_args [expr {[llength $from] ? [list -from $from] : {}}]
+  set through_args [expr {[llength $through] ? [list -through $through] : {}}]
   foreach corner $::corners {
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
-                    {*}$from_args -group_path_count 500 -endpoint_path_count 1] {
+                    {*}$through_args -group_path_count 500 -endpoint_path_count 1] {
       set pins {}
       foreach point [get_property $path points] {
         lappend pins [get_full_name [get_property $point pin]]
@@ -112,12 +112,12 @@ proc remove_delay_cell {inst load net} {
   odb::dbNet_destroy $out_net
 }
 
-proc finish_hold {hold_margin setup_margin cell {from {}}} {
+proc finish_hold {hold_margin setup_margin cell {through {}}} {
   set block [ord::get_db_block]
   set inserted 0
   set left {}
   for {set round 1} {$round <= 4} {incr round} {
-    set ends [hold_leftovers $hold_margin $from]
+    set ends [hold_leftovers $hold_margin $through]
     if {[dict size $ends] == 0} break
     set left {}
     dict for {end pins} $ends {
@@ -170,7 +170,9 @@ if {[info exists ::env(GRT_BLOCK_MASTER)]} {
   if {[llength $block_insts] == 0} {
     error "global_route: no instance of $::env(GRT_BLOCK_MASTER)"
   }
-  lassign [finish_hold $::env(GRT_BLOCK_HOLD_MARGIN) 40.0 $hold_cell $block_insts] block_fixes block_left
+  # A view has no registers, so its paths are found through its outputs.
+  set block_outputs [get_pins -of_objects $block_insts -filter "direction == output"]
+  lassign [finish_hold $::env(GRT_BLOCK_HOLD_MARGIN) 40.0 $hold_cell $block_outputs] block_fixes block_left
   puts [format "hold finish from %s outputs (margin %s ps): %d delay cells, %d endpoints left under the margin: %s" \
     $::env(GRT_BLOCK_MASTER) $::env(GRT_BLOCK_HOLD_MARGIN) $block_fixes [llength $block_left] \
     [join [lrange $block_left 0 9] " "]]
