@@ -310,3 +310,52 @@ slew violations                53           44
 register clock pins > 55 ps                 4
 threshold swaps                             45
 =============================  ===========  ===========
+
+7 The top's sign-off run, completed
+===================================
+
+The top's ``signoff run -j 3`` was started again in r18's folder, on its
+final database and GDS, without ``make``, so that no stage ran again. It
+took 81 minutes, and ``make ir-spread`` 10 minutes after it. The command
+was version 1.6d. It ended::
+
+  SIGNOFF FAIL bayberry_slc (not signed off): 21 passed; failed: clocks,
+  record; open: routing, ir, drc, lvs, slack, electrical, levels; not
+  applicable: frozen, antenna, rebuilt, faults
+
+The clocks check failed only because its pending row (r16's one pin at
+89.4 ps) found nothing left to fail: every register clock pin is within
+60 ps (worst 51.9 ps at TT) and port skew is 43.6 ps at SS against 46.9 ps
+(``u_camera.u_aw_skid.skid_data[1]``). The record check failed on the
+csv's r14 figures of area and setup.
+
+=============  ===============================================================
+Check          r18 top
+=============  ===============================================================
+routing        50 violations, 13 of them shorts, all between x = 249 and
+               267 um and y = 231 and 245 um, among the header FIFO's
+               registers (``u_evict.g_header``), their gated clock nets and
+               VDD and VSS
+drc            6 markers of M4.AUX.3 (M4 may not bend) in the same area
+lvs            7 shorts in the same area
+slack          setup met at +7.6 ps (``u_evict.aw_row[1]`` to
+               ``aw_line[9]``), output setup +9.5 ps; hold -17.7 ps at FF and
+               -0.3 ps at TT on one endpoint, ``cam_awburst[1]`` into
+               ``u_camera.u_aw_skid.skid_data[0]`` (the flow's extraction gave
+               -10.0 ps); crossing hold +14.9 ps at SS
+electrical     44 pins over the 320 ps slew limit at SS, worst 393.4 ps at
+               ``u_slice3/waymask[10]``: the last wire to the slice's pin is
+               driven from some 150 um away
+ir             3.75% on VDD and 3.97% on VSS against 2.5%, worst at each
+               slice's centre (``u_slice2`` at 75.2, 76.1 um), where the
+               check ties the slice's current; ``make ir-spread`` gives 1.01%
+               and 0.97%
+levels         the slice's run (r18's slice) fails
+=============  ===============================================================
+
+Version 1.6d of the command still ties a hardened slice's current to the
+centres of its pin shapes, so the ``tool:`` row on the top's IR check
+stands, with the project's own solve in its place.
+
+The flow's extraction and the sign-off's differ by 7.7 ps on the one hold
+path at FF (-10.0 against -17.7 ps); the setup figures agree within 4 ps.
