@@ -40,6 +40,19 @@ set_timing_derate -late  1.05
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
+# A slice's timing view gives one arc from clk to each output, the latest
+# path. The earliest is shorter, and the top's hold to the slices' outputs
+# is read from it: in flat timing of r18's and r20's layouts the arc from
+# u_slice2's clk to ret_data[100] was 0.90 of the view's at FF, and
+# u_slice0's to ret_data[164] 0.886 at SS, with the 0.95 derate applied,
+# and the return FIFOs missed hold by up to 7.6 and 20.4 ps where the top's
+# own timing had them met. The views' early derate is therefore 0.88. In
+# flat timing the slices are read cell by cell, and no view is loaded.
+set slice_views [get_lib_cells -quiet */slc_slice]
+if {[llength $slice_views] > 0} {
+  set_timing_derate -early 0.88 -cell_delay $slice_views
+}
+
 # ---- Test mode ---------------------------------------------------------------
 # scan_mode selects the reset bypass and scan_en the scan path of every
 # scan flop, so each signoff mode fixes both to its own values. The flow
