@@ -193,7 +193,7 @@ the run that covers it.
      - 462 hold buffers and 7,156 cells stood in front of the queue SRAM ``u_ram_beat1``'s pin edge, where the top's hold misses and 459 of its 468 markers were, because the SRAMs' inputs from the slices needed 50 ps of hold through another clock branch.
      - high
      - The queue SRAMs are clocked from two tree levels above the register leaves beside them.
-     - r15 section 4.2 (T0 and T1), and the top of r15: 746 hold buffers after the tree against 3,063, and 1,167 at global route against 4,195. Its routed figures were not in when the work was landed.
+     - r15 section 4.2 (T0 and T1), and the top of r15: 746 hold buffers after the tree against 3,063, and 1,167 at global route against 4,195. Its routed figures were not in when the work was landed. r18 top (runs/r18 section 7): hold met in front of the queue SRAMs; the 50 routing violations, 6 DRC markers and 7 shorts all lie at x = 249 to 267 um, y = 231 to 245 um among the header FIFO's registers and gated clock nets. r20 (runs/r20): routability-driven placement (commit f8846c6), 50 markers after 20 passes against 56, spread over x = 234 to 302 um among the same registers. Open.
    * - R-5
      - The top missed setup by 64.9 ps from ``u_slice3`` into the drain counter, and the trunk reached ``u_slice3`` last, since each slice's buffer was driven from the port.
      - high
@@ -203,7 +203,7 @@ the run that covers it.
      - The top's IR check gave 4.18% and 4.51% against 2.5%, worst at each slice's centre, where the check feeds each slice's current, while the top's own cells saw 1.54%.
      - high
      - Each bump is fed over its 16 um pad. A small case shows that the check's solver feeds a hardened block's current at one node per supply pin, tied to the centre of each of the pin's shapes, so the item stands as a fault of the check, and ``make ir-spread`` (``scripts/ir_spread.tcl``), which draws each slice's current along its straps from the project's own inputs, stands in.
-     - ``tests/cases/ir_block_feed.tcl``. r16 section 4.4 and 4.5, on an earlier top database with the current grid: the check gave 3.76% and 4.01% with pads (4.18% and 4.51% with one point a bump), the stand-in 1.01% and 0.97%. Not yet run on a full run's top.
+     - ``tests/cases/ir_block_feed.tcl``. r16 section 4.4 and 4.5, on an earlier top database with the current grid: the check gave 3.76% and 4.01% with pads (4.18% and 4.51% with one point a bump), the stand-in 1.01% and 0.97%. r18's full top (runs/r18 section 7, version 1.6d of the command): the check 3.75% and 3.97%, worst at each slice's centre; ``make ir-spread`` 1.01% and 0.97%.
    * - R-7
      - The ECO was never taken: the top's incremental global route ended with three overflows, and the slice's reroute left more markers than the route.
      - medium
@@ -223,7 +223,7 @@ the run that covers it.
      - Flat timing missed setup by 65.3 ps on the crossings and hold by 36.6 ps from ``u_slice0``'s ``evict_data`` into the queue SRAM.
      - high
      - Follows R-4 and R-5.
-     - r16 (its final databases, runs/r18 section 3): hold passes at FF in func and shift, setup -108.8 ps at SS in the top, -103.9 ps on crossings and -68.4 ps in each slice. r18, both levels with the threshold-swap ECO (runs/r18 section 6): setup -27.5 ps in the top and -30.1 ps on crossings, slices met; hold -22.0 ps in the top and -7.6 ps on 45 crossing endpoints at FF, since each level's ECO works on its own model of the other. Open.
+     - r16 (its final databases, runs/r18 section 3): hold passes at FF in func and shift, setup -108.8 ps at SS in the top, -103.9 ps on crossings and -68.4 ps in each slice. r18, both levels with the threshold-swap ECO (runs/r18 section 6): setup -27.5 ps in the top and -30.1 ps on crossings, slices met; hold -22.0 ps in the top and -7.6 ps on 45 crossing endpoints at FF, since each level's ECO works on its own model of the other. Open. r20 (runs/r20 section 4), r20's top on r19's slices: setup -44.7 ps in the top and -22.2 ps on crossings at SS; hold -29.2 ps in the top and -20.4 ps on 285 crossing endpoints at SS, -10.1 and -7.2 ps at FF. Two causes were read from the paths: each slice view's clock-to-output arc is the latest path, and the earliest is 0.886 (SS) to 0.90 (FF) of it after the 0.95 derate, so the top's SDC gives the views an early derate of 0.88 (commit 12624c9, judged at global route only: 224 more hold buffers); and the slices' clock pins were reached 40 ps earlier on the final layout than at global route, where the trunk was balanced. Flat timing also counts port budgets from the mean over all registers, slices' included, which lies earlier than the top's own registers. Open.
 
 5 Status
 ========

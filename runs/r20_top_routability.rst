@@ -137,7 +137,7 @@ Two causes were read from the paths:
 
 The crossing hold misses of section 4 lie in the slice views' arcs, so the
 top's SDC gives the views an early cell-delay derate of 0.88 in place of
-0.95 (commit after r20; flat timing loads no view and is unchanged). The
+0.95 (commit 12624c9; flat timing loads no view and is unchanged). The
 top was built again from its floorplan to global route at 4 threads in a
 scratch copy of r20's folder with that SDC:
 
@@ -160,3 +160,50 @@ pins were reached 40 ps earlier once the trunk was routed (343.1 ps at
 ``u_slice0/clk`` at global route, 303.2 ps final), while the return
 FIFO's registers moved 18 ps earlier. The tree stage balances the slices'
 trunk against the register tree on estimated wires.
+
+6 The top's sign-off run
+========================
+
+``signoff run -j 8`` on r20's final database took 69 minutes, and ``make
+ir-spread`` 10 minutes beside its last checks. It ended::
+
+  SIGNOFF FAIL bayberry_slc (not signed off): 21 passed; failed: record;
+  open: routing, ir, drc, lvs, slack, clocks, electrical, levels; not
+  applicable: frozen, antenna, rebuilt, faults
+
+The record check failed on the csv's r14 figures of area and setup, which
+now hold r20's.
+
+=============  ==========================================  =====================
+Check          r20 top                                     r18 top
+=============  ==========================================  =====================
+routing        50 violations, 12 shorts, between x = 234   50, 13 shorts
+               and 302 um, y = 222 and 252 um
+drc            23 markers: 12 M4.AUX.3, 10 M4.S.1, one     6 M4.AUX.3
+               V4.S.1-2-3, at the router markers
+lvs            3 shorts                                    7 shorts
+setup at SS    met, +1.8 ps (``dram_wdata[251]``);         met, +7.6 ps
+               ``dram_wready`` into the line gate +2.2 ps
+hold at FF     -6.0 ps on 6 endpoints, worst               -17.7 ps on
+               ``u_camera.u_aw_skid.skid_data[25]`` to     ``cam_awburst[1]``
+               ``out_data[25]``; in shift -13.6 ps from
+               ``rst_n`` into ``u_aw_skid.out_valid``
+clocks         slew met (52.3 ps); port skew 101.8 ps at   met (43.6 ps)
+               SS, 84 of 1,906 port registers over, the
+               latest ``u_aw_skid.out_data[20]`` at 0.702
+               ns against a mean of 0.600 ns
+electrical     15 pins over 320 ps at SS, worst 408.5 ps   44, worst 393.4 ps
+               (``wire6478/A``)
+ir             3.75% and 3.97% by the check; 1.01% and     the same
+               0.97% by ``make ir-spread``
+power          553.7 mW at TT (537.9 mW in macros)
+=============  ==========================================  =====================
+
+Against r18, routability-driven placement with the hold finish met setup
+at sign-off, took the slew misses from 44 to 15 pins and the shorts from 7
+to 3, and left the router's count where it was; the DRC markers rose from
+6 to 23 in the same area, and port skew, met in r18, now misses at the
+camera's AW skid registers, whose clock pins come 100 ps after the mean.
+The cause of that skew was not read before the work was landed. The
+sign-off's extraction put ``dram_wready`` at +2.2 ps where the flow's gave
+-16.2 ps.
