@@ -178,7 +178,7 @@ the run that covers it.
      - Detailed route stopped after ten passes while the top's marker count still halved each pass (1,284, 998, 504), and five more passes took it to 139.
      - medium
      - The router runs up to 20 passes and stops early at zero. Each pass's count is in the stage log.
-     - r15 slice: 249 markers after 20 passes against 2,324 after ten in r14, but the route took 119 minutes and the router's schedule raised the count in pass 17. r16 slice: 208 markers, 134 minutes, the count raised from 374 to 1,322 in the 18th pass. r18 slice: 208 markers after 119 minutes at 12 threads, from 248 to 912 in the 18th pass. The pass limit stays open for run time.
+     - r15 slice: 249 markers after 20 passes against 2,324 after ten in r14, but the route took 119 minutes and the router's schedule raised the count in pass 17. r16 slice: 208 markers, 134 minutes, the count raised from 374 to 1,322 in the 18th pass. r18 slice: 208 markers after 119 minutes at 12 threads, from 248 to 912 in the 18th pass. The pass limit stays open for run time. r20 top: 50 markers after 20 passes in 105 minutes at 15 threads (r18: 56 in 121). A detailed route run again on r19's routed slice keeps the existing wires (once the nets of pins without access lose theirs), but went from 208 to 329 and 308 markers in five passes, so the route is not continued that way.
    * - R-2
      - 1,689 of the slice's 2,324 router markers lay along the south bank row's top edge, where lane 0's bank pins in the west channel and the first inner channel met the nets turning into the street.
      - high
@@ -188,7 +188,7 @@ the run that covers it.
      - The slice's worst setup path carried three hold buffers (111.6 ps) at a launching register whose clock came 47.4 ps late behind a clock gate, and the kit's delay cells were barred from hold repair.
      - medium
      - HB1xp67 to HB4xp67 are free for hold repair at both levels, and hold repair at global route keeps 40 ps of setup slack (commit 7407002). The gated branches lie within 13 ps of the register mean, so the 55 ps of the worst path lies between leaves of one branch and is not yet changed.
-     - r15 slice: hold met, 894 hold buffers at global route against 2,358, setup -76.7 ps with an HB4 cell on the worst path (before the setup margin). r15 section 4.4. r16 slice, with the margin: setup -68.4 ps, and the HB4 cell is still on the worst path. On the routed layout its SRAM hold path keeps 25 ps without it. From commit 8a76752 global route's hold repair times data nets on the route's parasitics, which at global route left no cell there and 464 hold buffers against 697 (r16 section 4.7). r18 slice, with that repair: setup -0.7 ps and hold -1.0 ps at global route with 453 hold buffers, -50.6 ps after detailed route, met (+5.0 ps) after the threshold-swap ECO (runs/r18, section 5).
+     - r15 slice: hold met, 894 hold buffers at global route against 2,358, setup -76.7 ps with an HB4 cell on the worst path (before the setup margin). r15 section 4.4. r16 slice, with the margin: setup -68.4 ps, and the HB4 cell is still on the worst path. On the routed layout its SRAM hold path keeps 25 ps without it. From commit 8a76752 global route's hold repair times data nets on the route's parasitics, which at global route left no cell there and 464 hold buffers against 697 (r16 section 4.7). r18 slice, with that repair: setup -0.7 ps and hold -1.0 ps at global route with 453 hold buffers, -50.6 ps after detailed route, met (+5.0 ps) after the threshold-swap ECO (runs/r18, section 5). From commit d730239 global route puts an HB1 delay cell on each path still under the hold margin after repair, at the input pin nearest the endpoint that keeps 40 ps of setup slack: on r18's tree databases the top's fast hold went from -16.3 to +5.0 ps (7 cells) and the slice's from -1.0 to +6.0 ps (126 cells); on r20's top no endpoint was left for it.
    * - R-4
      - 462 hold buffers and 7,156 cells stood in front of the queue SRAM ``u_ram_beat1``'s pin edge, where the top's hold misses and 459 of its 468 markers were, because the SRAMs' inputs from the slices needed 50 ps of hold through another clock branch.
      - high
@@ -213,12 +213,12 @@ the run that covers it.
      - 161 slice pins and 72 top pins were over the 320 ps slew limit at SS after extraction.
      - medium
      - repair_design at global route keeps 20% of slew and load in hand.
-     - r15 slice: 62 pins at up to 353.2 ps. r16 slice: 127 pins at up to 394.2 ps, on nets of 64 to 112 loads. From commit 358d729 the slice's repair splits nets at 24 loads, and a routed probe had 23 pins at up to 372 ps by the route's own count, against 138 on r16's route (r16 section 4.8). r18 slice: 27 pins after routing, 13 at up to 338.2 ps after the ECO, whose drivers of pins over the limit take their SLVT cell. Open.
+     - r15 slice: 62 pins at up to 353.2 ps. r16 slice: 127 pins at up to 394.2 ps, on nets of 64 to 112 loads. From commit 358d729 the slice's repair splits nets at 24 loads, and a routed probe had 23 pins at up to 372 ps by the route's own count, against 138 on r16's route (r16 section 4.8). r18 slice: 27 pins after routing, 13 at up to 338.2 ps after the ECO, whose drivers of pins over the limit take their SLVT cell. Open. r20 top: 15 pins at up to 408.5 ps (r18's top: 44 at up to 393.4 ps, worst at ``u_slice3/waymask[10]``, whose last wire is driven from some 150 um away).
    * - R-9
      - Port skew of 55.4 ps in the slice and 48.4 ps at the top against 46.9 ps, and 64.7 ps of clock slew on two slice pins against 60 ps.
      - medium
      - A far-load copy stands no further than the far distance from its feed. The slice's clock slew is not yet changed.
-     - r15 slice: port skew met, 13 clock pins at up to 65.3 ps. r16 slice: 20 pins at up to 65.3 ps. The top's far-load copy held at the far distance left 148.9 ps of slew at a return FIFO's registers, and from commit b72bf66 copies are fed through repeaters (46.9 ps at global route, r16 section 4.1). r16's routed top (before b72bf66): port skew met, one pin at 89.4 ps, on that return FIFO. r18 slice: port skew met, one pin at 63.1 ps (runs/r18).
+     - r15 slice: port skew met, 13 clock pins at up to 65.3 ps. r16 slice: 20 pins at up to 65.3 ps. The top's far-load copy held at the far distance left 148.9 ps of slew at a return FIFO's registers, and from commit b72bf66 copies are fed through repeaters (46.9 ps at global route, r16 section 4.1). r16's routed top (before b72bf66): port skew met, one pin at 89.4 ps, on that return FIFO. r18 slice: port skew met, one pin at 63.1 ps (runs/r18). r18's top (runs/r18 section 7): clock slew met (51.9 ps) and port skew met (43.6 ps). r20's top, with routability-driven placement: slew met, port skew 101.8 ps at the camera's AW skid registers, 84 of 1,906 over (runs/r20 section 6). The slice's one pin at 63.1 ps is ``u_pending.done_valid``, a port register in the first pin channel clocked from a leaf in the west strip 22 um away, nearer than the far-load distance of 40 um. Open.
    * - R-10
      - Flat timing missed setup by 65.3 ps on the crossings and hold by 36.6 ps from ``u_slice0``'s ``evict_data`` into the queue SRAM.
      - high

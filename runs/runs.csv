@@ -81,3 +81,9 @@ r19,7aa698a,slc_slice,ECO,5.0,0.0,-1.6,0,208,4176.1,29762,threshold-swap ECO wit
 r18,4453e40,bayberry_slc,global route,-49.0,-798.4,-16.3,0,,6333.2,39303,late stages at 15 threads on r18's slice views; 701 hold buffers
 r18,4453e40,bayberry_slc,detailed route,-89.9,-856.6,-11.2,0,56,6333.2,39303,21 router passes in 121 min at 15 threads; worst path inside the eviction queue; hold miss on input cam_awburst[1]
 r18,7aa698a,bayberry_slc,ECO,5.4,0.0,-11.1,0,56,6333.2,39303,threshold swaps alone: 45 swaps; slew violations 53 to 44; sign-off not run when the work was landed
+r18,7aa698a,bayberry_slc,sign-off,7.6,,-17.7,0,6,6333.2,39303,signoff run on r18's final top (version 1.6d): 50 routing violations with 13 shorts; 7 LVS shorts; hold miss on cam_awburst[1]; port skew and clock slew met
+r20,0ac049c,bayberry_slc,global route,-36.1,-372.5,1.9,0,,6376.4,39448,top alone on r19's slice; routability-driven placement; hold finish put in no cell; 669 hold buffers
+r20,0ac049c,bayberry_slc,detailed route,-95.1,-1388.6,-6.0,0,50,6376.4,39448,21 router passes in 105 min at 15 threads
+r20,0ac049c,bayberry_slc,ECO,-10.9,-10.9,-6.0,0,50,6376.4,39448,45 threshold swaps; dram_wready into a clock gate's enable left; slew violations 18 to 15
+r20,0ac049c,bayberry_slc,sign-off,1.8,,-6.0,0,23,6376.4,39448,signoff run: 50 routing violations with 12 shorts; 3 LVS shorts; port skew 101.8 ps at the camera's AW skid registers
+r20,12624c9,bayberry_slc,global route,-41.5,-311.1,8.9,0,,,,trial: slice views with an early derate of 0.88; 893 hold buffers; not routed

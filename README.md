@@ -30,11 +30,13 @@ clean clone of commit 43e1756, moved to the two-session threshold-swap ECO
 (commit 4453e40) before the slice's ECO ran, and from r19
 (runs/r19_slice_hold_eco.rst), which ran the ECO of commit 7aa698a, with
 hold repair, on r18's routed slice and ran the slice's `signoff run` again.
-The top's figures come from r16 (runs/r16_clean_signoff.rst), whose routed
-top was finished without its ECO; its `signoff run`, flat timing and
-scripts were run on it later (runs/r18, section 3).
-The flat timing, scan and four-state figures come from r18's scripts, and
-the targets from r14 (runs/r14_clean_signoff.rst). The last column names the run of
+The top's figures come from r20 (runs/r20_top_routability.rst), which
+built the top alone on r19's slice with the files of commit 0ac049c
+(routability-driven placement and a hold finish at global route), ran its
+`signoff run` and `make ir-spread`, and from r18's top, whose `signoff
+run` was completed later (runs/r18, section 7). The flat timing figures
+come from r20's layouts, the scan and four-state figures from r18's
+scripts, and the targets from r14 (runs/r14_clean_signoff.rst). The last column names the run of
 each figure. Neither level is signed off: the open items follow the table
 and stand in signoff/pending.
 
@@ -59,17 +61,17 @@ and stand in signoff/pending.
 | Slice router markers, DRC, LVS | clean | 208 markers, 2 DRC markers, 15 shorts | r18 |
 | Slice IR drop | at most 0.5% | VDD 0.425%, VSS 0.303% | r18 |
 | Slice power, workload | none set | 129.9 mW | r18 |
-| Top setup, SS, sign-off | met | -108.8 ps inside the eviction queue (29 endpoints), -26.5 ps on `dram_wdata` outputs (98); ECO dropped | r16 |
-| Top hold, sign-off | met | met | r16 |
-| Top clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | port skew met, 89.4 ps on one return FIFO clock pin | r16 |
-| Top router markers, DRC, LVS | clean | 68 markers, 22 DRC markers, 10 shorts | r16 |
-| Top IR drop | at most 2.5% | VDD 4.17%, VSS 4.50% by the check (one point a bump); 1.01% and 0.97% by `make ir-spread` on an earlier database | r16 |
-| Top power, workload | none set | 553.6 mW (537.9 mW in macros) | r16 |
-| Flat timing, func, SS | met | -27.5 ps in the top (33 endpoints), -30.1 ps on crossings (12), slices met (r16: -108.8, -103.9, -68.4 ps) | r18, `make flat-timing` |
-| Flat timing, hold | met | -22.0 ps at FF in the top (2), -7.6 ps on crossings (45); in shift -18.6 ps (r16: met) | r18, `make flat-timing` |
+| Top setup, SS, sign-off | met | met, +1.8 ps (r18: +7.6 ps) | r20, r18 |
+| Top hold, sign-off | met | -6.0 ps at FF on 6 endpoints, worst in the camera's AW skid buffer; in shift -13.6 ps from `rst_n` (r18: -17.7 ps on `cam_awburst[1]`) | r20, r18 |
+| Top clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | slew met (52.3 ps); port skew 101.8 ps at SS, 84 port registers over (r18: both met, 43.6 ps) | r20, r18 |
+| Top router markers, DRC, LVS | clean | 50 violations with 12 shorts, 23 DRC markers, 3 LVS shorts (r18: 50, 6, 7) | r20, r18 |
+| Top IR drop | at most 2.5% | VDD 3.75%, VSS 3.97% by the check; 1.01% and 0.97% by `make ir-spread` | r20, r18 |
+| Top power, workload | none set | 553.7 mW (537.9 mW in macros) | r20 |
+| Flat timing, func, SS | met | setup -44.7 ps in the top (106 endpoints, port budgets), -22.2 ps on crossings (12), slices met (r18: -27.5, -30.1 ps) | r20, `make flat-timing` |
+| Flat timing, hold | met | at SS -29.2 ps in the top, -20.4 ps on 285 crossing endpoints; at FF -10.1 and -7.2 ps; in shift -32.9 ps (r18 at FF: -22.0, -7.6 ps) | r20, `make flat-timing` |
 | Scan shift, every chain | every bit right | pass at both levels | r16, r18 |
 | Four-state after reset | no unknown control output | pass | r16, r18 |
-| Sign-off, both levels | SIGNOFF PASS | slice FAIL in r18 and r19 on drc (a stale pending list, now with a DRC row) and record (updated), open on routing, lvs, slack, clocks, electrical; top FAIL in r16 on record, open on routing, ir, drc, lvs, slack, clocks, electrical, levels | r16, r18, r19 |
+| Sign-off, both levels | SIGNOFF PASS | slice FAIL in r18 and r19 on drc (a stale pending list, now with a DRC row) and record (updated), open on routing, lvs, slack, clocks, electrical; top FAIL in r20 on record (updated), open on routing, ir, drc, lvs, slack, clocks, electrical, levels | r18, r19, r20 |
 | `make signoff`, clean checkout | reaches GDS and sign-off at both levels | r14 reached GDS, `signoff run` at both levels and every script in 3 h 18 min; r18 took the slice to its `signoff run` and the top through its ECO, at 12 and 15 threads, and was stopped and taken up three times (runs/r18, section 1) | r14, r18 |
 
 ## Open items
@@ -96,18 +98,17 @@ and stand in signoff/pending.
   been routed (runs/r18, section 4).
 - One slice clock pin has 63.1 ps of slew at TT against 60 ps, and 13
   slice pins are over the 320 ps slew limit at SS, worst 338.2 ps (r18).
-- The top's figures are those of r16, whose ECO was dropped: setup
-  -108.8 ps inside the eviction queue, through weak cells, which a trial
-  of the threshold-swap ECO on that routed top met with 50 swaps (runs/r18,
-  section 2); 68 router markers, 22 DRC markers and 10 shorts in front of
-  the queue SRAM's pin edge; one return FIFO clock pin at 89.4 ps, on a
-  far-load copy that commit b72bf66 now feeds through repeaters. r18's top,
-  with both, reached its ECO when the work was landed: 56 router markers
-  after 20 passes, setup from -89.9 ps after routing to met (+5.4 ps) with
-  45 swaps, and hold -11.1 ps at FF on one input port, `cam_awburst[1]`;
-  its final database and GDS were written (setup +4.1 ps, hold -10.0 ps),
-  and its `signoff run` had not ended when the work was landed (runs/r18,
-  section 6).
+- The top's router markers, DRC markers and shorts all lie in one area
+  among the header FIFO's registers and their gated clock nets (r18: 50
+  violations, 6 DRC markers, 7 shorts; r20: 50, 23 and 3). Routability-
+  driven placement (commit f8846c6, r20) spread that area but did not
+  clear it. In r20 setup is met at sign-off (+1.8 ps); hold misses by
+  6.0 ps at FF inside the camera's AW skid buffer and by 13.6 ps in shift
+  from `rst_n`; port skew, met in r18 (43.6 ps), is 101.8 ps at the AW
+  skid registers, whose cause was not read before the work was landed; 15
+  pins are over the slew limit, worst 408.5 ps (runs/r20, section 6).
+  The global-route hold finish (commit d730239) repairs the hold miss of
+  r18's top on `cam_awburst[1]` (-17.7 ps at sign-off).
 - The top's IR item is a fault of the check, and stands in signoff/pending
   with a reason that starts with 'tool:'. A small case
   (tests/cases/ir_block_feed.tcl) shows that its solver ties a hardened
@@ -120,12 +121,20 @@ and stand in signoff/pending.
   (`scripts/ir_spread.tcl`) stands in: it solves the top from the flow's
   own database, bump points and sign-off power with each slice's current
   drawn along its straps, and gave 1.01% and 0.97% on that earlier database
-  (runs/r16, section 4). It has not yet been run on a full run's top.
-- Flat timing of r18's layouts, both with the threshold-swap ECO, misses
-  setup at SS by 27.5 ps in the top and 30.1 ps on the crossings (r16:
-  108.8 and 103.9 ps), and hold by 22.0 ps in the top and 7.6 ps on 45
-  crossing endpoints at FF, where r16 met hold: each level's ECO works on
-  its own model of the other (runs/r18, section 6).
+  (runs/r16, section 4) and on the tops of r18 and r20, where the check,
+  in version 1.6d, gave 3.75% and 3.97% (runs/r18, section 7; runs/r20,
+  section 6).
+- Flat timing of r20's top on r19's slices misses setup at SS by 44.7 ps
+  in the top and 22.2 ps on the crossings, and hold by 20.4 ps on 285
+  crossing endpoints at SS and 7.2 ps at FF (runs/r20, section 4). Each
+  slice view's clock-to-output arc is the latest path, and the earliest
+  is 0.886 to 0.90 of it, so the top's SDC now gives the views an early
+  derate of 0.88 (commit 12624c9, judged at global route only); the
+  slices' clock pins were also reached 40 ps earlier on the final layout
+  than at global route, where the trunk is balanced. Flat timing counts
+  port budgets from the mean over all registers, the slices' included,
+  which lies earlier than the top's own registers, so the top's ports
+  miss there and not at its sign-off.
 - `make handoff` checks every view, and the shift-mode SDC fails its
   check: OpenSTA passes no rising edge through a clock gate whose scan
   enable case analysis holds at 1, so 5,971 endpoints behind the gates are
