@@ -218,7 +218,7 @@ the run that covers it.
      - Port skew of 55.4 ps in the slice and 48.4 ps at the top against 46.9 ps, and 64.7 ps of clock slew on two slice pins against 60 ps.
      - medium
      - A far-load copy stands no further than the far distance from its feed. The slice's clock slew is not yet changed.
-     - r15 slice: port skew met, 13 clock pins at up to 65.3 ps. r16 slice: 20 pins at up to 65.3 ps. The top's far-load copy held at the far distance left 148.9 ps of slew at a return FIFO's registers, and from commit b72bf66 copies are fed through repeaters (46.9 ps at global route, r16 section 4.1). r16's routed top (before b72bf66): port skew met, one pin at 89.4 ps, on that return FIFO. r18 slice: port skew met, one pin at 63.1 ps (runs/r18). r18's top (runs/r18 section 7): clock slew met (51.9 ps) and port skew met (43.6 ps). r20's top, with routability-driven placement: slew met, port skew 101.8 ps at the camera's AW skid registers, 84 of 1,906 over (runs/r20 section 6). The slice's one pin at 63.1 ps is ``u_pending.done_valid``, a port register in the first pin channel clocked from a leaf in the west strip 22 um away, nearer than the far-load distance of 40 um. Open.
+     - r15 slice: port skew met, 13 clock pins at up to 65.3 ps. r16 slice: 20 pins at up to 65.3 ps. The top's far-load copy held at the far distance left 148.9 ps of slew at a return FIFO's registers, and from commit b72bf66 copies are fed through repeaters (46.9 ps at global route, r16 section 4.1). r16's routed top (before b72bf66): port skew met, one pin at 89.4 ps, on that return FIFO. r18 slice: port skew met, one pin at 63.1 ps (runs/r18). r18's top (runs/r18 section 7): clock slew met (51.9 ps) and port skew met (43.6 ps). r20's top, with routability-driven placement: slew met, port skew 101.8 ps at the camera's AW skid registers, 84 of 1,906 over, whose leaf the far-load step put behind a copy and a repeater that add 64.9 ps at SS (runs/r20 section 6). The slice's one pin at 63.1 ps is ``u_pending.done_valid``, a port register in the first pin channel clocked from a leaf in the west strip 22 um away, nearer than the far-load distance of 40 um. Open.
    * - R-10
      - Flat timing missed setup by 65.3 ps on the crossings and hold by 36.6 ps from ``u_slice0``'s ``evict_data`` into the queue SRAM.
      - high

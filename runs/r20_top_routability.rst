@@ -204,6 +204,12 @@ at sign-off, took the slew misses from 44 to 15 pins and the shorts from 7
 to 3, and left the router's count where it was; the DRC markers rose from
 6 to 23 in the same area, and port skew, met in r18, now misses at the
 camera's AW skid registers, whose clock pins come 100 ps after the mean.
-The cause of that skew was not read before the work was landed. The
+That branch was moved at the tree stage: the leaf buffer of the AW skid
+registers (``clkbuf_leaf_17_clk_regs``) was one of four far loads of a
+length repeater on the register tree, ``max_length6782``, which the
+far-load step fed through a repeater and a copy (``clkbuf_far_3``), with an
+estimated arrival of 574.1 ps against 579.7; on the final database the
+two cells add 64.9 ps at SS and the registers are clocked at 655.9 ps,
+against 609.8 ps in r18, where the leaf hung on the tree directly. The
 sign-off's extraction put ``dram_wready`` at +2.2 ps where the flow's gave
 -16.2 ps.

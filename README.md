@@ -105,7 +105,8 @@ and stand in signoff/pending.
   clear it. In r20 setup is met at sign-off (+1.8 ps); hold misses by
   6.0 ps at FF inside the camera's AW skid buffer and by 13.6 ps in shift
   from `rst_n`; port skew, met in r18 (43.6 ps), is 101.8 ps at the AW
-  skid registers, whose cause was not read before the work was landed; 15
+  skid registers, whose leaf the tree stage put behind a far-load copy
+  and its repeater (64.9 ps at SS); 15
   pins are over the slew limit, worst 408.5 ps (runs/r20, section 6).
   The global-route hold finish (commit d730239) repairs the hold miss of
   r18's top on `cam_awburst[1]` (-17.7 ps at sign-off).
