@@ -159,7 +159,10 @@ global route and 2.3 ps on the final database, because the slices' clock
 pins were reached 40 ps earlier once the trunk was routed (343.1 ps at
 ``u_slice0/clk`` at global route, 303.2 ps final), while the return
 FIFO's registers moved 18 ps earlier. The tree stage balances the slices'
-trunk against the register tree on estimated wires.
+trunk against the register tree on estimated wires, and the trunk's centre
+net, ``clknet_slice_centre``, had 21.3 fF and 2.54 kohm in the global
+route's SPEF against 13.0 fF and 2.15 kohm once routed (the four nets to
+the slices' pins 0.6 to 0.9 fF against 0.3 to 0.5 fF).
 
 6 The top's sign-off run
 ========================
