@@ -50,6 +50,103 @@ set before  [timing_figures]
 set state   [netlist_state $block]
 set wires   [llength [$block getNets]]
 
+# ---- Threshold steps ---------------------------------------------------------
+# The same footprint one threshold slower (step -1) or faster (step 1), in
+# the order RVT, LVT, SLVT, or "" at either end
+proc step_flavour {master step} {
+  set order {R L SL}
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base flavour]} {
+    return ""
+  }
+  set index [expr {[lsearch -exact $order $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_[lindex $order $index]
+}
+
+proc slower_flavour {master} {
+  return [step_flavour $master -1]
+}
+
+# ---- Slice trunk against the top's registers ---------------------------------
+# The top balances its slices' trunk against its register tree on a trial
+# global route (flow/top/cts.tcl), on estimated parasitics. Extracted, the
+# trunk's long wires carry less: r20's clknet_slice_centre, 110 um of M4,
+# had 21.3 fF at global route and 13.0 fF routed, and its slices were
+# clocked 22.6 ps before the top's register mean at the slow corner, where
+# the global route had them 15.8 ps after. The cells from the trunk root to
+# each slice's clock pin take another threshold, one swap at a time, for as
+# long as a swap brings the worst slice's gap to the register mean closer
+# to zero. A design without slices skips the step.
+set trunk_swaps {}
+set trunk_gap_before ""
+set trunk_gap_after  ""
+source [file dirname [info script]]/top/balance.tcl
+set slice_pins [slice_clock_pins $block]
+if {[llength $slice_pins] > 0} {
+  set insertion [insertion_delay $::env(SLICE_VIEWS_DIR)/slc_slice_slow.lib]
+  set trunk_root [$block findInst clkbuf_slice_root]
+  if {$trunk_root eq "NULL"} {
+    error "eco_vt: slices but no clkbuf_slice_root"
+  }
+  # Every buffer on the clock path from the trunk root to a slice's clk pin
+  set trunk {}
+  foreach iterm $slice_pins {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 12} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      lappend trunk $inst
+      if {$inst eq $trunk_root} break
+      set net [[$inst findITerm A] getNet]
+    }
+    if {[lindex $trunk end] ne $trunk_root} {
+      error "eco_vt: [[$iterm getInst] getName]/clk does not reach clkbuf_slice_root"
+    }
+  }
+  set trunk [lsort -unique $trunk]
+  proc worst_trunk_gap {pins insertion} {
+    set mean  [register_mean]
+    set worst 0.0
+    foreach iterm $pins {
+      set gap [expr {[pin_arrival $iterm] + $insertion - $mean}]
+      if {abs($gap) > abs($worst)} {
+        set worst $gap
+      }
+    }
+    return $worst
+  }
+  set gap [worst_trunk_gap $slice_pins $insertion]
+  set trunk_gap_before $gap
+  for {set step 0} {$step < 16} {incr step} {
+    set best_gap  $gap
+    set best_inst ""
+    set best_master ""
+    foreach inst $trunk {
+      set master [[$inst getMaster] getName]
+      set target [step_flavour $master [expr {$gap < 0 ? -1 : 1}]]
+      if {$target eq "" || [[ord::get_db] findMaster $target] eq "NULL"} continue
+      $inst swapMaster [[ord::get_db] findMaster $target]
+      set trial [worst_trunk_gap $slice_pins $insertion]
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      if {abs($trial) < abs($best_gap) - 0.5} {
+        set best_gap    $trial
+        set best_inst   $inst
+        set best_master $target
+      }
+    }
+    if {$best_inst eq ""} break
+    dict set trunk_swaps [$best_inst getName] $best_master
+    $best_inst swapMaster [[ord::get_db] findMaster $best_master]
+    set gap $best_gap
+  }
+  set trunk_gap_after $gap
+  puts [format "eco_vt: worst slice gap to the register mean %.1f ps, then %.1f ps after %d trunk swaps" \
+    $trunk_gap_before $trunk_gap_after [dict size $trunk_swaps]]
+}
+
 # ---- Repair ----------------------------------------------------------------
 # Threshold swaps only: no sizing, buffering, cloning or pin swaps, since
 # each of those moves a pin or a net. The resizer marks the nets of a
@@ -197,16 +294,6 @@ proc hold_path_outputs {} {
   return $outputs
 }
 
-proc slower_flavour {master} {
-  if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} {
-    return ${base}_ASAP7_75t_L
-  }
-  if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
-    return ${base}_ASAP7_75t_R
-  }
-  return ""
-}
-
 proc setup_worst {} {
   return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
 }
@@ -273,6 +360,11 @@ set notes [list \
   [format "%-28s %10d" "threshold swaps" $swapped] \
   [format "%-28s %10d" "footprints restored" $converted] \
   [format "%-28s %10d" "hold cells to a slower Vt" $hold_swaps]]
+if {$trunk_gap_before ne ""} {
+  lappend notes [format "%-28s %10d" "slice trunk swaps" [dict size $trunk_swaps]]
+  lappend notes [format "%-28s %10.1f" "slice gap before (ps)" $trunk_gap_before]
+  lappend notes [format "%-28s %10.1f" "slice gap after (ps)" $trunk_gap_after]
+}
 foreach {kind label} {slew_swaps "slew drivers to SLVT" clock_swaps "clock drivers to SLVT"} {
   set swaps [set $kind]
   if {[dict exists $swaps undone]} {

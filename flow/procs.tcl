@@ -219,7 +219,13 @@ proc move_far_clock_loads {far_um radius_um} {
 
   # A move puts the long wire on the net one level up, which only pays
   # where that net starts near the driver, so a move that leaves its loads
-  # no earlier at the slow corner is undone.
+  # less than min_gain_ps earlier at the slow corner is undone. The estimate
+  # is a placement one: in r20's top a move that it put 5.6 ps earlier added
+  # a repeater and a copy before the camera's AW skid registers, which cost
+  # 64.9 ps at SS on the final database and put 84 port registers over the
+  # skew limit. The five moves of r20's top gained 23.4, 17.0, 5.6, 1.2 and
+  # 1.1 ps on the estimate.
+  set min_gain_ps 15.0
   set index 0
   foreach group $far_groups {
     lassign $group driver feed loads
@@ -271,7 +277,7 @@ proc move_far_clock_loads {far_um radius_um} {
     }
     estimate_parasitics -placement
     set after [sink_arrival $loads]
-    if {$after < $before} {
+    if {$after < $before - $min_gain_ps} {
       set verdict "moved to clkbuf_far_$index through [expr {$segments - 1}] repeaters"
       incr index
     } else {

@@ -95,7 +95,7 @@ endif
 
 eco-slice: route-slice ## Setup repair by threshold swaps on the routed slice (SLICE_ECO=vt, full or none)
 	@$(RUN_STAGE) --name eco-slice --stamp $(SLICE_DIR)/eco.stamp --log $(SLICE_DIR)/eco.log \
-	  --inputs flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_procs.tcl $(SLICE_SDC) $(SLICE_LATE) $(SLICE_DIR)/route.odb $(SLICE_DIR)/route.spef \
+	  --inputs flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_procs.tcl flow/top/balance.tcl $(SLICE_SDC) $(SLICE_LATE) $(SLICE_DIR)/route.odb $(SLICE_DIR)/route.spef \
 	    $(SLICE_DIR)/route_summary.txt \
 	  --outputs $(SLICE_DIR)/eco.odb $(SLICE_DIR)/eco_summary.txt \
 	  -- $(SLICE_ECO_COMMAND)

@@ -190,7 +190,7 @@ endif
 
 eco-top: route-top ## Top setup and slew repair by threshold swaps on the routed database (TOP_ECO=vt or full)
 	@$(RUN_STAGE) --name eco-top --stamp $(TOP_DIR)/eco.stamp --log $(TOP_DIR)/logs/7_1_eco.log \
-	  --inputs flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_procs.tcl $(TOP_LATE) $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_DIR)/route_summary.txt \
+	  --inputs flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_procs.tcl flow/top/balance.tcl $(TOP_LATE) $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_DIR)/route_summary.txt \
 	  --outputs $(TOP_DIR)/eco.odb $(TOP_DIR)/eco_summary.txt \
 	  -- $(TOP_ECO_COMMAND)
 	@cat $(TOP_DIR)/eco_summary.txt
