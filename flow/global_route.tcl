@@ -7,6 +7,20 @@ set out_dir $::env(STAGE_DIR)
 
 read_db $out_dir/cts.odb
 setup_routing
+
+# Held-back capacity, as GRT_LAYER_ADJUSTMENT pairs of layer and share. The
+# detailed router cannot use every track beside the banks' pins: with every
+# track counted, r19's global route saw 28% use and no overflow where the
+# detailed router left 208 markers after 21 passes. With M2 and M3 held
+# back by 30%, M4 by 20% and M5 by 10%, r19's placement overflowed on 343
+# gcell edges at those channel mouths, and with the pin channels kept for
+# their banks' logic, none; that slice's detailed route then reached no
+# marker in 8 passes (runs/r21).
+if {[info exists ::env(GRT_LAYER_ADJUSTMENT)]} {
+  foreach {layer share} $::env(GRT_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
 set ::clock_tree_built 1
 read_constraints $::env(SDC) func
 
@@ -25,9 +39,21 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 # The router stops on overflow, and its congestion report then holds one
 # entry for each overflowing gcell edge.
 set congestion $out_dir/grt_congestion.rpt
+# The router's maze stage stopped once with GRT-0183 (heap underflow) on a
+# clock net during its congestion iterations, on a slice placed with its
+# pin channels kept sparse (runs/r21); the route is then run once more with
+# the router's random seed set to 1, so that it takes another course that
+# repeats from run to run.
 proc route_or_stop {args} {
   file delete $::congestion
-  if {[catch {global_route {*}$args -congestion_report_file $::congestion -verbose} message]} {
+  set failed [catch {global_route {*}$args -congestion_report_file $::congestion -verbose} message]
+  if {$failed && [string match *GRT-0183* $message]} {
+    puts "global_route: $message; routed again with the random seed fixed at 1"
+    set_global_routing_random -seed 1
+    file delete $::congestion
+    set failed [catch {global_route {*}$args -congestion_report_file $::congestion -verbose} message]
+  }
+  if {$failed} {
     set count 0
     if {[file exists $::congestion]} {
       set handle [open $::congestion]

@@ -21,7 +21,45 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 # The banks block M1 to M4, so every bus crosses the street on M2 and M4
 # alone. Cells are spread to 45% to leave M2 for pin access there, since at
 # 60% the street and the channel mouths overflowed on M2.
+# Pin channels hold their banks' own logic. In r19 the south row's first
+# channel held 939 cells, among them 157 of the return buffer's data
+# registers and 53 of the eviction's high-beat registers, and the next
+# channel 217 of the pending table's registers and 1,250 gates; every net
+# of such a cell leaves through the channel's mouth, where 299 M3 and 222 M5
+# wires crossed the row edge of the first channel, 77% and 89% of its
+# tracks, for the 154 pins of its two banks, and where 180 of the slice's
+# 208 router markers stood. The global placer holds each channel to 25% of
+# its area; the boxes go before detailed placement, whose row check fails
+# on the end caps beside them.
+set channel_density 25
+set earlier_blockages [[ord::get_db_block] getBlockages]
+set banks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+    set box [$inst getBBox]
+    lappend banks [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  }
+}
+foreach row [lsort -unique -real [lmap bank $banks {lindex $bank 1}]] {
+  set members [lsort -real -index 0 [lmap bank $banks {expr {[lindex $bank 1] == $row ? $bank : [continue]}}]]
+  for {set i 1} {$i < [llength $members]} {incr i} {
+    set left  [lindex $members [expr {$i - 1}] 2]
+    set right [lindex $members $i 0]
+    if {$right - $left < 1.0} continue
+    create_blockage -region [list $left [lindex $members $i 1] $right [lindex $members $i 3]] -max_density $channel_density
+  }
+}
+set channel_boxes [lmap blockage [[ord::get_db_block] getBlockages] {
+  expr {[lsearch -exact $earlier_blockages $blockage] < 0 ? $blockage : [continue]}
+}]
+if {[llength $channel_boxes] != 8} {
+  error "place: [llength $channel_boxes] pin channel boxes, expected 8"
+}
 global_placement -timing_driven -routability_driven -density 0.45
+foreach blockage $channel_boxes {
+  odb::dbBlockage_destroy $blockage
+}
 
 # ---- Scan chains -----------------------------------------------------------
 source [file dirname [info script]]/scan_stitch.tcl

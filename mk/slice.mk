@@ -62,11 +62,19 @@ cts-slice: place-slice ## Clock tree, SRAM clocks, repair at slow and fast corne
 	@cat $(SLICE_DIR)/cts_summary.txt
 
 # ---- Routing ---------------------------------------------------------------
+# The slice's global route holds back part of each layer's capacity
+# (flow/global_route.tcl). Its detours make the estimates rougher: in r21's
+# trial the global route gave setup -56.6 ps and hold -33.1 ps at FF, the
+# detailed route -64.0 ps and -6.4 ps, and the threshold-swap ECO -16.4 ps
+# and -6.4 ps, so the gate to detailed route, which takes some 20 minutes
+# with no markers left, stands at -70 ps and -40 ps.
+SLICE_GRT_ENV := GRT_LAYER_ADJUSTMENT="M2 0.3 M3 0.3 M4 0.2 M5 0.1" GRT_SETUP_BOUND=-70 GRT_HOLD_BOUND=-40
+
 grt-slice: cts-slice ## Global route and repair; fails on overflow or missed timing
 	@$(RUN_STAGE) --name grt-slice --stamp $(SLICE_DIR)/grt.stamp --log $(SLICE_DIR)/grt.log \
 	  --inputs flow/global_route.tcl $(SLICE_SDC) $(SLICE_LATE) $(SLICE_DIR)/cts.odb \
 	  --outputs $(SLICE_DIR)/grt.odb $(SLICE_DIR)/grt_summary.txt \
-	  -- env $(SLICE_ENV) SDC=$(SLICE_SDC) openroad -no_init -exit flow/global_route.tcl
+	  -- env $(SLICE_ENV) SDC=$(SLICE_SDC) $(SLICE_GRT_ENV) openroad -no_init -exit flow/global_route.tcl
 	@cat $(SLICE_DIR)/grt_summary.txt
 
 route-slice: grt-slice ## Detailed route, antenna check, extracted timing

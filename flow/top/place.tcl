@@ -20,8 +20,13 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_SL}]
 # r18 held 608 of the header FIFO's registers, 64 of its clock gates and
 # 198 clock buffers, packed to the target density with no regard for pins.
 # Timing-driven placement is not used: it buffers the scan_in nets that the
-# chain stitching below follows to the slices.
-global_placement -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+# chain stitching below follows to the slices. The target density is the
+# slice's 45%, which leaves M2 for pin access. At 60%, r20's header FIFO
+# area (x 240 to 262 um, y 238 to 252 um) ended at 66% of its area in
+# cells, against 21% around it, and all 50 of its router markers stood
+# within x 234 to 302 um, y 222 to 252 um. At 45%, a trial on the same
+# slice left 56 markers after five passes, where r20 had 2,509 (runs/r21).
+global_placement -routability_driven -density 0.45 -pad_left 1 -pad_right 1
 
 # ---- Scan chains -------------------------------------------------------------
 # Chains 16 to 18 take the clk flops and chain 19 the pclk flops, so that no
