@@ -67,7 +67,28 @@ proc route_or_stop {args} {
 # ---- Global route ----------------------------------------------------------
 route_or_stop -congestion_iterations 50
 
+# With GRT_INCREMENTAL set, the route after each repair keeps every net that
+# the repair left alone. Routed afresh on held-back capacity, r21's slice went
+# from +4.3 ps after the first repair to -246.9 ps on the next route and
+# -241.6 ps on the last, on a pending-table net that the new route took round
+# the west strip; routed incrementally, from the same tree database, it
+# ended at -66.6 ps on one endpoint.
+set incremental [expr {[info exists ::env(GRT_INCREMENTAL)] && $::env(GRT_INCREMENTAL)}]
+proc route_again {} {
+  if {$::incremental} {
+    route_or_stop -end_incremental
+  } else {
+    route_or_stop -congestion_iterations 50
+  }
+}
+proc start_changes {} {
+  if {$::incremental} {
+    global_route -start_incremental
+  }
+}
+
 estimate_parasitics -global_routing
+start_changes
 write_summary $out_dir/grt_before_repair.txt "at global route, before repair, global-route parasitics"
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/grt_before_repair_hold.rpt
 
@@ -83,7 +104,17 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 # 3.1 ns of slew there, which no later step repaired. Slew and load are
 # repaired with a 20% margin, because after extraction 161 slice pins and
 # 72 top pins stood over the 320 ps limit, the worst at 402 and 509 ps.
+# The scan-enable tree is repaired too: repair_design passes over nets held
+# constant by case analysis, and in r21's slice trial the routed scan-enable
+# pins of the return buffer reached 529 ps of slew against the 320 ps limit.
+set scan_en_port [get_ports -quiet scan_en]
+if {[llength $scan_en_port]} {
+  unset_case_analysis $scan_en_port
+}
 repair_design -slew_margin 20 -cap_margin 20
+if {[llength $scan_en_port]} {
+  set_case_analysis 0 $scan_en_port
+}
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 
 # Hold buffers keep 40 ps of setup slack on the paths they delay, as at the
@@ -204,18 +235,19 @@ if {[info exists ::env(GRT_BLOCK_MASTER)]} {
     [join [lrange $block_left 0 9] " "]]
 }
 
-# A whole route takes about a minute, so the repaired placement is routed
-# afresh rather than incrementally. Hold buffers put in on placement
-# parasitics cost some paths to the SRAMs over 100 ps of setup on the new
-# route, so setup is repaired once more on it.
+# Without GRT_INCREMENTAL the repaired placement is routed afresh, which
+# takes the top about a minute. Hold buffers put in on placement parasitics
+# cost some paths to the SRAMs over 100 ps of setup on the new route, so
+# setup is repaired once more on it.
 detailed_placement
 check_placement -verbose
-route_or_stop -congestion_iterations 50
+route_again
 estimate_parasitics -global_routing
+start_changes
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
-route_or_stop -congestion_iterations 50
+route_again
 global_connect
 
 estimate_parasitics -global_routing

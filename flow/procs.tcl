@@ -174,6 +174,22 @@ proc sink_arrival {loads} {
   return [expr {$sum / [llength $loads]}]
 }
 
+# Worst slew at the slow corner over the clock pins of a group of loads, in ps
+proc sink_slew {loads} {
+  sta::worst_slack_cmd max
+  set scene [sta::find_scene slow]
+  set worst 0.0
+  foreach iterm $loads {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list $scene] max 0 3])}]
+      }
+    }
+  }
+  return $worst
+}
+
 proc move_far_clock_loads {far_um radius_um} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -224,12 +240,19 @@ proc move_far_clock_loads {far_um radius_um} {
   # a repeater and a copy before the camera's AW skid registers, which cost
   # 64.9 ps at SS on the final database and put 84 port registers over the
   # skew limit. The five moves of r20's top gained 23.4, 17.0, 5.6, 1.2 and
-  # 1.1 ps on the estimate.
+  # 1.1 ps on the estimate. A move is also taken where the loads' clock
+  # slew stands over 45 ps, 15 ps inside the clocks check's limit, and the
+  # move lowers it by 5 ps or more without leaving the loads min_gain_ps
+  # later: in r21's slice trial eight bank-data registers 35 to 55 um from
+  # their leaf buffer were left in place, since the move made them 11.8 ps
+  # later, and the estimate's 47.4 ps of slew at their clock pins became
+  # over 55 ps after routing.
   set min_gain_ps 15.0
   set index 0
   foreach group $far_groups {
     lassign $group driver feed loads
     set before  [sink_arrival $loads]
+    set slew_before [sink_slew $loads]
     set old_net [[lindex $loads 0] getNet]
     set sum_x 0.0
     set sum_y 0.0
@@ -277,7 +300,10 @@ proc move_far_clock_loads {far_um radius_um} {
     }
     estimate_parasitics -placement
     set after [sink_arrival $loads]
-    if {$after < $before - $min_gain_ps} {
+    set slew_after [sink_slew $loads]
+    set gains [expr {$after < $before - $min_gain_ps}]
+    set mends [expr {$slew_before > 45.0 && $slew_after < $slew_before - 5.0 && $after < $before + $min_gain_ps}]
+    if {$gains || $mends} {
       set verdict "moved to clkbuf_far_$index through [expr {$segments - 1}] repeaters"
       incr index
     } else {
@@ -292,7 +318,8 @@ proc move_far_clock_loads {far_um radius_um} {
       estimate_parasitics -placement
       set verdict "left in place"
     }
-    puts [format "cts: %d far loads of %s %s, %.1f to %.1f ps" [llength $loads] [$driver getName] $verdict $before $after]
+    puts [format "cts: %d far loads of %s %s, %.1f to %.1f ps, slew %.1f to %.1f ps" \
+      [llength $loads] [$driver getName] $verdict $before $after $slew_before $slew_after]
   }
 }
 

@@ -62,13 +62,15 @@ cts-slice: place-slice ## Clock tree, SRAM clocks, repair at slow and fast corne
 	@cat $(SLICE_DIR)/cts_summary.txt
 
 # ---- Routing ---------------------------------------------------------------
-# The slice's global route holds back part of each layer's capacity
-# (flow/global_route.tcl). Its detours make the estimates rougher: in r21's
-# trial the global route gave setup -56.6 ps and hold -33.1 ps at FF, the
-# detailed route -64.0 ps and -6.4 ps, and the threshold-swap ECO -16.4 ps
-# and -6.4 ps, so the gate to detailed route, which takes some 20 minutes
-# with no markers left, stands at -70 ps and -40 ps.
-SLICE_GRT_ENV := GRT_LAYER_ADJUSTMENT="M2 0.3 M3 0.3 M4 0.2 M5 0.1" GRT_SETUP_BOUND=-70 GRT_HOLD_BOUND=-40
+# The slice's global route holds back part of each layer's capacity and
+# routes incrementally after each repair (flow/global_route.tcl). Its
+# detours make the estimates rougher: in r21's trial the global route gave
+# setup -56.6 ps and hold -33.1 ps at FF, the detailed route -64.0 ps and
+# -6.4 ps, and the threshold-swap ECO -16.4 ps and -6.4 ps, so the gate to
+# detailed route, which took 20 minutes and left no marker there, stands
+# at -70 ps and -40 ps.
+SLICE_GRT_ENV := GRT_LAYER_ADJUSTMENT="M2 0.3 M3 0.3 M4 0.2 M5 0.1" GRT_INCREMENTAL=1 \
+  GRT_SETUP_BOUND=-70 GRT_HOLD_BOUND=-40
 
 grt-slice: cts-slice ## Global route and repair; fails on overflow or missed timing
 	@$(RUN_STAGE) --name grt-slice --stamp $(SLICE_DIR)/grt.stamp --log $(SLICE_DIR)/grt.log \
