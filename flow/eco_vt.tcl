@@ -72,8 +72,8 @@ proc slower_flavour {master} {
 # ---- Slice trunk against the top's registers ---------------------------------
 # The top balances its slices' trunk against its register tree on a trial
 # global route (flow/top/cts.tcl), on estimated parasitics. Extracted, the
-# trunk's long wires carry less: r20's clknet_slice_centre, 110 um of M4,
-# had 21.3 fF at global route and 13.0 fF routed, and its slices were
+# trunk's long wires carry less. In r20, clknet_slice_centre (110 um of M4)
+# had 21.3 fF at global route and 13.0 fF routed, and the slices were
 # clocked 22.6 ps before the top's register mean at the slow corner, where
 # the global route had them 15.8 ps after. The cells from the trunk root to
 # each slice's clock pin take another threshold, one swap at a time, for as

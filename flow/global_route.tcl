@@ -9,13 +9,13 @@ read_db $out_dir/cts.odb
 setup_routing
 
 # Held-back capacity, as GRT_LAYER_ADJUSTMENT pairs of layer and share. The
-# detailed router cannot use every track beside the banks' pins: with every
+# detailed router cannot use every track beside the banks' pins. With every
 # track counted, r19's global route saw 28% use and no overflow where the
 # detailed router left 208 markers after 21 passes. With M2 and M3 held
 # back by 30%, M4 by 20% and M5 by 10%, r19's placement overflowed on 343
-# gcell edges at those channel mouths, and with the pin channels kept for
-# their banks' logic, none; that slice's detailed route then reached no
-# marker in 8 passes (runs/r21).
+# gcell edges at those channel mouths, and a placement with the pin
+# channels kept for their banks' logic on none. That slice's detailed route
+# then left no marker after 8 passes (runs/r21).
 if {[info exists ::env(GRT_LAYER_ADJUSTMENT)]} {
   foreach {layer share} $::env(GRT_LAYER_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $share
@@ -41,7 +41,7 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 set congestion $out_dir/grt_congestion.rpt
 # The router's maze stage stopped once with GRT-0183 (heap underflow) on a
 # clock net during its congestion iterations, on a slice placed with its
-# pin channels kept sparse (runs/r21); the route is then run once more with
+# pin channels kept sparse (runs/r21). The route is then run once more with
 # the router's random seed set to 1, so that it takes another course that
 # repeats from run to run.
 proc route_or_stop {args} {
@@ -71,7 +71,7 @@ route_or_stop -congestion_iterations 50
 # the repair left alone. Routed afresh on held-back capacity, r21's slice went
 # from +4.3 ps after the first repair to -246.9 ps on the next route and
 # -241.6 ps on the last, on a pending-table net that the new route took round
-# the west strip; routed incrementally, from the same tree database, it
+# the west strip. Routed incrementally from the same tree database, it
 # ended at -66.6 ps on one endpoint.
 set incremental [expr {[info exists ::env(GRT_INCREMENTAL)] && $::env(GRT_INCREMENTAL)}]
 proc route_again {} {
@@ -104,9 +104,10 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 # 3.1 ns of slew there, which no later step repaired. Slew and load are
 # repaired with a 20% margin, because after extraction 161 slice pins and
 # 72 top pins stood over the 320 ps limit, the worst at 402 and 509 ps.
-# The scan-enable tree is repaired too: repair_design passes over nets held
-# constant by case analysis, and in r21's slice trial the routed scan-enable
-# pins of the return buffer reached 529 ps of slew against the 320 ps limit.
+# The scan-enable tree is released for repair_design, which passes over nets
+# held constant by case analysis. In r21's slice trial the routed
+# scan-enable pins of the return buffer reached 529 ps of slew against the
+# 320 ps limit.
 set scan_en_port [get_ports -quiet scan_en]
 if {[llength $scan_en_port]} {
   unset_case_analysis $scan_en_port

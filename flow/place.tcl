@@ -24,13 +24,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 # Pin channels hold their banks' own logic. In r19 the south row's first
 # channel held 939 cells, among them 157 of the return buffer's data
 # registers and 53 of the eviction's high-beat registers, and the next
-# channel 217 of the pending table's registers and 1,250 gates; every net
-# of such a cell leaves through the channel's mouth, where 299 M3 and 222 M5
-# wires crossed the row edge of the first channel, 77% and 89% of its
-# tracks, for the 154 pins of its two banks, and where 180 of the slice's
-# 208 router markers stood. The global placer holds each channel to 25% of
-# its area; the boxes go before detailed placement, whose row check fails
-# on the end caps beside them.
+# channel 217 of the pending table's registers and 1,250 gates. Every net
+# of such a cell leaves through the channel's mouth. There, 299 M3 and 222
+# M5 wires crossed the first channel's row edge (77% and 89% of its
+# tracks) for the 154 pins of its two banks, and 180 of the slice's 208
+# router markers stood at the first two mouths. The global placer holds
+# each channel to 25% of its area. The boxes are removed before detailed
+# placement, whose row check fails on the end caps beside them.
 set channel_density 25
 set earlier_blockages [[ord::get_db_block] getBlockages]
 set banks {}

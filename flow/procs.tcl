@@ -236,14 +236,14 @@ proc move_far_clock_loads {far_um radius_um} {
   # A move puts the long wire on the net one level up, which only pays
   # where that net starts near the driver, so a move that leaves its loads
   # less than min_gain_ps earlier at the slow corner is undone. The estimate
-  # is a placement one: in r20's top a move that it put 5.6 ps earlier added
+  # is a placement one. In r20's top a move that it put 5.6 ps earlier added
   # a repeater and a copy before the camera's AW skid registers, which cost
   # 64.9 ps at SS on the final database and put 84 port registers over the
   # skew limit. The five moves of r20's top gained 23.4, 17.0, 5.6, 1.2 and
   # 1.1 ps on the estimate. A move is also taken where the loads' clock
   # slew stands over 45 ps, 15 ps inside the clocks check's limit, and the
   # move lowers it by 5 ps or more without leaving the loads min_gain_ps
-  # later: in r21's slice trial eight bank-data registers 35 to 55 um from
+  # later. In r21's slice trial eight bank-data registers 35 to 55 um from
   # their leaf buffer were left in place, since the move made them 11.8 ps
   # later, and the estimate's 47.4 ps of slew at their clock pins became
   # over 55 ps after routing.

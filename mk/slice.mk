@@ -64,7 +64,7 @@ cts-slice: place-slice ## Clock tree, SRAM clocks, repair at slow and fast corne
 # ---- Routing ---------------------------------------------------------------
 # The slice's global route holds back part of each layer's capacity and
 # routes incrementally after each repair (flow/global_route.tcl). Its
-# detours make the estimates rougher: in r21's trial the global route gave
+# detours make the estimates rougher. In r21's trial the global route gave
 # setup -56.6 ps and hold -33.1 ps at FF, the detailed route -64.0 ps and
 # -6.4 ps, and the threshold-swap ECO -16.4 ps and -6.4 ps, so the gate to
 # detailed route, which took 20 minutes and left no marker there, stands
