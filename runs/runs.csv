@@ -87,3 +87,14 @@ r20,0ac049c,bayberry_slc,detailed route,-95.1,-1388.6,-6.0,0,50,6376.4,39448,21 
 r20,0ac049c,bayberry_slc,ECO,-10.9,-10.9,-6.0,0,50,6376.4,39448,45 threshold swaps; dram_wready into a clock gate's enable left; slew violations 18 to 15
 r20,0ac049c,bayberry_slc,sign-off,1.8,,-6.0,0,23,6376.4,39448,signoff run: 50 routing violations with 12 shorts; 3 LVS shorts; port skew 101.8 ps at the camera's AW skid registers
 r20,12624c9,bayberry_slc,global route,-41.5,-311.1,8.9,0,,,,trial: slice views with an early derate of 0.88; 893 hold buffers; not routed
+r21,8d084cd,slc_slice,global route,-56.6,,-33.1,0,,,,"trial on r19's synthesis: pin channels held to 25% at placement, held-back route capacity; gate stopped it"
+r21,8d084cd,slc_slice,detailed route,-64.0,-974.3,-6.4,0,0,4204.1,30020,"trial, routed by hand from the stopped global route: 8 router passes in 20 minutes at 7 threads"
+r21,8d084cd,slc_slice,ECO,-16.4,-22.4,-6.4,0,0,4204.1,30020,trial: 40 threshold swaps; 25 slew pins and 12 clock pins over 55 ps left
+r21,8d084cd,slc_slice,global route,-241.6,,-31.1,0,,,,first full run: fresh routes after repair; stopped at the gate
+r21,e618388,slc_slice,global route,-12.4,-99.0,10.3,0,,,29988,full run: incremental routes after repair; 10 hold delay cells
+r21,e618388,slc_slice,detailed route,-8.9,-74.8,2.7,0,0,4200.9,29988,11 router passes in 17 minutes at 12 threads
+r21,e618388,slc_slice,ECO,-8.7,-62.9,2.7,0,0,4200.9,29988,14 threshold swaps; waymask_load into the set pipeline left
+r21,e618388,slc_slice,sign-off,-13.5,,-13.1,0,0,4200.9,29988,"signoff run: routing, DRC and LVS clean; output setup -13.5 ps, input hold -13.1 ps at FF, 3 clock pins at up to 63.8 ps, 11 slew pins"
+r21,e618388,bayberry_slc,global route,-79.2,-1663.8,-7.5,0,,,40520,"45% placement, far-load moves for slew, on r21's slice; 1,183 hold buffers"
+r21,e618388,bayberry_slc,detailed route,-83.2,-952.7,-12.1,0,0,6547.5,40520,"10 router passes, no marker left"
+r21,e618388,bayberry_slc,ECO,-26.8,-185.7,-6.3,0,0,6547.5,40520,"55 threshold swaps, one trunk swap (slice gap -12.1 to +3.9 ps)"

@@ -20,15 +20,15 @@ slc_slice,bench_camera_beats_per_kcycle,1000
 slc_slice,bench_cycles,13022
 slc_slice,bench_isp_beats_per_kcycle,1000
 slc_slice,bench_isp_hit_latency_max,8
-slc_slice,cell_area_um2,4176.135
+slc_slice,cell_area_um2,4200.89
 slc_slice,core_area_um2,18812.9
 slc_slice,die_area_um2,19410.1
 slc_slice,excepted_endpoints,0
 slc_slice,exceptions,2
-slc_slice,hold_slack_ns,-0.001344
+slc_slice,hold_slack_ns,-0.013087
 slc_slice,period_ns,0.938
-slc_slice,power_mw,129.907
-slc_slice,setup_slack_ns,0.005049
+slc_slice,power_mw,129.874
+slc_slice,setup_slack_ns,-0.013454
 slc_slice,synth_cells,26117
 slc_slice,timed_endpoints,21770
-slc_slice,wire_length_um,330527.583
+slc_slice,wire_length_um,345018.923
