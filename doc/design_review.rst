@@ -178,12 +178,12 @@ the run that covers it.
      - Detailed route stopped after ten passes while the top's marker count still halved each pass (1,284, 998, 504), and five more passes took it to 139.
      - medium
      - The router runs up to 20 passes and stops early at zero. Each pass's count is in the stage log.
-     - r15 slice: 249 markers after 20 passes against 2,324 after ten in r14, but the route took 119 minutes and the router's schedule raised the count in pass 17. r16 slice: 208 markers, 134 minutes, the count raised from 374 to 1,322 in the 18th pass. r18 slice: 208 markers after 119 minutes at 12 threads, from 248 to 912 in the 18th pass. The pass limit stays open for run time. r20 top: 50 markers after 20 passes in 105 minutes at 15 threads (r18: 56 in 121). A detailed route run again on r19's routed slice keeps the existing wires (once the nets of pins without access lose theirs), but went from 208 to 329 and 308 markers in five passes, so the route is not continued that way.
+     - r15 slice: 249 markers after 20 passes against 2,324 after ten in r14, but the route took 119 minutes and the router's schedule raised the count in pass 17. r16 slice: 208 markers, 134 minutes, the count raised from 374 to 1,322 in the 18th pass. r18 slice: 208 markers after 119 minutes at 12 threads, from 248 to 912 in the 18th pass. The pass limit stays open for run time. r20 top: 50 markers after 20 passes in 105 minutes at 15 threads (r18: 56 in 121). A detailed route run again on r19's routed slice keeps the existing wires (once the nets of pins without access lose theirs), but went from 208 to 329 and 308 markers in five passes, so the route is not continued that way. r21 (runs/r21): with the pin channels kept for their banks and the held-back capacity at global route, the slice's route left no marker after 11 passes in 17 minutes and the top's after 10 passes in 30 minutes, both at full run threads.
    * - R-2
      - 1,689 of the slice's 2,324 router markers lay along the south bank row's top edge, where lane 0's bank pins in the west channel and the first inner channel met the nets turning into the street.
      - high
-     - The two banks of a pair face each other across their pin channel and pairs stand back to back, so that no bank pin faces the west channel. A pin band beside the street alone, and with the facing pairs, was tried and dropped, since it cost setup before repair and routing.
-     - r15 section 4.1 (partial runs S1 to S3), and the slice of r15: 249 markers, 6 DRC markers and 29 shorts against 2,324, 173 and 102.
+     - The two banks of a pair face each other across their pin channel and pairs stand back to back, so that no bank pin faces the west channel. A pin band beside the street alone, and with the facing pairs, was tried and dropped, since it cost setup before repair and routing. The global placer holds each pin channel to 25% of its area, so that the channels keep their banks' own logic, and the slice's global route holds back 30% of M2 and M3, 20% of M4 and 10% of M5 and routes incrementally after each repair (commits 8d084cd and e618388).
+     - r15 section 4.1 (partial runs S1 to S3), and the slice of r15: 249 markers, 6 DRC markers and 29 shorts against 2,324, 173 and 102. r21 (runs/r21): 180 of r19's 208 markers stood at the mouths of the south row's first two channels, which held the return buffer's, the eviction's and the pending table's logic, so that 299 M3 and 222 M5 wires crossed the first one's row edge. The global route, counting every track, saw no overflow there, and with the held-back capacity it found 343 overflowing edges. r21's full run: no router marker after 11 passes and 17 minutes (r18: 208 after 21 passes and 119 minutes), and the slice's sign-off found no routing violation, DRC marker or short.
    * - R-3
      - The slice's worst setup path carried three hold buffers (111.6 ps) at a launching register whose clock came 47.4 ps late behind a clock gate, and the kit's delay cells were barred from hold repair.
      - medium
@@ -193,7 +193,7 @@ the run that covers it.
      - 462 hold buffers and 7,156 cells stood in front of the queue SRAM ``u_ram_beat1``'s pin edge, where the top's hold misses and 459 of its 468 markers were, because the SRAMs' inputs from the slices needed 50 ps of hold through another clock branch.
      - high
      - The queue SRAMs are clocked from two tree levels above the register leaves beside them.
-     - r15 section 4.2 (T0 and T1), and the top of r15: 746 hold buffers after the tree against 3,063, and 1,167 at global route against 4,195. Its routed figures were not in when the work was landed. r18 top (runs/r18 section 7): hold met in front of the queue SRAMs; the 50 routing violations, 6 DRC markers and 7 shorts all lie at x = 249 to 267 um, y = 231 to 245 um among the header FIFO's registers and gated clock nets. r20 (runs/r20): routability-driven placement (commit f8846c6), 50 markers after 20 passes against 56, spread over x = 234 to 302 um among the same registers. Open.
+     - r15 section 4.2 (T0 and T1), and the top of r15: 746 hold buffers after the tree against 3,063, and 1,167 at global route against 4,195. Its routed figures were not in when the work was landed. r18 top (runs/r18 section 7): hold met in front of the queue SRAMs; the 50 routing violations, 6 DRC markers and 7 shorts all lie at x = 249 to 267 um, y = 231 to 245 um among the header FIFO's registers and gated clock nets. r20 (runs/r20): routability-driven placement (commit f8846c6), 50 markers after 20 passes against 56, spread over x = 234 to 302 um among the same registers. Open. r21: the top placed at 45% in place of 60% (the header FIFO area had ended at 66% of its area in cells in r20), no router marker, DRC marker or short at sign-off.
    * - R-5
      - The top missed setup by 64.9 ps from ``u_slice3`` into the drain counter, and the trunk reached ``u_slice3`` last, since each slice's buffer was driven from the port.
      - high
@@ -213,17 +213,17 @@ the run that covers it.
      - 161 slice pins and 72 top pins were over the 320 ps slew limit at SS after extraction.
      - medium
      - repair_design at global route keeps 20% of slew and load in hand.
-     - r15 slice: 62 pins at up to 353.2 ps. r16 slice: 127 pins at up to 394.2 ps, on nets of 64 to 112 loads. From commit 358d729 the slice's repair splits nets at 24 loads, and a routed probe had 23 pins at up to 372 ps by the route's own count, against 138 on r16's route (r16 section 4.8). r18 slice: 27 pins after routing, 13 at up to 338.2 ps after the ECO, whose drivers of pins over the limit take their SLVT cell. Open. r20 top: 15 pins at up to 408.5 ps (r18's top: 44 at up to 393.4 ps, worst at ``u_slice3/waymask[10]``, whose last wire is driven from some 150 um away).
+     - r15 slice: 62 pins at up to 353.2 ps. r16 slice: 127 pins at up to 394.2 ps, on nets of 64 to 112 loads. From commit 358d729 the slice's repair splits nets at 24 loads, and a routed probe had 23 pins at up to 372 ps by the route's own count, against 138 on r16's route (r16 section 4.8). r18 slice: 27 pins after routing, 13 at up to 338.2 ps after the ECO, whose drivers of pins over the limit take their SLVT cell. Open. r20 top: 15 pins at up to 408.5 ps (r18's top: 44 at up to 393.4 ps, worst at ``u_slice3/waymask[10]``, whose last wire is driven from some 150 um away). r21: 11 slice pins at up to 448.4 ps (``u_evict.evict_data[110]/D``) and 11 top pins at up to 405.4 ps. Open.
    * - R-9
      - Port skew of 55.4 ps in the slice and 48.4 ps at the top against 46.9 ps, and 64.7 ps of clock slew on two slice pins against 60 ps.
      - medium
      - A far-load copy stands no further than the far distance from its feed. The slice's clock slew is not yet changed.
-     - r15 slice: port skew met, 13 clock pins at up to 65.3 ps. r16 slice: 20 pins at up to 65.3 ps. The top's far-load copy held at the far distance left 148.9 ps of slew at a return FIFO's registers, and from commit b72bf66 copies are fed through repeaters (46.9 ps at global route, r16 section 4.1). r16's routed top (before b72bf66): port skew met, one pin at 89.4 ps, on that return FIFO. r18 slice: port skew met, one pin at 63.1 ps (runs/r18). r18's top (runs/r18 section 7): clock slew met (51.9 ps) and port skew met (43.6 ps). r20's top, with routability-driven placement: slew met, port skew 101.8 ps at the camera's AW skid registers, 84 of 1,906 over, whose leaf the far-load step put behind a copy and a repeater that add 64.9 ps at SS (runs/r20 section 6). The slice's one pin at 63.1 ps is ``u_pending.done_valid``, a port register in the first pin channel clocked from a leaf in the west strip 22 um away, nearer than the far-load distance of 40 um. Open.
+     - r15 slice: port skew met, 13 clock pins at up to 65.3 ps. r16 slice: 20 pins at up to 65.3 ps. The top's far-load copy held at the far distance left 148.9 ps of slew at a return FIFO's registers, and from commit b72bf66 copies are fed through repeaters (46.9 ps at global route, r16 section 4.1). r16's routed top (before b72bf66): port skew met, one pin at 89.4 ps, on that return FIFO. r18 slice: port skew met, one pin at 63.1 ps (runs/r18). r18's top (runs/r18 section 7): clock slew met (51.9 ps) and port skew met (43.6 ps). r20's top, with routability-driven placement: slew met, port skew 101.8 ps at the camera's AW skid registers, 84 of 1,906 over, whose leaf the far-load step put behind a copy and a repeater that add 64.9 ps at SS (runs/r20 section 6). The slice's one pin at 63.1 ps is ``u_pending.done_valid``, a port register in the first pin channel clocked from a leaf in the west strip 22 um away, nearer than the far-load distance of 40 um. Open. r21: the tree stage takes a far-load move only where the estimate gains 15 ps or mends clock slew over 45 ps (commits 0a95a13, e618388). The top met port skew (37.9 ps) and clock slew (58.5 ps); the slice met port skew (29.7 ps) and has 3 pins at up to 63.8 ps, clocked across a bank whose wire runs through the street. A step that reckons that detour mended them in a trial and cost 48 ps of routed setup (runs/r21 section 9). Open.
    * - R-10
      - Flat timing missed setup by 65.3 ps on the crossings and hold by 36.6 ps from ``u_slice0``'s ``evict_data`` into the queue SRAM.
      - high
      - Follows R-4 and R-5.
-     - r16 (its final databases, runs/r18 section 3): hold passes at FF in func and shift, setup -108.8 ps at SS in the top, -103.9 ps on crossings and -68.4 ps in each slice. r18, both levels with the threshold-swap ECO (runs/r18 section 6): setup -27.5 ps in the top and -30.1 ps on crossings, slices met; hold -22.0 ps in the top and -7.6 ps on 45 crossing endpoints at FF, since each level's ECO works on its own model of the other. Open. r20 (runs/r20 section 4), r20's top on r19's slices: setup -44.7 ps in the top and -22.2 ps on crossings at SS; hold -29.2 ps in the top and -20.4 ps on 285 crossing endpoints at SS, -10.1 and -7.2 ps at FF. Two causes were read from the paths: each slice view's clock-to-output arc is the latest path, and the earliest is 0.886 (SS) to 0.90 (FF) of it after the 0.95 derate, so the top's SDC gives the views an early derate of 0.88 (commit 12624c9, judged at global route only: 224 more hold buffers); and the slices' clock pins were reached 40 ps earlier on the final layout than at global route, where the trunk was balanced. Flat timing also counts port budgets from the mean over all registers, slices' included, which lies earlier than the top's own registers. Open.
+     - r16 (its final databases, runs/r18 section 3): hold passes at FF in func and shift, setup -108.8 ps at SS in the top, -103.9 ps on crossings and -68.4 ps in each slice. r18, both levels with the threshold-swap ECO (runs/r18 section 6): setup -27.5 ps in the top and -30.1 ps on crossings, slices met; hold -22.0 ps in the top and -7.6 ps on 45 crossing endpoints at FF, since each level's ECO works on its own model of the other. Open. r20 (runs/r20 section 4), r20's top on r19's slices: setup -44.7 ps in the top and -22.2 ps on crossings at SS; hold -29.2 ps in the top and -20.4 ps on 285 crossing endpoints at SS, -10.1 and -7.2 ps at FF. Two causes were read from the paths: each slice view's clock-to-output arc is the latest path, and the earliest is 0.886 (SS) to 0.90 (FF) of it after the 0.95 derate, so the top's SDC gives the views an early derate of 0.88 (commit 12624c9, judged at global route only: 224 more hold buffers); and the slices' clock pins were reached 40 ps earlier on the final layout than at global route, where the trunk was balanced. Flat timing also counts port budgets from the mean over all registers, slices' included, which lies earlier than the top's own registers. Open. r21 (runs/r21 section 10), with the views' early derate and the ECO's trunk step (commit 0a95a13, slice gap -12.1 to +3.9 ps): hold met on every crossing at SS and FF; setup -35.1 ps on 36 crossing endpoints into u_slice3's inputs; hold -23.1 ps at SS on two top inputs. Open.
 
 5 Status
 ========

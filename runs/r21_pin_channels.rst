@@ -292,3 +292,86 @@ clock pins over 55 ps          4            0
 =============================  ===========  ===========
 
 It mended the clock slew and cost setup and hold, and it was not taken.
+
+10 Second full run: the top
+===========================
+
+The top followed the slice's GDS at 23:39, with its synthesis, floorplan
+and placement at 4 threads and the later stages at 15. Placed at 45%, it
+reached GDS at 00:54. Its detailed route took 30 minutes, and its markers
+after each pass were::
+
+  22122 5150 3474 266 128 54 52 29 29 0
+
+=============================  ===========  ===========  ===========
+Figure                         global route detailed     ECO
+=============================  ===========  ===========  ===========
+setup at SS                    -79.2 ps     -83.2 ps     -26.8 ps
+setup endpoints failing        53           46           18
+hold at FF                     -7.5 ps      -12.1 ps     -6.3 ps
+hold at SS                     +17.0 ps     +1.0 ps      -1.5 ps
+slew violations                             20           11
+hold buffers                   1,183
+router markers                              0
+=============================  ===========  ===========  ===========
+
+The ECO's trunk step took the worst slice's gap to the register mean from
+-12.1 to +3.9 ps with one swap, and 55 threshold swaps followed. The
+setup misses left run from ``u_slice2``'s ``evict_valid`` into
+``u_evict.in_flight``, where the slice view's clock-to-output arc is
+579.8 ps, and from ``dram_awready`` into the AW address registers. The
+slice's own sign-off finds its eviction outputs late too (section 8).
+
+``make flat-timing`` on r21's layouts:
+
+=====================  ===========================================================
+Run                    r21 (r20)
+=====================  ===========================================================
+func SS                setup met in the top and the slices, -35.1 ps on 36
+                       crossing endpoints (top registers into ``u_slice3``'s
+                       write FIFO and way-mask inputs) (top -44.7 ps, crossings
+                       -22.2 ps); hold met on the crossings (285 endpoints at
+                       -20.4 ps), -23.1 ps on 2 top endpoints from
+                       ``dram_wready`` and ``dram_awready``
+func FF                hold met on the crossings (-7.2 ps), -6.3 ps on one top
+                       endpoint (-10.1 ps)
+shift SS and FF        hold -21.9 ps and -6.3 ps in the top (-32.9 ps and
+                       -15.3 ps), crossings met
+=====================  ===========================================================
+
+Scan shift passed at both levels, the four-state run passed, and ``make
+targets`` passed all 18 targets, with utilization 55.2% and 55.1%,
+channels of 11.88 um, SLVT at 6.7% and 9.5% and no ``fakeram_256x64``.
+
+.. image:: img/r21_top_routed.png
+   :width: 500
+
+The top's ``signoff run -j 12`` ended at 01:57 UTC, 2 h 53 min after the
+run started::
+
+  SIGNOFF FAIL bayberry_slc (not signed off): 21 passed; failed: routing,
+  drc, lvs, clocks, record; open: ir, slack, electrical, levels; not
+  applicable: frozen, antenna, rebuilt, faults
+
+Routing, DRC, LVS and clocks failed only because their pending rows no
+longer described a miss, and the rows were removed.
+
+=============  ===============================================================
+Check          r21 (r20)
+=============  ===============================================================
+routing        no violation, no short (50 violations, 12 shorts)
+drc            no marker (23)
+lvs            no short (3)
+clocks         port skew 37.9 ps at SS, 0 of 1,906 port registers over;
+               clock slew 58.5 ps at TT (port skew 101.8 ps, 84 over)
+slack          setup -26.8 ps at SS on 19 endpoints, from ``u_slice2``'s
+               ``evict_valid`` into ``u_evict.in_flight``; hold -6.3 ps at FF
+               on one endpoint, ``u_isp.g_return[2].u_fifo.entry[280]`` into
+               ``u_reset.slice_stage1[2]/SI`` (setup +1.8 ps; hold -6.0 ps
+               at FF on 6)
+electrical     11 pins over 320 ps at SS, worst 405.4 ps at ``wire6966/A``
+               (15, worst 408.5 ps)
+ir             3.75% on VDD and 3.97% on VSS by the check (the same)
+power          554.3 mW at TT (553.7 mW)
+levels         the slice says FAIL
+=============  ===============================================================

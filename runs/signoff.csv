@@ -3,19 +3,19 @@ bayberry_slc,bench_camera_beats_per_kcycle,1000
 bayberry_slc,bench_cycles,13022
 bayberry_slc,bench_isp_beats_per_kcycle,1000
 bayberry_slc,bench_isp_hit_latency_max,8
-bayberry_slc,cell_area_um2,6376.42
-bayberry_slc,core_area_um2,158714
-bayberry_slc,die_area_um2,160487
+bayberry_slc,cell_area_um2,6547.53
+bayberry_slc,core_area_um2,158714.381
+bayberry_slc,die_area_um2,160487.309
 bayberry_slc,excepted_endpoints,102
 bayberry_slc,exceptions,11
-bayberry_slc,hold_slack_ns,-0.013575
+bayberry_slc,hold_slack_ns,-0.006301
 bayberry_slc,max_delays_ns,10.938
 bayberry_slc,period_ns,0.938
-bayberry_slc,power_mw,553.75
-bayberry_slc,setup_slack_ns,0.00184
+bayberry_slc,power_mw,554.256
+bayberry_slc,setup_slack_ns,-0.0268
 bayberry_slc,synth_cells,29930
 bayberry_slc,timed_endpoints,34439
-bayberry_slc,wire_length_um,894650
+bayberry_slc,wire_length_um,923118.43
 slc_slice,bench_camera_beats_per_kcycle,1000
 slc_slice,bench_cycles,13022
 slc_slice,bench_isp_beats_per_kcycle,1000

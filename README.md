@@ -15,7 +15,7 @@ ways, tags, fill masks, sixteen `fakeram7_256x32` data banks, fill registers
 and read-return buffers). It holds 86 SRAM macros. The specification is
 doc/plan.rst, the port and register description doc/interface.rst.
 
-![Routed slice](runs/img/r18_slice_routed.png)
+![Routed slice](runs/img/r21_slice_routed.png)
 
 ## Targets and results
 
@@ -24,19 +24,13 @@ changes have been made since, each with its reason from sign-off timing:
 the eviction queue registers each header before writing it to its row
 (commit 6d5886e, from r10), and `walk_done` is registered where it enters
 the way-mask unit, with the drain snapshot corrected for that edge (commit
-7f85733, from r15). The slice's figures come from r18
-(runs/r18_clean_signoff.rst), one call of `make signoff THREADS=12` in a
-clean clone of commit 43e1756, moved to the two-session threshold-swap ECO
-(commit 4453e40) before the slice's ECO ran, and from r19
-(runs/r19_slice_hold_eco.rst), which ran the ECO of commit 7aa698a, with
-hold repair, on r18's routed slice and ran the slice's `signoff run` again.
-The top's figures come from r20 (runs/r20_top_routability.rst), which
-built the top alone on r19's slice with the files of commit 0ac049c
-(routability-driven placement and a hold finish at global route), ran its
-`signoff run` and `make ir-spread`, and from r18's top, whose `signoff
-run` was completed later (runs/r18, section 7). The flat timing figures
-come from r20's layouts, the scan and four-state figures from r18's
-scripts, and the targets from r14 (runs/r14_clean_signoff.rst). The last column names the run of
+7f85733, from r15). The figures of both levels come from r21
+(runs/r21_pin_channels.rst), one call of `make signoff THREADS=12
+TOP_LATE_THREADS=15` in a clean clone of commit e618388, which took the
+slice to GDS in 35 minutes and the top in 75 more, and ran the slice's
+`signoff run` at both levels, flat timing, scan shift, the four-state run,
+`make targets` and `make ir-spread`. Commits after e618388 change
+only comments, records and this file. The last column names the run of
 each figure. Neither level is signed off: the open items follow the table
 and stand in signoff/pending.
 
@@ -51,28 +45,28 @@ and stand in signoff/pending.
 | Top cells, first synthesis | estimate 14,000 | 29,807 | r01 |
 | Slice outline at 52% | near square | 139.32 um square | r07 |
 | Block outline at 54% | about 1.6:1, long edge north | 505.44 x 317.52 um (1.592:1) | r07 |
-| Utilization, final layouts | 52% slice, 54% top | 55.8% slice, 55.2% top (slices at their outline) | r14, `make targets` |
-| Channels between slices | at most 12 um | 11.88 um | r14, `make targets` |
-| SLVT share | at most 28% | slice 5.0%, top 10.0% | r14, `make targets` |
-| `fakeram_256x64` in any netlist | none | none in the synthesized and final netlists | r14, `make targets` |
-| Slice setup, SS, sign-off | met | met, +5.0 ps (-50.6 ps before the ECO) | r18, r19 |
-| Slice hold, sign-off | met | met at SS and TT, -1.3 ps at FF on 2 endpoints from `scan_in[2]` (r18: -5.5 ps at SS) | r19 |
-| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | port skew met, slew 63.1 ps on one pin | r18 |
-| Slice router markers, DRC, LVS | clean | 208 markers, 2 DRC markers, 15 shorts | r18 |
-| Slice IR drop | at most 0.5% | VDD 0.425%, VSS 0.303% | r18 |
-| Slice power, workload | none set | 129.9 mW | r18 |
-| Top setup, SS, sign-off | met | met, +1.8 ps (r18: +7.6 ps) | r20, r18 |
-| Top hold, sign-off | met | -6.0 ps at FF on 6 endpoints, worst in the camera's AW skid buffer; in shift -13.6 ps from `rst_n` (r18: -17.7 ps on `cam_awburst[1]`) | r20, r18 |
-| Top clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | slew met (52.3 ps); port skew 101.8 ps at SS, 84 port registers over (r18: both met, 43.6 ps) | r20, r18 |
-| Top router markers, DRC, LVS | clean | 50 violations with 12 shorts, 23 DRC markers, 3 LVS shorts (r18: 50, 6, 7) | r20, r18 |
-| Top IR drop | at most 2.5% | VDD 3.75%, VSS 3.97% by the check; 1.01% and 0.97% by `make ir-spread` | r20, r18 |
-| Top power, workload | none set | 553.7 mW (537.9 mW in macros) | r20 |
-| Flat timing, func, SS | met | setup -44.7 ps in the top (106 endpoints, port budgets), -22.2 ps on crossings (12), slices met (r18: -27.5, -30.1 ps) | r20, `make flat-timing` |
-| Flat timing, hold | met | at SS -29.2 ps in the top, -20.4 ps on 285 crossing endpoints; at FF -10.1 and -7.2 ps; in shift -32.9 ps (r18 at FF: -22.0, -7.6 ps) | r20, `make flat-timing` |
-| Scan shift, every chain | every bit right | pass at both levels | r16, r18 |
-| Four-state after reset | no unknown control output | pass | r16, r18 |
-| Sign-off, both levels | SIGNOFF PASS | slice FAIL in r18 and r19 on drc (a stale pending list, now with a DRC row) and record (updated), open on routing, lvs, slack, clocks, electrical; top FAIL in r20 on record (updated), open on routing, ir, drc, lvs, slack, clocks, electrical, levels | r18, r19, r20 |
-| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | r14 reached GDS, `signoff run` at both levels and every script in 3 h 18 min; r18 took the slice to its `signoff run` and the top through its ECO, at 12 and 15 threads, and was stopped and taken up three times (runs/r18, section 1) | r14, r18 |
+| Utilization, final layouts | 52% slice, 54% top | 55.2% slice, 55.1% top (slices at their outline) | r21, `make targets` |
+| Channels between slices | at most 12 um | 11.88 um | r21, `make targets` |
+| SLVT share | at most 28% | slice 6.7%, top 9.5% | r21, `make targets` |
+| `fakeram_256x64` in any netlist | none | none in the synthesized and final netlists | r21, `make targets` |
+| Slice setup, SS, sign-off | met | met between registers (+5.5 ps); outputs -13.5 ps on 12 of 567 (`evict_way[1]`) (r19: met, +5.0 ps) | r21, r19 |
+| Slice hold, sign-off | met | met at SS and TT, -13.1 ps at FF on 46 endpoints from inputs (`evict_done_row[0]`) (r19: -1.3 ps at FF) | r21, r19 |
+| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | port skew met (29.7 ps), slew up to 63.8 ps on 3 pins (r18: 63.1 ps on one) | r21 |
+| Slice router markers, DRC, LVS | clean | clean (r18: 208 markers, 2 DRC markers, 15 shorts) | r21 |
+| Slice IR drop | at most 0.5% | VDD 0.425%, VSS 0.305% | r21 |
+| Slice power, workload | none set | 129.9 mW | r21 |
+| Top setup, SS, sign-off | met | -26.8 ps on 19 endpoints, from `u_slice2`'s `evict_valid` into `u_evict.in_flight` (r20: met, +1.8 ps) | r21 |
+| Top hold, sign-off | met | -6.3 ps at FF on one endpoint (`u_reset.slice_stage1[2]`), met at SS and TT (r20: -6.0 ps at FF on 6) | r21 |
+| Top clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | met: port skew 37.9 ps, slew 58.5 ps (r20: port skew 101.8 ps) | r21 |
+| Top router markers, DRC, LVS | clean | clean (r20: 50 violations with 12 shorts, 23 DRC markers, 3 LVS shorts) | r21 |
+| Top IR drop | at most 2.5% | VDD 3.75%, VSS 3.97% by the check; 1.01% and 0.97% by `make ir-spread` | r21, r20 |
+| Top power, workload | none set | 554.3 mW | r21 |
+| Flat timing, func, SS | met | setup met in the top and the slices, -35.1 ps on 36 crossing endpoints into `u_slice3`'s inputs (r20: -44.7 ps in the top, -22.2 ps on crossings) | r21, `make flat-timing` |
+| Flat timing, hold | met | crossings met at SS and FF; in the top -23.1 ps at SS on 2 endpoints from `dram_wready` and `dram_awready`, -6.3 ps at FF on one; in shift -21.9 ps (r20: -20.4 ps on 285 crossing endpoints at SS) | r21, `make flat-timing` |
+| Scan shift, every chain | every bit right | pass at both levels | r21 |
+| Four-state after reset | no unknown control output | pass | r21 |
+| Sign-off, both levels | SIGNOFF PASS | slice FAIL on routing, drc, lvs (pending rows that no longer described a miss, removed) and record (updated), open on slack, clocks, electrical; top FAIL on routing, drc, lvs, clocks (the same) and record, open on ir, slack, electrical, levels | r21 |
+| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | both levels to GDS, `signoff run` at both, flat timing, scan shift, four-state, targets and `make ir-spread` in one call, the top's sign-off ending 2 h 53 min after the start, at 12 and 15 threads | r21 |
 
 ## Open items
 
@@ -88,28 +82,29 @@ and stand in signoff/pending.
   endpoints from `scan_in[2]`, whose input buffer is already RVT. The full
   ECO, whose router routes every net again, runs with `SLICE_ECO=full` or
   `TOP_ECO=full`. The wire check has not been seen failing on a bad input.
-- The slice keeps 208 router markers, 15 shorts and 2 DRC markers, 118 of
-  the markers at the mouth of the west channel where the pins of
-  `u_data_banks.g_group[2].g_macro[0]` leave into the street, among 91 scan
-  flops and some 170 gates, and 62 at the next channel's mouth (r18). In
-  r16, r17 and r18 the router's own schedule raised the count some
-  threefold in its 18th pass. A placement that kept the mouths sparse gave
-  worse timing at global route (setup -15.3 ps, hold -14.3 ps) and has not
-  been routed (runs/r18, section 4).
-- One slice clock pin has 63.1 ps of slew at TT against 60 ps, and 13
-  slice pins are over the 320 ps slew limit at SS, worst 338.2 ps (r18).
-- The top's router markers, DRC markers and shorts all lie in one area
-  among the header FIFO's registers and their gated clock nets (r18: 50
-  violations, 6 DRC markers, 7 shorts; r20: 50, 23 and 3). Routability-
-  driven placement (commit f8846c6, r20) spread that area but did not
-  clear it. In r20 setup is met at sign-off (+1.8 ps); hold misses by
-  6.0 ps at FF inside the camera's AW skid buffer and by 13.6 ps in shift
-  from `rst_n`; port skew, met in r18 (43.6 ps), is 101.8 ps at the AW
-  skid registers, whose leaf the tree stage put behind a far-load copy
-  and its repeater (64.9 ps at SS); 15
-  pins are over the slew limit, worst 408.5 ps (runs/r20, section 6).
-  The global-route hold finish (commit d730239) repairs the hold miss of
-  r18's top on `cam_awburst[1]` (-17.7 ps at sign-off).
+- The slice routes clean (r21): its global placer holds each pin channel
+  to 25% of its area, so that the channels keep their banks' own logic, and
+  its global route holds back 30% of M2 and M3, 20% of M4 and 10% of M5 and
+  routes incrementally after each repair. Before, 180 of its 208 markers
+  stood at two channel mouths crossed by the nets of the return buffer's,
+  the eviction's and the pending table's registers (runs/r21, sections 1
+  to 8). The logic that left the channels stands in the west strip, and
+  the slice's ports are now where it misses: outputs by 13.5 ps at SS
+  (`evict_way[1]`, 12 of 567), inputs by 13.1 ps of hold at FF
+  (`evict_done_row[0]` into `u_pending.done_row[0]`, 46 endpoints), and the
+  view's `evict_valid` arc costs the top 26.8 ps of setup. 11 slice pins
+  are over the 320 ps slew limit (worst 448.4 ps), and 3 register clock
+  pins have up to 63.8 ps of slew at TT against 60 ps, clocked across a
+  bank whose wire runs through the street. A tree step that moved such
+  loads mended the slew and cost setup (runs/r21, section 9).
+- The top routes clean and meets its clock checks (r21). Placed at 45% in
+  place of 60%, its header FIFO no longer packs to 66% of its area, and the
+  router left no marker after ten passes (r20: 50 after 21). The
+  tree stage moves far loads only where the estimate gains 15 ps or mends
+  their clock slew, and the ECO rebalances the slices' trunk on routed
+  parasitics. Setup misses by 26.8 ps on paths from the slices' late
+  eviction outputs, hold by 6.3 ps at FF on one endpoint, and 11 pins are
+  over the slew limit, worst 405.4 ps (runs/r21, section 10).
 - The top's IR item is a fault of the check, and stands in signoff/pending
   with a reason that starts with 'tool:'. A small case
   (tests/cases/ir_block_feed.tcl) shows that its solver ties a hardened
@@ -125,17 +120,16 @@ and stand in signoff/pending.
   (runs/r16, section 4) and on the tops of r18 and r20, where the check,
   in version 1.6d, gave 3.75% and 3.97% (runs/r18, section 7; runs/r20,
   section 6).
-- Flat timing of r20's top on r19's slices misses setup at SS by 44.7 ps
-  in the top and 22.2 ps on the crossings, and hold by 20.4 ps on 285
-  crossing endpoints at SS and 7.2 ps at FF (runs/r20, section 4). Each
-  slice view's clock-to-output arc is the latest path, and the earliest
-  is 0.886 to 0.90 of it, so the top's SDC now gives the views an early
-  derate of 0.88 (commit 12624c9, judged at global route only); the
-  slices' clock pins were also reached 40 ps earlier on the final layout
-  than at global route, where the trunk is balanced. Flat timing counts
-  port budgets from the mean over all registers, the slices' included,
-  which lies earlier than the top's own registers, so the top's ports
-  miss there and not at its sign-off.
+- Flat timing of r21's layouts meets hold on every crossing at SS and FF,
+  where r20 missed 285 endpoints by up to 20.4 ps, since the top's SDC
+  gives the slice views an early derate of 0.88 (commit 12624c9) and the
+  ECO rebalances the slices' trunk against the top's registers on routed
+  parasitics (commit 0a95a13). Setup misses by 35.1 ps on 36 crossing
+  endpoints into `u_slice3`'s write FIFO and way-mask inputs, and hold by
+  23.1 ps at SS on two top inputs (`dram_wready`, `dram_awready`). Flat
+  timing counts port budgets from the mean over all registers, the slices'
+  included, so the top's ports can miss there and not at its sign-off
+  (runs/r21, section 10).
 - `make handoff` checks every view, and the shift-mode SDC fails its
   check: OpenSTA passes no rising edge through a clock gate whose scan
   enable case analysis holds at 1, so 5,971 endpoints behind the gates are
