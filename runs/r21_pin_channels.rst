@@ -69,16 +69,16 @@ was run by hand from that database, at 7 threads:
 It took 20 minutes and left no marker (r18: 208 after 21 passes and 119
 minutes). The routed figures and those of the threshold-swap ECO were:
 
-=============================  ===========  ===========  ===========
-Figure                         global route detailed     ECO
-=============================  ===========  ===========  ===========
-setup at SS                    -56.6 ps     -64.0 ps     -16.4 ps
-setup endpoints failing        342          81           2
-hold at FF                     -33.1 ps     -6.4 ps      -6.4 ps
-slew violations                             33           25
-clock pins over 55 ps                                    12
-router markers                              0
-=============================  ===========  ===========  ===========
+=============================  ============  ===========  ===========
+Figure                         global route  detailed     ECO
+=============================  ============  ===========  ===========
+setup at SS                    -56.6 ps      -64.0 ps     -16.4 ps
+setup endpoints failing        342           81           2
+hold at FF                     -33.1 ps      -6.4 ps      -6.4 ps
+slew violations                              33           25
+clock pins over 55 ps                                     12
+router markers                               0
+=============================  ============  ===========  ===========
 
 Setup after the ECO misses on ``evict_valid``, whose register stands some
 200 um of wire from its pin. The slew misses are scan-enable pins of the
@@ -215,15 +215,15 @@ after each pass were::
 
   13825 3210 2845 95 22 21 13 13 4 1 0
 
-=============================  ===========  ===========  ===========
-Figure                         global route detailed     ECO
-=============================  ===========  ===========  ===========
-setup at SS                    -12.4 ps     -8.9 ps      -8.7 ps
-setup endpoints failing        13           13           10
-hold at FF                     +10.3 ps     +2.7 ps      +2.7 ps
-slew violations                             17           11
-router markers                              0
-=============================  ===========  ===========  ===========
+=============================  ============  ===========  ===========
+Figure                         global route  detailed     ECO
+=============================  ============  ===========  ===========
+setup at SS                    -12.4 ps      -8.9 ps      -8.7 ps
+setup endpoints failing        13            13           10
+hold at FF                     +10.3 ps      +2.7 ps      +2.7 ps
+slew violations                              17           11
+router markers                               0
+=============================  ============  ===========  ===========
 
 The placement matched the trial's. The tree stage moved five groups of
 far loads, two of them for slew (the eviction's header clock and eight
@@ -303,17 +303,17 @@ after each pass were::
 
   22122 5150 3474 266 128 54 52 29 29 0
 
-=============================  ===========  ===========  ===========
-Figure                         global route detailed     ECO
-=============================  ===========  ===========  ===========
-setup at SS                    -79.2 ps     -83.2 ps     -26.8 ps
-setup endpoints failing        53           46           18
-hold at FF                     -7.5 ps      -12.1 ps     -6.3 ps
-hold at SS                     +17.0 ps     +1.0 ps      -1.5 ps
-slew violations                             20           11
+=============================  ============  ===========  ===========
+Figure                         global route  detailed     ECO
+=============================  ============  ===========  ===========
+setup at SS                    -79.2 ps      -83.2 ps     -26.8 ps
+setup endpoints failing        53            46           18
+hold at FF                     -7.5 ps       -12.1 ps     -6.3 ps
+hold at SS                     +17.0 ps      +1.0 ps      -1.5 ps
+slew violations                              20           11
 hold buffers                   1,183
-router markers                              0
-=============================  ===========  ===========  ===========
+router markers                               0
+=============================  ============  ===========  ===========
 
 The ECO's trunk step took the worst slice's gap to the register mean from
 -12.1 to +3.9 ps with one swap, and 55 threshold swaps followed. The
@@ -375,3 +375,9 @@ ir             3.75% on VDD and 3.97% on VSS by the check (the same)
 power          554.3 mW at TT (553.7 mW)
 levels         the slice says FAIL
 =============  ===============================================================
+
+``make ir-spread`` followed, with each slice's current drawn along its
+straps, and gave 1.01% on VDD and 0.97% on VSS (0.82% and 0.75% at the
+slices). The ``make signoff`` call ended at 02:07 UTC, after 3 h 3 min,
+with 7 of its 10 steps passed and the two ``signoff run`` steps and flat
+timing failed.

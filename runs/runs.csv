@@ -98,3 +98,4 @@ r21,e618388,slc_slice,sign-off,-13.5,,-13.1,0,0,4200.9,29988,"signoff run: routi
 r21,e618388,bayberry_slc,global route,-79.2,-1663.8,-7.5,0,,,40520,"45% placement, far-load moves for slew, on r21's slice; 1,183 hold buffers"
 r21,e618388,bayberry_slc,detailed route,-83.2,-952.7,-12.1,0,0,6547.5,40520,"10 router passes, no marker left"
 r21,e618388,bayberry_slc,ECO,-26.8,-185.7,-6.3,0,0,6547.5,40520,"55 threshold swaps, one trunk swap (slice gap -12.1 to +3.9 ps)"
+r21,e618388,bayberry_slc,sign-off,-26.8,,-6.3,0,0,6547.5,40520,"signoff run: routing, DRC and LVS clean, port skew 37.9 ps and clock slew 58.5 ps met; 11 slew pins; IR by the check 3.75% and 3.97%, make ir-spread 1.01% and 0.97%"

@@ -59,14 +59,14 @@ and stand in signoff/pending.
 | Top hold, sign-off | met | -6.3 ps at FF on one endpoint (`u_reset.slice_stage1[2]`), met at SS and TT (r20: -6.0 ps at FF on 6) | r21 |
 | Top clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | met: port skew 37.9 ps, slew 58.5 ps (r20: port skew 101.8 ps) | r21 |
 | Top router markers, DRC, LVS | clean | clean (r20: 50 violations with 12 shorts, 23 DRC markers, 3 LVS shorts) | r21 |
-| Top IR drop | at most 2.5% | VDD 3.75%, VSS 3.97% by the check; 1.01% and 0.97% by `make ir-spread` | r21, r20 |
+| Top IR drop | at most 2.5% | VDD 3.75%, VSS 3.97% by the check; 1.01% and 0.97% by `make ir-spread` | r21 |
 | Top power, workload | none set | 554.3 mW | r21 |
 | Flat timing, func, SS | met | setup met in the top and the slices, -35.1 ps on 36 crossing endpoints into `u_slice3`'s inputs (r20: -44.7 ps in the top, -22.2 ps on crossings) | r21, `make flat-timing` |
 | Flat timing, hold | met | crossings met at SS and FF; in the top -23.1 ps at SS on 2 endpoints from `dram_wready` and `dram_awready`, -6.3 ps at FF on one; in shift -21.9 ps (r20: -20.4 ps on 285 crossing endpoints at SS) | r21, `make flat-timing` |
 | Scan shift, every chain | every bit right | pass at both levels | r21 |
 | Four-state after reset | no unknown control output | pass | r21 |
 | Sign-off, both levels | SIGNOFF PASS | slice FAIL on routing, drc, lvs (pending rows that no longer described a miss, removed) and record (updated), open on slack, clocks, electrical; top FAIL on routing, drc, lvs, clocks (the same) and record, open on ir, slack, electrical, levels | r21 |
-| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | both levels to GDS, `signoff run` at both, flat timing, scan shift, four-state, targets and `make ir-spread` in one call, the top's sign-off ending 2 h 53 min after the start, at 12 and 15 threads | r21 |
+| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | both levels to GDS, `signoff run` at both, flat timing, scan shift, four-state, targets and `make ir-spread` in one call of 3 h 3 min at 12 and 15 threads | r21 |
 
 ## Open items
 
@@ -119,7 +119,8 @@ and stand in signoff/pending.
   drawn along its straps, and gave 1.01% and 0.97% on that earlier database
   (runs/r16, section 4) and on the tops of r18 and r20, where the check,
   in version 1.6d, gave 3.75% and 3.97% (runs/r18, section 7; runs/r20,
-  section 6).
+  section 6), and on r21's top, with the same figures from both (runs/r21,
+  section 10).
 - Flat timing of r21's layouts meets hold on every crossing at SS and FF,
   where r20 missed 285 endpoints by up to 20.4 ps, since the top's SDC
   gives the slice views an early derate of 0.88 (commit 12624c9) and the
