@@ -298,7 +298,8 @@ It mended the clock slew and cost setup and hold, and it was not taken.
 
 The top followed the slice's GDS at 23:39, with its synthesis, floorplan
 and placement at 4 threads and the later stages at 15. Placed at 45%, it
-reached GDS at 00:54. Its detailed route took 30 minutes, and its markers
+reached GDS at 00:54. On its final layout the header FIFO's area (x 240
+to 262 um, y 238 to 252 um) holds 41% of its area in cells (r20: 66%). Its detailed route took 30 minutes, and its markers
 after each pass were::
 
   22122 5150 3474 266 128 54 52 29 29 0

@@ -98,8 +98,9 @@ and stand in signoff/pending.
   bank whose wire runs through the street. A tree step that moved such
   loads mended the slew and cost setup (runs/r21, section 9).
 - The top routes clean and meets its clock checks (r21). Placed at 45% in
-  place of 60%, its header FIFO no longer packs to 66% of its area, and the
-  router left no marker after ten passes (r20: 50 after 21). The
+  place of 60%, its header FIFO area holds 41% of its area in cells on the
+  final layout (r20: 66%), and the router left no marker after ten passes
+  (r20: 50 after 21). The
   tree stage moves far loads only where the estimate gains 15 ps or mends
   their clock slew, and the ECO rebalances the slices' trunk on routed
   parasitics. Setup misses by 26.8 ps on paths from the slices' late
