@@ -89,6 +89,30 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set apb_outside  [at_mean_arrival pclk]
 
+# In a stage's session of several corners the reference register is not the
+# one nearest each corner's mean, as it is in sign-off's session of one
+# corner; port_reference_offset (flow/procs.tcl, defined in stage sessions
+# only) gives how late it is, and every budget below moves by that much, so
+# that the stages time the ports as sign-off does.
+proc reference_offset {clock outside} {
+  if {[info commands port_reference_offset] eq ""} {
+    return [dict create late 0.0 early 0.0]
+  }
+  return [port_reference_offset $clock $outside]
+}
+set core_offset [reference_offset clk  $core_outside]
+set apb_offset  [reference_offset pclk $apb_outside]
+
+# set_input_delay and set_output_delay of BUDGET against OUTSIDE, -max or -min
+proc input_budget {outside offset side budget ports} {
+  set shift [dict get $offset [expr {$side eq "max" ? "late" : "early"}]]
+  set_input_delay {*}$outside -$side [expr {$budget - $shift}] $ports
+}
+proc output_budget {outside offset side budget ports} {
+  set shift [dict get $offset [expr {$side eq "max" ? "late" : "early"}]]
+  set_output_delay {*}$outside -$side [expr {$budget + $shift}] $ports
+}
+
 proc port_list {pattern direction} {
   return [get_ports -quiet -filter "direction == $direction" $pattern]
 }
@@ -101,10 +125,10 @@ if {$mode eq "shift"} {
 }
 set stream_inputs  [concat [port_list cam_* input]  [port_list isp_* input]]
 set stream_outputs [concat [port_list cam_* output] [port_list isp_* output]]
-set_input_delay  {*}$core_outside -max $stream_budget $stream_inputs
-set_input_delay  {*}$core_outside -min 0              $stream_inputs
-set_output_delay {*}$core_outside -max $stream_budget $stream_outputs
-set_output_delay {*}$core_outside -min 0              $stream_outputs
+input_budget $core_outside $core_offset max $stream_budget $stream_inputs
+input_budget $core_outside $core_offset min 0 $stream_inputs
+output_budget $core_outside $core_offset max $stream_budget $stream_outputs
+output_budget $core_outside $core_offset min 0 $stream_outputs
 
 # ---- DRAM eviction port (clk) ------------------------------------------------
 if {$mode eq "shift"} {
@@ -112,25 +136,25 @@ if {$mode eq "shift"} {
 } else {
   set dram_budget 420
 }
-set_input_delay  {*}$core_outside -max $dram_budget [port_list dram_* input]
-set_input_delay  {*}$core_outside -min 0            [port_list dram_* input]
-set_output_delay {*}$core_outside -max $dram_budget [port_list dram_* output]
-set_output_delay {*}$core_outside -min 0            [port_list dram_* output]
+input_budget $core_outside $core_offset max $dram_budget [port_list dram_* input]
+input_budget $core_outside $core_offset min 0 [port_list dram_* input]
+output_budget $core_outside $core_offset max $dram_budget [port_list dram_* output]
+output_budget $core_outside $core_offset min 0 [port_list dram_* output]
 
 # ---- APB port (pclk) ---------------------------------------------------------
 set apb_budget 4000
-set_input_delay  {*}$apb_outside -max $apb_budget [port_list apb_* input]
-set_input_delay  {*}$apb_outside -min 0           [port_list apb_* input]
-set_output_delay {*}$apb_outside -max $apb_budget [port_list apb_* output]
-set_output_delay {*}$apb_outside -min 0           [port_list apb_* output]
+input_budget $apb_outside $apb_offset max $apb_budget [port_list apb_* input]
+input_budget $apb_outside $apb_offset min 0 [port_list apb_* input]
+output_budget $apb_outside $apb_offset max $apb_budget [port_list apb_* output]
+output_budget $apb_outside $apb_offset min 0 [port_list apb_* output]
 
 # ---- Resets ------------------------------------------------------------------
 if {$mode eq "shift"} {
   set reset_budget [expr {0.3 * $clk_period}]
-  set_input_delay {*}$core_outside -max $reset_budget [get_ports rst_n]
-  set_input_delay {*}$core_outside -min 0             [get_ports rst_n]
-  set_input_delay {*}$apb_outside  -max $reset_budget [get_ports presetn]
-  set_input_delay {*}$apb_outside  -min 0             [get_ports presetn]
+  input_budget $core_outside $core_offset max $reset_budget [get_ports rst_n]
+  input_budget $core_outside $core_offset min 0 [get_ports rst_n]
+  input_budget $apb_outside $apb_offset max $reset_budget [get_ports presetn]
+  input_budget $apb_outside $apb_offset min 0 [get_ports presetn]
 } else {
   set_input_delay 0 -clock clk  [get_ports rst_n]
   set_input_delay 0 -clock pclk [get_ports presetn]
@@ -164,18 +188,18 @@ for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay  {*}$core_outside -max $scan_in_budget  $core_scan_in
-set_input_delay  {*}$core_outside -min 0                $core_scan_in
-set_output_delay {*}$core_outside -max $scan_out_budget $core_scan_out
-set_output_delay {*}$core_outside -min 0                $core_scan_out
-set_input_delay  {*}$apb_outside  -max [expr {0.3 * $pclk_period}] [get_ports {scan_in[19]}]
-set_input_delay  {*}$apb_outside  -min 0                           [get_ports {scan_in[19]}]
-set_output_delay {*}$apb_outside  -max [expr {0.3 * $pclk_period}] [get_ports {scan_out[19]}]
-set_output_delay {*}$apb_outside  -min 0                           [get_ports {scan_out[19]}]
+input_budget $core_outside $core_offset max $scan_in_budget $core_scan_in
+input_budget $core_outside $core_offset min 0 $core_scan_in
+output_budget $core_outside $core_offset max $scan_out_budget $core_scan_out
+output_budget $core_outside $core_offset min 0 $core_scan_out
+input_budget $apb_outside $apb_offset max [expr {0.3 * $pclk_period}] [get_ports {scan_in[19]}]
+input_budget $apb_outside $apb_offset min 0 [get_ports {scan_in[19]}]
+output_budget $apb_outside $apb_offset max [expr {0.3 * $pclk_period}] [get_ports {scan_out[19]}]
+output_budget $apb_outside $apb_offset min 0 [get_ports {scan_out[19]}]
 
 if {$mode eq "flow"} {
-  set_input_delay {*}$core_outside -max $test_budget [get_ports scan_en]
-  set_input_delay {*}$core_outside -min 0            [get_ports scan_en]
+  input_budget $core_outside $core_offset max $test_budget [get_ports scan_en]
+  input_budget $core_outside $core_offset min 0 [get_ports scan_en]
 
   # scan_en changes only between shift and capture, which both run on the
   # 10 ns test clock, so its paths get ten core periods. Timed in one, its

@@ -71,6 +71,7 @@ estimate_parasitics -placement
 move_far_clock_loads 40 20
 detailed_placement
 estimate_parasitics -placement
+read_constraints_on_parasitics
 write_summary $out_dir/cts_before_repair.txt "after the tree, before repair, placement parasitics"
 
 # ---- Timing repair ---------------------------------------------------------

@@ -385,6 +385,7 @@ write_db $out_dir/eco.odb
 
 # ---- Reports ---------------------------------------------------------------
 extract_routed $out_dir/eco.spef
+read_constraints_on_parasitics
 set after [timing_figures]
 set clock_pins_after [slow_clock_pins]
 write_summary $out_dir/eco_summary.txt "after the ECO, extracted parasitics"

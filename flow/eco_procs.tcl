@@ -6,9 +6,9 @@
 proc read_routed {out_dir} {
   read_db $out_dir/route.odb
   set ::clock_tree_built 1
+  read_routed_spef $out_dir/route.spef
   read_constraints $::env(SDC) func
   require_constrained
-  read_routed_spef $out_dir/route.spef
 }
 
 proc read_routed_spef {spef} {

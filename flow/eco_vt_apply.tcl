@@ -81,6 +81,7 @@ write_db $out_dir/eco.odb
 
 # ---- Reports ---------------------------------------------------------------
 read_routed_spef $out_dir/route.spef
+read_constraints_on_parasitics
 set after [timing_figures]
 write_summary $out_dir/eco_summary.txt "after threshold swaps on the routed database, routed parasitics"
 write_eco_reports $out_dir

@@ -31,9 +31,9 @@ save_image -resolution 0.1 $out_dir/routed.png
 
 # ---- Timing on extracted parasitics ----------------------------------------
 set ::clock_tree_built 1
+extract_routed $out_dir/final.spef
 read_constraints $::env(SDC) func
 require_constrained
-extract_routed $out_dir/final.spef
 write_summary $out_dir/final_summary.txt "final, extracted parasitics"
 write_clock_report $out_dir/final_clock.rpt "final"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \

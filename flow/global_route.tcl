@@ -88,6 +88,7 @@ proc start_changes {} {
 }
 
 estimate_parasitics -global_routing
+read_constraints_on_parasitics
 start_changes
 write_summary $out_dir/grt_before_repair.txt "at global route, before repair, global-route parasitics"
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/grt_before_repair_hold.rpt
@@ -108,14 +109,17 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 # held constant by case analysis. In r21's slice trial the routed
 # scan-enable pins of the return buffer reached 529 ps of slew against the
 # 320 ps limit.
-set scan_en_port [get_ports -quiet scan_en]
-if {[llength $scan_en_port]} {
-  unset_case_analysis $scan_en_port
+proc repair_electrical {} {
+  set scan_en_port [get_ports -quiet scan_en]
+  if {[llength $scan_en_port]} {
+    unset_case_analysis $scan_en_port
+  }
+  repair_design -slew_margin 20 -cap_margin 20
+  if {[llength $scan_en_port]} {
+    set_case_analysis 0 $scan_en_port
+  }
 }
-repair_design -slew_margin 20 -cap_margin 20
-if {[llength $scan_en_port]} {
-  set_case_analysis 0 $scan_en_port
-}
+repair_electrical
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 
 # Hold buffers keep 40 ps of setup slack on the paths they delay, as at the
@@ -129,6 +133,7 @@ read_clock_spef $out_dir/grt_clock
 foreach corner $::corners {
   read_spef -corner $corner $out_dir/grt_clock_all_$corner.spef
 }
+read_constraints_on_parasitics
 repair_timing -hold -hold_margin 10 -setup_margin 40
 
 # ---- Hold misses that the repair leaves --------------------------------------
@@ -249,9 +254,23 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 route_again
+
+# Slew and load are repaired once more on the last route. The routes after
+# the first repair took some nets round the banks: on r21's slice, read on
+# the saved database's own route, 19 pins stood over the 320 ps limit, the
+# worst at 559 ps (u_evict.evict_data[110], a 59 um net from a bank's read
+# multiplexer to its register by the pins), and 11 of them were still over
+# it after routing.
+estimate_parasitics -global_routing
+start_changes
+repair_electrical
+detailed_placement
+check_placement -verbose
+route_again
 global_connect
 
 estimate_parasitics -global_routing
+read_constraints_on_parasitics
 write_db $out_dir/grt.odb
 
 # ---- Reports ---------------------------------------------------------------

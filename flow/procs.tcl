@@ -23,6 +23,54 @@ proc setup_routing {{top_layer ""}} {
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 }
 
+# ---- Port budgets in a session of several corners ------------------------
+# Sign-off times each corner in a session of its own, where at_mean_arrival
+# names the register nearest that corner's mean clock arrival. A stage session
+# loads the slow and the fast corner at once, and at_mean_arrival then names
+# the register that is nearest the mean over both; on r21's slice that
+# register was 17.5 ps late at slow and 16.3 ps late at fast, so the stages
+# saw the port paths that much better than sign-off did (output setup +5.4 ps
+# against -13.5 ps, input hold +2.7 ps against -13.1 ps). The SDCs call this
+# procedure, where it exists, to learn how late WORDS' reference register is
+# against the mean: 'late' at the slowest loaded corner, for the -max
+# budgets, and 'early' at the fastest, for the -min ones, in the session's
+# time unit. Both are 0 before the tree and with one corner loaded, so a
+# session of one corner, as sign-off's, times the SDC as written.
+proc port_reference_offset {clock words} {
+  set result [dict create late 0.0 early 0.0]
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} {
+    return $result
+  }
+  set pin [lindex $words [expr {$at + 1}]]
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {[dict size $means] < 2} {
+    return $result
+  }
+  if {![dict exists $pins $pin]} {
+    error "port_reference_offset: the reference register of $clock has no clock arrival"
+  }
+  set times [dict get $pins $pin]
+  set corners [lsort -real -stride 2 -index 1 $means]
+  foreach {side corner} [list early [lindex $corners 0] late [lindex $corners end-1]] {
+    if {![dict exists $times $corner]} {
+      error "port_reference_offset: no arrival of the reference register of $clock at $corner"
+    }
+    dict set result $side [sta::time_sta_ui [expr {[dict get $times $corner] - [dict get $means $corner]}]]
+  }
+  return $result
+}
+
+# at_mean_arrival names its register on the clock arrivals of the moment the
+# SDC is read. Every stage read it before its parasitics, so the tree's wires
+# counted for nothing in that choice; on r21's final slice the register so
+# named was 17.5 ps late at slow and 16.3 ps late at fast, and read after the
+# SPEF, 0.1 and -0.7 ps. A stage reads the SDC again once its parasitics are
+# in place, or reads it after them.
+proc read_constraints_on_parasitics {} {
+  read_constraints $::env(SDC) func
+}
+
 # ---- Constraint checks -----------------------------------------------------
 # A name in the SDC that matches nothing is only a warning in OpenSTA, so the
 # messages are caught and the stage stops on any of them.

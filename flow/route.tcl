@@ -37,9 +37,9 @@ write_db $out_dir/route.odb
 
 # ---- Reports ---------------------------------------------------------------
 set ::clock_tree_built 1
+extract_routed $out_dir/route.spef
 read_constraints $::env(SDC) func
 require_constrained
-extract_routed $out_dir/route.spef
 write_summary $out_dir/route_summary.txt "after detailed route, extracted parasitics"
 set handle [open $out_dir/route_summary.txt a]
 puts $handle [format "%-28s %10d" "router DRC markers" $markers]

@@ -211,6 +211,7 @@ foreach port {rst_n presetn} {
 
 # ---- Timing repair ---------------------------------------------------------
 estimate_parasitics -placement
+read_constraints_on_parasitics
 write_summary $out_dir/cts_before_repair.txt "after the tree, before repair, placement parasitics"
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
