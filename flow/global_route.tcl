@@ -109,12 +109,17 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 # held constant by case analysis. In r21's slice trial the routed
 # scan-enable pins of the return buffer reached 529 ps of slew against the
 # 320 ps limit.
+# The delay cells are kept out of it: in a trial of the repair after the
+# last route, it buffered a wide net with an HB3 delay cell (107 ps), which
+# left the slice's bank write data at -181.7 ps.
 proc repair_electrical {} {
   set scan_en_port [get_ports -quiet scan_en]
   if {[llength $scan_en_port]} {
     unset_case_analysis $scan_en_port
   }
+  set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
   repair_design -slew_margin 20 -cap_margin 20
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
   if {[llength $scan_en_port]} {
     set_case_analysis 0 $scan_en_port
   }
@@ -255,15 +260,18 @@ detailed_placement
 check_placement -verbose
 route_again
 
-# Slew and load are repaired once more on the last route. The routes after
-# the first repair took some nets round the banks: on r21's slice, read on
-# the saved database's own route, 19 pins stood over the 320 ps limit, the
-# worst at 559 ps (u_evict.evict_data[110], a 59 um net from a bank's read
-# multiplexer to its register by the pins), and 11 of them were still over
-# it after routing.
+# Slew and load are repaired once more on the last route, and setup after
+# them. The routes after the first repair took some nets round the banks:
+# on r21's slice, read on the saved database's own route, 19 pins stood
+# over the 320 ps limit, the worst at 559 ps (u_evict.evict_data[110], a
+# 59 um net from a bank's read multiplexer to its register by the pins),
+# and 11 of them were still over it after routing. In the first trial of
+# this step the incremental route had taken the net to evict_mask[2] round
+# a bank (-140.7 ps), and its repeaters brought it to +39.3 ps.
 estimate_parasitics -global_routing
 start_changes
 repair_electrical
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 route_again
