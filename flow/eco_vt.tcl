@@ -321,6 +321,62 @@ for {set round 1} {$round <= 4} {incr round} {
   incr hold_swaps [dict size $swaps]
 }
 
+# ---- Hold at the SRAMs by their own clock buffer ------------------------------
+# Each SRAM's clock pin has a buffer of its own (hang_on_register_tree in
+# flow/procs.tcl). Where hold still misses at an SRAM's pin after the
+# rounds above, that buffer takes the next faster threshold, which clocks
+# the macro earlier. The swaps are undone if setup then fails worse than
+# before, or hold at the fast corner does not gain. r22's slice missed hold
+# by 1.1 ps at FF at u_data_banks.g_group[2].g_macro[2]'s wd_in[26], on a
+# path of RVT cells only.
+proc macro_hold_buffers {block} {
+  set macros {}
+  foreach corner $::corners {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+      # The database keeps bus brackets escaped, so the macro is found
+      # through the timer's cell rather than by its name.
+      set end_pin [get_property [lindex [get_property $path points] end] pin]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]
+      if {$inst ne "NULL" && $inst ne "" && [[$inst getMaster] isBlock]} {
+        lappend macros $inst
+      }
+    }
+  }
+  set buffers {}
+  foreach inst [lsort -unique $macros] {
+    set clock_pin [$inst findITerm clk]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set net [$clock_pin getNet]
+    if {[llength [$net getITerms]] != 2} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lappend buffers [[$driver getInst] getName]
+  }
+  return [lsort -unique $buffers]
+}
+
+set macro_swaps [dict create]
+set macro_buffers [macro_hold_buffers $block]
+if {[llength $macro_buffers]} {
+  set setup_before [setup_worst]
+  set hold_before_macros [fast_hold]
+  foreach name $macro_buffers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set target [step_flavour $master 1]
+    if {$target eq "" || [[ord::get_db] findMaster $target] eq "NULL"} continue
+    dict set macro_swaps $name $master
+    $inst swapMaster [[ord::get_db] findMaster $target]
+  }
+  set hold_after_macros [fast_hold]
+  if {[dict size $macro_swaps] > 0
+      && ([setup_worst] < min(0.0, $setup_before) || $hold_after_macros <= $hold_before_macros)} {
+    undo_swaps $block $macro_swaps
+    set macro_swaps [dict create undone [format "%.1f ps" $hold_after_macros]]
+  }
+}
+
 # ---- Check that only thresholds changed -------------------------------------
 set swapped 0
 set faults {}
@@ -365,7 +421,8 @@ if {$trunk_gap_before ne ""} {
   lappend notes [format "%-28s %10.1f" "slice gap before (ps)" $trunk_gap_before]
   lappend notes [format "%-28s %10.1f" "slice gap after (ps)" $trunk_gap_after]
 }
-foreach {kind label} {slew_swaps "slew drivers to SLVT" clock_swaps "clock drivers to SLVT"} {
+foreach {kind label} {slew_swaps "slew drivers to SLVT" clock_swaps "clock drivers to SLVT" \
+                      macro_swaps "SRAM clock buffers faster"} {
   set swaps [set $kind]
   if {[dict exists $swaps undone]} {
     lappend notes [format "%-28s %10s" $label "undone, fast hold [dict get $swaps undone]"]
