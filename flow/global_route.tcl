@@ -152,9 +152,12 @@ repair_timing -hold -hold_margin 10 -setup_margin 40
 # with the cell in place; a cell that leaves less is taken out again and the
 # next pin back is tried. The paths are read out in full before any slack is
 # asked for, since a query frees them.
-proc hold_leftovers {margin through} {
+proc hold_leftovers {margin through {to {}}} {
   set ends [dict create]
   set through_args [expr {[llength $through] ? [list -through $through] : {}}]
+  if {[llength $to]} {
+    lappend through_args -to $to
+  }
   foreach corner $::corners {
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
                     {*}$through_args -group_path_count 500 -endpoint_path_count 1] {
@@ -180,12 +183,12 @@ proc remove_delay_cell {inst load net} {
   odb::dbNet_destroy $out_net
 }
 
-proc finish_hold {hold_margin setup_margin cell {through {}}} {
+proc finish_hold {hold_margin setup_margin cell {through {}} {to {}}} {
   set block [ord::get_db_block]
   set inserted 0
   set left {}
   for {set round 1} {$round <= 4} {incr round} {
-    set ends [hold_leftovers $hold_margin $through]
+    set ends [hold_leftovers $hold_margin $through $to]
     if {[dict size $ends] == 0} break
     set left {}
     dict for {end pins} $ends {
@@ -225,6 +228,19 @@ set hold_cell HB1xp67_ASAP7_75t_R
 lassign [finish_hold 10.0 40.0 $hold_cell] hold_fixes hold_left
 puts [format "hold finish: %d delay cells (%s), %d endpoints left under the margin: %s" \
   $hold_fixes $hold_cell [llength $hold_left] [join [lrange $hold_left 0 9] " "]]
+
+# The SRAMs' data and address pins keep 20 ps. Their hold time is 50 ps, and
+# the bank-slot registers that feed them are clocked some 70 ps before the
+# SRAMs at FF, so the margin rests on the data path alone. In r22's slice
+# u_data_banks.g_group[2].g_macro[2]'s wd_in[26] had 10.7 ps at global
+# route and -1.1 ps after routing.
+set sram_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*" *] \
+  -filter "direction == input"]
+if {[llength $sram_inputs]} {
+  lassign [finish_hold 20.0 40.0 $hold_cell {} $sram_inputs] sram_fixes sram_left
+  puts [format "hold finish at SRAM inputs (margin 20 ps): %d delay cells, %d endpoints left under the margin: %s" \
+    $sram_fixes [llength $sram_left] [join [lrange $sram_left 0 9] " "]]
+}
 
 # Paths from a hardened block's outputs keep a wider hold margin where the
 # block enters as a timing view (GRT_BLOCK_MASTER, GRT_BLOCK_HOLD_MARGIN in
