@@ -238,11 +238,49 @@ proc sink_slew {loads} {
   return $worst
 }
 
+# Extra wire, in database units, that a route from one point to another
+# takes round the macros between them. A macro counts where it stands
+# between the two points and spans both of their heights, and the route
+# passes whichever of its ends has room before the core's edge.
+proc macro_detour {x1 y1 x2 y2 boxes core_low core_high} {
+  set detour 0
+  foreach box $boxes {
+    lassign $box low_x low_y high_x high_y
+    if {$high_x <= min($x1, $x2) || $low_x >= max($x1, $x2)} continue
+    if {min($y1, $y2) <= $low_y || max($y1, $y2) >= $high_y} continue
+    set ends {}
+    if {$core_high - $high_y > 1000} {
+      lappend ends [expr {2 * $high_y - $y1 - $y2}]
+    }
+    if {$low_y - $core_low > 1000} {
+      lappend ends [expr {$y1 + $y2 - 2 * $low_y}]
+    }
+    if {[llength $ends]} {
+      set detour [expr {max($detour, [lindex [lsort -integer $ends] 0] - abs($y1 - $y2))}]
+    }
+  }
+  return $detour
+}
+
 proc move_far_clock_loads {far_um radius_um} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set far_distance [expr {$far_um * $dbu}]
   set group_radius [expr {$radius_um * $dbu}]
+  # The slice routes to M5, so no wire crosses a macro sideways there. The
+  # top crosses every macro on M6.
+  set macro_boxes {}
+  if {[routing_top_layer] eq "M5"} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set core      [$block getCoreArea]
+  set core_low  [$core yMin]
+  set core_high [$core yMax]
 
   set far_groups {}
   foreach net [$block getNets] {
@@ -262,22 +300,27 @@ proc move_far_clock_loads {far_um radius_um} {
         continue
       }
       lassign [$iterm getAvgXY] found x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_distance} continue
+      set detour [macro_detour $driver_x $driver_y $x $y $macro_boxes $core_low $core_high]
+      if {abs($x - $driver_x) + abs($y - $driver_y) + $detour <= $far_distance} continue
       set joined 0
       for {set index 0} {$index < [llength $groups]} {incr index} {
         lassign [lindex $groups $index] seed_x seed_y members
-        if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_radius} {
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_radius
+            && [macro_detour $seed_x $seed_y $x $y $macro_boxes $core_low $core_high] == 0} {
           lset groups $index 2 [linsert $members end $iterm]
+          if {$detour > 0} {
+            lset groups $index 3 1
+          }
           set joined 1
           break
         }
       }
       if {!$joined} {
-        lappend groups [list $x $y [list $iterm]]
+        lappend groups [list $x $y [list $iterm] [expr {$detour > 0}]]
       }
     }
     foreach group $groups {
-      lappend far_groups [list [$driver getInst] $feed [lindex $group 2]]
+      lappend far_groups [list [$driver getInst] $feed [lindex $group 2] [lindex $group 3]]
     }
   }
 
@@ -294,11 +337,18 @@ proc move_far_clock_loads {far_um radius_um} {
   # later. In r21's slice trial eight bank-data registers 35 to 55 um from
   # their leaf buffer were left in place, since the move made them 11.8 ps
   # later, and the estimate's 47.4 ps of slew at their clock pins became
-  # over 55 ps after routing.
+  # over 55 ps after routing. Loads whose wire from the buffer must go round
+  # a macro are moved on the same terms, since the estimate takes a straight
+  # wire. In r21 two registers clocked from the next pin channel, across a
+  # bank, had 35.2 ps of slew on the estimate and 63.8 ps at sign-off, and
+  # in r22 four had 66.3 ps. From r22's placement, with these moves, no
+  # register clock pin stood over 54 ps at TT after routing; routed setup
+  # read -29.2 ps against r22's -11.8 ps, and the ECO met it (runs/r22,
+  # section 6).
   set min_gain_ps 15.0
   set index 0
   foreach group $far_groups {
-    lassign $group driver feed loads
+    lassign $group driver feed loads rounds_macro
     set before  [sink_arrival $loads]
     set slew_before [sink_slew $loads]
     set old_net [[lindex $loads 0] getNet]
@@ -351,7 +401,8 @@ proc move_far_clock_loads {far_um radius_um} {
     set slew_after [sink_slew $loads]
     set gains [expr {$after < $before - $min_gain_ps}]
     set mends [expr {$slew_before > 45.0 && $slew_after < $slew_before - 5.0 && $after < $before + $min_gain_ps}]
-    if {$gains || $mends} {
+    set unseen [expr {$rounds_macro && $after < $before + $min_gain_ps}]
+    if {$gains || $mends || $unseen} {
       set verdict "moved to clkbuf_far_$index through [expr {$segments - 1}] repeaters"
       incr index
     } else {
