@@ -33,7 +33,7 @@ r13,e5465c0,bayberry_slc,clock tree,-89.7,-2899.7,9.5,,,,43146,make signoff from
 r13,e5465c0,bayberry_slc,global route,-106.7,-4744.0,-19.1,0,,,47008,8420 hold buffers
 r13,e5465c0,bayberry_slc,detailed route,-40.6,-1737.3,-16.2,0,3032,87873,47008,2921 markers in front of the pin edge of u_evict.u_ram_beat1
 r13,e5465c0,bayberry_slc,eco,-40.6,-1737.3,-16.2,,3032,87873,47008,second call with flow/eco.tcl of d4c3e1e; not taken: incremental global route ended with 3 overflows (GRT-0116); the first call stopped here
-r13,e5465c0,bayberry_slc,sign-off,-40.6,,-16.2,0,3013,87873,47008,signoff run after the second call: 17 checks pass; rtl, macros, clocks and sdc only had stale pending rows; 7 open
+r13,e5465c0,bayberry_slc,sign-off,-40.6,,-16.2,0,3013,87873,47008,"signoff run after the second call: 17 checks pass; rtl, macros, clocks and sdc only had stale pending rows; 7 open"
 r13,18e437f,slc_slice,detailed route,-74.3,-5419.4,-15.0,0,2318,10501,,partial rebuild at four threads from the r13 placement: far clock loads moved; latest clock pin 310.7 ps against 359.8 ps
 r13,18e437f,bayberry_slc,global route,-154.8,-6938.8,-28.8,0,,,42711,partial rebuild at four threads on the views of the slice above; 4195 hold buffers
 r13,18e437f,bayberry_slc,detailed route,-77.9,-4793.4,-30.3,0,321,,,partial rebuild at four threads; not filled or signed off
@@ -60,7 +60,7 @@ r15,f73709f,slc_slice,global route,-24.8,-47.2,9.1,0,,4219.8,29562,make signoff;
 r15,f73709f,slc_slice,detailed route,-76.7,-3468.0,9.9,0,249,4219.8,29562,make signoff; 20 router passes in 119 min; signoff run FAIL on record only (r14 figures) with 7 checks open
 r15,f73709f,bayberry_slc,clock tree,-34.1,-482.1,9.5,,,,39091,make signoff; 746 hold buffers (r14: 3063)
 r15,f73709f,bayberry_slc,global route,-108.0,-3019.0,-27.6,0,,,39749,make signoff; 1167 hold buffers (r14: 4195); detailed route at 86 markers after 16 passes when the work was landed
-r15,f73709f,bayberry_slc,detailed route,-68.0,-2716.3,-13.8,0,63,6387.9,39685,partial run TT: T1 flow on S1 views with 20 router passes; worst hold now into the ISP return FIFO, none at the queue SRAMs
+r15,f73709f,bayberry_slc,detailed route,-68.0,-2716.3,-13.8,0,63,6387.9,39685,"partial run TT: T1 flow on S1 views with 20 router passes; worst hold now into the ISP return FIFO, none at the queue SRAMs"
 r16,7f85733,bayberry_slc,global route,-98.9,,-8.5,0,,,,partial run A: walk_done registered; 1000 hold buffers; r15 slice views
 r16,8f01f20,bayberry_slc,global route,-44.6,-390.8,5.0,0,,,39536,partial run B: second tree balance on a trial route; 910 hold buffers; r15 slice views
 r16,d246ab7,bayberry_slc,global route,-50.7,-439.0,-7.3,0,,,39532,partial run C: far-load copies fed through repeaters; worst register clock slew 46.9 ps
@@ -77,7 +77,7 @@ r17,b72bf66,slc_slice,detailed route,-93.0,-2599.1,-5.8,0,304,4200.1,29367,slice
 r18,43e1756,slc_slice,global route,-0.7,-0.7,-1.0,0,,4176.1,29762,make signoff at 12 threads; hold repair on the route's parasitics and fanout limit 24 in a full run; 453 hold buffers
 r18,11c18ad,slc_slice,detailed route,-50.6,-4718.1,-8.6,0,208,4176.1,29762,21 router passes in 119 min at 12 threads; hold -8.6 ps at SS and -5.5 ps at FF on input ports
 r18,4453e40,slc_slice,ECO,5.0,0.0,-8.6,0,208,4176.1,29762,threshold swaps alone: 114 swaps; setup met; slew violations 27 to 13
-r19,7aa698a,slc_slice,ECO,5.0,0.0,-1.6,0,208,4176.1,29762,threshold-swap ECO with hold repair on r18's route: 124 swaps, 10 cells slowed for hold; sign-off hold met at SS and TT, -1.3 ps at FF on 2 endpoints
+r19,7aa698a,slc_slice,ECO,5.0,0.0,-1.6,0,208,4176.1,29762,"threshold-swap ECO with hold repair on r18's route: 124 swaps, 10 cells slowed for hold; sign-off hold met at SS and TT, -1.3 ps at FF on 2 endpoints"
 r18,4453e40,bayberry_slc,global route,-49.0,-798.4,-16.3,0,,6333.2,39303,late stages at 15 threads on r18's slice views; 701 hold buffers
 r18,4453e40,bayberry_slc,detailed route,-89.9,-856.6,-11.2,0,56,6333.2,39303,21 router passes in 121 min at 15 threads; worst path inside the eviction queue; hold miss on input cam_awburst[1]
 r18,7aa698a,bayberry_slc,ECO,5.4,0.0,-11.1,0,56,6333.2,39303,threshold swaps alone: 45 swaps; slew violations 53 to 44; sign-off not run when the work was landed
@@ -99,3 +99,16 @@ r21,e618388,bayberry_slc,global route,-79.2,-1663.8,-7.5,0,,,40520,"45% placemen
 r21,e618388,bayberry_slc,detailed route,-83.2,-952.7,-12.1,0,0,6547.5,40520,"10 router passes, no marker left"
 r21,e618388,bayberry_slc,ECO,-26.8,-185.7,-6.3,0,0,6547.5,40520,"55 threshold swaps, one trunk swap (slice gap -12.1 to +3.9 ps)"
 r21,e618388,bayberry_slc,sign-off,-26.8,,-6.3,0,0,6547.5,40520,"signoff run: routing, DRC and LVS clean, port skew 37.9 ps and clock slew 58.5 ps met; 11 slew pins; IR by the check 3.75% and 3.97%, make ir-spread 1.01% and 0.97%"
+r22,11a4bdb,slc_slice,global route,-181.7,-4955.8,10.2,0,,,30190,first full run: stages read the SDC on their parasitics; slew repair after the last route used an HB3 delay cell as a buffer; stopped at the gate
+r22,4e544ad,slc_slice,global route,-16.3,-29.4,7.7,0,,,30239,"full run: delay cells kept out of slew repair, setup repaired after it; 192 hold delay cells"
+r22,4e544ad,slc_slice,detailed route,-11.8,-133.1,-1.2,0,0,4232.5,30239,8 router passes in 10 minutes at 12 threads
+r22,4e544ad,slc_slice,ECO,0.0,0.0,-1.1,0,0,4232.5,30239,24 threshold swaps; hold -1.1 ps at one SRAM input left
+r22,4e544ad,slc_slice,sign-off,5.2,,-1.1,0,0,4232.5,30239,"signoff run: setup met at every corner, ports included; hold -1.1 ps at FF on one SRAM input; no slew pin; 4 clock pins at up to 66.3 ps"
+r22,2c82d17,slc_slice,ECO,0.0,0.0,1.5,0,0,4232.5,30239,"trial: r22's ECO stage run again with the SRAM clock-buffer step; one swap, hold met"
+r22,4e544ad,slc_slice,global route,-42.3,-56.2,-9.1,0,,,30457,trial at 3 threads from r22's placement: far-load moves that count the detour round macros
+r22,4e544ad,slc_slice,detailed route,-29.2,-154.8,-9.0,0,0,,30457,trial: 8 router passes; no register clock pin over 54 ps at TT
+r22,2c82d17,slc_slice,ECO,0.0,0.0,-1.2,0,0,,30457,"trial: 41 threshold swaps, 2 SRAM clock buffers; hold -1.2 ps at one SRAM input left"
+r22,4e544ad,bayberry_slc,global route,-46.4,-676.7,0.2,0,,,40316,"on r22's slice views; 1,019 hold buffers"
+r22,4e544ad,bayberry_slc,detailed route,-117.4,-1123.9,-1.1,0,0,6529.6,40316,"9 router passes in 38 minutes at 15 threads, no marker left"
+r22,4e544ad,bayberry_slc,ECO,-20.1,-80.0,3.1,0,0,6529.6,40316,"111 threshold swaps, 3 trunk swaps (slice gap +17.9 to -6.1 ps)"
+r22,4e544ad,bayberry_slc,sign-off,-17.7,,3.3,0,0,6529.6,40316,"signoff run: routing, DRC and LVS clean, hold met, port skew 38.7 ps; 3 clock pins at up to 62.7 ps; 8 slew pins; IR by the check 3.75% and 3.97%, make ir-spread 1.01% and 0.97%"

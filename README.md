@@ -15,7 +15,7 @@ ways, tags, fill masks, sixteen `fakeram7_256x32` data banks, fill registers
 and read-return buffers). It holds 86 SRAM macros. The specification is
 doc/plan.rst, the port and register description doc/interface.rst.
 
-![Routed slice](runs/img/r21_slice_routed.png)
+![Routed slice](runs/img/r22_slice_routed.png)
 
 ## Targets and results
 
@@ -24,15 +24,19 @@ changes have been made since, each with its reason from sign-off timing:
 the eviction queue registers each header before writing it to its row
 (commit 6d5886e, from r10), and `walk_done` is registered where it enters
 the way-mask unit, with the drain snapshot corrected for that edge (commit
-7f85733, from r15). The figures of both levels come from r21
-(runs/r21_pin_channels.rst), one call of `make signoff THREADS=12
-TOP_LATE_THREADS=15` in a clean clone of commit e618388, which took the
-slice to GDS in 35 minutes and the top in 75 more, and ran the slice's
-`signoff run` at both levels, flat timing, scan shift, the four-state run,
-`make targets` and `make ir-spread`. Commits after e618388 change
-only comments, records and this file. The last column names the run of
-each figure. Neither level is signed off: the open items follow the table
-and stand in signoff/pending.
+7f85733, from r15). The figures of both levels come from r22
+(runs/r22_port_reference.rst), one call of `make signoff THREADS=12
+TOP_LATE_THREADS=15` in a clean clone of commit 11a4bdb that stopped at
+the slice's global-route gate, brought to commit 4e544ad, whose only
+change is to global route, and called again in the same folder: the
+stages before global route kept their databases, since their inputs had
+not changed, and the slice went to GDS in 28 more minutes and the top in
+85 more. The call ran the `signoff run` of both levels, flat timing, scan
+shift, the four-state run, `make targets` and `make ir-spread`. Commits
+after 4e544ad change the ECO, global route's SRAM hold margin and the tree
+stage's far-load moves (no full run yet), comments, records and this
+file. The last column names the run of each figure. Neither level is
+signed off: the open items follow the table and stand in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,35 +49,36 @@ and stand in signoff/pending.
 | Top cells, first synthesis | estimate 14,000 | 29,807 | r01 |
 | Slice outline at 52% | near square | 139.32 um square | r07 |
 | Block outline at 54% | about 1.6:1, long edge north | 505.44 x 317.52 um (1.592:1) | r07 |
-| Utilization, final layouts | 52% slice, 54% top | 55.2% slice, 55.1% top (slices at their outline) | r21, `make targets` |
-| Channels between slices | at most 12 um | 11.88 um | r21, `make targets` |
-| SLVT share | at most 28% | slice 6.7%, top 9.5% | r21, `make targets` |
-| `fakeram_256x64` in any netlist | none | none in the synthesized and final netlists | r21, `make targets` |
-| Slice setup, SS, sign-off | met | met between registers (+5.5 ps); outputs -13.5 ps on 12 of 567 (`evict_way[1]`) (r19: met, +5.0 ps) | r21, r19 |
-| Slice hold, sign-off | met | met at SS and TT, -13.1 ps at FF on 46 endpoints from inputs (`evict_done_row[0]`) (r19: -1.3 ps at FF) | r21, r19 |
-| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | port skew met (29.7 ps), slew up to 63.8 ps on 3 pins (r18: 63.1 ps on one) | r21 |
-| Slice router markers, DRC, LVS | clean | clean (r18: 208 markers, 2 DRC markers, 15 shorts) | r21 |
-| Slice IR drop | at most 0.5% | VDD 0.425%, VSS 0.305% | r21 |
-| Slice power, workload | none set | 129.9 mW | r21 |
-| Top setup, SS, sign-off | met | -26.8 ps on 19 endpoints, from `u_slice2`'s `evict_valid` into `u_evict.in_flight` (r20: met, +1.8 ps) | r21 |
-| Top hold, sign-off | met | -6.3 ps at FF on one endpoint (`u_reset.slice_stage1[2]`), met at SS and TT (r20: -6.0 ps at FF on 6) | r21 |
-| Top clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | met: port skew 37.9 ps, slew 58.5 ps (r20: port skew 101.8 ps) | r21 |
-| Top router markers, DRC, LVS | clean | clean (r20: 50 violations with 12 shorts, 23 DRC markers, 3 LVS shorts) | r21 |
-| Top IR drop | at most 2.5% | VDD 3.75%, VSS 3.97% by the check; 1.01% and 0.97% by `make ir-spread` | r21 |
-| Top power, workload | none set | 554.3 mW | r21 |
-| Flat timing, func, SS | met | setup met in the top and the slices, -35.1 ps on 36 crossing endpoints into `u_slice3`'s inputs (r20: -44.7 ps in the top, -22.2 ps on crossings) | r21, `make flat-timing` |
-| Flat timing, hold | met | crossings met at SS and FF; in the top -23.1 ps at SS on 2 endpoints from `dram_wready` and `dram_awready`, -6.3 ps at FF on one; in shift -21.9 ps (r20: -20.4 ps on 285 crossing endpoints at SS) | r21, `make flat-timing` |
-| Scan shift, every chain | every bit right | pass at both levels | r21 |
-| Four-state after reset | no unknown control output | pass | r21 |
-| Sign-off, both levels | SIGNOFF PASS | slice FAIL on routing, drc, lvs (pending rows that no longer described a miss, removed) and record (updated), open on slack, clocks, electrical; top FAIL on routing, drc, lvs, clocks (the same) and record, open on ir, slack, electrical, levels | r21 |
-| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | both levels to GDS, `signoff run` at both, flat timing, scan shift, four-state, targets and `make ir-spread` in one call of 3 h 3 min at 12 and 15 threads | r21 |
+| Utilization, final layouts | 52% slice, 54% top | 55.3% slice, 55.1% top (slices at their outline) | r22, `make targets` |
+| Channels between slices | at most 12 um | 11.88 um | r22, `make targets` |
+| SLVT share | at most 28% | slice 6.6%, top 9.0% | r22, `make targets` |
+| `fakeram_256x64` in any netlist | none | none in the synthesized and final netlists | r22, `make targets` |
+| Slice setup, SS, sign-off | met | met at every corner, ports included (+5.2 ps; outputs +6.3 ps) (r21: outputs -13.5 ps on 12) | r22 |
+| Slice hold, sign-off | met | met at SS and TT, -1.1 ps at FF on one SRAM input (r21: -13.1 ps at FF on 46 inputs) | r22 |
+| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | port skew met (26.8 ps), slew up to 66.3 ps on 4 pins (r21: 63.8 ps on 3) | r22 |
+| Slice router markers, DRC, LVS | clean | clean (r18: 208 markers, 2 DRC markers, 15 shorts) | r21, r22 |
+| Slice IR drop | at most 0.5% | VDD 0.425%, VSS 0.322% | r22 |
+| Slice power, workload | none set | 129.9 mW | r22 |
+| Top setup, SS, sign-off | met | -17.7 ps on 5 endpoints, from `dram_awready` into the AW address registers (r21: -26.8 ps on 19) | r22 |
+| Top hold, sign-off | met | met at every corner (+3.3 ps at FF) (r21: -6.3 ps at FF on one) | r22 |
+| Top clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | port skew met (38.7 ps), slew up to 62.7 ps on 3 header FIFO pins (r21: met, 58.5 ps) | r22 |
+| Top router markers, DRC, LVS | clean | clean (r20: 50 violations with 12 shorts, 23 DRC markers, 3 LVS shorts) | r21, r22 |
+| Top IR drop | at most 2.5% | VDD 3.75%, VSS 3.97% by the check; 1.01% and 0.97% by `make ir-spread` | r22 |
+| Top power, workload | none set | 554.2 mW | r22 |
+| Flat timing, func, SS | met | slices met; -46.0 ps on 97 crossing endpoints and -26.0 ps on 72 top endpoints (r21: -35.1 ps on 36 crossings) | r22, `make flat-timing` |
+| Flat timing, hold | met | crossings met at SS and FF; in the top -35.9 ps at SS on 3 endpoints, -0.5 ps at FF on 4; in shift -36.5 ps (SS) and -0.5 ps (FF) (r21: -23.1 ps at SS, -6.3 ps at FF) | r22, `make flat-timing` |
+| Scan shift, every chain | every bit right | pass at both levels | r22 |
+| Four-state after reset | no unknown control output | pass | r22 |
+| Sign-off, both levels | SIGNOFF PASS | slice FAIL on electrical (a pending row that no longer described a miss, removed), open on slack and clocks; top FAIL on clocks (no pending row stood; one now does), open on ir, slack, electrical, levels | r22 |
+| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | both levels to GDS, `signoff run` at both, flat timing, scan shift, four-state, targets and `make ir-spread` in one call of 3 h 18 min at 12 and 15 threads, after a first call of 16 minutes that stopped at the slice's global-route gate | r22 |
 
 ## Open items
 
 - Both levels' ECO is made of threshold swaps alone: the kit's RVT, LVT
   and SLVT cells of one size share outline and pins, so no wire moves and
   no route is run. `flow/eco_vt.tcl` chooses the swaps (setup, slew, clock
-  slew, and hold by slower thresholds) and `flow/eco_vt_apply.tcl` puts
+  slew, hold by slower thresholds, and from commit 2c82d17 hold at an SRAM
+  by its own clock buffer at a faster one) and `flow/eco_vt_apply.tcl` puts
   them into a fresh read of the routed database and checks that no net
   lost its wire, since the resizer's session had taken the wires off 339
   slice nets in r18's first ECO (runs/r18, section 2). In r18 the ECO met
@@ -82,30 +87,45 @@ and stand in signoff/pending.
   endpoints from `scan_in[2]`, whose input buffer is already RVT. The full
   ECO, whose router routes every net again, runs with `SLICE_ECO=full` or
   `TOP_ECO=full`. The wire check has not been seen failing on a bad input.
-- The slice routes clean (r21): its global placer holds each pin channel
-  to 25% of its area, so that the channels keep their banks' own logic, and
-  its global route holds back 30% of M2 and M3, 20% of M4 and 10% of M5 and
-  routes incrementally after each repair. Before, 180 of its 208 markers
-  stood at two channel mouths crossed by the nets of the return buffer's,
-  the eviction's and the pending table's registers (runs/r21, sections 1
-  to 8). The logic that left the channels stands in the west strip, and
-  the slice's ports are now where it misses: outputs by 13.5 ps at SS
-  (`evict_way[1]`, 12 of 567), inputs by 13.1 ps of hold at FF
-  (`evict_done_row[0]` into `u_pending.done_row[0]`, 46 endpoints), and the
-  view's `evict_valid` arc costs the top 26.8 ps of setup. 11 slice pins
-  are over the 320 ps slew limit (worst 448.4 ps), and 3 register clock
-  pins have up to 63.8 ps of slew at TT against 60 ps, clocked across a
-  bank whose wire runs through the street. A tree step that moved such
-  loads mended the slew and cost setup (runs/r21, section 9).
-- The top routes clean and meets its clock checks (r21). Placed at 45% in
-  place of 60%, its header FIFO area holds 41% of its area in cells on the
-  final layout (r20: 66%), and the router left no marker after ten passes
-  (r20: 50 after 21). The
-  tree stage moves far loads only where the estimate gains 15 ps or mends
-  their clock slew, and the ECO rebalances the slices' trunk on routed
-  parasitics. Setup misses by 26.8 ps on paths from the slices' late
-  eviction outputs, hold by 6.3 ps at FF on one endpoint, and 11 pins are
-  over the slew limit, worst 405.4 ps (runs/r21, section 10).
+- The slice routes clean (r21, r22): its global placer holds each pin
+  channel to 25% of its area, so that the channels keep their banks' own
+  logic, and its global route holds back 30% of M2 and M3, 20% of M4 and
+  10% of M5 and routes incrementally after each repair. Before, 180 of its
+  208 markers stood at two channel mouths crossed by the nets of the return
+  buffer's, the eviction's and the pending table's registers (runs/r21,
+  sections 1 to 8).
+- The stages time the slice's ports as sign-off does (r22). Each stage had
+  read its SDC before its parasitics, so its port budgets counted from
+  another register than sign-off's; r21's flow met the ports where sign-off
+  missed them by 13.5 ps of setup and 13.1 ps of hold. The stages now read
+  the SDC on their parasitics, and move the budgets by the reference
+  register's offset from each corner's mean (commit 11a4bdb). Global route
+  also repairs slew once more after its last route. r22's slice meets
+  setup at every corner, its ports included, and has no pin over the slew
+  limit (r21: 11). Hold misses by 1.1 ps at FF at one SRAM input, on a path
+  of RVT cells only, and 4 register clock pins have up to 66.3 ps of slew
+  at TT against 60 ps, clocked across a bank whose wire runs through the
+  street (runs/r22, sections 1 to 4).
+- Three changes after r22 address those two items and have not been
+  through a full run: the ECO swaps an SRAM's own clock buffer faster where
+  hold misses at that SRAM (commit 2c82d17; on r22's routed slice, hold
+  -1.1 to +1.5 ps), global route keeps 20 ps of hold at the SRAM inputs
+  (commit a51005e), and the tree stage moves clock loads whose wire must go
+  round a macro (commit 71a0fe0; from r22's placement, no clock pin over
+  54 ps at TT after routing) (runs/r22, sections 5 to 7).
+- The top routes clean (r21, r22). Placed at 45% in place of 60%, its
+  header FIFO area holds 41% of its area in cells on r21's final layout
+  (r20: 66%), and the router left no marker after ten passes in r21 and
+  nine in r22 (r20: 50 after 21). The tree stage moves far loads only
+  where the estimate gains 15 ps or mends their clock slew, and the ECO
+  rebalances the slices' trunk on routed parasitics. On r22's slice views,
+  whose eviction outputs now meet their budget, the top meets hold at every
+  corner; setup misses by 17.7 ps on 5 endpoints from `dram_awready` into
+  the AW address registers, 8 pins are over the slew limit (worst
+  366.3 ps), and 3 header FIFO clock pins have up to 62.7 ps of slew at TT
+  against 60 ps (runs/r22, section 8). `dram_wready` gates the line clock
+  gate, whose clock pin comes some 250 ps before the register mean, within
+  the same 420 ps input budget.
 - The top's IR item is a fault of the check, and stands in signoff/pending
   with a reason that starts with 'tool:'. A small case
   (tests/cases/ir_block_feed.tcl) shows that its solver ties a hardened
@@ -120,18 +140,18 @@ and stand in signoff/pending.
   drawn along its straps, and gave 1.01% and 0.97% on that earlier database
   (runs/r16, section 4) and on the tops of r18 and r20, where the check,
   in version 1.6d, gave 3.75% and 3.97% (runs/r18, section 7; runs/r20,
-  section 6), and on r21's top, with the same figures from both (runs/r21,
-  section 10).
-- Flat timing of r21's layouts meets hold on every crossing at SS and FF,
-  where r20 missed 285 endpoints by up to 20.4 ps, since the top's SDC
-  gives the slice views an early derate of 0.88 (commit 12624c9) and the
-  ECO rebalances the slices' trunk against the top's registers on routed
-  parasitics (commit 0a95a13). Setup misses by 35.1 ps on 36 crossing
-  endpoints into `u_slice3`'s write FIFO and way-mask inputs, and hold by
-  23.1 ps at SS on two top inputs (`dram_wready`, `dram_awready`). Flat
-  timing counts port budgets from the mean over all registers, the slices'
+  section 6), and on the tops of r21 and r22, with the same figures from
+  both (runs/r21, section 10; runs/r22, section 9).
+- Flat timing of r22's layouts meets hold on every crossing at SS and FF,
+  as r21's did, where r20 missed 285 endpoints by up to 20.4 ps, since the
+  top's SDC gives the slice views an early derate of 0.88 (commit 12624c9)
+  and the ECO rebalances the slices' trunk against the top's registers on
+  routed parasitics (commit 0a95a13). The slices meet setup and hold.
+  Setup misses by 46.0 ps on 97 crossing endpoints and by 26.0 ps on 72 top
+  endpoints, and hold by 35.9 ps at SS on 3 top endpoints. Flat timing
+  counts port budgets from the mean over all registers, the slices'
   included, so the top's ports can miss there and not at its sign-off
-  (runs/r21, section 10).
+  (runs/r22, section 9).
 - `make handoff` checks every view, and the shift-mode SDC fails its
   check: OpenSTA passes no rising edge through a clock gate whose scan
   enable case analysis holds at 1, so 5,971 endpoints behind the gates are
