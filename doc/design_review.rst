@@ -188,7 +188,7 @@ the run that covers it.
      - The slice's worst setup path carried three hold buffers (111.6 ps) at a launching register whose clock came 47.4 ps late behind a clock gate, and the kit's delay cells were barred from hold repair.
      - medium
      - HB1xp67 to HB4xp67 are free for hold repair at both levels, and hold repair at global route keeps 40 ps of setup slack (commit 7407002). The gated branches lie within 13 ps of the register mean, so the 55 ps of the worst path lies between leaves of one branch and is not yet changed.
-     - r15 slice: hold met, 894 hold buffers at global route against 2,358, setup -76.7 ps with an HB4 cell on the worst path (before the setup margin). r15 section 4.4. r16 slice, with the margin: setup -68.4 ps, and the HB4 cell is still on the worst path. On the routed layout its SRAM hold path keeps 25 ps without it. From commit 8a76752 global route's hold repair times data nets on the route's parasitics, which at global route left no cell there and 464 hold buffers against 697 (r16 section 4.7). r18 slice, with that repair: setup -0.7 ps and hold -1.0 ps at global route with 453 hold buffers, -50.6 ps after detailed route, met (+5.0 ps) after the threshold-swap ECO (runs/r18, section 5). From commit d730239 global route puts an HB1 delay cell on each path still under the hold margin after repair, at the input pin nearest the endpoint that keeps 40 ps of setup slack: on r18's tree databases the top's fast hold went from -16.3 to +5.0 ps (7 cells) and the slice's from -1.0 to +6.0 ps (126 cells); on r20's top no endpoint was left for it. r22 (runs/r22 sections 1 to 5): with the stages timing the ports from sign-off's reference register, the slice's input hold met at sign-off (r21: -13.1 ps at FF on 46 inputs) and the top met hold at every corner (+3.3 ps at FF); the slice kept one miss, -1.1 ps at FF at an SRAM input on a path of RVT cells only. The ECO's SRAM clock-buffer step (commit 2c82d17) met it on r22's routed slice (+1.5 ps), and global route keeps 20 ps at the SRAM inputs (commit a51005e); neither has been through a full run. Open.
+     - r15 slice: hold met, 894 hold buffers at global route against 2,358, setup -76.7 ps with an HB4 cell on the worst path (before the setup margin). r15 section 4.4. r16 slice, with the margin: setup -68.4 ps, and the HB4 cell is still on the worst path. On the routed layout its SRAM hold path keeps 25 ps without it. From commit 8a76752 global route's hold repair times data nets on the route's parasitics, which at global route left no cell there and 464 hold buffers against 697 (r16 section 4.7). r18 slice, with that repair: setup -0.7 ps and hold -1.0 ps at global route with 453 hold buffers, -50.6 ps after detailed route, met (+5.0 ps) after the threshold-swap ECO (runs/r18, section 5). From commit d730239 global route puts an HB1 delay cell on each path still under the hold margin after repair, at the input pin nearest the endpoint that keeps 40 ps of setup slack: on r18's tree databases the top's fast hold went from -16.3 to +5.0 ps (7 cells) and the slice's from -1.0 to +6.0 ps (126 cells); on r20's top no endpoint was left for it. r22 (runs/r22 sections 1 to 5): with the stages timing the ports from sign-off's reference register, the slice's input hold met at sign-off (r21: -13.1 ps at FF on 46 inputs) and the top met hold at every corner (+3.3 ps at FF); the slice kept one miss, -1.1 ps at FF at an SRAM input on a path of RVT cells only. The ECO's SRAM clock-buffer step (commit 2c82d17) met it on r22's routed slice (+1.5 ps), and global route keeps 20 ps at the SRAM inputs (commit a51005e); neither has been through a full run. Open. r23: the slice's hold missed by 2.7 ps at FF on one input of the same SRAM, on a path with an HB4 delay cell, after 199 delay cells at SRAM inputs at global route and two SRAM clock buffers at SLVT. Open.
    * - R-4
      - 462 hold buffers and 7,156 cells stood in front of the queue SRAM ``u_ram_beat1``'s pin edge, where the top's hold misses and 459 of its 468 markers were, because the SRAMs' inputs from the slices needed 50 ps of hold through another clock branch.
      - high
@@ -218,7 +218,7 @@ the run that covers it.
      - Port skew of 55.4 ps in the slice and 48.4 ps at the top against 46.9 ps, and 64.7 ps of clock slew on two slice pins against 60 ps.
      - medium
      - A far-load copy stands no further than the far distance from its feed. The slice's clock slew is not yet changed.
-     - r15 slice: port skew met, 13 clock pins at up to 65.3 ps. r16 slice: 20 pins at up to 65.3 ps. The top's far-load copy held at the far distance left 148.9 ps of slew at a return FIFO's registers, and from commit b72bf66 copies are fed through repeaters (46.9 ps at global route, r16 section 4.1). r16's routed top (before b72bf66): port skew met, one pin at 89.4 ps, on that return FIFO. r18 slice: port skew met, one pin at 63.1 ps (runs/r18). r18's top (runs/r18 section 7): clock slew met (51.9 ps) and port skew met (43.6 ps). r20's top, with routability-driven placement: slew met, port skew 101.8 ps at the camera's AW skid registers, 84 of 1,906 over, whose leaf the far-load step put behind a copy and a repeater that add 64.9 ps at SS (runs/r20 section 6). The slice's one pin at 63.1 ps is ``u_pending.done_valid``, a port register in the first pin channel clocked from a leaf in the west strip 22 um away, nearer than the far-load distance of 40 um. Open. r21: the tree stage takes a far-load move only where the estimate gains 15 ps or mends clock slew over 45 ps (commits 0a95a13, e618388). The top met port skew (37.9 ps) and clock slew (58.5 ps); the slice met port skew (29.7 ps) and has 3 pins at up to 63.8 ps, clocked across a bank whose wire runs through the street. A step that reckons that detour mended them in a trial and cost 48 ps of routed setup (runs/r21 section 9). Open. r22: the slice met port skew (26.8 ps) and has 4 pins at up to 66.3 ps, clocked from the bank-slot gated tree's buffer across a bank; a trial of the far-load step that counts the detour round macros left no clock pin over 54 ps at TT after routing, with routed setup -29.2 ps that the ECO met (runs/r22 section 6, commit 71a0fe0, no full run yet). The top met port skew (38.7 ps) and has 3 header FIFO pins at up to 62.7 ps (r21: met). Open.
+     - r15 slice: port skew met, 13 clock pins at up to 65.3 ps. r16 slice: 20 pins at up to 65.3 ps. The top's far-load copy held at the far distance left 148.9 ps of slew at a return FIFO's registers, and from commit b72bf66 copies are fed through repeaters (46.9 ps at global route, r16 section 4.1). r16's routed top (before b72bf66): port skew met, one pin at 89.4 ps, on that return FIFO. r18 slice: port skew met, one pin at 63.1 ps (runs/r18). r18's top (runs/r18 section 7): clock slew met (51.9 ps) and port skew met (43.6 ps). r20's top, with routability-driven placement: slew met, port skew 101.8 ps at the camera's AW skid registers, 84 of 1,906 over, whose leaf the far-load step put behind a copy and a repeater that add 64.9 ps at SS (runs/r20 section 6). The slice's one pin at 63.1 ps is ``u_pending.done_valid``, a port register in the first pin channel clocked from a leaf in the west strip 22 um away, nearer than the far-load distance of 40 um. Open. r21: the tree stage takes a far-load move only where the estimate gains 15 ps or mends clock slew over 45 ps (commits 0a95a13, e618388). The top met port skew (37.9 ps) and clock slew (58.5 ps); the slice met port skew (29.7 ps) and has 3 pins at up to 63.8 ps, clocked across a bank whose wire runs through the street. A step that reckons that detour mended them in a trial and cost 48 ps of routed setup (runs/r21 section 9). Open. r22: the slice met port skew (26.8 ps) and has 4 pins at up to 66.3 ps, clocked from the bank-slot gated tree's buffer across a bank; a trial of the far-load step that counts the detour round macros left no clock pin over 54 ps at TT after routing, with routed setup -29.2 ps that the ECO met (runs/r22 section 6, commit 71a0fe0, no full run yet). The top met port skew (38.7 ps) and has 3 header FIFO pins at up to 62.7 ps (r21: met). Open. r23 (runs/r23, the slice alone on be2808b with commit 71a0fe0): the slice met its clock checks, slew 32.0 ps at TT and port skew 45.1 ps; the top's header FIFO pins stay open.
    * - R-10
      - Flat timing missed setup by 65.3 ps on the crossings and hold by 36.6 ps from ``u_slice0``'s ``evict_data`` into the queue SRAM.
      - high

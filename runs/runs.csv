@@ -112,3 +112,7 @@ r22,4e544ad,bayberry_slc,global route,-46.4,-676.7,0.2,0,,,40316,"on r22's slice
 r22,4e544ad,bayberry_slc,detailed route,-117.4,-1123.9,-1.1,0,0,6529.6,40316,"9 router passes in 38 minutes at 15 threads, no marker left"
 r22,4e544ad,bayberry_slc,ECO,-20.1,-80.0,3.1,0,0,6529.6,40316,"111 threshold swaps, 3 trunk swaps (slice gap +17.9 to -6.1 ps)"
 r22,4e544ad,bayberry_slc,sign-off,-17.7,,3.3,0,0,6529.6,40316,"signoff run: routing, DRC and LVS clean, hold met, port skew 38.7 ps; 3 clock pins at up to 62.7 ps; 8 slew pins; IR by the check 3.75% and 3.97%, make ir-spread 1.01% and 0.97%"
+r23,be2808b,slc_slice,global route,-42.3,-176.2,-9.1,0,,,30661,"slice alone: far-load moves round macros (21), 321 hold delay cells and 199 at SRAM inputs"
+r23,be2808b,slc_slice,detailed route,-37.6,-291.6,-10.2,0,0,4264.0,30661,6 router passes in 13 minutes at 12 threads
+r23,be2808b,slc_slice,ECO,0.0,0.0,-2.7,0,0,4264.0,30661,"32 threshold swaps, 2 SRAM clock buffers to SLVT; hold -2.7 ps at one SRAM input left"
+r23,be2808b,slc_slice,sign-off,5.2,,-2.7,0,0,4264.0,30661,"signoff run: 27 checks pass; clocks met (slew 32.0 ps, port skew 45.1 ps); hold -2.7 ps at FF on one SRAM input"

@@ -35,8 +35,12 @@ not changed, and the slice went to GDS in 28 more minutes and the top in
 shift, the four-state run, `make targets` and `make ir-spread`. Commits
 after 4e544ad change the ECO, global route's SRAM hold margin and the tree
 stage's far-load moves (no full run yet), comments, records and this
-file. The last column names the run of each figure. Neither level is
-signed off: the open items follow the table and stand in signoff/pending.
+file. The slice alone was then run on commit be2808b, which holds those
+changes (r23, runs/r23_slice_head.rst, `make signoff-slice-run
+THREADS=12` in a clean clone, 54 minutes); the slice's sign-off rows give
+its figures, and the top was not built on it. The last column names the
+run of each figure. Neither level is signed off: the open items follow
+the table and stand in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,12 +57,12 @@ signed off: the open items follow the table and stand in signoff/pending.
 | Channels between slices | at most 12 um | 11.88 um | r22, `make targets` |
 | SLVT share | at most 28% | slice 6.6%, top 9.0% | r22, `make targets` |
 | `fakeram_256x64` in any netlist | none | none in the synthesized and final netlists | r22, `make targets` |
-| Slice setup, SS, sign-off | met | met at every corner, ports included (+5.2 ps; outputs +6.3 ps) (r21: outputs -13.5 ps on 12) | r22 |
-| Slice hold, sign-off | met | met at SS and TT, -1.1 ps at FF on one SRAM input (r21: -13.1 ps at FF on 46 inputs) | r22 |
-| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | port skew met (26.8 ps), slew up to 66.3 ps on 4 pins (r21: 63.8 ps on 3) | r22 |
-| Slice router markers, DRC, LVS | clean | clean (r18: 208 markers, 2 DRC markers, 15 shorts) | r21, r22 |
-| Slice IR drop | at most 0.5% | VDD 0.425%, VSS 0.322% | r22 |
-| Slice power, workload | none set | 129.9 mW | r22 |
+| Slice setup, SS, sign-off | met | met at every corner, ports included (+5.2 ps; outputs +8.9 ps) (r21: outputs -13.5 ps on 12) | r23, r22 |
+| Slice hold, sign-off | met | met at SS and TT, -2.7 ps at FF on one SRAM input (r22: -1.1 ps at the same SRAM; r21: -13.1 ps at FF on 46 inputs) | r23 |
+| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | met: port skew 45.1 ps, slew 32.0 ps (r22: 66.3 ps on 4 pins) | r23 |
+| Slice router markers, DRC, LVS | clean | clean (r18: 208 markers, 2 DRC markers, 15 shorts) | r21, r22, r23 |
+| Slice IR drop | at most 0.5% | VDD 0.425%, VSS 0.303% | r23 |
+| Slice power, workload | none set | 130.0 mW | r23 |
 | Top setup, SS, sign-off | met | -17.7 ps on 5 endpoints, from `dram_awready` into the AW address registers (r21: -26.8 ps on 19) | r22 |
 | Top hold, sign-off | met | met at every corner (+3.3 ps at FF) (r21: -6.3 ps at FF on one) | r22 |
 | Top clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | port skew met (38.7 ps), slew up to 62.7 ps on 3 header FIFO pins (r21: met, 58.5 ps) | r22 |
@@ -69,7 +73,7 @@ signed off: the open items follow the table and stand in signoff/pending.
 | Flat timing, hold | met | crossings met at SS and FF; in the top -35.9 ps at SS on 3 endpoints, -0.5 ps at FF on 4; in shift -36.5 ps (SS) and -0.5 ps (FF) (r21: -23.1 ps at SS, -6.3 ps at FF) | r22, `make flat-timing` |
 | Scan shift, every chain | every bit right | pass at both levels | r22 |
 | Four-state after reset | no unknown control output | pass | r22 |
-| Sign-off, both levels | SIGNOFF PASS | slice FAIL on electrical (a pending row that no longer described a miss, removed), open on slack and clocks; top FAIL on clocks (no pending row stood; one now does), open on ir, slack, electrical, levels | r22 |
+| Sign-off, both levels | SIGNOFF PASS | slice (r23) FAIL on clocks (a pending row that no longer described a miss, removed), open on slack, 27 checks passed; top (r22) FAIL on clocks (no pending row stood; one now does), open on ir, slack, electrical, levels | r23, r22 |
 | `make signoff`, clean checkout | reaches GDS and sign-off at both levels | both levels to GDS, `signoff run` at both, flat timing, scan shift, four-state, targets and `make ir-spread` in one call of 3 h 18 min at 12 and 15 threads, after a first call of 16 minutes that stopped at the slice's global-route gate | r22 |
 
 ## Open items
@@ -106,13 +110,16 @@ signed off: the open items follow the table and stand in signoff/pending.
   of RVT cells only, and 4 register clock pins have up to 66.3 ps of slew
   at TT against 60 ps, clocked across a bank whose wire runs through the
   street (runs/r22, sections 1 to 4).
-- Three changes after r22 address those two items and have not been
-  through a full run: the ECO swaps an SRAM's own clock buffer faster where
-  hold misses at that SRAM (commit 2c82d17; on r22's routed slice, hold
-  -1.1 to +1.5 ps), global route keeps 20 ps of hold at the SRAM inputs
-  (commit a51005e), and the tree stage moves clock loads whose wire must go
-  round a macro (commit 71a0fe0; from r22's placement, no clock pin over
-  54 ps at TT after routing) (runs/r22, sections 5 to 7).
+- Three changes after r22 address those two items: the ECO swaps an
+  SRAM's own clock buffer faster where hold misses at that SRAM (commit
+  2c82d17; on r22's routed slice, hold -1.1 to +1.5 ps), global route keeps
+  20 ps of hold at the SRAM inputs (commit a51005e), and the tree stage
+  moves clock loads whose wire must go round a macro (commit 71a0fe0)
+  (runs/r22, sections 5 to 7). The slice alone on them (r23) meets its
+  clock checks (slew 32.0 ps, port skew 45.1 ps) with 27 sign-off checks
+  passed, and misses only hold, by 2.7 ps at FF on one input of the same
+  SRAM, whose bank-slot registers are clocked some 73 ps before it
+  (runs/r23). No full run has used these changes.
 - The top routes clean (r21, r22). Placed at 45% in place of 60%, its
   header FIFO area holds 41% of its area in cells on r21's final layout
   (r20: 66%), and the router left no marker after ten passes in r21 and
