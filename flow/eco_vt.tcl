@@ -377,6 +377,110 @@ if {[llength $macro_buffers]} {
   }
 }
 
+# ---- Hold by a later launch clock ----------------------------------------------
+# Where hold still misses, the clock buffers that feed the launching register
+# and not the capturing pin take the next slower threshold, one buffer a
+# round, leaf first. A swap is kept only if the worst hold slack over both
+# corners gains 0.5 ps or more and setup at the slow corner stays at or
+# above min(0, its value before the step). The leaf is tried first because
+# it clocks the fewest registers besides the launching one, and the root of
+# a gated branch clocks a share of all registers large enough to move the
+# register mean that the port budgets refer to. In r23's slice the bank-slot
+# register u_data_banks.g_slot[0].data[87] was clocked 73 ps before
+# u_data_banks.g_group[2].g_macro[2] at the fast corner, through an SLVT
+# root and an ICG branch, and missed hold at the SRAM's wd_in[23] by 2.7 ps
+# with an HB4 delay cell and RVT cells only on the path, after the SRAM's
+# own buffer had taken SLVT.
+proc clock_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The buffers on the clock path to a clock pin, leaf first, through clock
+# gates, up to the port
+proc clock_path_buffers {iterm} {
+  set buffers {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend buffers $inst
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $buffers
+}
+
+proc worst_hold {} {
+  return [expr {1e12 * min([sta::worst_slack_scene [sta::find_scene fast] min],
+                           [sta::worst_slack_scene [sta::find_scene slow] min])}]
+}
+
+# Launch-side buffers of each path that misses hold, in the order to try
+proc launch_only_buffers {block} {
+  set candidates {}
+  foreach corner $::corners {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 \
+                    -group_path_count 20 -endpoint_path_count 1] {
+      set start_pin [get_property $path startpoint]
+      set end_pin   [get_property $path endpoint]
+      if {[get_property $start_pin is_port] || [get_property $end_pin is_port]} continue
+      set launch  [sta::sta_to_db_inst [get_cells -of_objects $start_pin]]
+      set capture [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]
+      if {$launch eq "NULL" || $capture eq "NULL"} continue
+      set launch_clock  [clock_iterm $launch]
+      set capture_clock [clock_iterm $capture]
+      if {$launch_clock eq "NULL" || $capture_clock eq "NULL"} continue
+      set shared [clock_path_buffers $capture_clock]
+      foreach buffer [clock_path_buffers $launch_clock] {
+        if {[lsearch -exact $shared $buffer] < 0 && [lsearch -exact $candidates $buffer] < 0} {
+          lappend candidates $buffer
+        }
+      }
+    }
+  }
+  return $candidates
+}
+
+set launch_swaps [dict create]
+set hold_before_launch [worst_hold]
+if {$hold_before_launch < 0.0} {
+  set setup_floor [expr {min(0.0, [setup_worst])}]
+  for {set round 0} {$round < 4} {incr round} {
+    set hold [worst_hold]
+    if {$hold >= 0.0} break
+    set taken 0
+    foreach inst [launch_only_buffers $block] {
+      set master [[$inst getMaster] getName]
+      if {[dict exists $launch_swaps [$inst getName]]} continue
+      set target [slower_flavour $master]
+      if {$target eq "" || [[ord::get_db] findMaster $target] eq "NULL"} continue
+      $inst swapMaster [[ord::get_db] findMaster $target]
+      if {[worst_hold] >= $hold + 0.5 && [setup_worst] >= $setup_floor} {
+        dict set launch_swaps [$inst getName] $master
+        set taken 1
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    if {!$taken} break
+  }
+  puts [format "eco_vt: worst hold %.1f ps, then %.1f ps after %d launch clock swaps" \
+    $hold_before_launch [worst_hold] [dict size $launch_swaps]]
+}
+
 # ---- Check that only thresholds changed -------------------------------------
 set swapped 0
 set faults {}
@@ -422,7 +526,8 @@ if {$trunk_gap_before ne ""} {
   lappend notes [format "%-28s %10.1f" "slice gap after (ps)" $trunk_gap_after]
 }
 foreach {kind label} {slew_swaps "slew drivers to SLVT" clock_swaps "clock drivers to SLVT" \
-                      macro_swaps "SRAM clock buffers faster"} {
+                      macro_swaps "SRAM clock buffers faster" \
+                      launch_swaps "launch clock buffers slower"} {
   set swaps [set $kind]
   if {[dict exists $swaps undone]} {
     lappend notes [format "%-28s %10s" $label "undone, fast hold [dict get $swaps undone]"]
