@@ -76,6 +76,7 @@ module top_evict
   logic [1:0]                            aw_slice;
   logic [1:0]                            aw_way;
   logic                                  aw_load;
+  logic                                  aw_taken;
   logic                                  aw_valid;
   logic                                  aw_accepted;
   logic                                  line_freed;
@@ -383,6 +384,22 @@ module top_evict
     end
   end
 
+  // The outstanding-write table takes each AW one edge after the AW
+  // registers do, from aw_taken, so that dram_awready's path ends at the AW
+  // registers beside the port. aw_slice, aw_line and aw_way still hold that
+  // AW's header in the next cycle, since next_load cannot refill them in the
+  // cycle of aw_load, when next_valid is set. No aw_load falls in that next
+  // cycle either, since it clears next_valid, so out_count is up to date
+  // whenever aw_load reads it. The B response of an AW comes at least two
+  // edges after the AW handshake, by which time its row is written.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_taken <= 1'b0;
+    end else begin
+      aw_taken <= aw_load;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
       if (!rst_n) begin
@@ -390,16 +407,16 @@ module top_evict
         out_read_ptr[s]  <= '0;
         out_count[s]     <= '0;
       end else begin
-        out_write_ptr[s] <= out_write_ptr[s] + 3'(aw_load && (aw_slice == 2'(s)));
+        out_write_ptr[s] <= out_write_ptr[s] + 3'(aw_taken && (aw_slice == 2'(s)));
         out_read_ptr[s]  <= out_read_ptr[s] + 3'(b_slice_hit[s]);
-        out_count[s]     <= out_count[s] + 4'(aw_load && (aw_slice == 2'(s))) - 4'(b_slice_hit[s]);
+        out_count[s]     <= out_count[s] + 4'(aw_taken && (aw_slice == 2'(s))) - 4'(b_slice_hit[s]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      if (aw_load && (aw_slice == 2'(s))) begin
+      if (aw_taken && (aw_slice == 2'(s))) begin
         out_row[s][out_write_ptr[s]] <= {aw_line[SET_W-1:0], aw_way};
       end
     end
