@@ -86,8 +86,16 @@ set_load 4 [all_outputs]
 set_max_transition 320 [current_design]
 
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
-set apb_outside  [at_mean_arrival pclk]
+# Flat timing (scripts/flat_timing.tcl) reads the slices as modules and
+# defines top_port_reference, which keeps their registers out of the mean,
+# as they are in the top's own sessions, where the slices are timing views.
+if {[info commands top_port_reference] ne ""} {
+  set core_outside [top_port_reference clk]
+  set apb_outside  [top_port_reference pclk]
+} else {
+  set core_outside [at_mean_arrival clk]
+  set apb_outside  [at_mean_arrival pclk]
+}
 
 # In a stage's session of several corners the reference register is not the
 # one nearest each corner's mean, as it is in sign-off's session of one

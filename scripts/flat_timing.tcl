@@ -126,6 +126,58 @@ set ::env(SIGNOFF_ROLE)   [dict get {SS slow FF fast} $corner]
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
 
+# The top's port budgets count from the mean clock arrival at its own
+# registers. Its sign-off reads the slices as timing views, whose registers
+# are no sinks of the tree, and leaves the SRAMs out as macros. Read flat,
+# the slices' registers would join the mean: in r22 the mean then fell on a
+# u_slice1 register at 631.8 ps at SS, and dram_wready's input hold read
+# -35.9 ps and dram_wdata's output setup -26.0 ps, where the top's own
+# sign-off met both. The top's SDC calls this procedure where it is defined,
+# in place of at_mean_arrival: the register nearest the mean of the top's own
+# registers, chosen as at_mean_arrival chooses.
+proc top_port_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $pins]} {
+    return [list -clock $name]
+  }
+  set skip [lmap macro [array names ::kit_macro] {set macro}]
+  set latencies [::clock_arrival::latencies $skip]
+  if {![dict exists $latencies $name]} {
+    error "top_port_reference: $name reaches no register"
+  }
+  set own [dict create]
+  dict for {pin corners} [dict get $latencies $name] {
+    if {![string match u_slice?/* [sta::get_full_name $pin]]} {
+      dict set own $pin $corners
+    }
+  }
+  if {![dict size $own]} {
+    error "top_port_reference: $name reaches no register outside the slices"
+  }
+  set sums [dict create]
+  dict for {pin corners} $own {
+    dict for {corner time} $corners {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+    }
+  }
+  set ranked {}
+  dict for {pin corners} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0.0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $sums $corner] / [dict size $own]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    error "top_port_reference: $name reaches every register of the top inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  puts [format "top_port_reference: %s from %s, %d registers outside the slices" $name $label [dict size $own]]
+  return [list -clock $name -reference_pin $pin]
+}
+
 sta::redirect_string_begin
 set sdc_failed [catch {read_sdc $sdc} message]
 set log [sta::redirect_string_end]
