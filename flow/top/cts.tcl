@@ -104,6 +104,210 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
+# ---- Clock gate drive --------------------------------------------------------
+# Synthesis maps every clock gate to ICGx1, and the tree builder puts the
+# root buffer of each gated tree among its registers, away from the gate. In
+# r22's top u_camera.u_slice_gate's ICGx1 drove 8.4 fF over 29 um, with
+# 131.7 ps of slew and 104.4 ps of delay at SS on the final layout, so the
+# camera's write-data registers to the slices were clocked some 70 ps after
+# the register mean, and the crossing into u_slice3's write FIFO missed setup
+# by 46 ps in flat timing. Every other gate stood under 48 ps there, and
+# under 47 ps on this stage's placement estimate, where that gate had 111.7 ps.
+# A gate whose output slew at the slow corner is over 50 ps on the estimate
+# takes the smallest larger ICG of its threshold that brings it under, or the
+# largest.
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set gate_bound 50.0
+foreach inst [get_cells -filter "ref_name =~ ICG*" *] {
+  set name [get_full_name $inst]
+  set slew [get_property [get_pins $name/GCLK] slew_max]
+  if {$slew <= $gate_bound} continue
+  set gate [sta::sta_to_db_inst $inst]
+  set master [[$gate getMaster] getName]
+  if {![regexp {^(ICGx[0-9]+)_ASAP7_75t_(R|L|SL)$} $master -> size flavour]} {
+    error "cts: clock gate $name is a $master"
+  }
+  set index [lsearch -exact $gate_sizes $size]
+  set taken $master
+  foreach larger [lrange $gate_sizes [expr {$index + 1}] end] {
+    set target [[ord::get_db] findMaster ${larger}_ASAP7_75t_$flavour]
+    if {$target eq "NULL"} {
+      error "cts: no ${larger}_ASAP7_75t_$flavour in the libraries"
+    }
+    $gate swapMaster $target
+    set taken [$target getName]
+    estimate_parasitics -placement
+    if {[get_property [get_pins $name/GCLK] slew_max] <= $gate_bound} break
+  }
+  puts [format "cts: clock gate %s %s to %s, output slew %.1f to %.1f ps" $name $master $taken \
+    $slew [get_property [get_pins $name/GCLK] slew_max]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ---- Wide leaves -------------------------------------------------------------
+# The router keeps the clock layers (M4 and up) for the tree's inner nets
+# only, and routes each leaf net on M2 and M3 like a signal. Each header
+# FIFO word's registers lie spread around the read multiplexer, and the tree
+# builder gave the header trees' 76 leaves 40 to 62 um of half-perimeter for
+# 10 to 14 registers each. In r22's top the leaf of u_evict.g_header[23] had
+# 94 um of wire, 84 um of it on M2 and M3, and its far pins stood at 67 ps
+# of slew at SS at global route and 62.7 ps at TT at sign-off, against the
+# clocks check's 60 ps. In a trial that split the leaves whose pins stood
+# over 50 ps on the first global route, the route after the split put other
+# header leaves over it (r24's tree, 15 pins over, then 17 on other leaves),
+# since the top is routed afresh each time. So every register leaf wider
+# than 30 um of half-perimeter is split here, by place alone: its loads form
+# two groups around the two loads farthest apart, the buffer moves among the
+# group that holds the load nearest it, and a copy of it, fed from the same
+# net, stands among the other. The loads keep their tree level.
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc centre_of {loads} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [iterm_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]]
+}
+
+proc two_groups {loads} {
+  set points [lmap iterm $loads {iterm_xy $iterm}]
+  set far -1
+  set seeds {0 1}
+  for {set i 0} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points $i] xi yi
+    for {set j [expr {$i + 1}]} {$j < [llength $points]} {incr j} {
+      lassign [lindex $points $j] xj yj
+      set d [expr {abs($xi - $xj) + abs($yi - $yj)}]
+      if {$d > $far} {
+        set far $d
+        set seeds [list $i $j]
+      }
+    }
+  }
+  set centres [list [lindex $points [lindex $seeds 0]] [lindex $points [lindex $seeds 1]]]
+  for {set round 0} {$round < 5} {incr round} {
+    set groups [list {} {}]
+    foreach iterm $loads point $points {
+      lassign $point x y
+      lassign [lindex $centres 0] x0 y0
+      lassign [lindex $centres 1] x1 y1
+      set nearest [expr {abs($x - $x1) + abs($y - $y1) < abs($x - $x0) + abs($y - $y0) ? 1 : 0}]
+      lset groups $nearest [linsert [lindex $groups $nearest] end $iterm]
+    }
+    set centres [lmap group $groups centre $centres {expr {[llength $group] ? [centre_of $group] : $centre}}]
+  }
+  return $groups
+}
+
+proc leaf_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [iterm_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+
+proc wide_register_leaves {bound} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set loads 0
+    set registers 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match SDF* $master] && ![string match DFF* $master]} {
+        set registers 0
+      }
+    }
+    if {$registers && $loads >= 2 && [leaf_span $net] > $bound} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+proc split_leaf {net name} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set buffer [$driver getInst]
+  set span [leaf_span $net]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [iterm_xy $driver] driver_x driver_y
+  set nearest ""
+  set best inf
+  foreach iterm $loads {
+    lassign [iterm_xy $iterm] x y
+    set d [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$d < $best} {
+      set best $d
+      set nearest $iterm
+    }
+  }
+  lassign [two_groups $loads] first second
+  if {[lsearch -exact $first $nearest] >= 0} {
+    set kept $first
+    set moved $second
+  } else {
+    set kept $second
+    set moved $first
+  }
+  if {![llength $moved] || ![llength $kept]} {
+    return 0
+  }
+  set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_$name]
+  set copy_net [odb::dbNet_create $block clknet_$name]
+  $copy_net setSigType CLOCK
+  $copy setLocation {*}[centre_of $moved]
+  $copy setPlacementStatus PLACED
+  $buffer setLocation {*}[centre_of $kept]
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  puts [format "cts: leaf %s, %.1f um wide, %d of %d loads to clkbuf_%s, %.1f and %.1f um wide after" \
+    [$net getName] $span [llength $moved] [llength $loads] $name [leaf_span $net] [leaf_span $copy_net]]
+  return 1
+}
+
+# In a trial with a bound of 40 um (r24's placement), 76 leaves were split,
+# and a leaf of 36.6 um and eleven registers that was not stood at 54.3 ps at
+# SS at global route, the widest pin at 56.3 ps, against 70.0 ps without the
+# step. With 30 um, 79 leaves are split; a second round would split another
+# 54 in the crowded header FIFO, and is not run.
+set leaf_span_bound 30.0
+set wide_leaves [wide_register_leaves $leaf_span_bound]
+set leaf_splits 0
+foreach net $wide_leaves {
+  incr leaf_splits [split_leaf $net leaf_split_$leaf_splits]
+}
+puts "cts: $leaf_splits of [llength $wide_leaves] register leaves wider than $leaf_span_bound um split"
+detailed_placement
+estimate_parasitics -placement
+
 # ---- Far clock loads -------------------------------------------------------
 # A load more than 60 um from its buffer clocked the north band's port
 # registers some 60 ps after the register mean.
@@ -113,7 +317,9 @@ estimate_parasitics -placement
 
 # ---- Balance against the slices --------------------------------------------
 # Buffers go in one at a time between the port and the early side's first
-# stage, until both sides are within 5 ps.
+# stage, until both sides are within 5 ps, at most 16. Each takes some 20 ps;
+# on r23's slice views twelve, the earlier limit, left the slices 17.4 ps
+# after the top's registers.
 source [file dirname [info script]]/balance.tcl
 
 set insertion [insertion_delay $::env(SLICE_VIEWS_DIR)/slc_slice_slow.lib]
@@ -128,7 +334,7 @@ set location [$trunk_root getLocation]
 puts [format "cts: slice insertion %.1f ps, slice registers at %.1f ps, top registers at %.1f ps" \
   $insertion [slice_mean $slice_pins $insertion] [register_mean]]
 
-for {set stage 0} {$stage < 12} {incr stage} {
+for {set stage 0} {$stage < 16} {incr stage} {
   set early [expr {[slice_mean $slice_pins $insertion] - [register_mean]}]
   if {abs($early) <= 5.0} {
     break
