@@ -112,13 +112,28 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 # The delay cells are kept out of it: in a trial of the repair after the
 # last route, it buffered a wide net with an HB3 delay cell (107 ps), which
 # left the slice's bank write data at -181.7 ps.
+#
+# GRT_SLEW_MARGIN (per cent) and GRT_MAX_WIRE_UM widen the repair where the
+# route's estimate falls short. In r22's top, eight pins stood over the slew
+# limit at sign-off, at 329 to 366 ps, where this stage's route had put them
+# at 150 to 252 ps. All lay on wires of 149 to 226 um round u_slice0's
+# north-east corner; the longest had 4.02 kOhm extracted against 4.0 on the
+# estimate, and 51.1 fF against 36.5 fF.
 proc repair_electrical {} {
   set scan_en_port [get_ports -quiet scan_en]
   if {[llength $scan_en_port]} {
     unset_case_analysis $scan_en_port
   }
   set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-  repair_design -slew_margin 20 -cap_margin 20
+  set slew_margin 20
+  if {[info exists ::env(GRT_SLEW_MARGIN)]} {
+    set slew_margin $::env(GRT_SLEW_MARGIN)
+  }
+  set wire_args {}
+  if {[info exists ::env(GRT_MAX_WIRE_UM)]} {
+    set wire_args [list -max_wire_length $::env(GRT_MAX_WIRE_UM)]
+  }
+  repair_design -slew_margin $slew_margin -cap_margin 20 {*}$wire_args
   unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
   if {[llength $scan_en_port]} {
     set_case_analysis 0 $scan_en_port

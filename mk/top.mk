@@ -158,12 +158,15 @@ cts-top: place-top ## Top clock trees, slices balanced by the register tree's de
 # only on the last reroute, after hold repair, so the gate takes hold down to
 # -50 ps and the ECO stage repairs hold on the routed database. Paths from the
 # slices' outputs are held to 25 ps of hold slack, since each slice view
-# gives only the latest clock-to-output arc (flow/global_route.tcl).
+# gives only the latest clock-to-output arc (flow/global_route.tcl). Slew
+# is repaired with a 40% margin and wires are cut at 150 um, since long
+# channel wires had 40% more capacitance extracted than estimated (r22).
 grt-top: cts-top ## Top global route and repair; fails on overflow or missed timing
 	@$(RUN_STAGE) --name grt-top --stamp $(TOP_DIR)/grt.stamp --log $(TOP_DIR)/logs/6_grt.log \
 	  --inputs flow/global_route.tcl $(TOP_LATE) $(TOP_DIR)/cts.odb \
 	  --outputs $(TOP_DIR)/grt.odb $(TOP_DIR)/grt_summary.txt \
-	  -- env $(TOP_LATE_ENV) GRT_SETUP_BOUND=-300 GRT_HOLD_BOUND=-50 GRT_BLOCK_MASTER=slc_slice GRT_BLOCK_HOLD_MARGIN=25 openroad -no_init -exit flow/global_route.tcl
+	  -- env $(TOP_LATE_ENV) GRT_SETUP_BOUND=-300 GRT_HOLD_BOUND=-50 GRT_BLOCK_MASTER=slc_slice GRT_BLOCK_HOLD_MARGIN=25 \
+	     GRT_SLEW_MARGIN=40 GRT_MAX_WIRE_UM=150 openroad -no_init -exit flow/global_route.tcl
 	@cat $(TOP_DIR)/grt_summary.txt
 
 route-top: grt-top ## Top detailed route and antenna check
