@@ -90,6 +90,7 @@ module top_evict
   logic [BEAT_W-1:0]                     ram0_rdata;
   logic [BEAT_W-1:0]                     ram1_rdata;
   logic                                  line_load;
+  logic                                  line_may_load;
   logic                                  line_valid;
   logic                                  line_beat;
   logic                                  line_gclk;
@@ -335,16 +336,26 @@ module top_evict
     end
   end
 
+  // The line gate opens whenever a line may be loaded, and line_load, which
+  // waits for dram_wready, chooses between the new and the held line behind
+  // it. The gate's enable is checked against the gate's own clock, which
+  // comes some 250 ps before the register mean, and with dram_wready in it
+  // the enable missed setup by 50 ps at global route (r24). dram_wready now
+  // ends at the line registers' data inputs.
+  assign line_may_load = read_data_valid && (!line_valid || line_beat);
+
   slc_clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (line_load),
+    .enable      (line_may_load),
     .test_enable (scan_en),
     .gclk        (line_gclk)
   );
 
   always_ff @(posedge line_gclk) begin
-    line_beat0 <= ram0_rdata;
-    line_beat1 <= ram1_rdata;
+    if (line_load) begin
+      line_beat0 <= ram0_rdata;
+      line_beat1 <= ram1_rdata;
+    end
   end
 
   always_ff @(posedge clk) begin
