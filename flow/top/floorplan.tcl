@@ -83,6 +83,18 @@ set core_width  [expr {$aspect * $core_height}]
 # Widths on the placement site and M5 grid, heights on the row and M4 grid
 set die_width  [snap [expr {$core_width  + 2 * $core_margin}] 0.432]
 set die_height [snap [expr {$core_height + 2 * $core_margin}] 2.16]
+
+# The outline was frozen with the RTL at 505.44 x 317.52 um (runs/r07), and
+# the sign-off goals hold the die to it. Sized from the cells as above, the
+# netlist of commit 82011a2, whose line registers gained a load multiplexer,
+# came out one site column wider (505.872 um) and failed that goal (r25).
+# The frozen outline is taken, and the sizing is written beside it.
+set frozen_width  505.44
+set frozen_height 317.52
+puts [format "floorplan: sized from the cells %.3f x %.3f um, frozen outline %.3f x %.3f um" \
+  $die_width $die_height $frozen_width $frozen_height]
+set die_width  $frozen_width
+set die_height $frozen_height
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
