@@ -116,3 +116,12 @@ r23,be2808b,slc_slice,global route,-42.3,-176.2,-9.1,0,,,30661,"slice alone: far
 r23,be2808b,slc_slice,detailed route,-37.6,-291.6,-10.2,0,0,4264.0,30661,6 router passes in 13 minutes at 12 threads
 r23,be2808b,slc_slice,ECO,0.0,0.0,-2.7,0,0,4264.0,30661,"32 threshold swaps, 2 SRAM clock buffers to SLVT; hold -2.7 ps at one SRAM input left"
 r23,be2808b,slc_slice,sign-off,5.2,,-2.7,0,0,4264.0,30661,"signoff run: 27 checks pass; clocks met (slew 32.0 ps, port skew 45.1 ps); hold -2.7 ps at FF on one SRAM input"
+r24,198b448,bayberry_slc,CTS,-36.5,-944.0,8.1,,,,,r23's slice views; top stopped after global route
+r24,198b448,bayberry_slc,GRT,-50.3,-1152.9,-2.0,0,,,40430,worst paths from dram_wready and dram_awready
+r25,775a4e2,slc_slice,ECO,0.0,0.0,0.6,0,0,4264.0,30661,"34 threshold swaps, 2 launch-side clock buffers slower, 2 SRAM clock buffers faster"
+r25,775a4e2,slc_slice,sign-off,5.2,,2.0,0,0,4264.0,30661,SIGNOFF PASS: 29 checks pass
+r25,775a4e2,bayberry_slc,CTS,-20.5,-177.6,-2.4,,,6618.0,41166,"line gate to ICGx2, 78 leaves split, 8 balance buffers"
+r25,775a4e2,bayberry_slc,GRT,-6.8,-11.4,-1.3,0,,6735.1,41983,slew repair at 40% margin: 633 buffers on 341 nets
+r25,775a4e2,bayberry_slc,route,-84.4,-1526.3,-5.6,,5,6735.1,41983,"20 passes, 5 shorts left at one spot in the header FIFO"
+r25,775a4e2,bayberry_slc,ECO,0.0,0.0,1.7,,5,6735.1,41983,"98 threshold swaps, 2 trunk swaps"
+r25,775a4e2,bayberry_slc,sign-off,4.6,,-13.4,,5,6735.1,41983,"21 checks pass; fail routing, drc, lvs (5 shorts), goals (die 505.87 um), electrical and record (stale rows and figures); open ir (tool), slack (shift hold from rst_n), clocks (port skew 54.6 ps)"
