@@ -188,7 +188,7 @@ the run that covers it.
      - The slice's worst setup path carried three hold buffers (111.6 ps) at a launching register whose clock came 47.4 ps late behind a clock gate, and the kit's delay cells were barred from hold repair.
      - medium
      - HB1xp67 to HB4xp67 are free for hold repair at both levels, and hold repair at global route keeps 40 ps of setup slack (commit 7407002). The gated branches lie within 13 ps of the register mean, so the 55 ps of the worst path lies between leaves of one branch and is not yet changed.
-     - r15 slice: hold met, 894 hold buffers at global route against 2,358, setup -76.7 ps with an HB4 cell on the worst path (before the setup margin). r15 section 4.4. r16 slice, with the margin: setup -68.4 ps, and the HB4 cell is still on the worst path. On the routed layout its SRAM hold path keeps 25 ps without it. From commit 8a76752 global route's hold repair times data nets on the route's parasitics, which at global route left no cell there and 464 hold buffers against 697 (r16 section 4.7). r18 slice, with that repair: setup -0.7 ps and hold -1.0 ps at global route with 453 hold buffers, -50.6 ps after detailed route, met (+5.0 ps) after the threshold-swap ECO (runs/r18, section 5). From commit d730239 global route puts an HB1 delay cell on each path still under the hold margin after repair, at the input pin nearest the endpoint that keeps 40 ps of setup slack: on r18's tree databases the top's fast hold went from -16.3 to +5.0 ps (7 cells) and the slice's from -1.0 to +6.0 ps (126 cells); on r20's top no endpoint was left for it. r22 (runs/r22 sections 1 to 5): with the stages timing the ports from sign-off's reference register, the slice's input hold met at sign-off (r21: -13.1 ps at FF on 46 inputs) and the top met hold at every corner (+3.3 ps at FF); the slice kept one miss, -1.1 ps at FF at an SRAM input on a path of RVT cells only. The ECO's SRAM clock-buffer step (commit 2c82d17) met it on r22's routed slice (+1.5 ps), and global route keeps 20 ps at the SRAM inputs (commit a51005e); neither has been through a full run. Open. r23: the slice's hold missed by 2.7 ps at FF on one input of the same SRAM, on a path with an HB4 delay cell, after 199 delay cells at SRAM inputs at global route and two SRAM clock buffers at SLVT. Open.
+     - r15 slice: hold met, 894 hold buffers at global route against 2,358, setup -76.7 ps with an HB4 cell on the worst path (before the setup margin). r15 section 4.4. r16 slice, with the margin: setup -68.4 ps, and the HB4 cell is still on the worst path. On the routed layout its SRAM hold path keeps 25 ps without it. From commit 8a76752 global route's hold repair times data nets on the route's parasitics, which at global route left no cell there and 464 hold buffers against 697 (r16 section 4.7). r18 slice, with that repair: setup -0.7 ps and hold -1.0 ps at global route with 453 hold buffers, -50.6 ps after detailed route, met (+5.0 ps) after the threshold-swap ECO (runs/r18, section 5). From commit d730239 global route puts an HB1 delay cell on each path still under the hold margin after repair, at the input pin nearest the endpoint that keeps 40 ps of setup slack: on r18's tree databases the top's fast hold went from -16.3 to +5.0 ps (7 cells) and the slice's from -1.0 to +6.0 ps (126 cells); on r20's top no endpoint was left for it. r22 (runs/r22 sections 1 to 5): with the stages timing the ports from sign-off's reference register, the slice's input hold met at sign-off (r21: -13.1 ps at FF on 46 inputs) and the top met hold at every corner (+3.3 ps at FF); the slice kept one miss, -1.1 ps at FF at an SRAM input on a path of RVT cells only. The ECO's SRAM clock-buffer step (commit 2c82d17) met it on r22's routed slice (+1.5 ps), and global route keeps 20 ps at the SRAM inputs (commit a51005e); neither has been through a full run. Open. r23: the slice's hold missed by 2.7 ps at FF on one input of the same SRAM, on a path with an HB4 delay cell, after 199 delay cells at SRAM inputs at global route and two SRAM clock buffers at SLVT. Open. r25 (runs/r25): the slice's last hold miss, -2.7 ps at FF at an SRAM input fed from a bank-slot register clocked 73 ps before it, closed by the ECO's launch-side clock swaps (two buffers of that register's gated tree to RVT, commit ba1ccdc); the slice signs off, hold +2.0 ps at FF.
    * - R-4
      - 462 hold buffers and 7,156 cells stood in front of the queue SRAM ``u_ram_beat1``'s pin edge, where the top's hold misses and 459 of its 468 markers were, because the SRAMs' inputs from the slices needed 50 ps of hold through another clock branch.
      - high
@@ -198,7 +198,7 @@ the run that covers it.
      - The top missed setup by 64.9 ps from ``u_slice3`` into the drain counter, and the trunk reached ``u_slice3`` last, since each slice's buffer was driven from the port.
      - high
      - The trunk runs from the port to one buffer at the centre of the four clock pins. ``walk_done`` is registered where it enters ``u_waymask``, and the drain snapshot takes the registered in-flight count less the edge's B response, so the slices' ``walk_done`` wires and the take arbiter are off the drain counters' path. DRAIN and the acknowledge come one edge later.
-     - r15 top: setup -34.1 ps after the tree against -114.6 ps, -108.0 ps at global route against -145.2 ps, on the path from ``walk_done``. With the RTL change (partial run on r15's slice views), none of the five worst setup paths at global route ends at the drain counters, and the worst is -98.9 ps from a return FIFO's count into the slices' ``ret_credit``. All ten testbench runs pass. r22 (runs/r22 section 8): top setup -17.7 ps at sign-off on 5 endpoints from ``dram_awready`` into the AW address registers (r21: -26.8 ps from ``u_slice2``'s ``evict_valid``, whose slice output now meets its budget). ``dram_wready`` reaches the line clock gate's enable, whose clock comes some 250 ps before the register mean, within the same 420 ps input budget. Open.
+     - r15 top: setup -34.1 ps after the tree against -114.6 ps, -108.0 ps at global route against -145.2 ps, on the path from ``walk_done``. With the RTL change (partial run on r15's slice views), none of the five worst setup paths at global route ends at the drain counters, and the worst is -98.9 ps from a return FIFO's count into the slices' ``ret_credit``. All ten testbench runs pass. r22 (runs/r22 section 8): top setup -17.7 ps at sign-off on 5 endpoints from ``dram_awready`` into the AW address registers (r21: -26.8 ps from ``u_slice2``'s ``evict_valid``, whose slice output now meets its budget). ``dram_wready`` reaches the line clock gate's enable, whose clock comes some 250 ps before the register mean, within the same 420 ps input budget. Open. r25: the outstanding-write table takes each AW one edge after the AW registers (commit c7859d7), and the line clock gate opens whenever a line may load, with dram_wready selecting behind it (commit 82011a2). The top's setup at global route went from -50.3 ps (r24, same slice) to -6.8 ps, and sign-off meets setup and hold in func at every corner. Hold in shift misses by 13.4 ps at FF on two endpoints from rst_n into the AW skid buffer's synchronously reset registers. Open.
    * - R-6
      - The top's IR check gave 4.18% and 4.51% against 2.5%, worst at each slice's centre, where the check feeds each slice's current, while the top's own cells saw 1.54%.
      - high
@@ -213,17 +213,17 @@ the run that covers it.
      - 161 slice pins and 72 top pins were over the 320 ps slew limit at SS after extraction.
      - medium
      - repair_design at global route keeps 20% of slew and load in hand.
-     - r15 slice: 62 pins at up to 353.2 ps. r16 slice: 127 pins at up to 394.2 ps, on nets of 64 to 112 loads. From commit 358d729 the slice's repair splits nets at 24 loads, and a routed probe had 23 pins at up to 372 ps by the route's own count, against 138 on r16's route (r16 section 4.8). r18 slice: 27 pins after routing, 13 at up to 338.2 ps after the ECO, whose drivers of pins over the limit take their SLVT cell. Open. r20 top: 15 pins at up to 408.5 ps (r18's top: 44 at up to 393.4 ps, worst at ``u_slice3/waymask[10]``, whose last wire is driven from some 150 um away). r21: 11 slice pins at up to 448.4 ps (``u_evict.evict_data[110]/D``) and 11 top pins at up to 405.4 ps. Open. r22: the slice has no pin over the limit at any corner (worst 291.6 ps), since global route repairs slew once more after its last route (commits 11a4bdb, 4e544ad); the top has 8 at up to 366.3 ps (``wire4087/A``). Open at the top.
+     - r15 slice: 62 pins at up to 353.2 ps. r16 slice: 127 pins at up to 394.2 ps, on nets of 64 to 112 loads. From commit 358d729 the slice's repair splits nets at 24 loads, and a routed probe had 23 pins at up to 372 ps by the route's own count, against 138 on r16's route (r16 section 4.8). r18 slice: 27 pins after routing, 13 at up to 338.2 ps after the ECO, whose drivers of pins over the limit take their SLVT cell. Open. r20 top: 15 pins at up to 408.5 ps (r18's top: 44 at up to 393.4 ps, worst at ``u_slice3/waymask[10]``, whose last wire is driven from some 150 um away). r21: 11 slice pins at up to 448.4 ps (``u_evict.evict_data[110]/D``) and 11 top pins at up to 405.4 ps. Open. r22: the slice has no pin over the limit at any corner (worst 291.6 ps), since global route repairs slew once more after its last route (commits 11a4bdb, 4e544ad); the top has 8 at up to 366.3 ps (``wire4087/A``). Open at the top. r25: the top's global route repairs slew with a 40% margin and cuts wires at 150 um (commit 55b4727), since r22's eight pins over the limit lay on long channel wires with 40% more capacitance extracted than estimated. The top's electrical check passes, no pin over the limit at SS; the slice's passes too.
    * - R-9
      - Port skew of 55.4 ps in the slice and 48.4 ps at the top against 46.9 ps, and 64.7 ps of clock slew on two slice pins against 60 ps.
      - medium
-     - A far-load copy stands no further than the far distance from its feed. The slice's clock slew is not yet changed.
-     - r15 slice: port skew met, 13 clock pins at up to 65.3 ps. r16 slice: 20 pins at up to 65.3 ps. The top's far-load copy held at the far distance left 148.9 ps of slew at a return FIFO's registers, and from commit b72bf66 copies are fed through repeaters (46.9 ps at global route, r16 section 4.1). r16's routed top (before b72bf66): port skew met, one pin at 89.4 ps, on that return FIFO. r18 slice: port skew met, one pin at 63.1 ps (runs/r18). r18's top (runs/r18 section 7): clock slew met (51.9 ps) and port skew met (43.6 ps). r20's top, with routability-driven placement: slew met, port skew 101.8 ps at the camera's AW skid registers, 84 of 1,906 over, whose leaf the far-load step put behind a copy and a repeater that add 64.9 ps at SS (runs/r20 section 6). The slice's one pin at 63.1 ps is ``u_pending.done_valid``, a port register in the first pin channel clocked from a leaf in the west strip 22 um away, nearer than the far-load distance of 40 um. Open. r21: the tree stage takes a far-load move only where the estimate gains 15 ps or mends clock slew over 45 ps (commits 0a95a13, e618388). The top met port skew (37.9 ps) and clock slew (58.5 ps); the slice met port skew (29.7 ps) and has 3 pins at up to 63.8 ps, clocked across a bank whose wire runs through the street. A step that reckons that detour mended them in a trial and cost 48 ps of routed setup (runs/r21 section 9). Open. r22: the slice met port skew (26.8 ps) and has 4 pins at up to 66.3 ps, clocked from the bank-slot gated tree's buffer across a bank; a trial of the far-load step that counts the detour round macros left no clock pin over 54 ps at TT after routing, with routed setup -29.2 ps that the ECO met (runs/r22 section 6, commit 71a0fe0, no full run yet). The top met port skew (38.7 ps) and has 3 header FIFO pins at up to 62.7 ps (r21: met). Open. r23 (runs/r23, the slice alone on be2808b with commit 71a0fe0): the slice met its clock checks, slew 32.0 ps at TT and port skew 45.1 ps; the top's header FIFO pins stay open.
+     - A far-load copy stands no further than the far distance from its feed. The slice's tree also moves loads whose clock wire must go round a macro (commit 71a0fe0); the top's splits register leaves wider than 30 um and sizes up clock gates with a slow output (commit 5f7f094).
+     - r15 slice: port skew met, 13 clock pins at up to 65.3 ps. r16 slice: 20 pins at up to 65.3 ps. The top's far-load copy held at the far distance left 148.9 ps of slew at a return FIFO's registers, and from commit b72bf66 copies are fed through repeaters (46.9 ps at global route, r16 section 4.1). r16's routed top (before b72bf66): port skew met, one pin at 89.4 ps, on that return FIFO. r18 slice: port skew met, one pin at 63.1 ps (runs/r18). r18's top (runs/r18 section 7): clock slew met (51.9 ps) and port skew met (43.6 ps). r20's top, with routability-driven placement: slew met, port skew 101.8 ps at the camera's AW skid registers, 84 of 1,906 over, whose leaf the far-load step put behind a copy and a repeater that add 64.9 ps at SS (runs/r20 section 6). The slice's one pin at 63.1 ps is ``u_pending.done_valid``, a port register in the first pin channel clocked from a leaf in the west strip 22 um away, nearer than the far-load distance of 40 um. Open. r21: the tree stage takes a far-load move only where the estimate gains 15 ps or mends clock slew over 45 ps (commits 0a95a13, e618388). The top met port skew (37.9 ps) and clock slew (58.5 ps); the slice met port skew (29.7 ps) and has 3 pins at up to 63.8 ps, clocked across a bank whose wire runs through the street. A step that reckons that detour mended them in a trial and cost 48 ps of routed setup (runs/r21 section 9). Open. r22: the slice met port skew (26.8 ps) and has 4 pins at up to 66.3 ps, clocked from the bank-slot gated tree's buffer across a bank; a trial of the far-load step that counts the detour round macros left no clock pin over 54 ps at TT after routing, with routed setup -29.2 ps that the ECO met (runs/r22 section 6, commit 71a0fe0, no full run yet). The top met port skew (38.7 ps) and has 3 header FIFO pins at up to 62.7 ps (r21: met). Open. r23 (runs/r23, the slice alone on be2808b with commit 71a0fe0): the slice met its clock checks, slew 32.0 ps at TT and port skew 45.1 ps; the top's header FIFO pins stay open. r25: the slice meets port skew (45.0 ps) and clock slew (32.0 ps). The top's tree splits every register leaf wider than 30 um (78 in r25) and sizes up a slow clock gate (commit 5f7f094); its clock slew passes, but the line gate, sized from ICGx1 to ICGx2 after the tree, clocks the DRAM write-data registers early, and port skew misses at 54.6 ps at SS (u_evict.line_beat0[90]). Open.
    * - R-10
      - Flat timing missed setup by 65.3 ps on the crossings and hold by 36.6 ps from ``u_slice0``'s ``evict_data`` into the queue SRAM.
      - high
      - Follows R-4 and R-5.
-     - r16 (its final databases, runs/r18 section 3): hold passes at FF in func and shift, setup -108.8 ps at SS in the top, -103.9 ps on crossings and -68.4 ps in each slice. r18, both levels with the threshold-swap ECO (runs/r18 section 6): setup -27.5 ps in the top and -30.1 ps on crossings, slices met; hold -22.0 ps in the top and -7.6 ps on 45 crossing endpoints at FF, since each level's ECO works on its own model of the other. Open. r20 (runs/r20 section 4), r20's top on r19's slices: setup -44.7 ps in the top and -22.2 ps on crossings at SS; hold -29.2 ps in the top and -20.4 ps on 285 crossing endpoints at SS, -10.1 and -7.2 ps at FF. Two causes were read from the paths: each slice view's clock-to-output arc is the latest path, and the earliest is 0.886 (SS) to 0.90 (FF) of it after the 0.95 derate, so the top's SDC gives the views an early derate of 0.88 (commit 12624c9, judged at global route only: 224 more hold buffers); and the slices' clock pins were reached 40 ps earlier on the final layout than at global route, where the trunk was balanced. Flat timing also counts port budgets from the mean over all registers, slices' included, which lies earlier than the top's own registers. Open. r21 (runs/r21 section 10), with the views' early derate and the ECO's trunk step (commit 0a95a13, slice gap -12.1 to +3.9 ps): hold met on every crossing at SS and FF; setup -35.1 ps on 36 crossing endpoints into u_slice3's inputs; hold -23.1 ps at SS on two top inputs. Open. r22 (runs/r22 section 9): hold met on every crossing at SS and FF; setup -46.0 ps on 97 crossing endpoints into u_slice3's write FIFO inputs and -26.0 ps at the top's ``dram_wdata`` outputs as the flat run counts their budget; slices met. Open.
+     - r16 (its final databases, runs/r18 section 3): hold passes at FF in func and shift, setup -108.8 ps at SS in the top, -103.9 ps on crossings and -68.4 ps in each slice. r18, both levels with the threshold-swap ECO (runs/r18 section 6): setup -27.5 ps in the top and -30.1 ps on crossings, slices met; hold -22.0 ps in the top and -7.6 ps on 45 crossing endpoints at FF, since each level's ECO works on its own model of the other. Open. r20 (runs/r20 section 4), r20's top on r19's slices: setup -44.7 ps in the top and -22.2 ps on crossings at SS; hold -29.2 ps in the top and -20.4 ps on 285 crossing endpoints at SS, -10.1 and -7.2 ps at FF. Two causes were read from the paths: each slice view's clock-to-output arc is the latest path, and the earliest is 0.886 (SS) to 0.90 (FF) of it after the 0.95 derate, so the top's SDC gives the views an early derate of 0.88 (commit 12624c9, judged at global route only: 224 more hold buffers); and the slices' clock pins were reached 40 ps earlier on the final layout than at global route, where the trunk was balanced. Flat timing also counts port budgets from the mean over all registers, slices' included, which lies earlier than the top's own registers. Open. r21 (runs/r21 section 10), with the views' early derate and the ECO's trunk step (commit 0a95a13, slice gap -12.1 to +3.9 ps): hold met on every crossing at SS and FF; setup -35.1 ps on 36 crossing endpoints into u_slice3's inputs; hold -23.1 ps at SS on two top inputs. Open. r22 (runs/r22 section 9): hold met on every crossing at SS and FF; setup -46.0 ps on 97 crossing endpoints into u_slice3's write FIFO inputs and -26.0 ps at the top's ``dram_wdata`` outputs as the flat run counts their budget; slices met. Open. r25: flat timing chooses the reference of the top's ports among the top's own registers (commit 8cad807), so the top meets setup and hold there as at its sign-off. Setup at SS misses by 50.6 ps on 9 crossing endpoints into u_slice3 (scan_in and waymask); the slice's views hold scalar setup arcs written at the driving cell's slew, and the top's slice input pins see 40 to 120 ps (runs/r24, section 6). Hold in shift at FF misses by 8.7 ps on the two rst_n endpoints of the top's own sign-off. Open.
 
 5 Status
 ========
@@ -231,5 +231,6 @@ the run that covers it.
 All ten testbench runs pass on the current RTL with ``RETURN_DEPTH`` 4, and
 both models report no error. The figures of DR-2 and DR-12 come from a
 placement with an ideal clock. Routed timing, gate-level runs and the IR
-check have been run at both levels in r14 and at the slice in r15. Neither
-level is signed off, and the open items stand in the sign-off pending list.
+check have been run at both levels in every full run from r14 on. The slice
+signs off in r25. The top does not, and its open items stand in the
+sign-off pending list.

@@ -15,32 +15,31 @@ ways, tags, fill masks, sixteen `fakeram7_256x32` data banks, fill registers
 and read-return buffers). It holds 86 SRAM macros. The specification is
 doc/plan.rst, the port and register description doc/interface.rst.
 
-![Routed slice](runs/img/r22_slice_routed.png)
+![Routed slice](runs/img/r25_slice_routed.png)
 
 ## Targets and results
 
-The RTL was frozen at commit c11f5f0 (runs/r07_rtl_freeze.rst). Two
+The RTL was frozen at commit c11f5f0 (runs/r07_rtl_freeze.rst). Four
 changes have been made since, each with its reason from sign-off timing:
 the eviction queue registers each header before writing it to its row
-(commit 6d5886e, from r10), and `walk_done` is registered where it enters
-the way-mask unit, with the drain snapshot corrected for that edge (commit
-7f85733, from r15). The figures of both levels come from r22
-(runs/r22_port_reference.rst), one call of `make signoff THREADS=12
-TOP_LATE_THREADS=15` in a clean clone of commit 11a4bdb that stopped at
-the slice's global-route gate, brought to commit 4e544ad, whose only
-change is to global route, and called again in the same folder: the
-stages before global route kept their databases, since their inputs had
-not changed, and the slice went to GDS in 28 more minutes and the top in
-85 more. The call ran the `signoff run` of both levels, flat timing, scan
-shift, the four-state run, `make targets` and `make ir-spread`. Commits
-after 4e544ad change the ECO, global route's SRAM hold margin and the tree
-stage's far-load moves (no full run yet), comments, records and this
-file. The slice alone was then run on commit be2808b, which holds those
-changes (r23, runs/r23_slice_head.rst, `make signoff-slice-run
-THREADS=12` in a clean clone, 54 minutes); the slice's sign-off rows give
-its figures, and the top was not built on it. The last column names the
-run of each figure. Neither level is signed off: the open items follow
-the table and stand in signoff/pending.
+(commit 6d5886e, from r10), `walk_done` is registered where it enters the
+way-mask unit, with the drain snapshot corrected for that edge (commit
+7f85733, from r15), the outstanding-write table takes each DRAM AW one edge
+after the AW registers (commit c7859d7, from r22), and the line clock gate
+opens whenever a line may load, with `dram_wready` selecting behind it
+(commit 82011a2, from r24). The figures of both levels come from r25
+(runs/r25_slice_signed_off.rst), one call of `make signoff THREADS=12
+TOP_LATE_THREADS=15` in a clean clone of commit 775a4e2, with the kit and
+the slice's stage databases of r24 in its build folder: the slice's stages
+whose inputs had not changed kept their databases (its global route ran
+again and wrote the same database byte for byte), and its ECO and the whole
+top were built anew. The call ran the `signoff run` of both levels, flat
+timing, scan shift, the four-state run, `make targets` and `make
+ir-spread`, in 3 h 29 min. Commits after 775a4e2 change the top's
+floorplan, which now takes the frozen outline (a95e919, no run yet),
+records and this file. The last column names the run of each figure. The
+slice is signed off; the top is not, and its open items follow the table
+and stand in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -52,113 +51,71 @@ the table and stand in signoff/pending.
 | Slice cells, first synthesis | estimate 24,000 | 26,146 (RETURN_DEPTH 4) | r01 |
 | Top cells, first synthesis | estimate 14,000 | 29,807 | r01 |
 | Slice outline at 52% | near square | 139.32 um square | r07 |
-| Block outline at 54% | about 1.6:1, long edge north | 505.44 x 317.52 um (1.592:1) | r07 |
-| Utilization, final layouts | 52% slice, 54% top | 55.3% slice, 55.1% top (slices at their outline) | r22, `make targets` |
-| Channels between slices | at most 12 um | 11.88 um | r22, `make targets` |
-| SLVT share | at most 28% | slice 6.6%, top 9.0% | r22, `make targets` |
-| `fakeram_256x64` in any netlist | none | none in the synthesized and final netlists | r22, `make targets` |
-| Slice setup, SS, sign-off | met | met at every corner, ports included (+5.2 ps; outputs +8.9 ps) (r21: outputs -13.5 ps on 12) | r23, r22 |
-| Slice hold, sign-off | met | met at SS and TT, -2.7 ps at FF on one SRAM input (r22: -1.1 ps at the same SRAM; r21: -13.1 ps at FF on 46 inputs) | r23 |
-| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | met: port skew 45.1 ps, slew 32.0 ps (r22: 66.3 ps on 4 pins) | r23 |
-| Slice router markers, DRC, LVS | clean | clean (r18: 208 markers, 2 DRC markers, 15 shorts) | r21, r22, r23 |
-| Slice IR drop | at most 0.5% | VDD 0.425%, VSS 0.303% | r23 |
-| Slice power, workload | none set | 130.0 mW | r23 |
-| Top setup, SS, sign-off | met | -17.7 ps on 5 endpoints, from `dram_awready` into the AW address registers (r21: -26.8 ps on 19) | r22 |
-| Top hold, sign-off | met | met at every corner (+3.3 ps at FF) (r21: -6.3 ps at FF on one) | r22 |
-| Top clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | port skew met (38.7 ps), slew up to 62.7 ps on 3 header FIFO pins (r21: met, 58.5 ps) | r22 |
-| Top router markers, DRC, LVS | clean | clean (r20: 50 violations with 12 shorts, 23 DRC markers, 3 LVS shorts) | r21, r22 |
-| Top IR drop | at most 2.5% | VDD 3.75%, VSS 3.97% by the check; 1.01% and 0.97% by `make ir-spread` | r22 |
-| Top power, workload | none set | 554.2 mW | r22 |
-| Flat timing, func, SS | met | slices met; -46.0 ps on 97 crossing endpoints and -26.0 ps on 72 top endpoints (r21: -35.1 ps on 36 crossings) | r22, `make flat-timing` |
-| Flat timing, hold | met | crossings met at SS and FF; in the top -35.9 ps at SS on 3 endpoints, -0.5 ps at FF on 4; in shift -36.5 ps (SS) and -0.5 ps (FF) (r21: -23.1 ps at SS, -6.3 ps at FF) | r22, `make flat-timing` |
-| Scan shift, every chain | every bit right | pass at both levels | r22 |
-| Four-state after reset | no unknown control output | pass | r22 |
-| Sign-off, both levels | SIGNOFF PASS | slice (r23) FAIL on clocks (a pending row that no longer described a miss, removed), open on slack, 27 checks passed; top (r22) FAIL on clocks (no pending row stood; one now does), open on ir, slack, electrical, levels | r23, r22 |
-| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | both levels to GDS, `signoff run` at both, flat timing, scan shift, four-state, targets and `make ir-spread` in one call of 3 h 18 min at 12 and 15 threads, after a first call of 16 minutes that stopped at the slice's global-route gate | r22 |
+| Block outline at 54% | about 1.6:1, long edge north | 505.44 x 317.52 um (1.592:1); r25's floorplan came out 505.87 um wide and missed the outline goal, and now takes the frozen outline (a95e919) | r07, r25 |
+| Utilization, final layouts | 52% slice, 54% top | 55.5% slice, 55.2% top (slices at their outline) | r25, `make targets` |
+| Channels between slices | at most 12 um | 11.88 um | r25, `make targets` |
+| SLVT share | at most 28% | slice 6.9%, top 8.2% | r25, `make targets` |
+| `fakeram_256x64` in any netlist | none | none in the synthesized and final netlists | r25, `make targets` |
+| Slice setup, SS, sign-off | met | met at every corner, ports included (+5.2 ps; outputs +9.0 ps) | r25 |
+| Slice hold, sign-off | met | met at every corner (+2.0 ps at FF) (r23: -2.7 ps at FF on one SRAM input) | r25 |
+| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | met: port skew 45.0 ps, slew 32.0 ps | r25 |
+| Slice router markers, DRC, LVS | clean | clean (r18: 208 markers, 2 DRC markers, 15 shorts) | r21 to r25 |
+| Slice IR drop | at most 0.5% | VDD 0.425%, VSS 0.303% | r25 |
+| Slice power, workload | none set | 130.0 mW | r25 |
+| Top setup, SS, sign-off | met | met at every corner in func (+5.5 ps; outputs +4.6 ps) (r22: -17.7 ps from `dram_awready`) | r25 |
+| Top hold, sign-off | met | met in func (+1.9 ps at FF); in shift -13.4 ps at FF and -6.3 ps at TT on 2 endpoints from `rst_n` | r25 |
+| Top clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | slew met (58.4 ps) (r22: 62.7 ps on 3 pins); port skew 54.6 ps on one register behind the line clock gate (r22: 38.7 ps) | r25 |
+| Top router markers, DRC, LVS | clean | 5 shorts at one spot in the header FIFO after 20 passes, 2 DRC markers there (r21, r22: clean) | r25 |
+| Top IR drop | at most 2.5% | VDD 3.75%, VSS 3.98% by the check; 1.00% and 0.96% by `make ir-spread` | r25 |
+| Top power, workload | none set | 555.1 mW | r25 |
+| Flat timing, func, SS | met | top and slices met; -50.6 ps on 9 crossing endpoints into `u_slice3` (r22: -46.0 ps on 97 crossings) | r25, `make flat-timing` |
+| Flat timing, hold | met | met in func at SS and FF and in shift at SS; in shift at FF -8.7 ps on the top's 2 `rst_n` endpoints | r25, `make flat-timing` |
+| Scan shift, every chain | every bit right | pass at both levels | r25 |
+| Four-state after reset | no unknown control output | pass | r25 |
+| Sign-off, both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 29 checks; top: FAIL on routing, drc, lvs (5 shorts), goals (outline), electrical and record (a stale row and figures, both renewed), open on ir ('tool:'), slack (shift hold) and clocks (port skew), 21 checks passed | r25 |
+| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | both levels to GDS, `signoff run` at both, flat timing, scan shift, four-state, targets and `make ir-spread` in one call of 3 h 29 min at 12 and 15 threads, with r24's slice stage databases in the build folder | r25 |
 
 ## Open items
 
-- Both levels' ECO is made of threshold swaps alone: the kit's RVT, LVT
-  and SLVT cells of one size share outline and pins, so no wire moves and
-  no route is run. `flow/eco_vt.tcl` chooses the swaps (setup, slew, clock
-  slew, hold by slower thresholds, and from commit 2c82d17 hold at an SRAM
-  by its own clock buffer at a faster one) and `flow/eco_vt_apply.tcl` puts
-  them into a fresh read of the routed database and checks that no net
-  lost its wire, since the resizer's session had taken the wires off 339
-  slice nets in r18's first ECO (runs/r18, section 2). In r18 the ECO met
-  the slice's setup (+5.0 ps, from -50.6 ps), and in r19 it took the
-  slice's hold from -5.5 ps to met at SS and TT and -1.3 ps at FF on two
-  endpoints from `scan_in[2]`, whose input buffer is already RVT. The full
-  ECO, whose router routes every net again, runs with `SLICE_ECO=full` or
-  `TOP_ECO=full`. The wire check has not been seen failing on a bad input.
-- The slice routes clean (r21, r22): its global placer holds each pin
-  channel to 25% of its area, so that the channels keep their banks' own
-  logic, and its global route holds back 30% of M2 and M3, 20% of M4 and
-  10% of M5 and routes incrementally after each repair. Before, 180 of its
-  208 markers stood at two channel mouths crossed by the nets of the return
-  buffer's, the eviction's and the pending table's registers (runs/r21,
-  sections 1 to 8).
-- The stages time the slice's ports as sign-off does (r22). Each stage had
-  read its SDC before its parasitics, so its port budgets counted from
-  another register than sign-off's; r21's flow met the ports where sign-off
-  missed them by 13.5 ps of setup and 13.1 ps of hold. The stages now read
-  the SDC on their parasitics, and move the budgets by the reference
-  register's offset from each corner's mean (commit 11a4bdb). Global route
-  also repairs slew once more after its last route. r22's slice meets
-  setup at every corner, its ports included, and has no pin over the slew
-  limit (r21: 11). Hold misses by 1.1 ps at FF at one SRAM input, on a path
-  of RVT cells only, and 4 register clock pins have up to 66.3 ps of slew
-  at TT against 60 ps, clocked across a bank whose wire runs through the
-  street (runs/r22, sections 1 to 4).
-- Three changes after r22 address those two items: the ECO swaps an
-  SRAM's own clock buffer faster where hold misses at that SRAM (commit
-  2c82d17; on r22's routed slice, hold -1.1 to +1.5 ps), global route keeps
-  20 ps of hold at the SRAM inputs (commit a51005e), and the tree stage
-  moves clock loads whose wire must go round a macro (commit 71a0fe0)
-  (runs/r22, sections 5 to 7). The slice alone on them (r23) meets its
-  clock checks (slew 32.0 ps, port skew 45.1 ps) with 27 sign-off checks
-  passed, and misses only hold, by 2.7 ps at FF on one input of the same
-  SRAM, whose bank-slot registers are clocked some 73 ps before it
-  (runs/r23). No full run has used these changes.
-- The top routes clean (r21, r22). Placed at 45% in place of 60%, its
-  header FIFO area holds 41% of its area in cells on r21's final layout
-  (r20: 66%), and the router left no marker after ten passes in r21 and
-  nine in r22 (r20: 50 after 21). The tree stage moves far loads only
-  where the estimate gains 15 ps or mends their clock slew, and the ECO
-  rebalances the slices' trunk on routed parasitics. On r22's slice views,
-  whose eviction outputs now meet their budget, the top meets hold at every
-  corner; setup misses by 17.7 ps on 5 endpoints from `dram_awready` into
-  the AW address registers, 8 pins are over the slew limit (worst
-  366.3 ps), and 3 header FIFO clock pins have up to 62.7 ps of slew at TT
-  against 60 ps (runs/r22, section 8). `dram_wready` gates the line clock
-  gate, whose clock pin comes some 250 ps before the register mean, within
-  the same 420 ps input budget.
+- The slice signs off (r25). Its last miss, hold at an SRAM input fed from
+  a bank-slot register clocked 73 ps before the SRAM, closed in the ECO,
+  which now gives the launching register's own clock buffers a slower
+  threshold where hold still misses (commit ba1ccdc; runs/r24, section 2).
+  Both levels' ECO is made of threshold swaps alone: the kit's RVT, LVT
+  and SLVT cells of one size share outline and pins, so no wire moves
+  (`flow/eco_vt.tcl`, `flow/eco_vt_apply.tcl`). The wire check of the
+  apply step has not been seen failing on a bad input.
+- The top (r25) meets setup and hold in func at every corner, clock slew,
+  the slew limit and levels. Open or failing:
+  - 5 shorts at one spot in the header FIFO, where the gates and root
+    buffers of several header trees, balance and leaf buffers stand within
+    3 um (routing, drc, lvs). Taking the wires off their 8 nets and
+    running the detailed router again on the ECO database cleared them in
+    a trial outside the flow (runs/r25, section 4).
+  - Port skew 54.6 ps at SS on `u_evict.line_beat0[90]`, behind the line
+    clock gate, which the tree stage sizes up after building the tree.
+  - Hold in shift from `rst_n` into two synchronously reset registers of
+    the camera's AW skid buffer, which the flow's SDC leaves untimed.
+  - The outline: r25's floorplan sized the die from the cells, one site
+    column wider than the frozen outline; it now takes the frozen outline
+    (commit a95e919, no run yet).
 - The top's IR item is a fault of the check, and stands in signoff/pending
   with a reason that starts with 'tool:'. A small case
   (tests/cases/ir_block_feed.tcl) shows that its solver ties a hardened
   block's current to one node per supply pin, at the centre of each pin
   shape, so each slice's full-height M5 straps take all of its current at
-  the slice's centre line. With each bump fed over its 16 um pad (commit
-  8ba2055) the check gave 3.76% on VDD and 4.01% on VSS against 2.5%, on
-  an earlier top database with the current grid and r14's power; r16's
-  top, from before the pads, gave 4.17% and 4.50%. `make ir-spread`
-  (`scripts/ir_spread.tcl`) stands in: it solves the top from the flow's
-  own database, bump points and sign-off power with each slice's current
-  drawn along its straps, and gave 1.01% and 0.97% on that earlier database
-  (runs/r16, section 4) and on the tops of r18 and r20, where the check,
-  in version 1.6d, gave 3.75% and 3.97% (runs/r18, section 7; runs/r20,
-  section 6), and on the tops of r21 and r22, with the same figures from
-  both (runs/r21, section 10; runs/r22, section 9).
-- Flat timing of r22's layouts meets hold on every crossing at SS and FF,
-  as r21's did, where r20 missed 285 endpoints by up to 20.4 ps, since the
-  top's SDC gives the slice views an early derate of 0.88 (commit 12624c9)
-  and the ECO rebalances the slices' trunk against the top's registers on
-  routed parasitics (commit 0a95a13). The slices meet setup and hold.
-  Setup misses by 46.0 ps on 97 crossing endpoints and by 26.0 ps on 72 top
-  endpoints, and hold by 35.9 ps at SS on 3 top endpoints. Flat timing
-  counts port budgets from the mean over all registers, the slices'
-  included, so the top's ports can miss there and not at its sign-off
-  (runs/r22, section 9).
+  the slice's centre line. `make ir-spread` (`scripts/ir_spread.tcl`)
+  stands in: it solves the top from the flow's own database, bump points
+  and sign-off power with each slice's current drawn along its straps.
+  On r25's top the check gave 3.75% and 3.98%, and `make ir-spread`
+  gave 1.00% and 0.96%; on the tops of r18 to r22 the figures were the same.
+- Flat timing (r25) counts the top's port budgets from the top's own
+  registers, as its sign-off does (commit 8cad807). Setup misses by
+  50.6 ps on 9 crossing endpoints into `u_slice3`. The slice's timing
+  views hold scalar setup arcs, written at the slice's driving-cell slew,
+  while the top's slice input pins see 40 to 120 ps; where the slice's
+  first cell is slow to such a slew, flat timing finds up to 52.7 ps more
+  than the view allows (runs/r24, section 6).
 - `make handoff` checks every view, and the shift-mode SDC fails its
   check: OpenSTA passes no rising edge through a clock gate whose scan
   enable case analysis holds at 1, so 5,971 endpoints behind the gates are
@@ -166,7 +123,8 @@ the table and stand in signoff/pending.
 - The `cells` settings of the sign-off limits (48,000 for the slice, 28,000
   for the top) are a ceiling of twice each level's estimate. The planned
   sizes are the first-synthesis counts, 26,146 and 29,807 (doc/plan.rst,
-  section 11.1).
+  section 11.1). Sign-off counted 28,862 cells in r25's top, buffers and
+  ties aside, against its bound of 42,000.
 
 ## Using the repository
 
