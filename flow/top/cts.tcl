@@ -349,27 +349,118 @@ puts [format "cts: %d delay buffers, slice registers at %.1f ps, top registers a
   $stage [slice_mean $slice_pins $insertion] [register_mean]]
 detailed_placement
 
+# ---- Registers on inner tree nets --------------------------------------------
+# The tree builder leaves a few registers on an inner net of a tree, beside
+# the buffers of the level below, so that they are clocked a buffer earlier
+# than their neighbours. In r25's top u_evict.line_beat0[90] hung so on the
+# line gate's third level, 54.6 ps before the mean of the port registers at
+# SS against a bound of 46.9 ps, while its neighbours came through a leaf
+# buffer 29.6 ps later. A register on a net that also drives leaf buffers
+# (buffers that drive registers only) moves to the nearest of them if it is
+# clocked more than 15 ps before that leaf's registers, so that it keeps its
+# gate and its tree and gains the missing level.
+proc leaf_net {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || !([string match SDF* $name] || [string match DFF* $name])} {
+      return {}
+    }
+    lappend registers $iterm
+  }
+  return $registers
+}
+
+proc inner_net_registers {} {
+  set moves {}
+  foreach entry [clock_tree_pins] {
+    lassign $entry kind iterm
+    if {$kind ne "register"} continue
+    set net [$iterm getNet]
+    lassign [iterm_xy $iterm] x y
+    set best {}
+    foreach other [$net getITerms] {
+      if {![$other isInputSignal]} continue
+      set inst [$other getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set leaf [[$inst findITerm Y] getNet]
+      if {$leaf eq "NULL" || ![llength [leaf_net $leaf]]} continue
+      lassign [$inst getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance $leaf]
+      }
+    }
+    if {[llength $best]} {
+      lappend moves [list $iterm [lindex $best 1]]
+    }
+  }
+  set moved 0
+  foreach move $moves {
+    lassign $move iterm leaf
+    set before [pin_arrival $iterm]
+    set sum 0.0
+    set loads [leaf_net $leaf]
+    foreach load $loads {
+      set sum [expr {$sum + [pin_arrival $load]}]
+    }
+    set mean [expr {$sum / [llength $loads]}]
+    set name [[$iterm getInst] getName]
+    if {$before >= $mean - 15.0} {
+      puts [format "cts: %s on inner net %s at %.1f ps, leaf %s at %.1f ps, kept" \
+        $name [[$iterm getNet] getName] $before [$leaf getName] $mean]
+      continue
+    }
+    set from [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $leaf
+    estimate_parasitics -placement
+    puts [format "cts: %s moved from inner net %s to leaf %s, %.1f to %.1f ps (leaf at %.1f ps)" \
+      $name $from [$leaf getName] $before [pin_arrival $iterm] $mean]
+    incr moved
+  }
+  puts "cts: [llength $moves] registers on inner tree nets, $moved moved to a leaf"
+}
+inner_net_registers
+
 # ---- Reset synchronizer removal --------------------------------------------
 # In shift, scan_mode bypasses the reset synchronizers, so the tester's reset
 # reaches their RESETN pins straight from the port, and hold repair does not
 # repair removal. Each port's branch to those pins gets delay buffers until
 # removal at the fast corner in shift has 20 ps of margin.
-proc reset_pins {port} {
-  set found {}
+#
+# The bypass gate's input is the port's other branch: through it the reset
+# reaches the D pins of the registers with a synchronous reset. The flow
+# holds scan_mode low, so neither the flow's hold repair nor the removal step
+# saw those paths, and in r25's top sign-off they missed hold in shift by
+# 13.4 ps at FF (rst_n to u_camera.u_aw_skid.skid_valid and out_valid),
+# where this stage's placement estimate on r25's tree gave -1.2 ps. That
+# branch gets delay buffers too, until hold through it in shift at the fast
+# corner has 35 ps of margin on the estimate. scan_mode holds the bypass gate's output in
+# func, so these buffers are timed in shift alone, where the reset's setup
+# budget is 3 us.
+proc reset_loads {port} {
+  set resetn {}
+  set bypass {}
   set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
   while {[llength $nets]} {
     set nets [lassign $nets net]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
       if {[string match BUF* [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       } elseif {[[$iterm getMTerm] getName] eq "RESETN"} {
-        lappend found [sta::find_pin [$inst getName]/RESETN]
+        lappend resetn $pin
+      } else {
+        lappend bypass $pin
       }
     }
   }
-  return $found
+  return [list $resetn $bypass]
 }
 
 # The flow constraints launch the resets at the ideal clock edge and drop
@@ -388,31 +479,67 @@ proc shift_removal {pins launch} {
   return $worst
 }
 
+# Hold through the bypass branch, read with shift's scan_mode and scan_en.
+proc shift_bypass_hold {pins launch} {
+  set ports [get_ports [list rst_n presetn]]
+  set_case_analysis 1 [get_ports scan_mode]
+  set_case_analysis 1 [get_ports scan_en]
+  unset_path_exceptions -hold -from $ports
+  set worst inf
+  foreach path [find_timing_paths -path_delay min -scenes fast -through $pins \
+                  -group_path_count 20 -endpoint_path_count 1] {
+    set worst [expr {min($worst, 1e12 * [$path slack] + $launch)}]
+  }
+  set_false_path -hold -from $ports
+  set_case_analysis 0 [get_ports scan_mode]
+  unset_case_analysis [get_ports scan_en]
+  return $worst
+}
+
+proc delay_branch {port kind pins measure launch margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set first [$block findInst [sta::get_full_name [[lindex $pins 0] instance]]]
+  set term [string range [set full [sta::get_full_name [lindex $pins 0]]] [expr {[string last / $full] + 1}] end]
+  lassign [$first getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set slack [$measure $pins $launch]
+  set before $slack
+  set stages 0
+  while {$slack < $margin && $stages < 12} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins -location $location \
+      -buffer_name reset_delay_${kind}_${port} -net_name reset_delay_${kind}_${port}
+    set delay [[[$first findITerm $term] getNet] getFirstOutput]
+    [$delay getInst] setDoNotTouch 1
+    estimate_parasitics -placement
+    set slack [$measure $pins $launch]
+    incr stages
+  }
+  puts [format "cts: %s to %d %s pins, %d delay buffers, shift %s at the fast corner %.1f to %.1f ps" \
+    $port [llength $pins] $kind $stages [expr {$kind eq "removal" ? "removal" : "hold"}] $before $slack]
+}
+
 foreach port {rst_n presetn} {
-  set pins [reset_pins $port]
-  if {![llength $pins]} {
+  lassign [reset_loads $port] resetn bypass
+  if {![llength $resetn]} {
     error "cts: no RESETN pin reached from $port through buffers"
   }
   sta::worst_slack_cmd max
-  set clock_pin [sta::find_pin [sta::get_full_name [[lindex $pins 0] instance]]/CLK]
+  set clock_pin [sta::find_pin [sta::get_full_name [[lindex $resetn 0] instance]]/CLK]
   set clock [lindex [dict keys [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]] 0]
   set reference [lindex [at_mean_arrival $clock] end]
   set launch [expr {1e12 * [dict get [::clock_arrival::edges [lindex [$reference vertices] 0] rise min] [list $clock fast rise]]}]
-  lassign [[$block findInst [sta::get_full_name [[lindex $pins 0] instance]]] getLocation] x y
-  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  set removal [shift_removal $pins $launch]
-  set stages 0
-  while {$removal < 20.0 && $stages < 12} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins -location $location \
-      -buffer_name reset_delay_${port} -net_name reset_delay_${port}
-    set delay [[[[$block findInst [sta::get_full_name [[lindex $pins 0] instance]]] findITerm RESETN] getNet] getFirstOutput]
-    [$delay getInst] setDoNotTouch 1
-    estimate_parasitics -placement
-    set removal [shift_removal $pins $launch]
-    incr stages
+  delay_branch $port removal $resetn shift_removal $launch 20.0
+  # insert_buffer takes the loads of one net at a time
+  set groups [dict create]
+  foreach pin $bypass {
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
   }
-  puts [format "cts: %s to %d RESETN pins, %d delay buffers, shift removal at the fast corner %.1f ps" \
-    $port [llength $pins] $stages $removal]
+  set index 0
+  dict for {net pins} $groups {
+    delay_branch $port bypass$index $pins shift_bypass_hold $launch 35.0
+    incr index
+  }
 }
 
 # ---- Timing repair ---------------------------------------------------------

@@ -1,0 +1,121 @@
+# ============================================================================
+# route_repair.tcl  Reroute of the nets that the detailed router left in
+#                   violation, after the top's detailed route
+# ============================================================================
+
+# r25's top ended its 20 router passes with 5 shorts at one spot among the
+# header FIFO's clock gates and buffers, and the count had stopped falling.
+# Taking the wires off the 8 nets named in those markers and running the
+# router again on that database cleared them in 12 passes (44 minutes at 4
+# threads). This stage does the same: it reads the router's report, and while
+# markers remain, for up to ROUTE_REPAIR_ROUNDS rounds (2 unless set), it
+# takes the wires off every signal net named in a marker, updates the global
+# route of those nets and runs the router again. Power nets keep their wires,
+# since the grid is fixed. With no marker in the report the stage changes
+# nothing. The database, parasitics and reports of the route stage are
+# written again after a repair.
+
+source [file dirname [info script]]/../corners.tcl
+set out_dir $::env(STAGE_DIR)
+set report  $out_dir/route_drc.rpt
+
+# Signal nets named in the router's markers, and the marker count. A marker
+# line that this parser does not read stops the stage.
+proc marker_nets {report} {
+  if {![file exists $report]} {
+    error "route_repair: no router report $report"
+  }
+  set handle [open $report r]
+  set nets [dict create]
+  set markers 0
+  while {[gets $handle line] >= 0} {
+    set line [string trim $line]
+    if {$line eq ""} continue
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    } elseif {[string match "srcs:*" $line]} {
+      foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
+        if {[regexp {^net:(.+)$} $source -> net] && $net ni {VDD VSS}} {
+          dict set nets $net 1
+        }
+      }
+    } elseif {![string match "bbox*" $line] && ![string match "comment*" $line]} {
+      close $handle
+      error "route_repair: unread line in $report: $line"
+    }
+  }
+  close $handle
+  return [list $markers [dict keys $nets]]
+}
+
+lassign [marker_nets $report] markers nets
+if {$markers == 0} {
+  puts "route_repair: no router marker, nothing to repair"
+  exit 0
+}
+
+read_db $out_dir/route.odb
+setup_routing
+set block  [ord::get_db_block]
+set rounds [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] ? $::env(ROUTE_REPAIR_ROUNDS) : 2}]
+set passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : 20}]
+set history {}
+for {set round 1} {$round <= $rounds && $markers > 0} {incr round} {
+  if {![llength $nets]} {
+    puts "route_repair: $markers markers name no signal net, no repair"
+    break
+  }
+  global_route -start_incremental
+  set cleared 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "route_repair: net $name of a marker is not in the design"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  global_route -end_incremental
+  puts "route_repair: round $round, $markers markers, wires taken off $cleared of [llength $nets] nets"
+  detailed_route \
+    -output_drc     $report \
+    -droute_end_iter $passes \
+    -verbose        1
+  set after [drt::detailed_route_num_drvs]
+  lappend history [list $round $markers [llength $nets] $after]
+  lassign [marker_nets $report] markers nets
+  if {$markers != $after} {
+    error "route_repair: the router counts $after markers and its report $markers"
+  }
+}
+
+check_antennas -report_file $out_dir/route_antenna.rpt
+set antenna_nets [ant::antenna_violation_count]
+if {$antenna_nets > 0} {
+  error "route_repair: $antenna_nets nets break antenna rules"
+}
+
+global_connect
+write_db $out_dir/route.odb
+
+# ---- Reports, as the route stage writes them ---------------------------------
+set ::clock_tree_built 1
+extract_routed $out_dir/route.spef
+read_constraints $::env(SDC) func
+require_constrained
+write_summary $out_dir/route_summary.txt "after detailed route and repair, extracted parasitics"
+set handle [open $out_dir/route_summary.txt a]
+puts $handle [format "%-28s %10d" "router DRC markers" $markers]
+puts $handle [format "%-28s %10d" "router passes (limit)" $passes]
+foreach entry $history {
+  lassign $entry round before count after
+  puts $handle [format "%-28s %10s" "repair round $round" "$before markers, $count nets, $after after"]
+}
+puts $handle [format "%-28s %10d" "antenna violations" $antenna_nets]
+close $handle
+write_clock_report $out_dir/route_clock.rpt "after detailed route and repair"
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/route_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/route_hold.rpt
