@@ -26,7 +26,7 @@ HANDOFF_VIEWS      := $(HANDOFF_DIR)/bayberry_slc.lef \
 HANDOFF_ENV        := THREADS=$(HANDOFF_THREADS) KIT_DIR=$(KIT_DIR) TOP_DB=$(HANDOFF_DB) TOP_SPEF=$(HANDOFF_SPEF) \
   HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_MACROS=$(HANDOFF_MACROS) SLICE_VIEWS_DIR=$(HANDOFF_SLICE)
 HANDOFF_OPENROAD   := openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS) flow/top/handoff_views.tcl
-HANDOFF_INPUTS     := flow/top/handoff_views.tcl flow/procs.tcl $(KIT_FILES) $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
+HANDOFF_INPUTS     := flow/top/handoff_views.tcl flow/view_checks.tcl flow/procs.tcl $(KIT_FILES) $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
   $(foreach role,$(HANDOFF_ROLES),$(HANDOFF_SLICE)/slc_slice_$(role).lib) $(HANDOFF_MACRO_LIBS)
 
 # The finished top is the one that sign-off judges, built on the slice's final
@@ -40,17 +40,20 @@ handoff-top:
 
 # ---- Abstract, timing models and SDC -----------------------------------------
 # TOP_VIEWS=1 asks the top's SDC to leave the driving cell off its clock
-# ports. The script stops if one is still there. The shift session writes
-# only its SDC.
+# ports. The script stops if one is still there. A model session per corner
+# writes that corner's timing model; the func and shift sessions write their
+# mode's SDC, and func the abstract.
 handoff-views: $(HANDOFF_STAGE)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_TOP_DIR)/logs
 	@$(RUN_STAGE) --name handoff-views --stamp $(HANDOFF_TOP_DIR)/handoff_views.stamp --log $(HANDOFF_TOP_DIR)/logs/handoff_views.log \
 	  --inputs $(HANDOFF_INPUTS) \
 	  --outputs $(HANDOFF_VIEWS) \
 	  -- sh -c 'for corner in $(HANDOFF_CORNERS); do \
-	       env $(HANDOFF_ENV) TOP_VIEWS=1 HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_OPENROAD) || exit 1; \
+	       env $(HANDOFF_ENV) TOP_VIEWS=1 HANDOFF_CORNER=$$corner HANDOFF_MODE=model HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_OPENROAD) || exit 1; \
 	     done; \
-	     env $(HANDOFF_ENV) TOP_VIEWS=1 HANDOFF_CORNER=SS HANDOFF_MODE=shift HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_OPENROAD)'
+	     for mode in $(HANDOFF_MODES); do \
+	       env $(HANDOFF_ENV) TOP_VIEWS=1 HANDOFF_CORNER=SS HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_OPENROAD) || exit 1; \
+	     done'
 
 # ---- Copies ------------------------------------------------------------------
 # The slice views are the ones that the top was built on, and its GDS the one

@@ -54,7 +54,7 @@ TOP_SLICE_CORNERS := SS TT FF
 slice-views: $(TOP_SLICE_STAGE) ## Abstract LEF and timing models of the slice
 	@mkdir -p $(TOP_DIR)/logs
 	@$(RUN_STAGE) --name slice-views --stamp $(TOP_SLICE_VIEWS)/views.stamp --log $(TOP_DIR)/logs/slice_views.log \
-	  --inputs flow/top/slice_views.tcl $(KIT_FILES) $(TOP_SLICE_DB) $(TOP_SLICE_SPEF) constraints/slc_slice.sdc \
+	  --inputs flow/top/slice_views.tcl flow/view_checks.tcl $(KIT_FILES) $(TOP_SLICE_DB) $(TOP_SLICE_SPEF) constraints/slc_slice.sdc \
 	  --outputs $(TOP_SLICE_VIEWS)/slc_slice.lef $(foreach role,slow typical fast,$(TOP_SLICE_VIEWS)/slc_slice_$(role).lib) \
 	  -- sh -c 'for corner in $(TOP_SLICE_CORNERS); do \
 	       env $(TOP_ENV) SLICE_DB=$(TOP_SLICE_DB) SLICE_SPEF=$(TOP_SLICE_SPEF) SLICE_PROPAGATED=$(TOP_SLICE_TREE) SLICE_SDC=constraints/slc_slice.sdc SLICE_CORNER=$$corner \

@@ -6,6 +6,7 @@
 # the slow clock-to-output and hide hold misses in the chip.
 source $::env(KIT_DIR)/kit.tcl
 source [file dirname [info script]]/../procs.tcl
+source [file dirname [info script]]/../view_checks.tcl
 set_thread_count $::env(THREADS)
 set views_dir $::env(HANDOFF_DIR)
 file mkdir $views_dir
@@ -32,10 +33,16 @@ read_liberty $::env(SLICE_VIEWS_DIR)/slc_slice_$role($corner).lib
 
 read_db $::env(TOP_DB)
 
-set mode func
+# HANDOFF_MODE func or shift writes that mode's SDC, and model the timing
+# model, which is timed in func.
+set part func
 if {[info exists ::env(HANDOFF_MODE)]} {
-  set mode $::env(HANDOFF_MODE)
+  set part $::env(HANDOFF_MODE)
 }
+if {$part ni {func shift model}} {
+  error "handoff_views: unknown HANDOFF_MODE $part"
+}
+set mode [expr {$part eq "model" ? "func" : $part}]
 
 # A block without a timing view would drop out of the model unnoticed
 foreach inst [[ord::get_db_block] getInsts] {
@@ -45,7 +52,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-if {$corner eq "SS" && $mode eq "func"} {
+if {$corner eq "SS" && $part eq "func"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/bayberry_slc.lef
 }
 
@@ -56,7 +63,16 @@ read_spef $::env(TOP_SPEF)
 
 set ::clock_tree_built  1
 set ::env(SIGNOFF_MODE) $mode
-read_constraints $::env(HANDOFF_SDC) $mode
+if {$part eq "model"} {
+  # The model's check arcs are tabled over the input slew (view_checks.tcl),
+  # which a driving cell on the data inputs would fix, so the drivers are
+  # held back in this session. The func session writes the SDC with them.
+  without_input_drivers {
+    read_constraints $::env(HANDOFF_SDC) $mode
+  }
+} else {
+  read_constraints $::env(HANDOFF_SDC) $mode
+}
 
 # Only the model's mode stops here. The shift SDC is written as it stands,
 # and check-handoff judges it with the other views.
@@ -100,15 +116,18 @@ if {[llength $driven]} {
 puts "handoff_views: no driving cell on clock ports [join $clock_ports {, }]"
 
 # The constraints as applied go with the views, since the SDC in the
-# repository reads the sign-off tool's helper procedures. Only func gets a
-# timing model.
-if {$corner eq "SS"} {
-  write_sdc -no_timestamp $views_dir/bayberry_slc_$mode.sdc
-}
-if {$mode ne "func"} {
+# repository reads the sign-off tool's helper procedures.
+if {$part ne "model"} {
+  if {$corner eq "SS"} {
+    write_sdc -no_timestamp $views_dir/bayberry_slc_$mode.sdc
+  }
   exit
 }
 
 # ---- Timing model ----------------------------------------------------------
-write_timing_model -library_name bayberry_slc_$role($corner) -cell_name bayberry_slc \
-  $views_dir/bayberry_slc_$role($corner).lib
+# Check arcs timed with the SDC's derates and tabled over the input slew
+# (view_checks.tcl)
+set_input_transition [lindex $view_check_slews 1] [all_inputs -no_clocks]
+set model $views_dir/bayberry_slc_$role($corner).lib
+write_timing_model -library_name bayberry_slc_$role($corner) -cell_name bayberry_slc $model.model
+table_check_arcs $model "handoff_views: $corner"
