@@ -81,7 +81,7 @@ grt-slice: cts-slice ## Global route and repair; fails on overflow or missed tim
 
 route-slice: grt-slice ## Detailed route, antenna check, extracted timing
 	@$(RUN_STAGE) --name route-slice --stamp $(SLICE_DIR)/route.stamp --log $(SLICE_DIR)/route.log \
-	  --inputs flow/route.tcl $(SLICE_SDC) $(SLICE_LATE) $(SLICE_DIR)/grt.odb \
+	  --inputs flow/route.tcl flow/route_reports.tcl $(SLICE_SDC) $(SLICE_LATE) $(SLICE_DIR)/grt.odb \
 	  --outputs $(SLICE_DIR)/route.odb $(SLICE_DIR)/route_summary.txt \
 	  -- env $(SLICE_ENV) SDC=$(SLICE_SDC) openroad -no_init -exit flow/route.tcl
 	@cat $(SLICE_DIR)/route_summary.txt

@@ -137,30 +137,11 @@ for {set round 1} {$round <= $rounds && $markers > 0} {incr round} {
   }
 }
 
-check_antennas -report_file $out_dir/route_antenna.rpt
-set antenna_nets [ant::antenna_violation_count]
-if {$antenna_nets > 0} {
-  error "route_repair: $antenna_nets nets break antenna rules"
-}
-
-global_connect
-write_db $out_dir/route.odb
-
-# ---- Reports, as the route stage writes them ---------------------------------
-set ::clock_tree_built 1
-extract_routed $out_dir/route.spef
-read_constraints $::env(SDC) func
-require_constrained
-write_summary $out_dir/route_summary.txt "after detailed route and repair, extracted parasitics"
-set handle [open $out_dir/route_summary.txt a]
-puts $handle [format "%-28s %10d" "router DRC markers" $markers]
-puts $handle [format "%-28s %10d" "router passes (limit)" $passes]
+# ---- Antennas, database and reports, as the route stage writes them ----------
+source [file dirname [info script]]/../route_reports.tcl
+set lines {}
 foreach entry $history {
   lassign $entry round before count after
-  puts $handle [format "%-28s %10s" "repair round $round" "$before markers, $count nets, $after after"]
+  lappend lines "repair round $round" "$before markers, $count nets, $after after"
 }
-puts $handle [format "%-28s %10d" "antenna violations" $antenna_nets]
-close $handle
-write_clock_report $out_dir/route_clock.rpt "after detailed route and repair"
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/route_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/route_hold.rpt
+finish_route $out_dir route_repair "after detailed route and repair" $markers $passes $lines
