@@ -177,8 +177,8 @@ the run that covers it.
    * - R-1
      - Detailed route stopped after ten passes while the top's marker count still halved each pass (1,284, 998, 504), and five more passes took it to 139.
      - medium
-     - The router runs up to 20 passes and stops early at zero. Each pass's count is in the stage log.
-     - r15 slice: 249 markers after 20 passes against 2,324 after ten in r14, but the route took 119 minutes and the router's schedule raised the count in pass 17. r16 slice: 208 markers, 134 minutes, the count raised from 374 to 1,322 in the 18th pass. r18 slice: 208 markers after 119 minutes at 12 threads, from 248 to 912 in the 18th pass. The pass limit stays open for run time. r20 top: 50 markers after 20 passes in 105 minutes at 15 threads (r18: 56 in 121). A detailed route run again on r19's routed slice keeps the existing wires (once the nets of pins without access lose theirs), but went from 208 to 329 and 308 markers in five passes, so the route is not continued that way. r21 (runs/r21): with the pin channels kept for their banks and the held-back capacity at global route, the slice's route left no marker after 11 passes in 17 minutes and the top's after 10 passes in 30 minutes, both at full run threads.
+     - The router runs up to 20 passes and stops early at zero. Each pass's count is in the stage log. The top's route stage ends with a repair that takes the wires off the nets of the remaining markers, and from commit c6c6b20 off the small nets of the cells round them, and routes again, up to three rounds.
+     - r15 slice: 249 markers after 20 passes against 2,324 after ten in r14, but the route took 119 minutes and the router's schedule raised the count in pass 17. r16 slice: 208 markers, 134 minutes, the count raised from 374 to 1,322 in the 18th pass. r18 slice: 208 markers after 119 minutes at 12 threads, from 248 to 912 in the 18th pass. The pass limit stays open for run time. r20 top: 50 markers after 20 passes in 105 minutes at 15 threads (r18: 56 in 121). A detailed route run again on r19's routed slice keeps the existing wires (once the nets of pins without access lose theirs), but went from 208 to 329 and 308 markers in five passes, so the route is not continued that way. r21 (runs/r21): with the pin channels kept for their banks and the held-back capacity at global route, the slice's route left no marker after 11 passes in 17 minutes and the top's after 10 passes in 30 minutes, both at full run threads. r26 (runs/r26): the top's route left 2 markers after 20 passes (a header clock gate's clock net against VDD, and a net against an SRAM's obstruction), and a repair stage that takes the wires off the nets that markers name and routes again (flow/top/route_repair.tcl, commit 718394a) left both in two rounds. On r25's routed top the same stage cleared its 5 shorts in one round. From commit c6c6b20 each round also takes the wires off the small nets of the cells round each marker. Open.
    * - R-2
      - 1,689 of the slice's 2,324 router markers lay along the south bank row's top edge, where lane 0's bank pins in the west channel and the first inner channel met the nets turning into the street.
      - high
@@ -197,8 +197,8 @@ the run that covers it.
    * - R-5
      - The top missed setup by 64.9 ps from ``u_slice3`` into the drain counter, and the trunk reached ``u_slice3`` last, since each slice's buffer was driven from the port.
      - high
-     - The trunk runs from the port to one buffer at the centre of the four clock pins. ``walk_done`` is registered where it enters ``u_waymask``, and the drain snapshot takes the registered in-flight count less the edge's B response, so the slices' ``walk_done`` wires and the take arbiter are off the drain counters' path. DRAIN and the acknowledge come one edge later.
-     - r15 top: setup -34.1 ps after the tree against -114.6 ps, -108.0 ps at global route against -145.2 ps, on the path from ``walk_done``. With the RTL change (partial run on r15's slice views), none of the five worst setup paths at global route ends at the drain counters, and the worst is -98.9 ps from a return FIFO's count into the slices' ``ret_credit``. All ten testbench runs pass. r22 (runs/r22 section 8): top setup -17.7 ps at sign-off on 5 endpoints from ``dram_awready`` into the AW address registers (r21: -26.8 ps from ``u_slice2``'s ``evict_valid``, whose slice output now meets its budget). ``dram_wready`` reaches the line clock gate's enable, whose clock comes some 250 ps before the register mean, within the same 420 ps input budget. Open. r25: the outstanding-write table takes each AW one edge after the AW registers (commit c7859d7), and the line clock gate opens whenever a line may load, with dram_wready selecting behind it (commit 82011a2). The top's setup at global route went from -50.3 ps (r24, same slice) to -6.8 ps, and sign-off meets setup and hold in func at every corner. Hold in shift misses by 13.4 ps at FF on two endpoints from rst_n into the AW skid buffer's synchronously reset registers. Open.
+     - The trunk runs from the port to one buffer at the centre of the four clock pins. ``walk_done`` is registered where it enters ``u_waymask``, and the drain snapshot takes the registered in-flight count less the edge's B response, so the slices' ``walk_done`` wires and the take arbiter are off the drain counters' path. DRAIN and the acknowledge come one edge later. The tree stage delays the reset ports' bypass branch, through which rst_n reaches synchronously reset registers in shift, until hold in shift has 35 ps on the estimate.
+     - r15 top: setup -34.1 ps after the tree against -114.6 ps, -108.0 ps at global route against -145.2 ps, on the path from ``walk_done``. With the RTL change (partial run on r15's slice views), none of the five worst setup paths at global route ends at the drain counters, and the worst is -98.9 ps from a return FIFO's count into the slices' ``ret_credit``. All ten testbench runs pass. r22 (runs/r22 section 8): top setup -17.7 ps at sign-off on 5 endpoints from ``dram_awready`` into the AW address registers (r21: -26.8 ps from ``u_slice2``'s ``evict_valid``, whose slice output now meets its budget). ``dram_wready`` reaches the line clock gate's enable, whose clock comes some 250 ps before the register mean, within the same 420 ps input budget. Open. r25: the outstanding-write table takes each AW one edge after the AW registers (commit c7859d7), and the line clock gate opens whenever a line may load, with dram_wready selecting behind it (commit 82011a2). The top's setup at global route went from -50.3 ps (r24, same slice) to -6.8 ps, and sign-off meets setup and hold in func at every corner. Hold in shift misses by 13.4 ps at FF on two endpoints from rst_n into the AW skid buffer's synchronously reset registers. Open. r26: the tree stage delays the reset ports' bypass branch until hold in shift has 35 ps on the estimate (commit 718394a); the top meets setup and hold in func and shift at every corner, hold +2.5 ps at FF, removal +23.0 ps.
    * - R-6
      - The top's IR check gave 4.18% and 4.51% against 2.5%, worst at each slice's centre, where the check feeds each slice's current, while the top's own cells saw 1.54%.
      - high
@@ -217,13 +217,13 @@ the run that covers it.
    * - R-9
      - Port skew of 55.4 ps in the slice and 48.4 ps at the top against 46.9 ps, and 64.7 ps of clock slew on two slice pins against 60 ps.
      - medium
-     - A far-load copy stands no further than the far distance from its feed. The slice's tree also moves loads whose clock wire must go round a macro (commit 71a0fe0); the top's splits register leaves wider than 30 um and sizes up clock gates with a slow output (commit 5f7f094).
-     - r15 slice: port skew met, 13 clock pins at up to 65.3 ps. r16 slice: 20 pins at up to 65.3 ps. The top's far-load copy held at the far distance left 148.9 ps of slew at a return FIFO's registers, and from commit b72bf66 copies are fed through repeaters (46.9 ps at global route, r16 section 4.1). r16's routed top (before b72bf66): port skew met, one pin at 89.4 ps, on that return FIFO. r18 slice: port skew met, one pin at 63.1 ps (runs/r18). r18's top (runs/r18 section 7): clock slew met (51.9 ps) and port skew met (43.6 ps). r20's top, with routability-driven placement: slew met, port skew 101.8 ps at the camera's AW skid registers, 84 of 1,906 over, whose leaf the far-load step put behind a copy and a repeater that add 64.9 ps at SS (runs/r20 section 6). The slice's one pin at 63.1 ps is ``u_pending.done_valid``, a port register in the first pin channel clocked from a leaf in the west strip 22 um away, nearer than the far-load distance of 40 um. Open. r21: the tree stage takes a far-load move only where the estimate gains 15 ps or mends clock slew over 45 ps (commits 0a95a13, e618388). The top met port skew (37.9 ps) and clock slew (58.5 ps); the slice met port skew (29.7 ps) and has 3 pins at up to 63.8 ps, clocked across a bank whose wire runs through the street. A step that reckons that detour mended them in a trial and cost 48 ps of routed setup (runs/r21 section 9). Open. r22: the slice met port skew (26.8 ps) and has 4 pins at up to 66.3 ps, clocked from the bank-slot gated tree's buffer across a bank; a trial of the far-load step that counts the detour round macros left no clock pin over 54 ps at TT after routing, with routed setup -29.2 ps that the ECO met (runs/r22 section 6, commit 71a0fe0, no full run yet). The top met port skew (38.7 ps) and has 3 header FIFO pins at up to 62.7 ps (r21: met). Open. r23 (runs/r23, the slice alone on be2808b with commit 71a0fe0): the slice met its clock checks, slew 32.0 ps at TT and port skew 45.1 ps; the top's header FIFO pins stay open. r25: the slice meets port skew (45.0 ps) and clock slew (32.0 ps). The top's tree splits every register leaf wider than 30 um (78 in r25) and sizes up a slow clock gate (commit 5f7f094); its clock slew passes, but the line gate, sized from ICGx1 to ICGx2 after the tree, clocks the DRAM write-data registers early, and port skew misses at 54.6 ps at SS (u_evict.line_beat0[90]). Open.
+     - A far-load copy stands no further than the far distance from its feed. The slice's tree also moves loads whose clock wire must go round a macro (commit 71a0fe0); the top's splits register leaves wider than 30 um and sizes up clock gates with a slow output (commit 5f7f094). A register left on an inner tree net moves to the nearest leaf of that net (commit 718394a).
+     - r15 slice: port skew met, 13 clock pins at up to 65.3 ps. r16 slice: 20 pins at up to 65.3 ps. The top's far-load copy held at the far distance left 148.9 ps of slew at a return FIFO's registers, and from commit b72bf66 copies are fed through repeaters (46.9 ps at global route, r16 section 4.1). r16's routed top (before b72bf66): port skew met, one pin at 89.4 ps, on that return FIFO. r18 slice: port skew met, one pin at 63.1 ps (runs/r18). r18's top (runs/r18 section 7): clock slew met (51.9 ps) and port skew met (43.6 ps). r20's top, with routability-driven placement: slew met, port skew 101.8 ps at the camera's AW skid registers, 84 of 1,906 over, whose leaf the far-load step put behind a copy and a repeater that add 64.9 ps at SS (runs/r20 section 6). The slice's one pin at 63.1 ps is ``u_pending.done_valid``, a port register in the first pin channel clocked from a leaf in the west strip 22 um away, nearer than the far-load distance of 40 um. Open. r21: the tree stage takes a far-load move only where the estimate gains 15 ps or mends clock slew over 45 ps (commits 0a95a13, e618388). The top met port skew (37.9 ps) and clock slew (58.5 ps); the slice met port skew (29.7 ps) and has 3 pins at up to 63.8 ps, clocked across a bank whose wire runs through the street. A step that reckons that detour mended them in a trial and cost 48 ps of routed setup (runs/r21 section 9). Open. r22: the slice met port skew (26.8 ps) and has 4 pins at up to 66.3 ps, clocked from the bank-slot gated tree's buffer across a bank; a trial of the far-load step that counts the detour round macros left no clock pin over 54 ps at TT after routing, with routed setup -29.2 ps that the ECO met (runs/r22 section 6, commit 71a0fe0, no full run yet). The top met port skew (38.7 ps) and has 3 header FIFO pins at up to 62.7 ps (r21: met). Open. r23 (runs/r23, the slice alone on be2808b with commit 71a0fe0): the slice met its clock checks, slew 32.0 ps at TT and port skew 45.1 ps; the top's header FIFO pins stay open. r25: the slice meets port skew (45.0 ps) and clock slew (32.0 ps). The top's tree splits every register leaf wider than 30 um (78 in r25) and sizes up a slow clock gate (commit 5f7f094); its clock slew passes, but the line gate, sized from ICGx1 to ICGx2 after the tree, clocks the DRAM write-data registers early, and port skew misses at 54.6 ps at SS (u_evict.line_beat0[90]). Open. r26: a register that the tree leaves on an inner net moves to a leaf of that net (commit 718394a; r25's miss was such a register). The top meets port skew (43.7 ps at SS) and clock slew (56.9 ps at TT); both levels meet their clock checks.
    * - R-10
      - Flat timing missed setup by 65.3 ps on the crossings and hold by 36.6 ps from ``u_slice0``'s ``evict_data`` into the queue SRAM.
      - high
-     - Follows R-4 and R-5.
-     - r16 (its final databases, runs/r18 section 3): hold passes at FF in func and shift, setup -108.8 ps at SS in the top, -103.9 ps on crossings and -68.4 ps in each slice. r18, both levels with the threshold-swap ECO (runs/r18 section 6): setup -27.5 ps in the top and -30.1 ps on crossings, slices met; hold -22.0 ps in the top and -7.6 ps on 45 crossing endpoints at FF, since each level's ECO works on its own model of the other. Open. r20 (runs/r20 section 4), r20's top on r19's slices: setup -44.7 ps in the top and -22.2 ps on crossings at SS; hold -29.2 ps in the top and -20.4 ps on 285 crossing endpoints at SS, -10.1 and -7.2 ps at FF. Two causes were read from the paths: each slice view's clock-to-output arc is the latest path, and the earliest is 0.886 (SS) to 0.90 (FF) of it after the 0.95 derate, so the top's SDC gives the views an early derate of 0.88 (commit 12624c9, judged at global route only: 224 more hold buffers); and the slices' clock pins were reached 40 ps earlier on the final layout than at global route, where the trunk was balanced. Flat timing also counts port budgets from the mean over all registers, slices' included, which lies earlier than the top's own registers. Open. r21 (runs/r21 section 10), with the views' early derate and the ECO's trunk step (commit 0a95a13, slice gap -12.1 to +3.9 ps): hold met on every crossing at SS and FF; setup -35.1 ps on 36 crossing endpoints into u_slice3's inputs; hold -23.1 ps at SS on two top inputs. Open. r22 (runs/r22 section 9): hold met on every crossing at SS and FF; setup -46.0 ps on 97 crossing endpoints into u_slice3's write FIFO inputs and -26.0 ps at the top's ``dram_wdata`` outputs as the flat run counts their budget; slices met. Open. r25: flat timing chooses the reference of the top's ports among the top's own registers (commit 8cad807), so the top meets setup and hold there as at its sign-off. Setup at SS misses by 50.6 ps on 9 crossing endpoints into u_slice3 (scan_in and waymask); the slice's views hold scalar setup arcs written at the driving cell's slew, and the top's slice input pins see 40 to 120 ps (runs/r24, section 6). Hold in shift at FF misses by 8.7 ps on the two rst_n endpoints of the top's own sign-off. Open.
+     - Follows R-4 and R-5. The slice views' check arcs are timed with the SDC's derates and tabled over the input slew (flow/view_checks.tcl), with a 160 ps slew limit on the slices' inputs.
+     - r16 (its final databases, runs/r18 section 3): hold passes at FF in func and shift, setup -108.8 ps at SS in the top, -103.9 ps on crossings and -68.4 ps in each slice. r18, both levels with the threshold-swap ECO (runs/r18 section 6): setup -27.5 ps in the top and -30.1 ps on crossings, slices met; hold -22.0 ps in the top and -7.6 ps on 45 crossing endpoints at FF, since each level's ECO works on its own model of the other. Open. r20 (runs/r20 section 4), r20's top on r19's slices: setup -44.7 ps in the top and -22.2 ps on crossings at SS; hold -29.2 ps in the top and -20.4 ps on 285 crossing endpoints at SS, -10.1 and -7.2 ps at FF. Two causes were read from the paths: each slice view's clock-to-output arc is the latest path, and the earliest is 0.886 (SS) to 0.90 (FF) of it after the 0.95 derate, so the top's SDC gives the views an early derate of 0.88 (commit 12624c9, judged at global route only: 224 more hold buffers); and the slices' clock pins were reached 40 ps earlier on the final layout than at global route, where the trunk was balanced. Flat timing also counts port budgets from the mean over all registers, slices' included, which lies earlier than the top's own registers. Open. r21 (runs/r21 section 10), with the views' early derate and the ECO's trunk step (commit 0a95a13, slice gap -12.1 to +3.9 ps): hold met on every crossing at SS and FF; setup -35.1 ps on 36 crossing endpoints into u_slice3's inputs; hold -23.1 ps at SS on two top inputs. Open. r22 (runs/r22 section 9): hold met on every crossing at SS and FF; setup -46.0 ps on 97 crossing endpoints into u_slice3's write FIFO inputs and -26.0 ps at the top's ``dram_wdata`` outputs as the flat run counts their budget; slices met. Open. r25: flat timing chooses the reference of the top's ports among the top's own registers (commit 8cad807), so the top meets setup and hold there as at its sign-off. Setup at SS misses by 50.6 ps on 9 crossing endpoints into u_slice3 (scan_in and waymask); the slice's views hold scalar setup arcs written at the driving cell's slew, and the top's slice input pins see 40 to 120 ps (runs/r24, section 6). Hold in shift at FF misses by 8.7 ps on the two rst_n endpoints of the top's own sign-off. Open. r26 (runs/r26, sections 2 and 5): ``write_timing_model`` writes the slice's views without the SDC's derates and at one input slew, so their check arcs were some 20 ps (derates) and up to 12 ps (slew) too early; on ``u_slice3/waymask[4]`` the old view gave +5.5 ps where flat timing gave -33.7 ps. The views stage now times each input's checks with the derates at five input slews and writes them as tables, with a 160 ps slew limit on the slices' inputs (commit 718394a); read with r25's layout, the new view gives -32.2 ps there. Flat timing of r26's layouts passes in func and shift at SS and FF: setup +4.6 ps on the crossings, hold +2.5 ps at FF. Closed.
 
 5 Status
 ========
@@ -232,5 +232,7 @@ All ten testbench runs pass on the current RTL with ``RETURN_DEPTH`` 4, and
 both models report no error. The figures of DR-2 and DR-12 come from a
 placement with an ideal clock. Routed timing, gate-level runs and the IR
 check have been run at both levels in every full run from r14 on. The slice
-signs off in r25. The top does not, and its open items stand in the
-sign-off pending list.
+signs off in r25 and again in r26. The top does not: in r26 it fails
+only on two router markers (one of them a short, which LVS counts) and
+the IR check, whose 'tool:' row stands, and its open items stand in the
+sign-off pending list. Flat timing of both levels passes in r26.

@@ -125,3 +125,9 @@ r25,775a4e2,bayberry_slc,GRT,-6.8,-11.4,-1.3,0,,6735.1,41983,slew repair at 40% 
 r25,775a4e2,bayberry_slc,route,-84.4,-1526.3,-5.6,,5,6735.1,41983,"20 passes, 5 shorts left at one spot in the header FIFO"
 r25,775a4e2,bayberry_slc,ECO,0.0,0.0,1.7,,5,6735.1,41983,"98 threshold swaps, 2 trunk swaps"
 r25,775a4e2,bayberry_slc,sign-off,4.6,,-13.4,,5,6735.1,41983,"21 checks pass; fail routing, drc, lvs (5 shorts), goals (die 505.87 um), electrical and record (stale rows and figures); open ir (tool), slack (shift hold from rst_n), clocks (port skew 54.6 ps)"
+r26,718394a,slc_slice,sign-off,5.2,,2.0,0,0,4264.0,30661,"r25's slice stages kept (inputs unchanged); SIGNOFF PASS: 29 checks pass"
+r26,718394a,bayberry_slc,CTS,-45.5,-858.0,-16.8,,,6615.9,41474,"2 inner-net registers to a leaf, reset bypass 3 delay buffers, 8 balance buffers"
+r26,718394a,bayberry_slc,GRT,-20.7,-45.0,8.1,0,,6740.9,42432,"new slice views with derated check tables; 1190 hold buffers"
+r26,718394a,bayberry_slc,route,-89.6,-1395.6,2.5,,2,6740.9,42432,"20 passes and 2 repair rounds on the named nets: 2 markers left"
+r26,718394a,bayberry_slc,ECO,0.0,0.0,2.5,,2,6740.9,42432,"118 threshold swaps, 4 trunk swaps"
+r26,718394a,bayberry_slc,sign-off,4.8,,2.5,,2,6740.9,42432,"23 checks pass; open routing and lvs (2 markers, 1 short), ir (tool); drc, slack, clocks and goals failed only on stale pending rows, now removed"

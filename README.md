@@ -15,7 +15,7 @@ ways, tags, fill masks, sixteen `fakeram7_256x32` data banks, fill registers
 and read-return buffers). It holds 86 SRAM macros. The specification is
 doc/plan.rst, the port and register description doc/interface.rst.
 
-![Routed slice](runs/img/r25_slice_routed.png)
+![Routed top](runs/img/r26_top_routed.png)
 
 ## Targets and results
 
@@ -27,19 +27,24 @@ way-mask unit, with the drain snapshot corrected for that edge (commit
 7f85733, from r15), the outstanding-write table takes each DRAM AW one edge
 after the AW registers (commit c7859d7, from r22), and the line clock gate
 opens whenever a line may load, with `dram_wready` selecting behind it
-(commit 82011a2, from r24). The figures of both levels come from r25
-(runs/r25_slice_signed_off.rst), one call of `make signoff THREADS=12
-TOP_LATE_THREADS=15` in a clean clone of commit 775a4e2, with the kit and
-the slice's stage databases of r24 in its build folder: the slice's stages
-whose inputs had not changed kept their databases (its global route ran
-again and wrote the same database byte for byte), and its ECO and the whole
-top were built anew. The call ran the `signoff run` of both levels, flat
-timing, scan shift, the four-state run, `make targets` and `make
-ir-spread`, in 3 h 29 min. Commits after 775a4e2 change the top's
-floorplan, which now takes the frozen outline (a95e919, no run yet),
-records and this file. The last column names the run of each figure. The
-slice is signed off; the top is not, and its open items follow the table
-and stand in signoff/pending.
+(commit 82011a2, from r24).
+
+The figures of both levels come from r26 (runs/r26_derated_views.rst), one
+call of `make signoff THREADS=12 TOP_LATE_THREADS=15` in a clean clone of
+commit 718394a, with a copy of r25's build folder in its build folder: the
+kit, every slice stage and the top's synthesis had unchanged inputs and
+kept their databases (the slice's are r25's, runs/r25_slice_signed_off.rst),
+and the top was built anew from its slice views. The call ran the `signoff
+run` of both levels, flat timing, scan shift, the four-state run, `make
+targets` and `make ir-spread`, in 2 h 57 min. Commits after 718394a move the
+check-table procedures of the slice views into `flow/view_checks.tcl` and
+use them for the top's hand-off model (b2d5e78; the slice's slow view that
+it writes is the same byte for byte), widen the route repair to the small
+nets round each marker (c6c6b20, run in r27 on e47e55a, the same change on
+718394a), put the route stage's closing reports into one procedure
+(08415dd), and change records and this file. The last column names the run
+of each figure. The slice is signed off; the top is not, and its open items
+follow the table and stand in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -51,54 +56,57 @@ and stand in signoff/pending.
 | Slice cells, first synthesis | estimate 24,000 | 26,146 (RETURN_DEPTH 4) | r01 |
 | Top cells, first synthesis | estimate 14,000 | 29,807 | r01 |
 | Slice outline at 52% | near square | 139.32 um square | r07 |
-| Block outline at 54% | about 1.6:1, long edge north | 505.44 x 317.52 um (1.592:1); r25's floorplan came out 505.87 um wide and missed the outline goal, and now takes the frozen outline (a95e919) | r07, r25 |
-| Utilization, final layouts | 52% slice, 54% top | 55.5% slice, 55.2% top (slices at their outline) | r25, `make targets` |
-| Channels between slices | at most 12 um | 11.88 um | r25, `make targets` |
-| SLVT share | at most 28% | slice 6.9%, top 8.2% | r25, `make targets` |
-| `fakeram_256x64` in any netlist | none | none in the synthesized and final netlists | r25, `make targets` |
-| Slice setup, SS, sign-off | met | met at every corner, ports included (+5.2 ps; outputs +9.0 ps) | r25 |
-| Slice hold, sign-off | met | met at every corner (+2.0 ps at FF) (r23: -2.7 ps at FF on one SRAM input) | r25 |
-| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | met: port skew 45.0 ps, slew 32.0 ps | r25 |
-| Slice router markers, DRC, LVS | clean | clean (r18: 208 markers, 2 DRC markers, 15 shorts) | r21 to r25 |
-| Slice IR drop | at most 0.5% | VDD 0.425%, VSS 0.303% | r25 |
-| Slice power, workload | none set | 130.0 mW | r25 |
-| Top setup, SS, sign-off | met | met at every corner in func (+5.5 ps; outputs +4.6 ps) (r22: -17.7 ps from `dram_awready`) | r25 |
-| Top hold, sign-off | met | met in func (+1.9 ps at FF); in shift -13.4 ps at FF and -6.3 ps at TT on 2 endpoints from `rst_n` | r25 |
-| Top clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | slew met (58.4 ps) (r22: 62.7 ps on 3 pins); port skew 54.6 ps on one register behind the line clock gate (r22: 38.7 ps) | r25 |
-| Top router markers, DRC, LVS | clean | 5 shorts at one spot in the header FIFO after 20 passes, 2 DRC markers there (r21, r22: clean) | r25 |
-| Top IR drop | at most 2.5% | VDD 3.75%, VSS 3.98% by the check; 1.00% and 0.96% by `make ir-spread` | r25 |
-| Top power, workload | none set | 555.1 mW | r25 |
-| Flat timing, func, SS | met | top and slices met; -50.6 ps on 9 crossing endpoints into `u_slice3` (r22: -46.0 ps on 97 crossings) | r25, `make flat-timing` |
-| Flat timing, hold | met | met in func at SS and FF and in shift at SS; in shift at FF -8.7 ps on the top's 2 `rst_n` endpoints | r25, `make flat-timing` |
-| Scan shift, every chain | every bit right | pass at both levels | r25 |
-| Four-state after reset | no unknown control output | pass | r25 |
-| Sign-off, both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 29 checks; top: FAIL on routing, drc, lvs (5 shorts), goals (outline), electrical and record (a stale row and figures, both renewed), open on ir ('tool:'), slack (shift hold) and clocks (port skew), 21 checks passed | r25 |
-| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | both levels to GDS, `signoff run` at both, flat timing, scan shift, four-state, targets and `make ir-spread` in one call of 3 h 29 min at 12 and 15 threads, with r24's slice stage databases in the build folder | r25 |
+| Block outline at 54% | about 1.6:1, long edge north | 505.44 x 317.52 um (1.592:1), the frozen outline (r25's floorplan, sized from the cells, came out 505.87 um wide) | r07, r26 |
+| Utilization, final layouts | 52% slice, 54% top | 55.5% slice, 55.3% top (slices at their outline) | r26, `make targets` |
+| Channels between slices | at most 12 um | 11.88 um | r26, `make targets` |
+| SLVT share | at most 28% | slice 6.9%, top 8.0% | r26, `make targets` |
+| `fakeram_256x64` in any netlist | none | none in the synthesized and final netlists | r26, `make targets` |
+| Slice setup, SS, sign-off | met | met at every corner, ports included (+5.2 ps; outputs +9.0 ps) | r25, r26 |
+| Slice hold, sign-off | met | met at every corner (+2.0 ps at FF) | r25, r26 |
+| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | met: port skew 45.0 ps, slew 32.0 ps | r25, r26 |
+| Slice router markers, DRC, LVS | clean | clean (r18: 208 markers, 2 DRC markers, 15 shorts) | r21 to r26 |
+| Slice IR drop | at most 0.5% | VDD 0.425%, VSS 0.303% | r25, r26 |
+| Slice power, workload | none set | 130.0 mW | r25, r26 |
+| Top setup, SS, sign-off | met | met at every corner in func (+4.8 ps at the outputs, +5.3 ps on the crossings into the slices) | r26 |
+| Top hold, sign-off | met | met at every corner in func and shift (+2.5 ps at FF); removal in shift +23.0 ps at FF (r25: shift hold -13.4 ps at FF) | r26 |
+| Top clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | met: port skew 43.7 ps (r25: 54.6 ps), slew 56.9 ps | r26 |
+| Top router markers, DRC, LVS | clean | 2 router markers (a clock net shorted to VDD among the header FIFO's clock gates, and a spacing marker at an SRAM's edge); the DRC check clean; LVS counts the short (r25: 5 shorts) | r26 |
+| Top IR drop | at most 2.5% | VDD 3.75%, VSS 3.98% by the check; 1.01% and 0.97% by `make ir-spread` | r26 |
+| Top power, workload | none set | 555.1 mW | r26 |
+| Flat timing, setup | met | met in func at SS: top +4.8 ps, crossings +4.6 ps, slices +5.2 ps (r25: -50.6 ps on 9 crossings) | r26, `make flat-timing` |
+| Flat timing, hold | met | met in func and shift at SS and FF (+2.5 ps at FF) (r25: -8.7 ps in shift at FF) | r26, `make flat-timing` |
+| Scan shift, every chain | every bit right | pass at both levels | r26 |
+| Four-state after reset | no unknown control output | pass | r26 |
+| Sign-off, both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 29 checks; top: 23 checks passed, open on routing and lvs (2 markers) and ir ('tool:'); drc, slack, clocks and goals failed only on their stale pending rows, now removed | r26 |
+| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | both levels to GDS, `signoff run` at both, flat timing, scan shift, four-state, targets and `make ir-spread` in one call of 2 h 57 min at 12 and 15 threads, with r25's build folder copied in | r26 |
 
 ## Open items
 
-- The slice signs off (r25). Its last miss, hold at an SRAM input fed from
-  a bank-slot register clocked 73 ps before the SRAM, closed in the ECO,
-  which now gives the launching register's own clock buffers a slower
-  threshold where hold still misses (commit ba1ccdc; runs/r24, section 2).
-  Both levels' ECO is made of threshold swaps alone: the kit's RVT, LVT
-  and SLVT cells of one size share outline and pins, so no wire moves
+- The slice signs off (r25, and again in r26 on the same databases). Both
+  levels' ECO is made of threshold swaps alone: the kit's RVT, LVT and
+  SLVT cells of one size share outline and pins, so no wire moves
   (`flow/eco_vt.tcl`, `flow/eco_vt_apply.tcl`). The wire check of the
   apply step has not been seen failing on a bad input.
-- The top (r25) meets setup and hold in func at every corner, clock slew,
-  the slew limit and levels. Open or failing:
-  - 5 shorts at one spot in the header FIFO, where the gates and root
-    buffers of several header trees, balance and leaf buffers stand within
-    3 um (routing, drc, lvs). Taking the wires off their 8 nets and
-    running the detailed router again on the ECO database cleared them in
-    a trial outside the flow (runs/r25, section 4).
-  - Port skew 54.6 ps at SS on `u_evict.line_beat0[90]`, behind the line
-    clock gate, which the tree stage sizes up after building the tree.
-  - Hold in shift from `rst_n` into two synchronously reset registers of
-    the camera's AW skid buffer, which the flow's SDC leaves untimed.
-  - The outline: r25's floorplan sized the die from the cells, one site
-    column wider than the frozen outline; it now takes the frozen outline
-    (commit a95e919, no run yet).
+- The top (r26) meets every timing, clock, slew and outline check, and
+  flat timing of both levels passes. Open:
+  - 2 router markers (routing; the short also in lvs): a short of
+    `u_evict.g_header[24].gclk` to VDD on M3, 0.4 um above that clock
+    gate's output pin, where 17 of the header FIFO's clock gates stand
+    within a 4 um square, and an M2 spacing marker of a net against
+    `u_ram_beat0`'s obstruction, where the wire buffer that drives the net
+    across that SRAM stands 2.3 um from its edge. The route stage's repair
+    took the wires off those two nets in two rounds and both came back.
+    From commit c6c6b20 each repair round also takes the wires off the
+    small nets of the cells round each marker; r27 runs it on r26's layout
+    (runs/r26, section 8).
+- The slices' timing views: `write_timing_model` writes them without the
+  SDC's derates and at one input slew, which left flat timing 39.2 ps
+  worse than the top's own timing on one crossing in r25. The views stage
+  therefore times each data input's setup and hold checks in the slice
+  with its derates at five input slews and writes them as tables, with a
+  160 ps slew limit on the slices' inputs (`flow/view_checks.tcl`,
+  runs/r26, section 2). The top's hand-off model uses the same procedures;
+  `make handoff` has not been run on them.
 - The top's IR item is a fault of the check, and stands in signoff/pending
   with a reason that starts with 'tool:'. A small case
   (tests/cases/ir_block_feed.tcl) shows that its solver ties a hardened
@@ -107,15 +115,9 @@ and stand in signoff/pending.
   the slice's centre line. `make ir-spread` (`scripts/ir_spread.tcl`)
   stands in: it solves the top from the flow's own database, bump points
   and sign-off power with each slice's current drawn along its straps.
-  On r25's top the check gave 3.75% and 3.98%, and `make ir-spread`
-  gave 1.00% and 0.96%; on the tops of r18 to r22 the figures were the same.
-- Flat timing (r25) counts the top's port budgets from the top's own
-  registers, as its sign-off does (commit 8cad807). Setup misses by
-  50.6 ps on 9 crossing endpoints into `u_slice3`. The slice's timing
-  views hold scalar setup arcs, written at the slice's driving-cell slew,
-  while the top's slice input pins see 40 to 120 ps; where the slice's
-  first cell is slow to such a slew, flat timing finds up to 52.7 ps more
-  than the view allows (runs/r24, section 6).
+  On r26's top the check gave 3.75% and 3.98%, and `make ir-spread`
+  gave 1.01% and 0.97%; on the tops of r18 to r25 the figures were the same
+  within 0.01%.
 - `make handoff` checks every view, and the shift-mode SDC fails its
   check: OpenSTA passes no rising edge through a clock gate whose scan
   enable case analysis holds at 1, so 5,971 endpoints behind the gates are
@@ -123,7 +125,7 @@ and stand in signoff/pending.
 - The `cells` settings of the sign-off limits (48,000 for the slice, 28,000
   for the top) are a ceiling of twice each level's estimate. The planned
   sizes are the first-synthesis counts, 26,146 and 29,807 (doc/plan.rst,
-  section 11.1). Sign-off counted 28,862 cells in r25's top, buffers and
+  section 11.1). Sign-off counted 28,862 cells in r26's top, buffers and
   ties aside, against its bound of 42,000.
 
 ## Using the repository
@@ -140,8 +142,9 @@ lock,design,bench,mutants,coverage` at both levels, the slice flow through
 placement with its floorplan checks, `signoff run --early` at both levels,
 the four-state simulation, a scan shift simulation of the placed slice, and
 the bad-input cases of the project's own checks. `.ci/run` installs its
-packages and calls it. Runs of the flow use `THREADS=8`, since results repeat
-exactly only at a fixed thread count.
+packages and calls it with `THREADS=8`. The full runs recorded in runs/ pin
+`THREADS=12 TOP_LATE_THREADS=15`, since results repeat exactly only at a
+fixed thread count.
 
 `make signoff` runs `signoff run` at both levels and the project's own
 scripts below. The constraints set no slew limit on clock paths, so no
