@@ -171,10 +171,15 @@ grt-top: cts-top ## Top global route and repair; fails on overflow or missed tim
 
 route-top: grt-top ## Top detailed route and antenna check
 	@$(RUN_STAGE) --name route-top --stamp $(TOP_DIR)/route.stamp --log $(TOP_DIR)/logs/7_route.log \
-	  --inputs flow/route.tcl flow/route_reports.tcl flow/top/route_repair.tcl $(TOP_LATE) $(TOP_DIR)/grt.odb \
+	  --inputs flow/route.tcl flow/route_reports.tcl flow/top/route_repair.tcl flow/top/route_repair_finish.tcl \
+	    $(TOP_LATE) $(TOP_DIR)/grt.odb \
 	  --outputs $(TOP_DIR)/route.odb $(TOP_DIR)/route_summary.txt \
-	  -- sh -c 'env $(TOP_LATE_ENV) openroad -no_init -exit flow/route.tcl \
-	     && env $(TOP_LATE_ENV) openroad -no_init -exit flow/top/route_repair.tcl'
+	  -- sh -c 'rm -f $(TOP_DIR)/route_repair.txt \
+	     && env $(TOP_LATE_ENV) openroad -no_init -exit flow/route.tcl \
+	     && for round in 1 2 3; do \
+	          env $(TOP_LATE_ENV) ROUTE_REPAIR_ROUND=$$round openroad -no_init -exit flow/top/route_repair.tcl || exit 1; \
+	        done \
+	     && env $(TOP_LATE_ENV) openroad -no_init -exit flow/top/route_repair_finish.tcl'
 	@cat $(TOP_DIR)/route_summary.txt
 
 # The top takes threshold swaps alone (flow/eco_vt.tcl), which move no wire:
