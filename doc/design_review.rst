@@ -178,7 +178,7 @@ the run that covers it.
      - Detailed route stopped after ten passes while the top's marker count still halved each pass (1,284, 998, 504), and five more passes took it to 139.
      - medium
      - The router runs up to 20 passes and stops early at zero. Each pass's count is in the stage log. The top's route stage ends with a repair that takes the wires off the nets of the remaining markers, and from commit c6c6b20 off the small nets of the cells round them, and routes again, up to three rounds.
-     - r15 slice: 249 markers after 20 passes against 2,324 after ten in r14, but the route took 119 minutes and the router's schedule raised the count in pass 17. r16 slice: 208 markers, 134 minutes, the count raised from 374 to 1,322 in the 18th pass. r18 slice: 208 markers after 119 minutes at 12 threads, from 248 to 912 in the 18th pass. The pass limit stays open for run time. r20 top: 50 markers after 20 passes in 105 minutes at 15 threads (r18: 56 in 121). A detailed route run again on r19's routed slice keeps the existing wires (once the nets of pins without access lose theirs), but went from 208 to 329 and 308 markers in five passes, so the route is not continued that way. r21 (runs/r21): with the pin channels kept for their banks and the held-back capacity at global route, the slice's route left no marker after 11 passes in 17 minutes and the top's after 10 passes in 30 minutes, both at full run threads. r26 (runs/r26): the top's route left 2 markers after 20 passes (a header clock gate's clock net against VDD, and a net against an SRAM's obstruction), and a repair stage that takes the wires off the nets that markers name and routes again (flow/top/route_repair.tcl, commit 718394a) left both in two rounds. On r25's routed top the same stage cleared its 5 shorts in one round. From commit c6c6b20 each round also takes the wires off the small nets of the cells round each marker. Open.
+     - r15 slice: 249 markers after 20 passes against 2,324 after ten in r14, but the route took 119 minutes and the router's schedule raised the count in pass 17. r16 slice: 208 markers, 134 minutes, the count raised from 374 to 1,322 in the 18th pass. r18 slice: 208 markers after 119 minutes at 12 threads, from 248 to 912 in the 18th pass. The pass limit stays open for run time. r20 top: 50 markers after 20 passes in 105 minutes at 15 threads (r18: 56 in 121). A detailed route run again on r19's routed slice keeps the existing wires (once the nets of pins without access lose theirs), but went from 208 to 329 and 308 markers in five passes, so the route is not continued that way. r21 (runs/r21): with the pin channels kept for their banks and the held-back capacity at global route, the slice's route left no marker after 11 passes in 17 minutes and the top's after 10 passes in 30 minutes, both at full run threads. r26 (runs/r26): the top's route left 2 markers after 20 passes (a header clock gate's clock net against VDD, and a net against an SRAM's obstruction), and a repair stage that takes the wires off the nets that markers name and routes again (flow/top/route_repair.tcl, commit 718394a) left both in two rounds. On r25's routed top the same stage cleared its 5 shorts in one round. From commit c6c6b20 each round also takes the wires off the small nets of the cells round each marker. Open. r27 (runs/r27): with the small nets of the cells within 0.75 um of each marker rerouted as well (commit c6c6b20, run on e47e55a), the first round cleared r26's short of a header clock gate's clock net to VDD; one spacing marker at u_ram_beat0's edge stayed through three rounds, since no cell stands within 2.25 um of it, and the stage kept the last round's count. DRC and LVS of the top pass. From commit dd7389e each round runs in a session of its own and is kept only if it lowers the count, and the cells of a marker that names a macro move 3 um off its edge; on a copy of r26's routed top that cleared both markers in one round. No full run has used it. Open.
    * - R-2
      - 1,689 of the slice's 2,324 router markers lay along the south bank row's top edge, where lane 0's bank pins in the west channel and the first inner channel met the nets turning into the street.
      - high
@@ -232,7 +232,7 @@ All ten testbench runs pass on the current RTL with ``RETURN_DEPTH`` 4, and
 both models report no error. The figures of DR-2 and DR-12 come from a
 placement with an ideal clock. Routed timing, gate-level runs and the IR
 check have been run at both levels in every full run from r14 on. The slice
-signs off in r25 and again in r26. The top does not: in r26 it fails
-only on two router markers (one of them a short, which LVS counts) and
+signs off in r25 and again in r26 and r27. The top does not: in r27 it
+fails only on one router marker, a spacing marker at an SRAM's edge, and
 the IR check, whose 'tool:' row stands, and its open items stand in the
-sign-off pending list. Flat timing of both levels passes in r26.
+sign-off pending list. Flat timing of both levels passes in r26 and r27.

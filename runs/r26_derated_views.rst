@@ -124,6 +124,8 @@ IR drop (check, 'tool:' row)           3.75% / 3.98%       3.75% / 3.98%
   worst at the slices' centres; ``make ir-spread`` gave 1.01% and 0.97%,
   worst at ``u_ram_beat0``.
 
+.. image:: img/r26_top_routed.png
+
 5 Flat timing and the other scripts
 ===================================
 
@@ -155,11 +157,29 @@ slc_slice again, with r25's figures (runs/r25, section 2).
 7 Next
 ======
 
-- The two markers. A repair round that also takes the wires off the small
-  nets of the cells within 0.75 um of each marker (commit c6c6b20) was run
-  on this layout in r27 (section 8). For the cause: room among the header
-  FIFO's clock gates, 17 of which stand within a 4 um square, and wire buffers kept
-  back from the SRAMs' edges.
-- Release: the hand-off views of the top now come from the same derated
-  check tables (commit b2d5e78); ``make handoff`` and the [[rebuilt]]
-  comparison have not been run.
+- The two markers: r27 (runs/r27_route_repair.rst) ran a repair round
+  that also takes the wires off the small nets of the cells round each
+  marker on this layout. For the cause: room among the header FIFO's clock
+  gates, 17 of which stand within a 4 um square, and wire buffers kept back
+  from the SRAMs' edges. A placement padding of 4 sites on each side of
+  the clock gates, tried on this floorplan, left 18 of them within a 4 um
+  square, as without it, and was dropped.
+- Release: the [[rebuilt]] comparison of hand-off views has not been set
+  up (section 8).
+
+8 Hand-off views
+================
+
+``make handoff HANDOFF_STAGE= THREADS=4`` was run on r26's final databases
+at commit dd7389e, whose top timing model is written in a session per
+corner with the derated check tables of the slice views (commit b2d5e78).
+Each corner's model tabled 1,296 check values and kept the model's value
+for the rise of ``rst_n`` and ``presetn``, whose worst check is a recovery
+check. ``check-handoff`` passed every check of the slice's views (805 LEF
+pins, obstructions on M1 to M5, three Liberty views with arcs on 803 data
+ports, the GDS) and of the top's (1,027 LEF pins on their planned edge,
+layer and order, obstructions on M1 to M9, VDD and VSS on M9, three
+Liberty views with arcs on 973 data ports, the GDS with every macro and
+slice, the func SDC), and failed the shift SDC on its 5,971 unconstrained
+endpoints, as its pending row says. The views were not committed, and no
+[[rebuilt]] entry names them yet.

@@ -131,3 +131,6 @@ r26,718394a,bayberry_slc,GRT,-20.7,-45.0,8.1,0,,6740.9,42432,"new slice views wi
 r26,718394a,bayberry_slc,route,-89.6,-1395.6,2.5,,2,6740.9,42432,"20 passes and 2 repair rounds on the named nets: 2 markers left"
 r26,718394a,bayberry_slc,ECO,0.0,0.0,2.5,,2,6740.9,42432,"118 threshold swaps, 4 trunk swaps"
 r26,718394a,bayberry_slc,sign-off,4.8,,2.5,,2,6740.9,42432,"23 checks pass; open routing and lvs (2 markers, 1 short), ir (tool); drc, slack, clocks and goals failed only on stale pending rows, now removed"
+r27,e47e55a,bayberry_slc,route,-89.7,-1394.5,2.5,,1,6740.9,42432,"r26's 20 passes repeated; windowed repair rounds 2 to 1, 2 and 3 markers (one spacing marker at u_ram_beat0, listed up to three times)"
+r27,e47e55a,bayberry_slc,ECO,0.0,0.0,2.5,,1,6740.9,42432,"119 threshold swaps, 4 trunk swaps"
+r27,e47e55a,bayberry_slc,sign-off,4.1,,2.5,,1,6740.9,42432,"23 checks pass; open routing (1 spacing marker), ir (tool); drc, lvs, slack, clocks and goals failed only on stale pending rows"

@@ -15,7 +15,7 @@ ways, tags, fill masks, sixteen `fakeram7_256x32` data banks, fill registers
 and read-return buffers). It holds 86 SRAM macros. The specification is
 doc/plan.rst, the port and register description doc/interface.rst.
 
-![Routed top](runs/img/r26_top_routed.png)
+![Routed top](runs/img/r27_top_routed.png)
 
 ## Targets and results
 
@@ -29,22 +29,27 @@ after the AW registers (commit c7859d7, from r22), and the line clock gate
 opens whenever a line may load, with `dram_wready` selecting behind it
 (commit 82011a2, from r24).
 
-The figures of both levels come from r26 (runs/r26_derated_views.rst), one
+The figures of both levels come from r27 (runs/r27_route_repair.rst), one
 call of `make signoff THREADS=12 TOP_LATE_THREADS=15` in a clean clone of
-commit 718394a, with a copy of r25's build folder in its build folder: the
-kit, every slice stage and the top's synthesis had unchanged inputs and
-kept their databases (the slice's are r25's, runs/r25_slice_signed_off.rst),
-and the top was built anew from its slice views. The call ran the `signoff
-run` of both levels, flat timing, scan shift, the four-state run, `make
-targets` and `make ir-spread`, in 2 h 57 min. Commits after 718394a move the
-check-table procedures of the slice views into `flow/view_checks.tcl` and
-use them for the top's hand-off model (b2d5e78; the slice's slow view that
-it writes is the same byte for byte), widen the route repair to the small
-nets round each marker (c6c6b20, run in r27 on e47e55a, the same change on
-718394a), put the route stage's closing reports into one procedure
-(08415dd), and change records and this file. The last column names the run
-of each figure. The slice is signed off; the top is not, and its open items
-follow the table and stand in signoff/pending.
+commit e47e55a, with a copy of r26's build folder in its build folder. r26
+(runs/r26_derated_views.rst) was the same call on 718394a with a copy of
+r25's build folder: the kit, every slice stage and the top's synthesis had
+unchanged inputs and kept their databases (the slice's are r25's,
+runs/r25_slice_signed_off.rst), and the top was built anew from its slice
+views in 2 h 57 min. e47e55a is 718394a with a wider route repair, so r27
+kept every stage up to the top's global route and ran the top's route,
+ECO and finish, the `signoff run` of both levels, flat timing, scan shift,
+the four-state run, `make targets` and `make ir-spread`, in 2 h 19 min.
+Where r26's figure differs, the table gives both. Commits after e47e55a
+move the check-table procedures of the slice views into
+`flow/view_checks.tcl` and use them for the top's hand-off model (b2d5e78;
+the slice's slow view that it writes is the same byte for byte), run each
+route repair round in a session of its own, kept only if it lowers the
+count, with cells moved off a macro's edge (dd7389e, tried on a copy of
+r26's routed top only), put the route stage's closing reports into one
+procedure (08415dd), and change records and this file. The last column
+names the run of each figure. The slice is signed off; the top is not, and
+its open items follow the table and stand in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -56,49 +61,48 @@ follow the table and stand in signoff/pending.
 | Slice cells, first synthesis | estimate 24,000 | 26,146 (RETURN_DEPTH 4) | r01 |
 | Top cells, first synthesis | estimate 14,000 | 29,807 | r01 |
 | Slice outline at 52% | near square | 139.32 um square | r07 |
-| Block outline at 54% | about 1.6:1, long edge north | 505.44 x 317.52 um (1.592:1), the frozen outline (r25's floorplan, sized from the cells, came out 505.87 um wide) | r07, r26 |
-| Utilization, final layouts | 52% slice, 54% top | 55.5% slice, 55.3% top (slices at their outline) | r26, `make targets` |
-| Channels between slices | at most 12 um | 11.88 um | r26, `make targets` |
-| SLVT share | at most 28% | slice 6.9%, top 8.0% | r26, `make targets` |
-| `fakeram_256x64` in any netlist | none | none in the synthesized and final netlists | r26, `make targets` |
-| Slice setup, SS, sign-off | met | met at every corner, ports included (+5.2 ps; outputs +9.0 ps) | r25, r26 |
-| Slice hold, sign-off | met | met at every corner (+2.0 ps at FF) | r25, r26 |
-| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | met: port skew 45.0 ps, slew 32.0 ps | r25, r26 |
-| Slice router markers, DRC, LVS | clean | clean (r18: 208 markers, 2 DRC markers, 15 shorts) | r21 to r26 |
-| Slice IR drop | at most 0.5% | VDD 0.425%, VSS 0.303% | r25, r26 |
-| Slice power, workload | none set | 130.0 mW | r25, r26 |
-| Top setup, SS, sign-off | met | met at every corner in func (+4.8 ps at the outputs, +5.3 ps on the crossings into the slices) | r26 |
-| Top hold, sign-off | met | met at every corner in func and shift (+2.5 ps at FF); removal in shift +23.0 ps at FF (r25: shift hold -13.4 ps at FF) | r26 |
-| Top clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | met: port skew 43.7 ps (r25: 54.6 ps), slew 56.9 ps | r26 |
-| Top router markers, DRC, LVS | clean | 2 router markers (a clock net shorted to VDD among the header FIFO's clock gates, and a spacing marker at an SRAM's edge); the DRC check clean; LVS counts the short (r25: 5 shorts) | r26 |
-| Top IR drop | at most 2.5% | VDD 3.75%, VSS 3.98% by the check; 1.01% and 0.97% by `make ir-spread` | r26 |
-| Top power, workload | none set | 555.1 mW | r26 |
-| Flat timing, setup | met | met in func at SS: top +4.8 ps, crossings +4.6 ps, slices +5.2 ps (r25: -50.6 ps on 9 crossings) | r26, `make flat-timing` |
-| Flat timing, hold | met | met in func and shift at SS and FF (+2.5 ps at FF) (r25: -8.7 ps in shift at FF) | r26, `make flat-timing` |
-| Scan shift, every chain | every bit right | pass at both levels | r26 |
-| Four-state after reset | no unknown control output | pass | r26 |
-| Sign-off, both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 29 checks; top: 23 checks passed, open on routing and lvs (2 markers) and ir ('tool:'); drc, slack, clocks and goals failed only on their stale pending rows, now removed | r26 |
-| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | both levels to GDS, `signoff run` at both, flat timing, scan shift, four-state, targets and `make ir-spread` in one call of 2 h 57 min at 12 and 15 threads, with r25's build folder copied in | r26 |
+| Block outline at 54% | about 1.6:1, long edge north | 505.44 x 317.52 um (1.592:1), the frozen outline (r25's floorplan, sized from the cells, came out 505.87 um wide) | r07, r26, r27 |
+| Utilization, final layouts | 52% slice, 54% top | 55.5% slice, 55.3% top (slices at their outline) | r27, `make targets` |
+| Channels between slices | at most 12 um | 11.88 um | r27, `make targets` |
+| SLVT share | at most 28% | slice 6.9%, top 8.0% | r27, `make targets` |
+| `fakeram_256x64` in any netlist | none | none in the synthesized and final netlists | r27, `make targets` |
+| Slice setup, SS, sign-off | met | met at every corner, ports included (+5.2 ps; outputs +9.0 ps) | r25 to r27 |
+| Slice hold, sign-off | met | met at every corner (+2.0 ps at FF) | r25 to r27 |
+| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | met: port skew 45.0 ps, slew 32.0 ps | r25 to r27 |
+| Slice router markers, DRC, LVS | clean | clean (r18: 208 markers, 2 DRC markers, 15 shorts) | r21 to r27 |
+| Slice IR drop | at most 0.5% | VDD 0.425%, VSS 0.303% | r25 to r27 |
+| Slice power, workload | none set | 130.0 mW | r25 to r27 |
+| Top setup, SS, sign-off | met | met at every corner in func (+4.1 ps at the outputs, r26 +4.8 ps; +5.3 ps on the crossings into the slices) | r27 |
+| Top hold, sign-off | met | met at every corner in func and shift (+2.5 ps at FF); removal in shift +22.8 ps at FF (r25: shift hold -13.4 ps at FF) | r27 |
+| Top clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | met: port skew 43.7 ps (r25: 54.6 ps), slew 57.0 ps | r27 |
+| Top router markers, DRC, LVS | clean | 1 router marker, an M2 spacing marker at an SRAM's edge; DRC and LVS clean (r26: that marker and a clock net shorted to VDD among the header FIFO's clock gates; r25: 5 shorts) | r27 |
+| Top IR drop | at most 2.5% | VDD 3.75%, VSS 3.98% by the check; 1.01% and 0.97% by `make ir-spread` | r27 |
+| Top power, workload | none set | 555.1 mW | r27 |
+| Flat timing, setup | met | met in func at SS: top +4.1 ps (r26: +4.8 ps), crossings +4.6 ps, slices +5.2 ps (r25: -50.6 ps on 9 crossings) | r26, r27, `make flat-timing` |
+| Flat timing, hold | met | met in func and shift at SS and FF (+2.5 ps at FF) (r25: -8.7 ps in shift at FF) | r26, r27, `make flat-timing` |
+| Scan shift, every chain | every bit right | pass at both levels | r27 |
+| Four-state after reset | no unknown control output | pass | r27 |
+| Sign-off, both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 29 checks; top: 23 checks passed, open on routing (1 marker) and ir ('tool:'); drc, lvs, slack, clocks and goals failed only on their stale pending rows, now removed | r27 |
+| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | both levels to GDS, `signoff run` at both, flat timing, scan shift, four-state, targets and `make ir-spread`: 2 h 57 min in r26 with r25's build folder copied in, and 2 h 19 min in r27 from the top's route on, with r26's copied in, at 12 and 15 threads | r26, r27 |
 
 ## Open items
 
-- The slice signs off (r25, and again in r26 on the same databases). Both
+- The slice signs off (r25, and again in r26 and r27 on the same databases). Both
   levels' ECO is made of threshold swaps alone: the kit's RVT, LVT and
   SLVT cells of one size share outline and pins, so no wire moves
   (`flow/eco_vt.tcl`, `flow/eco_vt_apply.tcl`). The wire check of the
   apply step has not been seen failing on a bad input.
-- The top (r26) meets every timing, clock, slew and outline check, and
-  flat timing of both levels passes. Open:
-  - 2 router markers (routing; the short also in lvs): a short of
-    `u_evict.g_header[24].gclk` to VDD on M3, 0.4 um above that clock
-    gate's output pin, where 17 of the header FIFO's clock gates stand
-    within a 4 um square, and an M2 spacing marker of a net against
+- The top (r27) meets every timing, clock, slew and outline check, DRC
+  and LVS, and flat timing of both levels passes. Open:
+  - 1 router marker (routing): M2 spacing of `net1953` against
     `u_ram_beat0`'s obstruction, where the wire buffer that drives the net
-    across that SRAM stands 2.3 um from its edge. The route stage's repair
-    took the wires off those two nets in two rounds and both came back.
-    From commit c6c6b20 each repair round also takes the wires off the
-    small nets of the cells round each marker; r27 runs it on r26's layout
-    (runs/r26, section 8).
+    across that SRAM stands 2.3 um from its edge. r27's repair rounds,
+    which also take the wires off the small nets of the cells round each
+    marker, cleared r26's other marker, a short of a header clock gate's
+    clock net to VDD, but no cell stands near this one. A round that moves
+    such cells 3 um off the macro's edge (commit dd7389e) cleared both of
+    r26's markers on a copy of its routed top; no full run has used it
+    (runs/r27, section 4).
 - The slices' timing views: `write_timing_model` writes them without the
   SDC's derates and at one input slew, which left flat timing 39.2 ps
   worse than the top's own timing on one crossing in r25. The views stage
@@ -106,7 +110,10 @@ follow the table and stand in signoff/pending.
   with its derates at five input slews and writes them as tables, with a
   160 ps slew limit on the slices' inputs (`flow/view_checks.tcl`,
   runs/r26, section 2). The top's hand-off model uses the same procedures;
-  `make handoff` has not been run on them.
+  `make handoff` on r26's final databases passed every view's check but
+  the shift SDC's, whose row follows (runs/r26, section 8). The hand-off
+  views are not committed, and no [[rebuilt]] entry names them yet, so
+  release 1.0 has not been cut.
 - The top's IR item is a fault of the check, and stands in signoff/pending
   with a reason that starts with 'tool:'. A small case
   (tests/cases/ir_block_feed.tcl) shows that its solver ties a hardened
@@ -115,8 +122,8 @@ follow the table and stand in signoff/pending.
   the slice's centre line. `make ir-spread` (`scripts/ir_spread.tcl`)
   stands in: it solves the top from the flow's own database, bump points
   and sign-off power with each slice's current drawn along its straps.
-  On r26's top the check gave 3.75% and 3.98%, and `make ir-spread`
-  gave 1.01% and 0.97%; on the tops of r18 to r25 the figures were the same
+  On r27's top the check gave 3.75% and 3.98%, and `make ir-spread`
+  gave 1.01% and 0.97%; on the tops of r18 to r26 the figures were the same
   within 0.01%.
 - `make handoff` checks every view, and the shift-mode SDC fails its
   check: OpenSTA passes no rising edge through a clock gate whose scan
@@ -125,7 +132,7 @@ follow the table and stand in signoff/pending.
 - The `cells` settings of the sign-off limits (48,000 for the slice, 28,000
   for the top) are a ceiling of twice each level's estimate. The planned
   sizes are the first-synthesis counts, 26,146 and 29,807 (doc/plan.rst,
-  section 11.1). Sign-off counted 28,862 cells in r26's top, buffers and
+  section 11.1). Sign-off counted 28,862 cells in r27's top, buffers and
   ties aside, against its bound of 42,000.
 
 ## Using the repository
