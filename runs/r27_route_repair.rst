@@ -88,6 +88,6 @@ left no marker after 18 passes, in some 17 minutes at 8 threads. Its
 second round found no marker, and the finish step wrote the route summary:
 setup -89.6 ps (TNS -1,390.7 ps) and fast hold +2.3 ps before the ECO,
 against r26's -89.6 ps, -1,395.6 ps and +2.5 ps. The threshold-swap ECO,
-run on that copy with the stage's scripts, met setup (+0.0 ps WNS, no
-violating endpoint) and kept fast hold at +2.3 ps. Finish and sign-off
+run on that copy with the stage's scripts, met setup (no violating
+endpoint at any corner) and kept fast hold at +2.3 ps. Finish and sign-off
 were not run on it, and no full run has used the commit.
