@@ -18,11 +18,15 @@ The block is 505.44 by 317.52 um with its long edge north, an outline fixed
 at RTL freeze (r07). It contains four placed copies of the hardened slice
 ``slc_slice`` (139.32 um square, r07) and 86 SRAM macros.
 
-The block is not signed off. In the last full run (r14) the slice's sign-off
-run ended OPEN and the top's ended FAIL. Section 11 lists every open item
-with its figure. Every timing and power figure in these notes rests on the
-SRAM macros' typical-only Liberty views, and every figure of the top also on
-the slice's abstract and timing views, so all of them are estimates.
+The block is not signed off. The slice signs off (r25, and again in r26
+and r27 on the same databases); in the last run (r27) the top's sign-off
+failed only on one router marker and on the IR check, whose item is a fault
+of the check. Section 11 lists every open item with its figure. Every
+timing and power figure in these notes rests on the SRAM macros'
+typical-only Liberty views, and every figure of the top also on the slice's
+abstract and timing views, so all of them are estimates; flat timing of the
+top with its four slices read cell by cell met setup and hold in r26 and
+r27.
 
 2 Clocks
 ========
@@ -139,7 +143,9 @@ Crossings ``clk`` and ``pclk``       max delay of one ``clk`` period, no hold ch
 A port that sees a weaker driver, a heavier load or a longer wire than this
 must be timed again at the chip level. The Liberty views of the top are
 written in func only, so shift timing at the chip level must be taken from
-the constraints.
+the constraints. Their setup and hold values at each data input are tables
+over the input's slew from 10 to 160 ps, and each data input has a
+``max_transition`` of 160 ps (section 11).
 
 5 Port behaviour
 ================
@@ -430,7 +436,8 @@ was 15.9% (r10).
 ``make handoff`` builds the top's views in ``build/bayberry_slc/handoff``
 from the finished top, which it rebuilds on the slice's final views if
 needed. Each Liberty view is written in its own session for its corner, in
-func mode on the extracted parasitics. The manifest lists every file with
+func mode on the extracted parasitics, with its check values timed with the
+SDC's derates and tabled over the input slew (section 11). The manifest lists every file with
 its SHA-256 and those of the inputs that it was written from. The views and
 where each is found are listed below.
 
@@ -478,39 +485,27 @@ In r14 no netlist at either level contained it.
 11 Open items
 =============
 
-Neither level is signed off. The open items stand in ``signoff/pending``.
-The slice's figures below are those of r18 and the top's those of r16's
-routed top, whose ECO was dropped (runs/r18, sections 3 and 5).
+The slice is signed off; the top is not. The top's open items stand in
+``signoff/pending``, with the figures of r27 (runs/r27, section 3).
 
 =================  ========================================================  ========================
 Item               Figure                                                    Limit
 =================  ========================================================  ========================
-Slice hold         -5.5 ps at SS, -4.2 ps at TT, -5.2 ps at FF, from input   met
-                   ports through LVT input buffers (9 endpoints at FF)
-Slice clocks       one register clock pin at 63.1 ps of slew at TT; port     46.9 ps skew, 60 ps slew
-                   skew met
-Slice slew         13 pins over, worst 338.2 ps at SS                        320 ps
-Slice layout       208 router markers, 2 DRC markers, 15 shorts, at the      clean
-                   channel mouths of the south bank row
-Top setup, SS      -108.8 ps inside the eviction queue (29 endpoints),       met
-                   -26.5 ps on ``dram_wdata`` outputs (98)
-Top clocks         one register clock pin at 89.4 ps of slew at TT (a        60 ps slew
-                   return FIFO); port skew met
-Top slew           46 pins over, worst 375.7 ps at SS                        320 ps
-Top layout         68 router markers, 22 DRC markers, 10 shorts, in front    clean
-                   of the queue SRAM's pin edge
-Top IR drop        VDD 4.17%, VSS 4.50% by the check, which feeds each       2.5%
+Top layout         one router marker: M2 spacing of a net against            clean
+                   ``u_ram_beat0``'s obstruction, where the wire buffer
+                   that drives it across that SRAM stands 2.3 um from its
+                   edge; DRC and LVS clean
+Top IR drop        VDD 3.75%, VSS 3.98% by the check, which feeds each       2.5%
                    slice's current at its pin centres; 1.01% and 0.97% by
-                   the project's own solve on an earlier database
-Flat timing        setup -108.8 ps at SS in func (top), -103.9 ps on the     met
-                   crossings, -68.4 ps in each slice; hold met
-Top levels         fails, since the slice's run is OPEN                      every level passes
+                   the project's own solve with each slice's current drawn
+                   along its straps (``make ir-spread``)
 =================  ========================================================  ========================
 
-The slice's setup is met since r18 (+5.0 ps), by threshold swaps on the
-routed database. Trials of the same ECO met setup on r16's routed top and,
-with hold repair by slower thresholds (commit 7aa698a), took the slice's
-hold to +4.6 ps at SS and -1.6 ps at FF on r18's routed slice.
+Every other check of the top passes in r27: setup +4.1 ps at SS, hold
++2.5 ps at FF in func and shift, removal in shift +22.8 ps, port skew
+43.7 ps, clock slew 57.0 ps, no pin over the slew limit. A route repair
+round that moves cells off a macro's edge cleared that marker on a copy of
+r26's routed top (runs/r27, section 4); no full run has used it.
 
 The following items stand outside the pending list:
 
@@ -524,5 +519,12 @@ The following items stand outside the pending list:
 - The shift-mode SDC fails its hand-off check: with ``scan_en`` held at 1
   by case analysis, OpenSTA passes no rising edge through the clock gates,
   so 5,971 endpoints behind them are unconstrained in that SDC. ``signoff
-  run`` times those registers itself. No recorded run has built the
-  hand-off views.
+  run`` times those registers itself. ``make handoff`` was run on r26's
+  final databases: every other view's check passed (runs/r26, section 8).
+- The slices' timing views and the top's hand-off timing model are written
+  by ``write_timing_model`` and then have their setup and hold values
+  replaced by the block's own checks, timed with its SDC's derates at input
+  slews of 10 to 160 ps and written as tables over the input slew, with
+  ``max_transition`` 160 ps on every data input. The rise of ``rst_n`` and
+  ``presetn``, whose worst check is a recovery check, keeps the model's
+  value, which leaves out the derates.
