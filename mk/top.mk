@@ -48,7 +48,9 @@ synth-top: kit $(TOP_DIR)/synth/files.txt ## Synthesize the top with the slice a
 	@grep -E 'cells$$|Chip area' $(TOP_DIR)/synth/synth_stat_flat.txt
 
 # ---- Slice views -------------------------------------------------------------
-# Each corner's timing model is written in an OpenROAD session of its own
+# Each corner's timing model is written in an OpenROAD session of its own.
+# The three run side by side, since timing each input's checks at five
+# slews took some 6 minutes a corner at 4 threads in r26.
 TOP_SLICE_CORNERS := SS TT FF
 
 slice-views: $(TOP_SLICE_STAGE) ## Abstract LEF and timing models of the slice
@@ -56,10 +58,15 @@ slice-views: $(TOP_SLICE_STAGE) ## Abstract LEF and timing models of the slice
 	@$(RUN_STAGE) --name slice-views --stamp $(TOP_SLICE_VIEWS)/views.stamp --log $(TOP_DIR)/logs/slice_views.log \
 	  --inputs flow/top/slice_views.tcl flow/view_checks.tcl $(KIT_FILES) $(TOP_SLICE_DB) $(TOP_SLICE_SPEF) constraints/slc_slice.sdc \
 	  --outputs $(TOP_SLICE_VIEWS)/slc_slice.lef $(foreach role,slow typical fast,$(TOP_SLICE_VIEWS)/slc_slice_$(role).lib) \
-	  -- sh -c 'for corner in $(TOP_SLICE_CORNERS); do \
+	  -- sh -c 'mkdir -p $(TOP_SLICE_VIEWS); pids=""; \
+	     for corner in $(TOP_SLICE_CORNERS); do \
 	       env $(TOP_ENV) SLICE_DB=$(TOP_SLICE_DB) SLICE_SPEF=$(TOP_SLICE_SPEF) SLICE_PROPAGATED=$(TOP_SLICE_TREE) SLICE_SDC=constraints/slc_slice.sdc SLICE_CORNER=$$corner \
-	       SLICE_VIEWS_DIR=$(TOP_SLICE_VIEWS) $(TOP_OPENROAD) flow/top/slice_views.tcl || exit 1; \
-	     done'
+	       SLICE_VIEWS_DIR=$(TOP_SLICE_VIEWS) $(TOP_OPENROAD) flow/top/slice_views.tcl > $(TOP_SLICE_VIEWS)/views_$$corner.log 2>&1 & \
+	       pids="$$pids $$!"; \
+	     done; \
+	     status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	     for corner in $(TOP_SLICE_CORNERS); do cat $(TOP_SLICE_VIEWS)/views_$$corner.log; done; \
+	     exit $$status'
 
 # ---- Floorplan and power grid ------------------------------------------------
 floorplan-top: synth-top $(TOP_VIEWS_STAGE) ## Top outline, slices, macros, pins and power grid
