@@ -41,16 +41,23 @@ handoff-top:
 # ---- Abstract, timing models and SDC -----------------------------------------
 # TOP_VIEWS=1 asks the top's SDC to leave the driving cell off its clock
 # ports. The script stops if one is still there. A model session per corner
-# writes that corner's timing model; the func and shift sessions write their
-# mode's SDC, and func the abstract.
+# writes that corner's timing model, the three side by side, since each took
+# some 4 minutes at 4 threads on r26's top; the func and shift sessions then
+# write their mode's SDC, and func the abstract.
 handoff-views: $(HANDOFF_STAGE)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_TOP_DIR)/logs
 	@$(RUN_STAGE) --name handoff-views --stamp $(HANDOFF_TOP_DIR)/handoff_views.stamp --log $(HANDOFF_TOP_DIR)/logs/handoff_views.log \
 	  --inputs $(HANDOFF_INPUTS) \
 	  --outputs $(HANDOFF_VIEWS) \
-	  -- sh -c 'for corner in $(HANDOFF_CORNERS); do \
-	       env $(HANDOFF_ENV) TOP_VIEWS=1 HANDOFF_CORNER=$$corner HANDOFF_MODE=model HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_OPENROAD) || exit 1; \
+	  -- sh -c 'pids=""; \
+	     for corner in $(HANDOFF_CORNERS); do \
+	       env $(HANDOFF_ENV) TOP_VIEWS=1 HANDOFF_CORNER=$$corner HANDOFF_MODE=model HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_OPENROAD) \
+	         > $(HANDOFF_DIR)/model_$$corner.log 2>&1 & \
+	       pids="$$pids $$!"; \
 	     done; \
+	     status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	     for corner in $(HANDOFF_CORNERS); do cat $(HANDOFF_DIR)/model_$$corner.log; rm $(HANDOFF_DIR)/model_$$corner.log; done; \
+	     test $$status = 0 || exit 1; \
 	     for mode in $(HANDOFF_MODES); do \
 	       env $(HANDOFF_ENV) TOP_VIEWS=1 HANDOFF_CORNER=SS HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_OPENROAD) || exit 1; \
 	     done'
