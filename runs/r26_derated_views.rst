@@ -181,5 +181,8 @@ ports, the GDS) and of the top's (1,027 LEF pins on their planned edge,
 layer and order, obstructions on M1 to M9, VDD and VSS on M9, three
 Liberty views with arcs on 973 data ports, the GDS with every macro and
 slice, the func SDC), and failed the shift SDC on its 5,971 unconstrained
-endpoints, as its pending row says. The views were not committed, and no
-[[rebuilt]] entry names them yet.
+endpoints, as its pending row says. Run again with the three model
+sessions side by side (commit 1321262), the stage took 6.4 minutes at 4
+threads and wrote the three Liberty views, both SDCs and the LEF byte for
+byte as before. The views were not committed, and no [[rebuilt]] entry
+names them yet.
