@@ -47,7 +47,10 @@ the slice's slow view that it writes is the same byte for byte), run each
 route repair round in a session of its own, kept only if it lowers the
 count, with cells moved off a macro's edge (dd7389e, tried on a copy of
 r26's routed top only), put the route stage's closing reports into one
-procedure (08415dd), and change records and this file. The last column
+procedure (08415dd), write the slice views' and the hand-off models' three
+corners side by side (404404a, 1321262; byte for byte the same views as
+before on r26's databases), and change records, the integration notes and
+this file. The last column
 names the run of each figure. The slice is signed off; the top is not, and
 its open items follow the table and stand in signoff/pending.
 
