@@ -105,6 +105,24 @@ handoff-manifest: handoff-views handoff-copies
 handoff: handoff-manifest ## GDS, LEF, Liberty, netlist, SPEF and SDC of the top and slice, pin plan, kit script and manifest, then their checks
 	@$(MAKE) --no-print-directory check-handoff
 
+# ---- Committed views -----------------------------------------------------------
+# The text views that the chip integrator reads (LEF, Liberty and SDC of the
+# top, LEF and Liberty of the slice) are committed under handoff/, and each
+# level's sign-off compares them with the ones just built ([[rebuilt]]).
+# handoff-update copies the built views there after a run; nothing in the
+# copies is edited by hand.
+HANDOFF_COMMITTED   := handoff
+HANDOFF_SLICE_VIEWS := $(HANDOFF_SLICE)/slc_slice.lef $(foreach role,$(HANDOFF_ROLES),$(HANDOFF_SLICE)/slc_slice_$(role).lib)
+
+.PHONY: handoff-update
+handoff-update: ## Copy the built LEF, Liberty and SDC views of both levels to handoff/
+	@for view in $(HANDOFF_VIEWS) $(HANDOFF_SLICE_VIEWS); do \
+	   test -f $$view || { echo "handoff-update: $$view is not built"; exit 1; }; \
+	 done
+	@mkdir -p $(HANDOFF_COMMITTED)/bayberry_slc $(HANDOFF_COMMITTED)/slc_slice
+	cp $(HANDOFF_VIEWS) $(HANDOFF_COMMITTED)/bayberry_slc/
+	cp $(HANDOFF_SLICE_VIEWS) $(HANDOFF_COMMITTED)/slc_slice/
+
 # ---- Checks ------------------------------------------------------------------
 # Each level is checked against its own final netlist, as copied. The layers are the
 # specification's stack of each level, and every SDC is read on the SS

@@ -9,7 +9,7 @@ SIGNOFF_STEP     := $(PYTHON) scripts/ci_step.py $(SIGNOFF_RESULTS)
 # The top reads the slice's views and GDS from its final database
 SIGNOFF_TOP_VARS := TOP_SLICE_STAGE=finish-slice TOP_SLICE_DB=$(BUILD)/slc_slice/final.odb
 
-.PHONY: signoff signoff-slice-build signoff-top-build signoff-slice-run signoff-top-run signoff-scripts signoff-ir-spread
+.PHONY: signoff signoff-slice-build signoff-slice-views signoff-top-build signoff-top-views signoff-slice-run signoff-top-run signoff-scripts signoff-ir-spread
 
 # The slice's sign-off run goes beside the top's build, and the project's
 # scripts beside the top's sign-off run, so that the whole takes some
@@ -18,14 +18,25 @@ SIGNOFF_TOP_VARS := TOP_SLICE_STAGE=finish-slice TOP_SLICE_DB=$(BUILD)/slc_slice
 signoff-slice-build:
 	@$(SIGNOFF_STEP) build-slice-to-gds -- $(MAKE) --no-print-directory finish-slice
 
-signoff-top-build: signoff-slice-build
+# The slice's views are hand-off views as well, which its sign-off compares
+# with the committed ones ([[rebuilt]]), so both the slice's sign-off run and
+# the top's build wait for them.
+signoff-slice-views: signoff-slice-build
+	@$(SIGNOFF_STEP) slice-views -- $(MAKE) --no-print-directory slice-views $(SIGNOFF_TOP_VARS)
+
+signoff-top-build: signoff-slice-views
 	@$(SIGNOFF_STEP) build-top-to-gds -- $(MAKE) --no-print-directory finish-top $(SIGNOFF_TOP_VARS)
 
-signoff-slice-run: signoff-slice-build
+signoff-slice-run: signoff-slice-views
 	-@$(SIGNOFF_STEP) signoff-slc_slice -- \
 	  signoff run signoff/slc_slice.toml -j $(THREADS) --out $(SIGNOFF_DIR)/slc_slice
 
-signoff-top-run: signoff-top-build
+# The top's sign-off compares its hand-off LEF, Liberty and SDC with the
+# committed ones, so they are written from its final database first.
+signoff-top-views: signoff-top-build
+	-@$(SIGNOFF_STEP) handoff-views -- $(MAKE) --no-print-directory handoff-views HANDOFF_STAGE=
+
+signoff-top-run: signoff-top-views
 	-@$(SIGNOFF_STEP) signoff-bayberry_slc -- \
 	  signoff run signoff/bayberry_slc.toml -j $(THREADS) --out $(SIGNOFF_DIR)/bayberry_slc
 

@@ -161,3 +161,20 @@ max    = 505.45
 figure = "die_height_um"
 min    = 317.51
 max    = 317.53
+
+# ---- Hand-off views ----------------------------------------------------------
+# The abstract, timing models and SDC that the chip integrator reads. The
+# committed copies equal the ones that make handoff-views writes from the
+# final top; Liberty figures may differ by 1% or 0.5 ps.
+
+[[rebuilt]]
+committed = "handoff/bayberry_slc/bayberry_slc.lef"
+built     = "build/bayberry_slc/handoff/bayberry_slc.lef"
+
+[[rebuilt]]
+committed = "handoff/bayberry_slc/bayberry_slc_*.lib"
+built     = "build/bayberry_slc/handoff/bayberry_slc_*.lib"
+
+[[rebuilt]]
+committed = "handoff/bayberry_slc/bayberry_slc_*.sdc"
+built     = "build/bayberry_slc/handoff/bayberry_slc_*.sdc"

@@ -68,3 +68,16 @@ max    = 139.33
 figure = "die_height_um"
 min    = 139.31
 max    = 139.33
+
+# ---- Hand-off views ----------------------------------------------------------
+# The slice's abstract and timing models that the top is built on are handed
+# off as well. The committed copies equal the ones that make slice-views
+# writes from the final slice; Liberty figures may differ by 1% or 0.5 ps.
+
+[[rebuilt]]
+committed = "handoff/slc_slice/slc_slice.lef"
+built     = "build/bayberry_slc/slice_views/slc_slice.lef"
+
+[[rebuilt]]
+committed = "handoff/slc_slice/slc_slice_*.lib"
+built     = "build/bayberry_slc/slice_views/slc_slice_*.lib"

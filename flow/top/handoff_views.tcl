@@ -7,6 +7,7 @@
 source $::env(KIT_DIR)/kit.tcl
 source [file dirname [info script]]/../procs.tcl
 source [file dirname [info script]]/../view_checks.tcl
+set ::view_generator "flow/top/handoff_views.tcl (make handoff-views)"
 set_thread_count $::env(THREADS)
 set views_dir $::env(HANDOFF_DIR)
 file mkdir $views_dir
@@ -54,6 +55,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 if {$corner eq "SS" && $part eq "func"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/bayberry_slc.lef
+  mark_generated $views_dir/bayberry_slc.lef
 }
 
 # ---- Parasitics and constraints --------------------------------------------
@@ -120,6 +122,7 @@ puts "handoff_views: no driving cell on clock ports [join $clock_ports {, }]"
 if {$part ne "model"} {
   if {$corner eq "SS"} {
     write_sdc -no_timestamp $views_dir/bayberry_slc_$mode.sdc
+    mark_generated $views_dir/bayberry_slc_$mode.sdc
   }
   exit
 }

@@ -5,6 +5,8 @@
 # One corner is loaded per session. With several, the fast view would get
 # the slow clock-to-output and hide hold misses at the top.
 source $::env(KIT_DIR)/kit.tcl
+source [file dirname [info script]]/../view_checks.tcl
+set ::view_generator "flow/top/slice_views.tcl (make slice-views)"
 set_thread_count $::env(THREADS)
 set views_dir $::env(SLICE_VIEWS_DIR)
 file mkdir $views_dir
@@ -31,6 +33,7 @@ foreach name [lsort [array names kit_macro]] {
 read_db $::env(SLICE_DB)
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/slc_slice.lef
+  mark_generated $views_dir/slc_slice.lef
 }
 
 # ---- Timing model ------------------------------------------------------------
@@ -48,7 +51,6 @@ if {[info exists ::env(SLICE_PROPAGATED)] && $::env(SLICE_PROPAGATED) ne ""} {
   set ::clock_tree_built 1
 }
 
-source [file dirname [info script]]/../view_checks.tcl
 without_input_drivers {
   read_sdc $::env(SLICE_SDC)
 }

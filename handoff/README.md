@@ -1,0 +1,27 @@
+# Hand-off views
+
+Generated files: nothing in this folder is edited by hand. Each view names
+its generator in its first comment line (LEF, SDC) or in its `comment`
+attribute (Liberty).
+
+| File | Generator |
+|---|---|
+| `bayberry_slc/bayberry_slc.lef` | `flow/top/handoff_views.tcl` (`make handoff-views`), abstract of the top's final database |
+| `bayberry_slc/bayberry_slc_{slow,typical,fast}.lib` | `flow/top/handoff_views.tcl` (`make handoff-views`), timing models of the top at SS, TT and FF, one session a corner, check arcs tabled by `flow/view_checks.tcl` |
+| `bayberry_slc/bayberry_slc_{func,shift}.sdc` | `flow/top/handoff_views.tcl` (`make handoff-views`), the top's constraints as applied in each mode on its final database |
+| `slc_slice/slc_slice.lef` | `flow/top/slice_views.tcl` (`make slice-views`), abstract of the slice's final database |
+| `slc_slice/slc_slice_{slow,typical,fast}.lib` | `flow/top/slice_views.tcl` (`make slice-views`), timing models of the slice, one session a corner, check arcs tabled by `flow/view_checks.tcl` |
+
+`make handoff-update` copies the views of the last build here. Each level's
+`signoff run` compares them with the ones that it has just built (the
+[[rebuilt]] entries of signoff/slc_slice.toml and signoff/bayberry_slc.toml):
+LEF and SDC must be the same, and Liberty figures may differ by 1% or
+0.5 ps. `make signoff` writes both before the level's sign-off run.
+
+The larger views (GDS, netlists, SPEF), the pin plan, the kit set-up script
+and the manifest are built by `make handoff` under build/bayberry_slc/handoff
+and are not committed. doc/integration.rst describes how the views are used.
+
+The views committed here were written from r27's final databases
+(runs/r27_route_repair.rst) by the view scripts of the commit that adds
+them. A run of a later commit compares its own views with them.
