@@ -403,9 +403,11 @@ granule has been merged, so that a read entering stage 1 later sees it, and
 ``wr_done_tag`` echoes ``wr_tag``.
 
 **rd.** There is no ready. The top counts the return entries reserved in each
-slice (1 for a half read, 2 for a whole read, when it sends the request, and
-minus 1 for each cycle of ``ret_valid``), and sends a request only when the
-count stays at most ``RETURN_DEPTH``. The slice reserves the entries when
+slice (1 for a half read and 2 for a whole read at the AR handshake, one cycle
+before it sends the request, and minus 1 one cycle after each cycle of
+``ret_valid``), and accepts an AR only while every slice's count leaves room
+for a whole read within ``RETURN_DEPTH``. The count is never below the
+slice's own. The slice reserves the entries when
 the read enters stage 1, accepts one read per cycle and never drops one.
 
 **ret.** The slice starts with two credits, spends one per beat
@@ -418,14 +420,14 @@ and ``evict_way`` are stable while ``evict_valid`` is high, and ``evict_data``
 shows beat 0. The take runs over the edges listed below. The top never raises
 ``evict_take`` for a slice in the two cycles after it raised it.
 
-====  ============================================================================
-Edge  Action
-====  ============================================================================
-e0    the top's registered ``evict_take`` rises, for one cycle
-e1    the top writes beat 0 and the header into the queue, the slice samples ``evict_take``
-e2    the slice drives beat 1 on ``evict_data`` for one cycle, ``evict_valid`` low
-e3    the top writes beat 1, the slice may show its next line
-====  ============================================================================
+====  ==================================================  ==================================================================
+Edge  Top                                                 Slice
+====  ==================================================  ==================================================================
+e0    registered ``evict_take`` rises, for one cycle
+e1    writes beat 0 into the queue, registers the header  samples ``evict_take``
+e2    writes the header into its FIFO row                 drives beat 1 on ``evict_data`` for one cycle, ``evict_valid`` low
+e3    writes beat 1                                       may show its next line
+====  ==================================================  ==================================================================
 
 The slice sets the line CLEAN and its pending bit when it issues the line's
 eviction read, before ``evict_valid`` rises. At the ports this is the same as

@@ -531,16 +531,20 @@ not sent to a slice, and their beats are booked behind the last beat owed.
 ------------------
 
 The queue holds 64 lines in two ``fakeram7_64x256`` macros, beat 0 of a line
-in one and beat 1 in the other at the same row, with the address, mask and
-slice of each line in a 64-entry flip-flop FIFO. The top takes lines from
-the slices round-robin, at most one take per cycle and never from one slice
-in the two cycles after a take. Queue writes occur at fixed edges (e1 and e3
-of a take) and win the macros. The DRAM side reads in the other cycles.
-The top keeps, per slice, a FIFO of the {set, way} rows whose write is
-waiting for its response, eight deep, stops issuing AW for a slice whose FIFO
-is full, and pulses that slice's ``evict_done`` on each response. A full queue
-stops the takes, the staging registers then wait, and camera beats that need
-a fill register wait behind them.
+in one and beat 1 in the other at the same row, with the address, mask, slice
+and way of each line in a 64-entry flip-flop FIFO. The top takes lines from
+the slices round-robin, at most one take every second cycle and never from one
+slice in the two cycles after a take. Queue writes occur at fixed edges (e1
+and e3 of a take) and win the macros. The DRAM side reads in the other cycles.
+The line's header is registered beside the slices' eviction pins at e1 and
+written into its FIFO row at e2, because the path from the slice pins through
+the 64-row fanout does not fit one cycle. The top keeps, per slice, a FIFO of
+the {set, way} rows whose write is waiting for its response, eight deep, stops
+issuing AW for a slice whose FIFO is full, and pulses that slice's
+``evict_done`` on each response. A row enters that FIFO one edge after its AW
+has been loaded into the port's AW registers, so that ``dram_awready`` ends at
+those registers. A full queue stops the takes, the staging registers then
+wait, and camera beats that need a fill register wait behind them.
 
 5.4 APB registers and the way-mask transfer
 -------------------------------------------
@@ -550,29 +554,31 @@ Specification, section 5) in the ``pclk`` domain. The way masks cross to
 ``clk`` by a four-phase handshake in which the data is held stable. The steps
 of one transfer are listed below.
 
-====  ========  =========================================================================
+====  ========  =====================================================================================
 Step  Side      Action
-====  ========  =========================================================================
+====  ========  =====================================================================================
 1     APB       raises ``req`` with a snapshot of ``WAYMASK``, sets BUSY and DRAIN
-2     core      sees ``req`` through ``slc_sync``, captures the snapshot, raises its drain flag
-3     core      waits for every sent beat to merge, pulses ``waymask_load``
-4     core      waits for ``walk_done`` of every slice, raises ``ack``
+2     core      sees ``req`` through ``slc_sync``, holds camera beats back, raises its drain flag
+3     core      waits for every sent beat to merge, captures the snapshot, pulses ``waymask_load``
+4     core      waits until the registered ``walk_done`` of every slice has been seen, raises ``ack``
 5     APB       sees ``ack`` through ``slc_sync``, drops ``req``
 6     core      sees ``req`` low, drops ``ack``
 7     APB       sees ``ack`` low, clears BUSY, and starts again if ``WAYMASK`` changed
-====  ========  =========================================================================
+====  ========  =====================================================================================
 
 A transfer is started by every ``WAYMASK`` write, once after ``presetn``
 ends, and whenever the APB side is idle and sees the core's ``need`` level
 high. ``need`` is high from ``rst_n`` until the core has taken a value, so
 after either reset alone the current value is sent again.
 
-At ``walk_done`` of the last slice the core records, per slice, how many
-evictions have been taken into the queue and not yet answered, and counts
-them down on that slice's DRAM responses, which arrive in order. The drain
-flag falls when all four counts are zero. STATUS DRAIN reads BUSY or the
-synchronized drain flag. The flag rises before ``ack``, so DRAIN never drops
-between BUSY and the flag.
+The core registers each slice's ``walk_done`` where it enters the way-mask
+unit, so it sees the last walk end one edge after that slice's pulse. At the
+next edge, together with ``ack``, it records per slice how many evictions
+taken into the queue before the walk was seen to end have not yet been
+answered, and counts them down on that slice's DRAM responses, which arrive in
+order. The drain flag falls when all four counts are zero. STATUS DRAIN reads
+BUSY or the synchronized drain flag. The flag rises before ``ack``, so DRAIN
+never drops between BUSY and the flag.
 
 If ``req`` falls before the core has raised ``ack`` (after ``presetn``
 alone), the core completes the walk that it started, raises no ``ack`` and
@@ -716,9 +722,16 @@ after ``req`` has passed two stages, so it needs no synchronizer.
 Wide registers with an enable (write register, return buffers and FIFOs,
 staging register, write buffer, eviction header FIFO, W line register) are
 clocked through ``slc_clock_gate``, whose test enable is ``scan_en``, so every
-gate is open during shift. The flow maps every flip-flop to a scan flip-flop.
-``scan_mode`` bypasses every reset synchronizer, so the tester drives the
-resets directly and the synchronizer flip-flops stay out of the chains.
+gate is open during shift. The gate of the W line register opens whenever
+a line may be loaded, and ``dram_wready`` chooses between the held and the
+new line behind it, so that the port input does not reach the gate's
+enable, which is checked against the gate's early clock.
+
+The flow swaps every flip-flop for a scan flip-flop, except the flops of
+the three reset synchronizers, which have an asynchronous reset and no scan
+cell, and both stages of every ``slc_sync``, so that no chain passes through
+a synchronizer. ``scan_mode`` bypasses every reset synchronizer, so the
+tester drives the resets directly.
 
 There are twenty chains, listed below. The flow stitches them, and in the RTL
 ``scan_out`` is tied low.
@@ -809,8 +822,12 @@ and the core needs 3 edges to see it, 1 to capture it, 1 for
 ==========================
 
 Every mode is timed at SS (0.63 V, 100 C) for setup and at SS and FF for hold,
-with parasitics extracted and 5% OCV (derates 0.95 and 1.05). The clock and
-port constraints are listed below.
+with parasitics extracted and 5% OCV (derates 0.95 and 1.05). The SRAM
+macros have typical views only, so their own delays take derates of 0.90 and
+1.10. At the top, the slices' timing views take an early derate of 0.88,
+because a view gives each output its latest path and the top's hold checks
+on the slice outputs are read from it. The clock and port constraints are
+listed below.
 
 ==========================================  ==================================================
 Item                                        Value
@@ -840,22 +857,22 @@ below from the floorplan of section 11.
 =====================================================  ===========================
 Step                                                   Value
 =====================================================  ===========================
-AR pins, positions 216 to 274 of 900 at 0.48 um        x from 139 to 167 um
-``u_slice3`` pin edge                                  x about 358 um
-``rd_*`` pins, after 173 ``wr_*`` pins from the north  about 108 um above the slice's core base, y about 113 um
-AR register row in the north band                      y about 305 um
-Wire, (358 - 139) + (305 - 113)                        about 410 um
-Delay at about 0.62 ps per buffered um on M6/M7        about 254 ps
+AR pins, positions 216 to 274 of 900 at 0.48 um        x from 141 to 168 um
+``u_slice3`` pin edge                                  x about 361 um
+``rd_*`` pins, after 173 ``wr_*`` pins from the north  about 98 to 103 um above the slice's base, y about 107 um
+AR register row in the north band                      y about 308 um
+Wire, (361 - 141) + (308 - 107)                        about 420 um
+Delay at about 0.62 ps per buffered um on M6/M7        about 260 ps
 Top share less uncertainty, 610 - 28                   582 ps
 Path allowed after the 1.05 late derate                554 ps
-Left for the AR register and the slice decode          about 300 ps
+Left for the AR register and the slice decode          about 290 ps
 =====================================================  ===========================
 
 The positions follow the outlines of section 11.2, and the wire delay per
-micrometre is an estimate. The path will be measured by the top's timing
-after placement and by the flat timing of both levels. The camera crossing
-starts from the write register in the spine and the eviction crossing ends
-at the queue macros in the spine, both shorter.
+micrometre is an estimate. The path is timed by the top's sign-off and by the
+flat timing of both levels. The camera crossing starts from the write register
+in the spine and the eviction crossing ends at the queue macros in the spine,
+both shorter.
 
 11 Floorplan
 ============
@@ -863,12 +880,12 @@ at the queue macros in the spine, both shorter.
 11.1 Cell counts and RETURN_DEPTH
 ---------------------------------
 
-The specification estimates 24,000 cells per slice and 14,000 in the top,
-and accepts a ``RETURN_DEPTH`` of 2 to 6 after trial synthesis. The first
-synthesis (slow corner, every flavour) counted the slice at each accepted
-depth, and the testbench workload run was repeated at the two depths below
-the planned one. The results are listed below. The slice counts include its
-21 macros and 10 clock gates.
+The specification estimates 24,000 cells per slice and 14,000 in the top, and
+accepts a ``RETURN_DEPTH`` of 2 to 6 after trial synthesis. The first
+synthesis (run r01, slow corner, every flavour) counted the slice at each
+accepted depth, and the testbench workload run was repeated at the two depths
+below the planned one. The results are listed below. The slice counts include
+its 21 macros and 10 clock gates.
 
 =====  ============  ============  =============================
 Depth  Slice cells   Slice area    ISP beats per kcycle (workload)
@@ -888,10 +905,10 @@ read, because the AR address is not decoded in the accepting cycle, so below
 four entries a slice can hold only one whole-line read. The slice is
 measured at 26,146 cells, and the estimate of 24,000 is exceeded by 9%.
 
-The top was synthesized with the slices as black boxes and measured at
-29,807 cells (4,160 um2), so the estimate of 14,000 is exceeded about twice
-over. The excess is storage held in flip-flops: the 64-entry eviction header
-FIFO with its 64-way read multiplexer, the two-beat return FIFO of each
+The top was synthesized with the slices as black boxes and measured at 29,807
+cells in run r01 (4,160 um2), so the estimate of 14,000 is exceeded about
+twice over. The excess is storage held in flip-flops: the 64-entry eviction
+header FIFO with its 64-way read multiplexer, the two-beat return FIFO of each
 slice and the 512-bit W line register of the DRAM port.
 
 The planned size of each level is its first-synthesis count, given in the
@@ -913,85 +930,90 @@ bayberry_slc  14,000       29,807        28,000
 11.2 Outlines
 -------------
 
-Utilization is cell and macro area over core area, with a slice counted at
-its outline in the top. It fixes the outlines at RTL freeze (slices 52%, top
-54%), which has not been declared. Until then each outline is derived again
-from the current netlist, and the trial outlines below follow the first
-synthesis. A slice core is square and counts its cells after the scan flops
-have been swapped in. It is rounded up to 0.54 um and has a 1.08 um margin on
-each side. The block core is 1.6 to 1, rounded up to 0.432 um in width and
-2.16 um in height.
+Utilization is cell and macro area over core area, with a slice counted at its
+outline in the top. It fixed the outlines at RTL freeze (commit c11f5f0, run
+r07), at 52% for the slices and 54% for the top, and the locked sign-off
+limits hold each level's die area to its outline. A slice core is square and
+counts its cells after the scan flops have been swapped in. It is rounded up
+to 0.54 um and has a 1.08 um margin on each side. The block core is 1.6 to 1,
+and the die is rounded up to 0.432 um in width and 2.16 um in height. The
+derivation at the freeze is listed below.
 
 ==========================================================  ============================
 Quantity                                                    Value
 ==========================================================  ============================
 Slice macros, 16 x 351.1 + 5 x 87.8                         6,057 um2
 Slice cells at first synthesis, ``RETURN_DEPTH`` 4          3,376 um2
-Slice cells and macros with scan flops, floorplan stage     9,777 um2
+Slice cells and macros with scan flops, floorplan (r07)     9,777 um2
 Slice core, 9,777 / 0.52                                    18,802 um2, 137.16 um square
 Slice outline with margins                                  139.32 um square
 Top macros, 2 x 1,556.1                                     3,112 um2
-Top cells at first synthesis                                4,160 um2
-Block core, (4 x 139.32 x 139.32 + 3,112 + 4,160) / 0.54    157,246 um2
-Block core at 1.6 to 1                                      about 502 x 315 um
+Top cells with scan flops, floorplan (r07)                  4,705 um2
+Block core, (4 x 139.32 x 139.32 + 3,112 + 4,705) / 0.54    158,254 um2
+Block core at 1.6 to 1, rounded                             503.28 x 315.36 um
+Block outline with margins                                  505.44 x 317.52 um, 1.592 to 1
 ==========================================================  ============================
 
-The first slice placement, on this outline, reached 53% utilization. The
-top floorplan still counts the slice at the planned 131 um square and its
-core at 474.3 by 298.1 um (Bayberry-SLC top floorplan, section 1). It takes
-the slice outline when the outlines are fixed.
+The first slice placement, on this outline, reached 53% utilization (run r02).
+The top's floorplan takes the frozen outline and prints beside it the size
+that its cells would give. After commit 82011a2, whose W line register gained
+a load multiplexer, that size came out one site column wider (505.87 um, run
+r25).
 
 11.3 Block
 ----------
 
-The block's long edge is north. The slices stand in two columns of two, with
-a plain channel of at most 12 um between the north and south slice of each
-column. ``u_slice0`` is north-west, ``u_slice1`` north-east, ``u_slice2``
-south-west and ``u_slice3`` south-east. The west slices are mirrored about the
-y axis, so every slice's pin edge faces the spine. The top occupies the spine
-between the columns (about 215 um wide with the outlines of section 11.2) and
-a band along the north edge (about 21 um), which are what the outline leaves.
+The block's long edge is north. The slices stand in two columns of two, with a
+plain channel of 11.88 um between the north and south slice of each column,
+within the specification's 12 um. ``u_slice0`` is north-west, ``u_slice1``
+north-east, ``u_slice2`` south-west and ``u_slice3`` south-east. The west
+slices are mirrored about the y axis, so every slice's pin edge faces the
+spine. The top occupies the spine between the columns (about 215 um wide with
+the outlines of section 11.2) and a band along the north edge (about 19 um),
+which are what the outline leaves.
 
 All 900 pins of the three AXI ports lie on the north edge in the NoC stop's
-order, west to east: camera AW, W, B, ISP AR, R, DRAM AW, W, B, each bus in bit
-order. At 0.48 um they take 432 um of the north edge, on M5 and M7. The APB,
-clock, reset and scan pins lie on the west edge. The port registers stand in
-the north band under their pins. The eviction queue macros stand in the spine
-below the DRAM port. The write register stands in the spine, and each
-slice's reset pipeline and return FIFO stand beside its pin edge. The top
-routes over the slices on M6 and M7, and M8 and M9 carry power only.
+order, west to east: camera AW, W, B, ISP AR, R, DRAM AW, W, B, each bus in
+bit order. At 0.48 um they take 432 um of the north edge, on M5 and M7. The
+APB, clock, reset and scan pins lie on the west edge. The port registers stand
+in the north band under their pins. The eviction queue macros stand in the
+spine below the DRAM port. The write register stands in the spine, and each
+slice's reset pipeline and return FIFO stand beside its pin edge. No region or
+guide places these cells. The global placer runs at a target density of 45%,
+which keeps each unit near the pins and slices that it serves. The top routes
+over the slices on M6 and M7, and M8 and M9 carry power only.
 
 11.4 Slice
 ----------
 
 A slice is near square with its pin edge west in its own orientation. All of
-its 805 pins lie on that edge on M4, spread evenly over it in the order
-``wr_*``, ``rd_*``, ``ret_*``, ``evict_*`` and then the rest from north to
-south. The data macros stand in a north row (groups 0 and 1) and a south row
-(groups 2 and 3) of eight. The two banks of a pair face each other across
-their pin channel (MY then R0 in the south row), and pairs stand back to
-back, so that no bank pin faces the west channel or the core's east edge.
+its 805 pins lie on that edge on M4, three tracks (0.144 um) apart over about
+117 um centred on the edge, in the order ``wr_*``, ``rd_*``, ``ret_*``,
+``evict_*`` and then the rest from north to south, with one empty place
+between groups. The data macros stand in a north row (groups 0 and 1) and a
+south row (groups 2 and 3) of eight. The two banks of a pair face each other
+across their pin channel (MY then R0 in the south row), and pairs stand back
+to back, so that no bank pin faces the west channel or the core's east edge.
 The north row is mirrored top to bottom (R180 then MX), so that the clock,
 enable and address pins at the macro's top end face the street in both rows.
 Byte lane m of every group stands in pair column m, so that a lane's write
 data, read data and eviction data stay in one column. Four pairs of 30.72 um
 (two banks of 8.36 um and a pin channel of 14 um) leave a west channel of
-about 14 um in the 137.16 um core, which holds the port registers beside
-the rows. With the pairs back to back and pins facing outwards, the west
-channel also carried lane 0's bank pins, and the router left 2,414 markers
-after ten passes (run r13) against 1,981 after five with the pairs facing
-(run r15). A pin channel takes the 150 pins of two banks out through its
-mouth, and at 12 um that mouth
-overflowed at global route (run r06). The slice routes only
-to M5 and the macros block M1 to M4, so a street of about 53 um
-(137.16 - 2 x 42.0) runs east from the pin edge between the two rows. It
-holds the set pipeline, fill registers, return buffer and staging register.
-The five small macros are stacked at the street's east end, pins west, with
-the mask macro in the middle, so that they do not close the street where the
-port nets enter it. Rows stop 1 um short of every macro's pin edge and 3 um
-short of its top and bottom edges. The banks' clock, enable and address pins
-leave their channels into the street at the bank's street end, and with rows
-1 um from the south row the router left 2,200 markers in that band (run r08).
+about 14 um in the 137.16 um core, which holds the port registers beside the
+rows. With the pairs back to back and pins facing outwards, the west channel
+also carried lane 0's bank pins, and the router left 2,414 markers after ten
+passes (run r13) against 1,981 after five with the pairs facing (run r15). A
+pin channel takes the 150 pins of two banks out through its mouth, and at 12
+um that mouth overflowed at global route (run r06). The slice routes only to
+M5 and the macros block M1 to M4, so a street of about 53 um (137.16 - 2 x
+42.0) runs east from the pin edge between the two rows. It holds the set
+pipeline, fill registers, return buffer and staging register. The five small
+macros are stacked at the street's east end, pins west, with the mask macro in
+the middle, so that they do not close the street where the port nets enter it.
+Rows stop 1 um short of every macro's pin edge and 3 um short of its top and
+bottom edges. The banks' clock, enable and address pins leave their channels
+into the street at the bank's street end, and with rows 1 um from the south
+row the router left 2,200 markers in that band (run r08).
 
 12 Power
 ========
@@ -1115,12 +1137,14 @@ workload         sustained camera and ISP traffic, figures of section 6
 traffic          six rounds of random traffic with random readies, DRAM delays, way-mask changes
                  and ``dram_awready`` held low for 300 cycles
 hotspot          one slice, two to four sets, one and then two ways per stream
-directed         review cases DR-3, DR-5, DR-9 and DR-10, cases a to e (R-1 to R-5), a rewrite
-                 of every row, lines completed from the macros while open lines stay out of
-                 DRAM, 65 full lines behind a held queue, a flush walk and four waiting lines
-                 behind a full queue (DRAM order checked), a merge rate of at least 800 beats
-                 per kcycle into open lines, and a beat that reaches stage 1 as its fill
-                 register is replaced
+directed         review cases DR-3, DR-5, DR-9 and DR-10, cases a to e (R-1 to R-5), the model
+                 findings M-1 (a flush while 65 or 66 full lines wait behind a held queue, four
+                 variants), M-2 (a way mask that turns zero mid-burst, four variants) and M-3
+                 (camera writes against reads in every cycle), a rewrite of every row, lines
+                 completed from the macros while open lines stay out of DRAM, a flush walk and
+                 four waiting lines behind a full queue (DRAM order checked), a merge rate of
+                 at least 800 beats per kcycle into open lines, and a beat that reaches stage 1
+                 as its fill register is replaced
 errors           malformed bursts and reads, bad strobes and ``cam_wlast``, a stream with no ways,
                  register errors, two ``WAYMASK`` writes in a row, DRAM_ERROR until ``rst_n``
 reset_core       ``rst_n`` in traffic, at random and minimum length, from a random start state,
