@@ -464,6 +464,24 @@ Kit set-up script      both     ``kit/kit_setup.py`` and the macro list ``kit/ma
 Manifest               both     ``manifest.txt``
 =====================  =======  ===============================================================
 
+The text views that the chip integrator reads are also committed under
+``handoff/``: the top's LEF, Liberty and SDC and the slice's LEF and
+Liberty, as listed below. Each names its generator in its first comment line
+or in its Liberty ``comment``, and ``make handoff-update`` copies them there
+from a build. Each level's sign-off compares them with the views that it has
+just built, and passes only if the LEF and SDC are the same and every
+Liberty figure is within 1% or 0.5 ps.
+
+======================================================  ========================================
+Committed under ``handoff/``                            Built by
+======================================================  ========================================
+``bayberry_slc/bayberry_slc.lef``                       ``make handoff-views``
+``bayberry_slc/bayberry_slc_{slow,typical,fast}.lib``   ``make handoff-views``
+``bayberry_slc/bayberry_slc_{func,shift}.sdc``          ``make handoff-views``
+``slc_slice/slc_slice.lef``                             ``make slice-views``
+``slc_slice/slc_slice_{slow,typical,fast}.lib``         ``make slice-views``
+======================================================  ========================================
+
 The slice's views are those that the top was built on, written by ``make
 slice-views`` from the slice's final database and SPEF, and its GDS is the
 one merged into the top's. The top's netlist holds the slices as instances,
