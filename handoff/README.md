@@ -22,6 +22,12 @@ The larger views (GDS, netlists, SPEF), the pin plan, the kit set-up script
 and the manifest are built by `make handoff` under build/bayberry_slc/handoff
 and are not committed. doc/integration.rst describes how the views are used.
 
-The views committed here were written from r27's final databases
-(runs/r27_route_repair.rst) by the view scripts of the commit that adds
-them. A run of a later commit compares its own views with them.
+The views committed here were written by run r28 (`make signoff` in a
+clean clone of commit f520e97 with an empty build folder) from its final
+databases. The flow repeats exactly at a pinned thread count, so a run of
+the same flow writes the same views. The SDC names, as the reference of the
+port budgets, the register whose clock arrives nearest the mean, and the
+Liberty figures follow the final wires, so a run whose layout differs in
+any way writes a different SDC and slightly different Liberty figures
+(r26 and r27, whose route repairs differed, chose different reference
+registers).
