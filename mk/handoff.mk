@@ -176,6 +176,12 @@ handoff-cases: kit ## Show that each hand-off check fails on its bad case
 	  > $(HANDOFF_CASES)/good.log 2>&1 \
 	  || (cat $(HANDOFF_CASES)/good.log; echo "check_handoff failed the good block"; exit 1)
 	@echo "good block: passes"
+	@$(HANDOFF_CASE) --design handoff_gated --netlist tests/cases/handoff_gated.v --sdc tests/cases/handoff_gated.sdc \
+	  > $(HANDOFF_CASES)/gated.log 2>&1 \
+	  || (cat $(HANDOFF_CASES)/gated.log; echo "check_handoff failed the gated block"; exit 1)
+	@grep -q 'held-open clock gate enables not timed' $(HANDOFF_CASES)/gated.log \
+	  || (cat $(HANDOFF_CASES)/gated.log; echo "the gated block held no clock gate open"; exit 1)
+	@echo "gated block with its clock gate held open: passes"
 	$(call handoff_case,pin_edge,$(HANDOFF_CASE_LEF) tests/cases/handoff_pin_edge.lef,^FAIL lef .*edge)
 	$(call handoff_case,pin_layer,$(HANDOFF_CASE_LEF) tests/cases/handoff_pin_layer.lef,^FAIL lef .*layer)
 	$(call handoff_case,pin_order,$(HANDOFF_CASE_LEF) tests/cases/handoff_pin_order.lef,^FAIL lef .*order)
@@ -189,6 +195,8 @@ handoff-cases: kit ## Show that each hand-off check fails on its bad case
 	$(call handoff_case,gds_count,--gds tests/cases/handoff_macro_twice.gds.txt,^FAIL gds .*fakeram7_64x28: 2 instances)
 	$(call handoff_case,sdc_unmatched,--sdc tests/cases/handoff_unmatched.sdc,^FAIL sdc .*not found)
 	$(call handoff_case,sdc_unconstrained,--sdc tests/cases/handoff_unconstrained.sdc,^FAIL sdc .*unconstrained)
+	$(call handoff_case,sdc_gated_unconstrained,--design handoff_gated --netlist tests/cases/handoff_gated.v \
+	  --sdc tests/cases/handoff_gated_unconstrained.sdc,^FAIL sdc .*1 unconstrained endpoints: data_out)
 	$(call handoff_case,missing_file,--liberty $(HANDOFF_CASES)/missing.lib,^FAIL liberty .*cannot read)
 	$(call handoff_case,lef_parse,$(HANDOFF_CASE_LEF) tests/cases/handoff_truncated.lef,^FAIL lef .*cannot parse)
 	@echo "handoff-cases: every bad case failed for its own reason"

@@ -462,6 +462,11 @@ def check_sdc(report, args, netlist):
         log = work / f"{Path(sdc).stem}.log"
         log.write_text(result.stdout + result.stderr)
         lines = (result.stdout + result.stderr).splitlines()
+        # The enable pins of clock gates that case analysis holds open are set
+        # to X so that the registers behind them are timed. They are then
+        # endpoints of their own with no path, and carry no timing in the mode.
+        held_open = {line[len("handoff_sdc: held open "):] for line in lines
+                     if line.startswith("handoff_sdc: held open ")}
         problems = []
         for number, line in enumerate(lines):
             if not re.match(r"^\s*(Warning|Error)", line):
@@ -472,15 +477,21 @@ def check_sdc(report, args, netlist):
                     if not item.startswith("  "):
                         break
                     listed.append(item.strip())
-                first = ", ".join(listed[:3]) + (" ..." if len(listed) > 3 else "")
-                problems.append(f"unconstrained endpoints: {line.strip()} {first} (all in {log})")
+                if not listed:
+                    problems.append(f"unconstrained endpoints, none listed: {line.strip()} (see {log})")
+                    continue
+                remaining = [name for name in listed if name not in held_open]
+                if remaining:
+                    first = ", ".join(remaining[:3]) + (" ..." if len(remaining) > 3 else "")
+                    problems.append(f"{len(remaining)} unconstrained endpoints: {first} (all in {log})")
             else:
                 problems.append(line.strip())
         summary = next((line for line in lines if line.startswith("handoff_sdc: checked, ")), None)
         if result.returncode != 0 or summary is None:
             problems.append(f"sta did not finish (exit {result.returncode}), see {log}")
             summary = ""
-        report.each(view, problems, f"reads cleanly on {netlist.path}, {summary[len('handoff_sdc: checked, '):]}")
+        held = f", {len(held_open)} held-open clock gate enables not timed" if held_open else ""
+        report.each(view, problems, f"reads cleanly on {netlist.path}, {summary[len('handoff_sdc: checked, '):]}{held}")
 
 
 # ---- Main --------------------------------------------------------------------
