@@ -134,3 +134,9 @@ r26,718394a,bayberry_slc,sign-off,4.8,,2.5,,2,6740.9,42432,"23 checks pass; open
 r27,e47e55a,bayberry_slc,route,-89.7,-1394.5,2.5,,1,6740.9,42432,"r26's 20 passes repeated; windowed repair rounds 2 to 1, 2 and 3 markers (one spacing marker at u_ram_beat0, listed up to three times)"
 r27,e47e55a,bayberry_slc,ECO,0.0,0.0,2.5,,1,6740.9,42432,"119 threshold swaps, 4 trunk swaps"
 r27,e47e55a,bayberry_slc,sign-off,4.1,,2.5,,1,6740.9,42432,"23 checks pass; open routing (1 spacing marker), ir (tool); drc, lvs, slack, clocks and goals failed only on stale pending rows"
+r28,f520e97,slc_slice,sign-off,5.2,,2.0,0,0,4264.0,30661,"empty build folder; slice netlist and views the same byte for byte as r25's; SIGNOFF PASS: 30 checks pass, rebuilt included"
+r28,f520e97,bayberry_slc,CTS,-45.5,-858.0,-16.8,,,6615.9,41474,"same as r26"
+r28,f520e97,bayberry_slc,GRT,-20.7,-45.0,8.1,0,,6740.9,42432,"database the same byte for byte as r26's"
+r28,f520e97,bayberry_slc,route,-89.6,-1390.7,2.3,,0,6740.9,42432,"r26's 20 passes repeated (2 markers); repair round 1 moved wire1973 3 um off u_ram_beat0 and 16 more cells, 70 nets, 2 to 0 markers"
+r28,f520e97,bayberry_slc,ECO,0.0,0.0,2.3,,0,6740.9,42432,"116 threshold swaps, 4 trunk swaps"
+r28,f520e97,bayberry_slc,sign-off,4.1,,2.3,,0,6740.9,42432,"28 checks pass; open ir (tool); routing failed only on its stale pending row, now removed; rebuilt failed on the shift SDC and one slow Liberty arc of the views committed from r27"
