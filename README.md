@@ -15,7 +15,7 @@ ways, tags, fill masks, sixteen `fakeram7_256x32` data banks, fill registers
 and read-return buffers). It holds 86 SRAM macros. The specification is
 doc/plan.rst, the port and register description doc/interface.rst.
 
-![Routed top](runs/img/r27_top_routed.png)
+![Routed top](runs/img/r28_top_routed.png)
 
 ## Targets and results
 
@@ -29,30 +29,22 @@ after the AW registers (commit c7859d7, from r22), and the line clock gate
 opens whenever a line may load, with `dram_wready` selecting behind it
 (commit 82011a2, from r24).
 
-The figures of both levels come from r27 (runs/r27_route_repair.rst), one
+The figures of both levels come from r28 (runs/r28_empty_build.rst), one
 call of `make signoff THREADS=12 TOP_LATE_THREADS=15` in a clean clone of
-commit e47e55a, with a copy of r26's build folder in its build folder. r26
-(runs/r26_derated_views.rst) was the same call on 718394a with a copy of
-r25's build folder: the kit, every slice stage and the top's synthesis had
-unchanged inputs and kept their databases (the slice's are r25's,
-runs/r25_slice_signed_off.rst), and the top was built anew from its slice
-views in 2 h 57 min. e47e55a is 718394a with a wider route repair, so r27
-kept every stage up to the top's global route and ran the top's route,
-ECO and finish, the `signoff run` of both levels, flat timing, scan shift,
-the four-state run, `make targets` and `make ir-spread`, in 2 h 19 min.
-Where r26's figure differs, the table gives both. Commits after e47e55a
-move the check-table procedures of the slice views into
-`flow/view_checks.tcl` and use them for the top's hand-off model (b2d5e78;
-the slice's slow view that it writes is the same byte for byte), run each
-route repair round in a session of its own, kept only if it lowers the
-count, with cells moved off a macro's edge (dd7389e, tried on a copy of
-r26's routed top only), put the route stage's closing reports into one
-procedure (08415dd), write the slice views' and the hand-off models' three
-corners side by side (404404a, 1321262; byte for byte the same views as
-before on r26's databases), and change records, the integration notes and
-this file. The last column
-names the run of each figure. The slice is signed off; the top is not, and
-its open items follow the table and stand in signoff/pending.
+commit f520e97 with an empty build folder, which took 2 h 47 min. It built
+the slice byte for byte as r25 did and the top's global route as r26 did,
+since the flow repeats exactly at a pinned thread count. The commits after
+f520e97 commit r28's hand-off views under handoff/ (bb7f2a7), correct the
+hand-off check of the shift SDC, which had counted the registers behind
+clock gates held open as unconstrained (330df85), and change records,
+documents and this file; none changes a stage of the flow. The last column
+names the run of each figure. The slice is signed off. The top passes
+every check of `signoff run` but ir, whose 'tool:' row stands (see Open
+items); in r28 routing also failed on its pending row, which nothing failed
+under and which is removed, and rebuilt failed on the views committed from
+r27, which are replaced by r28's. Release 1.0 has not been cut: it waits
+for one `make signoff` and one `make handoff` in a clean clone of a commit
+that holds r28's views, with an empty build folder.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -64,59 +56,43 @@ its open items follow the table and stand in signoff/pending.
 | Slice cells, first synthesis | estimate 24,000 | 26,146 (RETURN_DEPTH 4) | r01 |
 | Top cells, first synthesis | estimate 14,000 | 29,807 | r01 |
 | Slice outline at 52% | near square | 139.32 um square | r07 |
-| Block outline at 54% | about 1.6:1, long edge north | 505.44 x 317.52 um (1.592:1), the frozen outline (r25's floorplan, sized from the cells, came out 505.87 um wide) | r07, r26, r27 |
-| Utilization, final layouts | 52% slice, 54% top | 55.5% slice, 55.3% top (slices at their outline) | r27, `make targets` |
-| Channels between slices | at most 12 um | 11.88 um | r27, `make targets` |
-| SLVT share | at most 28% | slice 6.9%, top 8.0% | r27, `make targets` |
-| `fakeram_256x64` in any netlist | none | none in the synthesized and final netlists | r27, `make targets` |
-| Slice setup, SS, sign-off | met | met at every corner, ports included (+5.2 ps; outputs +9.0 ps) | r25 to r27 |
-| Slice hold, sign-off | met | met at every corner (+2.0 ps at FF) | r25 to r27 |
-| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | met: port skew 45.0 ps, slew 32.0 ps | r25 to r27 |
-| Slice router markers, DRC, LVS | clean | clean (r18: 208 markers, 2 DRC markers, 15 shorts) | r21 to r27 |
-| Slice IR drop | at most 0.5% | VDD 0.425%, VSS 0.303% | r25 to r27 |
-| Slice power, workload | none set | 130.0 mW | r25 to r27 |
-| Top setup, SS, sign-off | met | met at every corner in func (+4.1 ps at the outputs, r26 +4.8 ps; +5.3 ps on the crossings into the slices) | r27 |
-| Top hold, sign-off | met | met at every corner in func and shift (+2.5 ps at FF); removal in shift +22.8 ps at FF (r25: shift hold -13.4 ps at FF) | r27 |
-| Top clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | met: port skew 43.7 ps (r25: 54.6 ps), slew 57.0 ps | r27 |
-| Top router markers, DRC, LVS | clean | 1 router marker, an M2 spacing marker at an SRAM's edge; DRC and LVS clean (r26: that marker and a clock net shorted to VDD among the header FIFO's clock gates; r25: 5 shorts) | r27 |
-| Top IR drop | at most 2.5% | VDD 3.75%, VSS 3.98% by the check; 1.01% and 0.97% by `make ir-spread` | r27 |
-| Top power, workload | none set | 555.1 mW | r27 |
-| Flat timing, setup | met | met in func at SS: top +4.1 ps (r26: +4.8 ps), crossings +4.6 ps, slices +5.2 ps (r25: -50.6 ps on 9 crossings) | r26, r27, `make flat-timing` |
-| Flat timing, hold | met | met in func and shift at SS and FF (+2.5 ps at FF) (r25: -8.7 ps in shift at FF) | r26, r27, `make flat-timing` |
-| Scan shift, every chain | every bit right | pass at both levels | r27 |
-| Four-state after reset | no unknown control output | pass | r27 |
-| Sign-off, both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 29 checks; top: 23 checks passed, open on routing (1 marker) and ir ('tool:'); drc, lvs, slack, clocks and goals failed only on their stale pending rows, now removed | r27 |
-| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | both levels to GDS, `signoff run` at both, flat timing, scan shift, four-state, targets and `make ir-spread`: 2 h 57 min in r26 with r25's build folder copied in, and 2 h 19 min in r27 from the top's route on, with r26's copied in, at 12 and 15 threads | r26, r27 |
+| Block outline at 54% | about 1.6:1, long edge north | 505.44 x 317.52 um (1.592:1), the frozen outline (r25's floorplan, sized from the cells, came out 505.87 um wide) | r07, r28 |
+| Utilization, final layouts | 52% slice, 54% top | 55.5% slice, 55.3% top (slices at their outline) | r28, `make targets` |
+| Channels between slices | at most 12 um | 11.88 um | r28, `make targets` |
+| SLVT share | at most 28% | slice 6.9%, top 8.0% | r28, `make targets` |
+| `fakeram_256x64` in any netlist | none | none in the synthesized and final netlists | r28, `make targets` |
+| Slice setup, SS, sign-off | met | met at every corner, ports included (+5.2 ps; outputs +9.0 ps) | r25 to r28 |
+| Slice hold, sign-off | met | met at every corner (+2.0 ps at FF) | r25 to r28 |
+| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | met: port skew 45.0 ps, slew 32.0 ps | r25 to r28 |
+| Slice router markers, DRC, LVS | clean | clean (r18: 208 markers, 2 DRC markers, 15 shorts) | r21 to r28 |
+| Slice IR drop | at most 0.5% | VDD 0.425%, VSS 0.303% | r25 to r28 |
+| Slice power, workload | none set | 130.0 mW | r25 to r28 |
+| Top setup, SS, sign-off | met | met at every corner in func (+4.1 ps at the outputs; +5.3 ps on the crossings into the slices) | r28 |
+| Top hold, sign-off | met | met at every corner in func and shift (+2.3 ps at FF); removal in shift +22.4 ps at FF (r25: shift hold -13.4 ps at FF) | r28 |
+| Top clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | met: port skew 43.7 ps (r25: 54.6 ps), slew 54.2 ps | r28 |
+| Top router markers, DRC, LVS | clean | clean after one round of route repair (r27: 1 spacing marker at an SRAM's edge; r25: 5 shorts) | r28 |
+| Top IR drop | at most 2.5% | VDD 3.75%, VSS 3.98% by the check; 1.01% and 0.97% by `make ir-spread` | r28 |
+| Top power, workload | none set | 555.1 mW | r28 |
+| Flat timing, setup | met | met in func at SS: top +4.1 ps, crossings +4.6 ps, slices +5.2 ps (r25: -50.6 ps on 9 crossings) | r28, `make flat-timing` |
+| Flat timing, hold | met | met in func and shift at SS and FF (+2.3 ps at FF) (r25: -8.7 ps in shift at FF) | r28, `make flat-timing` |
+| Scan shift, every chain | every bit right | pass at both levels | r28 |
+| Four-state after reset | no unknown control output | pass | r28 |
+| Sign-off, both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 30 checks, its committed views included; top: 28 checks passed, open on ir ('tool:'); routing failed only on its stale pending row and rebuilt on the views committed from r27, both since put right | r28 |
+| `make signoff`, clean checkout | reaches GDS and sign-off at both levels | both levels to GDS from an empty build folder, `signoff run` at both, flat timing, scan shift, four-state, targets and `make ir-spread`: 2 h 47 min at 12 and 15 threads | r28 |
 
 ## Open items
 
-- The slice signs off (r25, and again in r26 and r27 on the same databases). Both
+- The slice signs off (r25, again in r26 and r27 on the same databases,
+  and in r28, rebuilt from synthesis byte for byte the same). Both
   levels' ECO is made of threshold swaps alone: the kit's RVT, LVT and
   SLVT cells of one size share outline and pins, so no wire moves
   (`flow/eco_vt.tcl`, `flow/eco_vt_apply.tcl`). The wire check of the
   apply step has not been seen failing on a bad input.
-- The top (r27) meets every timing, clock, slew and outline check, DRC
-  and LVS, and flat timing of both levels passes. Open:
-  - 1 router marker (routing): M2 spacing of `net1953` against
-    `u_ram_beat0`'s obstruction, where the wire buffer that drives the net
-    across that SRAM stands 2.3 um from its edge. r27's repair rounds,
-    which also take the wires off the small nets of the cells round each
-    marker, cleared r26's other marker, a short of a header clock gate's
-    clock net to VDD, but no cell stands near this one. A round that moves
-    such cells 3 um off the macro's edge (commit dd7389e) cleared both of
-    r26's markers on a copy of its routed top; no full run has used it
-    (runs/r27, section 4).
-- The slices' timing views: `write_timing_model` writes them without the
-  SDC's derates and at one input slew, which left flat timing 39.2 ps
-  worse than the top's own timing on one crossing in r25. The views stage
-  therefore times each data input's setup and hold checks in the slice
-  with its derates at five input slews and writes them as tables, with a
-  160 ps slew limit on the slices' inputs (`flow/view_checks.tcl`,
-  runs/r26, section 2). The top's hand-off model uses the same procedures;
-  `make handoff` on r26's final databases passed every view's check but
-  the shift SDC's, whose row follows (runs/r26, section 8). The hand-off
-  views are not committed, and no [[rebuilt]] entry names them yet, so
-  release 1.0 has not been cut.
+- The top (r28) meets every timing, clock, slew, routing, DRC, LVS and
+  outline check, and flat timing of both levels passes. Its route repair
+  moved the buffer that drove a net across `u_ram_beat0` 3 um off the
+  SRAM's edge and left no marker (runs/r28, section 3; r27 had kept that
+  spacing marker).
 - The top's IR item is a fault of the check, and stands in signoff/pending
   with a reason that starts with 'tool:'. A small case
   (tests/cases/ir_block_feed.tcl) shows that its solver ties a hardened
@@ -125,17 +101,27 @@ its open items follow the table and stand in signoff/pending.
   the slice's centre line. `make ir-spread` (`scripts/ir_spread.tcl`)
   stands in: it solves the top from the flow's own database, bump points
   and sign-off power with each slice's current drawn along its straps.
-  On r27's top the check gave 3.75% and 3.98%, and `make ir-spread`
-  gave 1.01% and 0.97%; on the tops of r18 to r26 the figures were the same
-  within 0.01%.
-- `make handoff` checks every view, and the shift-mode SDC fails its
-  check: OpenSTA passes no rising edge through a clock gate whose scan
-  enable case analysis holds at 1, so 5,971 endpoints behind the gates are
-  unconstrained there. `signoff run` times those registers itself.
+  On r28's top the check (version 1.6d) gave 3.75% and 3.98%, and `make
+  ir-spread` gave 1.01% and 0.97%; on the tops of r18 to r27 the figures
+  were the same within 0.01%.
+- Hand-off views: the LEF, Liberty and SDC views of both levels are
+  committed under handoff/ (r28's, commit bb7f2a7) and compared with a
+  fresh build by each level's sign-off. The slices' views and the top's
+  hand-off model have their setup and hold values timed in the block with
+  the SDC's derates at five input slews and written as tables, since
+  `write_timing_model` leaves out the derates (`flow/view_checks.tcl`,
+  runs/r26, section 2). The SDC names the register at the mean clock
+  arrival as its budgets' reference, so any change of the layout writes a
+  different SDC, and the committed views hold only for a run that repeats
+  r28's layout. `make handoff` on r28 passed every view's check once the
+  check of the shift SDC set the enables of clock gates held open to X
+  (runs/r28, section 5); before, it counted 5,971 registers behind those
+  gates as unconstrained.
+- Release 1.0 waits for its run (see above).
 - The `cells` settings of the sign-off limits (48,000 for the slice, 28,000
   for the top) are a ceiling of twice each level's estimate. The planned
   sizes are the first-synthesis counts, 26,146 and 29,807 (doc/plan.rst,
-  section 11.1). Sign-off counted 28,862 cells in r27's top, buffers and
+  section 11.1). Sign-off counted 28,862 cells in r28's top, buffers and
   ties aside, against its bound of 42,000.
 
 ## Using the repository
@@ -170,6 +156,7 @@ pin slew against its own bound.
 | `make signoff` | both levels from a clean checkout to GDS, ECOs included, `signoff run` at each, and the scripts below |
 | `make eco-slice`, `make eco-top` | setup, slew and clock-pin slew repair by threshold swaps on a level's routed database (`SLICE_ECO=full`, `TOP_ECO=full`: the full ECO with sizing, buffers, hold repair and a reroute) |
 | `make handoff` | the top's abstract LEF, Liberty at SS, TT and FF, func and shift SDC, GDS, netlist and SPEF, the slice's views, GDS, netlist and SPEF, the pin plan and kit set-up script, a manifest, and the check of every view (`make handoff-cases` shows each check failing on a bad input) |
+| `make handoff-update` | copies the built LEF, Liberty and SDC views of both levels to handoff/, which each level's sign-off compares with a fresh build |
 | `make flat-timing` | flat timing of the top with its four slices in sta, func and shift at SS and FF |
 | `make scan-shift-slice`, `make scan-shift-top` | a pattern flushed through every scan chain of a level's netlist |
 | `make four-state` | four-state simulation in Icarus, no control output unknown after reset |
