@@ -51,7 +51,7 @@ Bayberry-SLC Specification, section 13.2.
      - An access in the first cycle after ``rst_n`` met a slice still in reset and random mask rows.
      - high
      - Slices initialize the mask rows, and the AXI readies wait for ``init_done`` and a fresh way mask, within a stated bound (sections 4.6, 9).
-     - Testbench runs reset_core and reset_min, from a random start state with an access in the first cycle after each reset. Gate-level runs not made yet.
+     - Testbench runs reset_core and reset_min, from a random start state with an access in the first cycle after each reset. r28: sign-off's gate-level runs of every testbench run on the synthesized and final netlists of both levels pass from three random start states and from all ones.
    * - DR-7
      - ``rst_n`` alone cut bursts on both sides while the far ends stayed mid-burst, so later beats were taken out of step.
      - high
@@ -76,7 +76,7 @@ Bayberry-SLC Specification, section 13.2.
      - With 55.5 mW of macros per slice the top's drop over the slices was about 2.7% against its 2%.
      - medium
      - IR split 0.5% in a slice and 2.5% at the top, with M9 bump points at most 40 um apart (section 12).
-     - Sign-off IR check of both levels, not run yet.
+     - Sign-off IR check of both levels. r28: the slice 0.425% (VDD) and 0.303% (VSS); the top's check 3.75% and 3.98%, a fault of the check that feeds each slice's current on its centre line (R-6), and ``make ir-spread`` 1.01% and 0.97%.
    * - DR-12
      - Small macros near the pin edge covered 30 of the street's 45 um where the 800 port nets enter.
      - medium
@@ -178,7 +178,7 @@ the run that covers it.
      - Detailed route stopped after ten passes while the top's marker count still halved each pass (1,284, 998, 504), and five more passes took it to 139.
      - medium
      - The router runs up to 20 passes and stops early at zero. Each pass's count is in the stage log. The top's route stage ends with a repair that takes the wires off the nets of the remaining markers, and from commit c6c6b20 off the small nets of the cells round them, and routes again, up to three rounds.
-     - r15 slice: 249 markers after 20 passes against 2,324 after ten in r14, but the route took 119 minutes and the router's schedule raised the count in pass 17. r16 slice: 208 markers, 134 minutes, the count raised from 374 to 1,322 in the 18th pass. r18 slice: 208 markers after 119 minutes at 12 threads, from 248 to 912 in the 18th pass. The pass limit stays open for run time. r20 top: 50 markers after 20 passes in 105 minutes at 15 threads (r18: 56 in 121). A detailed route run again on r19's routed slice keeps the existing wires (once the nets of pins without access lose theirs), but went from 208 to 329 and 308 markers in five passes, so the route is not continued that way. r21 (runs/r21): with the pin channels kept for their banks and the held-back capacity at global route, the slice's route left no marker after 11 passes in 17 minutes and the top's after 10 passes in 30 minutes, both at full run threads. r26 (runs/r26): the top's route left 2 markers after 20 passes (a header clock gate's clock net against VDD, and a net against an SRAM's obstruction), and a repair stage that takes the wires off the nets that markers name and routes again (flow/top/route_repair.tcl, commit 718394a) left both in two rounds. On r25's routed top the same stage cleared its 5 shorts in one round. From commit c6c6b20 each round also takes the wires off the small nets of the cells round each marker. Open. r27 (runs/r27): with the small nets of the cells within 0.75 um of each marker rerouted as well (commit c6c6b20, run on e47e55a), the first round cleared r26's short of a header clock gate's clock net to VDD; one spacing marker at u_ram_beat0's edge stayed through three rounds, since no cell stands within 2.25 um of it, and the stage kept the last round's count. DRC and LVS of the top pass. From commit dd7389e each round runs in a session of its own and is kept only if it lowers the count, and the cells of a marker that names a macro move 3 um off its edge; on a copy of r26's routed top that cleared both markers in one round. No full run has used it. Open.
+     - r15 slice: 249 markers after 20 passes against 2,324 after ten in r14, but the route took 119 minutes and the router's schedule raised the count in pass 17. r16 slice: 208 markers, 134 minutes, the count raised from 374 to 1,322 in the 18th pass. r18 slice: 208 markers after 119 minutes at 12 threads, from 248 to 912 in the 18th pass. The pass limit stays open for run time. r20 top: 50 markers after 20 passes in 105 minutes at 15 threads (r18: 56 in 121). A detailed route run again on r19's routed slice keeps the existing wires (once the nets of pins without access lose theirs), but went from 208 to 329 and 308 markers in five passes, so the route is not continued that way. r21 (runs/r21): with the pin channels kept for their banks and the held-back capacity at global route, the slice's route left no marker after 11 passes in 17 minutes and the top's after 10 passes in 30 minutes, both at full run threads. r26 (runs/r26): the top's route left 2 markers after 20 passes (a header clock gate's clock net against VDD, and a net against an SRAM's obstruction), and a repair stage that takes the wires off the nets that markers name and routes again (flow/top/route_repair.tcl, commit 718394a) left both in two rounds. On r25's routed top the same stage cleared its 5 shorts in one round. From commit c6c6b20 each round also takes the wires off the small nets of the cells round each marker. Open. r27 (runs/r27): with the small nets of the cells within 0.75 um of each marker rerouted as well (commit c6c6b20, run on e47e55a), the first round cleared r26's short of a header clock gate's clock net to VDD; one spacing marker at u_ram_beat0's edge stayed through three rounds, since no cell stands within 2.25 um of it, and the stage kept the last round's count. DRC and LVS of the top pass. From commit dd7389e each round runs in a session of its own and is kept only if it lowers the count, and the cells of a marker that names a macro move 3 um off its edge; on a copy of r26's routed top that cleared both markers in one round. r28 (runs/r28, section 3), the first full run with it, from an empty build folder: the router repeated r26's 20 passes to 2 markers, and the repair's first round moved the buffer that drives the net across ``u_ram_beat0`` 3 um off the SRAM's edge and left no marker. Sign-off found no routing violation, DRC marker or LVS short. Closed.
    * - R-2
      - 1,689 of the slice's 2,324 router markers lay along the south bank row's top edge, where lane 0's bank pins in the west channel and the first inner channel met the nets turning into the street.
      - high
@@ -203,7 +203,7 @@ the run that covers it.
      - The top's IR check gave 4.18% and 4.51% against 2.5%, worst at each slice's centre, where the check feeds each slice's current, while the top's own cells saw 1.54%.
      - high
      - Each bump is fed over its 16 um pad. A small case shows that the check's solver feeds a hardened block's current at one node per supply pin, tied to the centre of each of the pin's shapes, so the item stands as a fault of the check, and ``make ir-spread`` (``scripts/ir_spread.tcl``), which draws each slice's current along its straps from the project's own inputs, stands in.
-     - ``tests/cases/ir_block_feed.tcl``. r16 section 4.4 and 4.5, on an earlier top database with the current grid: the check gave 3.76% and 4.01% with pads (4.18% and 4.51% with one point a bump), the stand-in 1.01% and 0.97%. r18's full top (runs/r18 section 7, version 1.6d of the command): the check 3.75% and 3.97%, worst at each slice's centre; ``make ir-spread`` 1.01% and 0.97%.
+     - ``tests/cases/ir_block_feed.tcl``. r16 section 4.4 and 4.5, on an earlier top database with the current grid: the check gave 3.76% and 4.01% with pads (4.18% and 4.51% with one point a bump), the stand-in 1.01% and 0.97%. r18's full top (runs/r18 section 7, version 1.6d of the command): the check 3.75% and 3.97%, worst at each slice's centre; ``make ir-spread`` 1.01% and 0.97%. r28, from an empty build folder with the same check version: 3.75% and 3.98% by the check, 1.01% and 0.97% by ``make ir-spread``. Open as a 'tool:' row.
    * - R-7
      - The ECO was never taken: the top's incremental global route ended with three overflows, and the slice's reroute left more markers than the route.
      - medium
@@ -232,7 +232,7 @@ All ten testbench runs pass on the current RTL with ``RETURN_DEPTH`` 4, and
 both models report no error. The figures of DR-2 and DR-12 come from a
 placement with an ideal clock. Routed timing, gate-level runs and the IR
 check have been run at both levels in every full run from r14 on. The slice
-signs off in r25 and again in r26 and r27. The top does not: in r27 it
-fails only on one router marker, a spacing marker at an SRAM's edge, and
-the IR check, whose 'tool:' row stands, and its open items stand in the
-sign-off pending list. Flat timing of both levels passes in r26 and r27.
+signs off in r25 to r28. In r28, built from an empty build folder, the top
+passes every check but the IR check, whose 'tool:' row stands, and two
+checks that failed only on stale records since put right. Flat timing of
+both levels passes in r26 to r28.

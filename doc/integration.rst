@@ -18,15 +18,15 @@ The block is 505.44 by 317.52 um with its long edge north, an outline fixed
 at RTL freeze (r07). It contains four placed copies of the hardened slice
 ``slc_slice`` (139.32 um square, r07) and 86 SRAM macros.
 
-The block is not signed off. The slice signs off (r25, and again in r26
-and r27 on the same databases); in the last run (r27) the top's sign-off
-failed only on one router marker and on the IR check, whose item is a fault
-of the check. Section 11 lists every open item with its figure. Every
+The slice signs off. In the last run (r28, both levels from an empty build
+folder) the top passed every sign-off check but the IR check, whose item
+is a fault of the check, and two checks that failed only on stale records
+since put right. Section 11 lists every open item with its figure. Every
 timing and power figure in these notes rests on the SRAM macros'
 typical-only Liberty views, and every figure of the top also on the slice's
 abstract and timing views, so all of them are estimates; flat timing of the
-top with its four slices read cell by cell met setup and hold in r26 and
-r27.
+top with its four slices read cell by cell met setup and hold in r26 to
+r28.
 
 2 Clocks
 ========
@@ -47,7 +47,7 @@ between the two lies inside the block and ends in one of its synchronizers,
 so no constraint between the clocks is needed outside it.
 
 Port budgets are counted from the mean arrival of ``clk`` at the block's port
-registers, which was 659.8 ps at SS over 1,907 port registers in r14. The
+registers, which was 607.9 ps at SS over 1,624 port registers in r28. The
 Liberty views are written with the block's propagated clock, so their arcs
 include this delay. They are written without a driving cell on ``clk`` and
 ``pclk``, so that the chip's own clock driver is not counted twice.
@@ -275,13 +275,13 @@ runs.
 
 The block has twenty chains, stitched by the flow. The slices' chains run
 straight from the block's ports to the slice and back. The chains and their
-lengths in r14 are listed below.
+lengths in r28 are listed below.
 
 =======================  ==============  ========  ======================
-Ports                    Chains          Clock     Flops per chain (r14)
+Ports                    Chains          Clock     Flops per chain (r28)
 =======================  ==============  ========  ======================
 ``scan_in[4s+3:4s]``     4 of slice s    ``clk``   1,180 to 1,183
-``scan_in[18:16]``       3 of the top    ``clk``   2,486 and 2,487
+``scan_in[18:16]``       3 of the top    ``clk``   2,487 to 2,489
 ``scan_in[19]``          1 of the top    ``pclk``  39
 =======================  ==============  ========  ======================
 
@@ -304,9 +304,9 @@ has not been timed.
 
 The ASAP7 scan flip-flop drives an inverted output only, so every hop of a
 chain inverts the data. The flow writes each level's chain list, flop by
-flop from ``scan_in``, and the patterns must be built from it. In r14 a
-pattern was flushed through every chain of both netlists with 0 of 97,824
-values wrong.
+flop from ``scan_in``, and the patterns must be built from it. In r28 a
+pattern was flushed through every chain of both final netlists with 0 of
+97,864 values wrong (37,832 in the slice and 60,032 in the top).
 
 8 Layout abstract
 =================
@@ -379,28 +379,28 @@ pitch), which the top's M6 straps cross.
 ----------
 
 The specification allows 3% static IR drop per rail. Because the drops of
-the two levels add, it is shared as listed below, with the r14 results.
+the two levels add, it is shared as listed below, with the r28 results.
 Every macro is taken as active, at 3 mW per data macro, 1.5 mW per tag or
 mask macro and 6 mW per queue macro, which is 55.5 mW per slice and 234 mW
 for the block.
 
-=======  =======  ==============================  ==============================
-Level    Share    VDD, r14                        VSS, r14
-=======  =======  ==============================  ==============================
-top      2.5%     4.18% (29.3 mV), at u_slice0    4.51% (31.6 mV), at u_slice0
-slice    0.5%     within the share                0.546% (3.82 mV), mask macro
-=======  =======  ==============================  ==============================
+=====================  =======  ================================  ================================
+Level                  Share    VDD, r28                          VSS, r28
+=====================  =======  ================================  ================================
+top, sign-off check    2.5%     3.75% (26.3 mV), at ``u_slice2``  3.98% (27.8 mV), at ``u_slice0``
+top, own solve         2.5%     1.01% (7.05 mV), queue SRAM       0.97% (6.77 mV), queue SRAM
+slice                  0.5%     0.425% (2.97 mV), mask macro      0.303% (2.12 mV), mask macro
+=====================  =======  ================================  ================================
 
-Both levels miss their share (section 11). In r14 the top's standard cells
-saw at most 1.54% on VDD and 1.44% on VSS, and the worst drop lay at each
-slice's centre. There most of a slice's current entered its M5 pins through
-the vias of one row, on the slice's centre line, so the top's figure depends
-on how the check feeds a hardened block's current. The slice's VDD figure
-was not recorded.
+The sign-off check feeds each slice's current into the top's grid at one
+node per supply pin, at the centre of each of the slice's full-height M5
+straps, so all of a slice's current enters on its centre line, where its
+worst drop lies. The project's own solve (``make ir-spread``) uses the same
+grid, bumps and power but draws each slice's current along its straps,
+and its drop over the slices is 0.82% on VDD and 0.75% on VSS (section 11).
 
-On the workload activity the top's sign-off run gave 555.7 mW, 539.5 mW of
-it in the SRAMs, and the slice's 130.3 mW, 118.9 mW of it in its macros
-(r14).
+On the workload activity the top's sign-off run gave 555.1 mW and the
+slice's 130.0 mW (r28).
 
 9.2 Bump plan
 -------------
@@ -493,37 +493,39 @@ modes' constraints are written out as applied.
 ``make check-handoff`` holds each view to its design: LEF pins against the
 netlist's ports and the pin plan's edge, order and layer, each Liberty's
 ports, arcs and clocks, the GDS's macros and slices, and each SDC read in
-sta against the final netlist. ``make handoff-cases`` shows each check
-failing on its own bad input. The shift SDC fails its check (section 11).
+sta against the final netlist, with no unconstrained endpoint. In shift,
+case analysis holds ``scan_en`` at 1 on every clock gate's test enable, and
+OpenSTA then keeps only the gate's conditional falling arc, which leaves
+the registers behind it untimed. The check sets those enable pins to X, as
+the project's flat timing does, and a chip-level run of the shift SDC in
+OpenSTA must do the same. ``make handoff-cases`` shows each check failing
+on its own bad input. On r28's views every check passed (runs/r28,
+section 5).
 
 The kit set-up script builds the run-time ASAP7 kit from the platform and
 drops ``fakeram_256x64``, the shape that the new memory release withdraws.
-In r14 no netlist at either level contained it.
+In r28 no netlist at either level contained it.
 
 11 Open items
 =============
 
-The slice is signed off; the top is not. The top's open items stand in
-``signoff/pending``, with the figures of r27 (runs/r27, section 3).
+The slice is signed off. The top's one open item stands in
+``signoff/pending``, with the figures of r28 (runs/r28, section 4).
 
 =================  ========================================================  ========================
 Item               Figure                                                    Limit
 =================  ========================================================  ========================
-Top layout         one router marker: M2 spacing of a net against            clean
-                   ``u_ram_beat0``'s obstruction, where the wire buffer
-                   that drives it across that SRAM stands 2.3 um from its
-                   edge; DRC and LVS clean
 Top IR drop        VDD 3.75%, VSS 3.98% by the check, which feeds each       2.5%
                    slice's current at its pin centres; 1.01% and 0.97% by
                    the project's own solve with each slice's current drawn
                    along its straps (``make ir-spread``)
 =================  ========================================================  ========================
 
-Every other check of the top passes in r27: setup +4.1 ps at SS, hold
-+2.5 ps at FF in func and shift, removal in shift +22.8 ps, port skew
-43.7 ps, clock slew 57.0 ps, no pin over the slew limit. A route repair
-round that moves cells off a macro's edge cleared that marker on a copy of
-r26's routed top (runs/r27, section 4); no full run has used it.
+Every other check of the top passes in r28: setup +4.1 ps at SS, hold
++2.3 ps at FF in func and shift, removal in shift +22.4 ps, port skew
+43.7 ps, clock slew 54.2 ps, no pin over the slew limit, and no routing
+violation, DRC marker or LVS short. Release 1.0 has not yet been cut from
+a run of its own.
 
 The following items stand outside the pending list:
 
@@ -533,12 +535,12 @@ The following items stand outside the pending list:
 - The ``cells`` settings of the sign-off limits, 48,000 for the slice and
   28,000 for the top, are a ceiling of twice each level's estimate, and
   the sign-off command holds a synthesized count to 1.5 times its setting.
-  In r14 synthesis counted 26,117 cells in the slice and 29,920 in the top.
-- The shift-mode SDC fails its hand-off check: with ``scan_en`` held at 1
-  by case analysis, OpenSTA passes no rising edge through the clock gates,
-  so 5,971 endpoints behind them are unconstrained in that SDC. ``signoff
-  run`` times those registers itself. ``make handoff`` was run on r26's
-  final databases: every other view's check passed (runs/r26, section 8).
+  In r28 sign-off counted 26,117 cells in the slice's synthesized netlist,
+  and 28,862 in the top's with buffers and ties aside (31,303 in all).
+- The committed SDC names, as its port budgets' reference, the register
+  whose clock arrives nearest the mean. Any change of the layout can move
+  that choice, so the committed views hold only for a build that repeats
+  r28's layout, as the flow does at a pinned thread count.
 - The slices' timing views and the top's hand-off timing model are written
   by ``write_timing_model`` and then have their setup and hold values
   replaced by the block's own checks, timed with its SDC's derates at input
