@@ -196,26 +196,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fa
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
 
 # ---- Clock gates held open ---------------------------------------------------
-# With ENA or SE at a constant 1, OpenSTA keeps only the ICG's conditional
-# falling arc, and the registers behind it go untimed. Such pins are set to
-# X, which enables every CLK to GCLK arc.
-set held_open {}
-set iterator [sta::leaf_instance_iterator]
-while {[$iterator has_next]} {
-  set inst [$iterator next]
-  if {![string match ICG* [[$inst liberty_cell] name]]} continue
-  foreach port {ENA SE} {
-    set pin [$inst find_pin $port]
-    if {$pin ne "NULL" && [sta::pin_sim_logic_value $pin] eq "1"} {
-      lappend held_open $pin
-    }
-  }
-}
-$iterator finish
-if {[llength $held_open]} {
-  suppress_msg 1521
-  set_logic_dc $held_open
-}
+source [file join [file dirname [info script]] gate_enables.tcl]
+set held_open [open_held_gates]
 
 # ---- Annotation and clocking -------------------------------------------------
 # A driver whose net reaches no load (an unused input port or SRAM output, or

@@ -19,28 +19,11 @@ if {[catch {read_sdc $::env(HANDOFF_SDC)} message]} {
   puts "Error: read_sdc: $message"
   exit 1
 }
+
 # ---- Clock gates held open ---------------------------------------------------
-# With ENA or SE at a constant 1 (scan_en in shift), OpenSTA keeps only the
-# ICG's conditional falling arc, and the registers behind it go untimed.
-# Such pins are set to X, as flat timing does, which enables every CLK to
-# GCLK arc. A chip-level run of this SDC in OpenSTA needs the same.
-set held_open {}
-set iterator [sta::leaf_instance_iterator]
-while {[$iterator has_next]} {
-  set inst [$iterator next]
-  if {![string match ICG* [[$inst liberty_cell] name]]} continue
-  foreach port {ENA SE} {
-    set pin [$inst find_pin $port]
-    if {$pin ne "NULL" && [sta::pin_sim_logic_value $pin] eq "1"} {
-      lappend held_open $pin
-    }
-  }
-}
-$iterator finish
-if {[llength $held_open]} {
-  suppress_msg 1521
-  set_logic_dc $held_open
-}
+# A chip-level run of the shift SDC in OpenSTA must time through them too.
+source [file join [file dirname [info script]] gate_enables.tcl]
+set held_open [open_held_gates]
 puts "handoff_sdc: [llength $held_open] ICG enable pins at 1 set to X"
 foreach pin $held_open {
   puts "handoff_sdc: held open [get_full_name $pin]"
