@@ -139,9 +139,10 @@ early: place-slice synth-top $(TOP_VIEWS_STAGE) ## Early sign-off of the placed 
 	  --out $(EARLY_DIR)/bayberry_slc
 
 # ---- Clock tree, routing and GDS ---------------------------------------------
-# The late stages are the slice's scripts, run on the top's database with the
-# top's SDC, its SRAM views, the slice views of each corner and M7 as the top
-# routing layer.
+# Global route, detailed route, ECO and finish run the slice's scripts on the
+# top's database, with the top's SDC, its SRAM views, the slice views of each
+# corner and M7 as the top routing layer. The tree and the route repair have
+# scripts of their own under flow/top.
 TOP_LATE_THREADS ?= $(THREADS)
 TOP_LATE_ENV := KIT_DIR=$(KIT_DIR) STAGE_DIR=$(TOP_DIR) THREADS=$(TOP_LATE_THREADS) SDC=$(TOP_SDC) \
   CORNER_MACROS=fakeram7_64x256 SLICE_VIEWS_DIR=$(TOP_SLICE_VIEWS) ROUTING_TOP_LAYER=M7
