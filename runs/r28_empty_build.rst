@@ -123,11 +123,10 @@ the shift SDC with 74 enables not timed. ``make handoff-cases`` has a
 gated block whose gate is held open, which passes, and the same block with
 an output left unconstrained, which fails.
 
-6 Release run
-=============
+6 Repeat
+========
 
-r29 started at 21:19 in a clean clone of bb7f2a7, r28's views committed,
-with an empty build folder: ``make signoff`` and then ``make handoff`` at
-the same thread counts. bb7f2a7 still holds the routing pending row and
-the former hand-off check, so r29 is expected to fail routing on that row
-and the shift SDC's check, and to pass rebuilt at both levels.
+r29 (runs/r29_repeat.rst) ran ``make signoff`` and ``make handoff`` in a
+clean clone of bb7f2a7, r28's views committed, with an empty build folder.
+It built both levels byte for byte as r28 did, and rebuilt passed at both
+levels.

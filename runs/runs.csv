@@ -140,3 +140,5 @@ r28,f520e97,bayberry_slc,GRT,-20.7,-45.0,8.1,0,,6740.9,42432,"database the same 
 r28,f520e97,bayberry_slc,route,-89.6,-1390.7,2.3,,0,6740.9,42432,"r26's 20 passes repeated (2 markers); repair round 1 moved wire1973 3 um off u_ram_beat0 and 16 more cells, 70 nets, 2 to 0 markers"
 r28,f520e97,bayberry_slc,ECO,0.0,0.0,2.3,,0,6740.9,42432,"116 threshold swaps, 4 trunk swaps"
 r28,f520e97,bayberry_slc,sign-off,4.1,,2.3,,0,6740.9,42432,"28 checks pass; open ir (tool); routing failed only on its stale pending row, now removed; rebuilt failed on the shift SDC and one slow Liberty arc of the views committed from r27"
+r29,bb7f2a7,slc_slice,sign-off,5.2,,2.0,0,0,4264.0,30661,"empty build folder; final database the same byte for byte as r28's; SIGNOFF PASS: 30 checks, rebuilt included"
+r29,bb7f2a7,bayberry_slc,sign-off,4.1,,2.3,,0,6740.9,42432,"final database the same byte for byte as r28's; 29 checks pass, rebuilt included; open ir (tool); routing failed only on the stale pending row"

@@ -42,9 +42,14 @@ names the run of each figure. The slice is signed off. The top passes
 every check of `signoff run` but ir, whose 'tool:' row stands (see Open
 items); in r28 routing also failed on its pending row, which nothing failed
 under and which is removed, and rebuilt failed on the views committed from
-r27, which are replaced by r28's. Release 1.0 has not been cut: it waits
-for one `make signoff` and one `make handoff` in a clean clone of a commit
-that holds r28's views, with an empty build folder.
+r27, which are replaced by r28's. r29 (runs/r29_repeat.rst) ran `make
+signoff` and `make handoff` in a clean clone of bb7f2a7, which holds r28's
+views, with an empty build folder: both levels came out byte for byte as
+r28's, rebuilt passed at both levels, and the top failed routing only on
+the pending row that bb7f2a7 still held. Release 1.0 has not been cut: it
+waits for one `make signoff` and one `make handoff` in a clean clone of a
+commit that holds the corrected records and hand-off check, with an empty
+build folder.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -77,7 +82,7 @@ that holds r28's views, with an empty build folder.
 | Flat timing, hold | met | met in func and shift at SS and FF (+2.3 ps at FF) (r25: -8.7 ps in shift at FF) | r28, `make flat-timing` |
 | Scan shift, every chain | every bit right | pass at both levels | r28 |
 | Four-state after reset | no unknown control output | pass | r28 |
-| Sign-off, both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 30 checks, its committed views included; top: 28 checks passed, open on ir ('tool:'); routing failed only on its stale pending row and rebuilt on the views committed from r27, both since put right | r28 |
+| Sign-off, both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 30 checks, its committed views included; top: 28 checks passed, open on ir ('tool:'); routing failed only on its stale pending row and rebuilt on the views committed from r27, both since put right; r29 repeated r28 with rebuilt passing at both levels | r28, r29 |
 | `make signoff`, clean checkout | reaches GDS and sign-off at both levels | both levels to GDS from an empty build folder, `signoff run` at both, flat timing, scan shift, four-state, targets and `make ir-spread`: 2 h 47 min at 12 and 15 threads | r28 |
 
 ## Open items
