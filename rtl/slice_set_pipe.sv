@@ -1017,20 +1017,20 @@ module slice_set_pipe
   // ==========================================================================
   // Flush walk
   // ==========================================================================
-  // Camera beats stop while the walk runs. Fill registers are checked at
-  // once, then each set is looked up and one line is sent out per pass until
-  // the set has none left.
+  // Camera beats stop while the walk runs. Every FILLING line is sent out,
+  // whatever the new masks allow: any stream may have merged into a line it
+  // hit, and the stream kept with the tag is only the one that opened it.
+  // Fill registers are marked at once, then each set is looked up and one
+  // line is sent out per pass until the set has none left.
   assign walk_issue = walk_state == WALK_SCAN && !walk_busy && lookup_free;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      walk_forced[w] = c3_view_state[w] == STATE_FILLING && !c3_view_held[w]
-                    && !waymask_q[4*c3_view_stream[w] + w];
+      walk_forced[w] = c3_view_state[w] == STATE_FILLING && !c3_view_held[w];
     end
     for (int e = 0; e < 4; e++) begin
       walk_force[e] = walk_state == WALK_DRAIN && init_done && !c2_valid && !c3_valid
-                   && entry_valid[e] && !entry_evict[e]
-                   && !waymask_q[4*entry_stream[e] + entry_way[e]];
+                   && entry_valid[e] && !entry_evict[e];
     end
   end
 

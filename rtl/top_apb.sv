@@ -106,6 +106,11 @@ module top_apb
   // the acknowledge of the last has fallen. After reset the acknowledge
   // synchronizer must refill first, or an acknowledge of a transfer from
   // before the reset could be taken for the new one.
+  //
+  // The transfer registers are cleared asynchronously by the APB reset. The
+  // core can leave its own reset and sample mask_req before the first pclk
+  // edge, and a request withdrawn by the reset, or raised by the power-on
+  // state, would then load a stale mask.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       ack_settle <= '0;
@@ -116,7 +121,7 @@ module top_apb
 
   assign xfer_start = (xfer_state == XFER_IDLE) && (owed || need_sync) && !ack_sync && ack_settle[1];
 
-  always_ff @(posedge pclk) begin
+  always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       xfer_state <= XFER_IDLE;
       mask_req   <= 1'b0;

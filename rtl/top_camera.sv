@@ -145,9 +145,11 @@ module top_camera
   assign cam_wready  = w_in_ready && ports_open && port_rst_n;
 
   // ---- Burst splitter --------------------------------------------------------
-  // The way mask is checked on every beat, so a mask that turns zero during a
-  // burst drops the rest of it. No beat leaves while a new mask is held back,
-  // so every beat in a slice was checked against the mask that the slice has.
+  // The way mask is checked on every beat. Once a beat has met a zero mask,
+  // burst_drop drops the rest of its burst, so a mask that turns non-zero
+  // again cannot let later beats through. No beat leaves while a new mask is
+  // held back, so every beat in a slice was checked against the mask that
+  // the slice has.
   // The first beat of a burst is taken straight from the AW skid register,
   // so that a W beat that arrives with its AW does not wait a cycle.
   assign aw_error    = !aw_format_ok;
@@ -180,7 +182,14 @@ module top_camera
     if (aw_load) begin
       burst_stream <= aw_stream;
       burst_tag    <= alloc_ptr;
-      burst_drop   <= aw_error;
+    end
+
+    if (burst_start) begin
+      burst_drop <= aw_error || (beat_go && mask_zero);
+    end else if (aw_load) begin
+      burst_drop <= aw_error;
+    end else if (beat_go && mask_zero) begin
+      burst_drop <= 1'b1;
     end
 
     if (burst_start && beat_go) begin
