@@ -243,7 +243,8 @@ Bit    Name            Set
 =====  ==============  ==================================================================================
 
 Every ``WAYMASK`` write starts a transfer to the core, and so does the end of
-either reset. BUSY and DRAIN read 1 in the first access after the write.
+either reset. BUSY and DRAIN read 1 from the APB cycle after the write until
+the transfer has ended.
 
 6.2 Flush sequence
 ------------------
@@ -254,8 +255,8 @@ the following steps:
 1. Wait for the B of the frame's last camera burst.
 2. Write ``WAYMASK`` with the finished stream's ways cleared, or moved to
    the ways of its next frame.
-3. Poll ``STATUS`` until bits 1:0 read zero. Every line of the frame is then
-   in DRAM.
+3. Poll ``STATUS`` until bits 1:0 read zero. Every granule of every burst,
+   of any stream, whose B came before step 2 is then in DRAM.
 4. Read ``STATUS`` bit 2, which is set if any DRAM write has failed since
    ``rst_n``.
 
@@ -264,11 +265,16 @@ and holds camera beats meanwhile, so the camera port stalls once the slices'
 input FIFOs are full. Beats accepted around the write may be checked against
 either the old or the new masks, which is why step 1 comes first.
 
-Writing an unchanged ``WAYMASK`` forces no line out, but bits 1:0 still clear
-only after every full line then in the block has been written to DRAM, so
-the write serves as a barrier. A burst of a stream whose way mask is zero is
-answered with SLVERR, and so is a burst whose mask becomes zero while it
-runs.
+The walk writes every FILLING line in the block to DRAM, whatever stream
+opened it and whatever the new masks allow, and an unchanged ``WAYMASK``
+value is no exception. A hit ignores the stream, so a line can hold granules
+of streams other than the one that opened it, and the new masks may allow
+its way again. Lines of streams still running are therefore written out
+partly and reopened by their next beats, which costs one extra masked DRAM
+write per open line on every ``WAYMASK`` write.
+
+A burst of a stream whose way mask is zero is answered with SLVERR, and so
+is a burst whose mask becomes zero while it runs.
 
 7 Scan
 ======

@@ -108,7 +108,7 @@ Port                Dir  Width  Meaning
 ``apb_pslverr``     out  1      error response
 ``clk``             in   1      core clock, 1,066 MHz
 ``rst_n``           in   1      core reset, active low, asserted asynchronously
-``pclk``            in   1      APB clock, 100 MHz, asynchronous to ``clk``
+``pclk``            in   1      APB clock, at most 100 MHz, any phase against ``clk``
 ``presetn``         in   1      APB reset, active low, asserted asynchronously
 ``scan_en``         in   1      scan shift enable, also opens every clock gate
 ``scan_mode``       in   1      test mode, bypasses the reset synchronizers
@@ -134,11 +134,13 @@ camera beats for their flush walk, about 200 cycles, so the port stalls once
 the slices' input FIFOs are full. The burst ends after ``cam_awlen`` + 1
 beats whatever ``cam_wlast`` shows.
 
-Each beat is checked against the way mask in force when it leaves the port's
-skid register for its slice. A new mask takes effect once every beat sent
-before it has been merged, some cycles after the ``WAYMASK`` write. A beat
-accepted around a ``WAYMASK`` write may therefore be checked against either
-the old or the new mask, and either result is correct.
+A beat is checked at some cycle between its W handshake and its burst's B
+and meets the mask in force then, so a beat accepted after STATUS BUSY has
+read 0 following a ``WAYMASK`` write meets the new mask. A beat accepted
+earlier may meet either the old or the new mask, and either result is
+correct. Once a beat has met a zero mask for its stream, every later beat of
+its burst is dropped, even if the mask allows a way again before the burst
+ends.
 
 The error cases are listed below. Every beat of an erroneous burst is still
 accepted, so the burst always takes exactly ``cam_awlen`` + 1 W handshakes.
@@ -148,7 +150,7 @@ Case                                                           Beats written    
 =============================================================  ==========================================  ========
 ``cam_awsize`` not 4, ``cam_awburst`` not INCR, or unaligned    none                                        SLVERR
 stream's way mask zero when the burst's first beat is checked  none                                        SLVERR
-stream's way mask becomes zero during the burst                 the beats checked before the change         SLVERR
+a later beat meets a zero way mask                              the beats before the first that met it      SLVERR
 a beat with ``cam_wstrb`` not all ones                          every other beat                            SLVERR
 ``cam_wlast`` high before the last beat, or low on it           every beat                                  SLVERR
 none of the above                                               every beat                                  OKAY
@@ -182,8 +184,9 @@ R beats leave in AR order for all IDs, and ``isp_rid`` is the read's
 
 The latency of a read that the block answers with OKAY is counted from its AR
 handshake to its first R handshake, leaving out cycles in which ``isp_rvalid``
-is high and ``isp_rready`` low. It is at most 10 cycles, and 8 when no earlier
-beat is owed. To keep that bound, ``isp_arready`` is high in a cycle only if a
+is high and ``isp_rready`` low. It is at most 10 cycles, and exactly 8 when
+every beat of earlier reads has had its R handshake by this read's AR
+handshake. To keep that bound, ``isp_arready`` is high in a cycle only if a
 two-beat read to any slice, accepted in that cycle, could meet it, given the
 beats already owed. It does not depend on the AR address. With reads spread
 over the slices and ``isp_rready`` high the port returns one beat per cycle.
@@ -222,6 +225,14 @@ line is treated as written. A line is never written again before the B of its
 previous write has arrived. At full camera rate the port carries one line
 every four cycles.
 
+A full line's ``dram_awvalid`` rises at most 19 cycles after the W handshake
+of its last beat, and its AW handshake can follow one cycle later. The
+bound holds while the queue is empty, every DRAM ready is high, the line's
+slice has fewer than eight writes waiting for their B, no other line waits
+to leave the block, no ISP read or way-mask transfer is in progress, and no
+beat of the line forces a line out or waits for one (Bayberry-SLC
+Specification, section 5.3).
+
 5 APB registers
 ===============
 
@@ -252,14 +263,18 @@ Bit    Name            Meaning
 =====  ==============  ==================================================================================
 0      ``BUSY``        set from a transfer's start until the core holds the value and every slice has ended its walk
 1      ``DRAIN``       set from a transfer's start until every eviction taken into the queue before the last walk ended has received its DRAM B
-2      ``DRAM_ERROR``  set by a DRAM B other than OKAY, cleared only by ``rst_n``
+2      ``DRAM_ERROR``  set by a DRAM B other than OKAY, within two ``pclk`` and two ``clk`` cycles of that B
+                       and no later than DRAIN reads 0 for that write, cleared only by ``rst_n``
 31:3                   zero
 =====  ==============  ==================================================================================
 
-A transfer starts on a ``WAYMASK`` write (BUSY and DRAIN read 1 in the first
-access after the write), after ``presetn`` ends and after ``rst_n`` ends.
-Software flushes a frame by writing ``WAYMASK`` without the finished stream's
-ways and polling ``STATUS`` until bits 1:0 read zero.
+A transfer starts on a ``WAYMASK`` write (BUSY and DRAIN read 1 from the APB
+cycle after the write until the transfer has ended), after ``presetn`` ends
+and after ``rst_n`` ends. On every transfer each slice writes every line that
+it holds FILLING to DRAM, whatever stream opened it and whatever the new
+masks allow. Software flushes a frame by writing ``WAYMASK`` without the
+finished stream's ways and polling ``STATUS`` until bits 1:0 read zero
+(section 7).
 
 An access to any address other than 0x000, 0x004 and 0x008, and a write to
 0x004 or 0x008, gets PSLVERR. Such a write changes nothing, and such a read
@@ -282,15 +297,22 @@ DRAM AW and W valid                low, queued lines are lost           unchange
 ``apb_prdata``, ``apb_pslverr``    unchanged                            low
 =================================  ===================================  ===================  =============================================
 
-With both resets, the AXI readies rise no later than the later of 80 ``clk``
-edges after ``rst_n`` rises and 6 ``pclk`` plus 8 ``clk`` edges after
-``presetn`` rises. The minimum lengths are 4 ``clk`` cycles for ``rst_n`` and 4
-``pclk`` cycles for ``presetn``. The NoC stop's and the memory controller's
-ends of the AXI ports must be reset by the same ``rst_n``. A valid raised in
-the first cycle after a reset ends waits for its ready.
+The bound holds for ``cam_wready`` whether or not an AW is presented. With
+both resets, the AXI readies rise no later than the later of 80 ``clk`` edges
+after ``rst_n`` rises and 6 ``pclk`` plus 8 ``clk`` edges after ``presetn``
+rises. The minimum lengths are 4 ``clk`` cycles for ``rst_n`` and 4 ``pclk``
+cycles for ``presetn``. With both resets asserted together for at least these
+lengths, the core loads only a value sent after the reset (0xFFFF), and no AXI
+ready rises while ``presetn`` is low, because the APB reset withdraws a
+way-mask request at once. The NoC stop's and the memory controller's ends of
+the AXI ports must be reset by the same ``rst_n``. A valid raised in the first
+cycle after a reset ends waits for its ready.
 
 After ``rst_n`` alone the APB registers keep their values, and the current
-``WAYMASK`` is sent to the core again (BUSY reads 1 meanwhile). DRAM_ERROR is
+``WAYMASK`` is sent to the core again. A request in flight when ``rst_n`` is
+asserted is still served. BUSY is free in an access that ends on one of the
+first six ``pclk`` edges after ``rst_n`` falls, and then reads 1 until the
+core holds the value and every slice has ended its walk. DRAM_ERROR is
 cleared. After ``presetn`` alone ``WAYMASK`` reads 0xFFFF and that value is
 sent to the core, while camera and ISP traffic continue without loss.
 
@@ -330,11 +352,14 @@ as seen at the ports. Where the order is free, either result is correct.
      - The camera port pauses until the beats in flight are merged and again
        while the slices walk. Each beat uses the masks in force when it is
        checked (section 2), so for beats accepted around the write the
-       outcome is free between the old and the new masks. A burst of a stream
-       whose mask becomes zero ends with SLVERR.
+       outcome is free between the old and the new masks. The walk writes
+       every FILLING line to DRAM with its written granules, and a later beat
+       to such a line reopens it once its DRAM B has arrived. A burst of a
+       stream whose mask becomes zero ends with SLVERR.
    * - STATUS bits 1:0 read zero after a ``WAYMASK`` write
-     - Every line forced out by the walk, every line found full, and every
-       line taken into the queue before that, has its DRAM B.
+     - Every line that the walk found FILLING or FULL, and every line taken
+       into the queue before the walk ended, has its DRAM B. Every granule of
+       a burst whose B came before the write is in DRAM.
    * - Reads and writes to different slices
      - Free in the block, but R beats and B responses keep their own port's
        order.

@@ -197,26 +197,34 @@ reaches a slice with no allowed way for its stream.
 
 On the pulse each slice starts its flush walk. It holds camera beats in its
 input FIFO for the whole walk, while ISP reads continue and keep their
-priority on the macros. The walk checks the four fill registers and then
-reads the 64 sets in order, one set every three cycles when no ISP read or
-forced line intervenes, which is about 200 cycles per ``WAYMASK`` write. It
-forces out every FILLING line in a way that the line's stream may no longer
-use, one at a time through the staging register. When the last set has been
-read, the walk waits until no line of the slice waits for eviction and the
-staging register is empty. No beat enters during the walk, so this covers
-every line that the walk forced out and every line that it found FULL. The
-slice then pulses ``walk_done``. The FULL lines are included so that a line
-that filled just before the mask change cannot reach the queue after
-``walk_done`` and escape the DRAIN bit (finding M-1 of the Bayberry-SLC
-Design Review). The core acknowledges the transfer once every slice has
-pulsed ``walk_done``.
+priority on the macros. The walk sends out every FILLING line of the slice,
+whatever stream opened it and whatever the new masks allow, one at a time
+through the staging register. It first marks the lines of the four fill
+registers, whose registers are released as the lines leave, and then reads the
+64 sets in order, one set every three cycles when no ISP read or line sent out
+intervenes, which is about 200 cycles per ``WAYMASK`` write. Every FILLING
+line is sent because hits ignore the stream, so any stream may have merged
+granules into a line that another stream opened, and the new masks may allow
+the way again (ping-pong buffers). The stream kept with the tag therefore does
+not tell whose granules a line holds. When the last set has been read, the
+walk waits until no line of the slice waits for eviction and the staging
+register is empty. No beat enters during the walk, so this covers every line
+that the walk sent out and every line that it found FULL. The slice then
+pulses ``walk_done``. The FULL lines are included so that a line that filled
+just before the mask change cannot reach the queue after ``walk_done`` and
+escape the DRAIN bit (finding M-1 of the Bayberry-SLC Design Review). The core
+acknowledges the transfer once every slice has pulsed ``walk_done``.
 
 Hits ignore the way mask, so a beat that reaches a line in a way its stream
-may no longer use still merges into it. A line that is reopened that way
-after the walk has passed its set stays FILLING until the next way-mask
-change or until it fills. At the end of a frame software flushes the frame's
-partial lines by writing ``WAYMASK`` without the ways of the finished stream
-and polling ``STATUS`` until bits 1:0 read zero.
+may no longer use still merges into it. A line opened or reopened after the
+walk stays FILLING until the next way-mask change or until it fills. Lines of
+streams still running are written out partly by the walk and reopened by their
+next beats once their DRAM B has arrived (section 2.3), which costs one extra
+masked DRAM write per open line per ``WAYMASK`` write. At the end of a frame
+software flushes the frame's partial lines by writing ``WAYMASK`` without the
+ways of the finished stream and polling ``STATUS`` until bits 1:0 read zero.
+Every granule of every burst, of any stream, whose B came before the write is
+then in DRAM.
 
 2.9 Line state storage
 ----------------------
@@ -298,9 +306,10 @@ correct result and the testbench must accept both.
        has cleared its pending bit, and both writes carry the same
        ``dram_awid``. DRAM therefore sees them in order.
    * - Way-mask change and open lines
-     - Beats pause until every sent beat is merged. Lines in ways that their
-       stream may no longer use are forced out by the walk, and lines in
-       allowed ways stay open. Beats that hit a line keep using its way.
+     - Beats pause until every sent beat is merged. The walk sends out every
+       FILLING line, in allowed ways too, and a later beat to such a line
+       reopens it once its DRAM B has arrived. Beats that hit a line keep
+       using its way.
        Camera beats wait in the slices' input FIFOs during the walk. A burst
        whose stream's mask becomes zero has its remaining beats dropped by the
        top and gets SLVERR.
@@ -472,14 +481,17 @@ after init.
 
 The AW and W channels enter skid registers under their pins, which take
 exactly the transfers that handshake at the port. The burst splitter gives
-each beat its address (awaddr + 16 per beat), its stream from
-``cam_awuser`` and a 3-bit burst tag, and checks it against the way mask in
-force as it leaves the W skid register. The first beat of a burst is taken
-straight from the AW skid register, so that a W beat that arrives with its AW
-does not wait a cycle. One write register drives the ``wr_*`` buses of all
-four slices, and ``wr_valid`` selects the slice, as for the read requests.
-Beats stay in order, and the port stalls when the next beat's slice has no
-credit or while the core holds beats back for a way-mask change.
+each beat its address (awaddr + 16 per beat), its stream from ``cam_awuser``
+and a 3-bit burst tag, and checks it against the way mask in force as it
+leaves the W skid register. Once a beat has met a zero mask for its stream,
+every later beat of the burst is dropped, even if the mask turns non-zero
+again, and the burst gets SLVERR. A burst whose first beat meets a zero mask
+writes no beat. The first beat of a burst is taken straight from the AW skid
+register, so that a W beat that arrives with its AW does not wait a cycle. One
+write register drives the ``wr_*`` buses of all four slices, and ``wr_valid``
+selects the slice, as for the read requests. Beats stay in order, and the port
+stalls when the next beat's slice has no credit or while the core holds beats
+back for a way-mask change.
 
 The top starts with four credits per slice and counts a returned credit in
 the cycle that ``wr_credit`` arrives. Up to eight bursts can be open
@@ -546,6 +558,40 @@ has been loaded into the port's AW registers, so that ``dram_awready`` ends at
 those registers. A full queue stops the takes, the staging registers then
 wait, and camera beats that need a fill register wait behind them.
 
+A full line's ``dram_awvalid`` rises at most 19 cycles after the W handshake
+of its last beat. The bound holds while the queue is empty, every DRAM ready
+is high, the line's slice has fewer than eight writes waiting for their B,
+no other line waits to leave the block, no ISP read or way-mask transfer is
+in progress, and no beat of the line forces a line out or waits for one. The
+worst case is a line of four back-to-back beats, whose last beat waits in
+the input FIFO behind the first beat's lookup. Its edges, counted from the W
+handshake of the last beat, are listed below.
+
+=======  ===============================================================================
+Edge     Step
+=======  ===============================================================================
+0        W handshake of the last beat, which enters the W skid register
+1        slice write register (``wr_*``)
+2        slice input register
+3        input FIFO slot
+4        the first beat's lookup places the line in a fill register
+5        match of the second beat registered, after one stale cycle
+7        last beat in stage 1, behind the second and third beats merging one per cycle
+8        stage 2, merge and full test
+9        stage 3, merge committed
+10       line marked waiting in its fill register
+11       eviction read of the data banks
+12       staging register loaded, ``evict_valid`` high
+13, 14   ``evict_take`` registered (e0), one edge later if the take meets a queue write cycle
+16, 17   e3, beat 1 written, line counted for its AW
+17, 18   next header register loaded
+18, 19   AW registers loaded, ``dram_awvalid`` high
+=======  ===============================================================================
+
+A line completed from the macros by a lookup reaches edge 10 no later,
+because its lookup commits at edge 7 and a fill register write-back that it
+starts ends by edge 10, before the eviction read may issue.
+
 5.4 APB registers and the way-mask transfer
 -------------------------------------------
 
@@ -554,17 +600,17 @@ Specification, section 5) in the ``pclk`` domain. The way masks cross to
 ``clk`` by a four-phase handshake in which the data is held stable. The steps
 of one transfer are listed below.
 
-====  ========  =====================================================================================
+====  ========  ========================================================================================================
 Step  Side      Action
-====  ========  =====================================================================================
+====  ========  ========================================================================================================
 1     APB       raises ``req`` with a snapshot of ``WAYMASK``, sets BUSY and DRAIN
 2     core      sees ``req`` through ``slc_sync``, holds camera beats back, raises its drain flag
 3     core      waits for every sent beat to merge, captures the snapshot, pulses ``waymask_load``
 4     core      waits until the registered ``walk_done`` of every slice has been seen, raises ``ack``
 5     APB       sees ``ack`` through ``slc_sync``, drops ``req``
 6     core      sees ``req`` low, drops ``ack``
-7     APB       sees ``ack`` low, clears BUSY, and starts again if ``WAYMASK`` changed
-====  ========  =====================================================================================
+7     APB       sees ``ack`` low, and starts again if ``WAYMASK`` was written during the transfer, or else clears BUSY
+====  ========  ========================================================================================================
 
 A transfer is started by every ``WAYMASK`` write, once after ``presetn``
 ends, and whenever the APB side is idle and sees the core's ``need`` level
@@ -758,11 +804,17 @@ values, and the current ``WAYMASK`` is sent again once the core asks for it.
 
 ``presetn`` resets the ``pclk`` domain. ``WAYMASK`` returns to 0xFFFF and is
 sent to the core, which applies it as any other way-mask change. The camera
-and ISP ports keep running meanwhile, and no line or transfer is lost.
+and ISP ports keep running meanwhile, and no line or transfer is lost. The
+transfer registers of the APB side (``xfer_state``, ``mask_req`` and ``owed``)
+are cleared asynchronously by the synchronized APB reset, which asserts at
+once. A request withdrawn by ``presetn``, or raised by the power-on state, is
+therefore gone before the core can leave its own reset and sample it. A
+request in flight when ``rst_n`` alone is asserted is still served.
 
-Both resets together do both. No port accepts a transfer while the logic
-behind it is in reset, and every valid and ready output is low from the
-assertion of its domain's reset.
+Both resets together do both. The core then loads only a value sent after the
+reset (0xFFFF). No port accepts a transfer while the logic behind it is in
+reset, and every valid and ready output is low from the assertion of its
+domain's reset.
 
 9.2 Minimum lengths
 -------------------
@@ -783,9 +835,10 @@ L + 2 edges after the assertion (the synchronizer), and a slice's outputs are
 reset 4 edges after it (two pipeline stages, the slice's own register and the
 output register), so L must be at least 2. Four edges keep two of margin.
 
-The ``pclk`` domain has no pipeline, and the core must see ``req`` low for
-three ``clk`` cycles to drop a transfer (section 5.4), which ``req`` exceeds
-by far. One edge would do, and four keep the count of ``rst_n``.
+The ``pclk`` domain has no pipeline. ``req`` falls at the assertion and stays
+low for the whole reset, and the core must see it low for three ``clk``
+cycles to drop a transfer (section 5.4), which four ``pclk`` cycles exceed by
+far. One edge would do, and four keep the count of ``rst_n``.
 
 9.3 Time to the first ready
 ---------------------------
@@ -813,10 +866,13 @@ margin. The way mask comes sooner, since ``need`` rises in the reset and the
 APB side raises ``req`` within four ``pclk`` edges.
 
 For ``presetn`` alone the bound is 2 synchronizer edges, 1 output register and
-1 missed edge. With both resets the APB side raises ``req`` within 6 ``pclk``
-edges (3 to leave reset, 2 to refill its ``ack`` synchronizer, 1 register),
-and the core needs 3 edges to see it, 1 to capture it, 1 for
-``waymask_load`` and 1 for the ready register, with 2 edges of margin.
+1 missed edge. With both resets asserted together at their minimum lengths, no
+AXI ready rises while ``presetn`` is low, because the core needs a value sent
+after the reset and ``req`` stays low until ``presetn`` ends. With both resets
+the APB side raises ``req`` within 6 ``pclk`` edges (3 to leave reset, 2 to
+refill its ``ack`` synchronizer, 1 register), and the core needs 3 edges to
+see it, 1 to capture it, 1 for ``waymask_load`` and 1 for the ready register,
+with 2 edges of margin.
 
 10 Constraints and budgets
 ==========================
