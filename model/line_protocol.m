@@ -10,7 +10,10 @@
 -- not modelled: a beat that forces out a FILLING line may pick either
 -- allowed FILLING way, which covers classes 3 and 4 in either order. The
 -- round-robin pointer is left out in the same way, and a victim is any way
--- of the first class that is not empty.
+-- of the first class that is not empty. Lines carry no stream, because the
+-- walk sends out every FILLING line whatever stream opened it. The flush
+-- check covers a granule only while its value from before the WAYMASK write
+-- is the newest, since a copy records nothing older.
 
 const
   WAYS     : 2;
@@ -34,7 +37,6 @@ type
   way_rec_t : record
     state   : state_t;
     tag     : line_t;
-    stream  : stream_t;
     mask    : granule_bits_t;
     pending : boolean;
     staged  : boolean;
@@ -107,7 +109,6 @@ procedure clear_way(w: way_t);
 begin
   ways[w].state   := INVALID;
   undefine ways[w].tag;
-  undefine ways[w].stream;
   undefine ways[w].mask;
   ways[w].pending := false;
   ways[w].staged  := false;
@@ -163,11 +164,10 @@ begin
   drain_need[t][g] := false;
 end;
 
-procedure open_line(w: way_t; t: line_t; g: granule_t; s: stream_t);
+procedure open_line(w: way_t; t: line_t; g: granule_t);
 begin
   ways[w].state  := FILLING;
   ways[w].tag    := t;
-  ways[w].stream := s;
   for h: granule_t do
     ways[w].mask[h] := false;
   end;
@@ -219,21 +219,26 @@ begin
 end;
 
 -- ---- DRAIN rule --------------------------------------------------------------
-procedure check_drain();
-begin
-  for t: line_t do
-    for g: granule_t do
-      assert (!drain_need[t][g] | dram[t][g])
-        "STATUS DRAIN cleared before a flushed granule reached DRAM";
-    end;
-  end;
-end;
-
 procedure clear_drain_need();
 begin
   for t: line_t do
     for g: granule_t do
       drain_need[t][g] := false;
+    end;
+  end;
+end;
+
+-- The end of a flush keeps only the granules that are still missing from
+-- DRAM. The flush invariant then fails on the end state if any is missing,
+-- and the idle states do not multiply when none is.
+procedure end_flush();
+begin
+  drain := false;
+  for t: line_t do
+    for g: granule_t do
+      if dram[t][g] then
+        drain_need[t][g] := false;
+      endif;
     end;
   end;
 end;
@@ -307,7 +312,7 @@ begin
   g := beat.granule;
   w := find_way(t);
   if ways[w].state = CLEAN then
-    open_line(w, t, g, beat.stream);
+    open_line(w, t, g);
   else
     ways[w].mask[g] := true;
   endif;
@@ -325,7 +330,7 @@ ruleset w: way_t do
     & victim_class(w) = best_class(beat.stream) & victim_class(w) <= 2
   ==>
   begin
-    open_line(w, beat.tag, beat.granule, beat.stream);
+    open_line(w, beat.tag, beat.granule);
     write_granule(beat.tag, beat.granule);
     undefine beat;
     beat.valid := false;
@@ -406,9 +411,7 @@ begin
   clear_copy(queue);
 
   if last then
-    drain := false;
-    check_drain();
-    clear_drain_need();
+    end_flush();
   endif;
 end;
 
@@ -443,7 +446,6 @@ ruleset r: stream_t; m: 0..3 do
   rule "APB writes WAYMASK"
     !stopped & !busy & !drain & !load_due
   ==>
-  var w: way_opt_t;
   begin
     apb_mask := core_mask;
     for v: way_t do
@@ -453,17 +455,10 @@ ruleset r: stream_t; m: 0..3 do
     drain    := true;
     load_due := true;
 
-    -- Granules that software expects in DRAM once STATUS reads zero: all but
-    -- those of FILLING lines in ways that stay allowed.
+    -- every acknowledged granule is due in DRAM
     for t: line_t do
-      w := find_way(t);
       for g: granule_t do
         drain_need[t][g] := true;
-        if w != WAYS then
-          if ways[w].state = FILLING & ways[w].mask[g] & apb_mask[ways[w].stream][w] then
-            drain_need[t][g] := false;
-          endif;
-        endif;
       end;
     end;
   end;
@@ -488,18 +483,15 @@ end;
 -- queue after walk_done and miss the DRAIN window.
 rule "walk visits a way"
   walk_active & walk_pos < WAYS
-  & !(ways[walk_pos].state = FILLING & staging.valid
-       & !core_mask[ways[walk_pos].stream][walk_pos])
+  & !(ways[walk_pos].state = FILLING & staging.valid)
 ==>
 var w: way_t;
 begin
   w := walk_pos;
   switch ways[w].state
     case FILLING:
-      if !core_mask[ways[w].stream][w] then
-        stage_line(w);
-        ways[w].walked := true;
-      endif;
+      stage_line(w);
+      ways[w].walked := true;
     case FULL:
       ways[w].walked := true;
   endswitch;
@@ -517,9 +509,7 @@ begin
   if queue.valid then
     queue.drain := true;
   else
-    drain := false;
-    check_drain();
-    clear_drain_need();
+    end_flush();
   endif;
 end;
 
@@ -584,6 +574,15 @@ invariant "pending bit set exactly while the eviction is outstanding"
   forall w: way_t do
     ways[w].pending = pending_tracked(w)
   end;
+
+-- BUSY and DRAIN both clear stands for STATUS bits 1:0 reading zero.
+invariant "granules acknowledged before a WAYMASK write are in DRAM after its flush"
+  (!busy & !drain) ->
+    forall t: line_t do
+      forall g: granule_t do
+        !drain_need[t][g] | dram[t][g]
+      end
+    end;
 
 -- Once idle, every granule that is not open in the slice is in DRAM with its
 -- newest value, and so is every granule of a CLEAN line.

@@ -146,6 +146,42 @@ def directed(writer, rng):
 
 
 # ============================================================================
+# Flush of lines that stay allowed
+# ============================================================================
+def flush_cases(writer):
+    def pattern(first, count):
+        return [bytes((first + index) & 0xFF for _ in range(16)) for index in range(count)]
+
+    # ---- Line shared by two streams ----------------------------------------------
+    # Stream 0 merges granules 0 and 1 into the line that stream 1 opened, and
+    # then loses its ways while stream 1 keeps way 0 of the line.
+    writer.waymask(0xFFFF)
+    shared = line(0x3A1, 41, 1)
+    writer.camera(shared + 0x30, pattern(0x60, 1), 1)
+    writer.camera(shared - 0x100, pattern(0x70, 18), 0)
+    writer.waymask(0xFFF0)
+    writer.dram(shared)
+    writer.read_line(shared)
+
+    # ---- Ping-pong ways ------------------------------------------------------------
+    # Frame 2 reopens frame 1's CLEAN lines in ways 0 and 1 while the stream is
+    # moved to ways 2 and 3, and then the stream is moved back.
+    buffer = [line(0x3B0, 48 + index // 4, index % 4) for index in range(32)]
+    writer.waymask(0xF3FF)
+    for index, address in enumerate(buffer):
+        writer.camera(address, pattern(2 * index, 2), 2)
+    writer.waymask(0xFCFF)
+    for address in buffer[::8]:
+        writer.dram(address)
+    for index, address in enumerate(buffer):
+        writer.camera(address + 0x10, pattern(0x80 + 2 * index, 2), 2)
+    writer.waymask(0xF3FF)
+    for address in buffer:
+        writer.dram(address)
+    writer.waymask(0xFFFF)
+
+
+# ============================================================================
 # Random traffic
 # ============================================================================
 def random_traffic(writer, rng):
@@ -205,6 +241,7 @@ def main():
     writer = Writer()
     directed(writer, rng)
     directed_words = list(writer.words)
+    flush_cases(writer)
     random_traffic(writer, rng)
     writer.end()
     write_file(root / "tests" / "cases" / "vectors.hex", writer.words,

@@ -53,7 +53,6 @@ class Way:
     def __init__(self):
         self.state = INVALID
         self.tag = None
-        self.stream = None
         self.mask = 0
         self.data = [None] * GRANULES
 
@@ -146,11 +145,10 @@ class BayberrySlc:
                     return number, way
         raise TimingHazard("beat waits on FULL or pending ways")
 
-    def open_line(self, slice_obj, set_index, way, tag, stream, granule, data):
+    def open_line(self, slice_obj, set_index, way, tag, granule, data):
         line = slice_obj.sets[set_index][way]
         line.state = FILLING
         line.tag = tag
-        line.stream = stream
         line.mask = 1 << granule
         line.data = [None] * GRANULES
         line.data[granule] = bytes(data)
@@ -169,7 +167,7 @@ class BayberrySlc:
             if (set_index, way) in slice_obj.pending:
                 raise TimingHazard("beat to a pending line")
             if line.state == CLEAN:
-                self.open_line(slice_obj, set_index, way, tag, stream, granule, data)
+                self.open_line(slice_obj, set_index, way, tag, granule, data)
             else:
                 line.mask |= 1 << granule
                 line.data[granule] = bytes(data)
@@ -187,16 +185,17 @@ class BayberrySlc:
             self.evict(slice_obj, set_index, way)
             slice_obj.pending.discard((set_index, way))
         slice_obj.pointer[set_index] = (way + 1) % WAYS
-        self.open_line(slice_obj, set_index, way, tag, stream, granule, data)
+        self.open_line(slice_obj, set_index, way, tag, granule, data)
 
     # ---- Transactions --------------------------------------------------------
+    # Every FILLING line leaves, whatever the new masks allow, because any
+    # stream can merge into a line that it hits.
     def write_waymask(self, value):
         self.waymask = value & 0xFFFF
         for slice_obj in self.slices:
             for set_index in range(SETS):
                 for way in range(WAYS):
-                    line = slice_obj.sets[set_index][way]
-                    if line.state == FILLING and not self.allowed(line.stream, way):
+                    if slice_obj.sets[set_index][way].state == FILLING:
                         self.evict(slice_obj, set_index, way)
         self.drain()
 
@@ -434,6 +433,51 @@ def case_flush(check):
           "flushed line is CLEAN and still hits")
 
 
+def case_flush_shared_line(check):
+    model = BayberrySlc()
+    shared = (0x91 << 14) | (5 << 8) | (1 << 6)
+    model.camera_burst(shared + 0x30, 0, 1, [full(granule_data(0xD3))])
+
+    # four whole lines, then granules 0 and 1 merge into the line of stream 1
+    beats = [full(granule_data(0x40 + index)) for index in range(18)]
+    check(model.camera_burst(shared - 0x100, 17, 0, beats) == OKAY, "18-beat burst gets OKAY")
+    check(model.dram_line(shared - 0x40) == (b"".join(granule_data(0x4C + index)
+                                                     for index in range(4)), (1 << 64) - 1),
+          "whole lines of the burst leave at once")
+
+    model.write_waymask(0xFFF0)
+    check(model.dram_line(shared) == (granule_data(0x50) + granule_data(0x51) + bytes(16)
+                                      + granule_data(0xD3), 0xFFFF_0000_FFFF_FFFF),
+          "flush writes a line that two streams filled")
+    check(model.isp_read(shared, 1) == [(granule_data(0x50) + granule_data(0x51), 0, OKAY),
+                                        (bytes(16) + granule_data(0xD3), 0b01, OKAY)],
+          "shared line is CLEAN and still hits")
+
+
+def case_flush_ping_pong(check):
+    model = BayberrySlc()
+    buffer = 0x7_0000
+    lines = [buffer + index * LINE_BYTES for index in range(32)]
+
+    model.write_waymask(0xF3FF)
+    for address in lines:
+        model.camera_burst(address, 1, 2, [full(granule_data(0x10)), full(granule_data(0x11))])
+    model.write_waymask(0xFCFF)
+    check(all(model.dram_line(address) == (granule_data(0x10) + granule_data(0x11) + bytes(32),
+                                           0xFFFF_FFFF) for address in lines),
+          "frame 1 flushed when the stream leaves ways 0 and 1")
+
+    # frame 2 reopens the CLEAN lines in ways 0 and 1
+    for address in lines:
+        model.camera_burst(address + 0x10, 1, 2, [full(granule_data(0x21)),
+                                                  full(granule_data(0x22))])
+    model.write_waymask(0xF3FF)
+    check(all(model.dram_line(address) == (granule_data(0x10) + granule_data(0x21)
+                                           + granule_data(0x22) + bytes(16), 0xFFFF_FFFF_FFFF)
+              for address in lines),
+          "frame 2 flushed when the stream returns to ways 0 and 1")
+
+
 def self_test(vector_paths):
     failures = []
     count = 0
@@ -445,7 +489,7 @@ def self_test(vector_paths):
             failures.append(text)
 
     for case in (case_partial_line, case_full_line, case_errors, case_victim_classes,
-                 case_flush):
+                 case_flush, case_flush_shared_line, case_flush_ping_pong):
         case(check)
     for path in vector_paths:
         count += 1
