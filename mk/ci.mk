@@ -17,6 +17,8 @@ ci-function:
 # ---- Flow: slice to placement, early sign-off and floorplan targets -------------
 ci-flow:
 	@mkdir -p $(CI_DIR)
+	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) reference-model -- $(MAKE) --no-print-directory model-reference
+	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) reference-model-fails-on-bad-vectors -- $(MAKE) --no-print-directory model-reference-cases
 	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) checks-fail-on-bad-inputs -- $(MAKE) --no-print-directory flow-check-cases check-top-cases
 	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) slice-placement -- $(MAKE) --no-print-directory place-slice
 	-@$(PYTHON) scripts/ci_step.py $(CI_DIR) slice-floorplan-targets -- $(MAKE) --no-print-directory check-slice
