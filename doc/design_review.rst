@@ -236,3 +236,71 @@ signs off in r25 to r28. In r28, built from an empty build folder, the top
 passes every check but the IR check, whose 'tool:' row stands, and two
 checks that failed only on stale records since put right. Flat timing of
 both levels passes in r26 to r28.
+
+6 Way-mask, flush and reset review
+==================================
+
+The changed rules of the way mask, the flush walk and the APB reset were
+checked by working cases through the specification and the interface
+specification in the same way. Each case is listed below with the RTL
+behaviour, RTL change or document section that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V-1
+     - A FILLING line is the last that the walk sends, through the request register, with ``dram_awready`` low for 300 cycles. Read as written, the end test of the walk held in the cycle after the line's eviction read issued, before the staging register was loaded, so ``walk_done`` and the drain snapshot could come before the take and DRAIN could fall with the line not in DRAM.
+     - high
+     - None needed in the RTL. The end test is ``!lines_waiting && staging_idle && !evict_issue``, and ``staging_idle`` is low from the cycle after the eviction read issues (``fetch``) until beat 1 has left (``second_beat``). The take is counted in ``in_flight`` at e0, so ``walk_done`` comes at e4 at the earliest and the snapshot holds the line. Specification section 2.8 now states the end test in these terms.
+     - Testbench run directed, the case of a flush walk and four waiting lines behind a full queue (open lines sent from the macros through the request register while DRAM AW is held, STATUS read before each AW is released), and case M-1 (DRAM checked when STATUS clears).
+   * - V-2
+     - ``rst_n`` alone at 4 ``clk`` while the APB side waits for a transfer's acknowledge that its synchronizer has already sampled. The core leaves reset with ``req`` still high, captures the value and drops ``need`` at the 11th ``clk`` edge after the assertion, so the ``need`` set by the reset lasts only 10 cycles (9.4 ns). When no ``pclk`` edge falls in that time (about 0.6 ns of phase per period at 100 MHz, more at a slower ``pclk``), the APB side drops ``req`` on the old acknowledge, owes nothing and clears BUSY, and the core completes the walk without an acknowledge. BUSY reads 0 while the slices walk, against Interface Specification section 6.
+     - medium
+     - ``top_waymask`` holds ``need`` until it raises ``ack``, and the ports wait for a separate flag set by the capture. The APB side then sees ``need`` when it returns to idle from the old acknowledge and sends the value again, so BUSY reads 0 for at most one ``pclk`` cycle within the first six edges (specification section 5.4). DRAIN was already held by ``transfer_active``.
+     - None aims at this window, since it needs the ``need`` pulse to fall between two ``pclk`` edges. Testbench run reset_sweep asserts ``rst_n`` in each ``clk`` cycle of a transfer and waits for STATUS to clear.
+   * - V-3
+     - ``presetn`` alone while the core waits for sent beats to merge. The APB side reloads its snapshot with 0xFFFF and raises ``req`` about 6 ``pclk`` edges after the release, and a core that captured when the merges ended could sample the snapshot as it changes.
+     - medium
+     - None needed for this case. The core captures only in a cycle in which ``req_sync`` is high and leaves the wait without a capture when it falls, two ``clk`` edges after the assertion, long before the snapshot is reloaded (specification section 5.4 now says so). A related case is open. Between the assertion of ``presetn`` and the first ``pclk`` edge of the reset, ``xfer_start`` is still true (``xfer_state`` returns to idle and ``owed`` is set at once, while ``ack_settle`` is cleared only at that edge), so ``mask_data`` loads ``WAYMASK`` at that edge. If ``WAYMASK`` was written during the transfer and the core captures in the two ``clk`` edges in which it still sees ``req``, it could load a mix of the two values until the next transfer, which may give a stream a zero mask. ``ack_settle`` is now cleared at the assertion of the APB reset with the other transfer registers, so ``xfer_start`` is low throughout the reset and the snapshot holds (specification section 5.4).
+     - Testbench runs reset_apb (``presetn`` in camera traffic) and reset_sweep (``presetn`` in each ``pclk`` cycle of a transfer). Neither aims at the wait for merges. The related case has none, since a simulation captures one whole value or the other, and only a mix fails.
+   * - V-4
+     - Power-on from a random state with both resets at their minimum lengths. If the slice cleared its valid bits only after its reset ended, a staging valid at 1 could reach the top as a take of a random line, and ``wr_credit``, ``ret_valid`` and ``walk_done`` could pulse too.
+     - medium
+     - None needed in the RTL. Every valid flop of the slice, its output flops included, has a synchronous reset from the slice's registered ``rst_n`` and is cleared at the fourth edge after the assertion, while the top's own flops are held in reset until two edges after ``rst_n`` rises (specification section 9.2). Specification section 4.6 now says that these bits are cleared during the reset.
+     - Testbench runs reset_core and reset_min start from a random state in every flop, with a power-on ``rst_n`` longer than the minimum, as do sign-off's gate-level runs of r28 (DR-6). No run starts from a random state with ``rst_n`` at its minimum length.
+   * - V-5
+     - After ``rst_n`` the walk runs once init has ended (about edges 70 to 262) while the readies rise at about edge 71, so a burst started at the first ready stalls when the input FIFOs are full. The interface specification stated the stall only after ``WAYMASK`` writes, and ``presetn`` alone also runs a full walk with its stall and partial DRAM writes.
+     - low
+     - Documents only. Every transfer loads the mask and starts the walk, and a slice keeps a load that arrives during init. The stall loses no transfer. Interface Specification sections 2 and 6 and specification section 9.1 now state the walk after each reset.
+     - Testbench runs reset_core, reset_apb and reset_min, whose traffic runs through the walk that follows each reset, with DRAM checked at the end. No run counts the stall.
+   * - V-6
+     - The walk was said to take about 200 cycles with no condition, but a walk that finds 1,024 FILLING lines needs at least 2,048 cycles at one take every second cycle.
+     - low
+     - Documents only. Specification section 2.8 now gives the length: about 192 cycles with no line to send, at least one more pass of three cycles per line sent, at least two cycles per line over the whole block, and waits while the queue is full. Interface Specification section 2 refers to it.
+     - None. No run measures the length of a walk against this bound.
+   * - V-7
+     - A DRAM B other than OKAY clears the pending bit and counts DRAIN down, so STATUS bits 1:0 read 0 while the line is not in DRAM.
+     - low
+     - Documents only. Such a B counts as the line's answer and sets DRAM_ERROR no later than DRAIN reads 0 for that write. Interface Specification section 7 and specification section 2.8 now make the flush result hold only while DRAM_ERROR reads 0.
+     - Testbench run errors (a DRAM B with an error response, DRAM_ERROR read until ``rst_n``). The order of DRAM_ERROR and DRAIN is not checked.
+   * - V-8
+     - Rows of the camera error table overlap with no precedence, for example bad strobes on beat 2 with a zero mask met at beat 5, or a ``cam_wlast`` error with a zero mask at the first beat.
+     - low
+     - Documents only. ``top_camera`` drops a beat when its burst's format is wrong, when it or an earlier beat of its burst met a zero mask, or when its strobes are not all ones, and a ``cam_wlast`` error only gives SLVERR. The table of Interface Specification section 2 now lists the beats that each row excludes, and a beat is written only if no row excludes it.
+     - Testbench run errors covers each row alone (bad strobes on beat 2, ``cam_wlast`` early and missing, a stream with no ways) and directed case M-2 a mask that turns zero mid-burst. No case combines two rows.
+   * - V-9
+     - Specification section 9.3 required ``waymask_load`` with a value sent after the reset, while a request in flight at ``rst_n`` alone is served, so read literally the readies could not rise after such a reset. The value 0xFFFF given for both resets is wrong when ``WAYMASK`` is written in the first access after ``presetn``.
+     - low
+     - Documents only. ``ports_open`` waits for a flag that ``rst_n`` clears and the capture sets, and the first transfer after ``presetn`` carries ``WAYMASK`` as it stands when the transfer starts. Specification sections 9.1 and 9.3 and Interface Specification section 6 now say "captured after this reset" and "0xFFFF or a value written after the reset".
+     - Testbench run reset_sweep (``rst_n`` in each ``clk`` cycle of a transfer, first ready checked against its bound). No run writes ``WAYMASK`` in the first access after ``presetn``, since each such access reads ID.
+   * - V-10
+     - ``rst_n`` alone with a request in flight. A ``req`` synchronizer not reset by ``rst_n`` could send ``waymask_load`` into a slice still in reset, and the walk, its ``walk_done`` and the acknowledge would be lost.
+     - low
+     - None needed in the RTL. The core's ``req`` synchronizer is reset by ``rst_n``, and the core takes no request before the fourth edge after its reset ends, so its first ``waymask_load`` reaches each slice two edges after the slice has left reset. A slice in init keeps the load and walks after init. Specification section 9.1 now states this.
+     - Testbench runs reset_sweep (``rst_n`` in each ``clk`` cycle of a transfer, STATUS then clears) and reset_min.

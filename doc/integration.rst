@@ -77,8 +77,9 @@ Reset          Minimum      Clears                                       First r
 the memory controller's end of the DRAM port, because transfers in flight
 are lost on both sides. After ``rst_n`` alone the APB registers keep their
 values and the current ``WAYMASK`` is sent to the core again, with BUSY set
-meanwhile. After ``presetn`` alone the value 0xFFFF is sent to the core, and
-camera and ISP traffic continue without loss. With both resets the AXI
+meanwhile. After ``presetn`` alone the value 0xFFFF, or a value written
+since, is sent to the core, and camera and ISP traffic continue without loss
+apart from the stall of its flush walk (section 6.2). With both resets the AXI
 readies rise within the later of 80 ``clk`` edges after ``rst_n`` rises and 6
 ``pclk`` plus 8 ``clk`` edges after ``presetn`` rises.
 
@@ -255,14 +256,16 @@ the following steps:
 1. Wait for the B of the frame's last camera burst.
 2. Write ``WAYMASK`` with the finished stream's ways cleared, or moved to
    the ways of its next frame.
-3. Poll ``STATUS`` until bits 1:0 read zero. Every granule of every burst,
-   of any stream, whose B came before step 2 is then in DRAM.
-4. Read ``STATUS`` bit 2, which is set if any DRAM write has failed since
-   ``rst_n``.
+3. Poll ``STATUS`` until bits 1:0 read zero.
+4. Check bit 2 of that read. If it is 0, every granule of every burst, of
+   any stream, whose B came before step 2 is in DRAM. If it is 1, a DRAM
+   write has failed since ``rst_n``, and the block does not retry it.
 
-Each slice walks its 64 sets after a ``WAYMASK`` write, about 200 cycles,
-and holds camera beats meanwhile, so the camera port stalls once the slices'
-input FIFOs are full. Beats accepted around the write may be checked against
+Each slice walks its 64 sets on every way-mask transfer, which follows each
+``WAYMASK`` write and each reset. A walk takes about 192 cycles, and longer
+when it sends lines out (Bayberry-SLC Specification, section 2.8). The slices
+hold camera beats meanwhile, so the camera port stalls once their input
+FIFOs are full. Beats accepted around the write may be checked against
 either the old or the new masks, which is why step 1 comes first.
 
 The walk writes every FILLING line in the block to DRAM, whatever stream

@@ -129,10 +129,13 @@ The block takes one beat per cycle when the beats' slices have room. W beats
 are taken in burst order, and ``cam_wready`` may stay low until the beat's AW
 has been accepted. The port stalls while the next beat's slice has no room,
 while the core applies a new way mask, and (on AW) while eight bursts are
-accepted and not yet answered. After every ``WAYMASK`` write the slices hold
-camera beats for their flush walk, about 200 cycles, so the port stalls once
-the slices' input FIFOs are full. The burst ends after ``cam_awlen`` + 1
-beats whatever ``cam_wlast`` shows.
+accepted and not yet answered. On every way-mask transfer, which follows each
+``WAYMASK`` write and each reset (section 6), the slices hold camera beats for
+their flush walk, so the port stalls once the slices' input FIFOs are full. A
+walk takes about 192 cycles, and longer when it sends lines out
+(Bayberry-SLC Specification, section 2.8). After ``rst_n`` the walk starts
+when init ends, close to the first ready, so the first bursts can stall. The
+burst ends after ``cam_awlen`` + 1 beats whatever ``cam_wlast`` shows.
 
 A beat is checked at some cycle between its W handshake and its burst's B
 and meets the mask in force then, so a beat accepted after STATUS BUSY has
@@ -142,19 +145,21 @@ correct. Once a beat has met a zero mask for its stream, every later beat of
 its burst is dropped, even if the mask allows a way again before the burst
 ends.
 
-The error cases are listed below. Every beat of an erroneous burst is still
-accepted, so the burst always takes exactly ``cam_awlen`` + 1 W handshakes.
+The error cases are listed below with the beats that each one excludes. A
+beat is written only if no row excludes it, so a beat with bad strobes is
+never written, and the B is SLVERR if any row but the last applies. Every
+beat of an erroneous burst is still accepted, so the burst always takes
+exactly ``cam_awlen`` + 1 W handshakes.
 
-=============================================================  ==========================================  ========
-Case                                                           Beats written                               B
-=============================================================  ==========================================  ========
-``cam_awsize`` not 4, ``cam_awburst`` not INCR, or unaligned    none                                        SLVERR
-stream's way mask zero when the burst's first beat is checked  none                                        SLVERR
-a later beat meets a zero way mask                              the beats before the first that met it      SLVERR
-a beat with ``cam_wstrb`` not all ones                          every other beat                            SLVERR
-``cam_wlast`` high before the last beat, or low on it           every beat                                  SLVERR
-none of the above                                               every beat                                  OKAY
-=============================================================  ==========================================  ========
+=============================================================  ==============================================  ========
+Case                                                           Beats not written                               B
+=============================================================  ==============================================  ========
+``cam_awsize`` not 4, ``cam_awburst`` not INCR, or unaligned   every beat                                      SLVERR
+a beat meets a zero way mask for its stream                    that beat and every later beat of the burst     SLVERR
+a beat with ``cam_wstrb`` not all ones                         that beat                                       SLVERR
+``cam_wlast`` high before the last beat, or low on it          none                                            SLVERR
+none of the above                                              none                                            OKAY
+=============================================================  ==============================================  ========
 
 One B is returned per burst, in the order in which the bursts' AW were
 accepted, whatever their IDs. A burst's B is sent only when every beat that it
@@ -302,8 +307,8 @@ both resets, the AXI readies rise no later than the later of 80 ``clk`` edges
 after ``rst_n`` rises and 6 ``pclk`` plus 8 ``clk`` edges after ``presetn``
 rises. The minimum lengths are 4 ``clk`` cycles for ``rst_n`` and 4 ``pclk``
 cycles for ``presetn``. With both resets asserted together for at least these
-lengths, the core loads only a value sent after the reset (0xFFFF), and no AXI
-ready rises while ``presetn`` is low, because the APB reset withdraws a
+lengths, the core loads only 0xFFFF or a value written after the reset, and
+no AXI ready rises while ``presetn`` is low, because the APB reset withdraws a
 way-mask request at once. The NoC stop's and the memory controller's ends of
 the AXI ports must be reset by the same ``rst_n``. A valid raised in the first
 cycle after a reset ends waits for its ready.
@@ -314,7 +319,8 @@ asserted is still served. BUSY is free in an access that ends on one of the
 first six ``pclk`` edges after ``rst_n`` falls, and then reads 1 until the
 core holds the value and every slice has ended its walk. DRAM_ERROR is
 cleared. After ``presetn`` alone ``WAYMASK`` reads 0xFFFF and that value is
-sent to the core, while camera and ISP traffic continue without loss.
+sent to the core. Its walk can stall the camera port as any transfer does
+(section 2), and camera and ISP traffic continue without loss.
 
 7 Requests that meet
 ====================
@@ -358,8 +364,10 @@ as seen at the ports. Where the order is free, either result is correct.
        stream whose mask becomes zero ends with SLVERR.
    * - STATUS bits 1:0 read zero after a ``WAYMASK`` write
      - Every line that the walk found FILLING or FULL, and every line taken
-       into the queue before the walk ended, has its DRAM B. Every granule of
-       a burst whose B came before the write is in DRAM.
+       into the queue before the walk ended, has its DRAM B. If DRAM_ERROR
+       reads 0 in the same read, every granule of a burst whose B came before
+       the write is in DRAM. A DRAM B other than OKAY also counts as the
+       line's answer, and the block does not retry the write.
    * - Reads and writes to different slices
      - Free in the block, but R beats and B responses keep their own port's
        order.
@@ -472,8 +480,7 @@ receives a pulse while its walk runs. A beat that reaches stage 1 after the
 pulse uses the new masks.
 
 **init_done.** It is low from reset until the slice has written all 64 mask
-rows and cleared its fill registers and pending bits, and then high until
-the next reset.
+rows after its reset, and then high until the next reset.
 
 **rst_n.** The top's synchronized core reset, delayed by two register stages
 per slice. The slice registers it once more.

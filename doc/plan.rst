@@ -201,15 +201,21 @@ priority on the macros. The walk sends out every FILLING line of the slice,
 whatever stream opened it and whatever the new masks allow, one at a time
 through the staging register. It first marks the lines of the four fill
 registers, whose registers are released as the lines leave, and then reads the
-64 sets in order, one set every three cycles when no ISP read or line sent out
-intervenes, which is about 200 cycles per ``WAYMASK`` write. Every FILLING
-line is sent because hits ignore the stream, so any stream may have merged
-granules into a line that another stream opened, and the new masks may allow
-the way again (ping-pong buffers). The stream kept with the tag therefore does
-not tell whose granules a line holds. When the last set has been read, the
-walk waits until no line of the slice waits for eviction and the staging
-register is empty. No beat enters during the walk, so this covers every line
-that the walk sent out and every line that it found FULL. The slice then
+64 sets in order, one pass of three cycles per set when no ISP read
+intervenes. After each line that it sends out, it reads the same set again.
+A walk that sends no line therefore takes about 192 cycles, and every line
+sent adds at least one pass. The top takes at most one line every second
+cycle for the whole block, so walks that send N lines in all take at least
+2N cycles, and they also wait while the queue is full. Every FILLING line is
+sent because hits ignore the stream, so any stream may have merged granules
+into a line that another stream opened, and the new masks may allow the way
+again (ping-pong buffers). The stream kept with the tag therefore does not
+tell whose granules a line holds. When the last set has been read, the walk
+waits until no line of the slice waits for eviction, no eviction read is
+issuing or in flight, and the top has taken both beats of the staging
+register's line, whose take has then been counted for DRAIN (section 5.4).
+No beat enters during the walk, so this covers every line that the walk sent
+out and every line that it found FULL. The slice then
 pulses ``walk_done``. The FULL lines are included so that a line that filled
 just before the mask change cannot reach the queue after ``walk_done`` and
 escape the DRAIN bit (finding M-1 of the Bayberry-SLC Design Review). The core
@@ -224,7 +230,8 @@ masked DRAM write per open line per ``WAYMASK`` write. At the end of a frame
 software flushes the frame's partial lines by writing ``WAYMASK`` without the
 ways of the finished stream and polling ``STATUS`` until bits 1:0 read zero.
 Every granule of every burst, of any stream, whose B came before the write is
-then in DRAM.
+then in DRAM, unless STATUS DRAM_ERROR reads 1, since a DRAM B other than OKAY
+also ends a line's pending state.
 
 2.9 Line state storage
 ----------------------
@@ -466,12 +473,15 @@ eviction read takes write-buffer data on a match.
 4.6 Init
 --------
 
-The slice registers ``rst_n`` once more before it uses it. After its reset
-ends, the slice writes row 0 to 63 of the mask macro with zero, one per
-cycle, and clears its fill registers, pending bits, staging register and
-write buffer. It then raises ``init_done``, which stays high until the next
-reset. A ``waymask_load`` that arrives during init is kept and its walk runs
-after init.
+The slice registers ``rst_n`` once more before it uses it. Its fill
+registers, request and staging registers, pending bits, write buffer and
+every valid output are reset synchronously while that register is low, so
+they hold their reset values from the fourth edge after the assertion
+whatever the start state (section 9.2). After the reset ends, the slice
+writes rows 0 to 63 of the mask macro with zero, one per cycle. It then
+raises ``init_done``, which stays high until the next reset. A
+``waymask_load`` that arrives during init is kept and its walk runs after
+init.
 
 5 Top
 =====
@@ -614,8 +624,10 @@ Step  Side      Action
 
 A transfer is started by every ``WAYMASK`` write, once after ``presetn``
 ends, and whenever the APB side is idle and sees the core's ``need`` level
-high. ``need`` is high from ``rst_n`` until the core has taken a value, so
-after either reset alone the current value is sent again.
+high. ``need`` is high from ``rst_n`` until the core raises ``ack``, so after
+``rst_n`` alone the current value is sent again, and a transfer that the core
+serves without an acknowledge is followed by another. The ports open once a
+value has been captured since ``rst_n``, without waiting for the walk.
 
 The core registers each slice's ``walk_done`` where it enters the way-mask
 unit, so it sees the last walk end one edge after that slice's pulse. At the
@@ -626,12 +638,19 @@ order. The drain flag falls when all four counts are zero. STATUS DRAIN reads
 BUSY or the synchronized drain flag. The flag rises before ``ack``, so DRAIN
 never drops between BUSY and the flag.
 
-If ``req`` falls before the core has raised ``ack`` (after ``presetn``
-alone), the core completes the walk that it started, raises no ``ack`` and
-returns to idle. After ``presetn`` the APB side starts its first transfer
-only once its ``ack`` synchronizer has been out of reset for two ``pclk``
-edges and shows ``ack`` low. Together these rules keep an acknowledge of a
-transfer started before the reset from being taken for a new one.
+The core captures the snapshot only in a cycle in which it sees ``req``
+high. If ``req`` falls before the core has raised ``ack`` (after ``presetn``
+alone, or after ``rst_n`` alone when the APB side had already seen the
+acknowledge), a core still waiting for its sent beats to merge returns to
+idle without a capture. A core that has captured completes the walk that it
+started, raises no ``ack`` and returns to idle. After ``presetn`` the APB
+side starts its first transfer only once its ``ack`` synchronizer has been
+out of reset for two ``pclk`` edges and shows ``ack`` low. The count of those
+edges is cleared at the assertion of the APB reset, with ``req`` and the
+transfer state, so the snapshot cannot reload in the reset while the core may
+still capture it. Together these
+rules keep an acknowledge of a transfer started before the reset from being
+taken for a new one.
 
 5.5 Reset distribution
 ----------------------
@@ -802,19 +821,24 @@ NoC stop's and the memory controller's ends of the three AXI ports are reset
 by the same ``rst_n``. DRAM_ERROR is cleared. The APB registers keep their
 values, and the current ``WAYMASK`` is sent again once the core asks for it.
 
-``presetn`` resets the ``pclk`` domain. ``WAYMASK`` returns to 0xFFFF and is
-sent to the core, which applies it as any other way-mask change. The camera
+``presetn`` resets the ``pclk`` domain. ``WAYMASK`` returns to 0xFFFF, and
+that value, or one written since, is sent to the core, which applies it as
+any other way-mask change, flush walk and camera stall included. The camera
 and ISP ports keep running meanwhile, and no line or transfer is lost. The
 transfer registers of the APB side (``xfer_state``, ``mask_req`` and ``owed``)
 are cleared asynchronously by the synchronized APB reset, which asserts at
 once. A request withdrawn by ``presetn``, or raised by the power-on state, is
 therefore gone before the core can leave its own reset and sample it. A
-request in flight when ``rst_n`` alone is asserted is still served.
+request in flight when ``rst_n`` alone is asserted is still served. The
+core's ``req`` synchronizer is reset by ``rst_n``, and the core takes no
+request before the fourth edge after its reset ends, so its first
+``waymask_load`` reaches every slice with two edges to spare after the slice
+has left reset.
 
-Both resets together do both. The core then loads only a value sent after the
-reset (0xFFFF). No port accepts a transfer while the logic behind it is in
-reset, and every valid and ready output is low from the assertion of its
-domain's reset.
+Both resets together do both. The core then loads only 0xFFFF or a value
+written after the reset. No port accepts a transfer while the logic behind
+it is in reset, and every valid and ready output is low from the assertion
+of its domain's reset.
 
 9.2 Minimum lengths
 -------------------
@@ -845,7 +869,8 @@ far. One edge would do, and four keep the count of ``rst_n``.
 
 After ``rst_n`` ends, ``cam_awready``, ``cam_wready`` and ``isp_arready`` stay
 low until all four ``init_done`` are high and the core has pulsed
-``waymask_load`` with a value sent after this reset. The core does not wait
+``waymask_load`` with a value captured after this reset, which can be a
+request in flight at ``rst_n`` alone (section 9.1). The core does not wait
 for that walk to end, since every line is INVALID. The bounds below are
 counted in rising edges after the reset input rises, and the testbench checks
 them.
@@ -867,12 +892,12 @@ APB side raises ``req`` within four ``pclk`` edges.
 
 For ``presetn`` alone the bound is 2 synchronizer edges, 1 output register and
 1 missed edge. With both resets asserted together at their minimum lengths, no
-AXI ready rises while ``presetn`` is low, because the core needs a value sent
-after the reset and ``req`` stays low until ``presetn`` ends. With both resets
-the APB side raises ``req`` within 6 ``pclk`` edges (3 to leave reset, 2 to
-refill its ``ack`` synchronizer, 1 register), and the core needs 3 edges to
-see it, 1 to capture it, 1 for ``waymask_load`` and 1 for the ready register,
-with 2 edges of margin.
+AXI ready rises while ``presetn`` is low, because the core needs a value
+captured after ``rst_n`` and ``req`` stays low until ``presetn`` ends. With
+both resets the APB side raises ``req`` within 6 ``pclk`` edges (3 to leave
+reset, 2 to refill its ``ack`` synchronizer, 1 register), and the core needs
+3 edges to see it, 1 to capture it, 1 for ``waymask_load`` and 1 for the
+ready register, with 2 edges of margin.
 
 10 Constraints and budgets
 ==========================

@@ -110,8 +110,9 @@ module top_apb
   // The transfer registers are cleared asynchronously by the APB reset. The
   // core can leave its own reset and sample mask_req before the first pclk
   // edge, and a request withdrawn by the reset, or raised by the power-on
-  // state, would then load a stale mask.
-  always_ff @(posedge pclk) begin
+  // state, would then load a stale mask. ack_settle is among them, so that
+  // mask_data cannot reload at that edge while the core may still capture it.
+  always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       ack_settle <= '0;
     end else begin

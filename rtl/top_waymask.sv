@@ -40,6 +40,7 @@ module top_waymask
   logic              walks_ended;
   logic              mask_take;
   logic              mask_load;
+  logic              mask_loaded;
 
   // ---- Request synchronizer --------------------------------------------------
   slc_sync #(.WIDTH(1)) u_sync (
@@ -83,11 +84,17 @@ module top_waymask
   // A request that falls before the acknowledge was withdrawn by an APB
   // reset. The walk already started is completed without an acknowledge,
   // so that a later request is never answered by it.
+  //
+  // mask_need stays high until a transfer is acknowledged. After rst_n alone
+  // the APB side can take the acknowledge of a transfer from before the
+  // reset while the core serves that transfer again, and the need then makes
+  // it send another, so that BUSY covers the walk.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_state   <= CORE_IDLE;
       mask_ack     <= 1'b0;
       mask_need    <= 1'b1;
+      mask_loaded  <= 1'b0;
       waymask_load <= 1'b0;
       walked       <= '0;
       withdrawn    <= 1'b0;
@@ -105,8 +112,8 @@ module top_waymask
           if (!req_sync) begin
             core_state <= CORE_IDLE;
           end else if (mask_load) begin
-            core_state <= CORE_WALK;
-            mask_need  <= 1'b0;
+            core_state  <= CORE_WALK;
+            mask_loaded <= 1'b1;
           end
         end
         CORE_WALK: begin
@@ -117,6 +124,7 @@ module top_waymask
           end else if (walks_ended) begin
             core_state <= CORE_ACK;
             mask_ack   <= 1'b1;
+            mask_need  <= 1'b0;
           end
         end
         default: begin
@@ -144,7 +152,7 @@ module top_waymask
     if (!rst_n) begin
       ports_open <= 1'b0;
     end else begin
-      ports_open <= (init_done == '1) && !mask_need;
+      ports_open <= (init_done == '1) && mask_loaded;
     end
   end
 
