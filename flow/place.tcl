@@ -56,8 +56,49 @@ set channel_boxes [lmap blockage [[ord::get_db_block] getBlockages] {
 if {[llength $channel_boxes] != 8} {
   error "place: [llength $channel_boxes] pin channel boxes, expected 8"
 }
+
+# The east channel of each bank row opens into the gap between that row and
+# the column of tag and mask macros, where its bank pins meet the fill
+# register and tag logic. In r30 the placement held 40% there and global
+# route overflowed on 53 gcell edges at the north gap, capacity-0 edges at
+# the bank's corner among them. Each gap, from 4 um west of the channel to
+# the column, is held to the channels' density.
+set column_west  1e9
+set column_south 1e9
+set column_north -1e9
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x28"} continue
+  set box [$inst getBBox]
+  set column_west  [expr {min($column_west, [ord::dbu_to_microns [$box xMin]])}]
+  set column_south [expr {min($column_south, [ord::dbu_to_microns [$box yMin]])}]
+  set column_north [expr {max($column_north, [ord::dbu_to_microns [$box yMax]])}]
+}
+set mouth_boxes {}
+foreach row [lsort -unique -real [lmap bank $banks {lindex $bank 1}]] {
+  set members [lmap bank $banks {expr {[lindex $bank 1] == $row ? $bank : [continue]}}]
+  set channel_west [tcl::mathfunc::max {*}[lmap bank $members {
+    expr {[lindex $bank 2] < $column_west ? [lindex $bank 2] : [continue]}
+  }]]
+  set row_south [lindex [lindex $members 0] 1]
+  set row_north [lindex [lindex $members 0] 3]
+  if {$row_south >= $column_north} {
+    set gap [list $column_north $row_south]
+  } else {
+    set gap [list $row_north $column_south]
+  }
+  set before [[ord::get_db_block] getBlockages]
+  create_blockage -region [list [expr {$channel_west - 4.0}] [lindex $gap 0] $column_west [lindex $gap 1]] \
+    -max_density $channel_density
+  lappend mouth_boxes {*}[lmap blockage [[ord::get_db_block] getBlockages] {
+    expr {[lsearch -exact $before $blockage] < 0 ? $blockage : [continue]}
+  }]
+}
+if {[llength $mouth_boxes] != 2} {
+  error "place: [llength $mouth_boxes] channel mouth boxes, expected 2"
+}
+
 global_placement -timing_driven -routability_driven -density 0.45
-foreach blockage $channel_boxes {
+foreach blockage [concat $channel_boxes $mouth_boxes] {
   odb::dbBlockage_destroy $blockage
 }
 
