@@ -1208,8 +1208,10 @@ The top-level testbench is written from this specification and the
 Bayberry-SLC Interface Specification. It checks every port handshake, the
 data of every R beat and every DRAM write against its own image of the
 acknowledged writes, the read latency bound on every OKAY read, and after
-each run the contents of DRAM once every way mask has been cleared. The
-slices are tested where they stand in the top. The runs are listed below.
+each run the contents of DRAM once every way mask has been cleared. It also
+fails any AXI ready that is high while ``presetn`` is still low after both
+resets were asserted together. The slices are tested where they stand in the
+top. The runs are listed below.
 
 ===============  ==================================================================================
 Run              Content
@@ -1218,16 +1220,22 @@ workload         sustained camera and ISP traffic, figures of section 6
 traffic          six rounds of random traffic with random readies, DRAM delays, way-mask changes
                  and ``dram_awready`` held low for 300 cycles
 hotspot          one slice, two to four sets, one and then two ways per stream
-directed         review cases DR-3, DR-5, DR-9 and DR-10, cases a to e (R-1 to R-5), the model
-                 findings M-1 (a flush while 65 or 66 full lines wait behind a held queue, four
-                 variants), M-2 (a way mask that turns zero mid-burst, four variants) and M-3
-                 (camera writes against reads in every cycle), a rewrite of every row, lines
-                 completed from the macros while open lines stay out of DRAM, a flush walk and
-                 four waiting lines behind a full queue (DRAM order checked), a merge rate of
-                 at least 800 beats per kcycle into open lines, and a beat that reaches stage 1
-                 as its fill register is replaced
+directed         review cases DR-3, DR-5, DR-9 and DR-10 (DRAM compared once the walk has ended),
+                 cases a to e (R-1 to R-5), the model findings M-1 (a flush while 65 or 66 full
+                 lines wait behind a held queue, four variants), M-2 (a way mask that turns zero
+                 mid-burst, four variants) and M-3 (camera writes against reads in every cycle),
+                 a rewrite of every row, lines completed from the macros while open lines stay out
+                 of DRAM with no ``WAYMASK`` write, a flush walk and four waiting lines behind a
+                 full queue (DRAM order checked), a merge rate of at least 800 beats per kcycle
+                 into open lines, a beat that reaches stage 1 as its fill register is replaced,
+                 and the flush sequence of the Bayberry-SLC Integration Notes, section 6.2, on a
+                 line that two streams share (four variants) and on one stream's 32-line buffer
+                 whose ways alternate between 0 and 1 and 2 and 3 over two frames (two streams)
 errors           malformed bursts and reads, bad strobes and ``cam_wlast``, a stream with no ways,
-                 register errors, two ``WAYMASK`` writes in a row, DRAM_ERROR until ``rst_n``
+                 register errors, two ``WAYMASK`` writes in a row, DRAM_ERROR until ``rst_n``,
+                 then a 256-beat burst of a stream without ways, whose mask is given back after
+                 beat 0 or 63 by a ``WAYMASK`` write or by ``presetn``, and a 256-beat burst whose
+                 mask turns zero after beat 63 and back while its last 96 beats are held
 reset_core       ``rst_n`` in traffic, at random and minimum length, from a random start state,
                  with an access in the first cycle after the reset
 reset_apb        ``presetn`` in traffic, with an APB access in the first cycle after it
@@ -1235,16 +1243,54 @@ reset_min        each reset alone and both together at the minimum length of sec
                  both in scan mode
 reset_sweep      ``rst_n`` in each ``clk`` cycle and ``presetn`` in each ``pclk`` cycle of a
                  way-mask transfer
+reset_phase      power-on with both resets at the minimum lengths from a random start state,
+                 then both resets during a way-mask transfer at 40 phases of ``pclk`` and at four
+                 with ``presetn`` held 100 cycles, and ``rst_n`` alone at eight phases
+power_on_2       power-on from a random start state in which the APB side holds a way-mask
+                 request, with ``rst_n`` at its minimum length and ``presetn`` held 100 cycles
+power_on_5       as power_on_2, from another start state
+power_on_9       as power_on_2, from another start state
 vectors          the reference-model vectors of section 13.3
 ===============  ==================================================================================
 
-All ten runs pass on the current RTL with ``RETURN_DEPTH`` 4 and take about
-7 s together. The merge rate bound of the directed run is the testbench's
-own figure, since the requirements state a rate only for traffic spread over
-the slices. Cases of the directed run that fill the eviction queue rely on
-its depth of 64 lines and would pass without testing their path if it
-changed. The DRAM model also fails on an AW to a line whose previous write
-has had no B.
+The zero-mask bursts of the errors run expect no write at all from a burst whose first beat met
+a zero mask, no DRAM write of its lines and a miss on every granule, while the
+one-line burst behind it on AW is written whole. For the burst whose mask
+turns zero, the beats found by whole-line reads and in DRAM after the flush
+must be a prefix of the burst, which ends before the first beat taken after
+STATUS read zero for the zero mask, and the burst gets SLVERR. The flush
+cases of the directed run compare DRAM with the image as soon as STATUS bits 1:0 read
+zero, once after each frame, and the second frame reopens every line of the
+first in its old way. Each reset trial presents a 4-beat burst of each stream
+as ``rst_n`` rises and expects the bound of section 9.3, B OKAY and read hits
+for every stream whose mask allows a way, and ``WAYMASK`` at the value that
+the reset leaves, so that only a mask sent after the reset can have been
+applied. Case d of the
+directed run lets the held DRAM responses through one at a time, 100 cycles
+apart, and judges DRAIN at the access phase of every STATUS read, so that a
+DRAIN that falls before the last response is read as zero.
+
+All fourteen runs pass on the current RTL with ``RETURN_DEPTH`` 4 and take
+about 11 s together. The sign-off command takes twelve runs at most, so
+power_on_5 and power_on_9 are run by ``make sim`` alone. The merge rate bound of the directed run is the
+testbench's own figure, since the requirements state a rate only for traffic
+spread over the slices. Cases of the directed run that fill the eviction
+queue rely on its depth of 64 lines and would pass without testing their
+path if it changed. The DRAM model also fails on an AW to a line whose
+previous write has had no B.
+
+The power-on cases rely on the start state. A standing way-mask request is
+caught only where the output of the APB reset synchronizer also starts high,
+because the simulator gives no event on a reset that starts low and then
+leaves the transfer registers at their start values until the first ``pclk``
+edge, which a flop with an asserted clear cannot do. The seeds of the
+power-on runs and of reset_phase were chosen for such a start state, and a
+netlist run maps them to other start states, where the request may not be
+raised. A stale mask that allows a way for every stream is not seen at the
+ports when ``presetn`` is as short as ``rst_n`` (reset_phase), because
+``presetn`` has then ended before the first ready and no earliest time is
+given for that ready. The 100-cycle ``presetn`` of the power-on runs covers
+that case.
 
 13.3 Reference vectors
 ----------------------

@@ -170,6 +170,7 @@ module bayberry_slc_tb;
   string       test_name;
   string       vectors_path;
   int          seed;
+  int          power_on_pclk;
   int          errors;
   longint      cycle;
   longint      pclk_cycle;
@@ -786,6 +787,11 @@ module bayberry_slc_tb;
         fail("dram_bready low outside reset");
         bready_reported = 1'b1;
       end
+      if (both_reset_low && !presetn && (cam_awready || cam_wready || isp_arready)
+          && !ready_reported) begin
+        fail("AXI ready high while presetn is still asserted after both resets");
+        ready_reported = 1'b1;
+      end
     end
   end
 
@@ -793,6 +799,8 @@ module bayberry_slc_tb;
   // edges after rst_n rises.
   longint core_high_edges;
   bit     bready_reported;
+  bit     ready_reported;
+  bit     both_reset_low;
   always @(posedge clk) begin
     core_high_edges <= rst_n ? core_high_edges + 1 : 0;
   end
@@ -1026,6 +1034,7 @@ module bayberry_slc_tb;
     first_wready  = -1.0;
     first_arready = -1.0;
     bready_reported = 1'b0;
+    ready_reported  = 1'b0;
   endfunction
 
   // ---- APB agent -------------------------------------------------------------
@@ -1035,8 +1044,9 @@ module bayberry_slc_tb;
   assign apb_psel    = apb_psel_drive && presetn;
   assign apb_penable = apb_penable_drive && presetn;
 
-  int  apb_wait_states;
-  bit  apb_checked_wake;
+  int      apb_wait_states;
+  bit      apb_checked_wake;
+  realtime apb_sample_time;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit slverr);
@@ -1060,9 +1070,10 @@ module bayberry_slc_tb;
         break;
       end
       if (apb_pready) begin
-        completed = 1'b1;
-        rdata     = apb_prdata;
-        slverr    = apb_pslverr;
+        completed       = 1'b1;
+        rdata           = apb_prdata;
+        slverr          = apb_pslverr;
+        apb_sample_time = $realtime;
       end else begin
         waits++;
       end
@@ -1221,19 +1232,13 @@ module bayberry_slc_tb;
   endtask
 
   // ---- DRAM image check ------------------------------------------------------
-  // Clearing every way mask forces out each open line, so afterwards DRAM must
-  // hold every acknowledged granule.
-  task automatic flush_and_check(input string label);
-    logic [15:0] saved;
-    int          compared;
-    int          wrong;
-    saved    = apb_waymask;
+  // Once STATUS bits 1:0 have read zero after a WAYMASK write, DRAM must hold
+  // every acknowledged granule.
+  task automatic dram_image_check(input string label);
+    int compared;
+    int wrong;
     compared = 0;
     wrong    = 0;
-    camera_wait_idle(20000);
-    isp_wait_idle(5000);
-    waymask_set(16'h0000);
-    dram_wait_idle(20000);
     foreach (expected_state[key]) begin
       if (expected_state[key] == STATE_KNOWN) begin
         logic [127:0] stored;
@@ -1252,6 +1257,18 @@ module bayberry_slc_tb;
       fail($sformatf("%s: %0d of %0d granules wrong in DRAM", label, wrong, compared));
     end
     $display("NOTE %s: %0d granules compared with DRAM, %0d wrong", label, compared, wrong);
+  endtask
+
+  // Every mask is cleared at the end of a run, so that no later beat can
+  // reach the lines being compared.
+  task automatic flush_and_check(input string label);
+    logic [15:0] saved;
+    saved = apb_waymask;
+    camera_wait_idle(20000);
+    isp_wait_idle(5000);
+    waymask_set(16'h0000);
+    dram_wait_idle(20000);
+    dram_image_check(label);
     waymask_set(saved);
   endtask
 
@@ -1284,8 +1301,9 @@ module bayberry_slc_tb;
     offset = pclk_period_ns * (0.2 + 0.006 * real'(pick(0, 100)));
     @(posedge pclk);
     #(offset);
-    rst_n   = 1'b0;
-    presetn = 1'b0;
+    rst_n          = 1'b0;
+    presetn        = 1'b0;
+    both_reset_low = 1'b1;
     fork
       begin
         #(real'(core_length) * clk_period_ns);
@@ -1294,8 +1312,9 @@ module bayberry_slc_tb;
       end
       begin
         #(real'(apb_length) * pclk_period_ns);
-        presetn     = 1'b1;
-        apb_release = $realtime;
+        presetn        = 1'b1;
+        apb_release    = $realtime;
+        both_reset_low = 1'b0;
       end
     join
   endtask
@@ -1704,6 +1723,7 @@ module bayberry_slc_tb;
     end
     camera_wait_idle(5000);
     waymask_set(16'h8421);
+    dram_image_check("DR-10 walk");
     dram_wait_idle(5000);
     for (int stream = 0; stream < 4; stream++) begin
       for (int line = 0; line < 6; line++) begin
@@ -1759,11 +1779,14 @@ module bayberry_slc_tb;
     waymask_set(16'hFFFF);
   endtask
 
-  // Case d: DRAIN against held responses
+  // Case d: DRAIN against held responses. The responses are then let through
+  // one at a time, 100 cycles apart, so that a DRAIN that falls before the
+  // last of them is read as zero by a later poll. Each read is judged at its
+  // access phase, where STATUS is sampled.
   task automatic case_drain();
     logic [31:0] status;
-    realtime     poll_start;
     int          polls;
+    int          held;
     for (int line = 0; line < 8; line++) begin
       cam_request_t request;
       request = cam_request(line_address(line % 4, 20 + line, 520), pick(0, 2), 1);
@@ -1772,6 +1795,7 @@ module bayberry_slc_tb;
     camera_wait_idle(5000);
     dram_wait_idle(5000);
     dram_b_hold     = 1'b1;
+    dram_b_reorder  = 1'b0;
     pending_waymask = 16'hFF0F;
     waymask_moving  = 1'b1;
     apb_write(REG_WAYMASK, 32'hFF0F, 1'b0);
@@ -1782,21 +1806,40 @@ module bayberry_slc_tb;
         break;
       end
     end
-    if (dram_outstanding < 8) begin
-      fail($sformatf("case d: only %0d forced-out lines reached DRAM", dram_outstanding));
+    held = dram_outstanding;
+    if (held < 8) begin
+      fail($sformatf("case d: only %0d lines sent out by the walk reached DRAM", held));
     end
-    dram_b_hold = 1'b0;
-    polls       = 0;
-    do begin
-      poll_start = $realtime;
-      apb_read(REG_STATUS, status, 1'b0);
-      polls++;
-    end while (status[1:0] != 2'b00 && polls < 200);
-    if (status[1:0] != 2'b00) begin
-      fail("case d: STATUS never cleared");
-    end else if (dram_outstanding != 0 || dram_last_b_time > poll_start) begin
-      fail("case d: DRAIN cleared before the last B");
-    end
+
+    fork
+      begin
+        for (int response = 0; response < held; response++) begin
+          @(negedge clk);
+          dram_b_hold = 1'b0;
+          @(negedge clk);
+          dram_b_hold = 1'b1;
+          cycles(100);
+        end
+        dram_b_hold = 1'b0;
+      end
+      begin
+        polls = 0;
+        do begin
+          apb_read(REG_STATUS, status, 1'b0);
+          polls++;
+          if (!status[1] && (dram_outstanding != 0 || dram_last_b_time >= apb_sample_time)) begin
+            fail($sformatf("case d: DRAIN read 0 at %0.1f ns with %0d DRAM writes unanswered, last B at %0.1f ns",
+                           apb_sample_time, dram_outstanding, dram_last_b_time));
+          end
+        end while (status[1:0] != 2'b00 && polls < 400);
+        if (status[1:0] != 2'b00) begin
+          fail("case d: STATUS never cleared");
+        end
+      end
+    join
+    $display("NOTE case d: %0d responses, DRAIN read 0 at %0.1f ns, last B at %0.1f ns", held,
+             apb_sample_time, dram_last_b_time);
+    dram_b_reorder = 1'b1;
     core_waymask   = 16'hFF0F;
     waymask_moving = 1'b0;
     waymask_set(16'hFFFF);
@@ -2984,6 +3027,417 @@ module bayberry_slc_tb;
     flush_and_check("reset_sweep");
   endtask
 
+  // ---- Test: way mask across a burst -----------------------------------------
+  function automatic void camera_hold_last(input int count);
+    for (int beat = 0; beat < count; beat++) begin
+      held_beats.push_front(cam_w_queue.pop_back());
+    end
+  endfunction
+
+  task automatic isp_line_capture(input logic [39:0] line, output logic [3:0] present,
+                                  output logic [127:0] data [4]);
+    captured.delete();
+    capture_on = 1'b1;
+    isp_push(isp_request(line, 1));
+    isp_wait_idle(2000);
+    capture_on = 1'b0;
+    if (captured.size() != 2) begin
+      fail($sformatf("read of %h returned %0d beats", line, captured.size()));
+    end
+    for (int g = 0; g < 4; g++) begin
+      present[g] = 1'b0;
+      data[g]    = '0;
+      if (captured.size() == 2) begin
+        present[g] = !captured[g / 2][256 + g % 2];
+        data[g]    = captured[g / 2][128 * (g % 2) +: 128];
+      end
+    end
+  endtask
+
+  task automatic dram_lines_unwritten(input logic [39:0] first, input int lines, input string label);
+    foreach (dram_aw_log[index]) begin
+      if (dram_aw_log[index] >= first && dram_aw_log[index] < first + 40'(64 * lines)) begin
+        fail($sformatf("%s: line %h of the dropped burst written to DRAM", label, dram_aw_log[index]));
+      end
+    end
+  endtask
+
+  // Wait for the transfer of a WAYMASK write or of presetn to end
+  task automatic mask_restore(input bit by_reset, input string label);
+    pending_waymask = 16'hFFFF;
+    waymask_moving  = 1'b1;
+    if (by_reset) begin
+      apb_reset(4);
+      apb_waymask = 16'hFFFF;
+      apb_first_access(label);
+    end else begin
+      apb_write(REG_WAYMASK, 32'h0000_FFFF, 1'b0);
+    end
+    status_wait(32'h3, 400, label);
+    core_waymask   = 16'hFFFF;
+    waymask_moving = 1'b0;
+  endtask
+
+  // A 256-beat burst of stream 0 starts while the stream has no way, and
+  // the mask is given back once beat "restore_after" has been taken. No beat
+  // of it may be written. A one-line burst of stream 0 follows it on AW, and
+  // its beats are held until the new mask is in force, so that it must be
+  // written whole.
+  task automatic mask_zero_at_start(input int restore_after, input bit by_reset, input int tag,
+                                    input string label);
+    logic [39:0] start;
+    logic [39:0] next_line;
+    longint      sent_before;
+    int          saved_gap;
+    int          errors_before;
+
+    errors_before = errors;
+    saved_gap     = knob_cam_gap;
+    start         = line_address(0, 0, tag);
+    next_line     = line_address(0, 20, tag);
+    waymask_set(16'hFFF0);
+    dram_aw_log.delete();
+    dram_aw_log_on = 1'b1;
+    knob_cam_gap   = 0;
+
+    // Burst from a zero mask, then the next burst
+    sent_before = cam_w_sent;
+    camera_push(cam_request(start, 255, 0));
+    core_waymask = 16'hFFFF;
+    camera_push(cam_request(next_line, 3, 0));
+    core_waymask = 16'hFFF0;
+    camera_hold_last(4 + ((restore_after == 0) ? 255 : 0));
+
+    // Mask given back
+    camera_wait_sent(sent_before + restore_after + 1, label);
+    mask_restore(by_reset, label);
+    camera_release_held();
+    camera_wait_idle(20000);
+
+    // Reads miss every line of the burst
+    for (int line = 0; line < 64; line++) begin
+      isp_read_expect(start + 40'(64 * line), 1, 4'b1111);
+    end
+    isp_read_expect(next_line, 1, 4'b0000);
+
+    // Flush
+    waymask_set(16'hFFF0);
+    dram_aw_log_on = 1'b0;
+    dram_lines_unwritten(start, 64, label);
+    dram_image_check(label);
+    knob_cam_gap = saved_gap;
+    waymask_set(16'hFFFF);
+    $display("NOTE %s: %0d errors", label, errors - errors_before);
+  endtask
+
+  // The mask of stream 0 turns zero once beat 63 of a 256-beat burst has
+  // been taken and is given back while the last 96 beats are held. The
+  // written beats must be a prefix of the burst that ends before the first
+  // beat taken after STATUS read zero for the zero mask.
+  task automatic mask_zero_and_back(input bit by_reset, input int tag, input string label);
+    logic [39:0]  start;
+    logic [39:0]  next_line;
+    logic [35:0]  keys    [256];
+    logic [127:0] data    [256];
+    bit           written [256];
+    logic [3:0]   present;
+    logic [127:0] read_data [4];
+    longint       sent_before;
+    int           taken;
+    int           prefix;
+    int           saved_gap;
+    int           errors_before;
+
+    errors_before = errors;
+    saved_gap     = knob_cam_gap;
+    start         = line_address(0, 0, tag);
+    next_line     = line_address(0, 20, tag);
+    waymask_set(16'hFFFF);
+    knob_cam_gap = 0;
+
+    // Burst with a free outcome per beat and SLVERR, then the next burst
+    sent_before     = cam_w_sent;
+    pending_waymask = 16'hFFF0;
+    waymask_moving  = 1'b1;
+    camera_push(cam_request(start, 255, 0));
+    cam_b_queue[cam_b_queue.size() - 1].resp     = RESP_SLVERR;
+    cam_b_queue[cam_b_queue.size() - 1].resp_any = 1'b0;
+    for (int beat = 0; beat < 256; beat++) begin
+      keys[beat] = cam_commit_queue[cam_commit_queue.size() - 256 + beat].key;
+      data[beat] = cam_commit_queue[cam_commit_queue.size() - 256 + beat].data;
+    end
+    waymask_moving = 1'b0;
+    camera_push(cam_request(next_line, 3, 0));
+    camera_hold_last(96 + 4);
+
+    // Zero mask
+    camera_wait_sent(sent_before + 64, label);
+    pending_waymask = 16'hFFF0;
+    waymask_moving  = 1'b1;
+    apb_write(REG_WAYMASK, 32'h0000_FFF0, 1'b0);
+    status_wait(32'h3, 400, label);
+    taken          = int'(cam_w_sent - sent_before);
+    core_waymask   = 16'hFFF0;
+    waymask_moving = 1'b0;
+
+    // Mask given back, held beats released
+    mask_restore(by_reset, label);
+    camera_release_held();
+    camera_wait_idle(20000);
+
+    // Written beats from the reads
+    for (int line = 0; line < 64; line++) begin
+      isp_line_capture(start + 40'(64 * line), present, read_data);
+      for (int g = 0; g < 4; g++) begin
+        written[4 * line + g] = present[g];
+        if (present[g] && read_data[g] != data[4 * line + g]) begin
+          fail($sformatf("%s: beat %0d hit with data never written there", label, 4 * line + g));
+        end
+      end
+    end
+    isp_read_expect(next_line, 1, 4'b0000);
+    prefix = 0;
+    while (prefix < 256 && written[prefix]) begin
+      prefix++;
+    end
+    for (int beat = prefix; beat < 256; beat++) begin
+      if (written[beat]) begin
+        fail($sformatf("%s: beat %0d written after beat %0d was dropped", label, beat, prefix));
+        break;
+      end
+    end
+    if (prefix > taken) begin
+      fail($sformatf("%s: %0d beats written, but only %0d were taken before the zero mask was in force",
+                     label, prefix, taken));
+    end
+    $display("NOTE %s: %0d beats written, %0d taken before STATUS cleared", label, prefix, taken);
+
+    // Flush
+    waymask_set(16'hFFF0);
+    for (int beat = 0; beat < 256; beat++) begin
+      if (dram_granule(keys[beat]) != (written[beat] ? data[beat] : '0)) begin
+        fail($sformatf("%s: beat %0d %s in DRAM after the flush", label, beat,
+                       written[beat] ? "missing" : "found"));
+        break;
+      end
+    end
+    dram_image_check(label);
+    knob_cam_gap = saved_gap;
+    waymask_set(16'hFFFF);
+    $display("NOTE %s: %0d errors", label, errors - errors_before);
+  endtask
+
+  task automatic test_mask_burst();
+    mask_zero_at_start(63, 1'b0, 1600, "zero mask, WAYMASK after beat 63");
+    mask_zero_at_start(63, 1'b1, 1601, "zero mask, presetn after beat 63");
+    mask_zero_at_start(0,  1'b0, 1602, "zero mask, WAYMASK after beat 0");
+    mask_zero_and_back(1'b0, 1603, "mask zero and back by WAYMASK");
+    mask_zero_and_back(1'b1, 1604, "mask zero and back by presetn");
+    flush_and_check("mask_burst");
+  endtask
+
+  // ---- Test: flush of partial lines ------------------------------------------
+  // Stream "opener" opens line L with granule 3, and an 18-beat burst of
+  // stream "merger" writes the four lines before L whole and granules 0
+  // and 1 of L. With fillers set, four more open lines of L's slice take
+  // the fill registers, so that L waits in the macros.
+  task automatic flush_shared_line(input int opener, input int merger, input logic [15:0] flush_mask,
+                                   input bit fillers, input int tag, input string label);
+    logic [39:0] line;
+    int          errors_before;
+    errors_before = errors;
+    line          = line_address(1, 33, tag);
+    waymask_set(16'hFFFF);
+    camera_write_wait(cam_request(line + 40'h30, 0, opener));
+    camera_write_wait(cam_request(line - 40'h100, 17, merger));
+    if (fillers) begin
+      for (int filler = 0; filler < 4; filler++) begin
+        camera_write_wait(cam_request(line_address(1, 40 + filler, tag), 0, merger));
+      end
+    end
+    waymask_set(flush_mask);
+    dram_image_check(label);
+    if (dram_granule({line[39:6], 2'd2}) != '0) begin
+      fail($sformatf("%s: granule 2 of the shared line in DRAM, never written", label));
+    end
+    waymask_set(16'hFFFF);
+    $display("NOTE %s: %0d errors", label, errors - errors_before);
+  endtask
+
+  // Stream "stream" writes two frames into one buffer of 32 lines, moving
+  // between ways 0 and 1 and ways 2 and 3 at each frame's end. Frame 2
+  // reopens every line of frame 1 in its old way.
+  task automatic flush_ping_pong(input int stream, input int tag, input string label);
+    logic [39:0] base;
+    logic [15:0] low_ways;
+    logic [15:0] high_ways;
+    int          errors_before;
+    errors_before = errors;
+    base          = line_address(0, 0, tag);
+    low_ways      = (16'hFFFF & ~(16'hF << (4 * stream))) | (16'h3 << (4 * stream));
+    high_ways     = (16'hFFFF & ~(16'hF << (4 * stream))) | (16'hC << (4 * stream));
+    waymask_set(low_ways);
+
+    // Frame 1, granules 0 and 1
+    for (int line = 0; line < 32; line++) begin
+      camera_push(cam_request(base + 40'(64 * line), 1, stream));
+    end
+    camera_wait_idle(5000);
+    waymask_set(high_ways);
+    dram_image_check({label, ", frame 1"});
+
+    // Frame 2, granules 1 and 2
+    for (int line = 0; line < 32; line++) begin
+      camera_push(cam_request(base + 40'(64 * line) + 40'h10, 1, stream));
+    end
+    camera_wait_idle(5000);
+    waymask_set(low_ways);
+    dram_image_check({label, ", frame 2"});
+    for (int line = 0; line < 32; line++) begin
+      isp_read_expect(base + 40'(64 * line), 1, 4'b1001);
+    end
+    waymask_set(16'hFFFF);
+    $display("NOTE %s: %0d errors", label, errors - errors_before);
+  endtask
+
+  task automatic test_flush_lines();
+    flush_shared_line(1, 0, 16'hFFF0, 1'b0, 1700, "shared line, opener keeps its ways");
+    flush_shared_line(1, 0, 16'hFFF0, 1'b1, 1701, "shared line in the macros");
+    flush_shared_line(0, 1, 16'hFF0F, 1'b0, 1702, "shared line, merger loses its ways");
+    flush_shared_line(1, 0, 16'hFFFF, 1'b1, 1703, "shared line, WAYMASK unchanged");
+    flush_ping_pong(2, 1710, "ping-pong ways");
+    flush_ping_pong(0, 1720, "ping-pong ways of stream 0");
+    flush_and_check("flush_lines");
+  endtask
+
+  // ---- Test: resets at their minimum lengths across the pclk phase -----------
+  // A 4-beat burst of each stream waits at the ports as rst_n rises
+  logic [39:0] wake_lines [4];
+
+  task automatic wake_bursts_push(input int tag);
+    for (int stream = 0; stream < 4; stream++) begin
+      wake_lines[stream] = line_address(stream, 2 + stream, tag);
+      camera_push(cam_request(wake_lines[stream], 3, stream));
+    end
+  endtask
+
+  task automatic wake_bursts_check(input string label);
+    camera_wait_idle(5000);
+    for (int stream = 0; stream < 4; stream++) begin
+      isp_read_expect(wake_lines[stream], 1,
+                      (core_waymask[4 * stream +: 4] == 4'h0) ? 4'b1111 : 4'b0000);
+    end
+    $display("NOTE %s: wake-up bursts checked", label);
+  endtask
+
+  // Power-on at the minimum lengths, both resets falling together
+  task automatic power_on_minimum(input int apb_edges);
+    rst_n          = 1'b0;
+    presetn        = 1'b0;
+    both_reset_low = 1'b1;
+    fork
+      begin
+        repeat (4) @(posedge clk);
+        #(clk_period_ns * 0.3);
+        rst_n        = 1'b1;
+        core_release = $realtime;
+        wake_bursts_push(2);
+      end
+      begin
+        repeat (apb_edges) @(posedge pclk);
+        #(1.0);
+        presetn        = 1'b1;
+        apb_release    = $realtime;
+        both_reset_low = 1'b0;
+      end
+    join
+  endtask
+
+  // WAYMASK 0xFFF0 is written, and while its transfer runs the resets are
+  // asserted "phase" ns after a pclk edge. rst_n is held across 4 clk edges
+  // and presetn, if with_apb is set, across apb_edges pclk edges.
+  task automatic reset_phase_trial(input real phase, input bit with_apb, input int apb_edges,
+                                   input int tag, input string label);
+    logic [31:0] status;
+    int          errors_before;
+    errors_before = errors;
+    waymask_set(16'hFFFF);
+    pending_waymask = 16'hFFF0;
+    waymask_moving  = 1'b1;
+    apb_write(REG_WAYMASK, 32'h0000_FFF0, 1'b0);
+    repeat (1 + tag % 4) @(posedge pclk);
+    apb_read(REG_STATUS, status, 1'b0);
+    if (!status[0]) begin
+      fail($sformatf("%s: BUSY read 0 before the reset", label));
+    end
+    // The core reset copies the register's value into the image
+    if (with_apb) begin
+      apb_waymask     = 16'hFFFF;
+      pending_waymask = 16'hFFFF;
+      waymask_moving  = 1'b0;
+    end
+
+    @(posedge pclk);
+    #(phase);
+    rst_n = 1'b0;
+    if (with_apb) begin
+      presetn        = 1'b0;
+      both_reset_low = 1'b1;
+    end
+    fork
+      begin
+        repeat (4) @(posedge clk);
+        #(clk_period_ns * (0.1 + 0.08 * real'(tag % 10)));
+        rst_n        = 1'b1;
+        core_release = $realtime;
+        wake_bursts_push(tag);
+      end
+      begin
+        if (with_apb) begin
+          repeat (apb_edges) @(posedge pclk);
+          #(0.5 + 0.9 * real'(tag % 10));
+          presetn        = 1'b1;
+          apb_release    = $realtime;
+          both_reset_low = 1'b0;
+        end
+      end
+    join
+
+    if (with_apb) begin
+      apb_first_access(label);
+    end
+    check_wake(label, with_apb);
+    status_wait(32'h3, 200, label);
+    core_waymask   = apb_waymask;
+    waymask_moving = 1'b0;
+    wake_bursts_check(label);
+    apb_expect(REG_WAYMASK, {16'h0, apb_waymask});
+    $display("NOTE %s: %0d errors", label, errors - errors_before);
+  endtask
+
+  task automatic test_reset_phase();
+    for (int step = 0; step < 40; step++) begin
+      real phase;
+      phase = 0.125 + 0.25 * real'(step);
+      reset_phase_trial(phase, 1'b1, 4, 2000 + step,
+                        $sformatf("both resets %0.3f ns after pclk", phase));
+    end
+    for (int step = 0; step < 4; step++) begin
+      real phase;
+      phase = 0.4 + 0.4 * real'(step);
+      reset_phase_trial(phase, 1'b1, 100, 2040 + step,
+                        $sformatf("both resets %0.3f ns after pclk, presetn 100 pclk", phase));
+    end
+    for (int step = 0; step < 8; step++) begin
+      real phase;
+      phase = 0.125 + 1.25 * real'(step);
+      reset_phase_trial(phase, 1'b0, 0, 2050 + step,
+                        $sformatf("rst_n %0.3f ns after pclk during a transfer", phase));
+    end
+    waymask_set(16'hFFFF);
+    flush_and_check("reset_phase");
+  endtask
+
   // ---- Test: reference-model vectors -----------------------------------------
   logic [287:0] vectors [0:65535];
 
@@ -3138,6 +3592,8 @@ module bayberry_slc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("vectors=%s", vectors_path));
+    power_on_pclk = 0;
+    void'($value$plusargs("power_on_pclk=%d", power_on_pclk));
 
     errors              = 0;
     cycle               = 0;
@@ -3181,6 +3637,8 @@ module bayberry_slc_tb;
     apb_reset_seen      = 1'b0;
     core_high_edges     = 0;
     bready_reported     = 1'b0;
+    ready_reported      = 1'b0;
+    both_reset_low      = 1'b0;
     first_pready        = -1.0;
     dram_b_error_budget = 0;
     watched_line        = '1;
@@ -3219,34 +3677,57 @@ module bayberry_slc_tb;
              pclk_period_ns);
 
     // Power-on reset of both domains, falling after time zero so that the
-    // asynchronous assertion acts on flops that start at random values
+    // asynchronous assertion acts on flops that start at random values.
+    // With +power_on_pclk rst_n is held across 4 clk edges and presetn
+    // across that many pclk edges.
     #(clk_period_ns * 0.2);
-    rst_n   = 1'b0;
-    presetn = 1'b0;
-    repeat (10) @(posedge clk);
-    repeat (4) @(posedge pclk);
-    #(clk_period_ns * 0.3);
-    rst_n        = 1'b1;
-    presetn      = 1'b1;
-    core_release = $realtime;
-    apb_release  = $realtime;
-    probe_granule = line_address(0, 0, 1);
-    reset_probe_queue(0);
+    if (power_on_pclk > 0) begin
+      power_on_minimum(power_on_pclk);
+    end else begin
+      rst_n          = 1'b0;
+      presetn        = 1'b0;
+      both_reset_low = 1'b1;
+      repeat (10) @(posedge clk);
+      repeat (4) @(posedge pclk);
+      #(clk_period_ns * 0.3);
+      rst_n          = 1'b1;
+      presetn        = 1'b1;
+      both_reset_low = 1'b0;
+      core_release   = $realtime;
+      apb_release    = $realtime;
+      probe_granule  = line_address(0, 0, 1);
+      reset_probe_queue(0);
+    end
     power_on_apb_start = 1'b1;
     check_wake("power-on reset", 1'b1);
     wait (power_on_apb_done);
     all_wait_idle();
+    if (power_on_pclk > 0) begin
+      status_wait(32'h3, 200, "power-on reset");
+      wake_bursts_check("power-on reset");
+      apb_expect(REG_WAYMASK, 32'h0000_FFFF);
+    end
 
+    // The sign-off command takes twelve runs at most, so the flush cases
+    // follow the directed cases and the zero-mask bursts the error cases.
     case (test_name)
       "workload":    test_workload();
       "traffic":     test_traffic();
       "hotspot":     test_hotspot();
-      "directed":    test_directed();
-      "errors":      test_errors();
+      "directed": begin
+        test_directed();
+        test_flush_lines();
+      end
+      "errors": begin
+        test_errors();
+        test_mask_burst();
+      end
       "reset_core":  test_reset_core();
       "reset_apb":   test_reset_apb();
       "reset_min":   test_reset_min();
       "reset_sweep": test_reset_sweep();
+      "reset_phase": test_reset_phase();
+      "power_on":    flush_and_check("power_on");
       "vectors":     test_vectors();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
