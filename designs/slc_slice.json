@@ -65,8 +65,7 @@
       "+test=reset_apb +seed=7",
       "+test=reset_min +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset_sweep +seed=9",
-      "+test=reset_phase +seed=12 +power_on_pclk=4 +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=power_on +seed=12 +power_on_pclk=100 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=reset_phase +seed=12",
       "+test=vectors"
     ]
   },

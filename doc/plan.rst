@@ -1243,11 +1243,11 @@ reset_min        each reset alone and both together at the minimum length of sec
                  both in scan mode
 reset_sweep      ``rst_n`` in each ``clk`` cycle and ``presetn`` in each ``pclk`` cycle of a
                  way-mask transfer
-reset_phase      power-on with both resets at the minimum lengths from a random start state,
-                 then both resets during a way-mask transfer at 40 phases of ``pclk`` and at four
-                 with ``presetn`` held 100 cycles, and ``rst_n`` alone at eight phases
-power_on_2       power-on from a random start state in which the APB side holds a way-mask
-                 request, with ``rst_n`` at its minimum length and ``presetn`` held 100 cycles
+reset_phase      both resets during a way-mask transfer at 40 phases of ``pclk`` and at four with
+                 ``presetn`` held 100 cycles, and ``rst_n`` alone at eight phases
+power_on_min     power-on with both resets at the minimum lengths from a random start state in
+                 which the APB side holds a way-mask request
+power_on_2       as power_on_min, with ``presetn`` held 100 cycles
 power_on_5       as power_on_2, from another start state
 power_on_9       as power_on_2, from another start state
 vectors          the reference-model vectors of section 13.3
@@ -1270,9 +1270,10 @@ directed run lets the held DRAM responses through one at a time, 100 cycles
 apart, and judges DRAIN at the access phase of every STATUS read, so that a
 DRAIN that falls before the last response is read as zero.
 
-All fourteen runs pass on the current RTL with ``RETURN_DEPTH`` 4 and take
-about 11 s together. The sign-off command takes twelve runs at most, so
-power_on_5 and power_on_9 are run by ``make sim`` alone. The merge rate bound of the directed run is the
+All fifteen runs pass on the current RTL with ``RETURN_DEPTH`` 4 and take
+about 11 s together. The sign-off command takes twelve runs at most and runs
+each on netlists from start states of its own, so the four power-on runs are
+run by ``make sim`` alone and the other eleven by sign-off too. The merge rate bound of the directed run is the
 testbench's own figure, since the requirements state a rate only for traffic
 spread over the slices. Cases of the directed run that fill the eviction
 queue rely on its depth of 64 lines and would pass without testing their
@@ -1284,10 +1285,10 @@ caught only where the output of the APB reset synchronizer also starts high,
 because the simulator gives no event on a reset that starts low and then
 leaves the transfer registers at their start values until the first ``pclk``
 edge, which a flop with an asserted clear cannot do. The seeds of the
-power-on runs and of reset_phase were chosen for such a start state, and a
-netlist run maps them to other start states, where the request may not be
-raised. A stale mask that allows a way for every stream is not seen at the
-ports when ``presetn`` is as short as ``rst_n`` (reset_phase), because
+power-on runs were chosen for such a start state. On other start states the
+runs fail on that behaviour of the simulator, which is why sign-off, which
+chooses its own, does not run them. A stale mask that allows a way for every stream is not seen at the
+ports when ``presetn`` is as short as ``rst_n`` (power_on_min), because
 ``presetn`` has then ended before the first ready and no earliest time is
 given for that ready. The 100-cycle ``presetn`` of the power-on runs covers
 that case.

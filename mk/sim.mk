@@ -17,7 +17,7 @@ SIM_LIBS   := -v $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 
 # ---- Runs ------------------------------------------------------------------
 SIM_RUNS                := workload traffic hotspot directed errors reset_core reset_apb \
-                           reset_min reset_sweep reset_phase power_on_2 power_on_5 power_on_9 vectors
+                           reset_min reset_sweep reset_phase power_on_min power_on_2 power_on_5 power_on_9 vectors
 SIM_ARGS_workload       := +test=workload
 SIM_ARGS_traffic        := +test=traffic +seed=2
 SIM_ARGS_hotspot        := +test=hotspot +seed=3
@@ -27,14 +27,18 @@ SIM_ARGS_reset_core     := +test=reset_core +seed=6 +verilator+rand+reset+2 +ver
 SIM_ARGS_reset_apb      := +test=reset_apb +seed=7
 SIM_ARGS_reset_min      := +test=reset_min +seed=8 +verilator+rand+reset+2 +verilator+seed+8
 SIM_ARGS_reset_sweep    := +test=reset_sweep +seed=9
-# The power-on seeds give a start state with a way-mask request raised and
-# the APB reset synchronizer's output high. Where that output starts low, the
-# simulator sees no edge when presetn falls and leaves the request standing,
-# which the flops cannot do. Seed 12 puts the first pclk edge 9.35 ns after
-# the power-on assertion, so that the core leaves its reset before that edge.
-# power_on_5 and power_on_9 run here only, since the sign-off command takes
-# twelve runs at most (design.json).
-SIM_ARGS_reset_phase    := +test=reset_phase +seed=12 +power_on_pclk=4 +verilator+rand+reset+2 +verilator+seed+2
+SIM_ARGS_reset_phase    := +test=reset_phase +seed=12
+
+# The power-on runs start from a random state at the minimum reset lengths.
+# Their seeds give a start state with a way-mask request raised and the APB
+# reset synchronizer's output high. Where that output starts low, the
+# simulator sees no edge when presetn falls and leaves the request standing
+# until the first pclk edge, which the flops cannot do. Seed 12 puts the
+# first pclk edge 9.35 ns after the power-on assertion, so that the core
+# leaves its reset before that edge. The sign-off command also runs every
+# bench run on netlists from start states of its own, so these runs are in
+# make sim only.
+SIM_ARGS_power_on_min   := +test=power_on +seed=12 +power_on_pclk=4 +verilator+rand+reset+2 +verilator+seed+2
 SIM_ARGS_power_on_2     := +test=power_on +seed=12 +power_on_pclk=100 +verilator+rand+reset+2 +verilator+seed+2
 SIM_ARGS_power_on_5     := +test=power_on +seed=12 +power_on_pclk=100 +verilator+rand+reset+2 +verilator+seed+5
 SIM_ARGS_power_on_9     := +test=power_on +seed=12 +power_on_pclk=100 +verilator+rand+reset+2 +verilator+seed+9
