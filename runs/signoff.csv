@@ -20,15 +20,15 @@ slc_slice,bench_camera_beats_per_kcycle,1000
 slc_slice,bench_cycles,13022
 slc_slice,bench_isp_beats_per_kcycle,1000
 slc_slice,bench_isp_hit_latency_max,8
-slc_slice,cell_area_um2,4263.98
+slc_slice,cell_area_um2,4227.89
 slc_slice,core_area_um2,18812.9
 slc_slice,die_area_um2,19410.1
 slc_slice,excepted_endpoints,0
 slc_slice,exceptions,2
-slc_slice,hold_slack_ns,0.001977
+slc_slice,hold_slack_ns,0.003933
 slc_slice,period_ns,0.938
-slc_slice,power_mw,130.031
-slc_slice,setup_slack_ns,0.00519
-slc_slice,synth_cells,26117
+slc_slice,power_mw,129.997
+slc_slice,setup_slack_ns,0.005142
+slc_slice,synth_cells,25936
 slc_slice,timed_endpoints,21770
-slc_slice,wire_length_um,345981.974
+slc_slice,wire_length_um,335026
