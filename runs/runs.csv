@@ -142,3 +142,6 @@ r28,f520e97,bayberry_slc,ECO,0.0,0.0,2.3,,0,6740.9,42432,"116 threshold swaps, 4
 r28,f520e97,bayberry_slc,sign-off,4.1,,2.3,,0,6740.9,42432,"28 checks pass; open ir (tool); routing failed only on its stale pending row, now removed; rebuilt failed on the shift SDC and one slow Liberty arc of the views committed from r27"
 r29,bb7f2a7,slc_slice,sign-off,5.2,,2.0,0,0,4264.0,30661,"empty build folder; final database the same byte for byte as r28's; SIGNOFF PASS: 30 checks, rebuilt included"
 r29,bb7f2a7,bayberry_slc,sign-off,4.1,,2.3,,0,6740.9,42432,"final database the same byte for byte as r28's; 29 checks pass, rebuilt included; open ir (tool); routing failed only on the stale pending row"
+r30,ccf4735,slc_slice,global route,,,,58,,,25936,"mended RTL; first placement overflowed on 53 gcell edges at the north channel mouth beside the tag column; detailed route not started"
+r30,96426b2,slc_slice,sign-off,5.1,,3.9,0,0,4227.9,30189,"channel mouths held to 25%; 0 router markers after 8 passes; signoff run FAIL on clocks (port skew 47.4 ps) and record (r28 figures, since updated)"
+r30,6538b68,bayberry_slc,finish,0.0,0.0,-11.7,0,0,6735.3,42329,"mended RTL; 0 router markers after 9 passes; ECO met setup, FF hold -11.7 ps on 24 endpoints; signoff run not made"

@@ -15,41 +15,35 @@ ways, tags, fill masks, sixteen `fakeram7_256x32` data banks, fill registers
 and read-return buffers). It holds 86 SRAM macros. The specification is
 doc/plan.rst, the port and register description doc/interface.rst.
 
-![Routed top](runs/img/r28_top_routed.png)
+![Routed top](runs/img/r30_top_routed.png)
 
 ## Targets and results
 
 The RTL was frozen at commit c11f5f0 (runs/r07_rtl_freeze.rst). Four
-changes have been made since, each with its reason from sign-off timing:
-the eviction queue registers each header before writing it to its row
-(commit 6d5886e, from r10), `walk_done` is registered where it enters the
-way-mask unit, with the drain snapshot corrected for that edge (commit
-7f85733, from r15), the outstanding-write table takes each DRAM AW one edge
-after the AW registers (commit c7859d7, from r22), and the line clock gate
-opens whenever a line may load, with `dram_wready` selecting behind it
-(commit 82011a2, from r24).
+changes have been made since for sign-off timing: the eviction queue
+registers each header before writing it to its row (commit 6d5886e, from
+r10), `walk_done` is registered where it enters the way-mask unit, with the
+drain snapshot corrected for that edge (commit 7f85733, from r15), the
+outstanding-write table takes each DRAM AW one edge after the AW registers
+(commit c7859d7, from r22), and the line clock gate opens whenever a line
+may load, with `dram_wready` selecting behind it (commit 82011a2, from
+r24). Three faults found at the ports were then mended (commits ccf4735 and
+ff5f14c): a burst drops every beat after one that met a zero way mask, the
+flush walk sends out every FILLING line on every way-mask load, and the APB
+side's way-mask transfer registers are cleared at the assertion of the APB
+reset, with the core's `need` held until its acknowledge. The review of
+those rules is section 6 of doc/design_review.rst.
 
-The figures of both levels come from r28 (runs/r28_empty_build.rst), one
-call of `make signoff THREADS=12 TOP_LATE_THREADS=15` in a clean clone of
-commit f520e97 with an empty build folder, which took 2 h 47 min. It built
-the slice byte for byte as r25 did and the top's global route as r26 did,
-since the flow repeats exactly at a pinned thread count. The commits after
-f520e97 commit r28's hand-off views under handoff/ (bb7f2a7), correct the
-hand-off check of the shift SDC, which had counted the registers behind
-clock gates held open as unconstrained (330df85), and change records,
-documents and this file; none changes a stage of the flow. The last column
-names the run of each figure. The slice is signed off. The top passes
-every check of `signoff run` but ir, whose 'tool:' row stands (see Open
-items); in r28 routing also failed on its pending row, which nothing failed
-under and which is removed, and rebuilt failed on the views committed from
-r27, which are replaced by r28's. r29 (runs/r29_repeat.rst) ran `make
-signoff` and `make handoff` in a clean clone of bb7f2a7, which holds r28's
-views, with an empty build folder: both levels came out byte for byte as
-r28's, rebuilt passed at both levels, and the top failed routing only on
-the pending row that bb7f2a7 still held. Release 1.0 has not been cut: it
-waits for one `make signoff` and one `make handoff` in a clean clone of a
-commit that holds the corrected records and hand-off check, with an empty
-build folder.
+Both levels were laid out again on the mended RTL in r30
+(runs/r30_mended_rtl.rst), stage by stage in a clean clone with an empty
+build folder, the last flow change at commit 96426b2. The slice reaches GDS
+and its `signoff run` passes every check but port skew (47.4 ps against
+46.9 ps, a pending row); its rows below are r30's. The top reaches GDS with
+setup met and no router marker, and misses hold at FF by 11.7 ps on 24
+endpoints after its threshold-swap ECO, so its `signoff run`, flat timing
+and hand-off views were not run on r30. The top's rows below are r28's,
+from the RTL before the mends, and hold for that layout only, as do the
+top's views under handoff/. Neither level is signed off on the mended RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -57,7 +51,7 @@ build folder.
 | ISP beats per kcycle | at least 1,000 | 1,000 | testbench `workload` |
 | ISP read-hit latency | at most 10 cycles | 8 | testbench `workload` |
 | Coverage, all runs | 90% of lines and branches | 100% and 100% at both levels | r14, r16 |
-| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20, top 30 and 19 (one listed as equivalent, doc/plan.rst section 13.4) | `signoff run --only bench,mutants` at commit 570c94c |
+| Mutants caught | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20, top 29 of 30 and 18 of 20 (survivors listed in runs/r30, section 5) | `make ci` at commit c015e82 |
 | Slice cells, first synthesis | estimate 24,000 | 26,146 (RETURN_DEPTH 4) | r01 |
 | Top cells, first synthesis | estimate 14,000 | 29,807 | r01 |
 | Slice outline at 52% | near square | 139.32 um square | r07 |
@@ -66,12 +60,12 @@ build folder.
 | Channels between slices | at most 12 um | 11.88 um | r28, `make targets` |
 | SLVT share | at most 28% | slice 6.9%, top 8.0% | r28, `make targets` |
 | `fakeram_256x64` in any netlist | none | none in the synthesized and final netlists | r28, `make targets` |
-| Slice setup, SS, sign-off | met | met at every corner, ports included (+5.2 ps; outputs +9.0 ps) | r25 to r28 |
-| Slice hold, sign-off | met | met at every corner (+2.0 ps at FF) | r25 to r28 |
-| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | met: port skew 45.0 ps, slew 32.0 ps | r25 to r28 |
-| Slice router markers, DRC, LVS | clean | clean (r18: 208 markers, 2 DRC markers, 15 shorts) | r21 to r28 |
-| Slice IR drop | at most 0.5% | VDD 0.425%, VSS 0.303% | r25 to r28 |
-| Slice power, workload | none set | 130.0 mW | r25 to r28 |
+| Slice setup, SS, sign-off | met | met at every corner, ports included (+5.1 ps) | r30 |
+| Slice hold, sign-off | met | met at every corner (+3.9 ps at FF) | r30 |
+| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | port skew 47.4 ps, missed by 16 of 797 port registers (r25 to r28: 45.0 ps); slew 39.4 ps | r30 |
+| Slice router markers, DRC, LVS | clean | clean after 8 router passes, once the channel mouths were kept sparse (first placement of r30: global route overflow on 53 gcell edges) | r30 |
+| Slice IR drop | at most 0.5% | 0.425% | r30 |
+| Slice power, workload | none set | 130.0 mW | r30 |
 | Top setup, SS, sign-off | met | met at every corner in func (+4.1 ps at the outputs; +5.3 ps on the crossings into the slices) | r28 |
 | Top hold, sign-off | met | met at every corner in func and shift (+2.3 ps at FF); removal in shift +22.4 ps at FF (r25: shift hold -13.4 ps at FF) | r28 |
 | Top clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | met: port skew 43.7 ps (r25: 54.6 ps), slew 54.2 ps | r28 |
