@@ -147,6 +147,168 @@ if {[llength $slice_pins] > 0} {
     $trunk_gap_before $trunk_gap_after [dict size $trunk_swaps]]
 }
 
+proc setup_worst {} {
+  return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+}
+
+# ---- Port registers near the mean clock arrival ------------------------------
+# Sign-off holds each register on a port path within 5% of the period of the
+# mean clock arrival of all registers, at every corner (46.9 ps at 938 ps).
+# r30's slice missed that at SS by 0.5 ps: 16 write FIFO input registers on
+# three LVT leaf buffers were clocked 47.4 ps after the mean. Where a port
+# register is more than PORT_SKEW_BOUND (the limit less 4 ps) from the mean,
+# its leaf buffer, or one of the two buffers above it, takes the next faster
+# threshold if the register is late, or the next slower one if it is early.
+# A swap is kept if the port registers' total distance beyond the bound
+# falls, the worst distance does not grow, and setup at the slow corner
+# stays within 10 ps of min(0, its value before the step). The step runs
+# ahead of the setup repair, which then speeds up the input paths into the
+# registers clocked earlier. In a trial after the repair, one leaf's swap
+# broke setup there and the worst distance stayed at 46.7 ps. Hold is
+# repaired by the steps below. The port registers are those in the fan-out
+# of the data inputs and in the fan-in of the outputs. The scan ports are
+# left out, since sign-off holds scan_en by case analysis.
+proc port_register_clock_pins {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  # The database keeps bus brackets escaped, so each register is found
+  # through the timer's cell rather than by its name.
+  set insts [dict create]
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+                       [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && $inst ne ""} {
+      dict set insts [$inst getName] $inst
+    }
+  }
+  set pins {}
+  foreach inst [dict values $insts] {
+    set master [[$inst getMaster] getName]
+    if {![string match DFF* $master] && ![string match SDF* $master]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# The port registers' signed distances from the register mean, in ps, as
+# {iterm corner distance} for the worst corner of each register
+proc port_distances {pins} {
+  sta::worst_slack_cmd max
+  set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set means [dict create]
+  foreach corner $::corners {
+    set times {}
+    dict for {pin corners} $registers {
+      lappend times [expr {1e12 * [dict get $corners $corner]}]
+    }
+    dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  set found {}
+  foreach iterm $pins {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set worst ""
+    foreach corner $::corners {
+      if {![dict exists $arrival clk $corner]} continue
+      set distance [expr {1e12 * [dict get $arrival clk $corner] - [dict get $means $corner]}]
+      if {$worst eq "" || abs($distance) > abs([lindex $worst 2])} {
+        set worst [list $iterm $corner $distance]
+      }
+    }
+    if {$worst ne ""} {
+      lappend found $worst
+    }
+  }
+  return $found
+}
+
+proc port_excess {pins bound} {
+  set worst 0.0
+  set excess 0.0
+  foreach entry [port_distances $pins] {
+    set distance [expr {abs([lindex $entry 2])}]
+    set worst [expr {max($worst, $distance)}]
+    set excess [expr {$excess + max(0.0, $distance - $bound)}]
+  }
+  return [list $worst $excess]
+}
+
+# True if no port register is further from the mean than the bound, or
+# than the worst distance after the port register step
+proc port_within {pins bound} {
+  if {[llength $pins] == 0} {
+    return 1
+  }
+  return [expr {[lindex [port_excess $pins $bound] 0] <= max($bound, $::port_after) + 0.05}]
+}
+
+set port_swaps [dict create]
+set port_bound 0.0
+set port_pins [port_register_clock_pins]
+set port_before ""
+set port_after  ""
+if {[llength $port_pins] > 0} {
+  set port_period [expr {[get_property [get_clocks clk] period]}]
+  set port_bound [expr {[info exists ::env(PORT_SKEW_BOUND)] ? $::env(PORT_SKEW_BOUND) : 0.05 * $port_period - 4.0}]
+  lassign [port_excess $port_pins $port_bound] port_before port_excess_now
+  set port_after $port_before
+  set setup_floor [expr {min(0.0, [setup_worst]) - 10.0}]
+  set tried [dict create]
+  for {set round 0} {$round < 4 && $port_after > $port_bound} {incr round} {
+    set candidates {}
+    foreach entry [port_distances $port_pins] {
+      lassign $entry iterm corner distance
+      if {abs($distance) <= $port_bound} continue
+      set net [$iterm getNet]
+      for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} break
+        lappend candidates [list $buffer [expr {$distance > 0 ? 1 : -1}]]
+        set net [[$buffer findITerm A] getNet]
+      }
+    }
+    set kept 0
+    foreach entry $candidates {
+      lassign $entry buffer direction
+      set name [$buffer getName]
+      if {[dict exists $tried $name]} continue
+      dict set tried $name 1
+      set master [[$buffer getMaster] getName]
+      set target [step_flavour $master $direction]
+      if {$target eq "" || [[ord::get_db] findMaster $target] eq "NULL"} continue
+      $buffer swapMaster [[ord::get_db] findMaster $target]
+      lassign [port_excess $port_pins $port_bound] trial_worst trial_excess
+      if {$trial_excess < $port_excess_now - 0.1 && $trial_worst <= $port_after + 0.05
+          && [setup_worst] >= $setup_floor} {
+        dict set port_swaps $name $master
+        set port_after $trial_worst
+        set port_excess_now $trial_excess
+        incr kept
+      } else {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+      }
+    }
+    if {$kept == 0} break
+  }
+  puts [format "eco_vt: %d port registers, worst %.1f ps from the mean, then %.1f ps after %d clock buffer swaps (bound %.1f ps)" \
+    [llength $port_pins] $port_before $port_after [dict size $port_swaps] $port_bound]
+}
+
 # ---- Repair ----------------------------------------------------------------
 # Threshold swaps only: no sizing, buffering, cloning or pin swaps, since
 # each of those moves a pin or a net. The resizer marks the nets of a
@@ -294,10 +456,6 @@ proc hold_path_outputs {} {
   return $outputs
 }
 
-proc setup_worst {} {
-  return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
-}
-
 set hold_swaps 0
 for {set round 1} {$round <= 4} {incr round} {
   set outputs [hold_path_outputs]
@@ -381,8 +539,9 @@ if {[llength $macro_buffers]} {
 # Where hold still misses, the clock buffers that feed the launching register
 # and not the capturing pin take the next slower threshold, one buffer a
 # round, leaf first. A swap is kept only if the worst hold slack over both
-# corners gains 0.5 ps or more and setup at the slow corner stays at or
-# above min(0, its value before the step). The leaf is tried first because
+# corners gains 0.5 ps or more, setup at the slow corner stays at or
+# above min(0, its value before the step) and no port register moves
+# beyond the bound of the port register step. The leaf is tried first because
 # it clocks the fewest registers besides the launching one, and the root of
 # a gated branch clocks a share of all registers large enough to move the
 # register mean that the port budgets refer to. In r23's slice the bank-slot
@@ -468,7 +627,8 @@ if {$hold_before_launch < 0.0} {
       set target [slower_flavour $master]
       if {$target eq "" || [[ord::get_db] findMaster $target] eq "NULL"} continue
       $inst swapMaster [[ord::get_db] findMaster $target]
-      if {[worst_hold] >= $hold + 0.5 && [setup_worst] >= $setup_floor} {
+      if {[worst_hold] >= $hold + 0.5 && [setup_worst] >= $setup_floor
+          && [port_within $port_pins $port_bound]} {
         dict set launch_swaps [$inst getName] $master
         set taken 1
         break
@@ -524,6 +684,12 @@ if {$trunk_gap_before ne ""} {
   lappend notes [format "%-28s %10d" "slice trunk swaps" [dict size $trunk_swaps]]
   lappend notes [format "%-28s %10.1f" "slice gap before (ps)" $trunk_gap_before]
   lappend notes [format "%-28s %10.1f" "slice gap after (ps)" $trunk_gap_after]
+}
+if {$port_before ne ""} {
+  lappend notes [format "%-28s %10d" "port clock buffers swapped" [dict size $port_swaps]]
+  lappend notes [format "%-28s %10.1f" "port distance before (ps)" $port_before]
+  lappend notes [format "%-28s %10.1f" "port distance after (ps)" $port_after]
+  lappend notes [format "%-28s %10.1f" "port distance at the end" [lindex [port_excess $port_pins $port_bound] 0]]
 }
 foreach {kind label} {slew_swaps "slew drivers to SLVT" clock_swaps "clock drivers to SLVT" \
                       macro_swaps "SRAM clock buffers faster" \

@@ -1,0 +1,256 @@
+# ============================================================================
+# eco_hold.tcl  Hold repair by delay cells on the routed database, after the
+#               threshold swaps
+# ============================================================================
+# Runs after flow/eco_vt_apply.tcl on its eco.odb. Where hold still misses at
+# either corner, the resizer adds delay cells and buffers on the failing
+# paths (repair_timing -hold, which keeps setup slack), the new and changed
+# cells are legalized with every other cell locked, the wires come off the
+# nets whose pins changed, and those nets alone are routed again. r30's top
+# missed hold at FF by up to 11.7 ps on 24 endpoints after the threshold
+# swaps, on scan paths into u_reset.slice_stage1 and on the slice-to-queue
+# SRAM data inputs, where no cell on the path had a slower threshold left.
+#
+# The repair is taken only if the router leaves no more markers than the
+# route stage did, no net breaks an antenna rule, and hold gains; otherwise
+# eco.odb stays the threshold-swap database and the summary says why. The
+# stage's figures are read on parasitics extracted from the repaired
+# database. Nothing runs when hold already meets at both corners.
+
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/eco_procs.tcl
+set out_dir $::env(STAGE_DIR)
+set summary $out_dir/eco_summary.txt
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 6.0}]
+set passes      [expr {[info exists ::env(ECO_HOLD_PASSES)] ? $::env(ECO_HOLD_PASSES) : 10}]
+
+proc summary_lines {lines} {
+  set handle [open $::summary a]
+  puts $handle ""
+  foreach line $lines {
+    puts $handle $line
+  }
+  close $handle
+}
+
+read_db $out_dir/eco.odb
+set ::clock_tree_built 1
+read_routed_spef $out_dir/route.spef
+read_constraints $::env(SDC) func
+require_constrained
+setup_routing
+
+set before [timing_figures]
+if {[dict get $before hold_fast] >= 0.0 && [dict get $before hold_slow] >= 0.0} {
+  summary_lines [list "hold ECO: hold met at both corners after the threshold swaps, not run"]
+  exit 0
+}
+
+set markers_before ""
+set handle [open $out_dir/route_summary.txt]
+regexp -line {^router DRC markers\s+([0-9]+)} [read $handle] -> markers_before
+close $handle
+if {$markers_before eq ""} {
+  error "eco_hold: no router marker count in $out_dir/route_summary.txt"
+}
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+
+set block [ord::get_db_block]
+file copy -force $out_dir/eco.odb $out_dir/eco_vt.odb
+
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc not_taken {reason} {
+  file copy -force $::out_dir/eco_vt.odb $::out_dir/eco.odb
+  summary_lines [list "hold ECO not taken: $reason" "eco.odb is the threshold-swap database"]
+  exit 0
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before [net_pins]
+set cells_before [llength [$block getInsts]]
+
+# ---- Repair ------------------------------------------------------------------
+# Each net keeps its extracted parasitics until the resizer changes it, and
+# is then estimated from its incremental global route.
+global_route -start_incremental
+est::set_parasitics_src detailed_routing
+repair_timing -hold -hold_margin $hold_margin -verbose
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+
+# ---- Legalization ------------------------------------------------------------
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+  if {[lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ---- Nets to route again -------------------------------------------------------
+set touched [dict create]
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq $now} continue
+  if {[dict exists $masters $name]} {
+    incr moved
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+proc destroy_wires {names} {
+  set count 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}
+destroy_wires [dict keys $touched]
+puts "eco_hold: $added cells added, $moved cells resized or moved, [dict size $touched] nets to route again"
+
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -verbose
+set output [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $output -> overflow]} {
+  error "eco_hold: no congestion table in the incremental global route's output"
+}
+# A few overflowing edges are left to the detailed router, as in the full ECO
+# (flow/eco.tcl): on r30's top the route of 112 nets left one, on M2.
+set overflow_limit [expr {[info exists ::env(ECO_OVERFLOW_LIMIT)] ? $::env(ECO_OVERFLOW_LIMIT) : 20}]
+if {$overflow > $overflow_limit} {
+  not_taken "the incremental global route of [dict size $touched] nets left $overflow overflowing gcell edges (limit $overflow_limit)"
+}
+
+# The router can stop with DRT-1231 on a pin that has lost its access point,
+# also on nets that were not touched. Those nets lose their wires too and
+# the router runs again, at most three times.
+set ripped {}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $out_dir/eco_hold_drc.rpt -droute_end_iter $passes -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  set errors [regexp -all -inline -line {^\[ERROR .*$} $output]
+  if {!$failed && [llength $errors] == 0} {
+    break
+  }
+  set lines [regexp -all -inline -line {^.*DRT-1231.*$} $output]
+  if {[llength $lines] == 0 || [llength $lines] < [llength $errors] || $attempt == 3} {
+    error "eco_hold: detailed_route: $message [join $errors]"
+  }
+  set nets {}
+  foreach term [regexp -all -inline {[^\s()]+/[^\s()]+} [join $lines " "]] {
+    set split_at [string last / $term]
+    set inst [$block findInst [string range $term 0 [expr {$split_at - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $term [expr {$split_at + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  if {[llength $nets] == 0} {
+    error "eco_hold: detailed_route stopped on DRT-1231 with no pin found in: [join $lines]"
+  }
+  foreach name [lsort -unique $nets] {
+    lappend ripped $name
+  }
+  destroy_wires [lsort -unique $nets]
+}
+set markers [drt::detailed_route_num_drvs]
+if {$markers > $markers_before} {
+  not_taken "the router left $markers markers against the route's $markers_before ($out_dir/eco_hold_drc.rpt)"
+}
+
+check_antennas -report_file $out_dir/eco_hold_antenna.rpt
+set antenna_nets [ant::antenna_violation_count]
+if {$antenna_nets > 0} {
+  not_taken "$antenna_nets nets break antenna rules ($out_dir/eco_hold_antenna.rpt)"
+}
+
+global_connect
+write_db $out_dir/eco_hold.odb
+
+# ---- Figures on extracted parasitics ---------------------------------------------
+extract_routed $out_dir/eco_hold.spef
+read_constraints_on_parasitics
+set after [timing_figures]
+set hold_before [expr {min([dict get $before hold_fast], [dict get $before hold_slow])}]
+set hold_after  [expr {min([dict get $after hold_fast], [dict get $after hold_slow])}]
+set setup_before [expr {min([dict get $before setup_slow], [dict get $before setup_fast])}]
+set setup_after  [expr {min([dict get $after setup_slow], [dict get $after setup_fast])}]
+if {$hold_after <= $hold_before || $setup_after < min(0.0, $setup_before)} {
+  not_taken [format "hold went from %.1f to %.1f ps and setup from %.1f to %.1f ps" \
+    $hold_before $hold_after $setup_before $setup_after]
+}
+file rename -force $out_dir/eco_hold.odb $out_dir/eco.odb
+write_eco_reports $out_dir
+
+set lines [list "hold ECO on the threshold-swap database, extracted parasitics"]
+foreach line [eco_figure_lines swaps hold $before $after] {
+  lappend lines $line
+}
+lappend lines ""
+lappend lines [format "%-28s %10d" "cells added" $added]
+lappend lines [format "%-28s %10d" "cells resized or moved" $moved]
+lappend lines [format "%-28s %10d" "nets routed again" [dict size $touched]]
+lappend lines [format "%-28s %10d %10d" "router DRC markers" $markers_before $markers]
+foreach name $ripped {
+  lappend lines "wires of $name removed after DRT-1231"
+}
+set misses {}
+foreach corner {slow fast} {
+  foreach check {setup hold} {
+    if {[dict get $after ${check}_$corner] < 0.0} {
+      lappend misses [format "%s %.1f ps at the %s corner" $check [dict get $after ${check}_$corner] $corner]
+    }
+  }
+}
+lappend lines ""
+if {[llength $misses] == 0} {
+  lappend lines "misses after the hold ECO: none"
+}
+foreach miss $misses {
+  lappend lines "miss after the hold ECO: $miss"
+}
+summary_lines $lines
