@@ -13,15 +13,20 @@
 #
 # The repair is taken only if the router leaves no more markers than the
 # route stage did, no net breaks an antenna rule, and hold gains; otherwise
-# eco.odb stays the threshold-swap database and the summary says why. The
-# stage's figures are read on parasitics extracted from the repaired
-# database. Nothing runs when hold already meets at both corners.
+# eco.odb stays as it was and the summary says why. The figures are read on
+# parasitics extracted from the repaired database. The stage runs two
+# rounds (ECO_HOLD_ROUND 1 and 2), each in a session of its own, and the
+# second starts from the first one's extraction. On r30's top one round at
+# a 6 ps margin left -2.6 ps at FF on the slice-to-queue SRAM inputs, whose
+# rerouted wires came out some 8 ps faster than estimated. Nothing runs when
+# hold already meets at both corners.
 
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/eco_procs.tcl
 set out_dir $::env(STAGE_DIR)
 set summary $out_dir/eco_summary.txt
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 6.0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10.0}]
+set round       [expr {[info exists ::env(ECO_HOLD_ROUND)] ? $::env(ECO_HOLD_ROUND) : 1}]
 set passes      [expr {[info exists ::env(ECO_HOLD_PASSES)] ? $::env(ECO_HOLD_PASSES) : 10}]
 
 proc summary_lines {lines} {
@@ -35,14 +40,19 @@ proc summary_lines {lines} {
 
 read_db $out_dir/eco.odb
 set ::clock_tree_built 1
-read_routed_spef $out_dir/route.spef
+if {$round > 1 && [file exists $out_dir/eco_hold.spef]} {
+  read_routed_spef $out_dir/eco_hold.spef
+} else {
+  file delete -force $out_dir/eco_hold.spef
+  read_routed_spef $out_dir/route.spef
+}
 read_constraints $::env(SDC) func
 require_constrained
 setup_routing
 
 set before [timing_figures]
 if {[dict get $before hold_fast] >= 0.0 && [dict get $before hold_slow] >= 0.0} {
-  summary_lines [list "hold ECO: hold met at both corners after the threshold swaps, not run"]
+  summary_lines [list "hold ECO round $round: hold met at both corners, not run"]
   exit 0
 }
 
@@ -58,7 +68,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 
 set block [ord::get_db_block]
-file copy -force $out_dir/eco.odb $out_dir/eco_vt.odb
+file copy -force $out_dir/eco.odb $out_dir/eco_before_hold.odb
 
 proc net_pins {} {
   set pins [dict create]
@@ -77,8 +87,8 @@ proc net_pins {} {
 }
 
 proc not_taken {reason} {
-  file copy -force $::out_dir/eco_vt.odb $::out_dir/eco.odb
-  summary_lines [list "hold ECO not taken: $reason" "eco.odb is the threshold-swap database"]
+  file copy -force $::out_dir/eco_before_hold.odb $::out_dir/eco.odb
+  summary_lines [list "hold ECO round $::round not taken: $reason" "eco.odb is kept as the round found it"]
   exit 0
 }
 
@@ -96,6 +106,34 @@ global_route -start_incremental
 est::set_parasitics_src detailed_routing
 repair_timing -hold -hold_margin $hold_margin -verbose
 set added [expr {[llength [$block getInsts]] - $cells_before}]
+
+# ---- Delay cells beside their loads ---------------------------------------------
+# The resizer places a delay cell beside the driver. On r30's top an HB4
+# put at a slice's output pin drove the 14 fF wire to its gate and broke the
+# 320 ps slew limit once extracted. Each new cell with a single load is
+# therefore moved to that load, and the stronger driver takes the wire.
+set beside 0
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]]} continue
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$output eq "" || [$output getNet] eq "NULL"} continue
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm ne $output} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [llength [[$output getNet] getBTerms]] > 0} continue
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  if {!$found} continue
+  $inst setLocation $x $y
+  incr beside
+}
 
 # ---- Legalization ------------------------------------------------------------
 set locked {}
@@ -212,27 +250,31 @@ global_connect
 write_db $out_dir/eco_hold.odb
 
 # ---- Figures on extracted parasitics ---------------------------------------------
-extract_routed $out_dir/eco_hold.spef
+extract_routed $out_dir/eco_hold_round.spef
 read_constraints_on_parasitics
 set after [timing_figures]
 set hold_before [expr {min([dict get $before hold_fast], [dict get $before hold_slow])}]
 set hold_after  [expr {min([dict get $after hold_fast], [dict get $after hold_slow])}]
 set setup_before [expr {min([dict get $before setup_slow], [dict get $before setup_fast])}]
 set setup_after  [expr {min([dict get $after setup_slow], [dict get $after setup_fast])}]
-if {$hold_after <= $hold_before || $setup_after < min(0.0, $setup_before)} {
-  not_taken [format "hold went from %.1f to %.1f ps and setup from %.1f to %.1f ps" \
-    $hold_before $hold_after $setup_before $setup_after]
+if {$hold_after <= $hold_before || $setup_after < min(0.0, $setup_before)
+    || [dict get $after slew] > [dict get $before slew] || [dict get $after capacitance] > [dict get $before capacitance]} {
+  not_taken [format "hold went from %.1f to %.1f ps, setup from %.1f to %.1f ps, slew violations from %d to %d, capacitance violations from %d to %d" \
+    $hold_before $hold_after $setup_before $setup_after [dict get $before slew] [dict get $after slew] \
+    [dict get $before capacitance] [dict get $after capacitance]]
 }
 file rename -force $out_dir/eco_hold.odb $out_dir/eco.odb
+file rename -force $out_dir/eco_hold_round.spef $out_dir/eco_hold.spef
 write_eco_reports $out_dir
 
-set lines [list "hold ECO on the threshold-swap database, extracted parasitics"]
-foreach line [eco_figure_lines swaps hold $before $after] {
+set lines [list "hold ECO round $round, extracted parasitics"]
+foreach line [eco_figure_lines before after $before $after] {
   lappend lines $line
 }
 lappend lines ""
 lappend lines [format "%-28s %10d" "cells added" $added]
 lappend lines [format "%-28s %10d" "cells resized or moved" $moved]
+lappend lines [format "%-28s %10d" "cells moved to their load" $beside]
 lappend lines [format "%-28s %10d" "nets routed again" [dict size $touched]]
 lappend lines [format "%-28s %10d %10d" "router DRC markers" $markers_before $markers]
 foreach name $ripped {
@@ -248,9 +290,9 @@ foreach corner {slow fast} {
 }
 lappend lines ""
 if {[llength $misses] == 0} {
-  lappend lines "misses after the hold ECO: none"
+  lappend lines "misses after hold round $round: none"
 }
 foreach miss $misses {
-  lappend lines "miss after the hold ECO: $miss"
+  lappend lines "miss after hold round $round: $miss"
 }
 summary_lines $lines

@@ -90,17 +90,16 @@ route-slice: grt-slice ## Detailed route, antenna check, extracted timing
 # The full ECO's reroute of the slice left some 9,200 router markers against
 # the route stage's 2,596 and took over an hour (runs/r12), so the slice takes
 # threshold swaps alone (flow/eco_vt.tcl), which move no wire: on r16's routed
-# slice they took setup from -68.4 ps to met with 94 swaps. Where hold still
-# misses after them, flow/eco_hold.tcl adds delay cells and routes only the
-# nets whose pins changed. SLICE_ECO=full runs the full ECO and
-# SLICE_ECO=none copies the routed database.
+# slice they took setup from -68.4 ps to met with 94 swaps. Hold met after
+# them on r30's slice (+3.6 ps at FF), so the slice does not run the top's hold ECO
+# (flow/eco_hold.tcl). SLICE_ECO=full runs the full ECO and SLICE_ECO=none
+# copies the routed database.
 SLICE_ECO ?= vt
 ifeq ($(SLICE_ECO),full)
 SLICE_ECO_COMMAND := env $(SLICE_ENV) SDC=$(SLICE_SDC) openroad -no_init -exit flow/eco.tcl
 else ifeq ($(SLICE_ECO),vt)
 SLICE_ECO_COMMAND := sh -c 'env $(SLICE_ENV) SDC=$(SLICE_SDC) openroad -no_init -exit flow/eco_vt.tcl \
-  && env $(SLICE_ENV) SDC=$(SLICE_SDC) openroad -no_init -exit flow/eco_vt_apply.tcl \
-  && env $(SLICE_ENV) SDC=$(SLICE_SDC) openroad -no_init -exit flow/eco_hold.tcl'
+  && env $(SLICE_ENV) SDC=$(SLICE_SDC) openroad -no_init -exit flow/eco_vt_apply.tcl'
 else
 SLICE_ECO_COMMAND := sh -c 'cp $(SLICE_DIR)/route.odb $(SLICE_DIR)/eco.odb \
   && echo "eco-slice: not run (SLICE_ECO=$(SLICE_ECO)), eco.odb is a copy of route.odb" > $(SLICE_DIR)/eco_summary.txt'
@@ -108,7 +107,7 @@ endif
 
 eco-slice: route-slice ## Setup repair by threshold swaps on the routed slice (SLICE_ECO=vt, full or none)
 	@$(RUN_STAGE) --name eco-slice --stamp $(SLICE_DIR)/eco.stamp --log $(SLICE_DIR)/eco.log \
-	  --inputs flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_hold.tcl flow/eco_procs.tcl flow/top/balance.tcl $(SLICE_SDC) $(SLICE_LATE) $(SLICE_DIR)/route.odb $(SLICE_DIR)/route.spef \
+	  --inputs flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_procs.tcl flow/top/balance.tcl $(SLICE_SDC) $(SLICE_LATE) $(SLICE_DIR)/route.odb $(SLICE_DIR)/route.spef \
 	    $(SLICE_DIR)/route_summary.txt \
 	  --outputs $(SLICE_DIR)/eco.odb $(SLICE_DIR)/eco_summary.txt \
 	  -- $(SLICE_ECO_COMMAND)

@@ -206,7 +206,8 @@ TOP_ECO_COMMAND := env $(TOP_LATE_ENV) ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) 
 else
 TOP_ECO_COMMAND := sh -c 'env $(TOP_LATE_ENV) openroad -no_init -exit flow/eco_vt.tcl \
   && env $(TOP_LATE_ENV) openroad -no_init -exit flow/eco_vt_apply.tcl \
-  && env $(TOP_LATE_ENV) openroad -no_init -exit flow/eco_hold.tcl'
+  && env $(TOP_LATE_ENV) ECO_HOLD_ROUND=1 openroad -no_init -exit flow/eco_hold.tcl \
+  && env $(TOP_LATE_ENV) ECO_HOLD_ROUND=2 openroad -no_init -exit flow/eco_hold.tcl'
 endif
 
 eco-top: route-top ## Top setup and slew repair by threshold swaps on the routed database (TOP_ECO=vt or full)
