@@ -1228,6 +1228,8 @@ directed         review cases DR-3, DR-5, DR-9 and DR-10 (DRAM compared once the
                  of DRAM with no ``WAYMASK`` write, a flush walk and four waiting lines behind a
                  full queue (DRAM order checked), a merge rate of at least 800 beats per kcycle
                  into open lines, a beat that reaches stage 1 as its fill register is replaced,
+                 a miss between the CLEAN ways 0 and 2 of a set whose pointer (2) is held in
+                 fill register 2, which must take way 2,
                  and the flush sequence of the Bayberry-SLC Integration Notes, section 6.2, on a
                  line that two streams share (four variants) and on one stream's 32-line buffer
                  whose ways alternate between 0 and 1 and 2 and 3 over two frames (two streams)
@@ -1325,9 +1327,20 @@ their reason, and stand as known weaknesses of the testbench.
        low, so only the fields of an empty stage 1 are loaded. Every reader of
        those fields is qualified by ``c1_valid`` or by a later valid bit, and
        the issue that sets ``c1_valid`` loads them all again. A simulation of
-       the mutant beside the RTL met that cycle 513 times over the ten runs
-       and 120 runs with other seeds, with no output differing. That comparison
-       was not itself shown failing on a bad input.
+       the mutant beside the RTL, comparing every output at every edge, met
+       that cycle 518 times over 254 runs (the named runs and traffic and
+       hotspot seeds 20 to 139) with no output differing. The same comparison
+       showed 1,299 differences on the directed run with the slice's pointer
+       mutant applied. The check's own proof gives up at its time limit, and
+       a bounded proof reached 16 frames without a difference, which may not
+       reach the triggering cycle. The comparison bench is not kept in the
+       tree.
+
+The random runs do not check the victim choice. They take any hit, and any
+miss that DRAM backs, so a wrong victim looks legal. Only the directed case
+of the pointer held in a fill register checks the way that a miss takes, and
+it reaches fill register 2 through the allocation order of today's RTL
+(lowest free register first).
 
 One weakness was found by reasoning and has no case. A line that turns FULL
 in the cycle of its allocation (a line completed from the macros) begins to

@@ -2573,6 +2573,39 @@ module bayberry_slc_tb;
     knob_cam_gap = saved_gap;
   endtask
 
+  // The set's pointer is read from the fill register that made its latest
+  // choice. Stream 0 may use way 2 only, stream 1 way 0, stream 2 way 1 and
+  // stream 3 ways 0 and 2. Two open lines of other sets take fill registers
+  // 0 and 1, so that the line placed in way 1 is held in register 2 with
+  // the pointer at 2. The next miss of stream 3 finds ways 0 and 2 both
+  // CLEAN and must take way 2.
+  task automatic case_pointer_in_register(input int tag);
+    logic [39:0] kept;
+    logic [39:0] replaced;
+    logic [39:0] holder;
+    logic [39:0] newcomer;
+    waymask_set(16'h5214);
+    dram_wait_idle(5000);
+    kept     = line_address(0, 61, tag);
+    replaced = line_address(0, 61, tag + 1);
+    holder   = line_address(0, 61, tag + 2);
+    newcomer = line_address(0, 61, tag + 3);
+    camera_write_wait(cam_request(kept, 3, 1));
+    camera_write_wait(cam_request(replaced, 3, 0));
+    dram_wait_idle(5000);
+
+    camera_write_wait(cam_request(line_address(0, 62, tag), 0, 1));
+    camera_write_wait(cam_request(line_address(0, 63, tag), 0, 1));
+    camera_write_wait(cam_request(holder, 0, 2));
+    camera_write_wait(cam_request(newcomer, 0, 3));
+
+    isp_read_expect(kept,     1, 4'b0000);
+    isp_read_expect(replaced, 1, 4'b1111);
+    isp_read_expect(holder,   1, 4'b1110);
+    isp_read_expect(newcomer, 1, 4'b1110);
+    waymask_set(16'hFFFF);
+  endtask
+
   task automatic test_directed();
     $display("NOTE DR-9 unaligned burst");
     case_unaligned();
@@ -2617,6 +2650,8 @@ module bayberry_slc_tb;
     case_merge_rate(1540);
     $display("NOTE beat behind the replacement of its fill register");
     case_register_replaced(1550);
+    $display("NOTE set pointer held in a fill register");
+    case_pointer_in_register(1560);
     flush_and_check("directed");
   endtask
 
