@@ -105,35 +105,52 @@ set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 est::set_parasitics_src detailed_routing
 repair_timing -hold -hold_margin $hold_margin -verbose
-set added [expr {[llength [$block getInsts]] - $cells_before}]
 
-# ---- Delay cells beside their loads ---------------------------------------------
+# ---- Delay cells on long wires ---------------------------------------------------
 # The resizer places a delay cell beside the driver. On r30's top an HB4
 # put at a slice's output pin drove the 14 fF wire to its gate and broke the
-# 320 ps slew limit once extracted. Each new cell with a single load is
-# therefore moved to that load, and the stronger driver takes the wire.
-set beside 0
-foreach inst [$block getInsts] {
-  if {[dict exists $masters [$inst getName]]} continue
-  set output ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set output $iterm
+# 320 ps slew limit once extracted, 20 ps over the estimate. A new cell with
+# a single load whose estimated slew there is over ECO_HOLD_SLEW_BOUND (80%
+# of the limit) moves to that load, so that the stronger driver takes the
+# wire. Moved so, a cell adds less delay than the resizer counted, and the
+# first trial left hold 1.5 ps short, so the repair runs again once the cells
+# have moved.
+set slew_bound [expr {[info exists ::env(ECO_HOLD_SLEW_BOUND)] ? $::env(ECO_HOLD_SLEW_BOUND) : 256.0}]
+proc move_to_loads {masters bound} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $masters [$inst getName]] || [dict exists $::beside [$inst getName]]} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
     }
-  }
-  if {$output eq "" || [$output getNet] eq "NULL"} continue
-  set loads {}
-  foreach iterm [[$output getNet] getITerms] {
-    if {$iterm ne $output} {
-      lappend loads $iterm
+    if {$output eq "" || [$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]] > 0} continue
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm ne $output} {
+        lappend loads $iterm
+      }
     }
+    if {[llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    set pin [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+    if {$pin eq "NULL" || $pin eq "" || [pin_slew $pin slow] <= $bound} continue
+    lassign [$load getAvgXY] found x y
+    if {!$found} continue
+    $inst setLocation $x $y
+    dict set ::beside [$inst getName] 1
+    incr moved
   }
-  if {[llength $loads] != 1 || [llength [[$output getNet] getBTerms]] > 0} continue
-  lassign [[lindex $loads 0] getAvgXY] found x y
-  if {!$found} continue
-  $inst setLocation $x $y
-  incr beside
+  return $moved
 }
+
+set beside [dict create]
+move_to_loads $masters $slew_bound
+repair_timing -hold -hold_margin $hold_margin -verbose
+move_to_loads $masters $slew_bound
+set added [expr {[llength [$block getInsts]] - $cells_before}]
 
 # ---- Legalization ------------------------------------------------------------
 set locked {}
@@ -274,7 +291,7 @@ foreach line [eco_figure_lines before after $before $after] {
 lappend lines ""
 lappend lines [format "%-28s %10d" "cells added" $added]
 lappend lines [format "%-28s %10d" "cells resized or moved" $moved]
-lappend lines [format "%-28s %10d" "cells moved to their load" $beside]
+lappend lines [format "%-28s %10d" "cells moved to their load" [dict size $beside]]
 lappend lines [format "%-28s %10d" "nets routed again" [dict size $touched]]
 lappend lines [format "%-28s %10d %10d" "router DRC markers" $markers_before $markers]
 foreach name $ripped {
