@@ -18,23 +18,6 @@ set block [ord::get_db_block]
 set log   [open $out_dir/eco_changes.txt w]
 fconfigure $log -buffering line
 
-# ---- Figures kept for the summary ------------------------------------------
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend names [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
 # Register clock pins over the bound at any loaded corner, as
 # {iterm corner slew}, worst corner of each pin only
 set clock_slew_bound 55.0
@@ -225,21 +208,7 @@ foreach iterm $far_pins {
 }
 
 # ---- Legalization ----------------------------------------------------------
-# Unchanged cells are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-  if {[lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $masters
 
 # ---- Changed cells and nets ------------------------------------------------
 set changed   [dict create new 0 resized 0 moved 0 removed 0]
@@ -274,16 +243,6 @@ dict for {name pins} [net_pins] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
     dict set touched $name 1
   }
-}
-proc destroy_wires {names} {
-  set count 0
-  foreach name $names {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr count
-  }
-  return $count
 }
 # The resizer has already dropped the wires of the nets that it edited, so
 # the count left unrouted is the one that tells the router's load.
@@ -327,49 +286,13 @@ if {$overflow > $overflow_limit} {
 
 # The router's first passes route every net again, so the route stage's ten
 # passes are run to bring the markers back to that stage's count, unless
-# ECO_ROUTE_PASSES says otherwise. The router can stop with DRT-1231 on a pin
-# that has lost its access point, also on nets that were not touched (on the
-# slice, a scan enable pin). Those nets lose their wires too and the router
-# runs again.
+# ECO_ROUTE_PASSES says otherwise.
 set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 10}]
 set ripped {}
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc      $out_dir/eco_drc.rpt \
-      -droute_end_iter $passes \
-      -verbose         1
-  } message]
-  set output [utl::teeStringEnd]
-  set errors [regexp -all -inline -line {^\[ERROR .*$} $output]
-  if {!$failed && [llength $errors] == 0} {
-    break
-  }
-  set lines [regexp -all -inline -line {^.*DRT-1231.*$} $output]
-  if {[llength $lines] == 0 || [llength $lines] < [llength $errors] || $attempt == 3} {
-    error "eco: detailed_route: $message [join $errors]"
-  }
-  set nets {}
-  foreach term [regexp -all -inline {[^\s()]+/[^\s()]+} [join $lines " "]] {
-    set split_at [string last / $term]
-    set inst [$block findInst [string range $term 0 [expr {$split_at - 1}]]]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm [string range $term [expr {$split_at + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [[$iterm getNet] getName]
-    }
-  }
-  if {[llength $nets] == 0} {
-    error "eco: detailed_route stopped on DRT-1231 with no pin found in: [join $lines]"
-  }
-  foreach name [lsort -unique $nets] {
-    set net [$block findNet $name]
-    set size [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    lappend ripped "$name ($size pins)"
-    puts $log "detailed route attempt $attempt: DRT-1231 on $name ($size pins), wires removed"
-  }
-  destroy_wires [lsort -unique $nets]
+foreach entry [reroute_changed $out_dir/eco_drc.rpt $passes] {
+  lassign $entry name size
+  lappend ripped "$name ($size pins)"
+  puts $log "detailed route: DRT-1231 on $name ($size pins), wires removed"
 }
 set markers [drt::detailed_route_num_drvs]
 

@@ -70,22 +70,6 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 set block [ord::get_db_block]
 file copy -force $out_dir/eco.odb $out_dir/eco_before_hold.odb
 
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend names [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
 proc not_taken {reason} {
   file copy -force $::out_dir/eco_before_hold.odb $::out_dir/eco.odb
   summary_lines [list "hold ECO round $::round not taken: $reason" "eco.odb is kept as the round found it"]
@@ -153,20 +137,7 @@ move_to_loads $masters $slew_bound
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 
 # ---- Legalization ------------------------------------------------------------
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-  if {[lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $masters
 
 # ---- Nets to route again -------------------------------------------------------
 set touched [dict create]
@@ -190,16 +161,6 @@ dict for {name pins} [net_pins] {
     dict set touched $name 1
   }
 }
-proc destroy_wires {names} {
-  set count 0
-  foreach name $names {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr count
-  }
-  return $count
-}
 destroy_wires [dict keys $touched]
 puts "eco_hold: $added cells added, $moved cells resized or moved, [dict size $touched] nets to route again"
 
@@ -216,42 +177,7 @@ if {$overflow > $overflow_limit} {
   not_taken "the incremental global route of [dict size $touched] nets left $overflow overflowing gcell edges (limit $overflow_limit)"
 }
 
-# The router can stop with DRT-1231 on a pin that has lost its access point,
-# also on nets that were not touched. Those nets lose their wires too and
-# the router runs again, at most three times.
-set ripped {}
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $out_dir/eco_hold_drc.rpt -droute_end_iter $passes -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  set errors [regexp -all -inline -line {^\[ERROR .*$} $output]
-  if {!$failed && [llength $errors] == 0} {
-    break
-  }
-  set lines [regexp -all -inline -line {^.*DRT-1231.*$} $output]
-  if {[llength $lines] == 0 || [llength $lines] < [llength $errors] || $attempt == 3} {
-    error "eco_hold: detailed_route: $message [join $errors]"
-  }
-  set nets {}
-  foreach term [regexp -all -inline {[^\s()]+/[^\s()]+} [join $lines " "]] {
-    set split_at [string last / $term]
-    set inst [$block findInst [string range $term 0 [expr {$split_at - 1}]]]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm [string range $term [expr {$split_at + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [[$iterm getNet] getName]
-    }
-  }
-  if {[llength $nets] == 0} {
-    error "eco_hold: detailed_route stopped on DRT-1231 with no pin found in: [join $lines]"
-  }
-  foreach name [lsort -unique $nets] {
-    lappend ripped $name
-  }
-  destroy_wires [lsort -unique $nets]
-}
+set ripped [reroute_changed $out_dir/eco_hold_drc.rpt $passes]
 set markers [drt::detailed_route_num_drvs]
 if {$markers > $markers_before} {
   not_taken "the router left $markers markers against the route's $markers_before ($out_dir/eco_hold_drc.rpt)"
@@ -294,8 +220,8 @@ lappend lines [format "%-28s %10d" "cells resized or moved" $moved]
 lappend lines [format "%-28s %10d" "cells moved to their load" [dict size $beside]]
 lappend lines [format "%-28s %10d" "nets routed again" [dict size $touched]]
 lappend lines [format "%-28s %10d %10d" "router DRC markers" $markers_before $markers]
-foreach name $ripped {
-  lappend lines "wires of $name removed after DRT-1231"
+foreach entry $ripped {
+  lappend lines "wires of [lindex $entry 0] removed after DRT-1231"
 }
 set misses {}
 foreach corner {slow fast} {

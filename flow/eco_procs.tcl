@@ -126,3 +126,95 @@ proc write_eco_summary {file from to before after notes} {
   }
   close $handle
 }
+
+# Detailed placement of new and resized cells alone: every cell that keeps
+# its master in MASTERS (name to master and location) is locked meanwhile
+proc legalize_changed {masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+    if {[lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# ---- Reroute of the changed nets ----------------------------------------------
+# Each signal net with its pins, for finding the nets whose pins an edit
+# changed
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc destroy_wires {names} {
+  set count 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}
+
+# The detailed route after an edit. The router can stop with DRT-1231 on a
+# pin that has lost its access point, also on nets that were not touched
+# (on the slice, a scan enable pin). Those nets lose their wires too and the
+# router runs again, at most three times. Returns each such net with its
+# pin count.
+proc reroute_changed {report passes} {
+  set block [ord::get_db_block]
+  set ripped {}
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $report -droute_end_iter $passes -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    set errors [regexp -all -inline -line {^\[ERROR .*$} $output]
+    if {!$failed && [llength $errors] == 0} {
+      return $ripped
+    }
+    set lines [regexp -all -inline -line {^.*DRT-1231.*$} $output]
+    if {[llength $lines] == 0 || [llength $lines] < [llength $errors] || $attempt == 3} {
+      error "detailed_route: $message [join $errors]"
+    }
+    set nets {}
+    foreach term [regexp -all -inline {[^\s()]+/[^\s()]+} [join $lines " "]] {
+      set split_at [string last / $term]
+      set inst [$block findInst [string range $term 0 [expr {$split_at - 1}]]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [string range $term [expr {$split_at + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    if {[llength $nets] == 0} {
+      error "detailed_route stopped on DRT-1231 with no pin found in: [join $lines]"
+    }
+    foreach name [lsort -unique $nets] {
+      set net [$block findNet $name]
+      lappend ripped [list $name [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]]
+    }
+    destroy_wires [lsort -unique $nets]
+  }
+}

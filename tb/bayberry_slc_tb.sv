@@ -3450,25 +3450,21 @@ module bayberry_slc_tb;
     $display("NOTE %s: %0d errors", label, errors - errors_before);
   endtask
 
+  task automatic reset_phase_sweep(input int count, input real first, input real spacing,
+                                   input bit with_apb, input int apb_edges, input int first_tag,
+                                   input string resets, input string detail);
+    for (int step = 0; step < count; step++) begin
+      real phase;
+      phase = first + spacing * real'(step);
+      reset_phase_trial(phase, with_apb, apb_edges, first_tag + step,
+                        $sformatf("%s %0.3f ns after pclk%s", resets, phase, detail));
+    end
+  endtask
+
   task automatic test_reset_phase();
-    for (int step = 0; step < 40; step++) begin
-      real phase;
-      phase = 0.125 + 0.25 * real'(step);
-      reset_phase_trial(phase, 1'b1, 4, 2000 + step,
-                        $sformatf("both resets %0.3f ns after pclk", phase));
-    end
-    for (int step = 0; step < 4; step++) begin
-      real phase;
-      phase = 0.4 + 0.4 * real'(step);
-      reset_phase_trial(phase, 1'b1, 100, 2040 + step,
-                        $sformatf("both resets %0.3f ns after pclk, presetn 100 pclk", phase));
-    end
-    for (int step = 0; step < 8; step++) begin
-      real phase;
-      phase = 0.125 + 1.25 * real'(step);
-      reset_phase_trial(phase, 1'b0, 0, 2050 + step,
-                        $sformatf("rst_n %0.3f ns after pclk during a transfer", phase));
-    end
+    reset_phase_sweep(40, 0.125, 0.25, 1'b1, 4, 2000, "both resets", "");
+    reset_phase_sweep(4, 0.4, 0.4, 1'b1, 100, 2040, "both resets", ", presetn 100 pclk");
+    reset_phase_sweep(8, 0.125, 1.25, 1'b0, 0, 2050, "rst_n", " during a transfer");
     waymask_set(16'hFFFF);
     flush_and_check("reset_phase");
   endtask
