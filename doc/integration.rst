@@ -18,15 +18,15 @@ The block is 505.44 by 317.52 um with its long edge north, an outline fixed
 at RTL freeze (r07). It contains four placed copies of the hardened slice
 ``slc_slice`` (139.32 um square, r07) and 86 SRAM macros.
 
-The slice signs off. In the last run (r28, both levels from an empty build
-folder) the top passed every sign-off check but the IR check, whose item
-is a fault of the check, and two checks that failed only on stale records
-since put right. Section 11 lists every open item with its figure. Every
+The slice signs off. In the last run (r31) the top passed every sign-off
+check but two: the IR check, whose item is a fault of the check, and clock
+slew on three register clock pins. Section 11 lists every open item with
+its figure. Every
 timing and power figure in these notes rests on the SRAM macros'
 typical-only Liberty views, and every figure of the top also on the slice's
 abstract and timing views, so all of them are estimates; flat timing of the
 top with its four slices read cell by cell met setup and hold in r26 to
-r28.
+r28 and in r31.
 
 2 Clocks
 ========
@@ -284,14 +284,14 @@ is a burst whose mask becomes zero while it runs.
 
 The block has twenty chains, stitched by the flow. The slices' chains run
 straight from the block's ports to the slice and back. The chains and their
-lengths in r28 are listed below.
+lengths in r31 are listed below.
 
 =======================  ==============  ========  ======================
-Ports                    Chains          Clock     Flops per chain (r28)
+Ports                    Chains          Clock     Flops per chain (r31)
 =======================  ==============  ========  ======================
 ``scan_in[4s+3:4s]``     4 of slice s    ``clk``   1,180 to 1,183
 ``scan_in[18:16]``       3 of the top    ``clk``   2,487 to 2,489
-``scan_in[19]``          1 of the top    ``pclk``  39
+``scan_in[19]``          1 of the top    ``pclk``  33
 =======================  ==============  ========  ======================
 
 ``scan_out`` follows the order of ``scan_in``. The settings of each mode are
@@ -313,9 +313,9 @@ has not been timed.
 
 The ASAP7 scan flip-flop drives an inverted output only, so every hop of a
 chain inverts the data. The flow writes each level's chain list, flop by
-flop from ``scan_in``, and the patterns must be built from it. In r28 a
+flop from ``scan_in``, and the patterns must be built from it. In r31 a
 pattern was flushed through every chain of both final netlists with 0 of
-97,864 values wrong (37,832 in the slice and 60,032 in the top).
+97,824 values wrong (37,832 in the slice and 59,992 in the top).
 
 8 Layout abstract
 =================
@@ -388,16 +388,16 @@ pitch), which the top's M6 straps cross.
 ----------
 
 The specification allows 3% static IR drop per rail. Because the drops of
-the two levels add, it is shared as listed below, with the r28 results.
+the two levels add, it is shared as listed below, with the r31 results.
 Every macro is taken as active, at 3 mW per data macro, 1.5 mW per tag or
 mask macro and 6 mW per queue macro, which is 55.5 mW per slice and 234 mW
 for the block.
 
 =====================  =======  ================================  ================================
-Level                  Share    VDD, r28                          VSS, r28
+Level                  Share    VDD, r31                          VSS, r31
 =====================  =======  ================================  ================================
 top, sign-off check    2.5%     3.75% (26.3 mV), at ``u_slice2``  3.98% (27.8 mV), at ``u_slice0``
-top, own solve         2.5%     1.01% (7.05 mV), queue SRAM       0.97% (6.77 mV), queue SRAM
+top, own solve         2.5%     1.01% (7.05 mV), queue SRAM       0.97% (6.78 mV), queue SRAM
 slice                  0.5%     0.425% (2.97 mV), mask macro      0.303% (2.12 mV), mask macro
 =====================  =======  ================================  ================================
 
@@ -408,8 +408,8 @@ worst drop lies. The project's own solve (``make ir-spread``) uses the same
 grid, bumps and power but draws each slice's current along its straps,
 and its drop over the slices is 0.82% on VDD and 0.75% on VSS (section 11).
 
-On the workload activity the top's sign-off run gave 555.1 mW and the
-slice's 130.0 mW (r28).
+On the workload activity the top's sign-off run gave 555.1 mW in r28 (r31's
+figure was not read) and the slice's 130.0 mW in r31.
 
 9.2 Bump plan
 -------------
@@ -509,17 +509,18 @@ the registers behind it untimed. The check sets those enable pins to X, as
 the project's flat timing does, and a chip-level run of the shift SDC in
 OpenSTA must do the same. ``make handoff-cases`` shows each check failing
 on its own bad input. On r28's views every check passed (runs/r28,
-section 5).
+section 5). The checks had not finished on r31's views when these notes
+were written.
 
 The kit set-up script builds the run-time ASAP7 kit from the platform and
 drops ``fakeram_256x64``, the shape that the new memory release withdraws.
-In r28 no netlist at either level contained it.
+In r31 no netlist at either level contained it.
 
 11 Open items
 =============
 
-The slice is signed off. The top's one open item stands in
-``signoff/pending``, with the figures of r28 (runs/r28, section 4).
+The slice is signed off. The top's open items stand in
+``signoff/pending``, with the figures of r31 (runs/r31, section 4).
 
 =================  ========================================================  ========================
 Item               Figure                                                    Limit
@@ -530,11 +531,12 @@ Top IR drop        VDD 3.75%, VSS 3.98% by the check, which feeds each       2.5
                    along its straps (``make ir-spread``)
 =================  ========================================================  ========================
 
-Every other check of the top passes in r28: setup +4.1 ps at SS, hold
-+2.3 ps at FF in func and shift, removal in shift +22.4 ps, port skew
-43.7 ps, clock slew 54.2 ps, no pin over the slew limit, and no routing
-violation, DRC marker or LVS short. Release 1.0 has not yet been cut from
-a run of its own.
+The top also misses the clock slew limit of 60 ps at three register clock
+pins of the camera unit, the worst ``u_camera.wr_valid[2]`` at 84.0 ps at
+TT. Every other check of the top passes in r31: setup +5.4 ps at SS, hold
++1.0 ps at FF in func and shift, port skew within its bound, no pin over
+the slew limit, and no routing violation or LVS short. Release 1.0 has not
+yet been cut from a run of its own.
 
 The following items stand outside the pending list:
 

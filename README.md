@@ -15,7 +15,7 @@ ways, tags, fill masks, sixteen `fakeram7_256x32` data banks, fill registers
 and read-return buffers). It holds 86 SRAM macros. The specification is
 doc/plan.rst, the port and register description doc/interface.rst.
 
-![Routed top](runs/img/r30_top_routed.png)
+![Routed top](runs/img/r31_top_routed.png)
 
 ## Targets and results
 
@@ -35,15 +35,18 @@ reset, with the core's `need` held until its acknowledge. The review of
 those rules is section 6 of doc/design_review.rst.
 
 Both levels were laid out again on the mended RTL in r30
-(runs/r30_mended_rtl.rst), stage by stage in a clean clone with an empty
-build folder, the last flow change at commit 96426b2. The slice reaches GDS
-and its `signoff run` passes every check but port skew (47.4 ps against
-46.9 ps, a pending row); its rows below are r30's. The top reaches GDS with
-setup met and no router marker, and misses hold at FF by 11.7 ps on 24
-endpoints after its threshold-swap ECO, so its `signoff run`, flat timing
-and hand-off views were not run on r30. The top's rows below are r28's,
-from the RTL before the mends, and hold for that layout only, as do the
-top's views under handoff/. Neither level is signed off on the mended RTL.
+(runs/r30_mended_rtl.rst), in a clean clone with an empty build folder, and
+r31 (runs/r31_port_skew_and_hold.rst) ran the stages that two ECO changes
+touched in the same clone and build folder: the slice from its ECO, whose
+threshold swaps now also move the clock buffers of port registers far from
+the clock mean (commit c5a8849), and the top from its floorplan on the
+slice's new views, with the flow of commit 1c35ead. The figures below are
+r31's unless a row names another run. The slice is signed off (SIGNOFF
+PASS). The top reaches GDS with setup and hold met and no router marker,
+and its `signoff run` fails on clock slew: three register clock pins of
+the camera unit's write-valid registers reach 84.0 ps at TT against 60 ps,
+a miss that now stands in signoff/pending. Its IR item stays open as a
+fault of the check ('tool:').
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -51,47 +54,50 @@ top's views under handoff/. Neither level is signed off on the mended RTL.
 | ISP beats per kcycle | at least 1,000 | 1,000 | testbench `workload` |
 | ISP read-hit latency | at most 10 cycles | 8 | testbench `workload` |
 | Coverage, all runs | 90% of lines and branches | 100% and 100% at both levels | r14, r16 |
-| Mutants caught | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20, top 29 of 30 and 18 of 20 (survivors listed in runs/r30, section 5) | `make ci` at commit c015e82 |
+| Mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20 (survivors 24, 94 and 96, listed in doc/plan.rst, section 13.4, and runs/r31) | `make ci` at commit d36138c |
 | Slice cells, first synthesis | estimate 24,000 | 26,146 (RETURN_DEPTH 4) | r01 |
 | Top cells, first synthesis | estimate 14,000 | 29,807 | r01 |
 | Slice outline at 52% | near square | 139.32 um square | r07 |
 | Block outline at 54% | about 1.6:1, long edge north | 505.44 x 317.52 um (1.592:1), the frozen outline (r25's floorplan, sized from the cells, came out 505.87 um wide) | r07, r28 |
-| Utilization, final layouts | 52% slice, 54% top | 55.5% slice, 55.3% top (slices at their outline) | r28, `make targets` |
-| Channels between slices | at most 12 um | 11.88 um | r28, `make targets` |
-| SLVT share | at most 28% | slice 6.9%, top 8.0% | r28, `make targets` |
-| `fakeram_256x64` in any netlist | none | none in the synthesized and final netlists | r28, `make targets` |
-| Slice setup, SS, sign-off | met | met at every corner, ports included (+5.1 ps) | r30 |
-| Slice hold, sign-off | met | met at every corner (+3.9 ps at FF) | r30 |
-| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | port skew 47.4 ps, missed by 16 of 797 port registers (r25 to r28: 45.0 ps); slew 39.4 ps | r30 |
-| Slice router markers, DRC, LVS | clean | clean after 8 router passes, once the channel mouths were kept sparse (first placement of r30: global route overflow on 53 gcell edges) | r30 |
-| Slice IR drop | at most 0.5% | 0.425% | r30 |
-| Slice power, workload | none set | 130.0 mW | r30 |
-| Top setup, SS, sign-off | met | met at every corner in func (+4.1 ps at the outputs; +5.3 ps on the crossings into the slices) | r28 |
-| Top hold, sign-off | met | met at every corner in func and shift (+2.3 ps at FF); removal in shift +22.4 ps at FF (r25: shift hold -13.4 ps at FF) | r28 |
-| Top clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | met: port skew 43.7 ps (r25: 54.6 ps), slew 54.2 ps | r28 |
-| Top router markers, DRC, LVS | clean | clean after one round of route repair (r27: 1 spacing marker at an SRAM's edge; r25: 5 shorts) | r28 |
-| Top IR drop | at most 2.5% | VDD 3.75%, VSS 3.98% by the check; 1.01% and 0.97% by `make ir-spread` | r28 |
-| Top power, workload | none set | 555.1 mW | r28 |
-| Flat timing, setup | met | met in func at SS: top +4.1 ps, crossings +4.6 ps, slices +5.2 ps (r25: -50.6 ps on 9 crossings) | r28, `make flat-timing` |
-| Flat timing, hold | met | met in func and shift at SS and FF (+2.3 ps at FF) (r25: -8.7 ps in shift at FF) | r28, `make flat-timing` |
-| Scan shift, every chain | every bit right | pass at both levels | r28 |
-| Four-state after reset | no unknown control output | pass | r28 |
-| Sign-off, both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 30 checks, its committed views included; top: 28 checks passed, open on ir ('tool:'); routing failed only on its stale pending row and rebuilt on the views committed from r27, both since put right; r29 repeated r28 with rebuilt passing at both levels | r28, r29 |
+| Utilization, final layouts | 52% slice, 54% top | 55.3% slice, 55.3% top (slices at their outline) | r31, `make targets` |
+| Channels between slices | at most 12 um | 11.88 um | r31, `make targets` |
+| SLVT share | at most 28% | slice 7.1%, top 8.8% | r31, `make targets` |
+| `fakeram_256x64` in any netlist | none | none in the synthesized and final netlists | r31, `make targets` |
+| Slice setup, SS, sign-off | met | met at every corner, ports included (+4.0 ps) | r31 |
+| Slice hold, sign-off | met | met at every corner (+3.9 ps at FF) | r31 |
+| Slice clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | port skew 42.5 ps, after the ECO put two clock buffers of the write FIFO's input registers at SLVT (r30: 47.4 ps); slew 39.4 ps | r31 |
+| Slice router markers, DRC, LVS | clean | clean after 8 router passes, once the channel mouths were kept sparse (first placement of r30: global route overflow on 53 gcell edges) | r30 route, r31 |
+| Slice IR drop | at most 0.5% | 0.425% | r31 |
+| Slice power, workload | none set | 130.0 mW | r31 |
+| Top setup, SS, sign-off | met | met at every corner in func and shift (+5.4 ps at SS) | r31 |
+| Top hold, sign-off | met | met at every corner in func and shift (+1.0 ps at FF, a scan path into `u_evict.g_header[60]`) | r31 |
+| Top clocks, sign-off | port skew 46.9 ps, clock slew 60 ps | clock slew missed: 84.0 ps at TT on 3 of 7,521 register clock pins, the worst `u_camera.wr_valid[2]` (r28: 54.2 ps, met); port skew met | r31 |
+| Top router markers, DRC, LVS | clean | no router marker after 15 passes; LVS passes; DRC not finished when these figures were written (r28: clean) | r31 |
+| Top IR drop | at most 2.5% | VDD 3.75%, VSS 3.98% by the check; 1.01% and 0.97% by `make ir-spread` | r31 |
+| Top power, workload | none set | 555.1 mW (r31's figure was not read) | r28 |
+| Flat timing, setup | met | met in func at SS: top +6.4 ps, crossings +4.7 ps, slices +5.3 ps | r31, `make flat-timing` |
+| Flat timing, hold | met | met in func and shift at SS and FF (+1.0 ps at FF; slices +4.7 ps) | r31, `make flat-timing` |
+| Scan shift, every chain | every bit right | pass at both levels, 0 of 97,824 values wrong | r31 |
+| Four-state after reset | no unknown control output | pass | r31 |
+| Sign-off, both levels | SIGNOFF PASS | slice: SIGNOFF PASS, 30 checks, its committed views included (at commit 468a5fd, before the testbench case of commit d36138c); top: SIGNOFF FAIL on clocks (clock slew), open on ir ('tool:'), 24 checks passed, rebuilt and lvs among them; drc, routing and record had not finished when this README was written | r31 |
 | `make signoff`, clean checkout | reaches GDS and sign-off at both levels | both levels to GDS from an empty build folder, `signoff run` at both, flat timing, scan shift, four-state, targets and `make ir-spread`: 2 h 47 min at 12 and 15 threads | r28 |
 
 ## Open items
 
-- The slice signs off (r25, again in r26 and r27 on the same databases,
-  and in r28, rebuilt from synthesis byte for byte the same). Both
-  levels' ECO is made of threshold swaps alone: the kit's RVT, LVT and
-  SLVT cells of one size share outline and pins, so no wire moves
-  (`flow/eco_vt.tcl`, `flow/eco_vt_apply.tcl`). The wire check of the
-  apply step has not been seen failing on a bad input.
-- The top (r28) meets every timing, clock, slew, routing, DRC, LVS and
-  outline check, and flat timing of both levels passes. Its route repair
-  moved the buffer that drove a net across `u_ram_beat0` 3 um off the
-  SRAM's edge and left no marker (runs/r28, section 3; r27 had kept that
-  spacing marker).
+- The slice signs off (r31; before the mends r25 to r28). Both levels' ECO
+  is made of threshold swaps: the kit's RVT, LVT and SLVT cells of one size
+  share outline and pins, so no wire moves (`flow/eco_vt.tcl`,
+  `flow/eco_vt_apply.tcl`). The wire check of the apply step has not been
+  seen failing on a bad input. Where hold still misses after the swaps, the
+  top's ECO adds delay cells and reroutes only the changed nets
+  (`flow/eco_hold.tcl`). r31 did not need it, and in three trials on r30's
+  top it never made a repair that it takes (runs/r31, section 3).
+- The top (r31) meets setup, hold, port skew, electrical, LVS and outline,
+  and flat timing of both levels passes. Three register clock pins, the
+  worst `u_camera.wr_valid[2]`, miss the 60 ps clock slew limit (84.0 ps
+  at TT). The threshold-swap ECO cannot mend a pin whose wire is the cause,
+  and the full ECO's own buffer for such a pin (`TOP_ECO=full`) reroutes
+  the whole top and was not run.
 - The top's IR item is a fault of the check, and stands in signoff/pending
   with a reason that starts with 'tool:'. A small case
   (tests/cases/ir_block_feed.tcl) shows that its solver ties a hardened
@@ -104,7 +110,7 @@ top's views under handoff/. Neither level is signed off on the mended RTL.
   ir-spread` gave 1.01% and 0.97%; on the tops of r18 to r27 the figures
   were the same within 0.01%.
 - Hand-off views: the LEF, Liberty and SDC views of both levels are
-  committed under handoff/ (r28's, commit bb7f2a7) and compared with a
+  committed under handoff/ (r31's, commits a79ac3c and 8785757) and compared with a
   fresh build by each level's sign-off. The slices' views and the top's
   hand-off model have their setup and hold values timed in the block with
   the SDC's derates at five input slews and written as tables, since
@@ -112,16 +118,15 @@ top's views under handoff/. Neither level is signed off on the mended RTL.
   runs/r26, section 2). The SDC names the register at the mean clock
   arrival as its budgets' reference, so any change of the layout writes a
   different SDC, and the committed views hold only for a run that repeats
-  r28's layout. `make handoff` on r28 passed every view's check once the
-  check of the shift SDC set the enables of clock gates held open to X
-  (runs/r28, section 5); before, it counted 5,971 registers behind those
-  gates as unconstrained.
+  r31's layout. `make handoff` had not finished on r31's views when this
+  README was written. On r28 it passed every view's check (runs/r28,
+  section 5).
 - Release 1.0 waits for its run (see above).
 - The `cells` settings of the sign-off limits (48,000 for the slice, 28,000
   for the top) are a ceiling of twice each level's estimate. The planned
   sizes are the first-synthesis counts, 26,146 and 29,807 (doc/plan.rst,
   section 11.1). Sign-off counted 28,862 cells in r28's top, buffers and
-  ties aside, against its bound of 42,000.
+  ties aside, against its bound of 42,000 (r31: 42,395 placed cells by the flow's count, fill aside).
 
 ## Using the repository
 

@@ -22,10 +22,11 @@ The larger views (GDS, netlists, SPEF), the pin plan, the kit set-up script
 and the manifest are built by `make handoff` under build/bayberry_slc/handoff
 and are not committed. doc/integration.rst describes how the views are used.
 
-The views committed here were written by run r28 (`make signoff` in a
-clean clone of commit f520e97 with an empty build folder) from its final
-databases. The flow repeats exactly at a pinned thread count, so a run of
-the same flow writes the same views. The SDC names, as the reference of the
+The views committed here were written by run r31 from its final databases,
+the slice's at commit 20cd878 and the top's at commit 1c35ead, in a clone
+whose build folder kept r30's stages where their inputs had not changed
+(runs/r31_port_skew_and_hold.rst). The flow repeats exactly at a pinned
+thread count, so a run of the same flow writes the same views. The SDC names, as the reference of the
 port budgets, the register whose clock arrives nearest the mean, and the
 Liberty figures follow the final wires, so a run whose layout differs in
 any way writes a different SDC and slightly different Liberty figures
