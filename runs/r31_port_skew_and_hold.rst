@@ -20,7 +20,8 @@ view, from its floorplan.
   c5a8849).
 - The top's ECO runs two rounds of hold repair by delay cells after the
   swaps, each routing only the nets whose pins changed
-  (``flow/eco_hold.tcl``, commit 20cd878). The slice does not run it.
+  (``flow/eco_hold.tcl``, commits 20cd878 and 1c35ead). The slice does not
+  run it.
 
 The stages and their times are listed below.
 
@@ -37,7 +38,7 @@ top detailed route           57.2 min    0 markers after 15 passes
 top ECO                      9.3 min     setup met, FF hold +1.0 ps
 top finish and GDS           15.4 min    done
 top hand-off views           12.7 min    done
-top ``signoff run``          over 90 min FAIL on clocks (section 4)
+top ``signoff run``          > 90 min    FAIL on clocks (section 4)
 ===========================  ==========  ===========================
 
 2 Slice
@@ -113,15 +114,16 @@ The hold ECO was tried on copies of r30's top after its threshold swaps
 (-11.7 ps at FF on 24 endpoints), in three forms. None is proven on a
 result that the flow takes.
 
-==================================  ===============================  ============
-Form                                Result                           Taken
-==================================  ===============================  ============
-6 ps margin, one round              -2.6 ps, 56 cells, 2 slew pins   (no slew rule yet)
-10 ps, every single-load cell       round 1 -1.5 ps; round 2 no      round 1 only
-moved to its load                   gain
-10 ps, cells over 80% of the slew   +0.9 ps, 111 cells, 10 slew      no
-limit moved, repair again (1c35ead) violations once extracted
-==================================  ===============================  ============
+=======================================  ================================  =========
+Form                                     Result                            Taken
+=======================================  ================================  =========
+6 ps margin, one round                   -2.6 ps, 56 cells, 2 slew pins    yes
+10 ps, every single-load cell moved      round 1 -1.5 ps, round 2 no gain  round 1
+10 ps, cells over 80% of the slew limit  +0.9 ps, 111 cells, 10 slew       no
+moved, repair again (1c35ead)            violations once extracted
+=======================================  ================================  =========
+
+The first form had no slew rule yet, so it took its result.
 
 In the second and third trials a fresh session read -0.9 ps of setup at SS
 on the threshold-swap database, where the ECO's own session had read setup
@@ -185,3 +187,8 @@ Script                       Result
   of 30 and 18 of 20 at the top (survivors 24, 94 and 96).
 - The random runs of the testbench do not check the way that a miss takes
   (doc/plan.rst, section 13.4).
+- After r31, commit 6f6d133 moved the ECO's legalization and reroute into
+  shared procedures (``flow/eco_procs.tcl``) and folded the reset-phase
+  trials of the testbench into one task. ``make sim`` ran reset_phase and
+  directed on it. No layout has run the moved procedures, and the ECO
+  stages of a new build will run again, since their inputs changed.
