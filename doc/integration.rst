@@ -509,8 +509,7 @@ the registers behind it untimed. The check sets those enable pins to X, as
 the project's flat timing does, and a chip-level run of the shift SDC in
 OpenSTA must do the same. ``make handoff-cases`` shows each check failing
 on its own bad input. On r28's views every check passed (runs/r28,
-section 5). The checks had not finished on r31's views when these notes
-were written.
+section 5), and so did every check on r31's views.
 
 The kit set-up script builds the run-time ASAP7 kit from the platform and
 drops ``fakeram_256x64``, the shape that the new memory release withdraws.

@@ -171,7 +171,8 @@ Script                       Result
 ``make four-state``          PASS
 ``make targets``             PASS, 18 targets
 ``make ir-spread``           PASS, 1.01% on VDD and 0.97% on VSS
-``make handoff``             not finished when this record was written: it wrote the views again at 12 threads first
+``make handoff``             PASS at both levels; the views written again at
+                             12 threads equalled the committed ones
 ===========================  ==============================================
 
 

@@ -118,9 +118,9 @@ fault of the check ('tool:').
   runs/r26, section 2). The SDC names the register at the mean clock
   arrival as its budgets' reference, so any change of the layout writes a
   different SDC, and the committed views hold only for a run that repeats
-  r31's layout. `make handoff` had not finished on r31's views when this
-  README was written. On r28 it passed every view's check (runs/r28,
-  section 5).
+  r31's layout. `make handoff` on r31 passed every view's check at both
+  levels, and its views written again at 12 threads equalled the committed
+  ones byte for byte.
 - Release 1.0 waits for its run (see above).
 - The `cells` settings of the sign-off limits (48,000 for the slice, 28,000
   for the top) are a ceiling of twice each level's estimate. The planned
