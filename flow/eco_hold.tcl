@@ -2,14 +2,15 @@
 # eco_hold.tcl  Hold repair by delay cells on the routed database, after the
 #               threshold swaps
 # ============================================================================
-# Runs after flow/eco_vt_apply.tcl on its eco.odb. Where hold still misses at
-# either corner, the resizer adds delay cells and buffers on the failing
-# paths (repair_timing -hold, which keeps setup slack), the new and changed
-# cells are legalized with every other cell locked, the wires come off the
-# nets whose pins changed, and those nets alone are routed again. r30's top
-# missed hold at FF by up to 11.7 ps on 24 endpoints after the threshold
-# swaps, on scan paths into u_reset.slice_stage1 and on the slice-to-queue
-# SRAM data inputs, where no cell on the path had a slower threshold left.
+# Runs after flow/eco_vt_apply.tcl and flow/eco_clock.tcl on their eco.odb.
+# Where hold still misses at either corner, the resizer adds delay cells and
+# buffers on the failing paths (repair_timing -hold, which keeps setup
+# slack), the new and changed cells are legalized with every other cell
+# locked, the wires come off the nets whose pins changed, and those nets
+# alone are routed again. r30's top missed hold at FF by up to 11.7 ps on
+# 24 endpoints after the threshold swaps, on scan paths into
+# u_reset.slice_stage1 and on the slice-to-queue SRAM data inputs, where no
+# cell on the path had a slower threshold left.
 #
 # The repair is taken only if the router leaves no more markers than the
 # route stage did, no net breaks an antenna rule, and hold gains; otherwise
@@ -42,6 +43,9 @@ read_db $out_dir/eco.odb
 set ::clock_tree_built 1
 if {$round > 1 && [file exists $out_dir/eco_hold.spef]} {
   read_routed_spef $out_dir/eco_hold.spef
+} elseif {[file exists $out_dir/eco_clock.spef]} {
+  file delete -force $out_dir/eco_hold.spef
+  read_routed_spef $out_dir/eco_clock.spef
 } else {
   file delete -force $out_dir/eco_hold.spef
   read_routed_spef $out_dir/route.spef

@@ -195,10 +195,13 @@ route-top: grt-top ## Top detailed route and antenna check
 # hold unchanged, and register clock pins over 55 ps from 10 to 4. The full
 # ECO (TOP_ECO=full) reroutes the whole top: in r16 its ten passes left 143
 # markers against the route's 68, setup -22.9 ps and hold -10.4 ps, and it
-# was dropped. Its router runs the route stage's 20 passes. Where hold still
-# misses after the swaps, flow/eco_hold.tcl adds delay cells on the failing
-# paths and routes only the nets whose pins changed: r30's top missed hold
-# at FF by 11.7 ps after the swaps alone.
+# was dropped. Its router runs the route stage's 20 passes. Register clock
+# pins still over 55 ps after the swaps get a clock buffer among them
+# (flow/eco_clock.tcl), since r31's top missed the clock slew limit on three
+# pins whose wires were the cause. Where hold still misses,
+# flow/eco_hold.tcl adds delay cells on the failing paths. Both route only
+# the nets whose pins changed. r30's top missed hold at FF by 11.7 ps after
+# the swaps alone.
 TOP_ECO ?= vt
 TOP_ECO_ROUTE_PASSES ?= 20
 ifeq ($(TOP_ECO),full)
@@ -206,13 +209,14 @@ TOP_ECO_COMMAND := env $(TOP_LATE_ENV) ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) 
 else
 TOP_ECO_COMMAND := sh -c 'env $(TOP_LATE_ENV) openroad -no_init -exit flow/eco_vt.tcl \
   && env $(TOP_LATE_ENV) openroad -no_init -exit flow/eco_vt_apply.tcl \
+  && env $(TOP_LATE_ENV) openroad -no_init -exit flow/eco_clock.tcl \
   && env $(TOP_LATE_ENV) ECO_HOLD_ROUND=1 openroad -no_init -exit flow/eco_hold.tcl \
   && env $(TOP_LATE_ENV) ECO_HOLD_ROUND=2 openroad -no_init -exit flow/eco_hold.tcl'
 endif
 
 eco-top: route-top ## Top setup and slew repair by threshold swaps on the routed database (TOP_ECO=vt or full)
 	@$(RUN_STAGE) --name eco-top --stamp $(TOP_DIR)/eco.stamp --log $(TOP_DIR)/logs/7_1_eco.log \
-	  --inputs flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_hold.tcl flow/eco_procs.tcl flow/top/balance.tcl $(TOP_LATE) $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_DIR)/route_summary.txt \
+	  --inputs flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/eco_clock.tcl flow/eco_hold.tcl flow/eco_procs.tcl flow/top/balance.tcl $(TOP_LATE) $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_DIR)/route_summary.txt \
 	  --outputs $(TOP_DIR)/eco.odb $(TOP_DIR)/eco_summary.txt \
 	  -- $(TOP_ECO_COMMAND)
 	@cat $(TOP_DIR)/eco_summary.txt
