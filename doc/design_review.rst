@@ -203,7 +203,7 @@ the run that covers it.
      - The top's IR check gave 4.18% and 4.51% against 2.5%, worst at each slice's centre, where the check feeds each slice's current, while the top's own cells saw 1.54%.
      - high
      - Each bump is fed over its 16 um pad. A small case shows that the check's solver feeds a hardened block's current at one node per supply pin, tied to the centre of each of the pin's shapes, so the item stands as a fault of the check, and ``make ir-spread`` (``scripts/ir_spread.tcl``), which draws each slice's current along its straps from the project's own inputs, stands in.
-     - ``tests/cases/ir_block_feed.tcl``. r16 section 4.4 and 4.5, on an earlier top database with the current grid: the check gave 3.76% and 4.01% with pads (4.18% and 4.51% with one point a bump), the stand-in 1.01% and 0.97%. r18's full top (runs/r18 section 7, version 1.6d of the command): the check 3.75% and 3.97%, worst at each slice's centre; ``make ir-spread`` 1.01% and 0.97%. r28, from an empty build folder with the same check version: 3.75% and 3.98% by the check, 1.01% and 0.97% by ``make ir-spread``. Open as a 'tool:' row.
+     - ``tests/cases/ir_block_feed.tcl``. r16 section 4.4 and 4.5, on an earlier top database with the current grid: the check gave 3.76% and 4.01% with pads (4.18% and 4.51% with one point a bump), the stand-in 1.01% and 0.97%. r18's full top (runs/r18 section 7, version 1.6d of the command): the check 3.75% and 3.97%, worst at each slice's centre; ``make ir-spread`` 1.01% and 0.97%. r28, from an empty build folder with the same check version: 3.75% and 3.98% by the check, 1.01% and 0.97% by ``make ir-spread``. r32, the check tried again: 3.75% and 3.98%, and ``make ir-spread`` 1.01% and 0.97%. Open as a 'tool:' row.
    * - R-7
      - The ECO was never taken: the top's incremental global route ended with three overflows, and the slice's reroute left more markers than the route.
      - medium
@@ -217,8 +217,8 @@ the run that covers it.
    * - R-9
      - Port skew of 55.4 ps in the slice and 48.4 ps at the top against 46.9 ps, and 64.7 ps of clock slew on two slice pins against 60 ps.
      - medium
-     - A far-load copy stands no further than the far distance from its feed. The slice's tree also moves loads whose clock wire must go round a macro (commit 71a0fe0); the top's splits register leaves wider than 30 um and sizes up clock gates with a slow output (commit 5f7f094). A register left on an inner tree net moves to the nearest leaf of that net (commit 718394a).
-     - r15 slice: port skew met, 13 clock pins at up to 65.3 ps. r16 slice: 20 pins at up to 65.3 ps. The top's far-load copy held at the far distance left 148.9 ps of slew at a return FIFO's registers, and from commit b72bf66 copies are fed through repeaters (46.9 ps at global route, r16 section 4.1). r16's routed top (before b72bf66): port skew met, one pin at 89.4 ps, on that return FIFO. r18 slice: port skew met, one pin at 63.1 ps (runs/r18). r18's top (runs/r18 section 7): clock slew met (51.9 ps) and port skew met (43.6 ps). r20's top, with routability-driven placement: slew met, port skew 101.8 ps at the camera's AW skid registers, 84 of 1,906 over, whose leaf the far-load step put behind a copy and a repeater that add 64.9 ps at SS (runs/r20 section 6). The slice's one pin at 63.1 ps is ``u_pending.done_valid``, a port register in the first pin channel clocked from a leaf in the west strip 22 um away, nearer than the far-load distance of 40 um. Open. r21: the tree stage takes a far-load move only where the estimate gains 15 ps or mends clock slew over 45 ps (commits 0a95a13, e618388). The top met port skew (37.9 ps) and clock slew (58.5 ps); the slice met port skew (29.7 ps) and has 3 pins at up to 63.8 ps, clocked across a bank whose wire runs through the street. A step that reckons that detour mended them in a trial and cost 48 ps of routed setup (runs/r21 section 9). Open. r22: the slice met port skew (26.8 ps) and has 4 pins at up to 66.3 ps, clocked from the bank-slot gated tree's buffer across a bank; a trial of the far-load step that counts the detour round macros left no clock pin over 54 ps at TT after routing, with routed setup -29.2 ps that the ECO met (runs/r22 section 6, commit 71a0fe0, no full run yet). The top met port skew (38.7 ps) and has 3 header FIFO pins at up to 62.7 ps (r21: met). Open. r23 (runs/r23, the slice alone on be2808b with commit 71a0fe0): the slice met its clock checks, slew 32.0 ps at TT and port skew 45.1 ps; the top's header FIFO pins stay open. r25: the slice meets port skew (45.0 ps) and clock slew (32.0 ps). The top's tree splits every register leaf wider than 30 um (78 in r25) and sizes up a slow clock gate (commit 5f7f094); its clock slew passes, but the line gate, sized from ICGx1 to ICGx2 after the tree, clocks the DRAM write-data registers early, and port skew misses at 54.6 ps at SS (u_evict.line_beat0[90]). Open. r26: a register that the tree leaves on an inner net moves to a leaf of that net (commit 718394a; r25's miss was such a register). The top meets port skew (43.7 ps at SS) and clock slew (56.9 ps at TT); both levels meet their clock checks.
+     - A far-load copy stands no further than the far distance from its feed. The slice's tree also moves loads whose clock wire must go round a macro (commit 71a0fe0); the top's splits register leaves wider than 30 um and sizes up clock gates with a slow output (commit 5f7f094). A register left on an inner tree net moves to the nearest leaf of that net (commit 718394a). The top's ECO buffers register clock pins left over 55 ps after its threshold swaps (commit ffabbf8).
+     - r15 slice: port skew met, 13 clock pins at up to 65.3 ps. r16 slice: 20 pins at up to 65.3 ps. The top's far-load copy held at the far distance left 148.9 ps of slew at a return FIFO's registers, and from commit b72bf66 copies are fed through repeaters (46.9 ps at global route, r16 section 4.1). r16's routed top (before b72bf66): port skew met, one pin at 89.4 ps, on that return FIFO. r18 slice: port skew met, one pin at 63.1 ps (runs/r18). r18's top (runs/r18 section 7): clock slew met (51.9 ps) and port skew met (43.6 ps). r20's top, with routability-driven placement: slew met, port skew 101.8 ps at the camera's AW skid registers, 84 of 1,906 over, whose leaf the far-load step put behind a copy and a repeater that add 64.9 ps at SS (runs/r20 section 6). The slice's one pin at 63.1 ps is ``u_pending.done_valid``, a port register in the first pin channel clocked from a leaf in the west strip 22 um away, nearer than the far-load distance of 40 um. Open. r21: the tree stage takes a far-load move only where the estimate gains 15 ps or mends clock slew over 45 ps (commits 0a95a13, e618388). The top met port skew (37.9 ps) and clock slew (58.5 ps); the slice met port skew (29.7 ps) and has 3 pins at up to 63.8 ps, clocked across a bank whose wire runs through the street. A step that reckons that detour mended them in a trial and cost 48 ps of routed setup (runs/r21 section 9). Open. r22: the slice met port skew (26.8 ps) and has 4 pins at up to 66.3 ps, clocked from the bank-slot gated tree's buffer across a bank; a trial of the far-load step that counts the detour round macros left no clock pin over 54 ps at TT after routing, with routed setup -29.2 ps that the ECO met (runs/r22 section 6, commit 71a0fe0, no full run yet). The top met port skew (38.7 ps) and has 3 header FIFO pins at up to 62.7 ps (r21: met). Open. r23 (runs/r23, the slice alone on be2808b with commit 71a0fe0): the slice met its clock checks, slew 32.0 ps at TT and port skew 45.1 ps; the top's header FIFO pins stay open. r25: the slice meets port skew (45.0 ps) and clock slew (32.0 ps). The top's tree splits every register leaf wider than 30 um (78 in r25) and sizes up a slow clock gate (commit 5f7f094); its clock slew passes, but the line gate, sized from ICGx1 to ICGx2 after the tree, clocks the DRAM write-data registers early, and port skew misses at 54.6 ps at SS (u_evict.line_beat0[90]). Open. r26: a register that the tree leaves on an inner net moves to a leaf of that net (commit 718394a; r25's miss was such a register). The top meets port skew (43.7 ps at SS) and clock slew (56.9 ps at TT); both levels meet their clock checks. r30: the slice's port skew missed at 47.4 ps at SS; r31's ECO put two clock buffers of its port registers at SLVT (42.5 ps). r31's top missed clock slew at 84.0 ps at TT on ``u_camera.wr_valid[2]``, which the far-load step had left on an inner net 100 um from its repeater; r32's ECO buffered it and eight registers of one header leaf (runs/r32, section 2), and the top's clock slew is 49.6 ps at TT. Both levels meet their clock checks in r32.
    * - R-10
      - Flat timing missed setup by 65.3 ps on the crossings and hold by 36.6 ps from ``u_slice0``'s ``evict_data`` into the queue SRAM.
      - high
@@ -232,10 +232,11 @@ All ten testbench runs pass on the current RTL with ``RETURN_DEPTH`` 4, and
 both models report no error. The figures of DR-2 and DR-12 come from a
 placement with an ideal clock. Routed timing, gate-level runs and the IR
 check have been run at both levels in every full run from r14 on. The slice
-signs off in r25 to r28. In r28, built from an empty build folder, the top
-passes every check but the IR check, whose 'tool:' row stands, and two
-checks that failed only on stale records since put right. Flat timing of
-both levels passes in r26 to r28.
+signs off in r25 to r28 and, on the mended RTL of section 6, in r31 and
+r32. In r28, built from an empty build folder, the top passed every check
+but the IR check, whose 'tool:' row stands, and two checks that failed only
+on stale records since put right. In r32 the top passes every check but the
+IR check. Flat timing of both levels passes in r26 to r28, r31 and r32.
 
 6 Way-mask, flush and reset review
 ==================================

@@ -18,15 +18,13 @@ The block is 505.44 by 317.52 um with its long edge north, an outline fixed
 at RTL freeze (r07). It contains four placed copies of the hardened slice
 ``slc_slice`` (139.32 um square, r07) and 86 SRAM macros.
 
-The slice signs off. In the last run (r31) the top passed every sign-off
-check but two: the IR check, whose item is a fault of the check, and clock
-slew on three register clock pins. Section 11 lists every open item with
-its figure. Every
-timing and power figure in these notes rests on the SRAM macros'
+The slice signs off. In the last run (r32) the top passed every sign-off
+check but the IR check, whose item is a fault of the check. Section 11
+lists every open item with its figure. Every timing and power figure in these notes rests on the SRAM macros'
 typical-only Liberty views, and every figure of the top also on the slice's
 abstract and timing views, so all of them are estimates; flat timing of the
 top with its four slices read cell by cell met setup and hold in r26 to
-r28 and in r31.
+r28, r31 and r32.
 
 2 Clocks
 ========
@@ -284,13 +282,13 @@ is a burst whose mask becomes zero while it runs.
 
 The block has twenty chains, stitched by the flow. The slices' chains run
 straight from the block's ports to the slice and back. The chains and their
-lengths in r31 are listed below.
+lengths in r32 are listed below.
 
 =======================  ==============  ========  ======================
-Ports                    Chains          Clock     Flops per chain (r31)
+Ports                    Chains          Clock     Flops per chain (r32)
 =======================  ==============  ========  ======================
 ``scan_in[4s+3:4s]``     4 of slice s    ``clk``   1,180 to 1,183
-``scan_in[18:16]``       3 of the top    ``clk``   2,487 to 2,489
+``scan_in[18:16]``       3 of the top    ``clk``   2,488 to 2,489
 ``scan_in[19]``          1 of the top    ``pclk``  33
 =======================  ==============  ========  ======================
 
@@ -313,7 +311,7 @@ has not been timed.
 
 The ASAP7 scan flip-flop drives an inverted output only, so every hop of a
 chain inverts the data. The flow writes each level's chain list, flop by
-flop from ``scan_in``, and the patterns must be built from it. In r31 a
+flop from ``scan_in``, and the patterns must be built from it. In r32 a
 pattern was flushed through every chain of both final netlists with 0 of
 97,824 values wrong (37,832 in the slice and 59,992 in the top).
 
@@ -388,13 +386,13 @@ pitch), which the top's M6 straps cross.
 ----------
 
 The specification allows 3% static IR drop per rail. Because the drops of
-the two levels add, it is shared as listed below, with the r31 results.
+the two levels add, it is shared as listed below, with the r32 results.
 Every macro is taken as active, at 3 mW per data macro, 1.5 mW per tag or
 mask macro and 6 mW per queue macro, which is 55.5 mW per slice and 234 mW
 for the block.
 
 =====================  =======  ================================  ================================
-Level                  Share    VDD, r31                          VSS, r31
+Level                  Share    VDD, r32                          VSS, r32
 =====================  =======  ================================  ================================
 top, sign-off check    2.5%     3.75% (26.3 mV), at ``u_slice2``  3.98% (27.8 mV), at ``u_slice0``
 top, own solve         2.5%     1.01% (7.05 mV), queue SRAM       0.97% (6.78 mV), queue SRAM
@@ -408,8 +406,8 @@ worst drop lies. The project's own solve (``make ir-spread``) uses the same
 grid, bumps and power but draws each slice's current along its straps,
 and its drop over the slices is 0.82% on VDD and 0.75% on VSS (section 11).
 
-On the workload activity the top's sign-off run gave 555.1 mW in r28 (r31's
-figure was not read) and the slice's 130.0 mW in r31.
+On the workload activity the top's sign-off run gave 554.8 mW in r32, each
+slice counted at the 130.0 mW of the slice's own run (r31 and r32).
 
 9.2 Bump plan
 -------------
@@ -509,17 +507,17 @@ the registers behind it untimed. The check sets those enable pins to X, as
 the project's flat timing does, and a chip-level run of the shift SDC in
 OpenSTA must do the same. ``make handoff-cases`` shows each check failing
 on its own bad input. On r28's views every check passed (runs/r28,
-section 5), and so did every check on r31's views.
+section 5), and so did every check on r31's and r32's views.
 
 The kit set-up script builds the run-time ASAP7 kit from the platform and
 drops ``fakeram_256x64``, the shape that the new memory release withdraws.
-In r31 no netlist at either level contained it.
+In r32 no netlist at either level contained it.
 
 11 Open items
 =============
 
 The slice is signed off. The top's open items stand in
-``signoff/pending``, with the figures of r31 (runs/r31, section 4).
+``signoff/pending``, with the figures of r32 (runs/r32, section 3).
 
 =================  ========================================================  ========================
 Item               Figure                                                    Limit
@@ -530,18 +528,18 @@ Top IR drop        VDD 3.75%, VSS 3.98% by the check, which feeds each       2.5
                    along its straps (``make ir-spread``)
 =================  ========================================================  ========================
 
-The top also misses the clock slew limit of 60 ps at three register clock
-pins of the camera unit, the worst ``u_camera.wr_valid[2]`` at 84.0 ps at
-TT. Every other check of the top passes in r31: setup +5.4 ps at SS, hold
-+1.0 ps at FF in func and shift, port skew within its bound, no pin over
-the slew limit, and no routing violation or LVS short. Release 1.0 has not
+Every other check of the top passes in r32: setup +5.4 ps at SS, hold
++1.0 ps at FF in func and shift, port skew 36.1 ps against 46.9 ps, clock
+slew 49.6 ps at TT against 60 ps, no pin over the slew limit, no DRC
+marker that the check judges, and no routing violation or LVS short. Release 1.0 has not
 yet been cut from a run of its own.
 
 The following items stand outside the pending list:
 
 - The full ECO (``SLICE_ECO=full``, ``TOP_ECO=full``) reroutes the whole
-  level and has not been taken in a run; the threshold-swap ECO repairs no
-  hold that a slower threshold cannot mend.
+  level and has not been taken in a run. The slice's ECO repairs no hold
+  that a slower threshold cannot mend. The top's hold repair by delay
+  cells has not made a repair that it takes; r31 and r32 did not need it.
 - The ``cells`` settings of the sign-off limits, 48,000 for the slice and
   28,000 for the top, are a ceiling of twice each level's estimate, and
   the sign-off command holds a synthesized count to 1.5 times its setting.
@@ -550,7 +548,7 @@ The following items stand outside the pending list:
 - The committed SDC names, as its port budgets' reference, the register
   whose clock arrives nearest the mean. Any change of the layout can move
   that choice, so the committed views hold only for a build that repeats
-  r28's layout, as the flow does at a pinned thread count.
+  r32's layout, as the flow does at a pinned thread count.
 - The slices' timing views and the top's hand-off timing model are written
   by ``write_timing_model`` and then have their setup and hold values
   replaced by the block's own checks, timed with its SDC's derates at input

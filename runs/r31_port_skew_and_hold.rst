@@ -176,7 +176,7 @@ Script                       Result
 ===========================  ==============================================
 
 
-4 Not checked
+5 Not checked
 =============
 
 - The hold ECO (``flow/eco_hold.tcl``) has not made a repair that it

@@ -147,3 +147,5 @@ r30,96426b2,slc_slice,sign-off,5.1,,3.9,0,0,4227.9,30189,"channel mouths held to
 r30,6538b68,bayberry_slc,finish,0.0,0.0,-11.7,0,0,6735.3,42329,"mended RTL; 0 router markers after 9 passes; ECO met setup, FF hold -11.7 ps on 24 endpoints; signoff run not made"
 r31,20cd878,slc_slice,sign-off,4.0,,3.9,0,0,4227.9,30189,"ECO from r30's route; port register clock buffers clkbuf_far_3 and clkbuf_leaf_143 to SLVT; port skew 42.5 ps; signoff run PASS at 468a5fd"
 r31,1c35ead,bayberry_slc,sign-off,5.4,0.0,1.0,0,0,6739.3,42395,"placed again on r31's slice views; 0 router markers after 15 passes; threshold swaps met setup and hold, hold ECO not run; signoff run FAIL on clock slew (84.0 ps at TT on 3 pins), ir open (tool); drc, routing and record not finished when recorded"
+r32,3061033,slc_slice,sign-off,4.0,,3.9,0,0,4227.9,30189,"ECO run again from r31's route, the same database byte for byte; signoff run PASS at 3061033"
+r32,ffabbf8,bayberry_slc,sign-off,5.4,0.0,1.0,0,0,6739.8,42397,"clock slew ECO from r31's route: 2 clock buffers, 9 pins over 55 ps to 0; signoff run OPEN on ir (tool) only, 29 passed, clock slew 49.6 ps at TT"
