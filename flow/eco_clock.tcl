@@ -1,40 +1,12 @@
 # ============================================================================
-# eco_clock.tcl  Clock slew repair at register pins on the routed database
+# eco_clock.tcl  Clock slew repair at register clock pins
 # ============================================================================
-# Runs after flow/eco_vt_apply.tcl on its eco.odb. A threshold swap cannot
-# mend a register clock pin whose wire is the cause. In r31's top
-# u_camera.wr_valid[2] hung 100 um from the repeater wire7161, beside a leaf
-# buffer, and read 87.2 ps at SS (84.0 ps at TT in sign-off against 60 ps),
-# and eight registers at the far side of one leaf of the header gate of
-# entry 13, routed on M2 and M3, read 58 to 68 ps.
-#
-# The registers over 55 ps on one net get a clock buffer of the driver's
-# cell among them. Where the driver's own feed starts within 60 um, the new
-# buffer is a copy of the driver on that feed, so that its registers keep
-# their depth in the tree. Elsewhere it is a buffer in series on the net,
-# placed at the registers, which makes them later by one buffer.
-#
-# The new cells are legalized with every other cell locked, the changed nets
-# are routed again, and the repair is taken only if fewer clock pins stand
-# over 55 ps on extracted parasitics, the router leaves no more markers than
-# the route stage did, no net breaks an antenna rule, and setup and hold stay
-# met where they were met. Otherwise eco.odb stays as it was and the summary
-# says why. The extracted parasitics go to eco_clock.spef for the hold ECO.
 
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/eco_procs.tcl
 set out_dir $::env(STAGE_DIR)
 set summary $out_dir/eco_summary.txt
 set passes [expr {[info exists ::env(ECO_CLOCK_PASSES)] ? $::env(ECO_CLOCK_PASSES) : 10}]
-
-proc summary_lines {lines} {
-  set handle [open $::summary a]
-  puts $handle ""
-  foreach line $lines {
-    puts $handle $line
-  }
-  close $handle
-}
 
 file delete -force $out_dir/eco_clock.spef
 read_db $out_dir/eco.odb
@@ -51,13 +23,7 @@ if {[llength $violators] == 0} {
 }
 set before [timing_figures]
 
-set markers_before ""
-set handle [open $out_dir/route_summary.txt]
-regexp -line {^router DRC markers\s+([0-9]+)} [read $handle] -> markers_before
-close $handle
-if {$markers_before eq ""} {
-  error "eco_clock: no router marker count in $out_dir/route_summary.txt"
-}
+set markers_before [route_marker_count $out_dir eco_clock]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -69,10 +35,7 @@ proc not_taken {reason} {
   exit 0
 }
 
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set masters [cell_places $block]
 set pins_before [net_pins]
 
 # ---- Registers by net --------------------------------------------------------
@@ -87,6 +50,9 @@ foreach name $violators {
 global_route -start_incremental
 est::set_parasitics_src detailed_routing
 
+# A copy of the driver on its own feed keeps the registers at their depth in
+# the tree. Where the feed starts far away, a buffer in series makes them one
+# buffer later instead.
 set copy_reach [expr {60.0 * $dbu}]
 set index 0
 set added {}
@@ -144,55 +110,18 @@ foreach line $added {
 # ---- Legalization and reroute ----------------------------------------------------
 legalize_changed $masters
 
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name]
-      && [dict get $masters $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-dict for {name pins} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
+lassign [changed_nets $block $masters $pins_before] touched
 destroy_wires [dict keys $touched]
-
-utl::teeStringBegin
-global_route -end_incremental -allow_congestion -verbose
-set output [utl::teeStringEnd]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $output -> overflow]} {
-  error "eco_clock: no congestion table in the incremental global route's output"
-}
-if {$overflow > 0} {
-  not_taken "the incremental global route of [dict size $touched] nets left $overflow overflowing gcell edges"
-}
-
-set ripped [reroute_changed $out_dir/eco_clock_drc.rpt $passes]
-set markers [drt::detailed_route_num_drvs]
-if {$markers > $markers_before} {
-  not_taken "the router left $markers markers against the route's $markers_before ($out_dir/eco_clock_drc.rpt)"
-}
-
-check_antennas -report_file $out_dir/eco_clock_antenna.rpt
-set antenna_nets [ant::antenna_violation_count]
-if {$antenna_nets > 0} {
-  not_taken "$antenna_nets nets break antenna rules ($out_dir/eco_clock_antenna.rpt)"
-}
-
-global_connect
-write_db $out_dir/eco_clock.odb
+lassign [route_changed $out_dir eco_clock $touched 0 $passes $markers_before] ripped markers
 
 # ---- Figures on extracted parasitics ---------------------------------------------
 extract_routed $out_dir/eco_clock_round.spef
 read_constraints_on_parasitics
 set after [timing_figures]
 set violators_after [clock_slew_violators]
+
+# The repair is kept only with fewer pins over 55 ps and no new miss. The
+# hold ECO then starts from this extraction (eco_clock.spef).
 foreach {check corner} {setup slow setup fast hold slow hold fast} {
   set key ${check}_$corner
   if {[dict get $after $key] < min(0.0, [dict get $before $key])} {

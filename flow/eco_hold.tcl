@@ -1,26 +1,6 @@
 # ============================================================================
-# eco_hold.tcl  Hold repair by delay cells on the routed database, after the
-#               threshold swaps
+# eco_hold.tcl  Hold repair by delay cells after the threshold swaps
 # ============================================================================
-# Runs after flow/eco_vt_apply.tcl and flow/eco_clock.tcl on their eco.odb.
-# Where hold still misses at either corner, the resizer adds delay cells and
-# buffers on the failing paths (repair_timing -hold, which keeps setup
-# slack), the new and changed cells are legalized with every other cell
-# locked, the wires come off the nets whose pins changed, and those nets
-# alone are routed again. r30's top missed hold at FF by up to 11.7 ps on
-# 24 endpoints after the threshold swaps, on scan paths into
-# u_reset.slice_stage1 and on the slice-to-queue SRAM data inputs, where no
-# cell on the path had a slower threshold left.
-#
-# The repair is taken only if the router leaves no more markers than the
-# route stage did, no net breaks an antenna rule, and hold gains; otherwise
-# eco.odb stays as it was and the summary says why. The figures are read on
-# parasitics extracted from the repaired database. The stage runs two
-# rounds (ECO_HOLD_ROUND 1 and 2), each in a session of its own, and the
-# second starts from the first one's extraction. On r30's top one round at
-# a 6 ps margin left -2.6 ps at FF on the slice-to-queue SRAM inputs, whose
-# rerouted wires came out some 8 ps faster than estimated. Nothing runs when
-# hold already meets at both corners.
 
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/eco_procs.tcl
@@ -30,15 +10,8 @@ set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 set round       [expr {[info exists ::env(ECO_HOLD_ROUND)] ? $::env(ECO_HOLD_ROUND) : 1}]
 set passes      [expr {[info exists ::env(ECO_HOLD_PASSES)] ? $::env(ECO_HOLD_PASSES) : 10}]
 
-proc summary_lines {lines} {
-  set handle [open $::summary a]
-  puts $handle ""
-  foreach line $lines {
-    puts $handle $line
-  }
-  close $handle
-}
-
+# Round 2 starts from round 1's extraction, since rerouted wires can come
+# out several ps faster than their estimate.
 read_db $out_dir/eco.odb
 set ::clock_tree_built 1
 if {$round > 1 && [file exists $out_dir/eco_hold.spef]} {
@@ -60,13 +33,7 @@ if {[dict get $before hold_fast] >= 0.0 && [dict get $before hold_slow] >= 0.0} 
   exit 0
 }
 
-set markers_before ""
-set handle [open $out_dir/route_summary.txt]
-regexp -line {^router DRC markers\s+([0-9]+)} [read $handle] -> markers_before
-close $handle
-if {$markers_before eq ""} {
-  error "eco_hold: no router marker count in $out_dir/route_summary.txt"
-}
+set markers_before [route_marker_count $out_dir eco_hold]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
@@ -80,10 +47,7 @@ proc not_taken {reason} {
   exit 0
 }
 
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set masters [cell_places $block]
 set pins_before [net_pins]
 set cells_before [llength [$block getInsts]]
 
@@ -95,14 +59,11 @@ est::set_parasitics_src detailed_routing
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # ---- Delay cells on long wires ---------------------------------------------------
-# The resizer places a delay cell beside the driver. On r30's top an HB4
-# put at a slice's output pin drove the 14 fF wire to its gate and broke the
-# 320 ps slew limit once extracted, 20 ps over the estimate. A new cell with
-# a single load whose estimated slew there is over ECO_HOLD_SLEW_BOUND (80%
-# of the limit) moves to that load, so that the stronger driver takes the
-# wire. Moved so, a cell adds less delay than the resizer counted, and the
-# first trial left hold 1.5 ps short, so the repair runs again once the cells
-# have moved.
+# The resizer places a delay cell beside its driver, where a weak cell can
+# break the slew limit on a long wire once extracted. A new cell with one
+# load whose slew there is over ECO_HOLD_SLEW_BOUND (80% of the limit) moves
+# to that load, and the repair runs again, since a moved cell adds less delay
+# than the resizer counted.
 set slew_bound [expr {[info exists ::env(ECO_HOLD_SLEW_BOUND)] ? $::env(ECO_HOLD_SLEW_BOUND) : 256.0}]
 proc move_to_loads {masters bound} {
   set moved 0
@@ -144,57 +105,14 @@ set added [expr {[llength [$block getInsts]] - $cells_before}]
 legalize_changed $masters
 
 # ---- Nets to route again -------------------------------------------------------
-set touched [dict create]
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq $now} continue
-  if {[dict exists $masters $name]} {
-    incr moved
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-dict for {name pins} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
+lassign [changed_nets $block $masters $pins_before] touched moved
 destroy_wires [dict keys $touched]
 puts "eco_hold: $added cells added, $moved cells resized or moved, [dict size $touched] nets to route again"
 
-utl::teeStringBegin
-global_route -end_incremental -allow_congestion -verbose
-set output [utl::teeStringEnd]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $output -> overflow]} {
-  error "eco_hold: no congestion table in the incremental global route's output"
-}
-# A few overflowing edges are left to the detailed router, as in the full ECO
-# (flow/eco.tcl): on r30's top the route of 112 nets left one, on M2.
+# A few overflowing edges are left to the detailed router, as in the full
+# ECO (flow/eco.tcl).
 set overflow_limit [expr {[info exists ::env(ECO_OVERFLOW_LIMIT)] ? $::env(ECO_OVERFLOW_LIMIT) : 20}]
-if {$overflow > $overflow_limit} {
-  not_taken "the incremental global route of [dict size $touched] nets left $overflow overflowing gcell edges (limit $overflow_limit)"
-}
-
-set ripped [reroute_changed $out_dir/eco_hold_drc.rpt $passes]
-set markers [drt::detailed_route_num_drvs]
-if {$markers > $markers_before} {
-  not_taken "the router left $markers markers against the route's $markers_before ($out_dir/eco_hold_drc.rpt)"
-}
-
-check_antennas -report_file $out_dir/eco_hold_antenna.rpt
-set antenna_nets [ant::antenna_violation_count]
-if {$antenna_nets > 0} {
-  not_taken "$antenna_nets nets break antenna rules ($out_dir/eco_hold_antenna.rpt)"
-}
-
-global_connect
-write_db $out_dir/eco_hold.odb
+lassign [route_changed $out_dir eco_hold $touched $overflow_limit $passes $markers_before] ripped markers
 
 # ---- Figures on extracted parasitics ---------------------------------------------
 extract_routed $out_dir/eco_hold_round.spef

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_procs.tcl  Procedures of the threshold-swap ECO's two sessions
+# eco_procs.tcl  Procedures of the ECO sessions
 # ============================================================================
 
 # The routed database and its SPEF at every corner, in func mode
@@ -217,4 +217,93 @@ proc reroute_changed {report passes} {
     }
     destroy_wires [lsort -unique $nets]
   }
+}
+
+# ---- Steps of the clock and hold repairs ----------------------------------------
+proc summary_lines {lines} {
+  set handle [open $::summary a]
+  puts $handle ""
+  foreach line $lines {
+    puts $handle $line
+  }
+  close $handle
+}
+
+proc route_marker_count {out_dir step} {
+  set markers ""
+  set handle [open $out_dir/route_summary.txt]
+  regexp -line {^router DRC markers\s+([0-9]+)} [read $handle] -> markers
+  close $handle
+  if {$markers eq ""} {
+    error "$step: no router marker count in $out_dir/route_summary.txt"
+  }
+  return $markers
+}
+
+# Each cell's master and location
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
+# The nets of every new, resized or moved cell and every net whose pins
+# changed, with the count of old cells resized or moved
+proc changed_nets {block masters pins_before} {
+  set touched [dict create]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq $now} continue
+    if {[dict exists $masters $name]} {
+      incr moved
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  return [list $touched $moved]
+}
+
+# Global and detailed route of the changed nets, whose wires are gone, then
+# the antenna check and the database STEP.odb. Each refusal goes to the
+# calling script's not_taken. Returns the nets that lost their wires after
+# DRT-1231 and the router's marker count.
+proc route_changed {out_dir step touched overflow_limit passes markers_before} {
+  utl::teeStringBegin
+  global_route -end_incremental -allow_congestion -verbose
+  set output [utl::teeStringEnd]
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $output -> overflow]} {
+    error "$step: no congestion table in the incremental global route's output"
+  }
+  if {$overflow > $overflow_limit} {
+    not_taken "the incremental global route of [dict size $touched] nets left $overflow overflowing gcell edges (limit $overflow_limit)"
+  }
+
+  set ripped [reroute_changed $out_dir/${step}_drc.rpt $passes]
+  set markers [drt::detailed_route_num_drvs]
+  if {$markers > $markers_before} {
+    not_taken "the router left $markers markers against the route's $markers_before ($out_dir/${step}_drc.rpt)"
+  }
+
+  check_antennas -report_file $out_dir/${step}_antenna.rpt
+  set antenna_nets [ant::antenna_violation_count]
+  if {$antenna_nets > 0} {
+    not_taken "$antenna_nets nets break antenna rules ($out_dir/${step}_antenna.rpt)"
+  }
+
+  global_connect
+  write_db $out_dir/$step.odb
+  return [list $ripped $markers]
 }

@@ -190,18 +190,11 @@ route-top: grt-top ## Top detailed route and antenna check
 	     && env $(TOP_LATE_ENV) openroad -no_init -exit flow/top/route_repair_finish.tcl'
 	@cat $(TOP_DIR)/route_summary.txt
 
-# The top takes threshold swaps alone (flow/eco_vt.tcl), which move no wire:
-# on r16's routed top they took setup from -108.8 ps to met with 50 swaps,
-# hold unchanged, and register clock pins over 55 ps from 10 to 4. The full
-# ECO (TOP_ECO=full) reroutes the whole top: in r16 its ten passes left 143
-# markers against the route's 68, setup -22.9 ps and hold -10.4 ps, and it
-# was dropped. Its router runs the route stage's 20 passes. Register clock
-# pins still over 55 ps after the swaps get a clock buffer among them
-# (flow/eco_clock.tcl), since r31's top missed the clock slew limit on three
-# pins whose wires were the cause. Where hold still misses,
-# flow/eco_hold.tcl adds delay cells on the failing paths. Both route only
-# the nets whose pins changed. r30's top missed hold at FF by 11.7 ps after
-# the swaps alone.
+# The top's ECO swaps thresholds, which moves no wire, then buffers register
+# clock pins still over 55 ps and adds delay cells where hold still misses,
+# each routing only the nets whose pins changed. The full ECO
+# (TOP_ECO=full) reroutes the whole top with the route stage's 20 passes,
+# and left more markers than the route stage on the top where it was tried.
 TOP_ECO ?= vt
 TOP_ECO_ROUTE_PASSES ?= 20
 ifeq ($(TOP_ECO),full)
