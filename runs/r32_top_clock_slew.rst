@@ -159,7 +159,18 @@ Script                       Result
 ``make handoff``             PASS at both levels (``HANDOFF_STAGE=``)
 ===========================  ==============================================
 
-4 Not checked
+4 After the run
+===============
+
+Commit 490ca46 moved the reroute and checks that the clock slew step and
+the hold ECO shared into ``flow/eco_procs.tcl``. Both levels' ECO were run
+again with it from r32's routed databases, in a scratch copy of the build
+folder at the same thread counts. The top's ``eco.odb`` came out equal to
+r32's byte for byte, its ``eco_clock.spef`` equal but for the date line,
+and the slice's ``eco.odb`` equal too, so the finish, views and sign-off of
+this record hold for the flow at 490ca46.
+
+5 Not checked
 =============
 
 - The top is not signed off: its IR item stays open on its 'tool:' row,

@@ -46,7 +46,9 @@ clock pins left over 55 ps (commit ffabbf8); the slice's ECO wrote r31's
 database again. The figures below come from the layout built at commit
 ffabbf8, r32's for the top and r31's for the slice, whose layout r32
 repeated, unless a row names another run; the top's `signoff run` ran at
-commit fc8f7ae and the slice's at 3061033. The
+commit fc8f7ae and the slice's at 3061033. The ECO of commit 490ca46,
+whose steps share their procedures, wrote the same databases byte for byte
+from r32's routed ones (runs/r32, section 4). The
 slice is signed off (SIGNOFF PASS). The top's `signoff run` says SIGNOFF
 OPEN: 29 checks pass, clocks among them, and its IR item stays open as a
 fault of the check ('tool:'), so the top is not signed off. Every ECO of
